@@ -1,0 +1,592 @@
+==========================================
+Bayamo-DPD trap and thermal compensator
+==========================================
+
+Bayamo-DPD predistorts the transmit samples of one GaN Doherty amplifier
+chain for charge trapping and self-heating. It takes one complex sample per
+tx_clk cycle from the crest-factor reducer, forms the squared envelope, and
+drives two corrected streams, main and peaking, to the interpolators. Each
+branch keeps its own trap state, thermal state and coefficient tables. An
+adaptation engine on orx_clk captures 256 transmitted samples and the
+matching observation, aligns them, updates both branches' master
+coefficient copies by gradient descent and publishes them to the datapath.
+Registers are on AHB-Lite at hclk.
+
+The block is built in ASAP7 for a 1105.92 MHz sample clock. Ports and
+registers are specified in the interface document (Bayamo-DPD interface,
+sections 1 to 6). The following sections give the architecture and every
+number that the reference model and the testbench need.
+
+1 Overview
+==========
+
+1.1 Levels and units
+--------------------
+
+The design has two levels. ``bayamo_dpd`` is the top. ``dpd_branch`` is a
+hardened partition that the top places twice, as ``u_branch_main`` and
+``u_branch_peak``. The peaking copy is mirrored about the x axis. No
+instance overrides a parameter.
+
+The units and their clocks are listed in the following table.
+
+================================  =========  =========================================
+Unit                              Level      Clock
+================================  =========  =========================================
+Input stage, envelope unit        top        tx_clk
+Sample delay line, capture writer top        tx_clk
+Bank control, shadow receivers    top        tx_clk, orx_clk
+Clock controllers, hclk root      top        tx_clk, orx_clk, hclk, scan_clk
+Reset synchronizers               top        each domain
+Register block, crossings         top        hclk
+Observation capture, alignment    top        orx_clk
+Adaptation engine, master copies  top        orx_clk
+Table read, gain and product      dpd_branch tx_clk
+Trap estimator, thermal tracker   dpd_branch tx_clk
+Table write port                  dpd_branch orx_clk
+================================  =========  =========================================
+
+1.2 Sizing parameter
+--------------------
+
+The coefficient width COEF_W is a constant of the package ``bayamo_pkg``.
+It may lie in 12 to 18. The slope and thermal fields have the width
+DW = min(COEF_W, 32 - COEF_W), so four fields fit a 64-bit word. COEF_W
+was set from the trial synthesis (section 9.3).
+
+2 Number formats
+================
+
+All arithmetic is two's complement unless a field is called unsigned. The
+formats are given in the following table. Q(m.n) has m integer bits,
+including the sign, and n fraction bits.
+
+==================  ==========  ==============  ===================================
+Quantity            Width       Format          Meaning
+==================  ==========  ==============  ===================================
+x, y (I and Q)      16          Q(1.15)         Sample, full scale 1.0
+e                   33          unsigned        I^2 + Q^2 of the input register
+e18                 18          unsigned        min(e >> ENV_SHIFT, 2^18 - 1)
+bin                 6           unsigned        e18[17:12]
+frac                12          unsigned        e18[11:0], fraction of a bin
+p                   16          unsigned        e18[17:2], group peak
+T (trap state)      16          unsigned        T / 2^16 of full scale
+T accumulator       34          unsigned        T in bits 33:18, 18 fraction bits
+Theta               16          unsigned        Theta / 2^16
+Theta accumulator   32          unsigned        Theta in bits 31:16
+G, S_T              COEF_W      Q(2.COEF_W-2)   1.0 is 2^(COEF_W-2)
+dG, S_Theta         DW          same LSB as G   slope per bin, thermal sensitivity
+g                   COEF_W      Q(2.COEF_W-2)   gain applied to the sample
+Master coefficient  32          Q(2.30)         1.0 is 2^30
+ALPHA_C, ALPHA_E    18          unsigned        rate a / 2^18
+BETA                16          unsigned        rate b / 2^16
+G_OBS (I and Q)     16          Q(2.14)         observation gain, 1.0 is 16384
+==================  ==========  ==============  ===================================
+
+In the formulas below, ``>>`` on a signed value is an arithmetic shift,
+which rounds toward minus infinity. ``round_n(v)`` is ``(v + 2^(n-1)) >> n``.
+``sat_w(v)`` clamps v to the range of a signed w-bit number, and
+``usat_w(v)`` to 0 to 2^w - 1.
+
+3 Transmit datapath
+===================
+
+3.1 Pipeline
+------------
+
+The datapath has a fixed latency of 14 tx_clk cycles on both branches. A
+sample presented on the input port before rising edge k leaves the output
+registers at edge k + 13, so the sink samples it at edge k + 14. The stages
+are counted from the input register, as given in the following table.
+
+=====  ======  ==========================================================
+Stage  Level   Work
+=====  ======  ==========================================================
+1      top     Input register. x1 = tdata if tvalid, else 0; v1 = tvalid
+2, 3   top     e = I^2 + Q^2, two squarers and an adder, 33 bits
+4      top     e18, bank and table-use flags, group phase
+5      branch  Boundary register; table address {bank, bin}
+6      branch  Table read (both tables)
+7      branch  Read-data register
+8, 9   branch  Six real products: frac x dG, T x S_T, Theta x S_Theta
+10     branch  Gain sum, rounding and saturation to COEF_W
+11, 12 branch  Complex product x g
+13     branch  Rounding and saturation to 16 bits
+14     branch  Output register
+=====  ======  ==========================================================
+
+A product wider than 12 by 12 bits takes two stages, with its partial
+products in carry-save form at the stage boundary. The sample x travels
+beside the gain in a delay line, so it meets g at stage 11. A valid flag
+travels with every sample. An invalid sample has x = 0 and so envelope 0,
+and its outputs are tvalid = 0 and tdata = 0.
+
+3.2 Envelope and bin
+--------------------
+
+Stage 3 holds e = I^2 + Q^2, in 0 to 2^31. Stage 4 forms
+e18 = usat_18(e >> ENV_SHIFT), with ENV_SHIFT from 0 to 15. The bin is
+e18[17:12] and the fraction e18[11:0].
+
+3.3 Gain
+--------
+
+Stage 7 holds the gain word and the sensitivity word of the sample's bin
+(section 6.2). The sample uses the trap state T and thermal state Theta that
+its branch's registers hold in the cycle in which the sample is in the
+stage-7 register. Stage 10 forms, for each of I and Q,
+
+    s = (G << 16) + ((frac * dG) << 4) + T * S_T + Theta * S_Theta
+
+    g = sat_COEF_W(round_16(s))
+
+s is a COEF_W + 18 bit number, so the sum of the four terms never wraps
+(finding R4 of the design review). When the sample's table-use flag is
+clear, g_I = 2^(COEF_W-2) and g_Q = 0, exactly 1.0.
+
+3.4 Complex product and output
+------------------------------
+
+Stages 11 to 13 form
+
+    y_I = sat_16(round_(COEF_W-2)(x_I g_I - x_Q g_Q))
+
+    y_Q = sat_16(round_(COEF_W-2)(x_I g_Q + x_Q g_I))
+
+With g = 1.0, y = x exactly. Stage 14 registers y and the valid flag.
+Both branches compute the same formulas from their own tables and states.
+
+3.5 Groups and the trap estimator
+---------------------------------
+
+Samples form groups of four. After each reset of tx_clk logic, the first
+valid sample at stage 5 starts group phase 0, and the phase then advances
+by one every cycle, valid sample or not. The group's peak is
+p = max(e18[17:2]) over its four samples.
+
+At the end of each group the loop of four registers updates the trap
+state. With T = A[33:18], where A is the 34-bit accumulator:
+
+    d = p - T                                      (17 bits, signed)
+
+    a = ALPHA_C if p > T, else ALPHA_E             (capture, emission)
+
+    A <- A + a * d
+
+The registers of the loop are written at four successive edges. Let the
+group's last sample be in the stage-5 register in cycle c, the cycle that
+follows edge c. Then p is registered at edge c + 1, d and the capture
+flag at c + 2, a at c + 3, the product a * d at c + 4 and A at c + 5. The
+next group's d, at c + 6, reads the new A. The loop therefore runs once per
+group and never stalls.
+
+The accumulator keeps 18 bits below the LSB of T, so slow emission rates
+still decay: with ALPHA_E = 1 (2^-18) and p = 0, T falls to exactly 0. The
+sum can neither go below zero nor above 2^34 - 1, because a < 2^18 and p
+is below 2^16, so no saturation is needed. T is on the scale of p (finding
+R1), and the datapath's product T S_T and the engine's T u use that binary
+point.
+
+3.6 Thermal tracker
+-------------------
+
+Each sample at stage 5 gives a dissipation estimate
+
+    d = usat_16((c1 * e18 + c2 * max(e18 - E_TH, 0)) >> 10)
+
+with c1 and c2 unsigned 8-bit. After the first valid sample, windows of
+2^D cycles follow one another without gaps, the first one starting with that
+sample, with D from 6 to 14 (a programmed value outside that range is
+clamped). Each window sums d over its samples, and at its end
+
+    mean = sum >> D
+
+    Theta_acc <- Theta_acc + b * (mean - Theta)       with Theta = Theta_acc[31:16]
+
+The update is computed by ordinary single-cycle pipeline stages. Let the
+window's last sample be in the stage-5 register in cycle c. Then its d is
+registered at edge c + 2, the window's sum is complete at c + 3, mean - Theta
+is registered at c + 4, the product at c + 5, and Theta_acc is written at
+edge c + 6. The state holds until the next update. Theta_acc cannot leave
+its range, for the reason given for the trap accumulator.
+
+4 Clocks, modes and test
+========================
+
+4.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+==========  ============  ==========================================
+Clock       Frequency     Source
+==========  ============  ==========================================
+tx_clk      1105.92 MHz   SoC clock generator, west edge
+orx_clk     552.96 MHz    Observation link, south edge
+hclk        400 MHz       Fabric, north edge
+scan_clk    100 MHz       Chip test controller, north edge
+==========  ============  ==========================================
+
+The three functional clocks are asynchronous to one another.
+
+4.2 Clock roots
+---------------
+
+Each fast clock has its own on-chip clock controller at the root of its
+tree, ``u_occ_tx`` and ``u_occ_orx``. Both have the same structure:
+
+* test_mode and scan_en are each passed through two flops on the free-running
+  fast clock.
+* A latch-based clock gate on the fast clock is enabled by
+  ``~test_mode_sync | pulse_window``.
+* A clock mux selects scan_clk when the synchronized test_mode and scan_en are
+  both set, and the gated fast clock otherwise.
+* In capture mode, when the synchronized scan_en falls and the controller's bit
+  of test_occ_en is set, the pulse window opens 8 fast cycles later for
+  exactly two cycles, and then stays closed until scan_en rises and falls
+  again. Each capture therefore gives exactly two full-rate pulses.
+* The controller's own registers are not scanned.
+
+The hclk root has a clock gate and a mux without pulses. test_mode passes
+three flops on hclk. The gate is enabled only when stages 2 and 3 are both
+clear, and the mux takes stage 3 as its select, so it switches only while
+both of its inputs are low. In capture, the hclk tree carries scan_clk.
+
+4.3 Modes
+---------
+
+The modes are selected by the values in the following table.
+
+=======  =========  =======  ===================================================
+Mode     test_mode  scan_en  Clocks on the trees
+=======  =========  =======  ===================================================
+func     0          0        tx_clk, orx_clk, hclk
+shift    1          1        scan_clk on all three trees
+capture  1          0        two pulses each of tx_clk and orx_clk; scan_clk on hclk
+=======  =========  =======  ===================================================
+
+Mode changes must follow this order, so that each gate starts and stops on
+whole periods and each mux switches between two low inputs:
+
+1. test_mode changes only while scan_en and scan_clk are low.
+2. scan_clk stays low for at least four hclk cycles after test_mode changes.
+3. scan_en changes only while scan_clk is low, the pulse window is closed, and
+   at least four cycles of the slowest running clock have passed since
+   test_mode changed.
+
+Under that order every high and low phase at a controller output is at least
+45% of its period (finding R5).
+
+4.4 Scan
+--------
+
+Every functional flop is a scan flop without asynchronous reset, so
+functional logic uses synchronous resets. Sixteen chains are ordered by
+domain (tx_clk, orx_clk, hclk) and balanced within 10%. A chain that crosses
+domains has a negative-level lockup latch at the crossing. Each branch
+carries its own chain segments, which the top stitches into its chains.
+No chain ends on the first stage of a synchronizer. In test_mode every
+memory wrapper's read data are zero, so no memory output puts an unknown
+into a capture.
+
+5 Resets
+========
+
+5.1 Structure
+-------------
+
+Each domain has its own active-low reset port: tx_rst_n, orx_rst_n and
+hresetn. The port asserts a two-flop synchronizer asynchronously and is
+released through it. Its output then passes two further flops without
+asynchronous reset, and the last of these drives every synchronous reset
+of the domain. Assertion and release are therefore both timed, and no
+register sees the reset one edge before another.
+
+The synchronous reset of a domain becomes inactive at the fourth rising
+edge of its clock after the port is seen high.
+
+5.2 Readiness
+-------------
+
+A fast domain is ready when its reset is inactive and its shadow registers
+have been loaded from hclk (section 7.2). After every reset of the domain,
+the shadows are reloaded automatically. Until the domain is ready:
+
+* tx_clk: input samples are dropped, no capture is armed and no bank switch is
+  taken. The datapath passes samples through only once ready.
+* orx_clk: observation beats are dropped, and no command or window access is
+  taken.
+
+The ready flags are visible in the STATUS register.
+
+5.3 A reset of one domain alone
+-------------------------------
+
+The outcome of a reset of each domain alone is given in the following table.
+
+==========  =================================================================
+Reset       Outcome
+==========  =================================================================
+tx_rst_n    Pipeline, T, Theta, counter and group phase cleared. Active bank
+            set to 0, tables-valid cleared, so samples pass with g = 1.0 until
+            the next bank switch. Shadows reloaded. A command in progress
+            ends aborted, however short the reset.
+orx_rst_n   Engine, captures and window cleared. The active bank and the
+            tables are left alone. A command in progress ends aborted, and a
+            window access in progress answers ERROR. The next publish writes
+            the bank that the transmit side reports inactive.
+hresetn     Registers return to their reset values. A command in progress
+            runs to its end, and busy stays set until the engine reports
+            idle. The fast domains then reload their shadows with the reset
+            values.
+==========  =================================================================
+
+6 Memories
+==========
+
+6.1 Macros
+----------
+
+The nine memories are the kit's fake memories, placed as macros, each
+behind a wrapper. The following table gives their use.
+
+===================  ==================  =====  ======  ===========  ==========
+Use                  Macro               Count  Level   Write clock  Read clock
+===================  ==================  =====  ======  ===========  ==========
+Gain and slope       fakeregfile_128x64  2      branch  orx_clk      tx_clk
+Sensitivity          fakeregfile_128x64  2      branch  orx_clk      tx_clk
+Master copy          fakeram_256x64      2      top     orx_clk      orx_clk
+Transmit capture     fakeregfile_128x64  2      top     tx_clk       orx_clk
+Observation capture  fakeram7_128x64     1      top     orx_clk      orx_clk
+===================  ==================  =====  ======  ===========  ==========
+
+The project's own models of the three macro types are written from the
+Liberty pins. A write overwrites the whole word, and a read during a write
+of the same word returns the old word (finding R6). The read data register
+inside the macro is loaded only at an enabled read.
+
+6.2 Word layouts
+----------------
+
+Each datapath table holds two banks of 64 bins at address {bank, bin}. The
+fields are packed from bit 0 upward, as given in the following table.
+
+===============  ======================================================
+Word             Fields from bit 0
+===============  ======================================================
+Gain             G_I, G_Q (COEF_W each), dG_I, dG_Q (DW each)
+Sensitivity      S_T_I, S_T_Q (COEF_W each), S_Theta_I, S_Theta_Q (DW each)
+Master copy      I part (bits 31:0), Q part (bits 63:32)
+Transmit capture x (bits 31:0, I in 15:0), T_main (47:32), T_peak (63:48)
+Observation      sample 2b (bits 31:0), sample 2b + 1 (bits 63:32)
+===============  ======================================================
+
+Unused upper bits of a table word are written as zero. The master copy
+holds one complex coefficient a word, at address {bin, kind}, with kind 0
+for G, 1 for dG, 2 for S_T and 3 for S_Theta. The transmit capture holds
+samples 0 to 127 in one macro and 128 to 255 in the other.
+
+7 Registers and crossings
+=========================
+
+7.1 Register block
+------------------
+
+The register block is an AHB-Lite subordinate on hclk. Its map is in the
+interface document (section 4). Every configuration field that the transmit
+or observation logic uses has a shadow copy in that domain.
+
+7.2 Shadow transfer
+-------------------
+
+A shadow transfer copies the configuration from hclk into the tx_clk and
+orx_clk shadows by a four-phase request and acknowledge for each domain.
+It starts when software writes APPLY, after an hclk reset, and, without
+software, whenever a fast domain reports that it is not loaded, which it does
+after each of its resets. The register block takes a snapshot of the
+configuration when a transfer starts and holds it until the transfer ends,
+so the shadows always receive one consistent set. A transfer starts only
+while no command is busy, so a command runs with one set.
+
+7.3 Commands and busy
+---------------------
+
+A command (adapt or publish) is written to COMMAND. The write sets busy in
+hclk in the same cycle, and busy clears only when the command's completion
+returns from orx_clk, with status done or aborted (finding R7). After an
+hclk reset, busy stays set until the engine reports idle through a
+synchronized level. The master-copy window answers ERROR while busy is
+set or while orx_clk logic is not ready.
+
+7.4 Bank switch
+---------------
+
+The transmit side owns the active bank and a tables-valid flag. The engine
+requests a switch by a four-phase handshake whose request carries the bank
+number. The transmit side takes the new bank at the next group boundary,
+on both branches in the same cycle, sets tables-valid and acknowledges.
+If no group has started since the last tx_clk reset, the switch is taken at
+once. The engine learns the active bank from a synchronized copy.
+
+8 Adaptation engine
+===================
+
+8.1 Command flow
+----------------
+
+An adapt command runs the steps in the following table, in orx_clk cycles
+from the command reaching orx_clk to the bank switch acknowledge. Both
+branches work in parallel.
+
+====================================================  =======
+Step                                                  Cycles
+====================================================  =======
+Wait for the start count (10-bit counter)             512
+Capture, with a start offset of up to 255 beats       400
+Alignment, 256 samples plus fill                      300
+Update, 240 aligned samples at 9 cycles               2,160
+Publish, 64 bins at 4 master reads, both tables       270
+Bank switch handshake                                 20
+Total, against 4,096                                  3,662
+====================================================  =======
+
+A publish command runs only the last two steps.
+
+8.2 Capture
+-----------
+
+The transmit side counts tx_clk cycles with a free-running 10-bit counter,
+cleared by the tx_clk reset. The counter reads 0 in the cycle in which the
+first sample after reset can be presented. When the capture request has
+been synchronized, the capture starts with the sample presented in the
+first later cycle in which the counter equals CAP_START (finding R2), so the
+wait is at most 1,024 tx_clk cycles. It writes the 256 consecutive samples
+from that one, valid or not, each with the T values that the two branches
+used for it (section 3.3), and takes the Theta values that the branches
+used for sample 0.
+
+The observation side counts valid beats from the synchronized start. It
+skips OBS_OFFSET beats and then writes the next 128 valid beats, which hold
+observation samples o[0] to o[255].
+
+8.3 Alignment
+-------------
+
+Each sample is reduced to an 8-bit envelope, env8(s) = e18(s)[17:10], with
+e18 as in section 3.2. The observation is first scaled by the programmed
+gain:
+
+    z_I = sat_16(round_14(G_OBS_I o_I - G_OBS_Q o_Q))
+
+    z_Q = sat_16(round_14(G_OBS_I o_Q + G_OBS_Q o_I))
+
+For each lag L from 0 to 15 the unit sums the absolute differences
+
+    SAD(L) = sum over n = 0 to 239 of |env8(x[n]) - env8(z[n + L])|
+
+with 16 parallel accumulators, and takes the lag with the smallest sum, the
+lowest one on a tie. A sum of differences does not favour a longer lag when
+the envelope rises through the capture, as a sum of products would.
+
+8.4 Update
+----------
+
+For each aligned sample n from 0 to 239, in order, with x = x[n],
+z = z[n + L], and k and f the bin and fraction of x (section 3.2):
+
+    err = x - z                                       (17 bits each)
+
+    v_I = err_I x_I + err_Q x_Q,   v_Q = err_Q x_I - err_I x_Q
+
+    u = sat_32(v >> MU_SHIFT)
+
+Each branch b then updates the four master coefficients of bin k, each
+part with a saturating 32-bit add:
+
+    G  += u
+    dG += (f u) >> 12
+    S_T += (T_b[n] u) >> 16
+    S_Theta += (Theta_b u) >> 16
+
+The products do not depend on the table, so they are formed ahead of the
+table access. Each sample reads the four words of its bin and writes them
+back before the next sample's reads, so no sample reads a stale word.
+
+8.5 Publish
+-----------
+
+For each bin the engine reads its branch's four master words and writes
+the datapath fields into the inactive bank of both tables:
+
+    G = sat_COEF_W(round_(32-COEF_W)(M_G)),   dG = sat_DW(round_(32-COEF_W)(M_dG))
+
+and likewise S_T (COEF_W bits) and S_Theta (DW bits). The rounding is
+computed in 33 bits. The engine then requests the switch to that bank.
+
+9 Partitions and floorplan
+==========================
+
+9.1 dpd_branch
+--------------
+
+``dpd_branch`` holds stages 5 to 14, its trap estimator and thermal tracker,
+its two tables and a registered write port from the engine. Every branch
+input is registered inside the branch and every output leaves from a
+register, so each boundary path is budgeted as 50% of its period on each
+side. The branch has no hclk logic, and its configuration arrives as tx_clk
+shadow registers from the top. It routes signals on M1 to M6 and has its
+supply pins on M6. The top joins it on M7.
+
+9.2 Floorplan
+-------------
+
+The die is a 1.8:1 rectangle whose area is the synthesized cell area of all
+levels plus the macro area (3,451 um2), divided by 0.53. The branches sit on
+the east edge, main above peaking, so that the output flops lie within a
+few micrometres of their pins. A strip on the west holds the input stage, the
+envelope unit and the two transmit-capture macros, stacked. The centre holds
+the register block to the north and the alignment unit and engine to the
+south, with the two master copies and the observation capture side by side
+along the south edge beside the observation pins (finding R9). Every macro
+faces its pins toward the logic that drives it. tx_clk enters at the middle
+of the west edge, orx_clk at the south edge below its controller, and
+scan_clk on the north edge above the controllers.
+
+9.3 Power grid
+--------------
+
+The grid has rails on M1 and M2, straps on M5 and M6, and M7 straps that
+form the top's supply pins. The SoC feeds the block from its M8 at a 20 um
+pitch, and the IR analysis uses those crossings as sources. The static drop
+at SS is held to 2% at the top and 1% in dpd_branch, 3% together.
+
+10 Budgets
+==========
+
+At tx_clk a register-to-register stage leaves about 700 ps of logic after
+the 27 ps uncertainty, the scan flop's clock-to-output and setup, and the
+5% derate (finding R11). The input path has 904 - 405 - 27 = 472 ps to its
+first register and the output path 904 - 360 - 27 = 517 ps from the last,
+so both ends register at once. Port budgets count from each clock's mean
+arrival, and the port registers are held within 25 ps of it (finding R8).
+
+The targets are the specification's limits, stated in the requirements and
+listed in the following table.
+
+==========================================  ======================  ==================
+Target                                      Value                   Measured by
+==========================================  ======================  ==================
+tx_clk period, setup uncertainty            904.22 ps, 27.13 ps     sign-off
+orx_clk period, setup uncertainty           1808.44 ps, 54.26 ps    sign-off
+hclk period, setup uncertainty              2500 ps, 75 ps          sign-off
+scan_clk period, setup uncertainty          10 ns, 300 ps           sign-off
+Hold uncertainty                            8 ps                    sign-off
+Insertion delay, tx_clk and orx_clk         at most 350 ps          own script
+Skew per domain                             at most 80 ps           own script
+Port registers from the mean arrival        within 25 ps            own script
+SLVT cells                                  at most 28%             own script
+Outline, starting utilization               1.8:1, 53%              own script
+Scan chains                                 16                      own script
+Latency                                     20 cycles, equal        testbench
+Adaptation                                  4,096 orx_clk cycles    testbench
+==========================================  ======================  ==================

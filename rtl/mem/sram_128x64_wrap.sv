@@ -1,0 +1,28 @@
+// ---------------------------------------------------------------------------
+// sram_128x64_wrap.sv : single-port 128x64 memory
+// ---------------------------------------------------------------------------
+module sram_128x64_wrap (
+  input  logic        test_mode,
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // No memory output reaches a scan capture
+  assign rdata = test_mode ? '0 : macro_rdata;
+
+endmodule

@@ -1,0 +1,18 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl : bayamo_dpd power grid, supply pins on M7
+# ---------------------------------------------------------------------------
+
+core_grid $flow(supply_pins)
+
+# M7 straps over the whole die are the supply pins. pdngen sets the
+# M6 to M7 cuts 34 nm apart, against the 45 nm that the rules ask, so the
+# cut pitch is given.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Each branch is joined from M7 to its own M6 supply pins
+define_pdn_grid -name branches -voltage_domains CORE -macro -cells dpd_branch \
+  -halo [lrepeat 4 $flow(branch_halo)]
+add_pdn_connect -grid branches -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

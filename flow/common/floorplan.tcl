@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : floorplan stage, from the netlist to a gridded core
+# ---------------------------------------------------------------------------
+
+source flow/common/setup.tcl
+source flow/common/pdn.tcl
+read_design synth
+
+# ===========================================================================
+# Synthesized cells
+# ===========================================================================
+
+write_instance_list $results/synth_insts.txt
+report_units $results/synth_units.rpt
+set out [open $results/synth_area.txt w]
+puts $out [format "cells  %.3f" [std_cell_area]]
+puts $out [format "macros %.3f" [macro_area]]
+close $out
+
+# ===========================================================================
+# Outline, macros, rows, pins and grid
+# ===========================================================================
+
+source flow/$block/floorplan.tcl
+source flow/$block/pdn.tcl
+source flow/common/scan_swap.tcl
+
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+place_pins -hor_layers $flow(pin_layers_h) -ver_layers $flow(pin_layers_v) -min_distance 2 -min_distance_in_tracks
+
+# ===========================================================================
+# Results
+# ===========================================================================
+
+report_units $results/floorplan_units.rpt $results/synth_insts.txt
+report_design_area > $results/floorplan_area.rpt
+write_db  $results/floorplan.odb
+write_def $results/floorplan.def

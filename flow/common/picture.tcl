@@ -1,0 +1,21 @@
+# ---------------------------------------------------------------------------
+# picture.tcl : PNG of a placed level, drawn from its DEF
+# ---------------------------------------------------------------------------
+
+set block    $::env(BLOCK)
+set results  $::env(RESULTS)
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VTS) {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+if {[info exists ::env(BRANCH_DIR)]} {
+  read_lef $::env(BRANCH_DIR)/dpd_branch.lef
+}
+read_def $results/place.def
+
+save_image -width 1600 runs/${block}_place.png

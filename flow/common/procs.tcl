@@ -1,0 +1,104 @@
+# ---------------------------------------------------------------------------
+# procs.tcl : floorplan procedures of both levels
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Grid
+# ===========================================================================
+
+set row_height 0.270
+set site_width 0.054
+
+proc snap_up {value pitch} {
+  expr {ceil($value / $pitch - 1e-9) * $pitch}
+}
+
+proc snap_down {value pitch} {
+  expr {floor($value / $pitch + 1e-9) * $pitch}
+}
+
+# ===========================================================================
+# Areas
+# ===========================================================================
+
+# Standard cells of the netlist as read, taps and fill aside
+proc std_cell_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Macros, those of the named master aside
+proc macro_area {{except {}}} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $except} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return $area
+}
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
+# The one macro instance whose name matches the pattern
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "find_macro: '$pattern' matches [llength $found] macros: $found"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_size {name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Every memory has its pins on the west edge of its LEF, so facing east is
+# a mirror about the y axis
+proc place_memory {name x y facing} {
+  set orient [dict get {west R0 east MY} $facing]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+
+# Ports whose names match any of the patterns, bus bits included
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  lsort -unique $names
+}
+
+proc pins_on_side {side patterns {span *}} {
+  set names [ports_matching $patterns]
+  if {[llength $names] == 0} {
+    error "pins_on_side: nothing matches $patterns"
+  }
+  set_io_pin_constraint -pin_names $names -region $side:$span
+}

@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : block settings, libraries, corners and wire values
+# ---------------------------------------------------------------------------
+
+set block    $::env(BLOCK)
+set results  $::env(RESULTS)
+set platform $::env(PLATFORM_DIR)
+set vts      $::env(VTS)
+
+source flow/common/procs.tcl
+source flow/common/report.tcl
+source flow/$block/config.tcl
+
+# ===========================================================================
+# Libraries
+# ===========================================================================
+
+# The kit's cell libraries by family and release. The memories have a
+# typical view only, which both corners share.
+set lib_dir  $platform/lib/NLDM
+set families {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+              OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+              SEQ_%s_%s_nldm_220123.lib}
+set macros   {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64}
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt $vts {
+    foreach family $families {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $family $vt $corner]
+    }
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  if {[info exists ::env(BRANCH_DIR)]} {
+    read_liberty -corner $corner $::env(BRANCH_DIR)/dpd_branch_$corner.lib
+  }
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+if {[info exists ::env(BRANCH_DIR)]} {
+  read_lef $::env(BRANCH_DIR)/dpd_branch.lef
+}
+
+# ===========================================================================
+# Design, constraints and wires
+# ===========================================================================
+
+proc read_design {stage} {
+  global results block
+  if {$stage eq "synth"} {
+    read_verilog $results/synth.v
+    link_design $block
+  } else {
+    read_db $results/$stage.odb
+  }
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Clock wires are priced as routed on M5, whose resistance is under
+  # half the platform's clock figure
+  set_wire_rc -clock -layer M5
+  set_dont_use $::flow(dont_use)
+}

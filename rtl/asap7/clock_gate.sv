@@ -1,0 +1,19 @@
+// ---------------------------------------------------------------------------
+// clock_gate.sv : clock gate as one ASAP7 integrated gating cell
+// ---------------------------------------------------------------------------
+module clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  (* dont_touch = "true" *)
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

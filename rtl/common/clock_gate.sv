@@ -12,7 +12,7 @@ module clock_gate (
 
   always_latch begin
     if (!clk) begin
-      en_latched <= en | test_en;
+      en_latched = en | test_en;
     end
   end
 

@@ -1,0 +1,17 @@
+# ---------------------------------------------------------------------------
+# ports_orx.sdc : table write port of dpd_branch
+# ---------------------------------------------------------------------------
+
+set orx_inputs [get_ports {orx_srst tw_en tw_addr[*] tw_gain[*] tw_sens[*]}]
+
+# ==== Boundary budget ====
+if {$mode eq "shift"} {
+  set outside [at_mean_arrival scan_clk]
+  set budget  452.11
+} else {
+  set outside [at_mean_arrival orx_clk]
+  set budget  904.22
+}
+
+set_input_delay {*}$outside -max $budget $orx_inputs
+set_input_delay {*}$outside -min 0.00    $orx_inputs

@@ -1,0 +1,154 @@
+# ---------------------------------------------------------------------------
+# bayamo_dpd.toml : sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+
+include = "signoff/bayamo_dpd.limits.toml"
+design = "design.json"
+
+# Where the branch's layout and views stand
+[vars]
+branch = "build/dpd_branch"
+
+[files]
+synth = "build/bayamo_dpd/synth.v"
+def   = "build/bayamo_dpd/final.def"
+gds   = "build/bayamo_dpd/final.gds"
+
+# ==== Modes ====
+[[mode]]
+name = "func"
+sdc  = ["constraints/bayamo_dpd/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bayamo_dpd/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bayamo_dpd/capture.sdc"]
+
+# ==== Macros ====
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "dpd_branch"
+lef  = "$branch/dpd_branch.lef"
+gds  = "$branch/final.gds"
+lib  = { slow = "$branch/dpd_branch_SS.lib", typical = "$branch/dpd_branch_TT.lib", fast = "$branch/dpd_branch_FF.lib" }
+
+# ==== Power ====
+# The chip feeds the block from its M8 rows at a 20 um pitch, the first 10 um
+# above the die's lower edge. The feed points are the crossings of those rows
+# with the M7 straps of each net, which the grid puts at a 10.8 um pitch from
+# x = 3.358 um (VDD) and 2.270 um (VSS) on the 187.11 by 103.95 um die. They
+# follow that die and are redrawn with it.
+[power]
+sources.VDD = [
+  ["M7",   3.358, 10.0], ["M7",  14.158, 10.0], ["M7",  24.958, 10.0], ["M7",  35.758, 10.0], ["M7",  46.558, 10.0], ["M7",  57.358, 10.0],
+  ["M7",  68.158, 10.0], ["M7",  78.958, 10.0], ["M7",  89.758, 10.0], ["M7", 100.558, 10.0], ["M7", 111.358, 10.0], ["M7", 122.158, 10.0],
+  ["M7", 132.958, 10.0], ["M7", 143.758, 10.0], ["M7", 154.558, 10.0], ["M7", 165.358, 10.0], ["M7", 176.158, 10.0], ["M7",   3.358, 30.0],
+  ["M7",  14.158, 30.0], ["M7",  24.958, 30.0], ["M7",  35.758, 30.0], ["M7",  46.558, 30.0], ["M7",  57.358, 30.0], ["M7",  68.158, 30.0],
+  ["M7",  78.958, 30.0], ["M7",  89.758, 30.0], ["M7", 100.558, 30.0], ["M7", 111.358, 30.0], ["M7", 122.158, 30.0], ["M7", 132.958, 30.0],
+  ["M7", 143.758, 30.0], ["M7", 154.558, 30.0], ["M7", 165.358, 30.0], ["M7", 176.158, 30.0], ["M7",   3.358, 50.0], ["M7",  14.158, 50.0],
+  ["M7",  24.958, 50.0], ["M7",  35.758, 50.0], ["M7",  46.558, 50.0], ["M7",  57.358, 50.0], ["M7",  68.158, 50.0], ["M7",  78.958, 50.0],
+  ["M7",  89.758, 50.0], ["M7", 100.558, 50.0], ["M7", 111.358, 50.0], ["M7", 122.158, 50.0], ["M7", 132.958, 50.0], ["M7", 143.758, 50.0],
+  ["M7", 154.558, 50.0], ["M7", 165.358, 50.0], ["M7", 176.158, 50.0], ["M7",   3.358, 70.0], ["M7",  14.158, 70.0], ["M7",  24.958, 70.0],
+  ["M7",  35.758, 70.0], ["M7",  46.558, 70.0], ["M7",  57.358, 70.0], ["M7",  68.158, 70.0], ["M7",  78.958, 70.0], ["M7",  89.758, 70.0],
+  ["M7", 100.558, 70.0], ["M7", 111.358, 70.0], ["M7", 122.158, 70.0], ["M7", 132.958, 70.0], ["M7", 143.758, 70.0], ["M7", 154.558, 70.0],
+  ["M7", 165.358, 70.0], ["M7", 176.158, 70.0], ["M7",   3.358, 90.0], ["M7",  14.158, 90.0], ["M7",  24.958, 90.0], ["M7",  35.758, 90.0],
+  ["M7",  46.558, 90.0], ["M7",  57.358, 90.0], ["M7",  68.158, 90.0], ["M7",  78.958, 90.0], ["M7",  89.758, 90.0], ["M7", 100.558, 90.0],
+  ["M7", 111.358, 90.0], ["M7", 122.158, 90.0], ["M7", 132.958, 90.0], ["M7", 143.758, 90.0], ["M7", 154.558, 90.0], ["M7", 165.358, 90.0],
+  ["M7", 176.158, 90.0],
+]
+sources.VSS = [
+  ["M7",   2.270, 10.0], ["M7",  13.070, 10.0], ["M7",  23.870, 10.0], ["M7",  34.670, 10.0], ["M7",  45.470, 10.0], ["M7",  56.270, 10.0],
+  ["M7",  67.070, 10.0], ["M7",  77.870, 10.0], ["M7",  88.670, 10.0], ["M7",  99.470, 10.0], ["M7", 110.270, 10.0], ["M7", 121.070, 10.0],
+  ["M7", 131.870, 10.0], ["M7", 142.670, 10.0], ["M7", 153.470, 10.0], ["M7", 164.270, 10.0], ["M7", 175.070, 10.0], ["M7", 185.870, 10.0],
+  ["M7",   2.270, 30.0], ["M7",  13.070, 30.0], ["M7",  23.870, 30.0], ["M7",  34.670, 30.0], ["M7",  45.470, 30.0], ["M7",  56.270, 30.0],
+  ["M7",  67.070, 30.0], ["M7",  77.870, 30.0], ["M7",  88.670, 30.0], ["M7",  99.470, 30.0], ["M7", 110.270, 30.0], ["M7", 121.070, 30.0],
+  ["M7", 131.870, 30.0], ["M7", 142.670, 30.0], ["M7", 153.470, 30.0], ["M7", 164.270, 30.0], ["M7", 175.070, 30.0], ["M7", 185.870, 30.0],
+  ["M7",   2.270, 50.0], ["M7",  13.070, 50.0], ["M7",  23.870, 50.0], ["M7",  34.670, 50.0], ["M7",  45.470, 50.0], ["M7",  56.270, 50.0],
+  ["M7",  67.070, 50.0], ["M7",  77.870, 50.0], ["M7",  88.670, 50.0], ["M7",  99.470, 50.0], ["M7", 110.270, 50.0], ["M7", 121.070, 50.0],
+  ["M7", 131.870, 50.0], ["M7", 142.670, 50.0], ["M7", 153.470, 50.0], ["M7", 164.270, 50.0], ["M7", 175.070, 50.0], ["M7", 185.870, 50.0],
+  ["M7",   2.270, 70.0], ["M7",  13.070, 70.0], ["M7",  23.870, 70.0], ["M7",  34.670, 70.0], ["M7",  45.470, 70.0], ["M7",  56.270, 70.0],
+  ["M7",  67.070, 70.0], ["M7",  77.870, 70.0], ["M7",  88.670, 70.0], ["M7",  99.470, 70.0], ["M7", 110.270, 70.0], ["M7", 121.070, 70.0],
+  ["M7", 131.870, 70.0], ["M7", 142.670, 70.0], ["M7", 153.470, 70.0], ["M7", 164.270, 70.0], ["M7", 175.070, 70.0], ["M7", 185.870, 70.0],
+  ["M7",   2.270, 90.0], ["M7",  13.070, 90.0], ["M7",  23.870, 90.0], ["M7",  34.670, 90.0], ["M7",  45.470, 90.0], ["M7",  56.270, 90.0],
+  ["M7",  67.070, 90.0], ["M7",  77.870, 90.0], ["M7",  88.670, 90.0], ["M7",  99.470, 90.0], ["M7", 110.270, 90.0], ["M7", 121.070, 90.0],
+  ["M7", 131.870, 90.0], ["M7", 142.670, 90.0], ["M7", 153.470, 90.0], ["M7", 164.270, 90.0], ["M7", 175.070, 90.0], ["M7", 185.870, 90.0],
+]
+
+# ==== Scan ====
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains and lockup latches are stitched after placement, and the RTL ties the scan outputs low"
+
+# ==== Structure ====
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer is taken on hsel, htrans[1] and hready alone, so sequential and non-sequential transfers are served alike"
+
+# ==== Crossings ====
+[[crossing]]
+scheme = "reset"
+from   = ["tx_rst_n", "orx_rst_n", "hresetn"]
+reason = "each reset port is asserted asynchronously and released through the two-flop synchronizer of its domain, and the foreign domains see it through a flag synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en", "test_occ_en"]
+reason = "the chip's test controller holds them for a whole test and changes them only in the order of the mode table, and the clock controllers synchronize test_mode and scan_en before they steer a clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_send_tx.req", "u_regs.u_send_orx.req", "u_shadow_tx.ack", "u_shadow_orx.ack", "u_shadow_tx.loaded", "u_shadow_orx.loaded"]
+reason = "four-phase request and acknowledge of the shadow transfers, and the loaded levels that report each fast domain's readiness to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cmd_req", "u_engine.cmd_ack", "u_engine.engine_idle", "u_regs.win_req", "u_engine.u_window.win_ack"]
+reason = "four-phase handshakes of the commands and of the master-copy window between hclk and orx_clk, and the engine's idle level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_engine.cap_req", "u_tx_capture.cap_started", "u_tx_capture.cap_done", "u_engine.sw_req", "u_tx_front.sw_ack", "u_tx_front.active_bank", "u_tx_front.tables_valid"]
+reason = "capture and bank-switch handshakes between orx_clk and tx_clk, and the bank levels that the engine and the status register read"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_send_tx.q", "u_regs.u_send_orx.q"]
+reason = "the snapshot is held from the request until the acknowledge returns, and the shadow loads it only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cmd_code", "u_regs.win_addr", "u_regs.win_write", "u_regs.win_wdata"]
+reason = "the command code and the window access are held while their request is high, and the engine takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_engine.cmd_aborted", "u_engine.u_align.lag", "u_engine.u_window.win_rdata"]
+reason = "the outcome, the lag and the read word are held while the acknowledge is high, and the register block takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_engine.sw_bank", "u_tx_capture.theta_main_snap", "u_tx_capture.theta_peak_snap"]
+reason = "the requested bank is held with the switch request, and the thermal snapshots are held from the capture start, each taken on its synchronized handshake"

@@ -88,7 +88,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=trap",
+      "+test=thermal",
+      "+test=gainsum",
+      "+test=ahb",
+      "+test=reset_tx",
+      "+test=reset_orx",
+      "+test=reset_h",
+      "+test=occ"
     ]
   },
   "spec": "doc/specification.rst",
@@ -96,7 +104,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "dpd_branch"
   ],
   "platform": "asap7",
   "flow": {

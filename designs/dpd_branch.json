@@ -13,12 +13,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "tx_clk", "period_ns": 0.90422, "target_ns": 0.90422},
-    {"port": "orx_clk", "period_ns": 1.80844, "target_ns": 1.80844}
+    {
+      "port": "tx_clk",
+      "period_ns": 0.90422,
+      "target_ns": 0.90422
+    },
+    {
+      "port": "orx_clk",
+      "period_ns": 1.80844,
+      "target_ns": 1.80844
+    }
   ],
-  "reset": {"port": "tx_srst", "active": "high", "sync": true},
+  "reset": {
+    "port": "tx_srst",
+    "active": "high",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "orx_srst", "active": "high", "sync": true}
+    {
+      "port": "orx_srst",
+      "active": "high",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "bayamo_tb",
@@ -31,37 +47,54 @@
       "rtl/common/clock_mux.sv",
       "rtl/mem/sram_256x64_wrap.sv",
       "rtl/mem/sram_128x64_wrap.sv",
-      "rtl/top/occ.sv",
-      "rtl/top/hclk_root.sv",
-      "rtl/top/tx_front.sv",
-      "rtl/top/tx_capture.sv",
-      "rtl/top/ahb_regs.sv",
-      "rtl/engine/adapt_engine.sv",
-      "rtl/top/shadow_send.sv",
-      "rtl/engine/env_unit.sv",
       "rtl/engine/mul_split.sv",
-      "rtl/engine/obs_capture.sv",
+      "rtl/engine/env_unit.sv",
       "rtl/engine/obs_scale.sv",
+      "rtl/engine/obs_capture.sv",
       "rtl/engine/sample_fetch.sv",
       "rtl/engine/align_unit.sv",
       "rtl/engine/update_unit.sv",
       "rtl/engine/publish_unit.sv",
       "rtl/engine/window_port.sv",
+      "rtl/engine/adapt_engine.sv",
+      "rtl/top/occ.sv",
+      "rtl/top/hclk_root.sv",
+      "rtl/top/tx_front.sv",
+      "rtl/top/tx_capture.sv",
+      "rtl/top/shadow_send.sv",
+      "rtl/top/ahb_regs.sv",
       "rtl/top/bayamo_dpd.sv",
       "tb/bayamo_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_branch_main",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dpd_branch/config.tcl", "sdc": ["constraints/dpd_branch/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dpd_branch/config.tcl",
+    "sdc": [
+      "constraints/dpd_branch/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -96,6 +96,9 @@ hsize other than 2, unaligned, or an address outside the map    ERROR
 =============================================================  ===============================
 
 ERROR takes two cycles: hreadyout low with hresp high, then both high.
+hreadyout is low while the hclk logic is in reset, which lasts four hclk
+cycles after hresetn rises (specification, section 5.1), so a transfer
+presented in those cycles waits until the block can take it.
 Writes to read-only fields are ignored. Reserved bits read as zero.
 
 3.2 Order of requests
@@ -171,7 +174,7 @@ Bit    Field         Access  Reset  Meaning
 4      ORX_READY     RO      .      orx_clk logic ready
 5      ACTIVE_BANK   RO      .      Datapath bank in use, synchronized
 6      TABLES_VALID  RO      .      The datapath uses its tables
-7      APPLYING      RO      0      A shadow transfer runs
+7      APPLYING      RO      1      A shadow transfer runs or waits
 11:8   LAG           RO      0      Lag of the last alignment
 =====  ============  ======  =====  ====================================================
 

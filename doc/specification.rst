@@ -485,7 +485,9 @@ For each lag L from 0 to 15 the unit sums the absolute differences
     SAD(L) = sum over n = 0 to 239 of |env8(x[n]) - env8(z[n + L])|
 
 with 16 parallel accumulators, and takes the lag with the smallest sum, the
-lowest one on a tie. A sum of differences does not favour a longer lag when
+lowest one on a tie. The crossing of the capture start into orx_clk can
+move the observation capture by one beat, so the chosen lag can differ by
+two between runs while the aligned pairs, and so the update, stay the same. A sum of differences does not favour a longer lag when
 the envelope rises through the capture, as a sum of products would.
 
 8.4 Update

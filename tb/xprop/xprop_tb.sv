@@ -194,8 +194,8 @@ module xprop_tb;
     end
   endfunction
 
-  int tx_cycle = 0;
-  int h_cycle = 0;
+  int tx_cycle;
+  int h_cycle;
 
   // A start from X leaves some control outputs unknown at the first
   // falling edge. Where none is, the simulator has set the registers, and

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# ci.sh : the project's test command, run by CI on every landing
+# ---------------------------------------------------------------------------
+set -euo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "    passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "    FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+verdict() {
+  local log=$1
+  local want=$2
+  tail -1 "$log" | grep -E "$want"
+}
+
+# Model and unit benches
+step model_selftest python3 model/test_model.py
+step unit_benches bash tb/run_unit.sh
+
+# Sign-off's function checks on the RTL, with mutants at the top
+step signoff_top_function signoff run signoff/bayamo_dpd.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+step signoff_branch_function signoff run signoff/dpd_branch.toml --only lock,design,bench --out build/ci/signoff_branch_function
+
+# dpd_branch through placement, its checks and its equivalence to the RTL
+step branch_place make ci-place
+step branch_checks make ci-checks
+step branch_equivalence make equiv-branch
+
+# Early sign-off of both levels' constraints on their placed databases
+step branch_early signoff run signoff/dpd_branch.toml --early build/dpd_branch/place.def --out build/ci/branch_early
+step top_place make place-top check-top
+step top_early signoff run signoff/bayamo_dpd.toml --early build/bayamo_dpd/place.def --out build/ci/top_early
+
+# Four-state reset simulation
+step xprop_reset bash scripts/xprop_reset.sh
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# scan_flush.sh : gate-level flush of every scan chain of a level
+# ---------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+if [ $# -ne 3 ]; then
+  echo "usage: bash scripts/scan_flush.sh LEVEL NETLIST CHAINS" >&2
+  exit 2
+fi
+level=$1
+netlist=$2
+chains=$3
+out=${FLUSH_DIR:-build/flush/$level}
+for file in "$netlist" "$chains"; do
+  if [ ! -f "$file" ]; then
+    echo "scan_flush: no $file" >&2
+    exit 2
+  fi
+done
+kit=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/verilog/stdcell
+start=$SECONDS
+
+# Inputs are copied first, so that a flow run in the meantime cannot
+# mix two layouts
+rm -rf "$out/in"
+mkdir -p "$out/in"
+cp "$netlist" "$out/in/$level.v"
+cp "$chains" "$out/in/scan_chains.txt"
+
+# A top's hardened branch comes from BRANCH_NETLIST
+blocks=()
+if grep -q '^ *dpd_branch ' "$netlist"; then
+  cp "${BRANCH_NETLIST:-build/dpd_branch/final.v}" "$out/in/dpd_branch.v" || exit 2
+  blocks+=(--block "$out/in/dpd_branch.v")
+fi
+
+# Cell models and the level's part of the testbench
+python3 tb/scan/cell_models.py --kit "$kit" --out "$out/cells.v" > "$out/bench.log" || exit 1
+python3 tb/scan/flush_bench.py --netlist "$out/in/$level.v" "${blocks[@]}" \
+  --chains "$out/in/scan_chains.txt" --out "$out/flush_level.svh" >> "$out/bench.log" || {
+  cat "$out/bench.log"
+  exit 1
+}
+
+{
+  echo "$out/cells.v"
+  ls models/*.sv
+  ls "$out"/in/*.v
+  echo "+incdir+$out"
+  echo tb/scan/flush_tb.sv
+} > "$out/files.f"
+
+# Run
+bash tools/sim.sh "$out/files.f" flush_tb > "$out/sim.log" 2>&1
+status=$?
+
+# Verdict
+grep -E '^(FILE|COVER)' "$out/bench.log"
+grep -E '^(PASS|FAIL) |^       first' "$out/sim.log"
+passed=$(grep -c '^PASS ' "$out/sim.log")
+failed=$(grep -c '^FAIL ' "$out/sim.log")
+if ! grep -q '^flush_tb: ' "$out/sim.log"; then
+  echo "FAIL the simulation ended without a verdict (exit $status), see $out/sim.log"
+  tail -5 "$out/sim.log"
+  failed=$((failed + 1))
+fi
+
+# Every scan flop of the netlist must sit on exactly one chain
+if grep -q '^COVER .* 0 on no chain, 0 listed cells not in the netlist, 0 listed twice' "$out/bench.log"; then
+  echo "PASS every scan flop is on one chain"
+  passed=$((passed + 1))
+else
+  echo "FAIL scan flops and chain file disagree"
+  failed=$((failed + 1))
+fi
+
+echo "$level flushed in $((SECONDS - start)) s, log in $out/sim.log"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

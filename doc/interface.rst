@@ -114,8 +114,13 @@ Requests that can meet on one address or resource are resolved as follows.
   can't be lost between the engine's read and write-back of a word.
 * A shadow transfer carries the configuration as it stood when the transfer
   started. APPLY during a transfer starts a second one when the first ends.
-* A shadow transfer starts only while BUSY is clear. APPLY during a command
-  takes effect when the command ends, so a command always runs with one set.
+* A shadow transfer that APPLY starts waits until BUSY is clear, so APPLY
+  during a command takes effect when the command ends and a command always
+  runs with one set. The automatic reload after a tx_clk or orx_clk reset
+  starts at once.
+* A tx_clk reset that the engine sees during a command ends it with ABORTED.
+  A reset that ends before the command reaches orx_clk delays the command's
+  capture until TX_READY returns, and the command then completes.
 * A bank switch is taken at a group boundary, and a capture start at a
   counter match. Neither waits for the other.
 * Writing 1 to STATUS.DONE or STATUS.ABORTED in the cycle in which a

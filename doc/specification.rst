@@ -405,8 +405,10 @@ It starts when software writes APPLY, after an hclk reset, and, without
 software, whenever a fast domain reports that it is not loaded, which it does
 after each of its resets. The register block takes a snapshot of the
 configuration when a transfer starts and holds it until the transfer ends,
-so the shadows always receive one consistent set. A transfer starts only
-while no command is busy, so a command runs with one set.
+so the shadows always receive one consistent set. A transfer that APPLY
+starts waits until no command is busy, so a command runs with one set. A
+reload after a domain's reset starts at once, because a command that reached
+the engine just after that reset waits for the domain to be ready.
 
 7.3 Commands and busy
 ---------------------

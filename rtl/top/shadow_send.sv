@@ -35,7 +35,9 @@ module shadow_send #(
   logic running;
   logic start;
 
-  assign start   = ~running & (apply_pending | ~loaded) & enable & ~ack;
+  // A reload after the domain's own reset goes at once, even during a
+  // command, which may be waiting for that domain to become ready
+  assign start   = ~running & ((apply_pending & enable) | ~loaded) & ~ack;
   assign pending = running | apply_pending | ~loaded;
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@
 import argparse
 import math
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -29,9 +29,14 @@ WINDOW_READBACK = 44000
 # The observation capture is expected to count beats from beat s0 / 2 + 7
 # (cap_started rises with word 0 at stage 7 and passes two orx_clk flops
 # and an edge detector). Each beat earlier or later moves LAG by 2, so the
-# alignment is checked for starts 3 beats either side.
+# alignment is checked for starts up to 3 beats either side whose lag lies
+# in 0 to 15, and always for one beat either side.
 CAPTURE_SYNC_BEATS = 7
 SYNC_SPREAD = 3
+
+# OBS_OFFSET of each workload adaptation. Each change moves the true lag by
+# 4 samples, so sums kept from the previous alignment would pick another lag.
+WORKLOAD_OFFSETS = (7, 5, 9)
 
 
 class CaseError(Exception):
@@ -197,7 +202,9 @@ def closed_loop(cfg, masters, trace, o_i, o_q, start, delay):
     for spread in range(-SYNC_SPREAD, SYNC_SPREAD + 1):
         beat = start // 2 + CAPTURE_SYNC_BEATS + spread + cfg.obs_offset
         true_lag = start + delay - 2 * beat
-        check(0 <= true_lag < bm.LAGS, f"true lag {true_lag} outside 0 to 15")
+        if not 0 <= true_lag < bm.LAGS:
+            check(abs(spread) > 1, f"true lag {true_lag} outside 0 to 15")
+            continue
         obs_i, obs_q = bm.observation_capture(o_i, o_q, beat)
         result = bm.adapt(masters, capture, obs_i, obs_q, cfg)
         ranked = sorted(result.sums)
@@ -291,12 +298,41 @@ def workload_traffic(rng, length):
     return Stream(valid, data)
 
 
+def two_level_segment(stream, start, env_shift):
+    """Random samples whose env8 is 0 or 2, around a capture from start."""
+    rng = Random(0xBA7A_0005)
+    levels = (tone_point(300, env_shift), tone_point(2560, env_shift))
+    first, last = start - 64, start + bm.CAPTURE_SAMPLES + 64
+    pick = rng.integers(last - first, 0, 2)
+    turn = rng.integers(last - first, 0, 4)
+    i, q = [], []
+    for level, quarter in zip(pick.tolist(), turn.tolist()):
+        a, b = levels[level]
+        a, b = ((a, b), (-b, a), (-a, -b), (b, -a))[quarter]
+        i.append(a)
+        q.append(b)
+    stream.valid[first:last] = True
+    stream.data[first:last] = bm.join_samples(i, q)
+
+
+def envelope_values(capture, o_i, o_q, start, cfg):
+    """env8 values of a transmit capture and of every observation sample that
+    any lag and any checked observation start compares with it."""
+    beat = start // 2 + CAPTURE_SYNC_BEATS + cfg.obs_offset
+    first = 2 * (beat - SYNC_SPREAD)
+    last = 2 * (beat + SYNC_SPREAD) + bm.CAPTURE_SAMPLES
+    z_i, z_q = bm.scale_observation(o_i[first:last].tolist(), o_q[first:last].tolist(), cfg)
+    x_env = {bm.envelope8(i, q, cfg.env_shift) for i, q in zip(capture.x_i, capture.x_q)}
+    z_env = {bm.envelope8(i, q, cfg.env_shift) for i, q in zip(z_i, z_q)}
+    return x_env, z_env
+
+
 def case_workload(directory, readback=WINDOW_READBACK):
     rng = Random(0xBA7A_0001)
     amplifier = Doherty()
     gobs_i, gobs_q = amplifier.observation_gain()
     cfg = bm.Config(
-        dpd_en=1, env_shift=12, cap_start=416, obs_offset=7,
+        dpd_en=1, env_shift=12, cap_start=416, obs_offset=WORKLOAD_OFFSETS[0],
         gobs_i=gobs_i, gobs_q=gobs_q, mu_shift=8,
         main=bm.BranchConfig(alpha_c=0x2000, alpha_e=0x200, c1=48, c2=96, eth=0x8000, depth=8, beta=0x2000),
         peak=bm.BranchConfig(alpha_c=0x3000, alpha_e=0x100, c1=32, c2=160, eth=0x10000, depth=9, beta=0x1800),
@@ -311,6 +347,11 @@ def case_workload(directory, readback=WINDOW_READBACK):
     length += length % 2
 
     stream = workload_traffic(rng, length)
+
+    # The last alignment sees only env8 values 0 and 2, so its lag rests on
+    # bit 1 of the envelopes alone
+    two_level_segment(stream, bm.capture_start(requests[-1], cfg.cap_start), cfg.env_shift)
+
     tables = (smooth_table(ONE // 12, ONE // 40, ONE // 5, ONE // 8, ONE // 16),
               smooth_table(ONE // 7, -ONE // 30, ONE // 4, ONE // 6, ONE // 10))
     masters = masters_from_tables(tables, rng)
@@ -323,11 +364,23 @@ def case_workload(directory, readback=WINDOW_READBACK):
     events = ["# adapt requests (tx sample index) and the expected LAG"]
     summary = []
     current = masters
+    kept = [0] * bm.LAGS
     for k, request in enumerate(requests):
+        step_cfg = replace(cfg, obs_offset=WORKLOAD_OFFSETS[k])
+        if k > 0 and step_cfg.obs_offset != WORKLOAD_OFFSETS[k - 1]:
+            events += [f"# OBS_OFFSET {step_cfg.obs_offset} from adaptation {k} on",
+                       f"W {bm.REG_OBS_OFFSET:04X} {step_cfg.obs_offset:08X}",
+                       f"W {bm.REG_APPLY:04X} 00000001", "S"]
         outputs = tuple(bm.branch_outputs(trace, b, sets, select) for b in range(2))
         o_i, o_q = amplifier.observe(*amplifier_inputs(outputs, length))
         start = bm.capture_start(request, cfg.cap_start)
-        result, lags = closed_loop(cfg, current, trace, o_i, o_q, start, delay)
+        result, lags = closed_loop(step_cfg, current, trace, o_i, o_q, start, delay)
+
+        # 16-bit sums that were not cleared would carry every earlier alignment
+        kept = [(a + b) & 0xFFFF for a, b in zip(kept, result.sums)]
+        if k > 0:
+            check(bm.choose_lag(kept) != result.lag,
+                  f"adaptation {k}: sums kept from earlier alignments still give LAG {result.lag}")
         for b in range(2):
             check(not np.array_equal(result.tables[b], sets[-1][b]), "update left a table unchanged")
         sets.append(result.tables)
@@ -341,9 +394,10 @@ def case_workload(directory, readback=WINDOW_READBACK):
         previous[low:] = k + 1
         previous[low:high] = k
         events += [f"C {request}", f"L {result.lag}"]
-        events.append(f"# capture from sample {start}, LAG {min(lags)} to {max(lags)} for observation "
-                      f"starts {SYNC_SPREAD} beats either side")
-        summary.append((request, start, start - request, result.lag))
+        events.append(f"# capture from sample {start}, LAG {min(lags)} to {max(lags)} over the "
+                      f"observation starts checked")
+        ranked = sorted(result.sums)
+        summary.append((request, start, start - request, result.lag, bm.choose_lag(kept), ranked[0], ranked[1]))
 
     expected = expected_outputs(trace, sets, select, previous, stride=5)
     o_i, o_q = amplifier.observe(*amplifier_inputs(expected.now, length))
@@ -352,17 +406,24 @@ def case_workload(directory, readback=WINDOW_READBACK):
     current = masters
     for k, request in enumerate(requests):
         start = bm.capture_start(request, cfg.cap_start)
-        result, _ = closed_loop(cfg, current, trace, o_i, o_q, start, delay)
+        step_cfg = replace(cfg, obs_offset=WORKLOAD_OFFSETS[k])
+        result, _ = closed_loop(step_cfg, current, trace, o_i, o_q, start, delay)
         check(np.array_equal(result.masters, adapted[k]), "observation changed under an earlier adaptation")
         current = result.masters
 
+    x_env, z_env = envelope_values(bm.transmit_capture(trace, start), o_i, o_q, start, step_cfg)
+    check(x_env == {0, 2} and z_env == {0, 2},
+          f"last alignment sees env8 values {sorted(x_env)} and {sorted(z_env)}, not only 0 and 2")
+
     check(summary[1][2] > bm.COUNTER_PERIOD - 8, "second capture does not wait nearly a full period")
     purpose = ("Sustained traffic with three adaptations against a Doherty observation; "
-               "the second request waits nearly a full counter period.")
+               "the second request waits nearly a full counter period, OBS_OFFSET changes "
+               "before the second and third, and the third aligns on env8 values 0 and 2.")
     write_case("workload", directory, purpose, cfg, masters, stream, expected,
                observation=(o_i, o_q), events=events, adapted=adapted)
     lines = [f"workload: {length} samples, requests " + ", ".join(
-        f"{r} (s0 {s}, wait {w}, LAG {g})" for r, s, w, g in summary)]
+        f"{r} (s0 {s}, wait {w}, LAG {g}, {c} with kept sums, SAD {a} against {b})"
+        for r, s, w, g, c, a, b in summary)]
     return lines
 
 

@@ -38,7 +38,7 @@ step model_selftest python3 model/test_model.py
 step unit_benches bash tb/run_unit.sh
 
 # Sign-off's function checks on the RTL, with mutants at the top
-step signoff_top_function signoff run signoff/bayamo_dpd.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+step signoff_top_function signoff run signoff/bayamo_dpd.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 step signoff_branch_function signoff run signoff/dpd_branch.toml --only lock,design,bench --out build/ci/signoff_branch_function
 
 # dpd_branch through placement, its checks and its equivalence to the RTL

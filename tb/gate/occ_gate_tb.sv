@@ -172,9 +172,7 @@ module occ_gate_tb;
 
   string   out_name [3] = '{"u_occ_tx", "u_occ_orx", "u_hclk_root"};
   bit      watching = 1'b0;
-  bit      expect_short = 1'b0;
   int      short_phases = 0;
-  int      unexpected_short = 0;
   int      errors = 0;
 
   // Port-to-output delay of each path, [output][own clock or scan_clk][level],
@@ -266,7 +264,9 @@ module occ_gate_tb;
     if (level !== 1'b0 && level !== 1'b1) begin
       if (watching) begin
         errors++;
-        $display("FAIL %s: unknown level at %0.3f ns (%s)", out_name[out], now, step_name);
+        if (errors <= 8) begin
+          $display("ERROR %s: unknown level at %0.3f ns (%s)", out_name[out], now, step_name);
+        end
       end
       last_level[out] = level;
       edge_source[out] = -1;
@@ -278,7 +278,7 @@ module occ_gate_tb;
     if (watching && cause < 0) begin
       errors++;
       if (errors <= 8) begin
-        $display("FAIL %s: %s edge at %0.3f ns with no clock edge behind it (%s)",
+        $display("ERROR %s: %s edge at %0.3f ns with no clock edge behind it (%s)",
                  out_name[out], level ? "rising" : "falling", now, step_name);
       end
     end
@@ -298,13 +298,10 @@ module occ_gate_tb;
       end
       if (width < 0.45 * period[carried]) begin
         short_phases++;
-        if (!expect_short) begin
-          unexpected_short++;
-          if (unexpected_short <= 8) begin
-            $display("FAIL %s: %s phase of %0.3f ns at %0.3f ns, %0.1f%% of %s (%s)",
-                     out_name[out], level ? "low" : "high", width, now, share,
-                     clock_name[carried], step_name);
-          end
+        if (short_phases <= 8) begin
+          $display("ERROR %s: %s phase of %0.3f ns at %0.3f ns, %0.1f%% of %s (%s)",
+                   out_name[out], level ? "low" : "high", width, now, share,
+                   clock_name[carried], step_name);
         end
       end
     end
@@ -333,21 +330,21 @@ module occ_gate_tb;
     if (got != want) begin
       errors++;
       if (errors <= 8) begin
-        $display("FAIL %s: %0d, expected %0d at %0.3f ns (%s)", what, got, want, $realtime, step_name);
+        $display("ERROR %s: %0d, expected %0d at %0.3f ns (%s)", what, got, want, $realtime, step_name);
       end
     end
   endfunction
 
   task automatic close_check(string name);
-    if (errors == 0 && unexpected_short == 0) begin
+    if (errors == 0 && short_phases == 0) begin
       passed++;
       $display("PASS %s", name);
     end else begin
       failed++;
-      $display("FAIL %s (%0d errors, %0d short phases)", name, errors, unexpected_short);
+      $display("FAIL %s (%0d errors, %0d short phases)", name, errors, short_phases);
     end
     errors = 0;
-    unexpected_short = 0;
+    short_phases = 0;
   endtask
 
   function automatic void report_phases();
@@ -454,7 +451,7 @@ module occ_gate_tb;
       if (enable[o] && rises[o] == 2) begin
         if (rise_gap[o] < period[o] - 1ps || rise_gap[o] > period[o] + 1ps) begin
           errors++;
-          $display("FAIL %s: capture pulses %0.3f ns apart, expected %0.3f ns (%s)",
+          $display("ERROR %s: capture pulses %0.3f ns apart, expected %0.3f ns (%s)",
                    out_name[o], rise_gap[o], period[o], step_name);
         end
       end
@@ -530,7 +527,7 @@ module occ_gate_tb;
       for (int p = 0; p < 2; p++) begin
         if (!path_known[o][p][0] || !path_known[o][p][1]) begin
           errors++;
-          $display("FAIL %s: no delay measured from %s", out_name[o], p ? "scan_clk" : clock_name[o]);
+          $display("ERROR %s: no delay measured from %s", out_name[o], p ? "scan_clk" : clock_name[o]);
         end
       end
     end
@@ -546,7 +543,7 @@ module occ_gate_tb;
     string fault;
 
     if (!$value$plusargs("rounds=%d", rounds)) begin
-      rounds = 20;
+      rounds = 60;
     end
     if (!$value$plusargs("fault=%s", fault)) begin
       fault = "";

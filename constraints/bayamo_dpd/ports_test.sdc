@@ -26,12 +26,15 @@ set_output_delay {*}$outside -max $budget $scan_outputs
 set_output_delay {*}$outside -min 0.00    $scan_outputs
 
 if {$mode eq "capture"} {
-  # With scan_en low the at-speed flops load their functional inputs, so the
-  # scan inputs that reach them through SI carry nothing in capture.
-  set_false_path -from $scan_inputs -to [get_clocks {tx_clk_occ orx_clk_occ}]
-  # The chain outputs are observed only in shift, so the at-speed pulses
-  # that change them in capture are not timed to the tester.
-  set_false_path -from [get_clocks {tx_clk_occ orx_clk_occ}] -to $scan_outputs
+  # With scan_en low the at-speed flops load their functional inputs, and
+  # the tester holds the scan inputs through a capture, so the paths from
+  # them to the pulsed trees are bounded by one scan_clk period and not cut.
+  set_max_delay 10000.00 -ignore_clock_latency -from $scan_inputs -to [get_clocks {tx_clk_occ orx_clk_occ}]
+  set_false_path -hold -from $scan_inputs -to [get_clocks {tx_clk_occ orx_clk_occ}]
+  # The chain outputs are observed only in shift, one scan_clk period after
+  # the capture pulses at the earliest.
+  set_max_delay 10000.00 -ignore_clock_latency -from [get_clocks {tx_clk_occ orx_clk_occ}] -to $scan_outputs
+  set_false_path -hold -from [get_clocks {tx_clk_occ orx_clk_occ}] -to $scan_outputs
 }
 
 # ==== Capture pulse enables ====

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# Makefile : synthesis, floorplan and placement of both levels
+# Makefile : both levels from the RTL to routed GDS and views
 # ---------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -29,7 +29,8 @@ SDC_bayamo_dpd        ?= constraints/bayamo_dpd/func.sdc
 # The top is built with the branch as a black box, placed from its views
 SYNTH_ARGS_bayamo_dpd := blackbox=dpd_branch
 PNR_ENV_bayamo_dpd    := BRANCH_DIR=$(B)/dpd_branch
-FLOORPLAN_IN_bayamo_dpd := $(B)/dpd_branch/abstract.stamp
+FLOORPLAN_IN_bayamo_dpd := $(B)/dpd_branch/views.stamp
+GDS_BLOCKS_bayamo_dpd := $(B)/dpd_branch/final.gds
 
 # A mode's file sources the others of its folder
 sdc_set = $(sort $(wildcard $(dir $(SDC_$(1)))*.sdc))
@@ -37,7 +38,7 @@ sdc_set = $(sort $(wildcard $(dir $(SDC_$(1)))*.sdc))
 COMMON_TCL    := flow/common/setup.tcl flow/common/procs.tcl flow/common/report.tcl
 FLOORPLAN_TCL  = flow/common/floorplan.tcl flow/common/pdn.tcl flow/common/scan_swap.tcl \
                  flow/$(1)/config.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
-PLACE_TCL      = flow/common/place.tcl flow/$(1)/config.tcl
+PLACE_TCL      = flow/common/place.tcl flow/common/scan_stitch.tcl flow/$(1)/config.tcl
 
 # ===========================================================================
 # Stamps
@@ -53,6 +54,10 @@ endef
 
 pnr_env = BLOCK=$(1) RESULTS=$(B)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' \
           SDC_FILE=$(SDC_$(1)) $(PNR_ENV_$(1))
+
+# A stage's wall time and peak memory go to STAGE.time beside its log
+run_stage = $(call pnr_env,$(1)) /usr/bin/time -f '%e s, %M kB' -o $(B)/$(1)/$(2).time \
+            $(PNR_RUN) flow/common/$(3).tcl > $(B)/$(1)/$(2).log 2>&1
 
 .PHONY: FORCE
 .SECONDARY:
@@ -72,7 +77,7 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 	  > $(@D)/synth.log 2>&1
 
 # ===========================================================================
-# Floorplan, placement and views
+# Floorplan and placement
 # ===========================================================================
 
 $(B)/bayamo_dpd/floorplan.stamp: $(B)/dpd_branch/dpd_branch.lef
@@ -82,29 +87,126 @@ $(B)/%/floorplan.stamp: $(B)/%/synth.v FORCE
 	  $(FLOORPLAN_IN_$*),$(VTS))
 
 $(B)/%/floorplan.odb: $(B)/%/floorplan.stamp
-	$(call pnr_env,$*) $(PNR_RUN) flow/common/floorplan.tcl > $(@D)/floorplan.log 2>&1
+	$(call run_stage,$*,floorplan,floorplan)
 
 $(B)/%/place.stamp: $(B)/%/floorplan.odb FORCE
 	$(call stamp,$(B)/$*/floorplan.stamp $(COMMON_TCL) $(call PLACE_TCL,$*) $(call sdc_set,$*),$(VTS))
 
 $(B)/%/place.odb: $(B)/%/place.stamp
-	$(call pnr_env,$*) $(PNR_RUN) flow/common/place.tcl > $(@D)/place.log 2>&1
+	$(call run_stage,$*,place,place)
+
+# ===========================================================================
+# Clock tree, routing, last repairs and the final database
+# ===========================================================================
+
+# Each stage reads the database of the one before and writes its own
+stage_tcl = flow/common/$(2).tcl flow/$(1)/config.tcl
+
+$(B)/%/cts.stamp: $(B)/%/place.odb FORCE
+	$(call stamp,$(B)/$*/place.stamp $(COMMON_TCL) $(call stage_tcl,$*,cts) $(call sdc_set,$*),$(VTS))
+
+$(B)/%/cts.odb: $(B)/%/cts.stamp
+	$(call run_stage,$*,cts,cts)
+
+$(B)/%/route.stamp: $(B)/%/cts.odb FORCE
+	$(call stamp,$(B)/$*/cts.stamp $(COMMON_TCL) $(call stage_tcl,$*,route) $(call sdc_set,$*),$(VTS))
+
+$(B)/%/route.odb: $(B)/%/route.stamp
+	$(call run_stage,$*,route,route)
+
+$(B)/%/eco.stamp: $(B)/%/route.odb FORCE
+	$(call stamp,$(B)/$*/route.stamp $(COMMON_TCL) $(call stage_tcl,$*,eco) $(call sdc_set,$*),$(VTS))
+
+# One session a mode on the database of the one before, func last
+ECO_MODES := shift capture func
+
+$(B)/%/eco.odb: $(B)/%/eco.stamp
+	from=route; for mode in $(ECO_MODES); do \
+	  $(call pnr_env,$*) SDC_FILE=$(dir $(SDC_$*))$$mode.sdc ECO_MODE=$$mode ECO_FROM=$$from \
+	    /usr/bin/time -f '%e s, %M kB' -o $(@D)/eco_$$mode.time \
+	    $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco_$$mode.log 2>&1 || exit 1; \
+	  from=eco_$$mode; \
+	done
+	cp $(@D)/eco_func.odb $@
+
+$(B)/%/final.stamp: $(B)/%/eco.odb FORCE
+	$(call stamp,$(B)/$*/eco.stamp $(COMMON_TCL) $(call stage_tcl,$*,finish) $(call sdc_set,$*),$(VTS))
+
+$(B)/%/final.odb: $(B)/%/final.stamp
+	$(call run_stage,$*,final,finish)
+
+# ===========================================================================
+# GDS
+# ===========================================================================
+
+# The DEF is streamed with the cells' own layouts, and each hardened block
+# with its own GDS. The memories have no layout and stay empty.
+vt_tags    = $(patsubst %VT,%,$(VTS))
+CELL_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+             $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS   = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+LEFS_bayamo_dpd := $(B)/dpd_branch/dpd_branch.lef
+
+$(B)/%/final.gds: $(B)/%/final.odb flow/common/gds.py
+	/usr/bin/time -f '%e s, %M kB' -o $(@D)/gds.time \
+	  klayout -zz -r flow/common/gds.py -rd routed=$(@D)/final.def -rd out=$@ -rd top=$* \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(LEFS_$*)" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$(GDS_BLOCKS_$*)" -rd allow_empty='fake.*' \
+	  > $(@D)/gds.log 2>&1
+
+$(B)/bayamo_dpd/final.gds: $(B)/dpd_branch/final.gds
+
+# ===========================================================================
+# Views of the routed branch
+# ===========================================================================
 
 # One session a corner, so that each view carries its own corner's delays
-$(B)/dpd_branch/abstract.stamp: $(B)/dpd_branch/place.odb FORCE
-	$(call stamp,$(B)/dpd_branch/place.stamp $(COMMON_TCL) flow/common/abstract.tcl \
+$(B)/dpd_branch/views.stamp: $(B)/dpd_branch/final.odb FORCE
+	$(call stamp,$(B)/dpd_branch/final.stamp $(COMMON_TCL) flow/common/views.tcl \
 	  $(call sdc_set,dpd_branch),$(VTS))
 
-$(B)/dpd_branch/dpd_branch.lef: $(B)/dpd_branch/abstract.stamp
-	CORNER=SS $(call pnr_env,dpd_branch) $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_SS.log 2>&1
-	CORNER=FF $(call pnr_env,dpd_branch) $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_FF.log 2>&1
+$(B)/dpd_branch/dpd_branch.lef: $(B)/dpd_branch/views.stamp
+	for corner in SS TT FF; do \
+	  CORNERS=$$corner $(call pnr_env,dpd_branch) /usr/bin/time -f '%e s, %M kB' -o $(@D)/views_$$corner.time \
+	    $(PNR_RUN) flow/common/views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# ===========================================================================
+# Clock and scan measurements
+# ===========================================================================
+
+# Each report ends on its verdict, which is printed; a failing one does not
+# stop make, so that every report is written
+MODES := func shift capture
+
+$(B)/%/clocks.rpt: $(B)/%/final.odb scripts/clock_report.tcl scripts/clock_summary.py
+	for mode in $(MODES); do for corner in SS FF; do \
+	  CORNERS=$$corner MODE=$$mode $(call pnr_env,$*) SDC_FILE=$(dir $(SDC_$*))$$mode.sdc \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(@D)/clocks_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	-python3 scripts/clock_summary.py --results $(@D) --block $* > $@
+	@echo "$*: $$(grep -c FAIL $@) clock figures failing"
+
+# The top adds each branch's own tree to its clock pins
+$(B)/bayamo_dpd/clocks.rpt: $(B)/dpd_branch/clocks.rpt
+
+$(B)/%/chains.rpt: $(B)/%/final.odb scripts/check_chains.py
+	-python3 scripts/check_chains.py --results $(@D) --block $* > $@
+	@tail -1 $@
+
+$(B)/%/vt_share.rpt: $(B)/%/final.odb scripts/vt_share.py
+	-python3 scripts/vt_share.py --results $(@D) > $@
+	@tail -1 $@
 
 # ===========================================================================
 # Targets
 # ===========================================================================
 
 .PHONY: synth-branch synth-top floorplan-branch floorplan-top place-branch place-top \
-        abstract-branch check-branch check-top ci-place pictures versions
+        cts-branch cts-top route-branch route-top final-branch final-top gds-branch gds-top \
+        views-branch clocks-branch clocks-top chains-branch chains-top measure-branch measure-top \
+        check-branch check-top ci-place pictures versions
 
 synth-branch:     $(B)/dpd_branch/synth.v
 synth-top:        $(B)/bayamo_dpd/synth.v
@@ -112,7 +214,23 @@ floorplan-branch: $(B)/dpd_branch/floorplan.odb
 floorplan-top:    $(B)/bayamo_dpd/floorplan.odb
 place-branch:     $(B)/dpd_branch/place.odb
 place-top:        $(B)/bayamo_dpd/place.odb
-abstract-branch:  $(B)/dpd_branch/dpd_branch.lef
+cts-branch:       $(B)/dpd_branch/cts.odb
+cts-top:          $(B)/bayamo_dpd/cts.odb
+route-branch:     $(B)/dpd_branch/route.odb
+route-top:        $(B)/bayamo_dpd/route.odb
+final-branch:     $(B)/dpd_branch/final.odb
+final-top:        $(B)/bayamo_dpd/final.odb
+gds-branch:       $(B)/dpd_branch/final.gds
+gds-top:          $(B)/bayamo_dpd/final.gds
+views-branch:     $(B)/dpd_branch/dpd_branch.lef
+clocks-branch:    $(B)/dpd_branch/clocks.rpt
+clocks-top:       $(B)/bayamo_dpd/clocks.rpt
+chains-branch:    $(B)/dpd_branch/chains.rpt
+chains-top:       $(B)/bayamo_dpd/chains.rpt
+
+# Every measurement of a routed level
+measure-branch:   clocks-branch chains-branch $(B)/dpd_branch/vt_share.rpt
+measure-top:      clocks-top chains-top $(B)/bayamo_dpd/vt_share.rpt
 
 check-%: $(B)/%/place.odb
 	python3 scripts/check_floorplan.py --block $* --results $(B)/$*
@@ -123,12 +241,146 @@ check-top:    check-bayamo_dpd
 # dpd_branch from the RTL through placement, then the floorplan checks
 ci-place: check-dpd_branch
 
-# Pictures of the placed levels, drawn by OpenROAD from the DEF
+# Pictures of the placed and routed levels, drawn by OpenROAD from the DEF
 runs/%_place.png: $(B)/%/place.odb
-	BLOCK=$* RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(PNR_ENV_$*) \
+	STAGE=place BLOCK=$* RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(PNR_ENV_$*) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/$*/picture.log 2>&1
 
-pictures: runs/dpd_branch_place.png runs/bayamo_dpd_place.png
+runs/%_final.png: $(B)/%/final.odb
+	STAGE=final BLOCK=$* RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(PNR_ENV_$*) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/$*/picture.log 2>&1
+
+pictures: runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# ===========================================================================
+# CI checks of the placed branch
+# ===========================================================================
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal or loose macro, or a supply pin off the grid
+.PHONY: ci-checks
+ci-checks: $(B)/dpd_branch/place.odb
+	$(call pnr_env,dpd_branch) $(PNR_RUN) flow/common/ci_checks.tcl > $(B)/dpd_branch/ci_checks.log 2>&1 \
+	  || { grep 'CI ' $(B)/dpd_branch/ci_checks.log; exit 1; }
+	@if grep -E 'not found|STA-03[0-9][0-9]' $(B)/dpd_branch/ci_checks.log; then \
+	  echo "a constraint matches nothing"; exit 1; fi
+	@grep 'CI CHECKS' $(B)/dpd_branch/ci_checks.log
+
+# ===========================================================================
+# Equivalence of the placed branch to its RTL
+# ===========================================================================
+
+include tools/equiv.mk
+
+EQUIV_BRANCH := $(B)/equiv/dpd_branch
+
+# Scan flops stay in the netlist with SE on scan_en, which the check holds
+# at 0
+.PHONY: equiv-branch equiv-branch-fault
+equiv-branch: $(B)/dpd_branch/place.odb
+	rm -rf $(EQUIV_BRANCH)/in && mkdir -p $(EQUIV_BRANCH)/in
+	$(call pnr_env,dpd_branch) STAGE=place NETLIST=$(EQUIV_BRANCH)/place.v \
+	  NETLIST_COPY=$(EQUIV_BRANCH)/in/dpd_branch.v COPY_DROPS='$(EQUIV_DROPS_dpd_branch:%=%*)' \
+	  $(PNR_RUN) flow/common/netlist.tcl > $(EQUIV_BRANCH)/netlist.log 2>&1
+	$(call equiv_prepare,dpd_branch,$(EQUIV_BRANCH))
+	$(call equiv_run,$(EQUIV_BRANCH))
+
+# The same check on a copy with one gate changed. It must fail.
+equiv-branch-fault: equiv-branch
+	$(call equiv_fault,dpd_branch,$(EQUIV_BRANCH),$(B)/equiv/dpd_branch_fault)
+	$(call equiv_run,$(B)/equiv/dpd_branch_fault)
+
+# ===========================================================================
+# Scan flush of the final netlists
+# ===========================================================================
+
+# Every chain shifted at gate level in shift mode, from the chain file
+FLUSH       = PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_flush.sh
+FLUSH_FAULT = $(B)/flush/dpd_branch_fault
+
+.PHONY: flush-branch flush-top flush-branch-fault
+flush-branch: $(B)/dpd_branch/final.odb
+	$(FLUSH) dpd_branch $(B)/dpd_branch/final.v $(B)/dpd_branch/scan_chains.txt
+
+flush-top: $(B)/bayamo_dpd/final.odb $(B)/dpd_branch/final.odb
+	BRANCH_NETLIST=$(B)/dpd_branch/final.v \
+	  $(FLUSH) bayamo_dpd $(B)/bayamo_dpd/final.v $(B)/bayamo_dpd/scan_chains.txt
+
+# A chain file with one cell of chain 1 left out and its header made to
+# match. The target passes only if the flush fails.
+flush-branch-fault: $(B)/dpd_branch/final.odb
+	mkdir -p $(FLUSH_FAULT)
+	awk '/^chain 1 /{ c = 1; sub(/cells [0-9]+/, "cells " $$6 - 1) } /^chain 2 /{ c = 0 } !(c && $$1 == 100)' \
+	  $(B)/dpd_branch/scan_chains.txt > $(FLUSH_FAULT)/scan_chains.txt
+	if FLUSH_DIR=$(FLUSH_FAULT)/run $(FLUSH) dpd_branch $(B)/dpd_branch/final.v $(FLUSH_FAULT)/scan_chains.txt \
+	    > $(FLUSH_FAULT)/flush.log; then echo "the flush passed a broken chain file"; exit 1; fi
+	grep '^FAIL' $(FLUSH_FAULT)/flush.log
+	@echo "flush-branch-fault: the broken chain file fails, as it must"
+
+# ===========================================================================
+# Clock controllers at gate level
+# ===========================================================================
+
+# The pulse checks of the controllers on the routed top at zero delay, and
+# the test_mode edge swept over each clock period with the routed delays
+# at SS and FF. Both read the final layout as it stands and never start
+# the layout flow, or a saved one from OCC_TOP and OCC_BRANCH in the
+# environment. OCC_SWEEP_ARGS=--cut times the controllers' cells alone.
+OCC_GATE       = PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' PNR_RUN='$(PNR_RUN)' bash scripts/occ_gate.sh
+OCC_SWEEP_ARGS ?=
+
+.PHONY: occ-gate occ-sweep occ-gate-fault occ-sweep-fault
+occ-gate:
+	$(OCC_GATE) pulses
+
+occ-sweep:
+	$(OCC_GATE) sweep $(OCC_SWEEP_ARGS)
+
+# A capture expected to give three pulses, and scan_en dropped while
+# scan_clk is high. The target passes only if both runs fail.
+occ-gate-fault:
+	mkdir -p $(B)/occ_gate
+	for fault in count order; do \
+	  if $(OCC_GATE) pulses --fault $$fault > $(B)/occ_gate/pulses_$$fault.log; then \
+	    echo "occ-gate passed with fault $$fault"; exit 1; fi; \
+	  grep -m 3 '^  FAIL' $(B)/occ_gate/pulses_$$fault.log; \
+	done
+	@echo "occ-gate-fault: both faults fail, as they must"
+
+# test_mode dropped in shift with scan_clk running, on every other step.
+# The target passes only if the sweep fails. It times the cut alone, since
+# the whole top takes about half an hour with the chains shifting at speed.
+occ-sweep-fault:
+	mkdir -p $(B)/occ_gate
+	if $(OCC_GATE) sweep --cut --fault order > $(B)/occ_gate/sweep_order.log; then \
+	  echo "occ-sweep passed with mode changes out of order"; exit 1; fi
+	grep -m 6 '^  FAIL' $(B)/occ_gate/sweep_order.log
+	@echo "occ-sweep-fault: the broken order fails, as it must"
+
+# ===========================================================================
+# Flat timing across the hierarchy
+# ===========================================================================
+
+# Both levels' final layouts as they stand, timed as one netlist in every
+# mode at SS and FF. The layout flow is never started. Nine single-thread
+# sessions run at once: a views run takes half as long as a flat one, so
+# all six views runs end within the six flat ones.
+FLAT_TIMING  = PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=1 \
+               bash scripts/flat_timing.sh
+FLAT_JOBS    ?= 9
+PERIOD_SCALE ?= 1.0
+
+.PHONY: flat-timing flat-timing-fault
+flat-timing:
+	PERIOD_SCALE=$(PERIOD_SCALE) $(FLAT_TIMING)
+
+# Every clock 30% shorter. The target passes only if the check fails.
+flat-timing-fault:
+	mkdir -p $(B)/flat
+	if PERIOD_SCALE=0.7 FLAT_DIR=$(B)/flat/fault $(FLAT_TIMING) > $(B)/flat/fault.log; then \
+	  echo "flat-timing passed with every period cut by 30%"; exit 1; fi
+	grep -m 6 '^FAIL' $(B)/flat/fault.log
+	@echo "flat-timing-fault: the short periods fail, as they must"

@@ -14,6 +14,7 @@ set flow(utilization)         0.53
 set flow(core_margin)         0.27
 set flow(macro_halo)          1.0
 set flow(branch_halo)         1.0
+set flow(branch_edge_channel) 1.62
 set flow(edge_channel)        3.0
 set flow(observation_channel) 10.0
 set flow(master_channel)      14.0
@@ -21,12 +22,16 @@ set flow(tap_distance)        25
 
 set flow(pin_layers_h)        {M4 M6}
 set flow(pin_layers_v)        {M5}
+set flow(pin_spacing)         2
 
 # ===========================================================================
 # Power grid
 # ===========================================================================
 
 set flow(supply_pins)         M7
+# M5 straps over the memories at four times the core's density: with the
+# core's 5.4 um the transmit capture pair dropped 2.4%, over the top's 2%
+set flow(memory_strap_pitch)  1.35
 
 # ===========================================================================
 # Scan
@@ -34,6 +39,17 @@ set flow(supply_pins)         M7
 
 # The clock controllers' registers are never scanned
 set flow(scan_exclude)        {u_occ_tx.* u_occ_orx.* u_hclk_root.*}
+
+# Sixteen chains, tx_clk first, then orx_clk and hclk, each clock named
+# with the clock mux at its root. The branches' segments are read from
+# the branch's own chain file.
+set flow(scan_chains)         16
+set flow(scan_domains)        {tx_clk  {inst u_occ_tx.u_mux.u_mux}
+                               orx_clk {inst u_occ_orx.u_mux.u_mux}
+                               hclk    {inst u_hclk_root.u_mux.u_mux}}
+set flow(scan_first_stage)    {*.stage1*}
+set flow(scan_blocks)         [list dpd_branch $::env(BRANCH_DIR)/scan_chains.txt]
+set flow(port_buffer)         BUFx4_ASAP7_75t_R
 
 # ===========================================================================
 # Placement
@@ -46,3 +62,37 @@ set flow(setup_margin)        0
 # Repair keeps to the flops with scan twins and to LVT and RVT. SLVT
 # stays out until a path needs it, within 28% of the cells.
 set flow(dont_use)            {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL* *_SL}
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# Each tree starts at its controller's clock mux and reaches the branches'
+# clock pins, whose own trees the timing views carry.
+set flow(cts_buffers)          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set flow(cts_root_buffer)      BUFx16f_ASAP7_75t_L
+set flow(cts_max_skew)         30
+set flow(cts_max_slew)         40
+set flow(cts_ndr)              half
+set flow(cts_cluster_size)     24
+set flow(cts_cluster_diameter) 20
+set flow(memory_clock_pins)    {clk rclk wclk}
+# The trees carry generated clocks of their own in every mode, so none is
+# balanced against another
+set flow(cts_balance)          {}
+set flow(cts_balance_buffer)   BUFx4_ASAP7_75t_R
+set flow(cts_balance_step)     12
+set flow(block_clock_pins)     {tx_clk orx_clk}
+set flow(hold_margin)          10
+
+# ===========================================================================
+# Routing and fill
+# ===========================================================================
+
+set flow(route_layers)         M2-M7
+set flow(route_adjustment)     0.25
+set flow(route_iterations)     64
+set flow(pin_strip)            0.1
+# Each threshold has its own fill, since a gap takes the implant of its row
+set flow(fill_cells)           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+

@@ -34,14 +34,19 @@ source $platform/openRoad/make_tracks.tcl
 
 # Main above peaking on the east edge, the output flops a few micrometres
 # from their ports. The peaking copy is mirrored about x, so both copies
-# bring their inputs and write ports to the middle of the die.
+# bring their inputs and write ports to the middle of the die. A channel
+# is left between each copy and the die's edges, because the branch blocks
+# M1 to M6 and the output wires and the corner pins need a way to the edge.
 set main [find_macro u_branch_main]
 set peak [find_macro u_branch_peak]
 lassign [macro_size $main] branch_width branch_height
-set branch_x [snap_down [expr {$core_right - $branch_width}] $site_width]
+set channel  $flow(branch_edge_channel)
+set branch_x [snap_down [expr {$core_right - $channel - $branch_width}] $site_width]
 
-place_macro -macro_name $main -location [list $branch_x [expr {$core_top - $branch_height}]] -orientation R0 -exact
-place_macro -macro_name $peak -location [list $branch_x $margin] -orientation MX -exact
+place_macro -macro_name $main -orientation R0 \
+  -location [list $branch_x [snap_down [expr {$core_top - $channel - $branch_height}] $row_height]]
+place_macro -macro_name $peak -orientation MX \
+  -location [list $branch_x [snap_up [expr {$margin + $channel}] $row_height]]
 foreach branch [list $main $peak] {
   [[ord::get_db_block] findInst $branch] setPlacementStatus FIRM
   set_macro_halo -macro_name $branch -halo [lrepeat 4 $flow(branch_halo)]
@@ -109,4 +114,4 @@ pins_on_side right  {m_axis_main_*} $middle-$die_height
 pins_on_side right  {m_axis_peak_*} 0-$middle
 pins_on_side bottom {s_axis_orx_* orx_clk orx_rst_n}
 pins_on_side top    {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq
-                     scan_clk test_mode scan_en test_occ_en* scan_in* scan_out*}
+                     scan_clk test_mode scan_en test_occ_en* scan_in* scan_out*} 0-[expr {$branch_x - 2}]

@@ -2,12 +2,15 @@
 # pdn.tcl : bayamo_dpd power grid, supply pins on M7
 # ---------------------------------------------------------------------------
 
-core_grid $flow(supply_pins)
+core_grid $flow(supply_pins) $flow(memory_strap_pitch)
 
 # M7 straps over the whole die are the supply pins. pdngen sets the
 # M6 to M7 cuts 34 nm apart, against the 45 nm that the rules ask, so the
 # cut pitch is given.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# The pitch of 5.4 um keeps the straps of the 10.8 um grid that the feed
+# points name and adds one pair between each two of them: at 10.8 um each
+# branch, drawn as one load at its centre, dropped 3.6%, over the top's 2%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Each branch is joined from M7 to its own M6 supply pins

@@ -25,8 +25,12 @@ source flow/$block/floorplan.tcl
 source flow/$block/pdn.tcl
 source flow/common/scan_swap.tcl
 
+# Swapped flops are new instances, so their supply pins join the grid here
+global_connect
+
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-place_pins -hor_layers $flow(pin_layers_h) -ver_layers $flow(pin_layers_v) -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $flow(pin_layers_h) -ver_layers $flow(pin_layers_v) -min_distance $flow(pin_spacing) \
+  -min_distance_in_tracks
 
 # ===========================================================================
 # Results

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# picture.tcl : PNG of a placed level, drawn from its DEF
+# picture.tcl : PNG of a placed or routed level, from its DEF
 # ---------------------------------------------------------------------------
 
 set block    $::env(BLOCK)
@@ -16,6 +16,7 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64} {
 if {[info exists ::env(BRANCH_DIR)]} {
   read_lef $::env(BRANCH_DIR)/dpd_branch.lef
 }
-read_def $results/place.def
+set stage $::env(STAGE)
+read_def $results/$stage.def
 
-save_image -width 1600 runs/${block}_place.png
+save_image -width 1600 runs/${block}_$stage.png

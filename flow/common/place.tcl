@@ -18,11 +18,30 @@ write_db  $results/global_place.odb
 write_def $results/global_place.def
 
 # ===========================================================================
+# Scan chains and port buffers
+# ===========================================================================
+
+source flow/common/scan_stitch.tcl
+
+# Lockup latches are new instances, so their supply pins join the grid here
+global_connect
+
+# Ports held by case analysis get no buffer from buffer_ports, so test_mode
+# and scan_en are given theirs by hand, and scan_en its tree by repair
+set_opt_config -keep_port_buffers 1
+buffer_ports -buffer_cell $flow(port_buffer)
+foreach port {test_mode scan_en} {
+  set buffer [insert_buffer -buffer_cell $flow(port_buffer) -buffer_name ${port}_port \
+                -net [get_name [get_nets -of_objects [get_ports $port]]]]
+  set_dont_touch $buffer
+}
+
+# ===========================================================================
 # Repair and legalization
 # ===========================================================================
 
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement

@@ -76,7 +76,7 @@ proc macro_size {name} {
 # a mirror about the y axis
 proc place_memory {name x y facing} {
   set orient [dict get {west R0 east MY} $facing]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 

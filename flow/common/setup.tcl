@@ -23,8 +23,13 @@ set families {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
               SEQ_%s_%s_nldm_220123.lib}
 set macros   {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64}
 
-define_corners SS FF
-foreach corner {SS FF} {
+# A view of one corner is written in a session of that corner alone
+set corners {SS FF}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach vt $vts {
     foreach family $families {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $family $vt $corner]
@@ -61,7 +66,13 @@ proc read_design {stage} {
   } else {
     read_db $results/$stage.odb
   }
+
+  # Behind the tree the port budgets count from each clock's mean arrival
+  set ::clock_tree_built [expr {$stage ni {synth floorplan global_place place}}]
   read_sdc $::env(SDC_FILE)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
 
   # Clock wires are priced as routed on M5, whose resistance is under

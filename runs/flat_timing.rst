@@ -62,16 +62,16 @@ sequential libraries are therefore read from run-time copies in
 
 The settings are given in the following table.
 
-==============  =======  ===================================================
-Variable        Default  Use
-==============  =======  ===================================================
-FLAT_JOBS       9        Sessions at once
-FLAT_THREADS    1        Threads a session
-PERIOD_SCALE    1.0      Factor on every clock period
-FLAT_DIR        build/flat   Results
-TOP_RESULTS     build/bayamo_dpd   Folder of the top's final layout
-BRANCH_RESULTS  build/dpd_branch   Folder of the branch's final layout and views
-==============  =======  ===================================================
+================  ================  ============================================
+Variable          Default           Use
+================  ================  ============================================
+FLAT_JOBS         9                 Sessions at once
+FLAT_THREADS      1                 Threads a session
+PERIOD_SCALE      1.0               Factor on every clock period
+FLAT_DIR          build/flat        Results
+TOP_RESULTS       build/bayamo_dpd  Folder of the top's final layout
+BRANCH_RESULTS    build/dpd_branch  Folder of the branch's final layout and views
+================  ================  ============================================
 
 2 Results
 =========
@@ -115,13 +115,13 @@ path delay    68.3
 In func and capture the ten worst setup paths at SS lie inside the
 branches, five in each copy, with the same path twice. The worst runs from
 ``s10_x[26]`` to ``u_complex_mult.xq_gi_hi[16]`` at 23.2 ps. In shift the
-ten worst setup paths are in the top: the clock controllers' own
-registers on tx_clk, led by ``u_occ_tx.window`` to the clock gate's
-enable (440.2 ps), and the tx_rst_n synchronizer. Of the ten worst hold
-paths at FF, six are in the branches and four in the top on orx_clk_occ.
-The worst runs from ``u_trap.rate[14]`` to the scan input of
-``alpha_e[13]`` at 11.9 ps in both copies. No path among the ten worst of
-any mode crosses a branch port.
+ten worst setup paths are in the top: seven among the tx_clk controller's
+own registers, led by ``u_occ_tx.window`` to the clock gate's enable
+(440.2 ps), and three from tx_rst_n to the reset synchronizers (761 ps).
+The ten worst hold paths at FF lie inside the branches in every mode. The
+worst runs from ``u_trap.rate[14]`` to the scan input of ``alpha_e[13]``
+at 11.9 ps in both copies. No path among the ten worst of any mode
+crosses a branch port.
 
 The worst paths through a branch port (clock ports aside) are given in
 the following table, flat and with the views.
@@ -155,14 +155,16 @@ capture  SS      23.2        105.0        34.7       34.7
 capture  FF      315.9       315.6        11.9       13.9
 =======  ======  ==========  ===========  =========  ==========
 
-The 36.7 ps of setup and 2 ps of hold that the views leave out are the
-branch's internal paths. Shift agrees to 0.1 ps. The views run itself
+The setup that the views leave out (36.7 ps in func, 81.8 ps in capture)
+and the 2 ps of hold at FF are the branch's internal paths. Shift setup is
+equal, and its hold at FF differs by the same 2 ps. The views run itself
 came within 0.4 ps of sign-off's timing of the same top layout (func SS
-59.5, capture FF 315.4, every other figure equal), so the flat sessions
-read libraries, constraints and parasitics as sign-off does. Both
-differences are scan_in paths, whose input delay takes its reference
-register from the mean clock arrival, and sign-off leaves the macros'
-clock pins out of that mean.
+59.5, capture FF 315.4, every other setup and hold figure equal), so the
+sessions read libraries, constraints and parasitics as sign-off does.
+Both differences are paths from input ports (scan_in[12] and
+s_axis_tx_tvalid), whose input delay takes its reference register from
+the mean clock arrival, and sign-off leaves the macros' clock pins out of
+that mean.
 
 The branch alone at sign-off had the same worst setup (23.2 ps at func
 SS) and hold (11.9 ps at func FF) on the same paths as flat timing, so
@@ -170,10 +172,10 @@ hold inside the branch came out no worse flat here. The branch's own worst
 shift hold, 9.9 ps from tw_sens[63], is a port path under the branch's
 port budget, which the top replaces by its engine's registers.
 
-The func path-delay group (scan_in to orx_clk_occ under the 904.22 ps
+The func path-delay group (scan_in[12] to orx_clk_occ under the 904.22 ps
 bound) is 68.3 ps flat and 59.9 ps with the views. Flat, the mean
-arrival of tx_clk_occ counts the branches' 3,500 flops too, which moves
-the reference register of the scan ports' input delay.
+arrival of tx_clk_occ counts the branches' 3,764 flops too, which moves
+the reference register of the scan ports' input delay 8.4 ps earlier.
 
 5 A bad input
 =============
@@ -197,13 +199,13 @@ The worst is hwdata[1] to hresp, whose two 1000 ps budgets exceed the
 6 Run time
 ==========
 
-Extraction took 7 s for the branch and 19 s for the top. A flat session
-takes about 190 s on a quiet machine and 1.1 GB, a views session about
-100 s and 0.64 GB. Most of it is the SDC's port-budget helper, which
-measures the mean clock arrival four times a mode and retimes the whole
-design each time. More threads a session gained under 10%. The first
-runs took 275 to 465 s, with the machine's load at 17 to 30 from the
-layout runs beside them.
+On an otherwise idle machine the whole run took 211 s. Extraction took
+6 s for the branch and 14 s for the top. A flat session took 162 to 198 s
+and 1.1 GB, and a views session 77 to 94 s and 0.64 GB, each on one
+thread. Most of a session is the SDC's port-budget helper, which measures
+the mean clock arrival four times a mode and retimes the whole design
+each time. Four threads a session gained under 10%. Beside the layout
+runs, at a load of 17 to 30, the same run took 275 to 465 s.
 
 7 Open points
 =============
@@ -224,6 +226,7 @@ The following is not covered or is known to be weak:
 * In sta the SDC's helper counts the memories' clock pins, and with the
   views the branches' clock pins, among the registers of a clock's mean
   arrival. Sign-off leaves them out, which moved two scan_in paths by
-  0.2 and 0.4 ps.
+  0.2 and 0.4 ps. Flat, the branches' flops join that mean by
+  definition, and the scan_in path moved by 8.4 ps (section 4).
 * The edge comparison takes the worst path through any branch port on
   each side, not the same path flat and with the views.

@@ -25,6 +25,7 @@ start=$SECONDS
 # Copied first, so that a flow run in the meantime cannot mix two layouts
 rm -rf "$out/in" "$out/spef" "$out/lib" "$out/flat" "$out/views" "$out/report.txt"
 mkdir -p "$out/in" "$out/spef" "$out/lib"
+
 # A missing input or a failed extraction leaves every session unrun, and
 # the summary fails them all
 ready=1

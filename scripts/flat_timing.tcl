@@ -135,6 +135,7 @@ if {$period_scale != 1.0} {
   }
 }
 
+# The port budgets count from the routed trees' mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/bayamo_dpd/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -153,16 +154,6 @@ foreach macro $macros {
 
 # Each clock is a group. Exceptions with a max delay, recovery and removal
 # and clock gating checks have groups of their own.
-proc where {pin} {
-  set name [get_full_name $pin]
-  foreach branch {u_branch_main u_branch_peak} {
-    if {[string match $branch/* $name]} {
-      return $branch
-    }
-  }
-  return top
-}
-
 set out [open $results/result.tsv w]
 foreach side {max min} {
   foreach group [sta::path_group_names] {
@@ -222,6 +213,17 @@ foreach side {max min} {
 # ===========================================================================
 # Worst paths
 # ===========================================================================
+
+# The level of a path's end, top or a branch
+proc where {pin} {
+  set name [get_full_name $pin]
+  foreach branch {u_branch_main u_branch_peak} {
+    if {[string match $branch/* $name]} {
+      return $branch
+    }
+  }
+  return top
+}
 
 # Setup at SS and hold at FF, one path an endpoint
 set side [dict get {SS max FF min} $corner]

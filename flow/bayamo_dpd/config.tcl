@@ -47,7 +47,13 @@ set flow(scan_chains)         16
 set flow(scan_domains)        {tx_clk  {inst u_occ_tx.u_mux.u_mux}
                                orx_clk {inst u_occ_orx.u_mux.u_mux}
                                hclk    {inst u_hclk_root.u_mux.u_mux}}
-set flow(scan_first_stage)    {*.stage1*}
+# A chain ends neither on a synchronizer's first stage nor on a register
+# that a listed crossing starts from, which would reach scan_out unqualified
+set flow(scan_no_end)         {*.stage1* u_regs.u_send_tx.* u_regs.u_send_orx.* u_regs.cmd_* u_regs.win_*
+                               u_shadow_tx.* u_shadow_orx.* u_engine.cmd_* u_engine.engine_idle*
+                               u_engine.u_window.win_* u_engine.cap_req* u_engine.sw_* u_engine.u_align.lag*
+                               u_tx_capture.cap_* u_tx_capture.theta_* u_tx_front.sw_ack*
+                               u_tx_front.active_bank* u_tx_front.tables_valid*}
 set flow(scan_blocks)         [list dpd_branch $::env(BRANCH_DIR)/scan_chains.txt]
 set flow(port_buffer)         BUFx4_ASAP7_75t_R
 

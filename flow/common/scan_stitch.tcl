@@ -6,7 +6,7 @@
 #   flow(scan_chains)       number of chains, on scan_in[i] and scan_out[i]
 #   flow(scan_domains)      clock name, then the port or instance at its root,
 #                           in the order that the chains follow
-#   flow(scan_first_stage)  name patterns of synchronizer first stages
+#   flow(scan_no_end)       name patterns of flops that may not end a chain
 #   flow(scan_blocks)       block master, then the chain file of its level
 
 set db_block   [ord::get_db_block]
@@ -267,14 +267,15 @@ foreach chain $chains {
 set chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
              [lsort -integer -index 3 $keyed]]]] { lindex $entry 4 }]
 
-# No chain ends on a synchronizer's first stage: such a flop trades
-# places with the nearest plain flop ahead of it
-proc first_stage {unit} {
+# No chain ends on a synchronizer's first stage, nor on a register that a
+# crossing starts from: such a flop trades places with the nearest plain
+# flop of its clock ahead of it
+proc no_end {unit} {
   global flow
   if {[lindex $unit 0] ne "flop"} {
     return 0
   }
-  foreach pattern $flow(scan_first_stage) {
+  foreach pattern $flow(scan_no_end) {
     if {[string match $pattern [lindex $unit 1]]} {
       return 1
     }
@@ -284,10 +285,10 @@ proc first_stage {unit} {
 
 set chains [lmap chain $chains {
   set last [expr {[llength $chain] - 1}]
-  if {[first_stage [lindex $chain $last]]} {
+  if {[no_end [lindex $chain $last]]} {
     for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
       set unit [lindex $chain $k]
-      if {[lindex $unit 0] eq "flop" && ![first_stage $unit]
+      if {[lindex $unit 0] eq "flop" && ![no_end $unit]
           && [lindex $unit 2] eq [lindex $chain $last 2]} {
         set chain [lreplace $chain $k $k [lindex $chain $last]]
         set chain [lreplace $chain $last $last $unit]

@@ -42,7 +42,7 @@ set flow(scan_exclude)  {}
 # in the order that the segments follow.
 set flow(scan_chains)       4
 set flow(scan_domains)      {tx_clk {port tx_clk} orx_clk {port orx_clk}}
-set flow(scan_first_stage)  {*.stage1*}
+set flow(scan_no_end)       {*.stage1*}
 set flow(scan_blocks)       {}
 set flow(port_buffer)       BUFx4_ASAP7_75t_R
 

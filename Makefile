@@ -384,3 +384,16 @@ flat-timing-fault:
 	  echo "flat-timing passed with every period cut by 30%"; exit 1; fi
 	grep -m 6 '^FAIL' $(B)/flat/fault.log
 	@echo "flat-timing-fault: the short periods fail, as they must"
+
+# ===========================================================================
+# Sign-off of both levels
+# ===========================================================================
+
+# Every level from the RTL to GDS, then the sign-off command on the branch
+# and the top, one at a time, and the project's own checks
+.PHONY: signoff
+signoff: gds-branch views-branch gds-top measure-branch measure-top
+	signoff run signoff/dpd_branch.toml
+	signoff run signoff/bayamo_dpd.toml
+	$(MAKE) flush-branch flush-top flat-timing occ-gate
+	bash scripts/xprop_reset.sh

@@ -55,6 +55,23 @@ def read_chains(path):
     return chains
 
 
+def read_sdc_table(path):
+    """The chain-end table of the constraints: {first|last: {chain: clock}}."""
+    table = {}
+    for line in open(path):
+        found = re.match(r"^set chain_(first|last)\s+\{(.*)\}\s*$", line)
+        if not found:
+            continue
+        entries = {}
+        for clock, numbers in re.findall(r"(\w+)\s+\{([\d\s]*)\}", found.group(2)):
+            for number in numbers.split():
+                entries[int(number)] = clock
+        table[found.group(1)] = entries
+    if set(table) != {"first", "last"}:
+        raise ValueError(f"{path}: no chain_first and chain_last table")
+    return table
+
+
 def trace(masters, pins, net_of, blocks, port_in):
     """Cells from a scan-in port to the scan-out port: (name, kind, inversion)."""
     found = []
@@ -111,7 +128,9 @@ def main():
     parser.add_argument("--results", required=True, help="the level's build folder")
     parser.add_argument("--block", required=True, choices=sorted(CHAINS))
     parser.add_argument("--branch-results", default="build/dpd_branch")
+    parser.add_argument("--sdc", help="the constraints' chain-end table (default: the level's ports_test.sdc)")
     args = parser.parse_args()
+    sdc_table = read_sdc_table(args.sdc or os.path.join("constraints", args.block, "ports_test.sdc"))
 
     masters, pins, net_of = read_def(os.path.join(args.results, "final.def"))
     chains = read_chains(os.path.join(args.results, "scan_chains.txt"))
@@ -158,6 +177,13 @@ def main():
                 if not chain["list"][position - 1][1].startswith("DLLx1"):
                     failures.append(f"chain {index}: no lockup latch where {clocks[position - 1]} "
                                     f"meets {clocks[position]}")
+        # The constraints time each scan port against the clock of the flop
+        # that it meets
+        for end, clock in (("first", chain["clocks"][0]), ("last", chain["clocks"][-1])):
+            timed = sdc_table[end].get(index)
+            if timed != clock:
+                failures.append(f"chain {index}: its {end} clock is {clock}, the constraints time its port "
+                                f"against {timed}")
         last = names[-1] if names else ""
         if any(fnmatch.fnmatchcase(last.split("/")[-1], pattern) for pattern in FIRST_STAGE):
             failures.append(f"chain {index} ends on a synchronizer's first stage, {last}")

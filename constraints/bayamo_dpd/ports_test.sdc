@@ -6,35 +6,39 @@ set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # ==== Scan chain ends ====
-# The chains run in domain order, tx_clk first. Functional mode has no test
-# clock, so the chain ends are held to the tx_clk tree there. In capture only
-# the hclk tree carries scan_clk.
+# The chains run in domain order, tx_clk first, and each scan port is timed
+# against the tree of the flop that it meets: scan_in against the chain's
+# first clock, scan_out against its last. The chain description file gives
+# each chain's clocks, and scripts/check_chains.py holds the layout to the
+# table below. In shift every tree carries scan_clk; in capture the hclk tree
+# does, and the tx_clk and orx_clk trees carry their pulses. Functional and
+# capture budgets are 30% of the clock's period, shift budgets 30% of
+# scan_clk's.
+set chain_first {tx_clk {0 1 2 3 4 5 6 7 8} orx_clk {9 10 11 12 13 14} hclk {15}}
+set chain_last  {tx_clk {0 1 2 3 4 5} orx_clk {6 7 8 9 10 11 12 13} hclk {14 15}}
+
 if {$mode eq "func"} {
-  set outside [at_mean_arrival tx_clk_occ]
-  set budget  271.27
+  set tree_clock {tx_clk tx_clk_occ orx_clk orx_clk_occ hclk hclk_root}
+  set budget     {tx_clk 271.27 orx_clk 542.53 hclk 750.00}
 } elseif {$mode eq "shift"} {
-  set outside [at_mean_arrival scan_clk_tx]
-  set budget  3000.00
+  set tree_clock {tx_clk scan_clk_tx orx_clk scan_clk_orx hclk scan_clk_hclk}
+  set budget     {tx_clk 3000.00 orx_clk 3000.00 hclk 3000.00}
 } else {
-  set outside [at_mean_arrival scan_clk_hclk]
-  set budget  3000.00
+  set tree_clock {tx_clk tx_clk_occ orx_clk orx_clk_occ hclk scan_clk_hclk}
+  set budget     {tx_clk 271.27 orx_clk 542.53 hclk 3000.00}
 }
 
-set_input_delay  {*}$outside -max $budget $scan_inputs
-set_input_delay  {*}$outside -min 0.00    $scan_inputs
-set_output_delay {*}$outside -max $budget $scan_outputs
-set_output_delay {*}$outside -min 0.00    $scan_outputs
-
-if {$mode eq "capture"} {
-  # With scan_en low the at-speed flops load their functional inputs, and
-  # the tester holds the scan inputs through a capture, so the paths from
-  # them to the pulsed trees are bounded by one scan_clk period and not cut.
-  set_max_delay 10000.00 -ignore_clock_latency -from $scan_inputs -to [get_clocks {tx_clk_occ orx_clk_occ}]
-  set_false_path -hold -from $scan_inputs -to [get_clocks {tx_clk_occ orx_clk_occ}]
-  # The chain outputs are observed only in shift, one scan_clk period after
-  # the capture pulses at the earliest.
-  set_max_delay 10000.00 -ignore_clock_latency -from [get_clocks {tx_clk_occ orx_clk_occ}] -to $scan_outputs
-  set_false_path -hold -from [get_clocks {tx_clk_occ orx_clk_occ}] -to $scan_outputs
+foreach {domain chains} $chain_first {
+  set ports [get_ports [lmap i $chains {string cat "scan_in\[$i\]"}]]
+  set outside [at_mean_arrival [dict get $tree_clock $domain]]
+  set_input_delay {*}$outside -max [dict get $budget $domain] $ports
+  set_input_delay {*}$outside -min 0.00 $ports
+}
+foreach {domain chains} $chain_last {
+  set ports [get_ports [lmap i $chains {string cat "scan_out\[$i\]"}]]
+  set outside [at_mean_arrival [dict get $tree_clock $domain]]
+  set_output_delay {*}$outside -max [dict get $budget $domain] $ports
+  set_output_delay {*}$outside -min 0.00 $ports
 }
 
 # ==== Capture pulse enables ====

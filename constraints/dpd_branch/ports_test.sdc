@@ -2,19 +2,32 @@
 # ports_test.sdc : chain segment ports of dpd_branch
 # ---------------------------------------------------------------------------
 
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-
 # ==== Segment ends ====
-# Outside shift the segment ends are held to tx_clk, which clocks most of
-# the branch's flops.
+# Each segment port is timed against the clock of the flop that it meets:
+# scan_in against the segment's first clock, scan_out against its last. The
+# chain description file gives each segment's clocks, and
+# scripts/check_chains.py holds the layout to the table below. In shift one
+# clock enters at both clock ports. Budgets are half the clock's period.
+set chain_first {tx_clk {0 1 2 3}}
+set chain_last  {tx_clk {0 1 2} orx_clk {3}}
+
 if {$mode eq "shift"} {
-  set outside [at_mean_arrival scan_clk]
+  set tree_clock {tx_clk scan_clk orx_clk scan_clk}
+  set budget     {tx_clk 452.11 orx_clk 452.11}
 } else {
-  set outside [at_mean_arrival tx_clk]
+  set tree_clock {tx_clk tx_clk orx_clk orx_clk}
+  set budget     {tx_clk 452.11 orx_clk 904.22}
 }
 
-set_input_delay  {*}$outside -max 452.11 $scan_inputs
-set_input_delay  {*}$outside -min 0.00   $scan_inputs
-set_output_delay {*}$outside -max 452.11 $scan_outputs
-set_output_delay {*}$outside -min 0.00   $scan_outputs
+foreach {domain chains} $chain_first {
+  set ports [get_ports [lmap i $chains {string cat "scan_in\[$i\]"}]]
+  set outside [at_mean_arrival [dict get $tree_clock $domain]]
+  set_input_delay {*}$outside -max [dict get $budget $domain] $ports
+  set_input_delay {*}$outside -min 0.00 $ports
+}
+foreach {domain chains} $chain_last {
+  set ports [get_ports [lmap i $chains {string cat "scan_out\[$i\]"}]]
+  set outside [at_mean_arrival [dict get $tree_clock $domain]]
+  set_output_delay {*}$outside -max [dict get $budget $domain] $ports
+  set_output_delay {*}$outside -min 0.00 $ports
+}

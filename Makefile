@@ -191,7 +191,7 @@ $(B)/%/clocks.rpt: $(B)/%/final.odb scripts/clock_report.tcl scripts/clock_summa
 # The top adds each branch's own tree to its clock pins
 $(B)/bayamo_dpd/clocks.rpt: $(B)/dpd_branch/clocks.rpt
 
-$(B)/%/chains.rpt: $(B)/%/final.odb scripts/check_chains.py
+$(B)/%/chains.rpt: $(B)/%/final.odb scripts/check_chains.py constraints/%/ports_test.sdc
 	-python3 scripts/check_chains.py --results $(@D) --block $* > $@
 	@tail -1 $@
 
@@ -231,6 +231,18 @@ chains-top:       $(B)/bayamo_dpd/chains.rpt
 # Every measurement of a routed level
 measure-branch:   clocks-branch chains-branch $(B)/dpd_branch/vt_share.rpt
 measure-top:      clocks-top chains-top $(B)/bayamo_dpd/vt_share.rpt
+
+# The chain check fails when the constraints time a scan port against
+# another clock than the flop that it meets
+.PHONY: chains-fault
+chains-fault: $(B)/dpd_branch/final.odb
+	mkdir -p $(B)/chains_fault
+	sed 's/orx_clk {3}/orx_clk {2}/' constraints/dpd_branch/ports_test.sdc > $(B)/chains_fault/ports_test.sdc
+	if python3 scripts/check_chains.py --results $(B)/dpd_branch --block dpd_branch \
+	     --sdc $(B)/chains_fault/ports_test.sdc > $(B)/chains_fault/chains.rpt; then \
+	  echo "check_chains passed a wrong chain-end table"; exit 1; fi
+	grep -m 2 '^FAIL' $(B)/chains_fault/chains.rpt
+	@echo "chains-fault: the wrong table fails, as it must"
 
 check-%: $(B)/%/place.odb
 	python3 scripts/check_floorplan.py --block $* --results $(B)/$*
@@ -393,7 +405,11 @@ flat-timing-fault:
 # and the top, one at a time, and the project's own checks
 .PHONY: signoff
 signoff: gds-branch views-branch gds-top measure-branch measure-top
-	signoff run signoff/dpd_branch.toml
-	signoff run signoff/bayamo_dpd.toml
-	$(MAKE) flush-branch flush-top flat-timing occ-gate
-	bash scripts/xprop_reset.sh
+	status=0; \
+	signoff run signoff/dpd_branch.toml || status=1; \
+	signoff run signoff/bayamo_dpd.toml || status=1; \
+	$(MAKE) flush-branch flush-top flat-timing occ-gate || status=1; \
+	bash scripts/xprop_reset.sh || status=1; \
+	if grep -l FAIL $(B)/*/clocks.rpt $(B)/*/chains.rpt $(B)/*/vt_share.rpt; then \
+	  echo "a measurement above fails"; status=1; fi; \
+	exit $$status

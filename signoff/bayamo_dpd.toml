@@ -97,15 +97,20 @@ sources.VSS = [
 # ==== Scan ====
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_branch_main/scan_in*", "u_branch_peak/scan_in*"]
 stage  = "layout"
-reason = "the chains and lockup latches are stitched after placement, and the RTL ties the scan outputs low"
+reason = "the chains and lockup latches are stitched after placement, so the RTL ties the scan outputs and the branches' segment inputs low"
 
 # ==== Structure ====
 [[allow]]
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "a transfer is taken on hsel, htrans[1] and hready alone, so sequential and non-sequential transfers are served alike"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a chain passes from one clock's flops to the next clock's, so that shift holds across the trees"
 
 # ==== Crossings ====
 [[crossing]]

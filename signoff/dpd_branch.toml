@@ -62,3 +62,9 @@ reason = "the chain segments are stitched after placement, and the RTL ties the 
 scheme = "static"
 from   = ["test_mode", "scan_en"]
 reason = "the chip's test controller holds both for a whole test, and changes them only while the clocks are low"
+
+# ==== Structure ====
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a chain segment passes from tx_clk to orx_clk flops, so that shift holds across the two trees"

@@ -15,7 +15,9 @@ EQUIV        := eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT) threads=$(THREADS)
 
-# Place and route runs one flow script and exits
+# Place and route runs one flow script and exits. The flow reaches the
+# tool's own commands through the hooks.
+export PNR_HOOKS := tools/pnr_hooks.tcl
 PNR_RUN       = $(PNR) -threads $(THREADS) -no_splash -exit
 
 # Versions for the run records

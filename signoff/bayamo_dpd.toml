@@ -54,52 +54,80 @@ lib  = { slow = "$branch/dpd_branch_SS.lib", typical = "$branch/dpd_branch_TT.li
 
 # ==== Power ====
 # The chip feeds the block from its M8 rows at a 20 um pitch, the first 10 um
-# above the die's lower edge. The feed points are the crossings of those rows
-# with the M7 straps of each net, which the grid puts at a 10.8 um pitch from
-# x = 3.358 um (VDD) and 2.270 um (VSS) on the 187.11 by 103.95 um die. They
-# follow that die and are redrawn with it.
+# above the die's lower edge, with a via at every M7 strap of the row's net.
+# The feed points are those crossings, made by scripts/feed_points.py from
+# the final DEF; make signoff fails when they no longer match the layout.
 [power]
 sources.VDD = [
-  ["M7",   3.358, 10.0], ["M7",  14.158, 10.0], ["M7",  24.958, 10.0], ["M7",  35.758, 10.0], ["M7",  46.558, 10.0], ["M7",  57.358, 10.0],
-  ["M7",  68.158, 10.0], ["M7",  78.958, 10.0], ["M7",  89.758, 10.0], ["M7", 100.558, 10.0], ["M7", 111.358, 10.0], ["M7", 122.158, 10.0],
-  ["M7", 132.958, 10.0], ["M7", 143.758, 10.0], ["M7", 154.558, 10.0], ["M7", 165.358, 10.0], ["M7", 176.158, 10.0], ["M7",   3.358, 30.0],
-  ["M7",  14.158, 30.0], ["M7",  24.958, 30.0], ["M7",  35.758, 30.0], ["M7",  46.558, 30.0], ["M7",  57.358, 30.0], ["M7",  68.158, 30.0],
-  ["M7",  78.958, 30.0], ["M7",  89.758, 30.0], ["M7", 100.558, 30.0], ["M7", 111.358, 30.0], ["M7", 122.158, 30.0], ["M7", 132.958, 30.0],
-  ["M7", 143.758, 30.0], ["M7", 154.558, 30.0], ["M7", 165.358, 30.0], ["M7", 176.158, 30.0], ["M7",   3.358, 50.0], ["M7",  14.158, 50.0],
-  ["M7",  24.958, 50.0], ["M7",  35.758, 50.0], ["M7",  46.558, 50.0], ["M7",  57.358, 50.0], ["M7",  68.158, 50.0], ["M7",  78.958, 50.0],
-  ["M7",  89.758, 50.0], ["M7", 100.558, 50.0], ["M7", 111.358, 50.0], ["M7", 122.158, 50.0], ["M7", 132.958, 50.0], ["M7", 143.758, 50.0],
-  ["M7", 154.558, 50.0], ["M7", 165.358, 50.0], ["M7", 176.158, 50.0], ["M7",   3.358, 70.0], ["M7",  14.158, 70.0], ["M7",  24.958, 70.0],
-  ["M7",  35.758, 70.0], ["M7",  46.558, 70.0], ["M7",  57.358, 70.0], ["M7",  68.158, 70.0], ["M7",  78.958, 70.0], ["M7",  89.758, 70.0],
-  ["M7", 100.558, 70.0], ["M7", 111.358, 70.0], ["M7", 122.158, 70.0], ["M7", 132.958, 70.0], ["M7", 143.758, 70.0], ["M7", 154.558, 70.0],
-  ["M7", 165.358, 70.0], ["M7", 176.158, 70.0], ["M7",   3.358, 90.0], ["M7",  14.158, 90.0], ["M7",  24.958, 90.0], ["M7",  35.758, 90.0],
-  ["M7",  46.558, 90.0], ["M7",  57.358, 90.0], ["M7",  68.158, 90.0], ["M7",  78.958, 90.0], ["M7",  89.758, 90.0], ["M7", 100.558, 90.0],
-  ["M7", 111.358, 90.0], ["M7", 122.158, 90.0], ["M7", 132.958, 90.0], ["M7", 143.758, 90.0], ["M7", 154.558, 90.0], ["M7", 165.358, 90.0],
-  ["M7", 176.158, 90.0],
+  ["M7",   3.358, 10.0], ["M7",   8.758, 10.0], ["M7",  14.158, 10.0], ["M7",  19.558, 10.0], ["M7",  24.958, 10.0], ["M7",  30.358, 10.0],
+  ["M7",  35.758, 10.0], ["M7",  41.158, 10.0], ["M7",  46.558, 10.0], ["M7",  51.958, 10.0], ["M7",  57.358, 10.0], ["M7",  62.758, 10.0],
+  ["M7",  68.158, 10.0], ["M7",  73.558, 10.0], ["M7",  78.958, 10.0], ["M7",  84.358, 10.0], ["M7",  89.758, 10.0], ["M7",  95.158, 10.0],
+  ["M7", 100.558, 10.0], ["M7", 105.958, 10.0], ["M7", 111.358, 10.0], ["M7", 116.758, 10.0], ["M7", 122.158, 10.0], ["M7", 127.558, 10.0],
+  ["M7", 132.958, 10.0], ["M7", 138.358, 10.0], ["M7", 143.758, 10.0], ["M7", 149.158, 10.0], ["M7", 154.558, 10.0], ["M7", 159.958, 10.0],
+  ["M7", 165.358, 10.0], ["M7", 170.758, 10.0], ["M7", 176.158, 10.0], ["M7", 181.558, 10.0], ["M7",   3.358, 30.0], ["M7",   8.758, 30.0],
+  ["M7",  14.158, 30.0], ["M7",  19.558, 30.0], ["M7",  24.958, 30.0], ["M7",  30.358, 30.0], ["M7",  35.758, 30.0], ["M7",  41.158, 30.0],
+  ["M7",  46.558, 30.0], ["M7",  51.958, 30.0], ["M7",  57.358, 30.0], ["M7",  62.758, 30.0], ["M7",  68.158, 30.0], ["M7",  73.558, 30.0],
+  ["M7",  78.958, 30.0], ["M7",  84.358, 30.0], ["M7",  89.758, 30.0], ["M7",  95.158, 30.0], ["M7", 100.558, 30.0], ["M7", 105.958, 30.0],
+  ["M7", 111.358, 30.0], ["M7", 116.758, 30.0], ["M7", 122.158, 30.0], ["M7", 127.558, 30.0], ["M7", 132.958, 30.0], ["M7", 138.358, 30.0],
+  ["M7", 143.758, 30.0], ["M7", 149.158, 30.0], ["M7", 154.558, 30.0], ["M7", 159.958, 30.0], ["M7", 165.358, 30.0], ["M7", 170.758, 30.0],
+  ["M7", 176.158, 30.0], ["M7", 181.558, 30.0], ["M7",   3.358, 50.0], ["M7",   8.758, 50.0], ["M7",  14.158, 50.0], ["M7",  19.558, 50.0],
+  ["M7",  24.958, 50.0], ["M7",  30.358, 50.0], ["M7",  35.758, 50.0], ["M7",  41.158, 50.0], ["M7",  46.558, 50.0], ["M7",  51.958, 50.0],
+  ["M7",  57.358, 50.0], ["M7",  62.758, 50.0], ["M7",  68.158, 50.0], ["M7",  73.558, 50.0], ["M7",  78.958, 50.0], ["M7",  84.358, 50.0],
+  ["M7",  89.758, 50.0], ["M7",  95.158, 50.0], ["M7", 100.558, 50.0], ["M7", 105.958, 50.0], ["M7", 111.358, 50.0], ["M7", 116.758, 50.0],
+  ["M7", 122.158, 50.0], ["M7", 127.558, 50.0], ["M7", 132.958, 50.0], ["M7", 138.358, 50.0], ["M7", 143.758, 50.0], ["M7", 149.158, 50.0],
+  ["M7", 154.558, 50.0], ["M7", 159.958, 50.0], ["M7", 165.358, 50.0], ["M7", 170.758, 50.0], ["M7", 176.158, 50.0], ["M7", 181.558, 50.0],
+  ["M7",   3.358, 70.0], ["M7",   8.758, 70.0], ["M7",  14.158, 70.0], ["M7",  19.558, 70.0], ["M7",  24.958, 70.0], ["M7",  30.358, 70.0],
+  ["M7",  35.758, 70.0], ["M7",  41.158, 70.0], ["M7",  46.558, 70.0], ["M7",  51.958, 70.0], ["M7",  57.358, 70.0], ["M7",  62.758, 70.0],
+  ["M7",  68.158, 70.0], ["M7",  73.558, 70.0], ["M7",  78.958, 70.0], ["M7",  84.358, 70.0], ["M7",  89.758, 70.0], ["M7",  95.158, 70.0],
+  ["M7", 100.558, 70.0], ["M7", 105.958, 70.0], ["M7", 111.358, 70.0], ["M7", 116.758, 70.0], ["M7", 122.158, 70.0], ["M7", 127.558, 70.0],
+  ["M7", 132.958, 70.0], ["M7", 138.358, 70.0], ["M7", 143.758, 70.0], ["M7", 149.158, 70.0], ["M7", 154.558, 70.0], ["M7", 159.958, 70.0],
+  ["M7", 165.358, 70.0], ["M7", 170.758, 70.0], ["M7", 176.158, 70.0], ["M7", 181.558, 70.0], ["M7",   3.358, 90.0], ["M7",   8.758, 90.0],
+  ["M7",  14.158, 90.0], ["M7",  19.558, 90.0], ["M7",  24.958, 90.0], ["M7",  30.358, 90.0], ["M7",  35.758, 90.0], ["M7",  41.158, 90.0],
+  ["M7",  46.558, 90.0], ["M7",  51.958, 90.0], ["M7",  57.358, 90.0], ["M7",  62.758, 90.0], ["M7",  68.158, 90.0], ["M7",  73.558, 90.0],
+  ["M7",  78.958, 90.0], ["M7",  84.358, 90.0], ["M7",  89.758, 90.0], ["M7",  95.158, 90.0], ["M7", 100.558, 90.0], ["M7", 105.958, 90.0],
+  ["M7", 111.358, 90.0], ["M7", 116.758, 90.0], ["M7", 122.158, 90.0], ["M7", 127.558, 90.0], ["M7", 132.958, 90.0], ["M7", 138.358, 90.0],
+  ["M7", 143.758, 90.0], ["M7", 149.158, 90.0], ["M7", 154.558, 90.0], ["M7", 159.958, 90.0], ["M7", 165.358, 90.0], ["M7", 170.758, 90.0],
+  ["M7", 176.158, 90.0], ["M7", 181.558, 90.0],
 ]
 sources.VSS = [
-  ["M7",   2.270, 10.0], ["M7",  13.070, 10.0], ["M7",  23.870, 10.0], ["M7",  34.670, 10.0], ["M7",  45.470, 10.0], ["M7",  56.270, 10.0],
-  ["M7",  67.070, 10.0], ["M7",  77.870, 10.0], ["M7",  88.670, 10.0], ["M7",  99.470, 10.0], ["M7", 110.270, 10.0], ["M7", 121.070, 10.0],
-  ["M7", 131.870, 10.0], ["M7", 142.670, 10.0], ["M7", 153.470, 10.0], ["M7", 164.270, 10.0], ["M7", 175.070, 10.0], ["M7", 185.870, 10.0],
-  ["M7",   2.270, 30.0], ["M7",  13.070, 30.0], ["M7",  23.870, 30.0], ["M7",  34.670, 30.0], ["M7",  45.470, 30.0], ["M7",  56.270, 30.0],
-  ["M7",  67.070, 30.0], ["M7",  77.870, 30.0], ["M7",  88.670, 30.0], ["M7",  99.470, 30.0], ["M7", 110.270, 30.0], ["M7", 121.070, 30.0],
-  ["M7", 131.870, 30.0], ["M7", 142.670, 30.0], ["M7", 153.470, 30.0], ["M7", 164.270, 30.0], ["M7", 175.070, 30.0], ["M7", 185.870, 30.0],
-  ["M7",   2.270, 50.0], ["M7",  13.070, 50.0], ["M7",  23.870, 50.0], ["M7",  34.670, 50.0], ["M7",  45.470, 50.0], ["M7",  56.270, 50.0],
-  ["M7",  67.070, 50.0], ["M7",  77.870, 50.0], ["M7",  88.670, 50.0], ["M7",  99.470, 50.0], ["M7", 110.270, 50.0], ["M7", 121.070, 50.0],
-  ["M7", 131.870, 50.0], ["M7", 142.670, 50.0], ["M7", 153.470, 50.0], ["M7", 164.270, 50.0], ["M7", 175.070, 50.0], ["M7", 185.870, 50.0],
-  ["M7",   2.270, 70.0], ["M7",  13.070, 70.0], ["M7",  23.870, 70.0], ["M7",  34.670, 70.0], ["M7",  45.470, 70.0], ["M7",  56.270, 70.0],
-  ["M7",  67.070, 70.0], ["M7",  77.870, 70.0], ["M7",  88.670, 70.0], ["M7",  99.470, 70.0], ["M7", 110.270, 70.0], ["M7", 121.070, 70.0],
-  ["M7", 131.870, 70.0], ["M7", 142.670, 70.0], ["M7", 153.470, 70.0], ["M7", 164.270, 70.0], ["M7", 175.070, 70.0], ["M7", 185.870, 70.0],
-  ["M7",   2.270, 90.0], ["M7",  13.070, 90.0], ["M7",  23.870, 90.0], ["M7",  34.670, 90.0], ["M7",  45.470, 90.0], ["M7",  56.270, 90.0],
-  ["M7",  67.070, 90.0], ["M7",  77.870, 90.0], ["M7",  88.670, 90.0], ["M7",  99.470, 90.0], ["M7", 110.270, 90.0], ["M7", 121.070, 90.0],
-  ["M7", 131.870, 90.0], ["M7", 142.670, 90.0], ["M7", 153.470, 90.0], ["M7", 164.270, 90.0], ["M7", 175.070, 90.0], ["M7", 185.870, 90.0],
+  ["M7",   2.270, 10.0], ["M7",   7.670, 10.0], ["M7",  13.070, 10.0], ["M7",  18.470, 10.0], ["M7",  23.870, 10.0], ["M7",  29.270, 10.0],
+  ["M7",  34.670, 10.0], ["M7",  40.070, 10.0], ["M7",  45.470, 10.0], ["M7",  50.870, 10.0], ["M7",  56.270, 10.0], ["M7",  61.670, 10.0],
+  ["M7",  67.070, 10.0], ["M7",  72.470, 10.0], ["M7",  77.870, 10.0], ["M7",  83.270, 10.0], ["M7",  88.670, 10.0], ["M7",  94.070, 10.0],
+  ["M7",  99.470, 10.0], ["M7", 104.870, 10.0], ["M7", 110.270, 10.0], ["M7", 115.670, 10.0], ["M7", 121.070, 10.0], ["M7", 126.470, 10.0],
+  ["M7", 131.870, 10.0], ["M7", 137.270, 10.0], ["M7", 142.670, 10.0], ["M7", 148.070, 10.0], ["M7", 153.470, 10.0], ["M7", 158.870, 10.0],
+  ["M7", 164.270, 10.0], ["M7", 169.670, 10.0], ["M7", 175.070, 10.0], ["M7", 180.470, 10.0], ["M7", 185.870, 10.0], ["M7",   2.270, 30.0],
+  ["M7",   7.670, 30.0], ["M7",  13.070, 30.0], ["M7",  18.470, 30.0], ["M7",  23.870, 30.0], ["M7",  29.270, 30.0], ["M7",  34.670, 30.0],
+  ["M7",  40.070, 30.0], ["M7",  45.470, 30.0], ["M7",  50.870, 30.0], ["M7",  56.270, 30.0], ["M7",  61.670, 30.0], ["M7",  67.070, 30.0],
+  ["M7",  72.470, 30.0], ["M7",  77.870, 30.0], ["M7",  83.270, 30.0], ["M7",  88.670, 30.0], ["M7",  94.070, 30.0], ["M7",  99.470, 30.0],
+  ["M7", 104.870, 30.0], ["M7", 110.270, 30.0], ["M7", 115.670, 30.0], ["M7", 121.070, 30.0], ["M7", 126.470, 30.0], ["M7", 131.870, 30.0],
+  ["M7", 137.270, 30.0], ["M7", 142.670, 30.0], ["M7", 148.070, 30.0], ["M7", 153.470, 30.0], ["M7", 158.870, 30.0], ["M7", 164.270, 30.0],
+  ["M7", 169.670, 30.0], ["M7", 175.070, 30.0], ["M7", 180.470, 30.0], ["M7", 185.870, 30.0], ["M7",   2.270, 50.0], ["M7",   7.670, 50.0],
+  ["M7",  13.070, 50.0], ["M7",  18.470, 50.0], ["M7",  23.870, 50.0], ["M7",  29.270, 50.0], ["M7",  34.670, 50.0], ["M7",  40.070, 50.0],
+  ["M7",  45.470, 50.0], ["M7",  50.870, 50.0], ["M7",  56.270, 50.0], ["M7",  61.670, 50.0], ["M7",  67.070, 50.0], ["M7",  72.470, 50.0],
+  ["M7",  77.870, 50.0], ["M7",  83.270, 50.0], ["M7",  88.670, 50.0], ["M7",  94.070, 50.0], ["M7",  99.470, 50.0], ["M7", 104.870, 50.0],
+  ["M7", 110.270, 50.0], ["M7", 115.670, 50.0], ["M7", 121.070, 50.0], ["M7", 126.470, 50.0], ["M7", 131.870, 50.0], ["M7", 137.270, 50.0],
+  ["M7", 142.670, 50.0], ["M7", 148.070, 50.0], ["M7", 153.470, 50.0], ["M7", 158.870, 50.0], ["M7", 164.270, 50.0], ["M7", 169.670, 50.0],
+  ["M7", 175.070, 50.0], ["M7", 180.470, 50.0], ["M7", 185.870, 50.0], ["M7",   2.270, 70.0], ["M7",   7.670, 70.0], ["M7",  13.070, 70.0],
+  ["M7",  18.470, 70.0], ["M7",  23.870, 70.0], ["M7",  29.270, 70.0], ["M7",  34.670, 70.0], ["M7",  40.070, 70.0], ["M7",  45.470, 70.0],
+  ["M7",  50.870, 70.0], ["M7",  56.270, 70.0], ["M7",  61.670, 70.0], ["M7",  67.070, 70.0], ["M7",  72.470, 70.0], ["M7",  77.870, 70.0],
+  ["M7",  83.270, 70.0], ["M7",  88.670, 70.0], ["M7",  94.070, 70.0], ["M7",  99.470, 70.0], ["M7", 104.870, 70.0], ["M7", 110.270, 70.0],
+  ["M7", 115.670, 70.0], ["M7", 121.070, 70.0], ["M7", 126.470, 70.0], ["M7", 131.870, 70.0], ["M7", 137.270, 70.0], ["M7", 142.670, 70.0],
+  ["M7", 148.070, 70.0], ["M7", 153.470, 70.0], ["M7", 158.870, 70.0], ["M7", 164.270, 70.0], ["M7", 169.670, 70.0], ["M7", 175.070, 70.0],
+  ["M7", 180.470, 70.0], ["M7", 185.870, 70.0], ["M7",   2.270, 90.0], ["M7",   7.670, 90.0], ["M7",  13.070, 90.0], ["M7",  18.470, 90.0],
+  ["M7",  23.870, 90.0], ["M7",  29.270, 90.0], ["M7",  34.670, 90.0], ["M7",  40.070, 90.0], ["M7",  45.470, 90.0], ["M7",  50.870, 90.0],
+  ["M7",  56.270, 90.0], ["M7",  61.670, 90.0], ["M7",  67.070, 90.0], ["M7",  72.470, 90.0], ["M7",  77.870, 90.0], ["M7",  83.270, 90.0],
+  ["M7",  88.670, 90.0], ["M7",  94.070, 90.0], ["M7",  99.470, 90.0], ["M7", 104.870, 90.0], ["M7", 110.270, 90.0], ["M7", 115.670, 90.0],
+  ["M7", 121.070, 90.0], ["M7", 126.470, 90.0], ["M7", 131.870, 90.0], ["M7", 137.270, 90.0], ["M7", 142.670, 90.0], ["M7", 148.070, 90.0],
+  ["M7", 153.470, 90.0], ["M7", 158.870, 90.0], ["M7", 164.270, 90.0], ["M7", 169.670, 90.0], ["M7", 175.070, 90.0], ["M7", 180.470, 90.0],
+  ["M7", 185.870, 90.0],
 ]
 
 # ==== Scan ====
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_branch_main/scan_in*", "u_branch_peak/scan_in*"]
+hold   = { scan_en = 0, "u_branch_main/scan_in" = 0, "u_branch_peak/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the chains and lockup latches are stitched after placement, so the RTL ties the scan outputs and the branches' segment inputs low"
+reason = "the chains and lockup latches are stitched after placement, so the RTL ties the scan outputs and the branches' segment inputs low. A branch reads its segment inputs only while scan_en is high, as the branch's own equiv and rtl checks show with those inputs free, so the functional comparison holds them at 0"
 
 # ==== Structure ====
 [[allow]]

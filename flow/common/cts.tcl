@@ -202,7 +202,7 @@ report_stage cts_tree
 
 # scan_en is held by case analysis in every mode, and keeps its tree only
 # if its net is repaired too
-repair_design -case_ports
+repair_design_scan_free
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement

@@ -16,7 +16,7 @@ read_design $from
 # would drop the router's patches from the database that goes on
 set db_block [ord::get_db_block]
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 read_spef $results/$from.spef
 report_stage eco_${mode}_before
 
@@ -33,8 +33,9 @@ proc worst {side} {
 }
 set setup [worst max]
 set hold  [worst min]
-puts "eco: mode $mode, worst setup $setup ps, worst hold $hold ps"
-set clean [expr {$hold >= 0 && ($mode ne "func" || $setup >= 0)}]
+set electrical [electrical_misses_scan_free]
+puts "eco: mode $mode, worst setup $setup ps, worst hold $hold ps, $electrical slew and load misses"
+set clean [expr {$hold >= 0 && ($mode ne "func" || $setup >= 0) && $electrical == 0}]
 
 if {$clean} {
   file copy -force $results/$from.odb  $results/eco_$mode.odb
@@ -50,7 +51,9 @@ if {$clean} {
     }
   }
 
+  # The routed wires load scan_en's tree more than the estimates did
   global_route -start_incremental
+  repair_design_scan_free
   if {$mode eq "func"} {
     repair_timing -setup -setup_margin $flow(setup_margin)
   }

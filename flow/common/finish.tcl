@@ -37,7 +37,7 @@ write_db  $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
 
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage final
 report_clock_skew > $results/final_skew.rpt

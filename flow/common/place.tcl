@@ -41,7 +41,7 @@ foreach port {test_mode scan_en} {
 # ===========================================================================
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_scan_free
 detailed_placement
 
 estimate_parasitics -placement

@@ -102,3 +102,23 @@ proc pins_on_side {side patterns {span *}} {
   }
   set_io_pin_constraint -pin_names $names -region $side:$span
 }
+
+# scan_en is held by case analysis in every mode, so timing gives its tree
+# no slew at all and repair leaves it weak. It is repaired and counted with
+# the port free, and the mode's value is set again after.
+proc scan_en_value {} {
+  expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"}
+}
+
+proc repair_design_scan_free {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design_all
+  set_case_analysis [scan_en_value] [get_ports scan_en]
+}
+
+proc electrical_misses_scan_free {} {
+  unset_case_analysis [get_ports scan_en]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis [scan_en_value] [get_ports scan_en]
+  return $misses
+}

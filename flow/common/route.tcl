@@ -44,7 +44,7 @@ global_route -congestion_report_file $results/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage groute
 
-repair_design -case_ports
+repair_design_scan_free
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement
@@ -58,10 +58,9 @@ write_db $results/groute.odb
 # Detailed route
 # ===========================================================================
 
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $flow(route_iterations)
-repair_routed_timing -setup_margin $flow(setup_margin) -hold_margin $flow(hold_margin) \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_after_route $flow(setup_margin) $flow(hold_margin) $platform/rcx_patterns.rules
 set markers [finish_route]
 puts "route: $markers markers after the last repair"
 if {$markers > 0} {

@@ -7,6 +7,8 @@ set results  $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
 set vts      $::env(VTS)
 
+# The layout tool's own commands, by the names that the flow uses
+source $::env(PNR_HOOKS)
 source flow/common/procs.tcl
 source flow/common/report.tcl
 source flow/$block/config.tcl

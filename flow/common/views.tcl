@@ -12,7 +12,7 @@ proc set_driving_cell {args} {}
 
 source flow/common/setup.tcl
 read_design final
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -corner $view_corner -library_name ${block}_$view_corner $results/${block}_$view_corner.lib

@@ -25,9 +25,10 @@ def straps(def_path):
         name = re.match(r"\s*-\s+(\S+)", entry)
         if not name or name.group(1) not in ("VDD", "VSS"):
             continue
-        for width, x1, x2 in re.findall(r"M7 (\d+) \+ SHAPE STRIPE \( (\d+) \d+ \) \( (\d+|\*) \d+ \)", entry):
+        pattern = r"M7 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+) \)"
+        for width, x1, y1, x2, y2 in re.findall(pattern, entry):
             if int(width) / units == STRAP_WIDTH and x2 in ("*", x1):
-                found.setdefault(name.group(1), set()).add(int(x1) / units)
+                found.setdefault(name.group(1), set()).add((int(x1) / units, int(y1) / units, int(y2) / units))
     if set(found) != {"VDD", "VSS"}:
         raise ValueError(f"{def_path}: no M7 straps of {STRAP_WIDTH} um on VDD and VSS")
     return {net: sorted(xs) for net, xs in found.items()}, height
@@ -40,7 +41,11 @@ def points(def_path):
     while y < height:
         rows.append(y)
         y += ROW_PITCH
-    return {net: [("M7", round(x, 3), row) for row in rows for x in xs] for net, xs in by_net.items()}
+    feeds = {}
+    for net, spans in by_net.items():
+        feeds[net] = sorted({("M7", round(x, 3), row) for row in rows for x, low, high in spans if low <= row <= high},
+                            key=lambda point: (point[2], point[1]))
+    return feeds
 
 
 def toml_block(feeds):
@@ -70,9 +75,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the top's final DEF")
     parser.add_argument("--check", metavar="TOML", help="compare with this configuration's sources")
+    parser.add_argument("--update", metavar="TOML", help="write the sources into this configuration")
     args = parser.parse_args()
 
     feeds = points(args.def_path)
+    if args.update:
+        text = open(args.update).read()
+        start = re.search(r"^sources\.VDD = \[", text, re.M).start()
+        end = re.search(r"^sources\.VSS = \[.*?^\]\n", text, re.M | re.S).end()
+        open(args.update, "w").write(text[:start] + toml_block(feeds) + "\n" + text[end:])
+        return
     if not args.check:
         print(toml_block(feeds))
         return

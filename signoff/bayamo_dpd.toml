@@ -59,67 +59,123 @@ lib  = { slow = "$branch/dpd_branch_SS.lib", typical = "$branch/dpd_branch_TT.li
 # the final DEF; make signoff fails when they no longer match the layout.
 [power]
 sources.VDD = [
-  ["M7",   3.358, 10.0], ["M7",   8.758, 10.0], ["M7",  14.158, 10.0], ["M7",  19.558, 10.0], ["M7",  24.958, 10.0], ["M7",  30.358, 10.0],
-  ["M7",  35.758, 10.0], ["M7",  41.158, 10.0], ["M7",  46.558, 10.0], ["M7",  51.958, 10.0], ["M7",  57.358, 10.0], ["M7",  62.758, 10.0],
-  ["M7",  68.158, 10.0], ["M7",  73.558, 10.0], ["M7",  78.958, 10.0], ["M7",  84.358, 10.0], ["M7",  89.758, 10.0], ["M7",  95.158, 10.0],
-  ["M7", 100.558, 10.0], ["M7", 105.958, 10.0], ["M7", 111.358, 10.0], ["M7", 116.758, 10.0], ["M7", 122.158, 10.0], ["M7", 127.558, 10.0],
-  ["M7", 132.958, 10.0], ["M7", 138.358, 10.0], ["M7", 143.758, 10.0], ["M7", 149.158, 10.0], ["M7", 154.558, 10.0], ["M7", 159.958, 10.0],
-  ["M7", 165.358, 10.0], ["M7", 170.758, 10.0], ["M7", 176.158, 10.0], ["M7", 181.558, 10.0], ["M7",   3.358, 30.0], ["M7",   8.758, 30.0],
-  ["M7",  14.158, 30.0], ["M7",  19.558, 30.0], ["M7",  24.958, 30.0], ["M7",  30.358, 30.0], ["M7",  35.758, 30.0], ["M7",  41.158, 30.0],
-  ["M7",  46.558, 30.0], ["M7",  51.958, 30.0], ["M7",  57.358, 30.0], ["M7",  62.758, 30.0], ["M7",  68.158, 30.0], ["M7",  73.558, 30.0],
-  ["M7",  78.958, 30.0], ["M7",  84.358, 30.0], ["M7",  89.758, 30.0], ["M7",  95.158, 30.0], ["M7", 100.558, 30.0], ["M7", 105.958, 30.0],
-  ["M7", 111.358, 30.0], ["M7", 116.758, 30.0], ["M7", 122.158, 30.0], ["M7", 127.558, 30.0], ["M7", 132.958, 30.0], ["M7", 138.358, 30.0],
-  ["M7", 143.758, 30.0], ["M7", 149.158, 30.0], ["M7", 154.558, 30.0], ["M7", 159.958, 30.0], ["M7", 165.358, 30.0], ["M7", 170.758, 30.0],
-  ["M7", 176.158, 30.0], ["M7", 181.558, 30.0], ["M7",   3.358, 50.0], ["M7",   8.758, 50.0], ["M7",  14.158, 50.0], ["M7",  19.558, 50.0],
-  ["M7",  24.958, 50.0], ["M7",  30.358, 50.0], ["M7",  35.758, 50.0], ["M7",  41.158, 50.0], ["M7",  46.558, 50.0], ["M7",  51.958, 50.0],
-  ["M7",  57.358, 50.0], ["M7",  62.758, 50.0], ["M7",  68.158, 50.0], ["M7",  73.558, 50.0], ["M7",  78.958, 50.0], ["M7",  84.358, 50.0],
-  ["M7",  89.758, 50.0], ["M7",  95.158, 50.0], ["M7", 100.558, 50.0], ["M7", 105.958, 50.0], ["M7", 111.358, 50.0], ["M7", 116.758, 50.0],
-  ["M7", 122.158, 50.0], ["M7", 127.558, 50.0], ["M7", 132.958, 50.0], ["M7", 138.358, 50.0], ["M7", 143.758, 50.0], ["M7", 149.158, 50.0],
-  ["M7", 154.558, 50.0], ["M7", 159.958, 50.0], ["M7", 165.358, 50.0], ["M7", 170.758, 50.0], ["M7", 176.158, 50.0], ["M7", 181.558, 50.0],
-  ["M7",   3.358, 70.0], ["M7",   8.758, 70.0], ["M7",  14.158, 70.0], ["M7",  19.558, 70.0], ["M7",  24.958, 70.0], ["M7",  30.358, 70.0],
-  ["M7",  35.758, 70.0], ["M7",  41.158, 70.0], ["M7",  46.558, 70.0], ["M7",  51.958, 70.0], ["M7",  57.358, 70.0], ["M7",  62.758, 70.0],
-  ["M7",  68.158, 70.0], ["M7",  73.558, 70.0], ["M7",  78.958, 70.0], ["M7",  84.358, 70.0], ["M7",  89.758, 70.0], ["M7",  95.158, 70.0],
-  ["M7", 100.558, 70.0], ["M7", 105.958, 70.0], ["M7", 111.358, 70.0], ["M7", 116.758, 70.0], ["M7", 122.158, 70.0], ["M7", 127.558, 70.0],
-  ["M7", 132.958, 70.0], ["M7", 138.358, 70.0], ["M7", 143.758, 70.0], ["M7", 149.158, 70.0], ["M7", 154.558, 70.0], ["M7", 159.958, 70.0],
-  ["M7", 165.358, 70.0], ["M7", 170.758, 70.0], ["M7", 176.158, 70.0], ["M7", 181.558, 70.0], ["M7",   3.358, 90.0], ["M7",   8.758, 90.0],
-  ["M7",  14.158, 90.0], ["M7",  19.558, 90.0], ["M7",  24.958, 90.0], ["M7",  30.358, 90.0], ["M7",  35.758, 90.0], ["M7",  41.158, 90.0],
-  ["M7",  46.558, 90.0], ["M7",  51.958, 90.0], ["M7",  57.358, 90.0], ["M7",  62.758, 90.0], ["M7",  68.158, 90.0], ["M7",  73.558, 90.0],
-  ["M7",  78.958, 90.0], ["M7",  84.358, 90.0], ["M7",  89.758, 90.0], ["M7",  95.158, 90.0], ["M7", 100.558, 90.0], ["M7", 105.958, 90.0],
-  ["M7", 111.358, 90.0], ["M7", 116.758, 90.0], ["M7", 122.158, 90.0], ["M7", 127.558, 90.0], ["M7", 132.958, 90.0], ["M7", 138.358, 90.0],
-  ["M7", 143.758, 90.0], ["M7", 149.158, 90.0], ["M7", 154.558, 90.0], ["M7", 159.958, 90.0], ["M7", 165.358, 90.0], ["M7", 170.758, 90.0],
-  ["M7", 176.158, 90.0], ["M7", 181.558, 90.0],
+  ["M7",   3.358, 10.0], ["M7",   6.058, 10.0], ["M7",   8.758, 10.0], ["M7",  11.458, 10.0], ["M7",  14.158, 10.0], ["M7",  16.858, 10.0],
+  ["M7",  19.558, 10.0], ["M7",  22.258, 10.0], ["M7",  24.958, 10.0], ["M7",  27.658, 10.0], ["M7",  30.358, 10.0], ["M7",  33.058, 10.0],
+  ["M7",  35.758, 10.0], ["M7",  38.458, 10.0], ["M7",  41.158, 10.0], ["M7",  43.858, 10.0], ["M7",  46.558, 10.0], ["M7",  49.258, 10.0],
+  ["M7",  51.958, 10.0], ["M7",  54.658, 10.0], ["M7",  57.358, 10.0], ["M7",  60.058, 10.0], ["M7",  62.758, 10.0], ["M7",  65.458, 10.0],
+  ["M7",  68.158, 10.0], ["M7",  70.858, 10.0], ["M7",  73.558, 10.0], ["M7",  76.258, 10.0], ["M7",  78.958, 10.0], ["M7",  81.658, 10.0],
+  ["M7",  84.358, 10.0], ["M7",  87.058, 10.0], ["M7",  89.758, 10.0], ["M7",  92.458, 10.0], ["M7",  95.158, 10.0], ["M7",  97.858, 10.0],
+  ["M7", 100.558, 10.0], ["M7", 103.258, 10.0], ["M7", 105.958, 10.0], ["M7", 108.658, 10.0], ["M7", 111.358, 10.0], ["M7", 114.058, 10.0],
+  ["M7", 116.758, 10.0], ["M7", 119.458, 10.0], ["M7", 122.158, 10.0], ["M7", 124.858, 10.0], ["M7", 127.558, 10.0], ["M7", 130.258, 10.0],
+  ["M7", 132.958, 10.0], ["M7", 135.658, 10.0], ["M7", 138.358, 10.0], ["M7", 141.058, 10.0], ["M7", 143.758, 10.0], ["M7", 146.458, 10.0],
+  ["M7", 149.158, 10.0], ["M7", 151.858, 10.0], ["M7", 154.558, 10.0], ["M7", 157.258, 10.0], ["M7", 159.958, 10.0], ["M7", 162.658, 10.0],
+  ["M7", 165.358, 10.0], ["M7", 168.058, 10.0], ["M7", 170.758, 10.0], ["M7", 173.458, 10.0], ["M7", 176.158, 10.0], ["M7", 178.858, 10.0],
+  ["M7", 181.558, 10.0], ["M7", 184.258, 10.0], ["M7",   3.358, 30.0], ["M7",   6.058, 30.0], ["M7",   8.758, 30.0], ["M7",  11.458, 30.0],
+  ["M7",  14.158, 30.0], ["M7",  16.858, 30.0], ["M7",  19.558, 30.0], ["M7",  22.258, 30.0], ["M7",  24.958, 30.0], ["M7",  27.658, 30.0],
+  ["M7",  30.358, 30.0], ["M7",  33.058, 30.0], ["M7",  35.758, 30.0], ["M7",  38.458, 30.0], ["M7",  41.158, 30.0], ["M7",  43.858, 30.0],
+  ["M7",  46.558, 30.0], ["M7",  49.258, 30.0], ["M7",  51.958, 30.0], ["M7",  54.658, 30.0], ["M7",  57.358, 30.0], ["M7",  60.058, 30.0],
+  ["M7",  62.758, 30.0], ["M7",  65.458, 30.0], ["M7",  68.158, 30.0], ["M7",  70.858, 30.0], ["M7",  73.558, 30.0], ["M7",  76.258, 30.0],
+  ["M7",  78.958, 30.0], ["M7",  81.658, 30.0], ["M7",  84.358, 30.0], ["M7",  87.058, 30.0], ["M7",  89.758, 30.0], ["M7",  92.458, 30.0],
+  ["M7",  95.158, 30.0], ["M7",  97.858, 30.0], ["M7", 100.558, 30.0], ["M7", 103.258, 30.0], ["M7", 105.958, 30.0], ["M7", 108.658, 30.0],
+  ["M7", 111.358, 30.0], ["M7", 114.058, 30.0], ["M7", 116.758, 30.0], ["M7", 119.458, 30.0], ["M7", 122.158, 30.0], ["M7", 124.858, 30.0],
+  ["M7", 127.558, 30.0], ["M7", 130.258, 30.0], ["M7", 132.958, 30.0], ["M7", 135.658, 30.0], ["M7", 138.358, 30.0], ["M7", 141.058, 30.0],
+  ["M7", 143.758, 30.0], ["M7", 146.458, 30.0], ["M7", 149.158, 30.0], ["M7", 151.858, 30.0], ["M7", 154.558, 30.0], ["M7", 157.258, 30.0],
+  ["M7", 159.958, 30.0], ["M7", 162.658, 30.0], ["M7", 165.358, 30.0], ["M7", 168.058, 30.0], ["M7", 170.758, 30.0], ["M7", 173.458, 30.0],
+  ["M7", 176.158, 30.0], ["M7", 178.858, 30.0], ["M7", 181.558, 30.0], ["M7", 184.258, 30.0], ["M7",   3.358, 50.0], ["M7",   6.058, 50.0],
+  ["M7",   8.758, 50.0], ["M7",  11.458, 50.0], ["M7",  14.158, 50.0], ["M7",  16.858, 50.0], ["M7",  19.558, 50.0], ["M7",  22.258, 50.0],
+  ["M7",  24.958, 50.0], ["M7",  27.658, 50.0], ["M7",  30.358, 50.0], ["M7",  33.058, 50.0], ["M7",  35.758, 50.0], ["M7",  38.458, 50.0],
+  ["M7",  41.158, 50.0], ["M7",  43.858, 50.0], ["M7",  46.558, 50.0], ["M7",  49.258, 50.0], ["M7",  51.958, 50.0], ["M7",  54.658, 50.0],
+  ["M7",  57.358, 50.0], ["M7",  60.058, 50.0], ["M7",  62.758, 50.0], ["M7",  65.458, 50.0], ["M7",  68.158, 50.0], ["M7",  70.858, 50.0],
+  ["M7",  73.558, 50.0], ["M7",  76.258, 50.0], ["M7",  78.958, 50.0], ["M7",  81.658, 50.0], ["M7",  84.358, 50.0], ["M7",  87.058, 50.0],
+  ["M7",  89.758, 50.0], ["M7",  92.458, 50.0], ["M7",  95.158, 50.0], ["M7",  97.858, 50.0], ["M7", 100.558, 50.0], ["M7", 103.258, 50.0],
+  ["M7", 105.958, 50.0], ["M7", 108.658, 50.0], ["M7", 111.358, 50.0], ["M7", 114.058, 50.0], ["M7", 116.758, 50.0], ["M7", 119.458, 50.0],
+  ["M7", 122.158, 50.0], ["M7", 124.858, 50.0], ["M7", 127.558, 50.0], ["M7", 130.258, 50.0], ["M7", 132.958, 50.0], ["M7", 135.658, 50.0],
+  ["M7", 138.358, 50.0], ["M7", 141.058, 50.0], ["M7", 143.758, 50.0], ["M7", 146.458, 50.0], ["M7", 149.158, 50.0], ["M7", 151.858, 50.0],
+  ["M7", 154.558, 50.0], ["M7", 157.258, 50.0], ["M7", 159.958, 50.0], ["M7", 162.658, 50.0], ["M7", 165.358, 50.0], ["M7", 168.058, 50.0],
+  ["M7", 170.758, 50.0], ["M7", 173.458, 50.0], ["M7", 176.158, 50.0], ["M7", 178.858, 50.0], ["M7", 181.558, 50.0], ["M7", 184.258, 50.0],
+  ["M7",   3.358, 70.0], ["M7",   6.058, 70.0], ["M7",   8.758, 70.0], ["M7",  11.458, 70.0], ["M7",  14.158, 70.0], ["M7",  16.858, 70.0],
+  ["M7",  19.558, 70.0], ["M7",  22.258, 70.0], ["M7",  24.958, 70.0], ["M7",  27.658, 70.0], ["M7",  30.358, 70.0], ["M7",  33.058, 70.0],
+  ["M7",  35.758, 70.0], ["M7",  38.458, 70.0], ["M7",  41.158, 70.0], ["M7",  43.858, 70.0], ["M7",  46.558, 70.0], ["M7",  49.258, 70.0],
+  ["M7",  51.958, 70.0], ["M7",  54.658, 70.0], ["M7",  57.358, 70.0], ["M7",  60.058, 70.0], ["M7",  62.758, 70.0], ["M7",  65.458, 70.0],
+  ["M7",  68.158, 70.0], ["M7",  70.858, 70.0], ["M7",  73.558, 70.0], ["M7",  76.258, 70.0], ["M7",  78.958, 70.0], ["M7",  81.658, 70.0],
+  ["M7",  84.358, 70.0], ["M7",  87.058, 70.0], ["M7",  89.758, 70.0], ["M7",  92.458, 70.0], ["M7",  95.158, 70.0], ["M7",  97.858, 70.0],
+  ["M7", 100.558, 70.0], ["M7", 103.258, 70.0], ["M7", 105.958, 70.0], ["M7", 108.658, 70.0], ["M7", 111.358, 70.0], ["M7", 114.058, 70.0],
+  ["M7", 116.758, 70.0], ["M7", 119.458, 70.0], ["M7", 122.158, 70.0], ["M7", 124.858, 70.0], ["M7", 127.558, 70.0], ["M7", 130.258, 70.0],
+  ["M7", 132.958, 70.0], ["M7", 135.658, 70.0], ["M7", 138.358, 70.0], ["M7", 141.058, 70.0], ["M7", 143.758, 70.0], ["M7", 146.458, 70.0],
+  ["M7", 149.158, 70.0], ["M7", 151.858, 70.0], ["M7", 154.558, 70.0], ["M7", 157.258, 70.0], ["M7", 159.958, 70.0], ["M7", 162.658, 70.0],
+  ["M7", 165.358, 70.0], ["M7", 168.058, 70.0], ["M7", 170.758, 70.0], ["M7", 173.458, 70.0], ["M7", 176.158, 70.0], ["M7", 178.858, 70.0],
+  ["M7", 181.558, 70.0], ["M7", 184.258, 70.0], ["M7",   3.358, 90.0], ["M7",   6.058, 90.0], ["M7",   8.758, 90.0], ["M7",  11.458, 90.0],
+  ["M7",  14.158, 90.0], ["M7",  16.858, 90.0], ["M7",  19.558, 90.0], ["M7",  22.258, 90.0], ["M7",  24.958, 90.0], ["M7",  27.658, 90.0],
+  ["M7",  30.358, 90.0], ["M7",  33.058, 90.0], ["M7",  35.758, 90.0], ["M7",  38.458, 90.0], ["M7",  41.158, 90.0], ["M7",  43.858, 90.0],
+  ["M7",  46.558, 90.0], ["M7",  49.258, 90.0], ["M7",  51.958, 90.0], ["M7",  54.658, 90.0], ["M7",  57.358, 90.0], ["M7",  60.058, 90.0],
+  ["M7",  62.758, 90.0], ["M7",  65.458, 90.0], ["M7",  68.158, 90.0], ["M7",  70.858, 90.0], ["M7",  73.558, 90.0], ["M7",  76.258, 90.0],
+  ["M7",  78.958, 90.0], ["M7",  81.658, 90.0], ["M7",  84.358, 90.0], ["M7",  87.058, 90.0], ["M7",  89.758, 90.0], ["M7",  92.458, 90.0],
+  ["M7",  95.158, 90.0], ["M7",  97.858, 90.0], ["M7", 100.558, 90.0], ["M7", 103.258, 90.0], ["M7", 105.958, 90.0], ["M7", 108.658, 90.0],
+  ["M7", 111.358, 90.0], ["M7", 114.058, 90.0], ["M7", 116.758, 90.0], ["M7", 119.458, 90.0], ["M7", 122.158, 90.0], ["M7", 124.858, 90.0],
+  ["M7", 127.558, 90.0], ["M7", 130.258, 90.0], ["M7", 132.958, 90.0], ["M7", 135.658, 90.0], ["M7", 138.358, 90.0], ["M7", 141.058, 90.0],
+  ["M7", 143.758, 90.0], ["M7", 146.458, 90.0], ["M7", 149.158, 90.0], ["M7", 151.858, 90.0], ["M7", 154.558, 90.0], ["M7", 157.258, 90.0],
+  ["M7", 159.958, 90.0], ["M7", 162.658, 90.0], ["M7", 165.358, 90.0], ["M7", 168.058, 90.0], ["M7", 170.758, 90.0], ["M7", 173.458, 90.0],
+  ["M7", 176.158, 90.0], ["M7", 178.858, 90.0], ["M7", 181.558, 90.0], ["M7", 184.258, 90.0],
 ]
 sources.VSS = [
-  ["M7",   2.270, 10.0], ["M7",   7.670, 10.0], ["M7",  13.070, 10.0], ["M7",  18.470, 10.0], ["M7",  23.870, 10.0], ["M7",  29.270, 10.0],
-  ["M7",  34.670, 10.0], ["M7",  40.070, 10.0], ["M7",  45.470, 10.0], ["M7",  50.870, 10.0], ["M7",  56.270, 10.0], ["M7",  61.670, 10.0],
-  ["M7",  67.070, 10.0], ["M7",  72.470, 10.0], ["M7",  77.870, 10.0], ["M7",  83.270, 10.0], ["M7",  88.670, 10.0], ["M7",  94.070, 10.0],
-  ["M7",  99.470, 10.0], ["M7", 104.870, 10.0], ["M7", 110.270, 10.0], ["M7", 115.670, 10.0], ["M7", 121.070, 10.0], ["M7", 126.470, 10.0],
-  ["M7", 131.870, 10.0], ["M7", 137.270, 10.0], ["M7", 142.670, 10.0], ["M7", 148.070, 10.0], ["M7", 153.470, 10.0], ["M7", 158.870, 10.0],
-  ["M7", 164.270, 10.0], ["M7", 169.670, 10.0], ["M7", 175.070, 10.0], ["M7", 180.470, 10.0], ["M7", 185.870, 10.0], ["M7",   2.270, 30.0],
-  ["M7",   7.670, 30.0], ["M7",  13.070, 30.0], ["M7",  18.470, 30.0], ["M7",  23.870, 30.0], ["M7",  29.270, 30.0], ["M7",  34.670, 30.0],
-  ["M7",  40.070, 30.0], ["M7",  45.470, 30.0], ["M7",  50.870, 30.0], ["M7",  56.270, 30.0], ["M7",  61.670, 30.0], ["M7",  67.070, 30.0],
-  ["M7",  72.470, 30.0], ["M7",  77.870, 30.0], ["M7",  83.270, 30.0], ["M7",  88.670, 30.0], ["M7",  94.070, 30.0], ["M7",  99.470, 30.0],
-  ["M7", 104.870, 30.0], ["M7", 110.270, 30.0], ["M7", 115.670, 30.0], ["M7", 121.070, 30.0], ["M7", 126.470, 30.0], ["M7", 131.870, 30.0],
-  ["M7", 137.270, 30.0], ["M7", 142.670, 30.0], ["M7", 148.070, 30.0], ["M7", 153.470, 30.0], ["M7", 158.870, 30.0], ["M7", 164.270, 30.0],
-  ["M7", 169.670, 30.0], ["M7", 175.070, 30.0], ["M7", 180.470, 30.0], ["M7", 185.870, 30.0], ["M7",   2.270, 50.0], ["M7",   7.670, 50.0],
-  ["M7",  13.070, 50.0], ["M7",  18.470, 50.0], ["M7",  23.870, 50.0], ["M7",  29.270, 50.0], ["M7",  34.670, 50.0], ["M7",  40.070, 50.0],
-  ["M7",  45.470, 50.0], ["M7",  50.870, 50.0], ["M7",  56.270, 50.0], ["M7",  61.670, 50.0], ["M7",  67.070, 50.0], ["M7",  72.470, 50.0],
-  ["M7",  77.870, 50.0], ["M7",  83.270, 50.0], ["M7",  88.670, 50.0], ["M7",  94.070, 50.0], ["M7",  99.470, 50.0], ["M7", 104.870, 50.0],
-  ["M7", 110.270, 50.0], ["M7", 115.670, 50.0], ["M7", 121.070, 50.0], ["M7", 126.470, 50.0], ["M7", 131.870, 50.0], ["M7", 137.270, 50.0],
-  ["M7", 142.670, 50.0], ["M7", 148.070, 50.0], ["M7", 153.470, 50.0], ["M7", 158.870, 50.0], ["M7", 164.270, 50.0], ["M7", 169.670, 50.0],
-  ["M7", 175.070, 50.0], ["M7", 180.470, 50.0], ["M7", 185.870, 50.0], ["M7",   2.270, 70.0], ["M7",   7.670, 70.0], ["M7",  13.070, 70.0],
-  ["M7",  18.470, 70.0], ["M7",  23.870, 70.0], ["M7",  29.270, 70.0], ["M7",  34.670, 70.0], ["M7",  40.070, 70.0], ["M7",  45.470, 70.0],
-  ["M7",  50.870, 70.0], ["M7",  56.270, 70.0], ["M7",  61.670, 70.0], ["M7",  67.070, 70.0], ["M7",  72.470, 70.0], ["M7",  77.870, 70.0],
-  ["M7",  83.270, 70.0], ["M7",  88.670, 70.0], ["M7",  94.070, 70.0], ["M7",  99.470, 70.0], ["M7", 104.870, 70.0], ["M7", 110.270, 70.0],
-  ["M7", 115.670, 70.0], ["M7", 121.070, 70.0], ["M7", 126.470, 70.0], ["M7", 131.870, 70.0], ["M7", 137.270, 70.0], ["M7", 142.670, 70.0],
-  ["M7", 148.070, 70.0], ["M7", 153.470, 70.0], ["M7", 158.870, 70.0], ["M7", 164.270, 70.0], ["M7", 169.670, 70.0], ["M7", 175.070, 70.0],
-  ["M7", 180.470, 70.0], ["M7", 185.870, 70.0], ["M7",   2.270, 90.0], ["M7",   7.670, 90.0], ["M7",  13.070, 90.0], ["M7",  18.470, 90.0],
-  ["M7",  23.870, 90.0], ["M7",  29.270, 90.0], ["M7",  34.670, 90.0], ["M7",  40.070, 90.0], ["M7",  45.470, 90.0], ["M7",  50.870, 90.0],
-  ["M7",  56.270, 90.0], ["M7",  61.670, 90.0], ["M7",  67.070, 90.0], ["M7",  72.470, 90.0], ["M7",  77.870, 90.0], ["M7",  83.270, 90.0],
-  ["M7",  88.670, 90.0], ["M7",  94.070, 90.0], ["M7",  99.470, 90.0], ["M7", 104.870, 90.0], ["M7", 110.270, 90.0], ["M7", 115.670, 90.0],
-  ["M7", 121.070, 90.0], ["M7", 126.470, 90.0], ["M7", 131.870, 90.0], ["M7", 137.270, 90.0], ["M7", 142.670, 90.0], ["M7", 148.070, 90.0],
-  ["M7", 153.470, 90.0], ["M7", 158.870, 90.0], ["M7", 164.270, 90.0], ["M7", 169.670, 90.0], ["M7", 175.070, 90.0], ["M7", 180.470, 90.0],
-  ["M7", 185.870, 90.0],
+  ["M7",   2.270, 10.0], ["M7",   4.970, 10.0], ["M7",   7.670, 10.0], ["M7",  10.370, 10.0], ["M7",  13.070, 10.0], ["M7",  15.770, 10.0],
+  ["M7",  18.470, 10.0], ["M7",  21.170, 10.0], ["M7",  23.870, 10.0], ["M7",  26.570, 10.0], ["M7",  29.270, 10.0], ["M7",  31.970, 10.0],
+  ["M7",  34.670, 10.0], ["M7",  37.370, 10.0], ["M7",  40.070, 10.0], ["M7",  42.770, 10.0], ["M7",  45.470, 10.0], ["M7",  48.170, 10.0],
+  ["M7",  50.870, 10.0], ["M7",  53.570, 10.0], ["M7",  56.270, 10.0], ["M7",  58.970, 10.0], ["M7",  61.670, 10.0], ["M7",  64.370, 10.0],
+  ["M7",  67.070, 10.0], ["M7",  69.770, 10.0], ["M7",  72.470, 10.0], ["M7",  75.170, 10.0], ["M7",  77.870, 10.0], ["M7",  80.570, 10.0],
+  ["M7",  83.270, 10.0], ["M7",  85.970, 10.0], ["M7",  88.670, 10.0], ["M7",  91.370, 10.0], ["M7",  94.070, 10.0], ["M7",  96.770, 10.0],
+  ["M7",  99.470, 10.0], ["M7", 102.170, 10.0], ["M7", 104.870, 10.0], ["M7", 107.570, 10.0], ["M7", 110.270, 10.0], ["M7", 112.970, 10.0],
+  ["M7", 115.670, 10.0], ["M7", 118.370, 10.0], ["M7", 121.070, 10.0], ["M7", 123.770, 10.0], ["M7", 126.470, 10.0], ["M7", 129.170, 10.0],
+  ["M7", 131.870, 10.0], ["M7", 134.570, 10.0], ["M7", 137.270, 10.0], ["M7", 139.970, 10.0], ["M7", 142.670, 10.0], ["M7", 145.370, 10.0],
+  ["M7", 148.070, 10.0], ["M7", 150.770, 10.0], ["M7", 153.470, 10.0], ["M7", 156.170, 10.0], ["M7", 158.870, 10.0], ["M7", 161.570, 10.0],
+  ["M7", 164.270, 10.0], ["M7", 166.970, 10.0], ["M7", 169.670, 10.0], ["M7", 172.370, 10.0], ["M7", 175.070, 10.0], ["M7", 177.770, 10.0],
+  ["M7", 180.470, 10.0], ["M7", 183.170, 10.0], ["M7", 185.870, 10.0], ["M7",   2.270, 30.0], ["M7",   4.970, 30.0], ["M7",   7.670, 30.0],
+  ["M7",  10.370, 30.0], ["M7",  13.070, 30.0], ["M7",  15.770, 30.0], ["M7",  18.470, 30.0], ["M7",  21.170, 30.0], ["M7",  23.870, 30.0],
+  ["M7",  26.570, 30.0], ["M7",  29.270, 30.0], ["M7",  31.970, 30.0], ["M7",  34.670, 30.0], ["M7",  37.370, 30.0], ["M7",  40.070, 30.0],
+  ["M7",  42.770, 30.0], ["M7",  45.470, 30.0], ["M7",  48.170, 30.0], ["M7",  50.870, 30.0], ["M7",  53.570, 30.0], ["M7",  56.270, 30.0],
+  ["M7",  58.970, 30.0], ["M7",  61.670, 30.0], ["M7",  64.370, 30.0], ["M7",  67.070, 30.0], ["M7",  69.770, 30.0], ["M7",  72.470, 30.0],
+  ["M7",  75.170, 30.0], ["M7",  77.870, 30.0], ["M7",  80.570, 30.0], ["M7",  83.270, 30.0], ["M7",  85.970, 30.0], ["M7",  88.670, 30.0],
+  ["M7",  91.370, 30.0], ["M7",  94.070, 30.0], ["M7",  96.770, 30.0], ["M7",  99.470, 30.0], ["M7", 102.170, 30.0], ["M7", 104.870, 30.0],
+  ["M7", 107.570, 30.0], ["M7", 110.270, 30.0], ["M7", 112.970, 30.0], ["M7", 115.670, 30.0], ["M7", 118.370, 30.0], ["M7", 121.070, 30.0],
+  ["M7", 123.770, 30.0], ["M7", 126.470, 30.0], ["M7", 129.170, 30.0], ["M7", 131.870, 30.0], ["M7", 134.570, 30.0], ["M7", 137.270, 30.0],
+  ["M7", 139.970, 30.0], ["M7", 142.670, 30.0], ["M7", 145.370, 30.0], ["M7", 148.070, 30.0], ["M7", 150.770, 30.0], ["M7", 153.470, 30.0],
+  ["M7", 156.170, 30.0], ["M7", 158.870, 30.0], ["M7", 161.570, 30.0], ["M7", 164.270, 30.0], ["M7", 166.970, 30.0], ["M7", 169.670, 30.0],
+  ["M7", 172.370, 30.0], ["M7", 175.070, 30.0], ["M7", 177.770, 30.0], ["M7", 180.470, 30.0], ["M7", 183.170, 30.0], ["M7", 185.870, 30.0],
+  ["M7",   2.270, 50.0], ["M7",   4.970, 50.0], ["M7",   7.670, 50.0], ["M7",  10.370, 50.0], ["M7",  13.070, 50.0], ["M7",  15.770, 50.0],
+  ["M7",  18.470, 50.0], ["M7",  21.170, 50.0], ["M7",  23.870, 50.0], ["M7",  26.570, 50.0], ["M7",  29.270, 50.0], ["M7",  31.970, 50.0],
+  ["M7",  34.670, 50.0], ["M7",  37.370, 50.0], ["M7",  40.070, 50.0], ["M7",  42.770, 50.0], ["M7",  45.470, 50.0], ["M7",  48.170, 50.0],
+  ["M7",  50.870, 50.0], ["M7",  53.570, 50.0], ["M7",  56.270, 50.0], ["M7",  58.970, 50.0], ["M7",  61.670, 50.0], ["M7",  64.370, 50.0],
+  ["M7",  67.070, 50.0], ["M7",  69.770, 50.0], ["M7",  72.470, 50.0], ["M7",  75.170, 50.0], ["M7",  77.870, 50.0], ["M7",  80.570, 50.0],
+  ["M7",  83.270, 50.0], ["M7",  85.970, 50.0], ["M7",  88.670, 50.0], ["M7",  91.370, 50.0], ["M7",  94.070, 50.0], ["M7",  96.770, 50.0],
+  ["M7",  99.470, 50.0], ["M7", 102.170, 50.0], ["M7", 104.870, 50.0], ["M7", 107.570, 50.0], ["M7", 110.270, 50.0], ["M7", 112.970, 50.0],
+  ["M7", 115.670, 50.0], ["M7", 118.370, 50.0], ["M7", 121.070, 50.0], ["M7", 123.770, 50.0], ["M7", 126.470, 50.0], ["M7", 129.170, 50.0],
+  ["M7", 131.870, 50.0], ["M7", 134.570, 50.0], ["M7", 137.270, 50.0], ["M7", 139.970, 50.0], ["M7", 142.670, 50.0], ["M7", 145.370, 50.0],
+  ["M7", 148.070, 50.0], ["M7", 150.770, 50.0], ["M7", 153.470, 50.0], ["M7", 156.170, 50.0], ["M7", 158.870, 50.0], ["M7", 161.570, 50.0],
+  ["M7", 164.270, 50.0], ["M7", 166.970, 50.0], ["M7", 169.670, 50.0], ["M7", 172.370, 50.0], ["M7", 175.070, 50.0], ["M7", 177.770, 50.0],
+  ["M7", 180.470, 50.0], ["M7", 183.170, 50.0], ["M7", 185.870, 50.0], ["M7",   2.270, 70.0], ["M7",   4.970, 70.0], ["M7",   7.670, 70.0],
+  ["M7",  10.370, 70.0], ["M7",  13.070, 70.0], ["M7",  15.770, 70.0], ["M7",  18.470, 70.0], ["M7",  21.170, 70.0], ["M7",  23.870, 70.0],
+  ["M7",  26.570, 70.0], ["M7",  29.270, 70.0], ["M7",  31.970, 70.0], ["M7",  34.670, 70.0], ["M7",  37.370, 70.0], ["M7",  40.070, 70.0],
+  ["M7",  42.770, 70.0], ["M7",  45.470, 70.0], ["M7",  48.170, 70.0], ["M7",  50.870, 70.0], ["M7",  53.570, 70.0], ["M7",  56.270, 70.0],
+  ["M7",  58.970, 70.0], ["M7",  61.670, 70.0], ["M7",  64.370, 70.0], ["M7",  67.070, 70.0], ["M7",  69.770, 70.0], ["M7",  72.470, 70.0],
+  ["M7",  75.170, 70.0], ["M7",  77.870, 70.0], ["M7",  80.570, 70.0], ["M7",  83.270, 70.0], ["M7",  85.970, 70.0], ["M7",  88.670, 70.0],
+  ["M7",  91.370, 70.0], ["M7",  94.070, 70.0], ["M7",  96.770, 70.0], ["M7",  99.470, 70.0], ["M7", 102.170, 70.0], ["M7", 104.870, 70.0],
+  ["M7", 107.570, 70.0], ["M7", 110.270, 70.0], ["M7", 112.970, 70.0], ["M7", 115.670, 70.0], ["M7", 118.370, 70.0], ["M7", 121.070, 70.0],
+  ["M7", 123.770, 70.0], ["M7", 126.470, 70.0], ["M7", 129.170, 70.0], ["M7", 131.870, 70.0], ["M7", 134.570, 70.0], ["M7", 137.270, 70.0],
+  ["M7", 139.970, 70.0], ["M7", 142.670, 70.0], ["M7", 145.370, 70.0], ["M7", 148.070, 70.0], ["M7", 150.770, 70.0], ["M7", 153.470, 70.0],
+  ["M7", 156.170, 70.0], ["M7", 158.870, 70.0], ["M7", 161.570, 70.0], ["M7", 164.270, 70.0], ["M7", 166.970, 70.0], ["M7", 169.670, 70.0],
+  ["M7", 172.370, 70.0], ["M7", 175.070, 70.0], ["M7", 177.770, 70.0], ["M7", 180.470, 70.0], ["M7", 183.170, 70.0], ["M7", 185.870, 70.0],
+  ["M7",   2.270, 90.0], ["M7",   4.970, 90.0], ["M7",   7.670, 90.0], ["M7",  10.370, 90.0], ["M7",  13.070, 90.0], ["M7",  15.770, 90.0],
+  ["M7",  18.470, 90.0], ["M7",  21.170, 90.0], ["M7",  23.870, 90.0], ["M7",  26.570, 90.0], ["M7",  29.270, 90.0], ["M7",  31.970, 90.0],
+  ["M7",  34.670, 90.0], ["M7",  37.370, 90.0], ["M7",  40.070, 90.0], ["M7",  42.770, 90.0], ["M7",  45.470, 90.0], ["M7",  48.170, 90.0],
+  ["M7",  50.870, 90.0], ["M7",  53.570, 90.0], ["M7",  56.270, 90.0], ["M7",  58.970, 90.0], ["M7",  61.670, 90.0], ["M7",  64.370, 90.0],
+  ["M7",  67.070, 90.0], ["M7",  69.770, 90.0], ["M7",  72.470, 90.0], ["M7",  75.170, 90.0], ["M7",  77.870, 90.0], ["M7",  80.570, 90.0],
+  ["M7",  83.270, 90.0], ["M7",  85.970, 90.0], ["M7",  88.670, 90.0], ["M7",  91.370, 90.0], ["M7",  94.070, 90.0], ["M7",  96.770, 90.0],
+  ["M7",  99.470, 90.0], ["M7", 102.170, 90.0], ["M7", 104.870, 90.0], ["M7", 107.570, 90.0], ["M7", 110.270, 90.0], ["M7", 112.970, 90.0],
+  ["M7", 115.670, 90.0], ["M7", 118.370, 90.0], ["M7", 121.070, 90.0], ["M7", 123.770, 90.0], ["M7", 126.470, 90.0], ["M7", 129.170, 90.0],
+  ["M7", 131.870, 90.0], ["M7", 134.570, 90.0], ["M7", 137.270, 90.0], ["M7", 139.970, 90.0], ["M7", 142.670, 90.0], ["M7", 145.370, 90.0],
+  ["M7", 148.070, 90.0], ["M7", 150.770, 90.0], ["M7", 153.470, 90.0], ["M7", 156.170, 90.0], ["M7", 158.870, 90.0], ["M7", 161.570, 90.0],
+  ["M7", 164.270, 90.0], ["M7", 166.970, 90.0], ["M7", 169.670, 90.0], ["M7", 172.370, 90.0], ["M7", 175.070, 90.0], ["M7", 177.770, 90.0],
+  ["M7", 180.470, 90.0], ["M7", 183.170, 90.0], ["M7", 185.870, 90.0],
 ]
 
 # ==== Scan ====

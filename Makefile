@@ -262,7 +262,14 @@ runs/%_final.png: $(B)/%/final.odb
 	STAGE=final BLOCK=$* RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(PNR_ENV_$*) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/$*/picture.log 2>&1
 
-pictures: runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png
+# A small one of the routed top for the README
+runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb
+	STAGE=final BLOCK=bayamo_dpd RESULTS=$(B)/bayamo_dpd PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' \
+	  $(PNR_ENV_bayamo_dpd) WIDTH=640 PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/bayamo_dpd/picture_small.log 2>&1
+
+pictures: runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png \
+          runs/bayamo_dpd_small.png
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -19,4 +19,10 @@ if {[info exists ::env(BRANCH_DIR)]} {
 set stage $::env(STAGE)
 read_def $results/$stage.def
 
-save_image -width 1600 runs/${block}_$stage.png
+set width  1600
+set picture runs/${block}_$stage.png
+if {[info exists ::env(WIDTH)]} {
+  set width   $::env(WIDTH)
+  set picture $::env(PICTURE)
+}
+save_image -width $width $picture

@@ -409,14 +409,18 @@ foreach chain $chains {
   $bterm connect $net
   incr lockups $latches
 
+  # The header counts the branches' lockup latches too, as the list does
   set flops 0
+  set chain_latches 0
   foreach cell $cells {
-    if {![string match DLL* [lindex $cell 1]]} {
+    if {[string match DLL* [lindex $cell 1]]} {
+      incr chain_latches
+    } else {
       incr flops
     }
   }
   puts $report [format "chain %d  %s  %s  cells %d  lockups %d  parity %d  clocks %s" \
-                  $index $port_in $port_out $flops $latches $inversion [join $clocks ,]]
+                  $index $port_in $port_out $flops $chain_latches $inversion [join $clocks ,]]
   set position 0
   foreach cell $cells {
     puts $report [format "  %5d  %s  %s  %s  %d" $position {*}$cell]

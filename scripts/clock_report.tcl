@@ -11,7 +11,7 @@
 
 source flow/common/setup.tcl
 read_design final
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set mode   $::env(MODE)

@@ -17,7 +17,7 @@ read_sdc constraints/$block/boundary.sdc
 source $platform/setRC.tcl
 
 # Parasitics
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Delays

@@ -415,7 +415,7 @@ signoff: gds-branch views-branch gds-top measure-branch measure-top
 	status=0; \
 	signoff run signoff/dpd_branch.toml || status=1; \
 	signoff run signoff/bayamo_dpd.toml || status=1; \
-	$(MAKE) flush-branch flush-top flat-timing occ-gate || status=1; \
+	$(MAKE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \
 	bash scripts/xprop_reset.sh || status=1; \
 	if grep -l FAIL $(B)/*/clocks.rpt $(B)/*/chains.rpt $(B)/*/vt_share.rpt; then \
 	  echo "a measurement above fails"; status=1; fi; \

@@ -17,6 +17,9 @@ registers are specified in the interface document (Bayamo-DPD interface,
 sections 1 to 6). The following sections give the architecture and every
 number that the reference model and the testbench need.
 
+The RTL is frozen at commit e6c3073. A later change to the RTL needs a
+reason from a report, a review or a failing test.
+
 1 Overview
 ==========
 
@@ -30,21 +33,21 @@ instance overrides a parameter.
 
 The units and their clocks are listed in the following table.
 
-================================  =========  =========================================
-Unit                              Level      Clock
-================================  =========  =========================================
-Input stage, envelope unit        top        tx_clk
-Sample delay line, capture writer top        tx_clk
-Bank control, shadow receivers    top        tx_clk, orx_clk
-Clock controllers, hclk root      top        tx_clk, orx_clk, hclk, scan_clk
-Reset synchronizers               top        each domain
-Register block, crossings         top        hclk
-Observation capture, alignment    top        orx_clk
-Adaptation engine, master copies  top        orx_clk
-Table read, gain and product      dpd_branch tx_clk
-Trap estimator, thermal tracker   dpd_branch tx_clk
-Table write port                  dpd_branch orx_clk
-================================  =========  =========================================
+=================================  ==========  ===============================
+Unit                               Level       Clock
+=================================  ==========  ===============================
+Input stage, envelope unit         top         tx_clk
+Sample delay line, capture writer  top         tx_clk
+Bank control, shadow receivers     top         tx_clk, orx_clk
+Clock controllers, hclk root       top         tx_clk, orx_clk, hclk, scan_clk
+Reset synchronizers                top         each domain
+Register block, crossings          top         hclk
+Observation capture, alignment     top         orx_clk
+Adaptation engine, master copies   top         orx_clk
+Table read, gain and product       dpd_branch  tx_clk
+Trap estimator, thermal tracker    dpd_branch  tx_clk
+Table write port                   dpd_branch  orx_clk
+=================================  ==========  ===============================
 
 1.2 Sizing parameter
 --------------------
@@ -99,21 +102,21 @@ sample presented on the input port before rising edge k leaves the output
 registers at edge k + 13, so the sink samples it at edge k + 14. The stages
 are counted from the input register, as given in the following table.
 
-=====  ======  ==========================================================
-Stage  Level   Work
-=====  ======  ==========================================================
-1      top     Input register. x1 = tdata if tvalid, else 0; v1 = tvalid
-2, 3   top     e = I^2 + Q^2, two squarers and an adder, 33 bits
-4      top     e18, bank and table-use flags, group phase
-5      branch  Boundary register; table address {bank, bin}
-6      branch  Table read (both tables)
-7      branch  Read-data register
-8, 9   branch  Six real products: frac x dG, T x S_T, Theta x S_Theta
-10     branch  Gain sum, rounding and saturation to COEF_W
-11, 12 branch  Complex product x g
-13     branch  Rounding and saturation to 16 bits
-14     branch  Output register
-=====  ======  ==========================================================
+======  ======  ==========================================================
+Stage   Level   Work
+======  ======  ==========================================================
+1       top     Input register. x1 = tdata if tvalid, else 0; v1 = tvalid
+2, 3    top     e = I^2 + Q^2, two squarers and an adder, 33 bits
+4       top     e18, bank and table-use flags, group phase
+5       branch  Boundary register; table address {bank, bin}
+6       branch  Table read (both tables)
+7       branch  Read-data register
+8, 9    branch  Six real products: frac x dG, T x S_T, Theta x S_Theta
+10      branch  Gain sum, rounding and saturation to COEF_W
+11, 12  branch  Complex product x g
+13      branch  Rounding and saturation to 16 bits
+14      branch  Output register
+======  ======  ==========================================================
 
 A product wider than 12 by 12 bits takes two stages, with its partial
 products in carry-save form at the stage boundary. The sample x travels
@@ -371,15 +374,15 @@ inside the macro is loaded only at an enabled read.
 Each datapath table holds two banks of 64 bins at address {bank, bin}. The
 fields are packed from bit 0 upward, as given in the following table.
 
-===============  ======================================================
-Word             Fields from bit 0
-===============  ======================================================
-Gain             G_I, G_Q (COEF_W each), dG_I, dG_Q (DW each)
-Sensitivity      S_T_I, S_T_Q (COEF_W each), S_Theta_I, S_Theta_Q (DW each)
-Master copy      I part (bits 31:0), Q part (bits 63:32)
-Transmit capture x (bits 31:0, I in 15:0), T_main (47:32), T_peak (63:48)
-Observation      sample 2b (bits 31:0), sample 2b + 1 (bits 63:32)
-===============  ======================================================
+================  ==========================================================
+Word              Fields from bit 0
+================  ==========================================================
+Gain              G_I, G_Q (COEF_W each), dG_I, dG_Q (DW each)
+Sensitivity       S_T_I, S_T_Q (COEF_W each), S_Theta_I, S_Theta_Q (DW each)
+Master copy       I part (bits 31:0), Q part (bits 63:32)
+Transmit capture  x (bits 31:0, I in 15:0), T_main (47:32), T_peak (63:48)
+Observation       sample 2b (bits 31:0), sample 2b + 1 (bits 63:32)
+================  ==========================================================
 
 Unused upper bits of a table word are written as zero. The master copy
 holds one complex coefficient a word, at address {bin, kind}, with kind 0
@@ -482,7 +485,7 @@ gain:
 
     z_Q = sat_16(round_14(G_OBS_I o_Q + G_OBS_Q o_I))
 
-For each lag L from 0 to 15 the unit sums the absolute differences
+For each lag L from 0 to 15 the unit sums the absolute differences::
 
     SAD(L) = sum over n = 0 to 239 of |env8(x[n]) - env8(z[n + L])|
 

@@ -9,10 +9,10 @@ bayamo_dpd routing and sign-off
 The top was taken from its placement through scan stitching, clock trees,
 routing on M2 to M7, the last repairs by mode, fill and GDS, with
 dpd_branch placed twice from its routed views and merged from its own GDS
-(``make final-top gds-top measure-top``). The top meets timing in every
-mode and corner, and its layout checks pass but for the static drop at
-the branches. The other open items are in the sign-off configuration and
-constraints and in the RTL (section 6). The routed level is drawn in ``bayamo_dpd_final.png``.
+(``make final-top gds-top measure-top``). In the last run, TF4, every
+sign-off check of the top passes, and the verdict is SIGNOFF OPEN only
+because the branch's own run is open (section 6). The routed level is
+drawn in ``bayamo_dpd_final.png``.
 
 1 Stages
 ========
@@ -53,6 +53,16 @@ routed:
   transmit capture pair at 2.36%, and M5 straps at 1.35 um were added
   over the memories, whose M4 supply bars are thin; the pair now drops
   1.75%. The drop at the branches stayed at 3.5% (section 6).
+* Sign-off draws each branch as one load at its centre, reached through
+  the branch's M6 supply pins, so the drop there follows the M7 straps
+  near the centre. The chip's M8 rows feed every strap they cross, so
+  the feed points now lie on every strap (``scripts/feed_points.py``
+  writes them from the DEF and fails when they no longer match). With
+  the straps at 5.4 um this gave 2.26%; at 2.7 um, with the straps
+  taking 60% of M7, where signals use about 2%, it gave 1.57% (TF4). An
+  M7 grid of the branches alone was tried first and failed the grid
+  check, because pdngen cut the core straps over the branches and left
+  each branch's grid unjoined.
 
 3 Scan chains
 =============
@@ -94,29 +104,31 @@ arrival with the late derate, counted from the clock's port.
 =======  ======  =============  =========  =====  =====  ======
 Mode     Corner  Clock          Insertion  Skew   Mean   Spread
 =======  ======  =============  =========  =====  =====  ======
-func     SS      tx_clk_occ     302.9      20.4   263.0  6.8
-func     SS      orx_clk_occ    296.6      20.1   261.7  5.5
-func     SS      hclk_root      192.2      3.1    174.7  1.7
-func     FF      tx_clk_occ     166.4      13.0   147.2  4.3
-func     FF      orx_clk_occ    166.1      17.1   147.6  9.4
-func     FF      hclk_root      108.2      3.6    98.2   2.0
-shift    SS      scan_clk_tx    313.5      20.4   274.2  6.7
-shift    SS      scan_clk_orx   319.8      20.1   284.7  5.4
-shift    SS      scan_clk_hclk  219.9      3.1    202.5  1.7
+func     SS      tx_clk_occ     318.5      25.5   272.6  8.9
+func     SS      orx_clk_occ    294.5      21.6   259.8  8.1
+func     SS      hclk_root      205.8      3.1    188.1  1.5
+func     FF      tx_clk_occ     175.5      16.7   152.4  5.5
+func     FF      orx_clk_occ    162.4      16.5   145.5  10.2
+func     FF      hclk_root      116.0      3.2    106.0  1.6
+shift    SS      scan_clk_tx    314.9      25.5   270.1  8.8
+shift    SS      scan_clk_orx   355.6      21.6   318.6  8.1
+shift    SS      scan_clk_hclk  222.0      3.1    204.9  1.5
 =======  ======  =============  =========  =====  =====  ======
 
-Times are in ps; capture repeats func on tx_clk_occ and orx_clk_occ.
-Insertion stays under 350 ps from the tx_clk and orx_clk ports to every
-flop and memory pin, skew under 80 ps and the port registers within
-25 ps of each clock's mean. The eleven registers of each controller are
-clocked straight from their port, and the tree builder brought them to
-the gated tree's mean (273 ps on tx_clk at SS).
+Times are in ps, from run TF4; capture repeats func on tx_clk_occ and
+orx_clk_occ. Insertion stays under 350 ps from the tx_clk and orx_clk
+ports to every flop and memory pin, skew under 80 ps and the port
+registers within 25 ps of each clock's mean. scan_clk reaches the orx_clk
+tree in shift 355.6 ps after its port, for which no cap is set. The
+eleven registers of each controller are clocked straight from their
+port, and the tree builder brought them to the gated tree's mean (278 ps
+on tx_clk at SS).
 
 5 Routing and repairs
 =====================
 
-The global route ends with no overflow (42 gcell edges over the capacity
-as reduced by the 25% adjustment, all with free tracks), and the
+The global route ends with no overflow (90 gcell edges over the capacity
+as reduced by the 25% adjustment in TF4, all with free tracks), and the
 detailed route, every repair session and the final check leave no
 marker. The first slack run found shift mode missing hold by 29.8 ps at
 SS and 22.7 ps at FF on 22 to 123 endpoints, as given in the following
@@ -130,37 +142,49 @@ lines:
 In shift all three trees carry the test clock, so the paths between
 them are timed there, and the flow's repairs had seen func alone. The
 last-repair stage now runs one session a mode on the routed database,
-shift first, and repairs hold where a mode misses it. In the final run
-shift took 980 hold buffers and capture 6, and every mode met hold
-afterwards. Wire length is 151,151 um. A later slack run
-found 38 scan_en pins at 327 ps of slew against 320 ps, since that net is
-held by case analysis and only the placement's repair buffered it; every
-repair of a stage now takes it in.
+shift first, and repairs hold where a mode misses it. In TF4 shift took
+1,184 hold buffers and every mode met hold afterwards. Wire length is
+156,351 um.
+
+A later slack run found 38 scan_en pins at 327 ps of slew against 320 ps,
+and after every repair took the net in, TF4's first run still found 44
+SE pins at 371 ps, as given in the following line:
+
+::
+
+  fail slew/func/SS: 44 pins over; worst u_tx_front.e3[5]$_SDFF_PP0_/SE 0.3713 ns (at most 0.32)
+
+The flow's timing gave those pins 24 to 30 ps, because a net under case
+analysis propagates no slew, so the repair sized the tree against
+nothing. The flow now repairs and counts that net with the port's case
+analysis lifted, in every repair stage and in each mode's last session,
+and the electrical check passes.
 
 6 Sign-off
 ==========
 
-Three whole runs were made, one at a time, each after the branch's own.
+Four whole runs were made, one at a time, each after the branch's own.
 Their results are given in the following table, with the changes between
 them from sections 2, 3 and 5.
 
-=====================  ==================  ==================  ==================
-Check                  TF1                 TF2                 TF3
-=====================  ==================  ==================  ==================
-slack, setup / hold    +70.5 / +13.3 ps    +59.5 / +13.9 ps    +34.7 / +14.3 ps
-electrical             pass                pass                pass
-drc, lvs               branch peak 47 um   pass                pass
-                       low in the GDS
-ir                     3.6% at branches    3.5% at branches    pass, branch power
-                                                               not counted
-structure              1 lockup latch      2 lockup latches    2 lockup latches
-crossings              scan ports          scan ports,         scan ports
-                                           scan_out[14]
-constrained            scan_in, capture    pass                pass
-equiv, rtl             branch scan_in,     branch scan_in,     branch scan_in,
-                       RTL changed         RTL changed         RTL changed
-levels, record         fail, no row        fail, no row        fail, no row
-=====================  ==================  ==================  ==================
+=====================  ================  ================  ================  ================
+Check                  TF1               TF2               TF3               TF4
+=====================  ================  ================  ================  ================
+slack, setup / hold    +70.5 / +13.3 ps  +59.5 / +13.9 ps  +34.7 / +14.3 ps  +70.3 / +13.6 ps
+electrical             pass              pass              pass              pass
+drc, lvs               peaking branch    pass              pass              pass
+                       47 um low in GDS
+ir                     3.6% at branches  3.5% at branches  pass, without     1.57%
+                                                           branch power
+structure              1 lockup latch    2 lockup latches  2 lockup latches  pass
+crossings              scan ports        scan ports,       scan ports        pass
+                                         scan_out[14]
+constrained            scan_in, capture  pass              pass              pass
+equiv, rtl             branch scan_in,   branch scan_in,   branch scan_in,   pass
+                       RTL changed       RTL changed       RTL changed
+levels                 fail              fail              fail              open (branch)
+record                 no row            no row            no row            written
+=====================  ================  ================  ================  ================
 
 The drop between TF2 and TF3 in setup slack comes from the layout's
 placement, which moved with the chain order; the worst path is on
@@ -172,46 +196,55 @@ ended on ``u_regs.u_send_tx.q``, a listed crossing's source, which the
 crossings check found reaching scan_out[14] unqualified; such registers no
 longer end a chain.
 
-The failures of TF3 and their causes are these:
+TF3's failures were mended for TF4 as follows:
 
-* structure, latch: the lockup latches of chains 8 and 14 need an
-  ``[[allow]]`` entry in the sign-off configuration.
-* crossings, func and capture: the constraints hold every scan_out to
-  tx_clk in func and to scan_clk in capture, while chains 6 to 15 end on
-  orx_clk or hclk registers (10 and 14 endpoints). scan_out and the chain
-  ends need clocks of their own chain, or a static crossing entry.
-* equiv and rtl, macros: the branches' scan_in pins are tied low in the
-  synthesized netlist and stitched in the layout; the ``[[inserted]]``
-  entry covers the top's scan ports but not these 8 block pins.
-* rtl, registers: 477 registers undecided after ``rtl/top/shadow_send.sv``
-  and the engine changed since the netlist was synthesized; the netlist
-  must be made again from the finished RTL.
-* ir: TF2 counted each branch at its own run's 22.1 mW and found 3.5%
-  (22.1 mV) at the branches, over the top's 2%. Sign-off draws a branch
-  as one load on its pins, and the feed points lie only on every other M7
-  pair at a 20 um row pitch. TF3 found the branch's GDS changed after its
-  own run, counted no branch power (33.2 mW in all, against 77.3 mW) and
-  passed; that pass does not stand.
-* levels and record: the branch's own run must pass on this GDS, and a
-  run with ``--record`` writes the row of runs/signoff.csv.
+* structure: the lockup latches (``scan_lockup_*``) are listed under
+  ``[[allow]]`` at both levels.
+* crossings: every scan port is now timed against the clock of the flop
+  that it meets, scan_in against its chain's first clock and scan_out
+  against its last, from a table in the constraints. The chain check
+  holds the layout to that table (``make chains-fault`` shows it failing
+  a wrong one). The branch's bound from orx_clk to tx_clk then matched no
+  path and was removed.
+* equiv and rtl: the branches' segment inputs are held at 0 in the
+  functional comparison. A branch reads them only while scan_en is high,
+  which the branch's own equiv and rtl checks show with them free. The
+  netlist was made again from the finished RTL.
+* ir: see section 2. Each branch now counts with its own run's 22.1 mW.
+* electrical: the scan_en tree, see section 5.
 
-Every mode meets setup and hold at every corner in TF3. The worst figures
+TF4's verdict is given in the following lines:
+
+::
+
+  OPEN  levels       0 of 1 items passed, 0 s
+          fail dpd_branch: build/signoff/dpd_branch/report.json says OPEN [open: listed at the block's level]
+  SIGNOFF OPEN bayamo_dpd (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every mode meets setup and hold at every corner in TF4. The worst figures
 by mode are given in the following table.
 
 =======  ============  ===========  ============  ===========
 Mode     Setup SS ps   Hold SS ps   Setup FF ps   Hold FF ps
 =======  ============  ===========  ============  ===========
-func     +34.7         +36.1        +293.1        +14.3      
-shift    +425.8        +36.1        +636.3        +14.3      
-capture  +34.7         +36.1        +306.7        +14.3      
+func     +70.3         +34.1        +290.9        +13.6
+shift    +423.6        +34.1        +636.7        +13.6
+capture  +70.3         +34.1        +293.8        +13.6
 =======  ============  ===========  ============  ===========
 
-TNS is zero in every mode. No cell is SLVT, and LVT takes 16% of the
-logic cells (``scripts/vt_share.py``).
+TNS is zero in every mode. No cell is SLVT, and LVT takes 10% of the
+logic cells (``scripts/vt_share.py``). The layout flow's own timing of
+the routed branch in capture reads 107 ps of negative setup slack on the
+complex product, where sign-off and the flat timing find +24.9 ps in the
+same mode; the cause is not found, and the flow repairs setup only in
+func.
 
 7 Not checked
 =============
 
-The top is timed by the branch's Liberty views, not flat with both
-copies' netlists and parasitics. The insertion into the branches adds
-the branch's own figures measured at the branch's ports.
+Sign-off times the top by the branch's Liberty views. The flat timing of
+both levels (``make flat-timing``, ``flat_timing.rst``) was run on TF4's
+layout and met setup and hold in every mode at SS and FF, with +24.9 ps
+of setup and +12.2 ps of hold inside the branches. Sign-off's drop
+analysis draws each branch as one load, so the drop inside a branch
+comes from the branch's own run (0.91%) and adds to the top's.

@@ -26,7 +26,7 @@ floorplan  outline, tables, grid, scan swap, pins         1.9
 place      global placement, scan chains, port buffers,   9.2
            repair, legalization
 cts        trees, memory clock buffers, tree balance,     12.3
-           constraints on the tree, setup and hold repair
+           constraints on the tree, setup, hold repair
 route      global route, repair, detailed route, routed   12.7
            repair
 eco        one session a mode (shift, capture, func)      8.2
@@ -122,57 +122,52 @@ no fault. Wire length is 62,712 um, half of it on M2 and M3.
 5 Sign-off
 ==========
 
-Four whole runs were made, one at a time. The results of the first three
-are given in the following table, with the changes between them from
-sections 3 and 4. F4 ran on the layout rebuilt after the flow's last
-change (scan_en repaired in every stage), which came out the same, and
-gave F3's results and figures.
+Five whole runs were made, one at a time. Their results are given in the
+following table, with the changes between them from sections 3 and 4. F4
+ran on the layout rebuilt after scan_en was repaired in every stage,
+which came out the same, and gave F3's results.
 
-=====================  ==================  ==================  ==================
-Check                  F1                  F2                  F3
-=====================  ==================  ==================  ==================
-slack, setup / hold    +23.6 / +8.5 ps     +24.8 / +11.0 ps    +23.2 / +9.9 ps
-clocks                 slew 107 ps at TT,  pass                pass
-                       port skew 57 ps
-routing, lvs, drc      pass                34 markers, 4       pass
-                                           shorts
-structure              latch, scan_out     latch               latch
+=====================  ================  ================  ================  ================
+Check                  F1                F2                F3, F4            F5
+=====================  ================  ================  ================  ================
+slack, setup / hold    +23.6 / +8.5 ps   +24.8 / +11.0 ps  +23.2 / +9.9 ps   +24.9 / +11.4 ps
+clocks                 slew 107 ps at    pass              pass              pass
+                       TT, port skew 57
+routing, lvs, drc      pass              34 markers, 4     pass              pass
+                                         shorts
+structure              latch, scan_out   latch             latch             pass
                        drivers
-crossings              scan_out[3]         scan_out[3]         scan_out[3]
-bench and after        fail (RTL)          pass                pass
-record                 no row              no row              no row
-=====================  ==================  ==================  ==================
+crossings              scan_out[3]       scan_out[3]       scan_out[3]       pass
+exceptions             pass              pass              pass              pass
+bench and after        fail (RTL)        pass              pass              pass
+record                 no row            no row            no row            written
+=====================  ================  ================  ================  ================
 
-The remaining failures of F3 and F4 and their causes are these:
+For F5 the lockup latch ``scan_lockup_3_0`` is listed under ``[[allow]]``,
+and the segment ports are timed against the clock of the flop that they
+meet, so scan_out[3] is held to orx_clk outside shift. The bound from
+orx_clk to tx_clk then matched no path, which the exceptions check
+failed once, and was removed. F1's bench failure (LAG 10 for 8) came from
+the RTL of that time and passed from F2 on.
 
-* structure, latch: ``scan_lockup_3_0`` is the lockup latch of segment 3
-  and needs an ``[[allow]]`` entry (what = "latch") in the sign-off
-  configuration.
-* crossings, func and capture: ``u_write_port.we`` (orx_clk) reaches
-  ``scan_out[3]``, whose output delay the constraints hold to tx_clk.
-  The segment ends on orx_clk by design. The constraints should hold
-  scan_out[3] to orx_clk outside shift, or the configuration should list
-  the chain end as a crossing.
-* record: runs/signoff.csv has no row yet; a run with ``--record`` writes
-  it once the two items above are settled.
-* sdc stays open on its pending row.
-
-F1's bench failure (LAG 10 for 8) came from the RTL of that time and
-passed from F2 on. In F3 every mode meets setup and hold at SS, TT and FF.
-The worst figures by mode are given in the following table.
+F5 ends on SIGNOFF OPEN, with ``sdc:unmatched`` on its pending row: the
+branch's limits bind tx_clk_*, orx_clk_* and scan_clk_* without
+``optional = true``, and the branch has no clock gate or mux to make
+them. Every mode meets setup and hold at SS, TT and FF. The worst
+figures by mode are given in the following table.
 
 =======  ============  ===========  ============  ===========
 Mode     Setup SS ps   Hold SS ps   Setup FF ps   Hold FF ps
 =======  ============  ===========  ============  ===========
-func     +23.2         +34.7        +279.3        +11.9
-shift    +23.2         +34.5        +279.6        +9.9
-capture  +23.2         +34.7        +279.3        +11.9
+func     +24.9         +31.5        +283.5        +12.2
+shift    +24.9         +31.5        +283.8        +11.4
+capture  +24.9         +31.5        +283.5        +12.2
 =======  ============  ===========  ============  ===========
 
 TNS is zero in every mode. Power is 22.1 mW (17.2 mW of it the tables)
 and the static drop 0.91%, within the branch's 1%. The clock skew that
-sign-off gives is 17.9 ps, its port skew 13.1 ps and its clock slew
-26.2 ps. No cell is SLVT (``scripts/vt_share.py``), and LVT takes 41.7%
+sign-off gives is 15.5 ps, its port skew 10.5 ps and its clock slew
+27.4 ps. No cell is SLVT (``scripts/vt_share.py``), and LVT takes 42.4%
 of the logic cells.
 
 6 Views
@@ -185,8 +180,8 @@ out. The model's clock tree paths at SS are 90 to 148 ps on tx_clk.
 7 Not checked
 =============
 
-The branch's hold slack of +9.9 ps at FF is its own; the flat timing of
-the top with both copies was not run, and the notes on ASAP7 put hold in
-a block 4 to 6 ps worse there. Capture mode reads 106 ps short of setup
-in the layout tool on the routed SPEF, where sign-off finds +23.2 ps;
-the cause was not found, and the flow repairs only hold in that mode.
+The flat timing of the top with both copies (``flat_timing.rst``) found
++12.2 ps of hold at FF inside the branches on F5's layout, the branch's
+own figure. Capture mode reads 107 ps short of setup in the layout tool
+on the routed SPEF, where sign-off finds +24.9 ps; the cause was not
+found, and the flow repairs only hold in that mode.

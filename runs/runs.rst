@@ -13,38 +13,46 @@ clocks. For routed runs they are sign-off's worst over every mode and
 corner, with propagated trees. Area is that of the standard cells after
 the stage, memories and branches aside.
 
-====  ==========  ==========================  =========  ======  ===  ========  ========  ==========  ========
-Run   Level       Stage, change               Reached    WNS ps  TNS  Hold ps   Overflow  DRC         Area um2
-====  ==========  ==========================  =========  ======  ===  ========  ========  ==========  ========
-S1    dpd_branch  trial synthesis             synthesis  +1                                           1,784
-S2    bayamo_dpd  trial, clock roots kept     synthesis  -151                                         3,279
-S3    bayamo_dpd  clock roots flattened       synthesis  +5                                           3,270
-P1    dpd_branch  placement                   placement  +47.4   0    -14.3     0.099     not routed  1,974
-P2    bayamo_dpd  placer repair in spread     placement  +132.2  0    not kept  0.099     not routed  4,276
-P3    bayamo_dpd  repair after placement      placement  +94.9   0    not kept  0.100     not routed  3,852
-P4    bayamo_dpd  final floorplan             placement  +124.4  0    -11.8     0.100     not routed  3,848
-S4    bayamo_dpd  final run, later RTL        synthesis  +1                                           3,271
-P5    bayamo_dpd  final run, later RTL        placement  +80.1   0    -13.7     0.099     not routed  3,849
-R1    dpd_branch  tables off the M4 tracks    groute                                0         DRT-0073
-R2    dpd_branch  tables on track             route      +18.3   0    +9.9      0         395         1,993
-F1    dpd_branch  channel 5.032 um            sign-off   +23.6   0    +8.5      0         0           2,144
-F2    dpd_branch  tree balance, repairs       sign-off   +24.8   0    +11.0     0         34          2,085
-                  by mode
-F3    dpd_branch  pin strips, SPEF handed on  sign-off   +23.2   0    +9.9      0         0           2,076
-F4    dpd_branch  scan_en repaired in every   sign-off   +23.2   0    +9.9      0         0           2,076
-                  stage
-T1    bayamo_dpd  branches flush to the edge  groute                                GRT-1285
-T2    bayamo_dpd  edge channel, M4 pins       slack      +56.7   -    -29.8     0         0
-T3    bayamo_dpd  repairs by mode             slack      +59.1   0    +12.6     0         0
-TF1   bayamo_dpd  first whole run             sign-off   +70.5   0    +13.3     0         0           4,424
-TF2   bayamo_dpd  GDS paths, M7 at 5.4 um,    sign-off   +59.5   0    +13.9     0         0           4,348
-                  M5 over memories
-TF3   bayamo_dpd  chain ends off crossings    sign-off   +34.7   0    +14.3     0         0           4,381
-====  ==========  ==========================  =========  ======  ===  ========  ========  ==========  ========
+===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
+Run  Level       Stage, change                Reached    WNS ps  TNS  Hold ps   Overflow  DRC         Area um2
+===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
+S1   dpd_branch  trial synthesis              synthesis  +1                                           1,784
+S2   bayamo_dpd  trial, clock roots kept      synthesis  -151                                         3,279
+S3   bayamo_dpd  clock roots flattened        synthesis  +5                                           3,270
+P1   dpd_branch  placement                    placement  +47.4   0    -14.3     0.099     not routed  1,974
+P2   bayamo_dpd  placer repair in spread      placement  +132.2  0    not kept  0.099     not routed  4,276
+P3   bayamo_dpd  repair after placement       placement  +94.9   0    not kept  0.100     not routed  3,852
+P4   bayamo_dpd  final floorplan              placement  +124.4  0    -11.8     0.100     not routed  3,848
+S4   bayamo_dpd  final run, later RTL         synthesis  +1                                           3,271
+P5   bayamo_dpd  final run, later RTL         placement  +80.1   0    -13.7     0.099     not routed  3,849
+R1   dpd_branch  tables off the M4 tracks     groute                            0         DRT-0073
+R2   dpd_branch  tables on track              route      +18.3   0    +9.9      0         395         1,993
+F1   dpd_branch  channel 5.032 um             sign-off   +23.6   0    +8.5      0         0           2,144
+F2   dpd_branch  tree balance, repairs        sign-off   +24.8   0    +11.0     0         34          2,085
+                 by mode
+F3   dpd_branch  pin strips, SPEF handed on   sign-off   +23.2   0    +9.9      0         0           2,076
+F4   dpd_branch  scan_en repaired in every    sign-off   +23.2   0    +9.9      0         0           2,076
+                 stage
+F5   dpd_branch  scan ports on their chain's  sign-off   +24.9   0    +11.4     0         0           2,077
+                 clocks, scan_en tree sized
+                 with its port free
+T1   bayamo_dpd  branches flush to the edge   groute                            GRT-1285
+T2   bayamo_dpd  edge channel, M4 pins        slack      +56.7   -    -29.8     0         0
+T3   bayamo_dpd  repairs by mode              slack      +59.1   0    +12.6     0         0
+TF1  bayamo_dpd  first whole run              sign-off   +70.5   0    +13.3     0         0           4,424
+TF2  bayamo_dpd  GDS paths, M7 at 5.4 um,     sign-off   +59.5   0    +13.9     0         0           4,348
+                 M5 over memories
+TF3  bayamo_dpd  chain ends off crossings     sign-off   +34.7   0    +14.3     0         0           4,381
+TF4  bayamo_dpd  scan ports on their chain's  sign-off   +70.3   0    +13.6     0         0           4,433
+                 clocks, scan_en tree, M7 at
+                 2.7 um, feed points on
+                 every strap
+===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
-P2 to P5 in ``place_bayamo_dpd.rst``, R1 to F4 in ``route_dpd_branch.rst``
-and T1 to TF3 in ``route_bayamo_dpd.rst``. The routed runs' DRC counts
+P2 to P5 in ``place_bayamo_dpd.rst``, R1 to F5 in ``route_dpd_branch.rst``
+and T1 to TF4 in ``route_bayamo_dpd.rst``. F5 and TF4 were made from
+commit 41a73d3 and wrote ``signoff.csv``. The routed runs' DRC counts
 the router's and sign-off's markers. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed

@@ -158,19 +158,23 @@ $(B)/%/final.gds: $(B)/%/final.odb flow/common/gds.py
 $(B)/bayamo_dpd/final.gds: $(B)/dpd_branch/final.gds
 
 # ===========================================================================
-# Views of the routed branch
+# Views of the routed levels
 # ===========================================================================
 
-# One session a corner, so that each view carries its own corner's delays
-$(B)/dpd_branch/views.stamp: $(B)/dpd_branch/final.odb FORCE
-	$(call stamp,$(B)/dpd_branch/final.stamp $(COMMON_TCL) flow/common/views.tcl \
-	  $(call sdc_set,dpd_branch),$(VTS))
+# One session a corner, so that each view carries its own corner's delays.
+# The top uses the branch's; the top's own go to the hand-off.
+define views_rules
+$(B)/$(1)/views.stamp: $(B)/$(1)/final.odb FORCE
+	$$(call stamp,$(B)/$(1)/final.stamp $$(COMMON_TCL) flow/common/views.tcl \
+	  $$(call sdc_set,$(1)),$$(VTS))
 
-$(B)/dpd_branch/dpd_branch.lef: $(B)/dpd_branch/views.stamp
+$(B)/$(1)/$(1).lef: $(B)/$(1)/views.stamp
 	for corner in SS TT FF; do \
-	  CORNERS=$$corner $(call pnr_env,dpd_branch) /usr/bin/time -f '%e s, %M kB' -o $(@D)/views_$$corner.time \
-	    $(PNR_RUN) flow/common/views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1; \
+	  CORNERS=$$$$corner $$(call pnr_env,$(1)) /usr/bin/time -f '%e s, %M kB' -o $$(@D)/views_$$$$corner.time \
+	    $$(PNR_RUN) flow/common/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
+endef
+$(foreach level,dpd_branch bayamo_dpd,$(eval $(call views_rules,$(level))))
 
 # ===========================================================================
 # Clock and scan measurements
@@ -205,7 +209,7 @@ $(B)/%/vt_share.rpt: $(B)/%/final.odb scripts/vt_share.py
 
 .PHONY: synth-branch synth-top floorplan-branch floorplan-top place-branch place-top \
         cts-branch cts-top route-branch route-top final-branch final-top gds-branch gds-top \
-        views-branch clocks-branch clocks-top chains-branch chains-top measure-branch measure-top \
+        views-branch views-top clocks-branch clocks-top chains-branch chains-top measure-branch measure-top \
         check-branch check-top ci-place pictures versions
 
 synth-branch:     $(B)/dpd_branch/synth.v
@@ -223,6 +227,7 @@ final-top:        $(B)/bayamo_dpd/final.odb
 gds-branch:       $(B)/dpd_branch/final.gds
 gds-top:          $(B)/bayamo_dpd/final.gds
 views-branch:     $(B)/dpd_branch/dpd_branch.lef
+views-top:        $(B)/bayamo_dpd/bayamo_dpd.lef
 clocks-branch:    $(B)/dpd_branch/clocks.rpt
 clocks-top:       $(B)/bayamo_dpd/clocks.rpt
 chains-branch:    $(B)/dpd_branch/chains.rpt
@@ -261,6 +266,31 @@ runs/%_place.png: $(B)/%/place.odb
 runs/%_final.png: $(B)/%/final.odb
 	STAGE=final BLOCK=$* RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(PNR_ENV_$*) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/$*/picture.log 2>&1
+
+# The chain description files for the test team, copied from the layout
+doc/scan/%_chains.txt: $(B)/%/final.odb
+	mkdir -p $(@D)
+	{ echo "# Written by flow/common/scan_stitch.tcl in the place stage, copied by make chain-files"; \
+	  cat $(B)/$*/scan_chains.txt; } > $@
+
+.PHONY: chain-files
+chain-files: doc/scan/bayamo_dpd_chains.txt doc/scan/dpd_branch_chains.txt
+
+# The views that the SoC takes, in build/handoff
+HANDOFF := $(B)/handoff
+
+.PHONY: handoff
+handoff: gds-top views-top chain-files
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp $(B)/bayamo_dpd/final.gds $(HANDOFF)/bayamo_dpd.gds
+	cp $(B)/bayamo_dpd/final.v $(HANDOFF)/bayamo_dpd.v
+	cp $(B)/bayamo_dpd/bayamo_dpd.lef $(B)/bayamo_dpd/bayamo_dpd_SS.lib \
+	   $(B)/bayamo_dpd/bayamo_dpd_TT.lib $(B)/bayamo_dpd/bayamo_dpd_FF.lib $(HANDOFF)/
+	cp $(B)/dpd_branch/final.v $(HANDOFF)/dpd_branch.v
+	cp constraints/bayamo_dpd/*.sdc $(HANDOFF)/constraints/
+	cp doc/scan/bayamo_dpd_chains.txt $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # A small one of the routed top for the README
 runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb

@@ -41,13 +41,20 @@ a tx_clk or orx_clk reset occurred during it.
 The chip's test controller drives test_mode, scan_en, test_occ_en and
 scan_clk, and must keep the mode-change order of the specification,
 section 4.3. The chain description for the test team is written by the
-flow from the stitched netlist.
+flow from the stitched netlist and kept in doc/scan, one file a level,
+each chain with its ports, clocks, lockup latches and the inversion at
+every cell.
 
 4 Hand-off views
 ================
 
-The block is delivered as GDS, the scan netlist, the SDC of each mode, a
-LEF abstract with Liberty timing models at SS and FF, and the chain and
-controller descriptions. ``make handoff`` builds them into build/handoff.
+The block is delivered as GDS (the branches merged in), the scan netlists
+of the top and of dpd_branch, the SDC of each mode, a LEF abstract with
+Liberty timing models at SS, TT and FF, and the chain description.
+``make handoff`` builds them into build/handoff. The SDC sources the
+sign-off command's procedures for port budgets (/opt/signoff/sdc.tcl),
+which the SoC's timing needs too. The timing models leave out the
+exceptions that name -through or -to points, so they can be tighter than
+the block's own timing.
 Timing of the memories rests on the kit's typical-only macro views, so
 figures that include them are estimates.

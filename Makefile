@@ -252,6 +252,23 @@ chains-fault: $(B)/dpd_branch/final.odb
 check-%: $(B)/%/place.odb
 	python3 scripts/check_floorplan.py --block $* --results $(B)/$*
 
+# The floorplan check fails with tx_clk moved off the west edge
+.PHONY: check-top-fault
+check-top-fault: $(B)/bayamo_dpd/place.odb
+	if python3 scripts/check_floorplan.py --block bayamo_dpd --results $(B)/bayamo_dpd \
+	     --move-pin tx_clk=east > $(B)/bayamo_dpd/check_fault.log; then \
+	  echo "check_floorplan passed with tx_clk on the east edge"; exit 1; fi
+	grep -m 2 '^FAIL' $(B)/bayamo_dpd/check_fault.log
+	@echo "check-top-fault: the moved pin fails, as it must"
+
+# The four-state simulation fails when hresetn is never asserted
+.PHONY: xprop-fault
+xprop-fault:
+	if bash scripts/xprop_reset.sh +skip_reset=h > $(B)/xprop_fault.log 2>&1; then \
+	  echo "the four-state simulation passed without hresetn"; exit 1; fi
+	grep -m 2 'FAIL' $(B)/xprop_fault.log
+	@echo "xprop-fault: the missing reset fails, as it must"
+
 check-branch: check-dpd_branch
 check-top:    check-bayamo_dpd
 

@@ -252,6 +252,27 @@ chains-fault: $(B)/dpd_branch/final.odb
 check-%: $(B)/%/place.odb
 	python3 scripts/check_floorplan.py --block $* --results $(B)/$*
 
+# The SLVT share fails with every RVT cell taken as SLVT, and the clock
+# summary with every arrival half as late again
+.PHONY: vt-fault clocks-fault
+vt-fault: $(B)/bayamo_dpd/vt_share.rpt
+	mkdir -p $(B)/vt_fault
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(B)/bayamo_dpd/final.def > $(B)/vt_fault/final.def
+	if python3 scripts/vt_share.py --results $(B)/vt_fault > $(B)/vt_fault/vt_share.rpt; then \
+	  echo "vt_share passed with 90% SLVT"; exit 1; fi
+	tail -2 $(B)/vt_fault/vt_share.rpt
+	@echo "vt-fault: the SLVT cells fail, as they must"
+
+clocks-fault: $(B)/bayamo_dpd/clocks.rpt
+	mkdir -p $(B)/clocks_fault
+	for file in $(B)/bayamo_dpd/clocks_*_*.txt; do \
+	  awk '/^#/ {print; next} {$$4 *= 1.5; $$5 *= 1.5; print}' $$file > $(B)/clocks_fault/$$(basename $$file); \
+	done
+	if python3 scripts/clock_summary.py --results $(B)/clocks_fault --block bayamo_dpd \
+	     > $(B)/clocks_fault/clocks.rpt; then echo "clock_summary passed late trees"; exit 1; fi
+	grep -m 2 FAIL $(B)/clocks_fault/clocks.rpt
+	@echo "clocks-fault: the late trees fail, as they must"
+
 # The floorplan check fails with tx_clk moved off the west edge
 .PHONY: check-top-fault
 check-top-fault: $(B)/bayamo_dpd/place.odb

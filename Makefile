@@ -375,10 +375,13 @@ equiv-branch: $(B)/dpd_branch/place.odb
 	$(call equiv_prepare,dpd_branch,$(EQUIV_BRANCH))
 	$(call equiv_run,$(EQUIV_BRANCH))
 
-# The same check on a copy with one gate changed. It must fail.
+# The same check on a copy with one gate changed. It must find the
+# difference (exit 1); no answer (exit 2) does not count.
 equiv-branch-fault: equiv-branch
 	$(call equiv_fault,dpd_branch,$(EQUIV_BRANCH),$(B)/equiv/dpd_branch_fault)
-	$(call equiv_run,$(B)/equiv/dpd_branch_fault)
+	( $(call equiv_run,$(B)/equiv/dpd_branch_fault) ); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the changed gate"; exit 1; fi
+	@echo "equiv-branch-fault: the changed gate fails, as it must"
 
 # ===========================================================================
 # Scan flush of the final netlists

@@ -273,6 +273,17 @@ clocks-fault: $(B)/bayamo_dpd/clocks.rpt
 	grep -m 2 FAIL $(B)/clocks_fault/clocks.rpt
 	@echo "clocks-fault: the late trees fail, as they must"
 
+# The feed-point check fails on a configuration that lacks one point
+.PHONY: feed-points-fault
+feed-points-fault: $(B)/bayamo_dpd/final.odb
+	mkdir -p $(B)/feed_fault
+	sed '0,/\["M7", *[0-9.]*, *10.0\], /s///' signoff/bayamo_dpd.toml > $(B)/feed_fault/bayamo_dpd.toml
+	if python3 scripts/feed_points.py --def $(B)/bayamo_dpd/final.def \
+	     --check $(B)/feed_fault/bayamo_dpd.toml > $(B)/feed_fault/check.log; then \
+	  echo "feed_points passed a missing point"; exit 1; fi
+	grep -m 2 '^FAIL' $(B)/feed_fault/check.log
+	@echo "feed-points-fault: the missing point fails, as it must"
+
 # The floorplan check fails with tx_clk moved off the west edge
 .PHONY: check-top-fault
 check-top-fault: $(B)/bayamo_dpd/place.odb
@@ -484,6 +495,7 @@ flat-timing-fault:
 .PHONY: signoff
 signoff: gds-branch views-branch gds-top measure-branch measure-top
 	status=0; \
+	python3 scripts/feed_points.py --def $(B)/bayamo_dpd/final.def --check signoff/bayamo_dpd.toml || status=1; \
 	signoff run signoff/dpd_branch.toml || status=1; \
 	signoff run signoff/bayamo_dpd.toml || status=1; \
 	$(MAKE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \

@@ -53,8 +53,9 @@ gds  = "$branch/final.gds"
 lib  = { slow = "$branch/dpd_branch_SS.lib", typical = "$branch/dpd_branch_TT.lib", fast = "$branch/dpd_branch_FF.lib" }
 
 # ==== Power ====
-# The chip feeds the block from its M8 rows at a 20 um pitch, the first 10 um
-# above the die's lower edge, with a via at every M7 strap of the row's net.
+# The chip feeds the block from M8 strap pairs, VDD beside VSS, at a 20 um
+# pitch, the first 10 um above the die's lower edge, with a via at every M7
+# strap of either net that a pair crosses.
 # The feed points are those crossings, made by scripts/feed_points.py from
 # the final DEF; make signoff fails when they no longer match the layout.
 [power]

@@ -293,13 +293,16 @@ check-top-fault: $(B)/bayamo_dpd/place.odb
 	grep -m 2 '^FAIL' $(B)/bayamo_dpd/check_fault.log
 	@echo "check-top-fault: the moved pin fails, as it must"
 
-# The four-state simulation fails when hresetn is never asserted
+# The four-state simulation fails when hresetn or tx_rst_n is never
+# asserted
 .PHONY: xprop-fault
 xprop-fault:
-	if bash scripts/xprop_reset.sh +skip_reset=h > $(B)/xprop_fault.log 2>&1; then \
-	  echo "the four-state simulation passed without hresetn"; exit 1; fi
-	grep -m 2 'FAIL' $(B)/xprop_fault.log
-	@echo "xprop-fault: the missing reset fails, as it must"
+	for reset in h tx; do \
+	  if bash scripts/xprop_reset.sh +skip_reset=$$reset > $(B)/xprop_fault_$$reset.log 2>&1; then \
+	    echo "the four-state simulation passed without reset $$reset"; exit 1; fi; \
+	  grep -m 2 'FAIL' $(B)/xprop_fault_$$reset.log; \
+	done
+	@echo "xprop-fault: each missing reset fails, as it must"
 
 check-branch: check-dpd_branch
 check-top:    check-bayamo_dpd

@@ -157,8 +157,11 @@ module xprop_tb;
   // ==========================================================================
 
   // An output is judged on every falling edge of its clock from the
-  // eighth cycle after its reset is released. The synchronizer takes four
-  // of these and the branch's boundary register one more.
+  // eighth cycle of the run, while its reset is held and after. Reset
+  // assertion reaches the flops through the synchronizer's two plain
+  // flops, and the branch's boundary register takes one more cycle. A
+  // reset that is never asserted leaves the outputs unknown until the
+  // pipelines flush, which these early cycles catch.
   localparam int SETTLE_CYCLES = 8;
   localparam int RUN_TX_CYCLES = 400;
 
@@ -213,23 +216,19 @@ module xprop_tb;
   end
 
   always @(negedge tx_clk) begin
-    if (tx_released) begin
-      tx_cycle++;
-      if (tx_cycle >= SETTLE_CYCLES) begin
-        judge(MAIN_TVALID, m_axis_main_tvalid, tx_cycle);
-        judge(PEAK_TVALID, m_axis_peak_tvalid, tx_cycle);
-      end
+    tx_cycle++;
+    if (tx_cycle >= SETTLE_CYCLES) begin
+      judge(MAIN_TVALID, m_axis_main_tvalid, tx_cycle);
+      judge(PEAK_TVALID, m_axis_peak_tvalid, tx_cycle);
     end
   end
 
   always @(negedge hclk) begin
-    if (h_released) begin
-      h_cycle++;
-      if (h_cycle >= SETTLE_CYCLES) begin
-        judge(HREADYOUT, hreadyout, h_cycle);
-        judge(HRESP, hresp, h_cycle);
-        judge(IRQ, irq, h_cycle);
-      end
+    h_cycle++;
+    if (h_cycle >= SETTLE_CYCLES) begin
+      judge(HREADYOUT, hreadyout, h_cycle);
+      judge(HRESP, hresp, h_cycle);
+      judge(IRQ, irq, h_cycle);
     end
   end
 
@@ -259,7 +258,7 @@ module xprop_tb;
         $display("FAIL %s: never judged", names[index]);
         failed++;
       end else if (unknown[index] > 0) begin
-        $display("FAIL %s: X or Z in %0d of %0d cycles, first in cycle %0d after release",
+        $display("FAIL %s: X or Z in %0d of %0d cycles, first in cycle %0d of the run",
                  names[index], unknown[index], judged[index], first_unknown[index]);
         failed++;
       end else begin

@@ -7,7 +7,7 @@ set orx_inputs [get_ports {orx_srst tw_en tw_addr[*] tw_gain[*] tw_sens[*]}]
 # ==== Boundary budget ====
 if {$mode eq "shift"} {
   set outside [at_mean_arrival scan_clk]
-  set budget  452.11
+  set budget  5000.00
 } else {
   set outside [at_mean_arrival orx_clk]
   set budget  904.22

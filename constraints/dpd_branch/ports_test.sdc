@@ -13,7 +13,7 @@ set chain_last  {tx_clk {0 1 2} orx_clk {3}}
 
 if {$mode eq "shift"} {
   set tree_clock {tx_clk scan_clk orx_clk scan_clk}
-  set budget     {tx_clk 452.11 orx_clk 452.11}
+  set budget     {tx_clk 5000.00 orx_clk 5000.00}
 } else {
   set tree_clock {tx_clk tx_clk orx_clk orx_clk}
   set budget     {tx_clk 452.11 orx_clk 904.22}

@@ -7,14 +7,16 @@ set tx_outputs [get_ports {out_valid out_data[*] trap_state[*] therm_state[*]}]
 
 # ==== Boundary budgets ====
 # Every port is registered on its side of the edge, so each side gets half
-# of the tx_clk period.
+# of the period of the clock on the tx_clk port.
 if {$mode eq "shift"} {
   set outside [at_mean_arrival scan_clk]
+  set budget  5000.00
 } else {
   set outside [at_mean_arrival tx_clk]
+  set budget  452.11
 }
 
-set_input_delay  {*}$outside -max 452.11 $tx_inputs
-set_input_delay  {*}$outside -min 0.00   $tx_inputs
-set_output_delay {*}$outside -max 452.11 $tx_outputs
-set_output_delay {*}$outside -min 0.00   $tx_outputs
+set_input_delay  {*}$outside -max $budget $tx_inputs
+set_input_delay  {*}$outside -min 0.00    $tx_inputs
+set_output_delay {*}$outside -max $budget $tx_outputs
+set_output_delay {*}$outside -min 0.00    $tx_outputs

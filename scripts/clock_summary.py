@@ -11,6 +11,9 @@ import sys
 MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "FF")
 INSERTION_PS = 350.0
+# The cap holds on the tx_clk and orx_clk trees in every mode, whichever
+# clock they carry: their own, gated (*_occ), or scan_clk in shift
+CAPPED_TREES = ("tx_clk", "orx_clk", "scan_clk_tx", "scan_clk_orx")
 SKEW_PS = 80.0
 SPREAD_PS = 25.0
 
@@ -94,7 +97,7 @@ def main():
                 trees = block_trees(args.branch_results, corner)
             for clock, count, insertion, skew, mean, spread in summarise(sinks, trees):
                 faults = []
-                if clock.startswith(("tx_clk", "orx_clk")) and insertion > INSERTION_PS:
+                if clock.startswith(CAPPED_TREES) and insertion > INSERTION_PS:
                     faults.append("insertion")
                 if skew > SKEW_PS:
                     faults.append("skew")
@@ -105,7 +108,7 @@ def main():
                 print(f"{mode:8} {corner:6} {clock:14} {count:6d} {insertion:9.1f} {skew:7.1f} {mean:7.1f} "
                       f"{spread:7.1f}  {verdict}")
     print()
-    print(f"limits: insertion {INSERTION_PS:.0f} (tx_clk and orx_clk), skew {SKEW_PS:.0f}, "
+    print(f"limits: insertion {INSERTION_PS:.0f} (tx_clk and orx_clk trees, every mode), skew {SKEW_PS:.0f}, "
           f"port spread {SPREAD_PS:.0f}")
     sys.exit(1 if failures else 0)
 

@@ -189,14 +189,14 @@ $(B)/%/clocks.rpt: $(B)/%/final.odb scripts/clock_report.tcl scripts/clock_summa
 	  CORNERS=$$corner MODE=$$mode $(call pnr_env,$*) SDC_FILE=$(dir $(SDC_$*))$$mode.sdc \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(@D)/clocks_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
-	-python3 scripts/clock_summary.py --results $(@D) --block $* > $@
+	-python3 scripts/clock_summary.py --results $(@D) --block $* --branch-results $(B)/dpd_branch > $@
 	@echo "$*: $$(grep -c FAIL $@) clock figures failing"
 
 # The top adds each branch's own tree to its clock pins
 $(B)/bayamo_dpd/clocks.rpt: $(B)/dpd_branch/clocks.rpt
 
 $(B)/%/chains.rpt: $(B)/%/final.odb scripts/check_chains.py constraints/%/ports_test.sdc
-	-python3 scripts/check_chains.py --results $(@D) --block $* > $@
+	-python3 scripts/check_chains.py --results $(@D) --block $* --branch-results $(B)/dpd_branch > $@
 	@tail -1 $@
 
 $(B)/%/vt_share.rpt: $(B)/%/final.odb scripts/vt_share.py
@@ -250,7 +250,7 @@ chains-fault: $(B)/dpd_branch/final.odb
 	@echo "chains-fault: the wrong table fails, as it must"
 
 check-%: $(B)/%/place.odb
-	python3 scripts/check_floorplan.py --block $* --results $(B)/$*
+	python3 scripts/check_floorplan.py --block $* --results $(B)/$* --branch-results $(B)/dpd_branch
 
 # The SLVT share fails with every RVT cell taken as SLVT, and the clock
 # summary with every arrival half as late again
@@ -268,7 +268,7 @@ clocks-fault: $(B)/bayamo_dpd/clocks.rpt
 	for file in $(B)/bayamo_dpd/clocks_*_*.txt; do \
 	  awk '/^#/ {print; next} {$$4 *= 1.5; $$5 *= 1.5; print}' $$file > $(B)/clocks_fault/$$(basename $$file); \
 	done
-	if python3 scripts/clock_summary.py --results $(B)/clocks_fault --block bayamo_dpd \
+	if python3 scripts/clock_summary.py --results $(B)/clocks_fault --block bayamo_dpd --branch-results $(B)/dpd_branch \
 	     > $(B)/clocks_fault/clocks.rpt; then echo "clock_summary passed late trees"; exit 1; fi
 	grep -m 2 FAIL $(B)/clocks_fault/clocks.rpt
 	@echo "clocks-fault: the late trees fail, as they must"

@@ -56,6 +56,9 @@ set flow(scan_no_end)         {*.stage1* u_regs.u_send_tx.* u_regs.u_send_orx.* 
                                u_tx_front.active_bank* u_tx_front.tables_valid*}
 set flow(scan_blocks)         [list dpd_branch $::env(BRANCH_DIR)/scan_chains.txt]
 set flow(port_buffer)         BUFx4_ASAP7_75t_R
+# scan_clk reaches the three clock muxes in the middle of the die from the
+# north edge, about 55 um, and in shift it counts into both trees' insertion
+set flow(clock_legs)          {scan_clk BUFx16f_ASAP7_75t_L}
 
 # ===========================================================================
 # Placement

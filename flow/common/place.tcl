@@ -36,6 +36,26 @@ foreach port {test_mode scan_en} {
   set_dont_touch $buffer
 }
 
+# ==== Test clock legs ====
+# A clock that reaches its trees' muxes as data would be buffered for
+# length by repair with small cells, which cost the scan_clk leg 130 ps
+# at SS. Its port buffer is made strong and drives the muxes alone, the
+# net is routed as a clock, and repair leaves both as they are.
+foreach {port master} $flow(clock_legs) {
+  set port_net [[ord::get_db_block] findNet $port]
+  set buffers [lmap iterm [$port_net getITerms] {$iterm getInst}]
+  if {[llength $buffers] != 1} {
+    error "place: clock leg $port has [llength $buffers] loads at the port, one expected"
+  }
+  set buffer [lindex $buffers 0]
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  set leg [[$buffer findITerm Y] getNet]
+  $leg setSigType CLOCK
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [$leg getName]]
+  puts "place: clock leg $port, [$buffer getName] ($master) drives [expr {[llength [$leg getITerms]] - 1}] pins"
+}
+
 # ===========================================================================
 # Repair and legalization
 # ===========================================================================

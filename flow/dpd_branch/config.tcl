@@ -45,6 +45,7 @@ set flow(scan_domains)      {tx_clk {port tx_clk} orx_clk {port orx_clk}}
 set flow(scan_no_end)       {*.stage1*}
 set flow(scan_blocks)       {}
 set flow(port_buffer)       BUFx4_ASAP7_75t_R
+set flow(clock_legs)        {}
 
 # ===========================================================================
 # Placement

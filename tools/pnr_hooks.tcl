@@ -19,3 +19,11 @@ proc repair_after_route {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Gate delays as sign-off's timer reads them. laypnr by default times the
+# inputs of a gate that carry one signal as switching together, and in
+# capture that made the complex product 107 ps short where sign-off found
+# +24.9 ps.
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}

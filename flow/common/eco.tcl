@@ -6,6 +6,8 @@
 # the last, with that mode's constraints as SDC_FILE. The routed repair
 # saw the func constraints alone: shift times the paths between the trees,
 # which all carry the test clock there, and its hold is mended here.
+# Capture times the datapath at speed with the tables read as zero, and
+# its setup is mended here as well.
 set mode     $::env(ECO_MODE)
 set from     $::env(ECO_FROM)
 
@@ -35,7 +37,10 @@ set setup [worst max]
 set hold  [worst min]
 set electrical [electrical_misses_scan_free]
 puts "eco: mode $mode, worst setup $setup ps, worst hold $hold ps, $electrical slew and load misses"
-set clean [expr {$hold >= 0 && ($mode ne "func" || $setup >= 0) && $electrical == 0}]
+
+# Setup counts in the modes at speed
+set at_speed [expr {$mode in {func capture}}]
+set clean [expr {$hold >= 0 && (!$at_speed || $setup >= 0) && $electrical == 0}]
 
 if {$clean} {
   file copy -force $results/$from.odb  $results/eco_$mode.odb
@@ -54,7 +59,7 @@ if {$clean} {
   # The routed wires load scan_en's tree more than the estimates did
   global_route -start_incremental
   repair_design_scan_free
-  if {$mode eq "func"} {
+  if {$at_speed} {
     repair_timing -setup -setup_margin $flow(setup_margin)
   }
   repair_timing -hold -hold_margin $flow(hold_margin)

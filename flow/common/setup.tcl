@@ -81,4 +81,9 @@ proc read_design {stage} {
   # half the platform's clock figure
   set_wire_rc -clock -layer M5
   set_dont_use $::flow(dont_use)
+
+  # Each input of a gate is timed on its own, as sign-off times it. Taken
+  # as switching together, the inputs that share a source put the branch's
+  # capture mode 130 ps below sign-off on the complex product.
+  time_inputs_apart
 }

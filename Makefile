@@ -35,7 +35,7 @@ GDS_BLOCKS_bayamo_dpd := $(B)/dpd_branch/final.gds
 # A mode's file sources the others of its folder
 sdc_set = $(sort $(wildcard $(dir $(SDC_$(1)))*.sdc))
 
-COMMON_TCL    := flow/common/setup.tcl flow/common/procs.tcl flow/common/report.tcl
+COMMON_TCL    := flow/common/setup.tcl flow/common/procs.tcl flow/common/report.tcl $(PNR_HOOKS)
 FLOORPLAN_TCL  = flow/common/floorplan.tcl flow/common/pdn.tcl flow/common/scan_swap.tcl \
                  flow/$(1)/config.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 PLACE_TCL      = flow/common/place.tcl flow/common/scan_stitch.tcl flow/$(1)/config.tcl
@@ -238,7 +238,8 @@ measure-branch:   clocks-branch chains-branch $(B)/dpd_branch/vt_share.rpt
 measure-top:      clocks-top chains-top $(B)/bayamo_dpd/vt_share.rpt
 
 # The chain check fails when the constraints time a scan port against
-# another clock than the flop that it meets
+# another clock than the flop that it meets, and when a scan flop's SE pin
+# is taken off scan_en
 .PHONY: chains-fault
 chains-fault: $(B)/dpd_branch/final.odb
 	mkdir -p $(B)/chains_fault
@@ -247,7 +248,12 @@ chains-fault: $(B)/dpd_branch/final.odb
 	     --sdc $(B)/chains_fault/ports_test.sdc > $(B)/chains_fault/chains.rpt; then \
 	  echo "check_chains passed a wrong chain-end table"; exit 1; fi
 	grep -m 2 '^FAIL' $(B)/chains_fault/chains.rpt
-	@echo "chains-fault: the wrong table fails, as it must"
+	perl -0pe 's/ \( \S+ SE \)//' $(B)/dpd_branch/final.def > $(B)/chains_fault/final.def
+	if python3 scripts/check_chains.py --results $(B)/dpd_branch --block dpd_branch \
+	     --def $(B)/chains_fault/final.def > $(B)/chains_fault/enable.rpt; then \
+	  echo "check_chains passed a scan flop off scan_en"; exit 1; fi
+	grep -m 2 '^FAIL' $(B)/chains_fault/enable.rpt
+	@echo "chains-fault: the wrong table and the flop off scan_en fail, as they must"
 
 check-%: $(B)/%/place.odb
 	python3 scripts/check_floorplan.py --block $* --results $(B)/$* --branch-results $(B)/dpd_branch

@@ -123,16 +123,45 @@ def trace(masters, pins, net_of, blocks, port_in):
     raise ValueError(f"{port_in}: no end")
 
 
+def scan_enable(masters, pins, net_of, blocks):
+    """Failures where a scan flop's SE or a block's scan_en is not the scan_en port, buffered."""
+    reached = {}
+    queue = [(net_of[("PIN", "scan_en")], 0)]
+    seen = set()
+    while queue:
+        net, parity = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in pins.get(net, []):
+            master = masters.get(inst, "")
+            if re.match(r"^(BUF|HB)", master) and pin == "A":
+                queue.append((net_of[(inst, "Y")], parity))
+            elif master.startswith("INV") and pin == "A":
+                queue.append((net_of[(inst, "Y")], 1 - parity))
+            elif (master.startswith("SDFH") and pin == "SE") or (master in blocks and pin == "scan_en"):
+                reached[inst] = parity
+    failures = []
+    loads = [inst for inst, master in masters.items() if master.startswith("SDFH") or master in blocks]
+    for inst in loads:
+        if inst not in reached:
+            failures.append(f"scan_en does not reach {inst} through buffers")
+        elif reached[inst]:
+            failures.append(f"scan_en reaches {inst} inverted")
+    return len(loads), failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", required=True, help="the level's build folder")
     parser.add_argument("--block", required=True, choices=sorted(CHAINS))
     parser.add_argument("--branch-results", default="build/dpd_branch")
     parser.add_argument("--sdc", help="the constraints' chain-end table (default: the level's ports_test.sdc)")
+    parser.add_argument("--def", dest="def_file", help="the layout (default: final.def of the level)")
     args = parser.parse_args()
     sdc_table = read_sdc_table(args.sdc or os.path.join("constraints", args.block, "ports_test.sdc"))
 
-    masters, pins, net_of = read_def(os.path.join(args.results, "final.def"))
+    masters, pins, net_of = read_def(args.def_file or os.path.join(args.results, "final.def"))
     chains = read_chains(os.path.join(args.results, "scan_chains.txt"))
     blocks = {}
     if args.block == "bayamo_dpd":
@@ -187,6 +216,16 @@ def main():
         last = names[-1] if names else ""
         if any(fnmatch.fnmatchcase(last.split("/")[-1], pattern) for pattern in FIRST_STAGE):
             failures.append(f"chain {index} ends on a synchronizer's first stage, {last}")
+
+    # In shift, scan_en holds every scan flop on SI, which the shift
+    # constraints rely on when they cut hold into the flops' D pins from the
+    # other trees: each SE pin, and each block's scan_en, hangs on the port
+    # through buffers alone
+    loads, enable_failures = scan_enable(masters, pins, net_of, blocks)
+    print(f"scan_en reaches {loads - len(enable_failures)} of {loads} scan flops and blocks, not inverted")
+    failures += enable_failures[:20]
+    if len(enable_failures) > 20:
+        failures.append(f"and {len(enable_failures) - 20} more loads off scan_en")
 
     if lengths:
         spread = (max(lengths) - min(lengths)) / min(lengths)

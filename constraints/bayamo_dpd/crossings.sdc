@@ -51,5 +51,30 @@ if {$mode eq "capture"} {
   set_false_path -hold -from [get_clocks scan_clk_hclk] -to [get_clocks orx_clk_occ]
 }
 
-# In shift every tree carries scan_clk, and the fast clocks and hclk clock
-# only the controllers' own registers, so no path runs between clocks.
+# ==== Shift ====
+# Every tree carries scan_clk in shift, and the paths between the trees are
+# timed on one clock. scan_en holds each scan flop on SI, so a crossing that
+# ends on a scan flop's D pin captures nothing and its hold is cut. The
+# chain check (scripts/check_chains.py) proves on the layout that every SE
+# pin hangs on the scan_en port through buffers alone, not inverted. Hops
+# of the chains end on SI pins and lockup latches and keep their checks, as
+# do flops without scan.
+if {$mode eq "shift"} {
+  # D pins of the scan flops on one tree
+  proc scan_data_pins {clock} {
+    set flops [all_registers -clock [get_clocks $clock] -edge_triggered -cells]
+    set scan_flops [get_cells -of_objects [get_pins -of_objects $flops -filter "name == SI"]]
+    set pins [get_pins -of_objects $scan_flops -filter "name == D"]
+    if {[llength $pins] == 0} {
+      error "crossings.sdc: no scan flop on $clock"
+    }
+    return $pins
+  }
+
+  # Into the tx_clk tree
+  set_false_path -hold -from [get_clocks {scan_clk_orx scan_clk_hclk}] -to [scan_data_pins scan_clk_tx]
+  # Into the orx_clk tree
+  set_false_path -hold -from [get_clocks {scan_clk_tx scan_clk_hclk}] -to [scan_data_pins scan_clk_orx]
+  # Into the hclk tree
+  set_false_path -hold -from [get_clocks {scan_clk_tx scan_clk_orx}] -to [scan_data_pins scan_clk_hclk]
+}

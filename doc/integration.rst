@@ -1,60 +1,411 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : what the SoC and its software provide
+.. ---------------------------------------------------------------------------
+
 =================================
 Bayamo-DPD integration notes
 =================================
 
 Bayamo-DPD sits between the crest-factor reducer and the main and peaking
-interpolators of one transmit chain. The front-end SoC places eight copies.
+interpolators of one transmit chain. The front-end SoC places eight
+copies. Each copy is a hard block of 187.11 by 103.95 um in ASAP7 that
+uses the metal layers M1 to M7 and takes its supply from the SoC's M8.
 These notes give what the SoC and its software must provide. Ports and
-registers are specified in the Bayamo-DPD interface document.
+registers are specified in the Bayamo-DPD interface document, and the
+views that the SoC receives are described in Bayamo-DPD hand-off views.
 
-1 Clocks and resets
+The figures come from the layout of run TF4 (top) with run F5
+(``dpd_branch``), both made from commit 41a73d3. A later layout will
+change the clock figures of section 1, which are therefore kept in tables
+that name their run. The memories of the block (fakeram and fakeregfile
+macros) have a typical Liberty view only, so every figure that rests on
+them is marked as an estimate.
+
+1 Clocks
+========
+
+1.1 Clock ports
+---------------
+
+The clock ports and the clock that each tree carries in each mode are
+given in the following table. The three functional clocks are
+asynchronous to one another. Each port feeds one clock controller at the
+root of its tree, which selects the tree clock of each mode (Bayamo-DPD
+clock controllers, section 2).
+
+==========  ============  ======  ==========================  ===========  =============  =============
+Port        Frequency     Edge    Source                      func         shift          capture
+==========  ============  ======  ==========================  ===========  =============  =============
+tx_clk      1105.92 MHz   west    SoC clock generator,        tx_clk_occ   scan_clk_tx    tx_clk_occ
+                                  shared with the neighbours
+orx_clk     552.96 MHz    south   Observation link            orx_clk_occ  scan_clk_orx   orx_clk_occ
+hclk        400 MHz       north   Fabric                      hclk_root    scan_clk_hclk  scan_clk_hclk
+scan_clk    100 MHz       north   Chip test controller        none         the three      the hclk tree
+                                                                           trees
+==========  ============  ======  ==========================  ===========  =============  =============
+
+In func the SoC holds test_mode and scan_en low and scan_clk low, and the
+controllers ignore test_occ_en, which may be tied to 00.
+
+1.2 Latency at the clock pins
+-----------------------------
+
+The latency from each clock port to the sinks of its tree in run TF4 is
+given in the following table, in ps for the rising edge with the 5% derate
+of the constraints. The mean is that of the registers of the top level
+(the point from which the port budgets count), the latest flop includes
+the flops inside both branches, and the insertion is the latest sink of
+all, memory clock pins included. Where the insertion ends on a memory
+clock pin it rests on the typical-only memory views and is an estimate.
+Capture repeats func on the tx_clk and orx_clk trees and shift on the
+hclk tree.
+
+=======  ======  ========  =============  ========  =====  ===========  ================
+Mode     Corner  Port      Tree clock     Earliest  Mean   Latest flop  Insertion
+=======  ======  ========  =============  ========  =====  ===========  ================
+func     SS      tx_clk    tx_clk_occ     247.3     272.6  304.6        318.5 (estimate)
+func     SS      orx_clk   orx_clk_occ    231.7     259.8  285.2        294.5 (estimate)
+func     SS      hclk      hclk_root      171.2     188.1  205.8        205.8
+func     FF      tx_clk    tx_clk_occ     136.1     152.4  170.6        175.5 (estimate)
+func     FF      orx_clk   orx_clk_occ    125.5     145.5  159.9        162.4 (estimate)
+func     FF      hclk      hclk_root      96.8      106.0  116.0        116.0
+shift    SS      scan_clk  scan_clk_tx    245.8     270.1  301.0        314.9 (estimate)
+shift    SS      scan_clk  scan_clk_orx   288.2     318.6  346.3        355.6 (estimate)
+shift    SS      scan_clk  scan_clk_hclk  188.5     204.9  222.0        222.0
+shift    FF      scan_clk  scan_clk_tx    133.1     149.1  167.0        172.0 (estimate)
+shift    FF      scan_clk  scan_clk_orx   150.0     171.2  187.0        189.5 (estimate)
+shift    FF      scan_clk  scan_clk_hclk  103.9     113.1  123.0        123.0
+=======  ======  ========  =============  ========  =====  ===========  ================
+
+The project's clock measurement covers SS and FF only. Sign-off's clock
+check of the same layout also gives the mean arrival at TT, as given in
+the following table in ps. Its register set differs slightly from the one
+above, and at SS it gives 273.5 ps for tx_clk_occ, 260.3 ps for
+orx_clk_occ and 188.7 ps for hclk_root.
+
+=============  =================  =======
+Tree clock     Modes              Mean TT
+=============  =================  =======
+tx_clk_occ     func, capture      196.2
+orx_clk_occ    func, capture      187.3
+hclk_root      func               135.9
+scan_clk_tx    shift              191.7
+scan_clk_orx   shift              224.2
+scan_clk_hclk  shift, capture     145.9
+=============  =================  =======
+
+Each functional clock port also clocks its controller's own registers,
+ahead of the tree. In run TF4 at SS they see tx_clk at 259.7 to 295.7 ps,
+orx_clk at 250.2 to 284.8 ps and hclk at 175.4 to 200.4 ps after the port.
+
+1.3 Balance point
+-----------------
+
+tx_clk is shared with the crest-factor reducer and the interpolators, and
+the SoC balances all three to an insertion delay of 350 ps. The block
+keeps its own insertion on the tx_clk and orx_clk trees under 350 ps to
+every flop and memory clock pin in func and capture (318.5 ps at SS in run
+TF4, an estimate). The SoC balances on the block's mean arrival at its
+port registers, from which the port budgets count. At SS the tx_clk mean
+of 272.6 ps leaves 77.4 ps of SoC tree ahead of the tx_clk pin to reach
+350 ps. The port registers lie within 10.2 ps of their tree's mean in
+every mode at SS and FF (run TF4), and sign-off measured 4.1 ps of port
+skew.
+
+In shift the orx_clk tree carries scan_clk, which enters on the north edge
+and reaches the orx_clk controller's mux through a longer path than
+orx_clk. In run TF4 its insertion is 355.6 ps at SS, over the 350 ps that
+the project's clock check now applies to the tx_clk and orx_clk trees in
+every mode. That figure ends on a memory clock pin and is an estimate. The
+latest flop on the tree sees scan_clk at 346.3 ps. The layout run in
+progress changes the scan_clk path, and its figures will replace those of
+this section.
+
+2 Port budgets
+==============
+
+The constraints give each port an external delay, counted from the mean
+arrival of its tree clock at the block's port registers. Every minimum
+delay is 0, so the block's outputs change no earlier than the clock edge
+at its port registers, and its inputs may change right at that edge. The
+constraints take every input as driven by a ``BUFx4_ASAP7_75t_R`` and
+every output as loaded with 10 fF. The budgets by interface are given in the following table, as the
+SoC's share in ps. The block's share in func is the period less the
+SoC's share and the setup uncertainty (3% of the period).
+
+====================  =====================================  ======  =======  =====  ============
+Interface             Ports                                  func    capture  shift  Block, func
+====================  =====================================  ======  =======  =====  ============
+Sample input          s_axis_tx_tvalid, s_axis_tx_tdata      405     405      3000   472.1
+Branch outputs        m_axis_main_*, m_axis_peak_*           360     360      3000   517.1
+Observation input     s_axis_orx_tvalid, s_axis_orx_tdata    900     900      3000   854.2
+AHB-Lite inputs       hsel, haddr, htrans, hwrite, hsize,    1000    3000     3000   1425.0
+                      hwdata, hready
+AHB-Lite outputs      hrdata, hreadyout, hresp, irq          1000    3000     3000   1425.0
+Scan, tx_clk tree     scan_in, scan_out at tx_clk flops      271.27  271.27   3000   605.8
+Scan, orx_clk tree    scan_in, scan_out at orx_clk flops     542.53  542.53   3000   1211.7
+Scan, hclk tree       scan_in, scan_out at hclk flops        750     3000     3000   1675.0
+====================  =====================================  ======  =======  =====  ============
+
+In capture the AHB-Lite ports are timed on scan_clk, which the hclk tree
+carries. The scan ports are timed against the tree of the first flop
+(scan_in) or the last flop (scan_out) of their chain, as Bayamo-DPD scan
+chains, section 5, gives. The ports that are not timed against a clock
+are given in the following table.
+
+=============================  ============================================================
+Ports                          Constraint
+=============================  ============================================================
+tx_rst_n                       At most 904.22 ps from the port to its synchronizers, no
+                               hold check
+orx_rst_n                      At most 1808.44 ps, no hold check
+hresetn                        At most 2500 ps, no hold check
+test_occ_en[0], [1]            At most 904.22 ps and 1808.44 ps, no hold check
+test_mode, scan_en             Held by case analysis in each mode, not timed. They change
+                               only in the order of Bayamo-DPD clock controllers, section 4
+=============================  ============================================================
+
+The SoC times the block's ports with the block's timing views and mode
+constraints, listed in Bayamo-DPD hand-off views.
+
+3 Resets
+========
+
+3.1 Reset ports
+---------------
+
+Each domain has its own active-low reset port, which may be asserted at
+any time and released asynchronously. The ports are given in the
+following table.
+
+=========  ========  ==============================  ==================================
+Port       Domain    Also seen by                    Release
+=========  ========  ==============================  ==================================
+tx_rst_n   tx_clk    the engine on orx_clk, as a     Synchronous reset inactive at the
+                     flag                            fourth tx_clk edge after the port
+                                                     is seen high
+orx_rst_n  orx_clk   the register block on hclk, as  Fourth orx_clk edge
+                     a flag
+hresetn    hclk      none                            Fourth hclk edge
+=========  ========  ==============================  ==================================
+
+Each port clears a two-flop synchronizer asynchronously, and two further
+flops carry its output to every synchronous reset of the domain, so a
+reset acts on the logic only while the domain's clock runs. The SoC keeps
+each clock running in func mode while its reset is asserted and released.
+A foreign domain sees the reset through its flag synchronizer however
+short the pulse.
+
+3.2 Order
+---------
+
+No reset order is needed. At power-up the SoC asserts all three resets,
+starts the clocks and releases the resets in any order. Each fast domain
+then loads its shadow registers from hclk by itself and reports ready in
+STATUS.TX_READY and STATUS.ORX_READY.
+
+3.3 A reset of one domain alone
+-------------------------------
+
+A reset of one domain alone has the outcome that the specification states
+in section 5.3. The outcome and what software does next are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Reset
+     - Outcome
+     - Software
+   * - tx_rst_n
+     - Pipeline, trap and thermal states cleared. Active bank 0 and
+       tables-valid cleared, so samples pass with g = 1.0. Shadows
+       reloaded. A command in progress ends ABORTED, however short the
+       reset.
+     - Wait for TX_READY, clear ABORTED and issue a publish (COMMAND = 2)
+       to make the tables valid again. Repeat an aborted adapt command.
+   * - orx_rst_n
+     - Engine, captures and window cleared. Active bank and tables kept,
+       so the outputs do not change. A command in progress ends ABORTED,
+       and a window access in progress answers ERROR.
+     - Wait for ORX_READY, clear ABORTED and repeat the command. An adapt
+       aborted in its update step can leave a bin partly updated in the
+       master copy, which the next full adapt or a reload through the
+       window repairs.
+   * - hresetn
+     - Registers return to their reset values, so DPD_EN is 0 and the
+       shadows reload reset values. A command in progress runs to its
+       end, and BUSY stays set until the engine is idle. That command's
+       completion is not reported in DONE. Tables and master copies are
+       kept.
+     - Wait for BUSY and APPLYING to clear, write the configuration,
+       APPLY, then set CTRL.DPD_EN and APPLY again. No publish is needed.
+       Read back the master copies if the command that ran through
+       matters.
+
+4 Power
+=======
+
+4.1 IR drop share
+-----------------
+
+The static drop at SS (0.63 V) is held to 2% at the top and 1% inside
+``dpd_branch``, 3% (18.9 mV) together, from the feed points of section 4.2
+to every cell. The SoC's own drop up to the feed points is outside that
+share. The analysis takes the feed points as ideal sources and draws each
+branch as one load at its centre, so the drop inside a branch comes from
+the branch's own run and adds to the top's. The results are given in the
+following table. They follow the power of the memories, which rests on
+their typical-only views, so every figure is an estimate.
+
+==========  =====  ================  ================  ===============================  =========
+Level       Limit  VDD               VSS               Worst point                      Run
+==========  =====  ================  ================  ===============================  =========
+bayamo_dpd  2%     1.57%, 9.88 mV    1.45%, 9.12 mV    at u_branch_main, (136.8, 78.4)  TF4
+dpd_branch  1%     0.91%, 5.76 mV    0.83%, 5.25 mV    at its gain table, (8.3, 28.3)   F5
+Together    3%     2.48%, 15.64 mV   2.28%, 14.37 mV   sum of the two worst points      TF4 + F5
+==========  =====  ================  ================  ===============================  =========
+
+The drop was analysed for the workload power of run TF4, 77.4 mW at SS,
+which is an estimate. The macros take 72.3 mW of it, the two branches with
+22.1 mW each (run F5) and the top's five memories with the rest. Inside a
+branch its four tables take 17.2 mW of the 22.1 mW.
+
+4.2 Feed points
+---------------
+
+The block's supply pins are M7 straps over the whole height of the die,
+0.544 um wide, VSS and VDD alternating, each net at a pitch of 2.7 um. The
+SoC feeds them from M8 rows that pair VDD with VSS, at a pitch of 20 um
+from 10 um above the block's lower edge, with a via at every M7 strap of
+either net that a pair crosses. The sign-off configuration lists those
+crossings as the sources of the drop analysis, and ``make signoff`` fails
+when they no longer match the final layout. The feed points of run TF4
+are given in the following table.
+
+=======  =============  ============================  ============================
+Rows     y (um)         VDD straps, x centres (um)    VSS straps, x centres (um)
+=======  =============  ============================  ============================
+1 to 5   10, 30, 50,    68 a row, 3.358 to 184.258    69 a row, 2.270 to 185.870
+         70, 90
+Total                   340                           345
+=======  =============  ============================  ============================
+
+An SoC grid that feeds the block at other points, or fewer, voids the
+drop analysis of section 4.1.
+
+5 Layout
+========
+
+5.1 Pins
+--------
+
+The signal pins of run TF4 lie on the edges as given in the following
+table. Spans are in um from the block's lower left corner.
+
+======  =====  ==============================================  ===================
+Edge    Layer  Ports                                           Span
+======  =====  ==============================================  ===================
+West    M4,    tx_clk, tx_rst_n, s_axis_tx_tvalid,             y 52.96 to 69.28
+        M6     s_axis_tx_tdata
+East    M4,    m_axis_main_tvalid, m_axis_main_tdata           y 58.19 to 100.38
+        M6
+East    M4,    m_axis_peak_tvalid, m_axis_peak_tdata           y 3.61 to 45.78
+        M6
+North   M5     hclk, hresetn, AHB-Lite ports, irq              x 71.58 to 86.36
+North   M5     scan_clk, test_mode, scan_en, test_occ_en,      x 0.73 to 86.27
+               scan_in, scan_out
+South   M5     orx_clk, orx_rst_n, s_axis_orx_tvalid,          x 7.07 to 80.99
+               s_axis_orx_tdata
+======  =====  ==============================================  ===================
+
+The main branch drives its outputs on the upper half of the east edge and
+the peaking branch, mirrored, on the lower half. tx_clk enters near the
+middle of the west edge, orx_clk and scan_clk at x = 80.99 um on the south
+and north edges.
+
+5.2 Layers, keep-outs and routing over the block
+------------------------------------------------
+
+The top routes signals on M2 to M7 with its rails on M1 and M2 and straps
+on M5, M6 and M7. Each branch routes on M1 to M6 and has its supply pins
+on M6, where the top's M7 joins it. Signals take about 2% of M7 (5,211 um
+of wire in run TF4). The block's abstract blocks M1 to M7 over its whole
+outline, so the SoC places no cell and routes no wire on those layers
+inside it.
+
+M8 and M9 belong to the SoC. Over the block, M8 carries the SoC's supply
+rows of section 4.2, and the SoC may route its own signals on M8 between
+those rows and on M9. No keep-out outside the outline was analysed. The
+block was checked for DRC and LVS as a die of its own, and no analysis
+covers SoC wires over it or SoC cells beside it.
+
+6 Test
+======
+
+The chip's test controller drives test_mode, scan_en, test_occ_en and
+scan_clk and must keep the mode-change order and timing of Bayamo-DPD
+clock controllers, section 4. The chains, their description files and the
+shift and capture values are given in Bayamo-DPD scan chains.
+
+Shift and capture overwrite the block's registers, and the memories'
+clock pins sit on the trees, so a test can also write the memories. After
+a test the SoC asserts all three resets, and software runs the start-up
+sequence of section 7.1 again, master copies included.
+
+7 Software sequence
 ===================
 
-tx_clk is shared with both neighbours, and the top balances the neighbours
-to an insertion delay of 350 ps, which the block meets to every flop and
-macro pin in all modes. orx_clk comes with the observation link, hclk from
-the fabric. The three are asynchronous to one another, and each has its own
-active-low reset, which may be asserted at any time and released
-asynchronously. A reset of one domain alone has the outcome that the
-specification states in section 5.3. No other reset order is needed.
-
-2 Start-up sequence
-===================
+7.1 Start-up
+------------
 
 Software brings the block into service in the following order:
 
 1. Release the three resets and wait until STATUS.TX_READY and
-   STATUS.ORX_READY are set.
+   STATUS.ORX_READY are set and STATUS.APPLYING is clear. APPLYING reads
+   1 from reset until the first automatic shadow reload completes.
 2. Write the configuration registers, then APPLY, and wait until
    STATUS.APPLYING is clear.
 3. Load both master copies through the window. They are not reset.
-4. Write COMMAND = 2 (publish) and wait for DONE. The tables are then valid.
-5. Set CTRL.DPD_EN and APPLY.
+4. Write COMMAND = 2 (publish) and wait until STATUS.BUSY is clear. DONE
+   is then set, and the tables are valid.
+5. Set CTRL.DPD_EN, write APPLY and wait until STATUS.APPLYING is clear.
 
-Adaptation then runs on demand with COMMAND = 1. Each adapt command
-captures, aligns, updates and publishes, and ends with DONE, or ABORTED if
-a tx_clk or orx_clk reset occurred during it.
+7.2 Adaptation
+--------------
 
-3 Test
-======
+Adaptation runs on demand. Software runs each adapt command in the
+following steps:
 
-The chip's test controller drives test_mode, scan_en, test_occ_en and
-scan_clk, and must keep the mode-change order of the specification,
-section 4.3. The chain description for the test team is written by the
-flow from the stitched netlist and kept in doc/scan, one file a level,
-each chain with its ports, clocks, lockup latches and the inversion at
-every cell.
+1. Write 1 to STATUS.DONE and STATUS.ABORTED. Both are sticky and keep
+   irq high while CTRL.IRQ_EN is set.
+2. Write COMMAND = 1. The write answers ERROR and is dropped while BUSY or
+   APPLYING is set or a fast domain is not ready.
+3. Wait for irq, or poll until STATUS.BUSY is clear.
+4. Read DONE or ABORTED, and LAG.
 
-4 Hand-off views
+Each adapt command captures, aligns, updates and publishes, and ends with
+DONE, or with ABORTED if a tx_clk or orx_clk reset occurred during it.
+The testbench's workload run at commit 41a73d3 measured at most 3,385
+orx_clk cycles from the COMMAND write to the STATUS read that shows DONE,
+against the 4,096 of the specification. A configuration written during a command takes effect
+through APPLY only when the command ends.
+
+7.3 After a reset of one domain
+-------------------------------
+
+Software recovers as section 3.3 gives for each reset. The window answers
+ERROR while BUSY is set or orx_clk logic is not ready, so no window access
+is made until ORX_READY is set and BUSY is clear.
+
+8 Hand-off views
 ================
 
-The block is delivered as GDS (the branches merged in), the scan netlists
-of the top and of dpd_branch, the SDC of each mode, a LEF abstract with
-Liberty timing models at SS, TT and FF, and the chain description.
-``make handoff`` builds them into build/handoff. The SDC sources the
-sign-off command's procedures for port budgets (/opt/signoff/sdc.tcl),
-which the SoC's timing needs too. The timing models leave out the
-exceptions that name -through or -to points, so they can be tighter than
-the block's own timing.
-Timing of the memories rests on the kit's typical-only macro views, so
-figures that include them are estimates.
+The block is delivered as GDS with the branches merged in, the scan
+netlists of the top and of ``dpd_branch``, the constraints of each mode, a
+LEF abstract with Liberty timing models at SS, TT and FF, and the chain
+description files. Their contents and checks are given in Bayamo-DPD
+hand-off views. The timing of the memories in those views rests on the
+kit's typical-only macro views, so figures that include them are
+estimates.

@@ -245,8 +245,9 @@ tree, ``u_occ_tx`` and ``u_occ_orx``. Both have the same structure:
 * A clock mux selects scan_clk when the synchronized test_mode and scan_en are
   both set, and the gated fast clock otherwise.
 * In capture mode, when the synchronized scan_en falls and the controller's bit
-  of test_occ_en is set, the pulse window opens 8 fast cycles later for
-  exactly two cycles, and then stays closed until scan_en rises and falls
+  of test_occ_en is set, the pulse window opens 8 fast cycles after the
+  controller detects the fall (9 after the second synchronizer stage falls)
+  for exactly two cycles, and then stays closed until scan_en rises and falls
   again. Each capture therefore gives exactly two full-rate pulses.
 * The controller's own registers are not scanned.
 
@@ -276,6 +277,11 @@ whole periods and each mux switches between two low inputs:
 3. scan_en changes only while scan_clk is low, the pulse window is closed, and
    at least four cycles of the slowest running clock have passed since
    test_mode changed.
+4. scan_clk stays low for at least three orx_clk periods after scan_en
+   changes, since a fast controller's mux follows scan_en on the second edge
+   that samples it, and scan_en stays low in capture for at least 13 periods
+   of the slowest enabled fast clock, so that the second pulse has left the
+   mux before its select returns to scan_clk.
 
 Under that order every high and low phase at a controller output is at least
 45% of its period (finding R5).

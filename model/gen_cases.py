@@ -26,17 +26,20 @@ ADAPT_SAMPLES = 2 * 4096 + 512
 # command. This sets the length of the workload case.
 WINDOW_READBACK = 44000
 
-# The observation capture is expected to count beats from beat s0 / 2 + 7
-# (cap_started rises with word 0 at stage 7 and passes two orx_clk flops
-# and an edge detector). Each beat earlier or later moves LAG by 2, so the
-# alignment is checked for starts up to 3 beats either side whose lag lies
-# in 0 to 15, and always for one beat either side.
-CAPTURE_SYNC_BEATS = 7
+# The observation capture is expected to count beats from beat s0 / 2 + 6.
+# cap_started rises with word 0 at stage 7, on a tx_clk edge that is also
+# an orx_clk rising edge in the testbench, and passes two orx_clk flops and
+# an edge detector from the next orx_clk edge on. The exact lag check of
+# the workload run found the earlier assumption of + 7 one beat late. Each
+# beat earlier or later moves LAG by 2, so the alignment is checked for
+# starts up to 3 beats either side whose lag lies in 0 to 15, and always
+# for one beat either side.
+CAPTURE_SYNC_BEATS = 6
 SYNC_SPREAD = 3
 
 # OBS_OFFSET of each workload adaptation. Each change moves the true lag by
 # 4 samples, so sums kept from the previous alignment would pick another lag.
-WORKLOAD_OFFSETS = (7, 5, 9)
+WORKLOAD_OFFSETS = (8, 6, 10)
 
 
 class CaseError(Exception):

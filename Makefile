@@ -337,18 +337,11 @@ chain-files: doc/scan/bayamo_dpd_chains.txt doc/scan/dpd_branch_chains.txt
 # The views that the SoC takes, in build/handoff
 HANDOFF := $(B)/handoff
 
+# The SoC's views are written and checked by handoff.mk
+include handoff.mk
+
 .PHONY: handoff
-handoff: gds-top views-top chain-files
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
-	cp $(B)/bayamo_dpd/final.gds $(HANDOFF)/bayamo_dpd.gds
-	cp $(B)/bayamo_dpd/final.v $(HANDOFF)/bayamo_dpd.v
-	cp $(B)/bayamo_dpd/bayamo_dpd.lef $(B)/bayamo_dpd/bayamo_dpd_SS.lib \
-	   $(B)/bayamo_dpd/bayamo_dpd_TT.lib $(B)/bayamo_dpd/bayamo_dpd_FF.lib $(HANDOFF)/
-	cp $(B)/dpd_branch/final.v $(HANDOFF)/dpd_branch.v
-	cp constraints/bayamo_dpd/*.sdc $(HANDOFF)/constraints/
-	cp doc/scan/bayamo_dpd_chains.txt $(HANDOFF)/
-	ls -l $(HANDOFF)
+handoff: gds-top views-top chain-files handoff-views handoff-check
 
 # A small one of the routed top for the README
 runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb

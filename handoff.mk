@@ -1,0 +1,208 @@
+# ---------------------------------------------------------------------------
+# handoff.mk : hand-off views of bayamo_dpd and their checks
+# ---------------------------------------------------------------------------
+
+# Read after the Makefile, whose B, PLATFORM_DIR, VTS, HANDOFF and FORCE
+# it uses. Each level's build folder is an input, so a later layout run
+# is taken up unchanged.
+HANDOFF_TOP     ?= $(B)/bayamo_dpd
+HANDOFF_BRANCH  ?= $(B)/dpd_branch
+HANDOFF_SIGNOFF ?= $(B)/signoff
+HANDOFF_MODES   := func shift capture
+HANDOFF_CORNERS := SS TT FF
+
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_ENV      = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)'
+TIMED            = /usr/bin/time -f '%e s, %M kB' -o
+
+# One thread a session; make -j runs the sessions side by side
+OPENROAD_RUN     = openroad -no_splash -threads 1 -exit
+STA_RUN          = sta -no_splash -threads 1 -exit
+
+every_case       = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)$(mode)_$(corner)$(2)))
+
+# ===========================================================================
+# Delivered files and session inputs
+# ===========================================================================
+
+# The build folders are read, never made: a prerequisite there would let
+# the Makefile's rules start the layout flow. Each copy runs every time
+# and is rewritten only when its source differs, so the sessions behind
+# it rerun only on a new layout.
+define refresh
+	@mkdir -p $(@D)
+	@test -f $(1) || { echo "handoff: $(1) is missing"; exit 1; }
+	@cmp -s $(1) $@ || { cp $(1) $@ && echo "$@: copied from $(1)"; }
+endef
+
+HANDOFF_COPIES := \
+  $(HANDOFF)/bayamo_dpd.gds $(HANDOFF)/bayamo_dpd.v $(HANDOFF)/bayamo_dpd.lef $(HANDOFF)/dpd_branch.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bayamo_dpd_$(corner).lib $(HANDOFF)/dpd_branch_$(corner).lib) \
+  $(HANDOFF)/bayamo_dpd_chains.txt $(HANDOFF)/dpd_branch_chains.txt
+HANDOFF_SPEF   := $(foreach level,bayamo_dpd dpd_branch,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef))
+HANDOFF_SDC    := $(call every_case,$(HANDOFF)/constraints/bayamo_dpd_,.sdc)
+
+$(HANDOFF)/bayamo_dpd.gds: FORCE
+	$(call refresh,$(HANDOFF_TOP)/final.gds)
+
+$(HANDOFF)/bayamo_dpd.v: FORCE
+	$(call refresh,$(HANDOFF_TOP)/final.v)
+
+$(HANDOFF)/dpd_branch.v: FORCE
+	$(call refresh,$(HANDOFF_BRANCH)/final.v)
+
+$(HANDOFF)/bayamo_dpd.lef: FORCE
+	$(call refresh,$(HANDOFF_TOP)/bayamo_dpd.lef)
+
+$(HANDOFF)/bayamo_dpd_%.lib: FORCE
+	$(call refresh,$(HANDOFF_TOP)/bayamo_dpd_$*.lib)
+
+$(HANDOFF)/dpd_branch_%.lib: FORCE
+	$(call refresh,$(HANDOFF_BRANCH)/dpd_branch_$*.lib)
+
+$(HANDOFF_WORK)/in/%.def: FORCE
+	$(call refresh,$(if $(filter dpd_branch,$*),$(HANDOFF_BRANCH),$(HANDOFF_TOP))/final.def)
+
+$(HANDOFF_WORK)/in/dpd_branch.lef: FORCE
+	$(call refresh,$(HANDOFF_BRANCH)/dpd_branch.lef)
+
+# The chain files of the layouts handed off, headed as in doc/scan
+$(HANDOFF_WORK)/in/%_chains.txt: FORCE
+	$(call refresh,$(if $(filter dpd_branch,$*),$(HANDOFF_BRANCH),$(HANDOFF_TOP))/scan_chains.txt)
+
+$(HANDOFF)/%_chains.txt: $(HANDOFF_WORK)/in/%_chains.txt
+	{ echo "# Written by flow/common/scan_stitch.tcl in the place stage"; cat $<; } > $@
+
+# The kit's clock gate conditions its clock arcs on ENA and SE, and with
+# the enable held the timer passes no edge through it. Sign-off reads
+# the sequential libraries without that condition, and so do these.
+$(HANDOFF_WORK)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@if cmp -s $< $@; then echo "$<: no clock gate condition to remove"; rm $@; exit 1; fi
+
+HANDOFF_SEQ := $(foreach vt,$(VTS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/lib/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+
+# The extraction of the flat timing, which is sign-off's: openroad, the
+# platform's rules and setRC.tcl's via resistances. ASAP7 has one rule
+# set, so each corner's file is the same extraction.
+$(HANDOFF_WORK)/spef/%.spef: $(HANDOFF_WORK)/in/%.def $(HANDOFF_WORK)/in/dpd_branch.lef scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	STEP=extract LEVEL=$* INPUTS=$(HANDOFF_WORK)/in SPEF_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' \
+	  $(TIMED) $(@D)/$*.time $(OPENROAD_RUN) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1
+
+$(HANDOFF)/spef/bayamo_dpd_%.spef: $(HANDOFF_WORK)/spef/bayamo_dpd.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/spef/dpd_branch_%.spef: $(HANDOFF_WORK)/spef/dpd_branch.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ===========================================================================
+# Resolved constraints
+# ===========================================================================
+
+# One openroad session a mode and corner reads the committed SDC with the
+# sign-off helper, as sign-off does, and writes it out with numbers
+$(HANDOFF)/constraints/bayamo_dpd_%.sdc: $(HANDOFF)/spef/bayamo_dpd_SS.spef $(HANDOFF)/spef/bayamo_dpd_TT.spef \
+    $(HANDOFF)/spef/bayamo_dpd_FF.spef $(HANDOFF_WORK)/in/bayamo_dpd.def $(HANDOFF_WORK)/in/dpd_branch.lef \
+    $(HANDOFF)/dpd_branch_SS.lib $(HANDOFF)/dpd_branch_TT.lib $(HANDOFF)/dpd_branch_FF.lib \
+    $(HANDOFF_SEQ) $(wildcard constraints/bayamo_dpd/*.sdc) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/timing/$*
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_ENV) \
+	  $(TIMED) $(HANDOFF_WORK)/timing/$*/writer.time $(OPENROAD_RUN) scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/timing/$*/writer.log 2>&1 || { tail -5 $(HANDOFF_WORK)/timing/$*/writer.log; exit 1; }
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+	@ls -l $(HANDOFF) $(HANDOFF)/spef $(HANDOFF)/constraints
+
+# ===========================================================================
+# Resolved constraints timed afresh
+# ===========================================================================
+
+# A fresh sta session a mode and corner reads the hand-off netlist, SPEF
+# and resolved SDC, without the sign-off helper, as the SoC will
+HANDOFF_BOUND ?= 2.0
+
+$(HANDOFF_WORK)/timing/%/reader.tsv: $(HANDOFF)/constraints/bayamo_dpd_%.sdc $(HANDOFF)/bayamo_dpd.v scripts/handoff_timing.tcl
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=$< RESULTS=$(@D) $(HANDOFF_ENV) \
+	  $(TIMED) $(@D)/reader.time $(STA_RUN) scripts/handoff_timing.tcl > $(@D)/reader.log 2>&1 \
+	  || { tail -5 $(@D)/reader.log; exit 1; }
+
+$(HANDOFF)/check/sdc.rpt: $(call every_case,$(HANDOFF_WORK)/timing/,/reader.tsv) scripts/handoff_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/bayamo_dpd \
+	  --bound $(HANDOFF_BOUND) > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+
+# One port delay of func at SS made 100 ps later, on the sample input
+# that leads the setup at TT. The target passes only if the comparison
+# fails.
+HANDOFF_FAULT := $(HANDOFF)/fault
+
+.PHONY: handoff-check-fault
+handoff-check-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/bayamo_dpd.v
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/func_SS
+	awk '/^set_input_delay .* -max .*\{s_axis_tx_tvalid\}/ { $$2 = sprintf("%.3f", $$2 + 100); changed++ } 1; \
+	     END { if (changed != 1) exit 1 }' $< > $(HANDOFF_FAULT)/bayamo_dpd_func_SS.sdc
+	diff $< $(HANDOFF_FAULT)/bayamo_dpd_func_SS.sdc || true
+	MODE=func CORNER=SS SDC=$(HANDOFF_FAULT)/bayamo_dpd_func_SS.sdc RESULTS=$(HANDOFF_FAULT)/func_SS $(HANDOFF_ENV) \
+	  $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_FAULT)/func_SS/reader.log 2>&1
+	if python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/bayamo_dpd \
+	     --results $(HANDOFF_FAULT) --case func_SS --bound $(HANDOFF_BOUND) > $(HANDOFF_FAULT)/sdc.rpt; then \
+	  echo "the comparison passed a changed port delay"; exit 1; fi
+	grep '^FAIL' $(HANDOFF_FAULT)/sdc.rpt
+	@echo "handoff-check-fault: the changed port delay fails, as it must"
+
+# ===========================================================================
+# Liberty model against flat timing
+# ===========================================================================
+
+# Each budgeted port of func at zero budget, once flat with both branch
+# netlists and once through the top's model, at SS and FF
+$(HANDOFF_WORK)/arcs/%/ports.tsv: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/constraints/bayamo_dpd_func_FF.sdc \
+    $(HANDOFF_SPEF) $(HANDOFF)/bayamo_dpd.v $(HANDOFF)/dpd_branch.v $(HANDOFF)/bayamo_dpd_SS.lib \
+    $(HANDOFF)/bayamo_dpd_FF.lib scripts/handoff_arcs.tcl
+	@mkdir -p $(@D)
+	LEVELS=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) RESULTS=$(@D) $(HANDOFF_ENV) \
+	  $(TIMED) $(@D)/arcs.time $(STA_RUN) scripts/handoff_arcs.tcl > $(@D)/arcs.log 2>&1 \
+	  || { tail -5 $(@D)/arcs.log; exit 1; }
+
+$(HANDOFF)/check/arcs.rpt: $(foreach levels,flat model,$(foreach corner,SS FF,$(HANDOFF_WORK)/arcs/$(levels)_$(corner)/ports.tsv)) \
+    scripts/handoff_arcs.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_arcs.py --results $(HANDOFF_WORK)/arcs > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+
+# ===========================================================================
+# LEF abstract against the GDS
+# ===========================================================================
+
+# KLayout's Python module, from the kit's Python where it is set
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(HANDOFF)/check/lef.rpt: $(HANDOFF)/bayamo_dpd.lef $(HANDOFF)/bayamo_dpd.gds $(HANDOFF)/bayamo_dpd.v \
+    $(HANDOFF_WORK)/in/bayamo_dpd.def signoff/bayamo_dpd.toml scripts/handoff_lef.py scripts/feed_points.py
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/bayamo_dpd.lef --gds $(HANDOFF)/bayamo_dpd.gds \
+	  --netlist $(HANDOFF)/bayamo_dpd.v --def $(HANDOFF_WORK)/in/bayamo_dpd.def --toml signoff/bayamo_dpd.toml \
+	  > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+
+# ===========================================================================
+# All checks
+# ===========================================================================
+
+# Every report is written before the target fails on any of them
+HANDOFF_REPORTS := $(HANDOFF)/check/sdc.rpt $(HANDOFF)/check/arcs.rpt $(HANDOFF)/check/lef.rpt
+
+.PHONY: handoff-check
+handoff-check: handoff-views
+	status=0; for report in $(HANDOFF_REPORTS); do \
+	  $(MAKE) -f Makefile -f handoff.mk --no-print-directory $$report || status=1; \
+	done; \
+	grep -h '^FAIL' $(HANDOFF_REPORTS); exit $$status

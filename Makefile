@@ -493,13 +493,16 @@ flat-timing-fault:
 # ===========================================================================
 
 # Every level from the RTL to GDS, then the sign-off command on the branch
-# and the top, one at a time, and the project's own checks
+# and the top, one at a time, and the project's own checks. Only SIGNOFF
+# PASS at both levels lets it pass.
 .PHONY: signoff
 signoff: gds-branch views-branch gds-top measure-branch measure-top
 	status=0; \
 	python3 scripts/feed_points.py --def $(B)/bayamo_dpd/final.def --check signoff/bayamo_dpd.toml || status=1; \
-	signoff run signoff/dpd_branch.toml || status=1; \
-	signoff run signoff/bayamo_dpd.toml || status=1; \
+	for level in dpd_branch bayamo_dpd; do \
+	  signoff run signoff/$$level.toml | tee $(B)/signoff_$$level.log; \
+	  tail -1 $(B)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { echo "$$level is not signed off"; status=1; }; \
+	done; \
 	$(MAKE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \
 	bash scripts/xprop_reset.sh || status=1; \
 	if grep -l FAIL $(B)/*/clocks.rpt $(B)/*/chains.rpt $(B)/*/vt_share.rpt; then \

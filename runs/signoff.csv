@@ -1,33 +1,33 @@
 name,figure,value
-bayamo_dpd,bench_adapt_cycles,3385
+bayamo_dpd,bench_adapt_cycles,3388
 bayamo_dpd,bench_latency_cycles,14
 bayamo_dpd,bench_latency_skew_cycles,0
-bayamo_dpd,cell_area_um2,4432.63
+bayamo_dpd,cell_area_um2,4342.24
 bayamo_dpd,core_area_um2,19293.2
 bayamo_dpd,die_area_um2,19450.1
-bayamo_dpd,excepted_endpoints,1658
-bayamo_dpd,exceptions,57
-bayamo_dpd,hold_slack_ns,0.013594
+bayamo_dpd,excepted_endpoints,2046
+bayamo_dpd,exceptions,60
+bayamo_dpd,hold_slack_ns,0.011686
 bayamo_dpd,max_delays_ns,5.21266
 bayamo_dpd,period_ns,0.90422
-bayamo_dpd,power_mw,77.4044
-bayamo_dpd,setup_slack_ns,0.070266
+bayamo_dpd,power_mw,77.4586
+bayamo_dpd,setup_slack_ns,0.082318
 bayamo_dpd,synth_cells,22925
 bayamo_dpd,timed_endpoints,29069
-bayamo_dpd,wire_length_um,156351
-dpd_branch,bench_adapt_cycles,3385
+bayamo_dpd,wire_length_um,155597
+dpd_branch,bench_adapt_cycles,3388
 dpd_branch,bench_latency_cycles,14
 dpd_branch,bench_latency_skew_cycles,0
-dpd_branch,cell_area_um2,2076.86
+dpd_branch,cell_area_um2,2072.84
 dpd_branch,core_area_um2,4265.87
 dpd_branch,die_area_um2,4572.29
 dpd_branch,excepted_endpoints,4
 dpd_branch,exceptions,8
-dpd_branch,hold_slack_ns,0.011442
+dpd_branch,hold_slack_ns,0.009586
 dpd_branch,max_delays_ns,0.90422
 dpd_branch,period_ns,0.90422
-dpd_branch,power_mw,22.1074
-dpd_branch,setup_slack_ns,0.024867
+dpd_branch,power_mw,22.1042
+dpd_branch,setup_slack_ns,0.029982
 dpd_branch,synth_cells,12487
 dpd_branch,timed_endpoints,11726
-dpd_branch,wire_length_um,64711.6
+dpd_branch,wire_length_um,63217.7

@@ -9,10 +9,9 @@ bayamo_dpd routing and sign-off
 The top was taken from its placement through scan stitching, clock trees,
 routing on M2 to M7, the last repairs by mode, fill and GDS, with
 dpd_branch placed twice from its routed views and merged from its own GDS
-(``make final-top gds-top measure-top``). In the last run, TF4, every
-sign-off check of the top passes, and the verdict is SIGNOFF OPEN only
-because the branch's own run is open (section 6). The routed level is
-drawn in ``bayamo_dpd_final.png``.
+(``make final-top gds-top measure-top``). The last run, TF5, from commit
+9dc7458, ends on SIGNOFF PASS with the branch's run F6 (section 8). The
+routed level is drawn in ``bayamo_dpd_final.png``.
 
 1 Stages
 ========
@@ -118,8 +117,9 @@ shift    SS      scan_clk_hclk  222.0      3.1    204.9  1.5
 Times are in ps, from run TF4; capture repeats func on tx_clk_occ and
 orx_clk_occ. Insertion stays under 350 ps from the tx_clk and orx_clk
 ports to every flop and memory pin, skew under 80 ps and the port
-registers within 25 ps of each clock's mean. scan_clk reaches the orx_clk
-tree in shift 355.6 ps after its port, for which no cap is set. The
+registers within 25 ps of each clock's mean, but for shift: scan_clk
+reached the orx_clk tree 355.6 ps after its port, over the cap, which
+TF5 mends (section 8.2). The
 eleven registers of each controller are clocked straight from their
 port, and the tree builder brought them to the gated tree's mean (278 ps
 on tx_clk at SS).
@@ -234,17 +234,157 @@ capture  +70.3         +34.1        +293.8        +13.6
 
 TNS is zero in every mode. No cell is SLVT, and LVT takes 10% of the
 logic cells (``scripts/vt_share.py``). The layout flow's own timing of
-the routed branch in capture reads 107 ps of negative setup slack on the
-complex product, where sign-off and the flat timing find +24.9 ps in the
-same mode; the cause is not found, and the flow repairs setup only in
-func.
+the routed branch in capture read 107 ps of negative setup slack where
+sign-off found +24.9 ps; the cause is given in the branch's record,
+section 8.
 
 7 Not checked
 =============
 
-Sign-off times the top by the branch's Liberty views. The flat timing of
-both levels (``make flat-timing``, ``flat_timing.rst``) was run on TF4's
-layout and met setup and hold in every mode at SS and FF, with +24.9 ps
-of setup and +12.2 ps of hold inside the branches. Sign-off's drop
-analysis draws each branch as one load, so the drop inside a branch
-comes from the branch's own run (0.91%) and adds to the top's.
+Sign-off times the top by the branch's Liberty views; the flat timing of
+both levels (``make flat-timing``, ``flat_timing.rst``) times them as one
+netlist. Sign-off's drop analysis draws each branch as one load, so the
+drop inside a branch comes from the branch's own run (0.91%) and adds to
+the top's.
+
+8 Run TF5
+=========
+
+Sections 1 to 7 record the runs up to TF4; their tables name that run.
+TF5 was made after the locked limits were corrected (the branch binds its
+clocks by name and times shift at 10 ns, and the top's outline is held to
+19,500 um2) and after three findings of TF4, each fixed at its cause:
+insertion over 350 ps in shift, the 1,184 hold buffers of shift, and the
+layout tool's capture timing (the branch's record, section 8). The layout
+was rebuilt from the floorplan of both levels with every session timing
+gate inputs apart.
+
+8.1 Shift hold buffers
+----------------------
+
+TF4's shift session found 319 endpoints under the 10 ps hold margin
+(-62.4 ps at SS, -42.1 ps at FF) and inserted 1,184 hold buffers. The
+routed database from before that session was timed again in shift, one
+corner a session. The endpoints under the margin at FF are grouped by
+launch and capture clock in the following table. The skew is the late
+arrival at the capture clock pin less the early arrival at the launch
+clock pin on the group's worst path, counted from the scan_clk port, in
+ps.
+
+=============  =============  ========  ========  =======  ========  ======  =======  =====
+Launch         Capture        End pins  Under 10  Below 0  Worst ps  Launch  Capture  Skew
+=============  =============  ========  ========  =======  ========  ======  =======  =====
+scan_clk_hclk  scan_clk_orx   D         98        95       -42.1     104.5   184.9    80.4
+scan_clk_hclk  scan_clk_tx    D         193       142      -13.5     104.5   158.2    53.8
+scan_clk_tx    scan_clk_orx   D         28        1        -6.9      136.7   183.3    46.6
+scan_clk_orx   scan_clk_tx    D         0         0        +35.9     158.2   160.8    2.6
+scan_clk_tx    scan_clk_hclk  D         0         0        +56.2     136.9   120.8    -16.1
+scan_clk_orx   scan_clk_hclk  D         0         0        +73.8     158.4   121.2    -37.2
+=============  =============  ========  ========  =======  ========  ======  =======  =====
+
+Every one of the 319 endpoints is the D pin of a scan flop at the far end
+of a functional crossing: the window data and command from ``u_regs``
+into ``u_engine``, the transmit shadow load from ``u_regs.u_send_tx``
+into ``u_shadow_tx``, and the switch handshake from ``u_tx_front`` into
+``u_engine``. No SI pin, lockup latch, branch pin or scan port is among
+them; the chains' own hops had at least +13.8 ps at FF (SI within each
+tree), +77.7 ps into the lockup latches and +94.1 ps into the branches'
+scan_in pins. Chain order therefore accounts for none of the buffers.
+Func and capture cut these crossings for hold; shift had no exception,
+and the scan flop's Liberty keeps its hold check on D whatever SE holds.
+Tree balance decides which crossings miss: the hclk tree (616 sinks) is
+clocked 40 to 46 ps before the tx_clk and orx_clk trees at FF, and the
+scan_clk leg reached the orx_clk mux about 20 ps after the other two. Of
+the 80.4 ps of skew on the worst path, 32.1 ps lay between the two muxes
+and 48.3 ps below them.
+
+Balancing the trees was tried in timing sessions that wrote nothing: a
+delay after the hclk mux of 45 ps at FF (80 ps at SS) left 4 endpoints
+under the margin, but 30 ps left 20 and 60 ps made 3 fail from orx_clk
+into hclk, a window too narrow to hold at both corners. Since scan_en
+holds every scan flop on SI in shift, the D pins capture nothing there,
+and shift now cuts hold from the other two trees into the D pins of each
+tree's scan flops (``constraints/bayamo_dpd/crossings.sdc``). The chain
+check proves on the layout that every SE pin hangs on the scan_en port
+through buffers alone, not inverted (4,297 of 4,297 flops and branch
+pins in TF5), and ``make chains-fault`` shows it failing on a flop taken
+off scan_en. Chain hops, lockup latches and flops without scan keep
+their checks. TF5's shift session found hold met (+13.6 ps) and
+inserted no buffer.
+
+8.2 Insertion in shift
+----------------------
+
+The project's clock summary now caps insertion at 350 ps on the tx_clk
+and orx_clk trees in every mode, including scan_clk_tx and scan_clk_orx
+in shift. On TF4's layout it fails, as given in the following line:
+
+::
+
+  shift    SS     scan_clk_orx     3249     355.6    21.6   318.6     8.1  FAIL insertion
+
+The scan_clk leg ran from the north pin through a BUFx2 port buffer and
+two BUFx3 and BUFx2 length buffers that repair had added, and reached the
+orx_clk mux 130 ps after the port at SS, against about 70 ps for the
+orx_clk leg to the same mux in func. The leg's port buffer is now a
+BUFx16f that drives the three muxes alone; the net is routed as a clock
+and repair leaves both (``flow/common/place.tcl``, ``clock_legs`` in the
+top's settings). The trees as measured on TF5 are given in the following
+table, in ps.
+
+=======  ======  =============  =========  =====  =====  ======
+Mode     Corner  Clock          Insertion  Skew   Mean   Spread
+=======  ======  =============  =========  =====  =====  ======
+func     SS      tx_clk_occ     320.9      22.2   280.7  5.6
+func     SS      orx_clk_occ    297.7      25.3   260.7  9.7
+func     SS      hclk_root      192.2      3.6    175.1  2.2
+func     FF      tx_clk_occ     180.9      15.9   159.1  5.0
+func     FF      orx_clk_occ    163.5      17.8   146.3  11.4
+func     FF      hclk_root      107.4      2.8    98.1   1.3
+shift    SS      scan_clk_tx    276.7      22.2   239.4  5.6
+shift    SS      scan_clk_orx   260.5      25.4   226.1  9.7
+shift    SS      scan_clk_hclk  160.8      3.6    146.5  2.2
+shift    FF      scan_clk_tx    162.4      15.9   141.6  5.0
+shift    FF      scan_clk_orx   148.9      17.9   132.4  11.4
+shift    FF      scan_clk_hclk  95.3       2.8    86.9   1.3
+capture  SS      tx_clk_occ     320.9      22.2   280.7  5.6
+capture  SS      orx_clk_occ    297.7      25.3   260.7  9.7
+capture  SS      scan_clk_hclk  160.8      3.6    146.5  2.2
+capture  FF      tx_clk_occ     180.9      15.9   159.1  5.0
+capture  FF      orx_clk_occ    163.5      17.8   146.3  11.4
+capture  FF      scan_clk_hclk  95.3       2.8    86.9   1.3
+=======  ======  =============  =========  =====  =====  ======
+
+The longest insertion on the two capped trees is 320.9 ps (tx_clk_occ at
+SS, func and capture) and 276.7 ps in shift. Skew is at most 25.4 ps and
+the port registers lie within 11.4 ps of each mean. Insertions that end
+on a memory clock pin rest on the memories' typical-only views and are
+estimates.
+
+8.3 Sign-off
+------------
+
+TF5 ran after the branch's F6 and ends on SIGNOFF PASS, as given in the
+following line:
+
+::
+
+  SIGNOFF PASS bayamo_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst figures by mode are given in the following table.
+
+=======  ============  ===========  ============  ===========
+Mode     Setup SS ps   Hold SS ps   Setup FF ps   Hold FF ps
+=======  ============  ===========  ============  ===========
+func     +82.3         +35.0        +286.2        +11.7
+shift    +374.1        +35.0        +615.0        +11.7
+capture  +82.3         +35.0        +286.4        +11.7
+=======  ============  ===========  ============  ===========
+
+TNS is zero in every mode. The static drop is 1.57% on VDD and 1.45% on
+VSS (limit 2%), power 77.5 mW at SS (72.2 mW of it the memories and
+branches), port skew 4.4 ps and clock slew 27.7 ps at TT. The outline is
+19,450.1 um2 (goal: at most 19,500), cell area 4,342 um2, wire length
+155,597 um. Against TF4: setup +82.3 for +70.3 ps, hold +11.7 for
++13.6 ps, 1,184 fewer hold buffers, and shift insertion 260.5 for
+355.6 ps on the orx_clk tree.

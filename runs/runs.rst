@@ -47,12 +47,18 @@ TF4  bayamo_dpd  scan ports on their chain's  sign-off   +70.3   0    +13.6     
                  clocks, scan_en tree, M7 at
                  2.7 um, feed points on
                  every strap
+F6   dpd_branch  shift at 10 ns, gate inputs  sign-off   +30.0   0    +9.6      0         0           2,073
+                 timed apart in every session
+TF5  bayamo_dpd  scan_clk leg on a BUFx16f,   sign-off   +82.3   0    +11.7     0         0           4,342
+                 shift hold cut into D pins,
+                 gate inputs timed apart
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
-P2 to P5 in ``place_bayamo_dpd.rst``, R1 to F5 in ``route_dpd_branch.rst``
-and T1 to TF4 in ``route_bayamo_dpd.rst``. F5 and TF4 were made from
-commit 41a73d3 and wrote ``signoff.csv``. The routed runs' DRC counts
+P2 to P5 in ``place_bayamo_dpd.rst``, R1 to F6 in ``route_dpd_branch.rst``
+and T1 to TF5 in ``route_bayamo_dpd.rst``. F5 and TF4 were made from
+commit 41a73d3. F6 and TF5 were made from commit 9dc7458, end on SIGNOFF
+PASS and wrote ``signoff.csv``. The routed runs' DRC counts
 the router's and sign-off's markers. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed

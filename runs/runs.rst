@@ -47,8 +47,8 @@ TF4  bayamo_dpd  scan ports on their chain's  sign-off   +70.3   0    +13.6     
                  clocks, scan_en tree, M7 at
                  2.7 um, feed points on
                  every strap
-F6   dpd_branch  shift at 10 ns, gate inputs  sign-off   +30.0   0    +9.6      0         0           2,073
-                 timed apart in every session
+F6   dpd_branch  shift at 10 ns, gate         sign-off   +30.0   0    +9.6      0         0           2,073
+                 inputs timed apart
 TF5  bayamo_dpd  scan_clk leg on a BUFx16f,   sign-off   +82.3   0    +11.7     0         0           4,342
                  shift hold cut into D pins,
                  gate inputs timed apart

@@ -31,55 +31,55 @@ fails, and low where a budget is off.
      - A trap burst at bin 32 feeds an 18-bit peak into a 16-bit state, which saturates, so every burst from bin 16 up looks alike.
      - p = e18[17:2], and T is a fraction of full scale on the same binary point.
      - Bench run trap, bursts at bins 8, 32 and 60.
-     - passed, bench run trap at 41a73d3
+     - passed, bench run trap at 9dc7458
    * - R2
      - high
      - A capture request one sample after the start count waits a whole counter period and breaks 4,096 cycles.
      - A 10-bit counter, start at its first match after the request, and a 512-cycle row in the budget.
      - Bench run workload, second capture, and FIGURE adapt_cycles at most 4,096.
-     - passed, bench run workload at 41a73d3: adapt_cycles 3385
+     - passed, bench run workload at 9dc7458: adapt_cycles 3385
    * - R3
      - high
      - An orx reset flips a bank toggle that the tx side reads as a switch, and a tx reset during a publish reads the bank being written.
      - The tx side owns the bank, a four-phase request carries the bank number, samples pass through after a tx reset, and a publish-only command exists.
      - Bench runs reset_tx and reset_orx.
-     - passed, bench runs reset_tx and reset_orx at 41a73d3
+     - passed, bench runs reset_tx and reset_orx at 9dc7458
    * - R4
      - high
      - Full-scale input in bin 63 with large G and S_T makes the gain sum wrap, and the output changes sign.
      - The sum is formed at COEF_W + 18 bits, then rounded and saturated to COEF_W.
      - Bench run gainsum.
-     - passed, bench run gainsum at 41a73d3
+     - passed, bench run gainsum at 9dc7458
    * - R5
      - high
      - test_mode straight into a gate enable gives runt pulses, and the hclk mux switches while its clock is high.
      - test_mode is synchronized on each free-running clock, hclk has a gate, the mux select follows one stage later, and mode changes follow a fixed order.
      - Unit bench of the controllers, and a timed gate-level sweep at SS and FF.
-     - unit bench passed; gate-level pulse tests and the timed sweep at SS and FF passed on the routed top at 41a73d3 (narrowest phase 49.89%)
+     - unit bench passed; gate-level pulse tests and the timed sweep at SS and FF passed on the routed top at 9dc7458 (narrowest phase 49.89%)
    * - R6
      - medium
      - The kit's memory models OR each write into the old word and idle at unknown values.
      - Own models, in which a write replaces the word and a read during a write returns the old word.
      - Unit bench of the memory models, and bench run workload at the first publish.
-     - passed, unit bench and bench run workload at 41a73d3
+     - passed, unit bench and bench run workload at 9dc7458
    * - R7
      - medium
      - A status read right after a capture request shows the old done, and the window returns stale coefficients.
      - Busy is set by the command write and cleared by the completion, and the window answers ERROR while busy.
      - Bench run ahb.
-     - passed, bench run ahb at 41a73d3
+     - passed, bench run ahb at 9dc7458
    * - R8
      - medium
      - Port registers lie 47 to 53 ps from the mean clock arrival and fail the 30 ps rule.
      - A 25 ps target for port registers at SS and FF, with the input leaf balanced to the branch's views.
      - Sign-off clocks item and port_skew_ns, and an own script of port-register arrivals.
-     - passed on the routed top at 41a73d3: port registers within 10.2 ps of the mean at SS and FF in every mode; sign-off port_skew_ns 4.1 ps (run TF4)
+     - passed on the routed top at 9dc7458: port registers within 11.4 ps of the mean at SS and FF in every mode; sign-off port_skew_ns 4.4 ps (run TF5)
    * - R9
      - medium
      - The centre region needs 110% utilization, and the south edge is too short for three macros.
      - The floorplan of section 9.2 of the specification.
      - CI floorplan check, and early sign-off on the branch.
-     - passed, floorplan check and sign-off placement at 41a73d3
+     - passed, floorplan check and sign-off placement at 9dc7458
    * - R10
      - low
      - The plan allowed 5,000 buffers where about 6,000 are needed, so the count lands 6,000 over 50,000.
@@ -91,13 +91,13 @@ fails, and low where a budget is off.
      - The plan gave 850 ps of logic per tx_clk stage where about 700 ps remain.
      - 700 ps of logic per tx_clk stage.
      - Placed slack of the gain sum and trap stages.
-     - routed setup slack +24.9 ps at SS in dpd_branch and +70.3 ps at the top, sign-off runs F5 and TF4 at 41a73d3
+     - routed setup slack +30.0 ps at SS in dpd_branch and +82.3 ps at the top, sign-off runs F6 and TF5 at 9dc7458
    * - S1
      - high
      - With a slow emission rate each step rounds to zero, so T never decays and the datapath uses a false T.
      - A 34-bit accumulator keeps 18 bits below the LSB of T.
      - Bench run trap, decay tail with ALPHA_E = 1, and a model unit test.
-     - passed, model unit test and bench run trap at 41a73d3
+     - passed, model unit test and bench run trap at 9dc7458
    * - S2
      - high
      - A domain reset during a command leaves busy stuck or clears it early, or pairs a new capture with an old observation.
@@ -109,22 +109,22 @@ fails, and low where a budget is off.
      - With a rising envelope the largest correlation sum picks lag 15 against a true lag of 3.
      - The sum of absolute envelope differences, smallest sum wins.
      - Model unit test of a rising envelope, and LAG in bench run workload.
-     - passed, model unit test at f52ebbe; LAG checked in bench run workload
+     - passed, model unit test at f52ebbe; the exact LAG checked in bench run workload at 9dc7458
    * - S4
      - medium
      - Reset assertion through the synchronizer reaches flops on either side of an edge, so a table write can hit the live bank.
      - Two further flops without asynchronous reset after each synchronizer drive every synchronous reset.
      - Sign-off structure and crossings, and the reset runs.
-     - passed: the synchronous resets are timed paths, and sign-off slack, structure and crossings pass on the routed top at 41a73d3
+     - passed: the synchronous resets are timed paths, and sign-off slack, structure and crossings pass on the routed top at 9dc7458
    * - S5
      - medium
      - After a tx reset the shadows hold reset values, so DPD stays off although the register reads enabled.
      - The shadows reload automatically after each domain reset, and no capture or switch is taken until the reload is acknowledged.
      - Bench run reset_tx.
-     - passed, bench run reset_tx at 41a73d3
+     - passed, bench run reset_tx at 9dc7458
    * - S6
      - medium
      - The hclk mux select lags the gate, or scan_clk is high at the switch, giving a pulse under 45% of the period.
      - The hclk gate opens only with stages 2 and 3 clear, and scan_clk stays low for four hclk cycles after test_mode changes.
      - Unit bench of the controllers.
-     - passed, unit bench of the controllers at 41a73d3
+     - passed, unit bench of the controllers at 9dc7458

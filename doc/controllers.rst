@@ -13,7 +13,7 @@ on orx_clk. ``u_hclk_root`` (module ``hclk_root``) is a simpler root
 without capture pulses. Every controller synchronizes the test inputs on
 its own free-running clock, gates that clock with an integrated clock gate
 (``ICGx1_ASAP7_75t_R``) and selects between the gated clock and scan_clk in
-an AND-OR mux (``AO22x2_ASAP7_75t_R`` with an ``INVx2_ASAP7_75t_R`` select
+an AND-OR mux (``AO22x2_ASAP7_75t_L`` with an ``INVx2_ASAP7_75t_R`` select
 inverter). The gate and both mux cells are kept through synthesis and
 layout. The mux output ``u_mux.u_mux/Y`` is the root of the tree and the
 source pin of the tree's generated clocks in the constraints.
@@ -79,9 +79,9 @@ hclk_root  stage3                      1      Third stage of test_mode, the mux 
 
 Each fast controller has 11 flops and the hclk root 3. They are clocked
 from the clock port ahead of the mux, not from the tree, and the tree
-builder brought them close to the tree's mean. In run TF4 they see their
-clock at 259.7 to 295.7 ps (tx_clk), 250.2 to 284.8 ps (orx_clk) and
-175.4 to 200.4 ps (hclk) after the port at SS.
+builder brought them close to the tree's mean. In run TF5 they see their
+clock at 269.8 to 306.3 ps (tx_clk), 246.4 to 280.8 ps (orx_clk) and
+164.6 to 189.0 ps (hclk) after the port at SS.
 
 The gate enable and the mux select are given in the following table.
 
@@ -325,7 +325,7 @@ func. Every edge at a mux output must follow a port edge by the path's
 delay, and every phase must be at least 45% of the period of the clock
 that it carries.
 
-Both targets were run twice, as given in the following table.
+Both targets were run on three layouts, as given in the following table.
 
 =====================  ===========================================  ========================================
 Layout                 Netlists                                     Source of the figures
@@ -334,27 +334,34 @@ Earlier layout         top netlist hash beginning c70579333ee5,     The run reco
                        branch b7aeb6e61c85                          gate level"
 TF4                    final netlists of runs TF4 and F5, written   Logs of both targets on TF4's layout,
                        with the DEFs that sign-off read             with no run record of their own
+TF5                    final netlists of runs TF5 and F6, rebuilt   ``make signoff`` from a clean clone of
+                       by the clean run of commit d394e4f           d394e4f (Bayamo-DPD, section 7.2)
 =====================  ===========================================  ========================================
 
 The earlier layout is not one of the runs of the runs table. Its record
 gives the method, the fitting of the SDF files and the runtimes.
+
+TF5 changed the scan_clk path to the three muxes, which is now one
+``BUFx16f_ASAP7_75t_L`` port buffer that drives the muxes alone. Both
+targets passed on TF5's layout in the clean run of ``make signoff`` from
+commit d394e4f, which rebuilt the layout of runs TF5 and F6.
 
 5.2 Zero-delay pulse checks
 ---------------------------
 
 The checks of ``make occ-gate`` are given in the following table.
 
-======================================================  ==============  ==============
-Check                                                   Earlier layout  TF4
-======================================================  ==============  ==============
-Path delays found in func and shift                     pass            pass
-func mode carries the fast clocks                       pass            pass
-Two full-rate pulses per capture for each enable, none  pass            pass
+======================================================  ==============  ==============  ==============
+Check                                                   Earlier layout  TF4             TF5
+======================================================  ==============  ==============  ==============
+Path delays found in func and shift                     pass            pass            pass
+func mode carries the fast clocks                       pass            pass            pass
+Two full-rate pulses per capture for each enable, none  pass            pass            pass
 when disabled, scan_clk in shift
-No phase under 45% over 60 random mode sequences        pass            pass
-Phases measured                                         11,958          11,958
-Narrowest phase                                         50.00%          50.00%
-======================================================  ==============  ==============
+No phase under 45% over 60 random mode sequences        pass            pass            pass
+Phases measured                                         11,958          11,958          11,958
+Narrowest phase                                         50.00%          50.00%          50.00%
+======================================================  ==============  ==============  ==============
 
 5.3 Sweep with routed delays
 ----------------------------
@@ -367,6 +374,9 @@ falling.
 Output       Layout   Own clock  scan_clk  Own clock  scan_clk
                       SS         SS        FF         FF
 ===========  =======  =========  ========  =========  ========
+u_occ_tx     TF5      104, 105   63, 67    53, 53     36, 37
+u_occ_orx    TF5      102, 102   68, 71    52, 51     38, 38
+u_hclk_root  TF5      92, 92     63, 67    47, 45     36, 36
 u_occ_tx     TF4      120, 119   120, 118  60, 61     60, 59
 u_occ_orx    TF4      101, 102   162, 160  51, 51     80, 79
 u_hclk_root  TF4      94, 95     112, 111  47, 47     56, 56
@@ -375,13 +385,17 @@ u_occ_orx    earlier  102, 101   135, 132  52, 50     67, 67
 u_hclk_root  earlier  92, 94     130, 128  47, 46     64, 64
 ===========  =======  =========  ========  =========  ========
 
-In TF4 the scan_clk path to the orx_clk mux is the longest at 162 ps at
-SS. The narrowest phases, in percent of the period of the clock that each
+In TF4 the scan_clk path to the orx_clk mux was the longest at 162 ps at
+SS; in TF5 the scan_clk paths take 63 to 71 ps at SS, less than each
+mux's own clock path. The narrowest phases, in percent of the period of the clock that each
 phase carries, are given in the following table.
 
 ===========  =======  =======  ======  =======  ======
 Output       Layout   High SS  Low SS  High FF  Low FF
 ===========  =======  =======  ======  =======  ======
+u_occ_tx     TF5      50.04    49.89   50.00    49.99
+u_occ_orx    TF5      50.00    49.97   49.94    50.00
+u_hclk_root  TF5      50.00    49.96   49.92    50.00
 u_occ_tx     TF4      49.89    50.02   49.99    49.89
 u_occ_orx    TF4      49.98    49.94   49.99    50.00
 u_hclk_root  TF4      49.99    49.96   50.00    50.00
@@ -390,13 +404,13 @@ u_occ_orx    earlier  49.94    50.03   49.89    50.00
 u_hclk_root  earlier  49.98    49.92   49.96    50.00
 ===========  =======  =======  ======  =======  ======
 
-In TF4 the sweep measured 55,887 phases at u_occ_tx, 30,061 at u_occ_orx
-and 18,607 at u_hclk_root at SS. Every narrowest phase lies within 0.11
+In TF5 the sweep measured 55,889 phases at u_occ_tx, 30,055 at u_occ_orx
+and 18,605 at u_hclk_root at SS (TF4: 55,887, 30,061 and 18,607). Every narrowest phase lies within 0.11
 points of 50%. On the earlier layout the record traced the narrowest
 phases to the clocks' own duty cycle, moved by the difference between the
 rising and the falling delay of a path, with no phase next to a gate or
 mux switch closer. The edge crossed the sampling point of every
-synchronizer, and the counts were the same on both layouts, at both
+synchronizer, and the counts were the same on all three layouts, at both
 corners and in all three sweeps. They are given in the following table.
 
 ===========  ==================================  ====================================

@@ -16,7 +16,9 @@ from the build folders of both levels (``HANDOFF_TOP`` and
 them against the sign-off run of the same layout (``HANDOFF_SIGNOFF``).
 Both targets are defined in ``handoff.mk``. They read the build folders
 and never start the layout flow, so a new layout is taken up by running
-them again.
+them again. The views and figures below are those of the layout of runs
+TF5 (top) and F6 (branch), both made from commit 9dc7458. Both runs
+ended on SIGNOFF PASS.
 
 1 Contents
 ==========
@@ -52,7 +54,7 @@ via resistances of the platform's ``setRC.tcl``. This is the extraction
 step of the flat timing (``scripts/flat_timing.tcl``), and it is the one
 that sign-off runs. Coupling below 0.1 fF is grounded. ASAP7 has a single
 rule set, so the SS, TT and FF files of a level hold one extraction. For
-the layout of runs TF4 and F5, every file is identical to sign-off's
+the layout of runs TF5 and F6, every file is identical to sign-off's
 parasitics of the same level and corner apart from the ``*DATE`` line,
 which ``make handoff-check`` verifies. The layout tool's own extraction
 after routing is not used, because it gives the branch 10.5% more
@@ -108,8 +110,8 @@ sign-off applies them and they are not part of the SDC:
 ``scripts/handoff_timing.tcl`` reads each resolved SDC in a fresh sta
 session with the hand-off netlist, SPEF and libraries, without the
 sign-off procedures. ``scripts/handoff_compare.py`` compares its worst
-setup and hold slack with the figures of the sign-off runs TF4 (top) and
-F5 (branch), made from commit 41a73d3. A check fails when a difference
+setup and hold slack with the figures of the sign-off runs TF5 (top) and
+F6 (branch), made from commit 9dc7458. A check fails when a difference
 exceeds 2 ps (``HANDOFF_BOUND``), when the sign-off run is of another
 layout, when a constraint matches no object, when a loaded net lacks
 parasitics, or when ``check_setup`` reports anything beyond the inputs
@@ -119,19 +121,20 @@ given in the following table, in ps.
 =======  ======  ==============  ==============  =============  =============  ==========
 Mode     Corner  Setup sign-off  Setup resolved  Hold sign-off  Hold resolved  Difference
 =======  ======  ==============  ==============  =============  =============  ==========
-func     SS      70.266          70.266          34.149         34.149         0.000     
-func     TT      231.757         231.757         22.174         22.174         0.000     
-func     FF      290.915         290.915         13.594         13.594         0.000     
-shift    SS      423.635         423.635         34.149         34.149         0.000     
-shift    TT      558.603         558.603         22.174         22.174         0.000     
-shift    FF      636.694         636.694         13.594         13.594         0.000     
-capture  SS      70.266          70.266          34.149         34.149         0.000     
-capture  TT      231.757         231.757         22.174         22.174         0.000     
-capture  FF      293.789         293.789         13.594         13.594         0.000     
+func     SS      82.318          82.318          34.996         34.996         0.000
+func     TT      220.511         220.512         22.615         22.615         0.001
+func     FF      286.150         286.150         11.686         11.686         0.000
+shift    SS      374.135         374.135         34.996         34.996         0.000
+shift    TT      527.680         527.680         22.615         22.615         0.000
+shift    FF      614.966         614.966         11.686         11.686         0.000
+capture  SS      82.318          82.318          34.996         34.996         0.000
+capture  TT      220.511         220.512         22.615         22.615         0.001
+capture  FF      286.394         286.395         11.686         11.686         0.001
 =======  ======  ==============  ==============  =============  =============  ==========
 
-No constraint matched nothing, every loaded net was annotated, and
-``check_setup`` found no unconstrained endpoint, unclocked register,
+All 61 checks of the comparison passed, and the largest difference is
+0.001 ps. No constraint matched nothing, every loaded net was annotated,
+and ``check_setup`` found no unconstrained endpoint, unclocked register,
 loop or generated clock fault in any session. It reports inputs without
 an input delay: ``hresetn``, ``orx_rst_n``, ``tx_rst_n`` and
 ``test_occ_en[0:1]`` in every mode, which the SDC bounds by
@@ -147,10 +150,10 @@ on any other port fails it.
 ``make handoff-check-fault`` copies the resolved SDC of func at SS with
 the ``-max`` input delay of ``s_axis_tx_tvalid`` made 100 ps later, and
 times it in the same way. The target passes only if the comparison
-fails. It failed as it must, on the sample input's path to
-``u_tx_front.x1[28]``::
+fails. On the layout of run TF5 it failed as it must, on the sample
+input's path to ``u_tx_front.x1[2]``::
 
-  FAIL func_SS setup: 17.275 ps against sign-off's 70.266 ps (bound 2.0 ps)
+  FAIL func_SS setup: -4.160 ps against sign-off's 82.318 ps (bound 2.0 ps)
   handoff-check-fault: the changed port delay fails, as it must
 
 4 Liberty models against flat timing
@@ -168,60 +171,66 @@ example ``tx_clk`` for a budget on ``tx_clk_occ``), and paths from inputs
 to outputs are cut. An input's slack then reflects its setup and hold
 arcs, and an output's its clock-to-output arcs. The model's clocks are
 propagated. With ideal clocks the timer takes the model's clock tree
-path off every check, as if a tree outside had been balanced to it, and
-the model then reads about 220 ps pessimistic for setup at SS.
+path off every check, as if a tree outside had been balanced to it. On
+the layout of run TF4 the model then read about 220 ps pessimistic for
+setup at SS.
 
 ``scripts/handoff_arcs.py`` lists the difference, flat slack less model
 slack, so that a positive value marks the model as pessimistic. The
-summary is given in the following table, in ps. The asynchronous inputs
-(section 3.2) have no budget and are not compared, and ``htrans[0]``
-drives nothing.
+summary for the layout of run TF5 is given in the following table, in
+ps. The asynchronous inputs (section 3.2) have no budget and are not
+compared, and ``htrans[0]`` drives nothing.
 
 =========  ======  ===================  ==================  ===============
 Ports      Corner  Check                Flat less model     Mean
 =========  ======  ===================  ==================  ===============
-169 in     SS      setup                -4.1 to +10.1       0.0
-169 in     SS      hold                 -5.0 to +5.4        -1.5
-169 in     FF      setup                -3.3 to +4.4        -0.6
-169 in     FF      hold                 -1.7 to +2.2        +0.2
-117 out    SS      setup                -38.1 to -14.5      -23.3
-117 out    SS      hold                 -42.7 to -4.5       -23.0
-117 out    FF      setup                -19.4 to -7.3       -11.5
-117 out    FF      hold                 -21.1 to -2.0       -12.6
+169 in     SS      setup                -4.9 to +4.8        +1.2
+169 in     SS      hold                 -6.2 to +0.6        -3.4
+169 in     FF      setup                -3.1 to +1.9        +0.2
+169 in     FF      hold                 -2.0 to +1.6        -0.9
+117 out    SS      setup                -42.0 to -15.6      -25.6
+117 out    SS      hold                 -41.3 to -15.9      -24.0
+117 out    FF      setup                -21.1 to -7.8       -13.0
+117 out    FF      hold                 -20.1 to -8.0       -12.8
 =========  ======  ===================  ==================  ===============
 
 The largest differences are given in the following table, in ps.
 
-=============  ========  ======  =====  ======  ======  ===============
-Port           Clock     Corner  Check  Flat    Model   Flat less model
-=============  ========  ======  =====  ======  ======  ===============
-hrdata[21]     hclk      SS      setup  1545.4  1583.5  -38.1
-hrdata[14]     hclk      SS      setup  1494.7  1532.7  -38.0
-scan_out[3]    tx_clk    FF      hold   304.6   325.7   -21.1
-scan_out[7]    orx_clk   FF      hold   269.9   289.2   -19.3
-haddr[9]       hclk      SS      setup  2122.2  2112.1  +10.1
-hwdata[5]      hclk      SS      hold   -103.3  -108.7  +5.4
-scan_in[11]    orx_clk   SS      hold   -164.8  -159.8  -5.0
-=============  ========  ======  =====  ======  ======  ===============
+===================  ========  ======  =====  ======  ======  ===============
+Port                 Clock     Corner  Check  Flat    Model   Flat less model
+===================  ========  ======  =====  ======  ======  ===============
+hrdata[19]           hclk      SS      setup  1466.2  1508.2  -42.0
+scan_out[3]          tx_clk    SS      hold   572.5   613.7   -41.3
+hrdata[21]           hclk      SS      setup  1465.8  1506.7  -40.9
+scan_out[7]          orx_clk   SS      hold   576.2   613.7   -37.6
+hrdata[19]           hclk      FF      setup  1951.3  1972.4  -21.1
+scan_out[3]          tx_clk    FF      hold   290.4   310.5   -20.1
+s_axis_tx_tdata[14]  tx_clk    SS      hold   -201.7  -195.5  -6.2
+scan_in[1]           tx_clk    SS      setup  943.8   948.7   -4.9
+hwdata[6]            hclk      SS      setup  2339.2  2334.4  +4.8
+===================  ========  ======  =====  ======  ======  ===============
 
-At the inputs the model follows flat timing within 10 ps on either side.
-It is pessimistic by up to 10.1 ps on the setup of ``haddr`` at SS and
-optimistic by up to 5.0 ps on hold. At the outputs the model is
-optimistic on both checks, by up to 38 ps for setup and 43 ps for hold at
-SS, and half that at FF. Its clock-to-output arcs carry no on-chip
-variation: in a one-off run of the same model session with the SDC's 5%
-cell and net derate applied to the model, the outputs came within -10.0
-to +23.9 ps of flat timing at SS and -4.9 to +11.0 ps at FF, now mostly
-pessimistic for setup. The SoC must therefore derate the model's arcs as
-it derates its own cells. The share of the differences that the
-left-out exceptions cause was not separated out.
+At the inputs the model follows flat timing within 6.2 ps on either side.
+It is pessimistic by up to 4.8 ps on the setup of ``hwdata`` and
+``haddr`` at SS, and optimistic by up to 6.2 ps on the hold of the sample
+and observation inputs at SS. At the outputs the model is optimistic on
+both checks, by up to 42.0 ps for setup and 41.3 ps for hold at SS, and
+about half that at FF. Its clock-to-output arcs carry no on-chip
+variation. In a one-off run of the same model session on the layout of
+run TF4, with the SDC's 5% cell and net derate applied to the model, the
+outputs came within -10.0 to +23.9 ps of flat timing at SS and -4.9 to
++11.0 ps at FF, now mostly pessimistic for setup. That run was not
+repeated on the layout of run TF5. The SoC must therefore derate the
+model's arcs as it derates its own cells. The share of the differences
+that the left-out exceptions cause was not separated out.
 
 5 LEF abstract
 ==============
 
 ``scripts/handoff_lef.py`` checks the abstract against the GDS, the
-netlist and the sign-off configuration's feed points. Its findings are
-given in the following table.
+netlist and the sign-off configuration's feed points. On the layout of
+run TF5 all 27 of its checks passed. The abstract and the pins are the
+same as in run TF4. The findings are given in the following table.
 
 =====================  ==============================================================
 Item                   Finding
@@ -239,8 +248,8 @@ Edge straps            One 0.032 um strap of each net at x = 186.5 um, clipped b
 =====================  ==============================================================
 
 The M7 straps are 0.544 um wide, one of each net in every 2.7 um, and
-cover 7,715 um2, which is 39.7% of the die (19,450 um2). The remaining M7
-metal covers 0.9% of the die. Because the abstract obstructs the whole of
+cover 7,715 um2, which is 39.7% of the die (19,450 um2). The remaining
+M7 metal covers 0.8% of the die. Because the abstract obstructs the whole of
 M7, the SoC cannot route over the block on M7, and M8 and above are free.
 
 The SoC feeds the block from M8 rows at a 20 um pitch, at y = 10, 30, 50,
@@ -248,14 +257,14 @@ The SoC feeds the block from M8 rows at a 20 um pitch, at y = 10, 30, 50,
 That gives 340 VDD and 345 VSS feed points. ``scripts/feed_points.py``
 derives them from the DEF. Each lies on the abstract's pin of its net,
 and together they equal the sources of the sign-off configuration
-(``[power]``), against which sign-off held the static drop to 1.57% on
-VDD and 1.45% on VSS.
+(``[power]``), against which sign-off run TF5 held the static drop to
+1.57% on VDD and 1.45% on VSS.
 
 6 Scan netlists
 ===============
 
-Both routed netlists are scan-stitched. The top has 16 chains and the
-branch 4. Each branch segment forms the end of one top chain. A top
+Both routed netlists are scan-stitched. In runs TF5 and F6 the top has
+16 chains and the branch 4. Each branch segment forms the end of one top chain. A top
 chain runs from ``scan_in[k]`` through 33 or 34 top flops on tx_clk into
 the branch's ``scan_in[j]``, and the branch's ``scan_out[j]`` drives the
 top's ``scan_out[k]``. Branch segment 3 ends on orx_clk flops behind a

@@ -14,12 +14,12 @@ These notes give what the SoC and its software must provide. Ports and
 registers are specified in the Bayamo-DPD interface document, and the
 views that the SoC receives are described in Bayamo-DPD hand-off views.
 
-The figures come from the layout of run TF4 (top) with run F5
-(``dpd_branch``), both made from commit 41a73d3. A later layout will
-change the clock figures of section 1, which are therefore kept in tables
-that name their run. The memories of the block (fakeram and fakeregfile
-macros) have a typical Liberty view only, so every figure that rests on
-them is marked as an estimate.
+The figures come from the layout of run TF5 (top) with run F6
+(``dpd_branch``), both made from commit 9dc7458, on which sign-off passes
+at both levels. A later layout will change the clock figures of section
+1, which are therefore kept in tables that name their run. The memories
+of the block (fakeram and fakeregfile macros) have a typical Liberty view
+only, so every figure that rests on them is marked as an estimate.
 
 1 Clocks
 ========
@@ -50,7 +50,7 @@ controllers ignore test_occ_en, which may be tied to 00.
 1.2 Latency at the clock pins
 -----------------------------
 
-The latency from each clock port to the sinks of its tree in run TF4 is
+The latency from each clock port to the sinks of its tree in run TF5 is
 given in the following table, in ps for the rising edge with the 5% derate
 of the constraints. The mean is that of the registers of the top level
 (the point from which the port budgets count), the latest flop includes
@@ -63,40 +63,40 @@ hclk tree.
 =======  ======  ========  =============  ========  =====  ===========  ================
 Mode     Corner  Port      Tree clock     Earliest  Mean   Latest flop  Insertion
 =======  ======  ========  =============  ========  =====  ===========  ================
-func     SS      tx_clk    tx_clk_occ     247.3     272.6  304.6        318.5 (estimate)
-func     SS      orx_clk   orx_clk_occ    231.7     259.8  285.2        294.5 (estimate)
-func     SS      hclk      hclk_root      171.2     188.1  205.8        205.8
-func     FF      tx_clk    tx_clk_occ     136.1     152.4  170.6        175.5 (estimate)
-func     FF      orx_clk   orx_clk_occ    125.5     145.5  159.9        162.4 (estimate)
-func     FF      hclk      hclk_root      96.8      106.0  116.0        116.0
-shift    SS      scan_clk  scan_clk_tx    245.8     270.1  301.0        314.9 (estimate)
-shift    SS      scan_clk  scan_clk_orx   288.2     318.6  346.3        355.6 (estimate)
-shift    SS      scan_clk  scan_clk_hclk  188.5     204.9  222.0        222.0
-shift    FF      scan_clk  scan_clk_tx    133.1     149.1  167.0        172.0 (estimate)
-shift    FF      scan_clk  scan_clk_orx   150.0     171.2  187.0        189.5 (estimate)
-shift    FF      scan_clk  scan_clk_hclk  103.9     113.1  123.0        123.0
+func     SS      tx_clk    tx_clk_occ     253.4     280.7  309.4        320.9 (estimate)
+func     SS      orx_clk   orx_clk_occ    231.2     260.7  288.1        297.7 (estimate)
+func     SS      hclk      hclk_root      157.8     175.1  192.2        192.2
+func     FF      tx_clk    tx_clk_occ     142.2     159.1  175.0        180.9 (estimate)
+func     FF      orx_clk   orx_clk_occ    125.2     146.3  161.2        163.5 (estimate)
+func     FF      hclk      hclk_root      89.2      98.1   107.4        107.4
+shift    SS      scan_clk  scan_clk_tx    215.1     239.4  265.1        276.7 (estimate)
+shift    SS      scan_clk  scan_clk_orx   199.2     226.1  250.9        260.5 (estimate)
+shift    SS      scan_clk  scan_clk_hclk  132.1     146.5  160.8        160.8
+shift    FF      scan_clk  scan_clk_tx    125.5     141.6  156.5        162.4 (estimate)
+shift    FF      scan_clk  scan_clk_orx   112.0     132.4  146.6        148.9 (estimate)
+shift    FF      scan_clk  scan_clk_hclk  79.0      86.9   95.3         95.3
 =======  ======  ========  =============  ========  =====  ===========  ================
 
 The project's clock measurement covers SS and FF only. Sign-off's clock
 check of the same layout also gives the mean arrival at TT, as given in
-the following table in ps. Its register set differs slightly from the one
-above, and at SS it gives 273.5 ps for tx_clk_occ, 260.3 ps for
-orx_clk_occ and 188.7 ps for hclk_root.
+the following table in ps for run TF5. Its register set differs slightly
+from the one above, and at SS it gives 283.3 ps for tx_clk_occ, 263.1 ps
+for orx_clk_occ and 175.9 ps for hclk_root.
 
 =============  =================  =======
 Tree clock     Modes              Mean TT
 =============  =================  =======
-tx_clk_occ     func, capture      196.2
-orx_clk_occ    func, capture      187.3
-hclk_root      func               135.9
-scan_clk_tx    shift              191.7
-scan_clk_orx   shift              224.2
-scan_clk_hclk  shift, capture     145.9
+tx_clk_occ     func, capture      205.0
+orx_clk_occ    func, capture      189.3
+hclk_root      func               126.0
+scan_clk_tx    shift              177.9
+scan_clk_orx   shift              167.3
+scan_clk_hclk  shift, capture     108.6
 =============  =================  =======
 
 Each functional clock port also clocks its controller's own registers,
-ahead of the tree. In run TF4 at SS they see tx_clk at 259.7 to 295.7 ps,
-orx_clk at 250.2 to 284.8 ps and hclk at 175.4 to 200.4 ps after the port.
+ahead of the tree. In run TF5 at SS they see tx_clk at 269.8 to 306.3 ps,
+orx_clk at 246.4 to 280.8 ps and hclk at 164.6 to 189.0 ps after the port.
 
 1.3 Balance point
 -----------------
@@ -104,22 +104,34 @@ orx_clk at 250.2 to 284.8 ps and hclk at 175.4 to 200.4 ps after the port.
 tx_clk is shared with the crest-factor reducer and the interpolators, and
 the SoC balances all three to an insertion delay of 350 ps. The block
 keeps its own insertion on the tx_clk and orx_clk trees under 350 ps to
-every flop and memory clock pin in func and capture (318.5 ps at SS in run
-TF4, an estimate). The SoC balances on the block's mean arrival at its
-port registers, from which the port budgets count. At SS the tx_clk mean
-of 272.6 ps leaves 77.4 ps of SoC tree ahead of the tx_clk pin to reach
-350 ps. The port registers lie within 10.2 ps of their tree's mean in
-every mode at SS and FF (run TF4), and sign-off measured 4.1 ps of port
-skew.
+every flop and memory clock pin in every mode, func, shift and capture,
+at SS and FF. The project's clock check applies that cap to both trees
+whichever clock they carry, and it passes on run TF5. The largest
+insertions at SS in run TF5 are given in the following table, in ps.
+Each ends on a memory clock pin and is an estimate.
 
-In shift the orx_clk tree carries scan_clk, which enters on the north edge
-and reaches the orx_clk controller's mux through a longer path than
-orx_clk. In run TF4 its insertion is 355.6 ps at SS, over the 350 ps that
-the project's clock check now applies to the tx_clk and orx_clk trees in
-every mode. That figure ends on a memory clock pin and is an estimate. The
-latest flop on the tree sees scan_clk at 346.3 ps. The layout run in
-progress changes the scan_clk path, and its figures will replace those of
-this section.
+========  =============  =================  =========
+Tree      Tree clock     Modes              Insertion
+========  =============  =================  =========
+tx_clk    tx_clk_occ     func, capture      320.9
+tx_clk    scan_clk_tx    shift              276.7
+orx_clk   orx_clk_occ    func, capture      297.7
+orx_clk   scan_clk_orx   shift              260.5
+========  =============  =================  =========
+
+The controllers' own registers, clocked from the port ahead of the tree,
+see tx_clk at up to 306.3 ps and lie under the cap as well. The SoC
+balances on the block's mean arrival at its port registers, from which
+the port budgets count. At SS the tx_clk mean of 280.7 ps leaves 69.3 ps
+of SoC tree ahead of the tx_clk pin to reach 350 ps. The port registers lie within 11.4 ps of
+their tree's mean in every mode at SS and FF (run TF5), and sign-off
+measured at most 4.4 ps of port skew.
+
+In shift the trees carry scan_clk, which enters on the north edge. In run
+TF5 the scan_clk port buffer is one ``BUFx16f_ASAP7_75t_L`` that drives
+the three clock muxes alone. Its insertion on the orx_clk tree is 260.5
+ps at SS, against 355.6 ps in run TF4, which exceeded the cap, and the
+latest flop on that tree sees scan_clk at 250.9 ps.
 
 2 Port budgets
 ==============
@@ -262,14 +274,14 @@ their typical-only views, so every figure is an estimate.
 ==========  =====  ================  ================  ===============================  =========
 Level       Limit  VDD               VSS               Worst point                      Run
 ==========  =====  ================  ================  ===============================  =========
-bayamo_dpd  2%     1.57%, 9.88 mV    1.45%, 9.12 mV    at u_branch_main, (136.8, 78.4)  TF4
-dpd_branch  1%     0.91%, 5.76 mV    0.83%, 5.25 mV    at its gain table, (8.3, 28.3)   F5
-Together    3%     2.48%, 15.64 mV   2.28%, 14.37 mV   sum of the two worst points      TF4 + F5
+bayamo_dpd  2%     1.57%, 9.88 mV    1.45%, 9.12 mV    at u_branch_main, (136.8, 78.4)  TF5
+dpd_branch  1%     0.91%, 5.76 mV    0.83%, 5.25 mV    at its gain table, (8.3, 28.3)   F6
+Together    3%     2.48%, 15.64 mV   2.28%, 14.37 mV   sum of the two worst points      TF5 + F6
 ==========  =====  ================  ================  ===============================  =========
 
-The drop was analysed for the workload power of run TF4, 77.4 mW at SS,
-which is an estimate. The macros take 72.3 mW of it, the two branches with
-22.1 mW each (run F5) and the top's five memories with the rest. Inside a
+The drop was analysed for the workload power of run TF5, 77.5 mW at SS,
+which is an estimate. The macros take 72.2 mW of it, the two branches with
+22.1 mW each (run F6) and the top's five memories with the rest. Inside a
 branch its four tables take 17.2 mW of the 22.1 mW.
 
 4.2 Feed points
@@ -281,7 +293,7 @@ SoC feeds them from M8 rows that pair VDD with VSS, at a pitch of 20 um
 from 10 um above the block's lower edge, with a via at every M7 strap of
 either net that a pair crosses. The sign-off configuration lists those
 crossings as the sources of the drop analysis, and ``make signoff`` fails
-when they no longer match the final layout. The feed points of run TF4
+when they no longer match the final layout. The feed points of run TF5
 are given in the following table.
 
 =======  =============  ============================  ============================
@@ -301,7 +313,7 @@ drop analysis of section 4.1.
 5.1 Pins
 --------
 
-The signal pins of run TF4 lie on the edges as given in the following
+The signal pins of run TF5 lie on the edges as given in the following
 table. Spans are in um from the block's lower left corner.
 
 ======  =====  ==============================================  ===================
@@ -330,8 +342,8 @@ and north edges.
 
 The top routes signals on M2 to M7 with its rails on M1 and M2 and straps
 on M5, M6 and M7. Each branch routes on M1 to M6 and has its supply pins
-on M6, where the top's M7 joins it. Signals take about 2% of M7 (5,211 um
-of wire in run TF4). The block's abstract blocks M1 to M7 over its whole
+on M6, where the top's M7 joins it. Signals take about 2% of M7 (5,107 um
+of wire in run TF5). The block's abstract blocks M1 to M7 over its whole
 outline, so the SoC places no cell and routes no wire on those layers
 inside it.
 
@@ -387,10 +399,11 @@ following steps:
 
 Each adapt command captures, aligns, updates and publishes, and ends with
 DONE, or with ABORTED if a tx_clk or orx_clk reset occurred during it.
-The testbench's workload run at commit 41a73d3 measured at most 3,385
-orx_clk cycles from the COMMAND write to the STATUS read that shows DONE,
-against the 4,096 of the specification. A configuration written during a command takes effect
-through APPLY only when the command ends.
+The testbench's workload run at commit 9dc7458, in sign-off run TF5,
+measured at most 3,388 orx_clk cycles from the COMMAND write to the
+STATUS read that shows DONE, against the 4,096 of the specification. A
+configuration written during a command takes effect through APPLY only
+when the command ends.
 
 7.3 After a reset of one domain
 -------------------------------

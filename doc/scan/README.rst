@@ -15,10 +15,10 @@ controllers of the three trees. This folder holds one chain file a level,
 written by the layout flow when it stitched the chains after global
 placement:
 
-* ``bayamo_dpd_chains.txt`` holds the top, from the layout of run TF4.
-* ``dpd_branch_chains.txt`` holds the branch, from the layout of run F5.
+* ``bayamo_dpd_chains.txt`` holds the top, from the layout of run TF5.
+* ``dpd_branch_chains.txt`` holds the branch, from the layout of run F6.
 
-Both runs were made from commit 41a73d3. Each file is the flow's own chain
+Both runs were made from commit 9dc7458. Each file is the flow's own chain
 file of that layout with one comment line added at its head. A new layout
 will change the files, and every figure below names the run it comes from.
 
@@ -105,7 +105,7 @@ P the chain's parity. The following then hold:
 * A bit driven on scan-in reaches scan-out as b XOR P, ``cells`` shifts
   later.
 
-No chain of runs TF4 and F5 has an inversion between its cells other than
+No chain of runs TF5 and F6 has an inversion between its cells other than
 the flops' own, so P equals the flop count modulo 2. The chains of 504
 flops have parity 0 and those of 503 flops parity 1.
 
@@ -117,7 +117,9 @@ the chain's parity is 1.
 2 Chains of bayamo_dpd
 ======================
 
-The chains of the top in run TF4 are given in the following table. The
+The chains of the top in run TF5 are given in the following table. Their
+lengths, lockup latches and division by tree are the same as in run TF4,
+and the cells were stitched anew. The
 lockup column counts a branch segment's own latch.
 
 =====  ======  =======  ======  =============================================
@@ -155,7 +157,7 @@ starts, so every scan_out port is driven from a plain data register.
 ===============================
 
 Each branch has four segment ports, scan_in[3:0] and scan_out[3:0]. The
-segments of run F5 are given in the following table.
+segments of run F6 are given in the following table.
 
 =======  ======  =======  ======  ==========================================
 Segment  Flops   Lockups  Parity  Content in shift order
@@ -186,7 +188,7 @@ placement of the peaking copy does not change its chains.
 ==========================
 
 Every scan flop of both netlists is on exactly one chain (section 6). The
-top netlist of run TF4 also holds 35 flops that are not scan flops and
+top netlist of run TF5 also holds 35 flops that are not scan flops and
 never shift. They are given in the following table. The branch has none.
 
 .. list-table::
@@ -246,30 +248,39 @@ A chain shifts on the rising edge of scan_clk. The constraints give each
 scan port 30% of the scan_clk period (3.0 ns) in shift, counted from the
 mean arrival of scan_clk at the flops of the tree that the port meets:
 scan_in at the chain's first tree and scan_out at its last. The mean
-arrivals of run TF4 in shift are given in the following table, in ps from
+arrivals of run TF5 in shift are given in the following table, in ps from
 the scan_clk port.
 
 =============  ==============  ========  ========
 Tree           Clock in shift  Mean SS   Mean FF
 =============  ==============  ========  ========
-tx_clk         scan_clk_tx     270.1     149.1
-orx_clk        scan_clk_orx    318.6     171.2
-hclk           scan_clk_hclk   204.9     113.1
+tx_clk         scan_clk_tx     239.4     141.6
+orx_clk        scan_clk_orx    226.1     132.4
+hclk           scan_clk_hclk   146.5     86.9
 =============  ==============  ========  ========
 
-In shift mode the worst setup slack of run TF4 is +423.6 ps at SS, and the
-worst hold slack +34.1 ps at SS and +13.6 ps at FF. Those figures cover
+In shift mode the worst setup slack of run TF5 is +374.1 ps at SS, and the
+worst hold slack +35.0 ps at SS and +11.7 ps at FF. Those figures cover
 every shift path, lockup latch and scan port of the top, with each branch
-taken from its timing views. Run F5 timed the branch's own shift paths at
-the tx_clk period, which is stricter than shift at 10 ns.
+taken from its timing views. Run F6 timed the branch's own shift paths on
+scan_clk at 10 ns, with a worst setup slack of +4410.3 ps at SS and a
+worst hold slack of +34.3 ps at SS and +9.6 ps at FF.
+
+The top's shift constraints cut the hold check on paths from another tree
+into the D pin of a scan flop, because scan_en holds every scan flop on
+its SI input. Run TF5 therefore needed none of the 1,184 shift hold
+buffers of run TF4. The chain check of the layout proves that every SE
+pin hangs on the scan_en port through buffers alone and is not inverted.
+Every hop of a chain ends on an SI pin or a lockup latch and keeps its
+hold check, as do the flops without scan.
 
 6 Flush on the routed netlists
 ==============================
 
 A flush pattern was shifted through every chain of the routed netlists
 (``make flush-branch`` and ``make flush-top``). The top run took the final
-top netlist of run TF4 with the final branch netlist of run F5 in both
-branch instances, and the branch run took F5's netlist. Each netlist was
+top netlist of run TF5 with the final branch netlist of run F6 in both
+branch instances, and the branch run took F6's netlist. Each netlist was
 written in the same final stage as the DEF that sign-off read in its run,
 and the copies in the flush folders carry the same hashes as those
 netlists. The chain files were the flow's files that this folder copies.
@@ -289,16 +300,17 @@ held low. The results are given in the following table.
 ==========  ======  ======  ====================  ==================================
 Level       Run     Shifts  Result                Coverage
 ==========  ======  ======  ====================  ==================================
-bayamo_dpd  TF4     1,060   16 passed, 0 failed   8,059 scan flops, none on no
+bayamo_dpd  TF5     1,060   16 passed, 0 failed   8,059 scan flops, none on no
                                                   chain, none listed twice
-dpd_branch  F5      992     4 passed, 0 failed    1,882 scan flops, none on no
+dpd_branch  F6      992     4 passed, 0 failed    1,882 scan flops, none on no
                                                   chain, none listed twice
 ==========  ======  ======  ====================  ==================================
 
 No chain showed a wrong or unknown bit at its port or in any cell. The
 fault target ``make flush-branch-fault`` leaves one flop of segment 1 out
-of a copy of the branch chain file and makes the header match. On the same
-branch netlist it failed as it must (3 passed, 2 failed). The flop was
+of a copy of the branch chain file and makes the header match. It was run
+on the branch netlist of run F5 and not repeated on F6. There it failed as
+it must (3 passed, 2 failed). The flop was
 found on no chain, and scan_out[1] was unknown after 469 shifts.
 
 The following were not checked:

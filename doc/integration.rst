@@ -342,7 +342,7 @@ and north edges.
 
 The top routes signals on M2 to M7 with its rails on M1 and M2 and straps
 on M5, M6 and M7. Each branch routes on M1 to M6 and has its supply pins
-on M6, where the top's M7 joins it. Signals take about 2% of M7 (5,107 um
+on M6, where the top's M7 joins it. Signals take about 1% of M7 (5,107 um
 of wire in run TF5). The block's abstract blocks M1 to M7 over its whole
 outline, so the SoC places no cell and routes no wire on those layers
 inside it.
@@ -422,3 +422,18 @@ description files. Their contents and checks are given in Bayamo-DPD
 hand-off views. The timing of the memories in those views rests on the
 kit's typical-only macro views, so figures that include them are
 estimates.
+
+The Liberty models leave out the exceptions that name -through or -to
+points, and their arcs carry no derate. Against flat timing of the same
+ports in run TF5 the models lie within 6.2 ps at the inputs, but are
+optimistic at the outputs: by up to 42.0 ps for setup and 41.3 ps for
+hold at SS, and about half that at FF. The flat side is therefore the
+pessimistic one at the outputs. The SoC should apply the constraints' 5%
+cell and net derate to the models' arcs, or time the block flat from the
+hand-off netlists and SPEF, which give sign-off's slack exactly (Bayamo-DPD
+hand-off views).
+
+The M7 straps, one VDD and one VSS strap of 0.544 um in every 2.7 um,
+cover about 40% of M7 over the block, and the block's own signals and
+other M7 metal about 1% more; the abstract blocks M7 wholly. The SoC feeds the straps from its
+M8 rows at the feed points of section 4.2.

@@ -58,7 +58,7 @@ routed:
   the feed points now lie on every strap (``scripts/feed_points.py``
   writes them from the DEF and fails when they no longer match). With
   the straps at 5.4 um this gave 2.26%; at 2.7 um, with the straps
-  taking 60% of M7, where signals use about 2%, it gave 1.57% (TF4). An
+  taking 40% of M7, where signals use about 1%, it gave 1.57% (TF4). An
   M7 grid of the branches alone was tried first and failed the grid
   check, because pdngen cut the core straps over the branches and left
   each branch's grid unjoined.

@@ -10,7 +10,7 @@ core_grid $flow(supply_pins) $flow(memory_strap_pitch)
 # The chip's M8 rows feed every strap that they cross. Sign-off draws each
 # branch as one load at its centre, reached over the branch's M6 pins, and
 # at a 10.8 um pitch the branches dropped 3.6% and at 5.4 um 2.3%, over the
-# top's 2%. Signals use about 2% of M7, so the straps take 60% of it.
+# top's 2%. The straps take 40% of M7, and signals about 1% more.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 

@@ -58,7 +58,8 @@ S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
 P2 to P5 in ``place_bayamo_dpd.rst``, R1 to F6 in ``route_dpd_branch.rst``
 and T1 to TF5 in ``route_bayamo_dpd.rst``. F5 and TF4 were made from
 commit 41a73d3. F6 and TF5 were made from commit 9dc7458, end on SIGNOFF
-PASS and wrote ``signoff.csv``. The routed runs' DRC counts
+PASS and wrote ``signoff.csv``. The release runs of 1.0 (commit 3044c62,
+the same layout) are in ``release_1_0.rst``. The routed runs' DRC counts
 the router's and sign-off's markers. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed

@@ -203,6 +203,6 @@ HANDOFF_REPORTS := $(HANDOFF)/check/sdc.rpt $(HANDOFF)/check/arcs.rpt $(HANDOFF)
 .PHONY: handoff-check
 handoff-check: handoff-views
 	status=0; for report in $(HANDOFF_REPORTS); do \
-	  $(MAKE) -f Makefile -f handoff.mk --no-print-directory $$report || status=1; \
+	  $(MAKE) -f Makefile --no-print-directory $$report || status=1; \
 	done; \
 	grep -h '^FAIL' $(HANDOFF_REPORTS); exit $$status

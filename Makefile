@@ -136,6 +136,70 @@ $(B)/%/final.odb: $(B)/%/final.stamp
 	$(call run_stage,$*,final,finish)
 
 # ===========================================================================
+# Release 1.0 and the functional patch of the top
+# ===========================================================================
+
+# Release 1.1 is release 1.0's routed top with a functional patch, and
+# release 1.0's branch. Release 1.0 is rebuilt from its own commit in a tree
+# of its own, and its DEFs must hash as that release's did.
+RELEASE_1_0 := 3044c62
+BASE        := $(B)/release_1_0
+BASE_TOP    := $(BASE)/build/bayamo_dpd
+
+$(BASE)/src/Makefile:
+	rm -rf $(BASE)/src && mkdir -p $(BASE)/src $(BASE)/build
+	git archive $(RELEASE_1_0) | tar -x -C $(BASE)/src
+	ln -sfn ../build $(BASE)/src/build
+
+$(BASE_TOP)/final.odb: $(BASE)/src/Makefile FORCE
+	$(MAKE) --no-print-directory -C $(BASE)/src gds-top > $(BASE)/make.log 2>&1 || { tail -20 $(BASE)/make.log; exit 1; }
+
+.PHONY: release-1.0 release-1.0-check release-1.0-check-fault
+release-1.0: $(BASE_TOP)/final.odb
+
+release-1.0-check: $(BASE_TOP)/final.odb
+	cd $(BASE)/build && sha256sum -c $(CURDIR)/runs/release_1_0.sha256
+
+# A hash list with one digit changed. The target passes only if the check fails.
+release-1.0-check-fault: $(BASE_TOP)/final.odb
+	mkdir -p $(B)/release_fault
+	sed '1s/^./x/' runs/release_1_0.sha256 > $(B)/release_fault/release_1_0.sha256
+	if ( cd $(BASE)/build && sha256sum -c $(abspath $(B))/release_fault/release_1_0.sha256 ); then \
+	  echo "the release check passed a wrong hash"; exit 1; fi
+	@echo "release-1.0-check-fault: the wrong hash fails, as it must"
+
+# The patch compares the two netlists endpoint by endpoint and copies the
+# changed cones. The layout session then starts from 1.0's final database.
+PATCH_LIBS = $(foreach vt,$(VTS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+PATCH_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+                   $(BASE)/build/dpd_branch/dpd_branch_SS.lib
+
+$(B)/bayamo_dpd/patch.stamp: $(B)/bayamo_dpd/synth.v $(BASE_TOP)/final.odb $(B)/dpd_branch/dpd_branch.lef FORCE
+	$(call stamp,$(B)/bayamo_dpd/synth.stamp $(BASE_TOP)/final.def $(BASE_TOP)/synth.v $(BASE_TOP)/scan_chains.txt \
+	  scripts/eco_patch.py flow/common/patch.tcl $(COMMON_TCL) flow/bayamo_dpd/config.tcl \
+	  $(call sdc_set,bayamo_dpd) $(B)/dpd_branch/views.stamp,$(VTS))
+
+$(B)/bayamo_dpd/patch.odb: $(B)/bayamo_dpd/patch.stamp
+	python3 scripts/eco_patch.py --old $(BASE_TOP)/synth.v --new $(@D)/synth.v \
+	  $(PATCH_LIBS:%=--lib %) $(PATCH_MACRO_LIBS:%=--macro-lib %) --out $(@D)/patch.txt > $(@D)/patch_diff.log
+	cp $(BASE_TOP)/final.odb $(@D)/base.odb
+	$(call pnr_env,bayamo_dpd) PATCH_FILE=$(@D)/patch.txt CHAINS_IN=$(BASE_TOP)/scan_chains.txt \
+	  /usr/bin/time -f '%e s, %M kB' -o $(@D)/patch.time $(PNR_RUN) flow/common/patch.tcl > $(@D)/patch.log 2>&1
+
+# The top's last repairs start from the patched database
+$(B)/bayamo_dpd/eco.stamp: $(B)/bayamo_dpd/patch.odb FORCE
+	$(call stamp,$(B)/bayamo_dpd/patch.stamp $(COMMON_TCL) $(call stage_tcl,bayamo_dpd,eco) $(call sdc_set,bayamo_dpd),$(VTS))
+
+$(B)/bayamo_dpd/eco.odb: $(B)/bayamo_dpd/eco.stamp
+	from=patch; for mode in $(ECO_MODES); do \
+	  $(call pnr_env,bayamo_dpd) SDC_FILE=$(dir $(SDC_bayamo_dpd))$$mode.sdc ECO_MODE=$$mode ECO_FROM=$$from \
+	    /usr/bin/time -f '%e s, %M kB' -o $(@D)/eco_$$mode.time \
+	    $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco_$$mode.log 2>&1 || exit 1; \
+	  from=eco_$$mode; \
+	done
+	cp $(@D)/eco_func.odb $@
+
+# ===========================================================================
 # GDS
 # ===========================================================================
 

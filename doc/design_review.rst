@@ -4,7 +4,9 @@ Bayamo-DPD design review
 
 Findings R1 to R11 came from a review of the plan before design work,
 which worked concrete cases through it, and S1 to S6 from a second reading
-of the plan against the requirements. Each finding is fixed in the specification, and
+of the plan against the requirements. R-a to R-c are the faults of
+release 1.0 that release 1.1 mends in the engine and the register block.
+Each finding is fixed in the specification, and
 each has a test or run that shows the fix. The state column says whether
 that test or run has been run on the design as it stands, and with what
 result.
@@ -128,3 +130,21 @@ fails, and low where a budget is off.
      - The hclk gate opens only with stages 2 and 3 clear, and scan_clk stays low for four hclk cycles after test_mode changes.
      - Unit bench of the controllers.
      - passed, unit bench of the controllers at 9dc7458
+   * - R-a
+     - high
+     - An adapt command whose observation beats stop in the middle of the capture stays busy until a reset.
+     - A fixed time-out of 1,024 orx_clk cycles without a beat ends the command with STATUS.TIMEOUT, writing no master word, no table word and no bank switch.
+     - bayamo_tb +test=timeout, run release 1.1 sign-off.
+     - not yet run
+   * - R-b
+     - medium
+     - A tx_clk reset seen in the middle of an update leaves a bin of a master copy with some of its four words updated and some not.
+     - No sample is launched after the reset is seen, and every launched sample writes back all four words of its bin in both copies before the command ends ABORTED.
+     - bayamo_tb +test=abort_point, run release 1.1 sign-off.
+     - not yet run
+   * - R-c
+     - medium
+     - The specification's sections on resets and on the shadow transfer, and the interface's order of requests, differ on a command that reaches the engine just after a tx_clk reset, and the bench accepts either outcome.
+     - One rule in all three: a command taken while the engine sees the reset, which lasts until the second orx_clk edge after the release, ends ABORTED, and a later one runs to DONE or TIMEOUT.
+     - bayamo_tb +test=reset_tx, check 'command after a reset released before the take', run release 1.1 sign-off.
+     - not yet run

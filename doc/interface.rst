@@ -118,13 +118,20 @@ Requests that can meet on one address or resource are resolved as follows.
   during a command takes effect when the command ends and a command always
   runs with one set. The automatic reload after a tx_clk or orx_clk reset
   starts at once.
-* A tx_clk reset that the engine sees during a command ends it with ABORTED.
-  A reset that ends before the command reaches orx_clk delays the command's
-  capture until TX_READY returns, and the command then completes.
+* The engine sees a tx_clk reset from the assertion of tx_rst_n until the
+  second rising orx_clk edge after its release, and takes a command at the
+  third rising orx_clk edge after the hclk edge that writes COMMAND. A
+  command that the engine takes while it sees a tx_clk reset, or that is
+  running when it starts to see one, ends ABORTED. A command that the
+  engine takes at that second edge or later runs, its capture start or its
+  bank switch waits until TX_READY, and it ends DONE or TIMEOUT. A short
+  reset released at least three orx_clk edges before the take therefore
+  gives DONE, and one released in the orx_clk cycle before the take gives
+  ABORTED.
 * A bank switch is taken at a group boundary, and a capture start at a
   counter match. Neither waits for the other.
-* Writing 1 to STATUS.DONE or STATUS.ABORTED in the cycle in which a
-  completion sets it leaves it set.
+* Writing 1 to STATUS.DONE, STATUS.ABORTED or STATUS.TIMEOUT in the cycle
+  in which a completion sets it leaves it set.
 
 4 Registers
 ===========
@@ -138,7 +145,7 @@ table. Reset values are in hexadecimal.
 =======  =============  ======  ===========  ==========================================
 Offset   Name           Access  Reset        Fields
 =======  =============  ======  ===========  ==========================================
-0x0000   ID             RO      0x42440001   Block identifier and revision
+0x0000   ID             RO      0x42440002   Block [31:16], map revision [15:0]
 0x0004   CTRL           RW      0x000000D0   DPD_EN [0], ENV_SHIFT [7:4], IRQ_EN [8]
 0x0008   APPLY          WO      .            Write 1 to bit 0 to start a shadow transfer
 0x000C   COMMAND        WO      .            CMD [1:0]: 1 adapt, 2 publish
@@ -164,6 +171,10 @@ CTRL, CAP_START to MU_SHIFT and the branch registers are configuration. Their
 values reach the datapath and the engine only through a shadow transfer.
 APPLY and COMMAND read as zero.
 
+ID bits 31:16 hold the block identifier 0x4244. Bits 15:0 hold the
+revision of the register map, which is 1 for release 1.0 and 2 for
+release 1.1.
+
 4.2 STATUS
 ----------
 
@@ -181,9 +192,14 @@ Bit    Field         Access  Reset  Meaning
 6      TABLES_VALID  RO      .      The datapath uses its tables
 7      APPLYING      RO      1      A shadow transfer runs or waits
 11:8   LAG           RO      0      Lag of the last alignment
+12     TIMEOUT       W1C     0      The last command ended by the observation time-out
 =====  ============  ======  =====  ====================================================
 
-irq is high while IRQ_EN is set and DONE or ABORTED is set.
+A completion sets exactly one of DONE, ABORTED and TIMEOUT. LAG is loaded
+at every completion. Only an alignment changes the lag, so a time-out
+leaves LAG at the last alignment's value, which is 0 after an orx_clk
+reset. irq is high while IRQ_EN is set and DONE, ABORTED or TIMEOUT is
+set.
 
 4.3 Master-copy window
 ----------------------
@@ -213,9 +229,28 @@ before the first publish.
 An adapt command captures 256 samples, aligns them, updates both master
 copies, publishes them into the inactive bank and switches banks. A publish
 command publishes the master copies and switches banks. Both set BUSY at
-the write and end with DONE or ABORTED. An adapt command ends within 4,096
-orx_clk cycles of reaching orx_clk while the observation stream delivers a
-beat every cycle.
+the write and end with DONE, ABORTED or TIMEOUT. An adapt command ends
+within 4,096 orx_clk cycles of reaching orx_clk while the observation
+stream delivers a beat every cycle.
+
+An adapt command ends with TIMEOUT when its observation stops. From the
+capture start (specification, section 8.2), every beat that the capture
+takes restarts a count of orx_clk cycles. If 1,024 cycles pass without a
+beat before the capture is complete, the command ends without writing a
+master word or a table word and without a bank switch. Both master
+copies, both tables, the active bank and TABLES_VALID are left as they
+were. The command never ends with TIMEOUT earlier than 1,024 orx_clk
+cycles after the orx_clk edge at which s_axis_orx_tvalid is last seen high
+during the capture, and STATUS.BUSY reads 0 no later than 1,030 orx_clk
+periods plus 4 hclk periods after that edge. If no beat comes after the
+capture start, the count starts at the capture start.
+
+A tx_clk reset in the update step lets the samples already launched finish
+their bins in both master copies before the command ends ABORTED, at most
+24 orx_clk cycles after the engine first sees the reset (specification,
+section 8.4). An orx_clk reset stops the engine at once, and software must
+then reload both master copies before the next publish (specification,
+section 5.3).
 
 6 Test interface
 ================

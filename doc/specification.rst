@@ -17,8 +17,14 @@ registers are specified in the interface document (Bayamo-DPD interface,
 sections 1 to 6). The following sections give the architecture and every
 number that the reference model and the testbench need.
 
-The RTL is frozen at commit e6c3073. A later change to the RTL needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit e6c3073 for release 1.0. Release 1.1 lifts
+the freeze for the adaptation engine and the register block only, for
+reasons R-a, R-b and R-c of the Bayamo-DPD design review (section 1): an
+adapt command whose observation stops stayed busy until a reset, a tx_clk
+reset during an update could leave a bin of a master copy partly updated,
+and this specification gave two outcomes for a command that reaches the
+engine just after a tx_clk reset. Any other change to the RTL still needs
+a reason from a report, a review or a failing test.
 
 1 Overview
 ==========
@@ -338,17 +344,36 @@ Reset       Outcome
 ==========  =================================================================
 tx_rst_n    Pipeline, T, Theta, counter and group phase cleared. Active bank
             set to 0, tables-valid cleared, so samples pass with g = 1.0 until
-            the next bank switch. Shadows reloaded. A command in progress
-            ends aborted, however short the reset.
-orx_rst_n   Engine, captures and window cleared. The active bank and the
-            tables are left alone. A command in progress ends aborted, and a
-            window access in progress answers ERROR. The next publish writes
-            the bank that the transmit side reports inactive.
+            the next bank switch. Shadows reloaded. A command ends as the
+            rule below gives, however short the reset.
+orx_rst_n   Engine, captures and window cleared at once. The active bank and
+            the tables are left alone. A command in progress ends aborted,
+            and a window access in progress answers ERROR. The next publish
+            writes the bank that the transmit side reports inactive.
 hresetn     Registers return to their reset values. A command in progress
             runs to its end, and busy stays set until the engine reports
             idle. The fast domains then reload their shadows with the reset
             values.
 ==========  =================================================================
+
+The engine sees a tx_clk reset from the assertion of tx_rst_n until the
+second rising orx_clk edge after its release (the flag synchronizer). It
+takes a command at the third rising orx_clk edge after the hclk edge that
+writes COMMAND. A command that the engine takes while it sees a tx_clk
+reset, or that is running when it starts to see one, ends ABORTED, after
+the wait of section 8.4 if it is in its update step. A command that the
+engine takes at that second edge or later runs, its capture start or its
+bank switch waits until tx_clk logic is ready, and it ends DONE or
+TIMEOUT. A short reset released at least three orx_clk edges before the
+take therefore gives DONE, and a reset released in the orx_clk cycle
+before the take gives ABORTED.
+
+An orx_clk reset stops the engine at once, also in the middle of an
+update. Every memory word is written whole, but the bins of the one or
+two samples in flight can hold some of their four words updated and some
+not. Software must therefore reload both master copies through the window,
+or from its own copy, before the next publish, because it cannot tell
+which bins were in flight.
 
 6 Memories
 ==========
@@ -416,15 +441,22 @@ after each of its resets. The register block takes a snapshot of the
 configuration when a transfer starts and holds it until the transfer ends,
 so the shadows always receive one consistent set. A transfer that APPLY
 starts waits until no command is busy, so a command runs with one set. A
-reload after a domain's reset starts at once, because a command that reached
-the engine just after that reset waits for the domain to be ready.
+reload after a domain's reset starts at once. The engine sees a tx_clk
+reset from the assertion of tx_rst_n until the second rising orx_clk edge
+after its release, and takes a command at the third rising orx_clk edge
+after the hclk edge that writes COMMAND. A command that the engine takes
+while it sees a tx_clk reset, or that is running when it starts to see
+one, ends ABORTED. A command that the engine takes at that second edge or
+later runs, its capture start or its bank switch waits until tx_clk logic
+is ready and its shadows are reloaded, and it ends DONE or TIMEOUT.
 
 7.3 Commands and busy
 ---------------------
 
 A command (adapt or publish) is written to COMMAND. The write sets busy in
 hclk in the same cycle, and busy clears only when the command's completion
-returns from orx_clk, with status done or aborted (finding R7). After an
+returns from orx_clk, with status done, aborted or timeout (finding R7).
+Exactly one of the three is set for each command. After an
 hclk reset, busy stays set until the engine reports idle through a
 synchronized level. The master-copy window answers ERROR while busy is
 set or while orx_clk logic is not ready.
@@ -463,6 +495,12 @@ Total, against 4,096                                  3,662
 
 A publish command runs only the last two steps.
 
+An adapt command whose observation stops ends with TIMEOUT in its capture
+step (section 8.2) and runs none of the later steps. A tx_clk reset ends
+a command with ABORTED at once in every step except the update, where the
+samples already launched finish first (section 8.4). That wait adds at
+most 24 orx_clk cycles to the worst-case time of an aborted command.
+
 8.2 Capture
 -----------
 
@@ -479,6 +517,22 @@ used for sample 0.
 The observation side counts valid beats from the synchronized start. It
 skips OBS_OFFSET beats and then writes the next 128 valid beats, which hold
 observation samples o[0] to o[255].
+
+The capture has a fixed observation time-out, which is not configurable.
+From the synchronized start the engine counts orx_clk cycles, and every
+beat that the capture takes, skipped or written, restarts the count. If
+1,024 orx_clk cycles pass without such a beat before the 128th word is
+written, the command ends with TIMEOUT. The engine drops its capture
+request, writes no master word and no table word, requests no bank switch
+and answers the command. Both master copies, both datapath tables, the
+active bank, tables-valid and the alignment lag keep their values. The
+time-out cannot fire while a beat arrives every cycle.
+
+At the ports, a command never ends with TIMEOUT earlier than 1,024
+orx_clk cycles after the orx_clk edge at which s_axis_orx_tvalid is last
+seen high during the capture, and STATUS.BUSY reads 0 no later than 1,030
+orx_clk periods plus 4 hclk periods after that edge. If no beat comes
+after the capture start, the count starts at the capture start.
 
 8.3 Alignment
 -------------
@@ -524,6 +578,17 @@ part with a saturating 32-bit add:
 The products do not depend on the table, so they are formed ahead of the
 table access. Each sample reads the four words of its bin and writes them
 back before the next sample's reads, so no sample reads a stale word.
+
+A sample is launched when its capture reads are requested. When the engine
+sees a tx_clk reset in the update step, no further sample is launched.
+Every sample already launched completes the read and write-back of all
+four words of its bin in both master copies, and the command ends ABORTED
+once the last of them is written. Every bin of both master copies then
+holds either its value before a sample's update or its value after it,
+never a mix. The wait from the orx_clk edge at which the engine first sees
+the reset to the abort is at most 24 orx_clk cycles. The abort is carried
+out even if the reset ends during the wait. An orx_clk reset in the update
+is not covered by this rule (section 5.3).
 
 8.5 Publish
 -----------

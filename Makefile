@@ -157,8 +157,19 @@ $(BASE_TOP)/final.odb: $(BASE)/src/Makefile FORCE
 .PHONY: release-1.0 release-1.0-check release-1.0-check-fault
 release-1.0: $(BASE_TOP)/final.odb
 
-release-1.0-check: $(BASE_TOP)/final.odb
+# The branch of this tree must be release 1.0's, byte for byte
+release-1.0-check: $(BASE_TOP)/final.odb $(B)/dpd_branch/final.odb
 	cd $(BASE)/build && sha256sum -c $(CURDIR)/runs/release_1_0.sha256
+	grep dpd_branch/final.def runs/release_1_0.sha256 | sed 's#dpd_branch/#$(B)/dpd_branch/#' | sha256sum -c
+
+# The branch's sign-off compares its layout with release 1.0's, which it
+# takes only from another file than the final one: OpenROAD writes it
+# again from release 1.0's DEF. Blockages lose their EXCEPTPGNET flag on
+# the way, which no frozen item compares.
+$(BASE)/build/dpd_branch/start.def: $(BASE_TOP)/final.odb scripts/def_rewrite.tcl
+	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+	  DEF_IN=$(BASE)/build/dpd_branch/final.def DEF_OUT=$@ \
+	  openroad -no_splash -exit scripts/def_rewrite.tcl > $(BASE)/build/dpd_branch/start.log 2>&1
 
 # A hash list with one digit changed. The target passes only if the check fails.
 release-1.0-check-fault: $(BASE_TOP)/final.odb
@@ -180,7 +191,9 @@ $(B)/bayamo_dpd/patch.stamp: $(B)/bayamo_dpd/synth.v $(BASE_TOP)/final.odb $(B)/
 	  $(call sdc_set,bayamo_dpd) $(B)/dpd_branch/views.stamp,$(VTS))
 
 $(B)/bayamo_dpd/patch.odb: $(B)/bayamo_dpd/patch.stamp
-	python3 scripts/eco_patch.py --old $(BASE_TOP)/synth.v --new $(@D)/synth.v \
+	awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && $$1 == "-" {print $$2}' \
+	  $(BASE_TOP)/final.def > $(@D)/base_instances.txt
+	python3 scripts/eco_patch.py --old $(BASE_TOP)/synth.v --new $(@D)/synth.v --instances $(@D)/base_instances.txt \
 	  $(PATCH_LIBS:%=--lib %) $(PATCH_MACRO_LIBS:%=--macro-lib %) --out $(@D)/patch.txt > $(@D)/patch_diff.log
 	cp $(BASE_TOP)/final.odb $(@D)/base.odb
 	$(call pnr_env,bayamo_dpd) PATCH_FILE=$(@D)/patch.txt CHAINS_IN=$(BASE_TOP)/scan_chains.txt \
@@ -560,7 +573,7 @@ flat-timing-fault:
 # and the top, one at a time, and the project's own checks. Only SIGNOFF
 # PASS at both levels lets it pass.
 .PHONY: signoff
-signoff: gds-branch views-branch gds-top measure-branch measure-top
+signoff: gds-branch views-branch gds-top measure-branch measure-top $(BASE)/build/dpd_branch/start.def release-1.0-check
 	status=0; \
 	python3 scripts/feed_points.py --def $(B)/bayamo_dpd/final.def --check signoff/bayamo_dpd.toml || status=1; \
 	for level in dpd_branch bayamo_dpd; do \

@@ -248,31 +248,16 @@ class Simulator:
 # ===========================================================================
 
 
-def cone(design, net, gates):
-    """Gates behind a net, up to the leaves"""
-    stack = [net]
-    while stack:
-        current = stack.pop()
-        if design.leaf(current) is not None:
-            continue
-        name = design.driver[current][1]
-        if name in gates:
-            continue
-        gates.add(name)
-        master, pins = design.netlist['instances'][name]
-        for pin, source in pins.items():
-            if design.direction(master, pin) != 'output':
-                stack.append(source)
-
-
 def new_name(name):
     path, _, leaf = name.rpartition('.')
     leaf = 'eco_' + leaf.strip('_')
     return f'{path}.{leaf}' if path else leaf
 
 
-def signal(design, net, created):
+def signal(design, net, created, reuse):
     """How the layout finds a net of the new netlist"""
+    if net in reuse:
+        return ['pin', *reuse[net]]
     leaf = design.leaf(net)
     if leaf is None:
         return ['net', created[net]]
@@ -301,6 +286,7 @@ def main():
     parser.add_argument('--new', required=True, help='netlist of the changed RTL')
     parser.add_argument('--lib', action='append', default=[], help='Liberty of cells')
     parser.add_argument('--macro-lib', action='append', default=[], help='Liberty of macros and blocks')
+    parser.add_argument('--instances', required=True, help='instances of the layout, one a line')
     parser.add_argument('--out', required=True, help='patch, as a Tcl dictionary')
     args = parser.parse_args()
 
@@ -332,10 +318,47 @@ def main():
         if cells[new.netlist['instances'][name][0]].get('macro'):
             sys.exit(f'eco_patch: a new macro or block ({name}) is beyond a patch')
 
-    # Gates of the new cones, each copied once under a new name
+    # A net of the new cones whose function a gate of the layout already
+    # gives is taken from that gate, constants aside, which are cheaper to
+    # tie again where they are needed
+    standing = set()
+    with open(args.instances) as handle:
+        for line in handle:
+            standing.add(line.strip().replace('\\', ''))
+    mask = (1 << WORDS) - 1
+    old_nets = {}
+    for net, source in old.driver.items():
+        if source[0] != 'pin' or source[1] not in standing:
+            continue
+        value = old_sim.value(net)
+        if value not in (0, mask):
+            old_nets.setdefault(value, (source[1], source[2]))
+
+    reuse = {}
+    def find_reuse(net):
+        if net in reuse or new.leaf(net) is not None:
+            return
+        match = old_nets.get(new_sim.value(net))
+        if match:
+            reuse[net] = match
+
     gates = set()
-    for end in changed:
-        cone(new, new_ends[end], gates)
+    pending = [new_ends[end] for end in changed]
+    while pending:
+        net = pending.pop()
+        if new.leaf(net) is not None or net in reuse:
+            continue
+        find_reuse(net)
+        if net in reuse:
+            continue
+        name = new.driver[net][1]
+        if name in gates:
+            continue
+        gates.add(name)
+        master, pins = new.netlist['instances'][name]
+        for pin, source in pins.items():
+            if new.direction(master, pin) != 'output':
+                pending.append(source)
     created = {}
     for name in gates:
         master, pins = new.netlist['instances'][name]
@@ -350,7 +373,7 @@ def main():
             if new.direction(master, pin) == 'output':
                 connections[pin] = ['net', created[net]]
             else:
-                connections[pin] = signal(new, net, created)
+                connections[pin] = signal(new, net, created, reuse)
         patch_gates.append({'name': new_name(name), 'master': master, 'pins': connections})
 
     # New registers, with a register of the same clock to find their tree
@@ -378,7 +401,7 @@ def main():
 
     endpoints = []
     for end in changed:
-        source = signal(new, new_ends[end], created)
+        source = signal(new, new_ends[end], created, reuse)
         if end[0] == 'port':
             endpoints.append({'port': end[1], 'signal': source})
         else:
@@ -392,7 +415,7 @@ def main():
 
     print(f'eco_patch: {len(old_ends)} endpoints before, {len(new_ends)} after')
     print(f'eco_patch: {len(changed)} endpoints changed or new, {len(patch_gates)} gates to add, '
-          f'{len(added)} registers to add, {len(removed)} to remove')
+          f'{len(added)} registers to add, {len(removed)} to remove, {len(reuse)} nets taken from the layout')
     by_unit = defaultdict(int)
     for end in changed:
         by_unit[end[1].rpartition('.')[0] if end[0] == 'pin' else '<port>'] += 1

@@ -14,6 +14,28 @@ synth = "build/bayamo_dpd/synth.v"
 def   = "build/bayamo_dpd/final.def"
 gds   = "build/bayamo_dpd/final.gds"
 
+# ==== Release 1.1: the functional patch ====
+# The top is release 1.0's routed database with a functional patch
+# (flow/common/patch.tcl), and release 1.0 is rebuilt from its own commit
+# under build/release_1_0. The patch keeps every port, pin and the outline.
+# Every standing cell is locked in the patch and in the repairs after it,
+# so none may move. A net is routed again only where its pins changed:
+# the nets of the added cells, about two for each, and those that lost a
+# load to the sweep of dead gates, about one for each swept cell, so a
+# change of some 700 cells in and 800 out stays under 3,000 nets.
+[frozen]
+start  = "build/release_1_0/build/bayamo_dpd/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 changes the engine and the register block by a functional patch of release 1.0's routed top"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3000
+
 # ==== Modes ====
 [[mode]]
 name = "func"
@@ -235,8 +257,8 @@ reason = "the command code and the window access are held while their request is
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_engine.cmd_aborted", "u_engine.u_align.lag", "u_engine.u_window.win_rdata"]
-reason = "the outcome, the lag and the read word are held while the acknowledge is high, and the register block takes them on the synchronized acknowledge"
+from   = ["u_engine.cmd_aborted", "u_engine.cmd_timeout", "u_engine.u_align.lag", "u_engine.u_window.win_rdata"]
+reason = "the outcomes, the lag and the read word are held while the acknowledge is high, and the register block takes them on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"

@@ -10,6 +10,24 @@ synth = "build/dpd_branch/synth.v"
 def   = "build/dpd_branch/final.def"
 gds   = "build/dpd_branch/final.gds"
 
+# ==== Release 1.1 ====
+# The branch is release 1.0's, rebuilt from release 1.0's commit under
+# build/release_1_0 and from this one here, and must be the same cell for
+# cell and wire for wire.
+[frozen]
+start  = "build/release_1_0/build/dpd_branch/start.def"
+keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "release 1.1 changes only the top, and the branch is release 1.0's"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
 # ==== Modes ====
 [[mode]]
 name = "func"

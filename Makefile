@@ -159,8 +159,8 @@ release-1.0: $(BASE_TOP)/final.odb
 
 # The branch of this tree must be release 1.0's, byte for byte
 release-1.0-check: $(BASE_TOP)/final.odb $(B)/dpd_branch/final.odb
-	cd $(BASE)/build && sha256sum -c $(CURDIR)/runs/release_1_0.sha256
-	grep dpd_branch/final.def runs/release_1_0.sha256 | sed 's#dpd_branch/#$(B)/dpd_branch/#' | sha256sum -c
+	cd $(BASE)/build && sha256sum --strict -c $(CURDIR)/runs/release_1_0.sha256
+	grep dpd_branch/final.def runs/release_1_0.sha256 | sed 's#dpd_branch/#$(B)/dpd_branch/#' | sha256sum --strict -c
 
 # The branch's sign-off compares its layout with release 1.0's, which it
 # takes only from another file than the final one: OpenROAD writes it
@@ -171,11 +171,11 @@ $(BASE)/build/dpd_branch/start.def: $(BASE_TOP)/final.odb scripts/def_rewrite.tc
 	  DEF_IN=$(BASE)/build/dpd_branch/final.def DEF_OUT=$@ \
 	  openroad -no_splash -exit scripts/def_rewrite.tcl > $(BASE)/build/dpd_branch/start.log 2>&1
 
-# A hash list with one digit changed. The target passes only if the check fails.
+# A hash list with one digit changed, which the strict check must refuse. The target passes only if the check fails.
 release-1.0-check-fault: $(BASE_TOP)/final.odb
 	mkdir -p $(B)/release_fault
-	sed '1s/^./x/' runs/release_1_0.sha256 > $(B)/release_fault/release_1_0.sha256
-	if ( cd $(BASE)/build && sha256sum -c $(abspath $(B))/release_fault/release_1_0.sha256 ); then \
+	sed -E '1{s/^0/1/;t;s/^./0/}' runs/release_1_0.sha256 > $(B)/release_fault/release_1_0.sha256
+	if ( cd $(BASE)/build && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_0.sha256 ); then \
 	  echo "the release check passed a wrong hash"; exit 1; fi
 	@echo "release-1.0-check-fault: the wrong hash fails, as it must"
 

@@ -96,7 +96,9 @@
       "+test=reset_tx",
       "+test=reset_orx",
       "+test=reset_h",
-      "+test=occ"
+      "+test=occ",
+      "+test=timeout",
+      "+test=abort_point"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 # bayamo_model.py : bit-exact reference model of Bayamo-DPD
 # ---------------------------------------------------------------------------
 import re
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -684,28 +684,63 @@ def choose_lag(sums):
 # Update and publish
 # ===========================================================================
 
+def update_sample(masters, capture, z_i, z_q, lag, cfg, n):
+    """Aligned sample n on both master copies, in place; returns its bin."""
+    theta = capture.theta
+    x_i, x_q = capture.x_i[n], capture.x_q[n]
+    err_i = x_i - z_i[n + lag]
+    err_q = x_q - z_q[n + lag]
+    v_i = err_i * x_i + err_q * x_q
+    v_q = err_q * x_i - err_i * x_q
+    u = (sat(v_i >> cfg.mu_shift, 32), sat(v_q >> cfg.mu_shift, 32))
+    e18 = envelope(x_i, x_q, cfg.env_shift)
+    k, f = e18 >> 12, e18 & 0xFFF
+    for branch in range(2):
+        trap = capture.trap[n][branch]
+        for part in range(2):
+            step = u[part]
+            words = masters[branch, k, :, part]
+            increments = (step, (f * step) >> 12, (trap * step) >> 16,
+                          (theta[branch] * step) >> 16)
+            for kind in range(KINDS):
+                words[kind] = sat(int(words[kind]) + increments[kind], 32)
+    return k
+
+
 def update(masters, capture, z_i, z_q, lag, cfg):
     masters = masters.copy()
-    theta = capture.theta
     for n in range(ALIGNED_SAMPLES):
-        x_i, x_q = capture.x_i[n], capture.x_q[n]
-        err_i = x_i - z_i[n + lag]
-        err_q = x_q - z_q[n + lag]
-        v_i = err_i * x_i + err_q * x_q
-        v_q = err_q * x_i - err_i * x_q
-        u = (sat(v_i >> cfg.mu_shift, 32), sat(v_q >> cfg.mu_shift, 32))
-        e18 = envelope(x_i, x_q, cfg.env_shift)
-        k, f = e18 >> 12, e18 & 0xFFF
-        for branch in range(2):
-            trap = capture.trap[n][branch]
-            for part in range(2):
-                step = u[part]
-                words = masters[branch, k, :, part]
-                increments = (step, (f * step) >> 12, (trap * step) >> 16,
-                              (theta[branch] * step) >> 16)
-                for kind in range(KINDS):
-                    words[kind] = sat(int(words[kind]) + increments[kind], 32)
+        update_sample(masters, capture, z_i, z_q, lag, cfg, n)
     return masters
+
+
+@dataclass
+class UpdateSteps:
+    bins: list
+    states: list
+
+    def after(self, count):
+        """Both master copies once the first count samples are written back."""
+        return self.states[count]
+
+
+def update_steps(masters, capture, z_i, z_q, lag, cfg):
+    """The update sample by sample: states[n] holds the master copies after
+    n samples, and bins[n] the bin that sample n writes."""
+    current = masters.copy()
+    states = [current.copy()]
+    bins = []
+    for n in range(ALIGNED_SAMPLES):
+        bins.append(update_sample(current, capture, z_i, z_q, lag, cfg, n))
+        states.append(current.copy())
+    return UpdateSteps(bins, states)
+
+
+def aborted_update(steps, launched):
+    """Master copies when a tx_clk reset stops the update after `launched`
+    samples have started. Each started sample finishes all four words of
+    its bin in both copies, and no later sample starts."""
+    return steps.after(launched)
 
 
 @dataclass
@@ -728,3 +763,94 @@ def adapt(masters, capture, o_i, o_q, cfg, coef_w=COEF_W):
 
 def publish_both(masters, coef_w=COEF_W):
     return (publish(masters[0], coef_w), publish(masters[1], coef_w))
+
+
+# ===========================================================================
+# Observation time-out and command outcome
+# ===========================================================================
+
+OBS_WORDS = 128
+TIMEOUT_CYCLES = 1024
+
+OUTCOME_DONE = "DONE"
+OUTCOME_ABORTED = "ABORTED"
+OUTCOME_TIMEOUT = "TIMEOUT"
+
+
+@dataclass
+class ObservationRun:
+    outcome: str
+    cycle: int
+    last_beat: int
+    beats: int
+
+
+def observation_run(valid, obs_offset):
+    """Observation capture of an adapt command. valid[c] is the beat of the
+    c-th orx_clk cycle from the synchronized capture start. Every beat taken,
+    skipped or written, restarts the time-out count, which starts at the
+    capture start. cycle is that of the 128th word or of the time-out."""
+    taken = 0
+    last = -1
+    origin = 0
+    for cycle, beat in enumerate(valid):
+        if beat:
+            taken += 1
+            last = origin = cycle
+            if taken == obs_offset + OBS_WORDS:
+                return ObservationRun(OUTCOME_DONE, cycle, last, taken)
+        elif cycle - origin >= TIMEOUT_CYCLES:
+            return ObservationRun(OUTCOME_TIMEOUT, cycle, last, taken)
+    raise IndexError("beats end before the observation capture does")
+
+
+ST_BUSY = 0
+ST_DONE = 1
+ST_ABORTED = 2
+ST_TX_READY = 3
+ST_ORX_READY = 4
+ST_ACTIVE_BANK = 5
+ST_TABLES_VALID = 6
+ST_APPLYING = 7
+ST_TIMEOUT = 12
+
+# STATUS bits that a command's end sets, for a comparison under mask
+STATUS_OUTCOME_MASK = ((1 << ST_BUSY) | (1 << ST_DONE) | (1 << ST_ABORTED) | (1 << ST_ACTIVE_BANK)
+                       | (1 << ST_TABLES_VALID) | (0xF << 8) | (1 << ST_TIMEOUT))
+
+
+@dataclass
+class Status:
+    done: bool = False
+    aborted: bool = False
+    timeout: bool = False
+    bank: int = 0
+    tables_valid: bool = False
+    lag: int = 0
+
+    def word(self):
+        return ((self.done << ST_DONE) | (self.aborted << ST_ABORTED) | (self.bank << ST_ACTIVE_BANK)
+                | (self.tables_valid << ST_TABLES_VALID) | (self.lag << 8) | (self.timeout << ST_TIMEOUT))
+
+    def irq(self, irq_en):
+        return bool(irq_en and (self.done or self.aborted or self.timeout))
+
+
+def command_end(before, outcome, lag=None):
+    """STATUS once a command ends, from STATUS before it with its flags
+    cleared. lag is the alignment unit's lag, new after an alignment."""
+    after = replace(before, done=False, aborted=False, timeout=False)
+    if lag is not None:
+        after.lag = lag
+    if outcome == OUTCOME_DONE:
+        after.done = True
+        after.bank ^= 1
+        after.tables_valid = True
+    elif outcome == OUTCOME_ABORTED:
+        after.aborted = True
+    elif outcome == OUTCOME_TIMEOUT:
+        # no master word, no table word and no switch
+        after.timeout = True
+    else:
+        raise ValueError(f"unknown outcome {outcome}")
+    return after

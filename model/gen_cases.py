@@ -239,7 +239,7 @@ def setup_lines(cfg, masters, title):
 
 
 def write_case(name, directory, purpose, cfg, masters, stream, expected,
-               observation=None, events=None, adapted=None):
+               observation=None, events=None, adapted=None, extra=None):
     folder = directory / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "README", [COMMAND, purpose])
@@ -255,9 +255,11 @@ def write_case(name, directory, purpose, cfg, masters, stream, expected,
 
     for stale in folder.glob("master_*.txt"):
         stale.unlink()
-    for stale in ("obs.txt", "events.txt"):
+    for stale in ("obs.txt", "events.txt", "obs_valid.txt", "steps_0.txt"):
         if (folder / stale).exists():
             (folder / stale).unlink()
+    for file, lines in (extra or {}).items():
+        write_lines(folder / file, lines)
     if observation is not None:
         o = bm.join_samples(*observation).tolist()
         write_lines(folder / "obs.txt", [f"{o[2 * j + 1]:08X}{o[2 * j]:08X}" for j in range(len(o) // 2)])
@@ -428,6 +430,173 @@ def case_workload(directory, readback=WINDOW_READBACK):
         f"{r} (s0 {s}, wait {w}, LAG {g}, {c} with kept sums, SAD {a} against {b})"
         for r, s, w, g, c, a, b in summary)]
     return lines
+
+
+# ===========================================================================
+# Case timeout
+# ===========================================================================
+
+# Beats are held invalid from TIMEOUT_QUIET beats before each capture start
+# until TIMEOUT_GATE beats after the beat at which the observation side is
+# expected to start counting, so the first beat counted is known exactly
+# even if the start moves by a few beats.
+TIMEOUT_GATE = 4
+TIMEOUT_QUIET = 16
+TIMEOUT_OFFSET = 6
+
+# Beats given to each adapt command, None for all of them. The three short
+# ones stop inside the OBS_OFFSET skip, halfway through the 128 words and
+# one beat before the last.
+TIMEOUT_BEATS = (None, TIMEOUT_OFFSET // 2, TIMEOUT_OFFSET + 64, TIMEOUT_OFFSET + 127, None)
+
+# IRQ_EN during each command
+TIMEOUT_IRQ = (1, 1, 0, 1, 1)
+
+# Beats resume this long after the last one, past the time-out and the
+# crossing of its completion
+TIMEOUT_RESUME_BEATS = bm.TIMEOUT_CYCLES + 200
+
+# Samples from a request to the end of a command that times out
+TIMEOUT_SAMPLES = 4096
+
+
+def first_counted_beat(start):
+    return start // 2 + CAPTURE_SYNC_BEATS + TIMEOUT_GATE
+
+
+def case_timeout(directory, readback=WINDOW_READBACK):
+    rng = Random(0xBA7A_0006)
+    amplifier = Doherty()
+    gobs_i, gobs_q = amplifier.observation_gain()
+    cfg = bm.Config(
+        dpd_en=1, env_shift=12, irq_en=1, cap_start=416, obs_offset=TIMEOUT_OFFSET,
+        gobs_i=gobs_i, gobs_q=gobs_q, mu_shift=8,
+        main=bm.BranchConfig(alpha_c=0x2000, alpha_e=0x200, c1=48, c2=96, eth=0x8000, depth=8, beta=0x2000),
+        peak=bm.BranchConfig(alpha_c=0x3000, alpha_e=0x100, c1=32, c2=160, eth=0x10000, depth=9, beta=0x1800),
+    )
+    delay = bm.LATENCY + amplifier.delay
+
+    requests = [at_count(2000, cfg.cap_start - 200)]
+    for beats in TIMEOUT_BEATS[:-1]:
+        span = ADAPT_SAMPLES if beats is None else TIMEOUT_SAMPLES
+        requests.append(at_count(requests[-1] + span + readback, cfg.cap_start - 200))
+    length = requests[-1] + ADAPT_SAMPLES + 4000
+    length += length % 2
+    starts = [bm.capture_start(r, cfg.cap_start) for r in requests]
+
+    # beat validity
+    valid_beats = np.ones(length // 2, dtype=bool)
+    for start, beats in zip(starts, TIMEOUT_BEATS):
+        first = first_counted_beat(start)
+        stop = first + TIMEOUT_RESUME_BEATS if beats is not None else first
+        valid_beats[start // 2 - TIMEOUT_QUIET:first] = False
+        if beats is not None:
+            valid_beats[first + beats:stop] = False
+        check(stop < len(valid_beats), "stream ends inside a command")
+
+    stream = workload_traffic(rng, length)
+    tables = (smooth_table(ONE // 10, ONE // 36, ONE // 6, ONE // 7, ONE // 14),
+              smooth_table(ONE // 8, -ONE // 28, ONE // 5, ONE // 5, ONE // 9))
+    masters = masters_from_tables(tables, rng)
+    trace = simulate(cfg, stream)
+
+    sets = [bm.publish_both(masters)]
+    adapted = []
+    steps = None
+    select = np.zeros(length, dtype=np.int64)
+    previous = np.zeros(length, dtype=np.int64)
+    status = bm.command_end(bm.Status(), bm.OUTCOME_DONE)
+    current = masters
+    events = ["# adapt requests (tx sample index), the expected LAG, and the",
+              "# requests whose beats stop, with STATUS after them under mask "
+              f"{bm.STATUS_OUTCOME_MASK:08X}"]
+    summary = []
+    for k, (request, start, beats) in enumerate(zip(requests, starts, TIMEOUT_BEATS)):
+        irq_en = TIMEOUT_IRQ[k]
+        if k == 0 or irq_en != TIMEOUT_IRQ[k - 1]:
+            events += [f"# IRQ_EN {irq_en}", f"W {bm.REG_CTRL:04X} {replace(cfg, irq_en=irq_en).ctrl():08X}"]
+        first = first_counted_beat(start)
+        if beats is not None:
+            # the observation side counts from about first - TIMEOUT_GATE
+            gate = [False] * TIMEOUT_GATE + [True] * beats + [False] * (bm.TIMEOUT_CYCLES + 1)
+            run = bm.observation_run(gate, cfg.obs_offset)
+            check(run.outcome == bm.OUTCOME_TIMEOUT and run.beats == beats, f"command {k} does not time out")
+            status = bm.command_end(status, bm.OUTCOME_TIMEOUT)
+            events += [f"# beats {first} to {first + beats - 1}, then none for {TIMEOUT_RESUME_BEATS}",
+                       f"T {request} {status.word():08X}"]
+            summary.append(f"{request} (s0 {start}, {beats} beats, TIMEOUT, STATUS {status.word():08X})")
+            continue
+
+        run = bm.observation_run([False] * TIMEOUT_GATE + [True] * 200, cfg.obs_offset)
+        check(run.outcome == bm.OUTCOME_DONE, f"command {k} times out with every beat")
+        outputs = tuple(bm.branch_outputs(trace, b, sets, select) for b in range(2))
+        o_i, o_q = amplifier.observe(*amplifier_inputs(outputs, length))
+        capture = bm.transmit_capture(trace, start)
+        obs_i, obs_q = bm.observation_capture(o_i, o_q, first + cfg.obs_offset)
+        true_lag = start + delay - 2 * (first + cfg.obs_offset)
+        check(0 <= true_lag < bm.LAGS, f"true lag {true_lag} outside 0 to 15")
+        result = bm.adapt(current, capture, obs_i, obs_q, cfg)
+        ranked = sorted(result.sums)
+        check(result.lag == true_lag, f"SAD picks lag {result.lag}, true lag {true_lag}")
+        check(ranked[0] < ranked[1], f"SAD minimum not unique at lag {true_lag}")
+        if steps is None:
+            z_i, z_q = bm.scale_observation(obs_i, obs_q, cfg)
+            steps = bm.update_steps(current, capture, z_i, z_q, result.lag, cfg)
+            check(np.array_equal(steps.after(bm.ALIGNED_SAMPLES), result.masters), "update steps disagree")
+        for b in range(2):
+            check(not np.array_equal(result.tables[b], sets[-1][b]), "update left a table unchanged")
+        sets.append(result.tables)
+        adapted.append(result.masters)
+        current = result.masters
+        status = bm.command_end(status, bm.OUTCOME_DONE, result.lag)
+
+        low, high = start + bm.CAPTURE_SAMPLES, request + ADAPT_SAMPLES
+        check(high < length, "stream ends inside an adaptation")
+        index = len(sets) - 1
+        select[low:] = index
+        previous[low:] = index
+        previous[low:high] = index - 1
+        events += [f"C {request}", f"L {result.lag}"]
+        summary.append(f"{request} (s0 {start}, DONE, LAG {result.lag}, SAD {ranked[0]} against {ranked[1]})")
+
+    expected = expected_outputs(trace, sets, select, previous, stride=5)
+    o_i, o_q = amplifier.observe(*amplifier_inputs(expected.now, length))
+
+    # the adaptations again from the final observation
+    again = masters
+    done = 0
+    for start, beats in zip(starts, TIMEOUT_BEATS):
+        if beats is None:
+            first = first_counted_beat(start)
+            obs_i, obs_q = bm.observation_capture(o_i, o_q, first + cfg.obs_offset)
+            again = bm.adapt(again, bm.transmit_capture(trace, start), obs_i, obs_q, cfg).masters
+            check(np.array_equal(again, adapted[done]), "observation changed under an earlier adaptation")
+            done += 1
+
+    # the first adaptation's update, sample by sample
+    step_lines = []
+    for n, bin_ in enumerate(steps.bins):
+        after = steps.after(n + 1)
+        for b in range(2):
+            for kind in range(bm.KINDS):
+                word = bm.master_word(after, b, bin_ * bm.KINDS + kind)
+                step_lines.append(f"{n} {b} {bin_ * bm.KINDS + kind:02X} {word >> 32:08X} {word & 0xFFFFFFFF:08X}")
+    repeats = sum(steps.bins[n] == steps.bins[n + 1] for n in range(len(steps.bins) - 1))
+
+    intervals = []
+    edges = np.flatnonzero(np.diff(np.concatenate(([0], valid_beats.astype(np.int8), [0]))))
+    for a, b in zip(edges[0::2], edges[1::2]):
+        intervals.append(f"{a} {b}")
+
+    purpose = ("Two adaptations with three adapt commands between them whose observation "
+               "beats stop inside the OBS_OFFSET skip, halfway through the words and one "
+               "beat before the last; the first adaptation's update is also given sample "
+               "by sample.")
+    write_case("timeout", directory, purpose, cfg, masters, stream, expected,
+               observation=(o_i, o_q), events=events, adapted=adapted,
+               extra={"obs_valid.txt": intervals, "steps_0.txt": step_lines})
+    return [f"timeout: {length} samples, requests " + ", ".join(summary) +
+            f"; first update writes {len(set(steps.bins))} bins, {repeats} samples repeat the previous bin"]
 
 
 # ===========================================================================
@@ -674,7 +843,8 @@ def case_gainsum(directory):
 # Main
 # ===========================================================================
 
-CASES = {"workload": case_workload, "trap": case_trap, "thermal": case_thermal, "gainsum": case_gainsum}
+CASES = {"workload": case_workload, "timeout": case_timeout, "trap": case_trap, "thermal": case_thermal,
+         "gainsum": case_gainsum}
 
 
 def main():
@@ -688,8 +858,8 @@ def main():
         for name in args.cases:
             if name not in CASES:
                 raise CaseError(f"unknown case {name}")
-            if name == "workload":
-                lines = case_workload(args.out, args.readback)
+            if name in ("workload", "timeout"):
+                lines = CASES[name](args.out, args.readback)
             else:
                 lines = CASES[name](args.out)
             print("\n".join(lines))

@@ -388,6 +388,98 @@ def adapt_round_trip():
 
 
 # ===========================================================================
+# Abort point and observation time-out
+# ===========================================================================
+
+def small_adaptation():
+    rng = np.random.default_rng(11)
+    cfg = bm.Config(env_shift=12, mu_shift=6)
+    x_i = [int(v) for v in rng.integers(-12000, 12000, 256)]
+    x_q = [int(v) for v in rng.integers(-12000, 12000, 256)]
+    capture = bm.Capture(0, x_i, x_q, [(int(a), int(b)) for a, b in rng.integers(0, 65536, (256, 2))], (300, 4000))
+    z_i = [0] * 3 + [v + 25 for v in x_i[:253]]
+    z_q = [0] * 3 + [v - 40 for v in x_q[:253]]
+    masters = bm.empty_masters()
+    masters[:, :, bm.KIND_G, 0] = 1 << 30
+    return masters, capture, z_i, z_q, cfg
+
+
+@unit
+def update_steps_write_one_bin_whole():
+    masters, capture, z_i, z_q, cfg = small_adaptation()
+    steps = bm.update_steps(masters, capture, z_i, z_q, 3, cfg)
+    assert len(steps.states) == bm.ALIGNED_SAMPLES + 1 and len(steps.bins) == bm.ALIGNED_SAMPLES
+    assert np.array_equal(steps.after(0), masters)
+    assert np.array_equal(steps.after(bm.ALIGNED_SAMPLES), bm.update(masters, capture, z_i, z_q, 3, cfg))
+    for n, bin_ in enumerate(steps.bins):
+        changed = np.argwhere(steps.after(n + 1) != steps.after(n))
+        assert set(changed[:, 1].tolist()) <= {bin_}
+        e18 = bm.envelope(capture.x_i[n], capture.x_q[n], cfg.env_shift)
+        assert bin_ == e18 >> 12
+    # an abort keeps whole samples only
+    for launched in (0, 1, 57, bm.ALIGNED_SAMPLES):
+        assert bm.aborted_update(steps, launched) is steps.after(launched)
+
+
+@unit
+def update_steps_mix_is_detectable():
+    # a bin with some words after sample n and some before matches no state
+    masters, capture, z_i, z_q, cfg = small_adaptation()
+    steps = bm.update_steps(masters, capture, z_i, z_q, 3, cfg)
+    n = next(n for n in range(bm.ALIGNED_SAMPLES)
+             if np.all(steps.after(n + 1)[0, steps.bins[n]] != steps.after(n)[0, steps.bins[n]]))
+    mixed = steps.after(n + 1).copy()
+    mixed[0, steps.bins[n], bm.KIND_STHETA] = steps.after(n)[0, steps.bins[n], bm.KIND_STHETA]
+    assert not any(np.array_equal(mixed[0, steps.bins[n]], state[0, steps.bins[n]]) for state in steps.states)
+
+
+@unit
+def observation_time_out():
+    offset = 6
+    every = [True] * 400
+    run = bm.observation_run(every, offset)
+    assert run.outcome == bm.OUTCOME_DONE and run.cycle == offset + 127 and run.beats == offset + 128
+
+    # stops in the skip, in the words and one beat short
+    for beats in (3, offset + 64, offset + 127):
+        valid = [False] * 4 + [True] * beats + [False] * 2000
+        run = bm.observation_run(valid, offset)
+        assert run.outcome == bm.OUTCOME_TIMEOUT and run.beats == beats
+        assert run.last_beat == 3 + beats and run.cycle == run.last_beat + bm.TIMEOUT_CYCLES
+
+    # a gap one cycle short of the count, then the rest
+    valid = [True] * 10 + [False] * (bm.TIMEOUT_CYCLES - 1) + [True] * 200
+    assert bm.observation_run(valid, offset).outcome == bm.OUTCOME_DONE
+
+    # no beat at all: the count starts at the capture start
+    run = bm.observation_run([False] * 2000, offset)
+    assert run.outcome == bm.OUTCOME_TIMEOUT and run.last_beat == -1
+    assert run.cycle == bm.TIMEOUT_CYCLES
+
+    # a beat every cycle ends well within 4,096 cycles
+    assert bm.observation_run([True] * 4096, 255).cycle < 4096
+
+
+@unit
+def status_after_time_out():
+    start = bm.Status(done=True, bank=1, tables_valid=True, lag=9)
+    after = bm.command_end(start, bm.OUTCOME_TIMEOUT)
+    assert after.timeout and not after.done and not after.aborted
+    assert (after.bank, after.tables_valid, after.lag) == (1, True, 9)
+    assert after.word() == 0x1000 | 0x20 | 0x40 | 0x900
+    assert after.irq(1) and not after.irq(0)
+
+    # a time-out before any alignment keeps LAG 0
+    assert bm.command_end(bm.Status(), bm.OUTCOME_TIMEOUT).word() == 0x1000
+
+    done = bm.command_end(after, bm.OUTCOME_DONE, 4)
+    assert done.done and not done.timeout and done.bank == 0 and done.lag == 4
+    assert done.word() & bm.STATUS_OUTCOME_MASK == done.word()
+    aborted = bm.command_end(done, bm.OUTCOME_ABORTED)
+    assert aborted.aborted and not aborted.done and not aborted.timeout
+
+
+# ===========================================================================
 # Main
 # ===========================================================================
 

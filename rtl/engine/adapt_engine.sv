@@ -19,6 +19,7 @@ module adapt_engine
   input  logic [1:0]  cmd_code_async,
   output logic        cmd_ack,
   output logic        cmd_aborted,
+  output logic        cmd_timeout,
   output logic        engine_idle,
   output logic [3:0]  lag,
 
@@ -157,14 +158,19 @@ module adapt_engine
   logic        update_busy;
   logic        publish_done;
   logic        obs_done;
+  logic        obs_timeout;
+  logic        abort_pending;
 
   // A request already high when the reset ends is not a new one
   assign cmd_new = cmd_req && !cmd_taken;
   assign take    = state == IDLE && cmd_new && !win_busy;
   assign running = state != IDLE && state != ANSWER;
 
-  // Any tx_clk reset during a command, however short, ends it
-  assign abort = running && !tx_alive;
+  // Any tx_clk reset during a command, however short, ends it. In the
+  // update the samples already launched finish their bins first, so that
+  // no bin of a master copy is left half written.
+  assign abort = running && (!tx_alive || abort_pending)
+              && !(state == UPDATE && (fetch_busy || update_busy));
 
   assign capture_start = state == CAPTURE && cap_started && !started_last;
 
@@ -179,6 +185,8 @@ module adapt_engine
       cmd_taken     <= 1'b1;
       cmd_ack       <= 1'b0;
       cmd_aborted   <= 1'b0;
+      cmd_timeout   <= 1'b0;
+      abort_pending <= 1'b0;
       engine_idle   <= 1'b1;
       cap_req       <= 1'b0;
       sw_req        <= 1'b0;
@@ -229,7 +237,12 @@ module adapt_engine
         end
 
         CAPTURE: begin
-          if (cap_done && obs_done) begin
+          if (obs_timeout) begin
+            cap_req     <= 1'b0;
+            cmd_ack     <= 1'b1;
+            cmd_timeout <= 1'b1;
+            state       <= ANSWER;
+          end else if (cap_done && obs_done) begin
             theta_main  <= theta_main_async;
             theta_peak  <= theta_peak_async;
             cap_req     <= 1'b0;
@@ -303,6 +316,7 @@ module adapt_engine
           if (!cmd_req) begin
             cmd_ack     <= 1'b0;
             cmd_aborted <= 1'b0;
+            cmd_timeout <= 1'b0;
             state       <= IDLE;
           end
         end
@@ -312,6 +326,9 @@ module adapt_engine
         end
       endcase
 
+      // Kept once seen, so a reset that ends during the wait still aborts
+      abort_pending <= state == UPDATE && (!tx_alive || abort_pending) && !abort;
+
       // A start pulse set in this cycle must not fire after the answer
       if (abort) begin
         cap_req       <= 1'b0;
@@ -320,6 +337,7 @@ module adapt_engine
         publish_start <= 1'b0;
         cmd_ack       <= 1'b1;
         cmd_aborted   <= 1'b1;
+        cmd_timeout   <= 1'b0;
         state         <= ANSWER;
       end
 
@@ -346,7 +364,8 @@ module adapt_engine
     .om_ce    (capture_ce),
     .om_addr  (capture_addr),
     .om_wdata (om_wdata),
-    .done     (obs_done)
+    .done     (obs_done),
+    .timeout  (obs_timeout)
   );
 
   // ==========================================================================
@@ -377,7 +396,7 @@ module adapt_engine
       x_index = step - 8'd15;
       o_index = step;
     end else if (state == UPDATE) begin
-      launch = !launched && pace == 4'd0;
+      launch = !launched && pace == 4'd0 && tx_alive && !abort_pending;
     end
   end
 

@@ -13,7 +13,8 @@ module obs_capture (
   output logic        om_ce,
   output logic [6:0]  om_addr,
   output logic [63:0] om_wdata,
-  output logic        done
+  output logic        done,
+  output logic        timeout
 );
 
   // Input register
@@ -59,8 +60,27 @@ module obs_capture (
             done   <= 1'b1;
           end
         end
+      end else if (timeout) begin
+        active <= 1'b0;
       end
     end
   end
+
+  // Observation time-out
+  logic [9:0] timeout_count;
+
+  // The count holds the cycles since the start or the last beat taken, so
+  // the engine answers at the 1,024th edge after it
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      timeout_count <= '0;
+    end else if (start || (active && beat_valid)) begin
+      timeout_count <= 10'd1;
+    end else if (active) begin
+      timeout_count <= timeout_count + 10'd1;
+    end
+  end
+
+  assign timeout = active && !beat_valid && timeout_count == 10'd1023;
 
 endmodule

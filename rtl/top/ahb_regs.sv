@@ -36,6 +36,7 @@ module ahb_regs
   output logic [1:0]  cmd_code,
   input  logic        cmd_ack_async,
   input  logic        cmd_aborted_async,
+  input  logic        cmd_timeout_async,
   input  logic        engine_idle_async,
   input  logic [3:0]  lag_async,
 
@@ -56,7 +57,7 @@ module ahb_regs
   // Register map
   // ==========================================================================
 
-  localparam logic [31:0] ID_VALUE = 32'h4244_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4244_0002;
 
   // Word addresses, haddr[11:2]
   localparam logic [9:0] ADDR_ID           = 10'h000;
@@ -518,34 +519,40 @@ module ahb_regs
 
   logic       done;
   logic       aborted;
+  logic       timeout;
   logic [3:0] lag;
   logic       completion;
   logic       done_set;
   logic       aborted_set;
+  logic       timeout_set;
   logic       status_write;
 
-  // cmd_aborted_async and lag_async are held while the acknowledge is high
+  // cmd_aborted_async, cmd_timeout_async and lag_async are held while the
+  // acknowledge is high
   assign completion   = (cmd_state == CMD_WAIT_ACK) & cmd_ack;
-  assign done_set     = completion & ~cmd_aborted_async;
+  assign done_set     = completion & ~cmd_aborted_async & ~cmd_timeout_async;
   assign aborted_set  = (completion & cmd_aborted_async)
                       | ((cmd_state == CMD_WAIT_ACK) & ~cmd_ack & ~orx_alive);
+  assign timeout_set  = completion & cmd_timeout_async;
   assign status_write = reg_write & (dp_word == ADDR_STATUS);
 
   always_ff @(posedge clk) begin
     if (srst) begin
       done    <= 1'b0;
       aborted <= 1'b0;
+      timeout <= 1'b0;
       lag     <= 4'd0;
     end else begin
       done    <= done_set | (done & ~(status_write & hwdata[1]));
       aborted <= aborted_set | (aborted & ~(status_write & hwdata[2]));
+      timeout <= timeout_set | (timeout & ~(status_write & hwdata[12]));
       if (completion) begin
         lag <= lag_async;
       end
     end
   end
 
-  assign irq = irq_en & (done | aborted);
+  assign irq = irq_en & (done | aborted | timeout);
 
   // ==========================================================================
   // Window handshake
@@ -584,7 +591,7 @@ module ahb_regs
     case (dp_word)
       ADDR_ID:         reg_rdata = ID_VALUE;
       ADDR_CTRL:       reg_rdata = {23'b0, irq_en, env_shift, 3'b0, dpd_en};
-      ADDR_STATUS:     reg_rdata = {20'b0, lag, applying, tables_valid, active_bank,
+      ADDR_STATUS:     reg_rdata = {19'b0, timeout, lag, applying, tables_valid, active_bank,
                                     orx_ready, tx_ready, aborted, done, busy};
       ADDR_CAP_START:  reg_rdata = {22'b0, cap_start};
       ADDR_OBS_OFFSET: reg_rdata = {24'b0, obs_offset};

@@ -352,6 +352,7 @@ module bayamo_dpd
   logic [1:0]  cmd_code;
   logic        cmd_ack;
   logic        cmd_aborted;
+  logic        cmd_timeout;
   logic        engine_idle;
   logic [3:0]  eng_lag;
 
@@ -391,6 +392,7 @@ module bayamo_dpd
     .cmd_code_async    (cmd_code),
     .cmd_ack           (cmd_ack),
     .cmd_aborted       (cmd_aborted),
+    .cmd_timeout       (cmd_timeout),
     .engine_idle       (engine_idle),
     .lag               (eng_lag),
     .win_req_async     (win_req),
@@ -497,6 +499,7 @@ module bayamo_dpd
     .cmd_code           (cmd_code),
     .cmd_ack_async      (cmd_ack),
     .cmd_aborted_async  (cmd_aborted),
+    .cmd_timeout_async  (cmd_timeout),
     .engine_idle_async  (engine_idle),
     .lag_async          (eng_lag),
     .win_req            (win_req),

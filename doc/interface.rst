@@ -242,12 +242,13 @@ copies, both tables, the active bank and TABLES_VALID are left as they
 were. The command never ends with TIMEOUT earlier than 1,024 orx_clk
 cycles after the orx_clk edge at which s_axis_orx_tvalid is last seen high
 during the capture, and STATUS.BUSY reads 0 no later than 1,030 orx_clk
-periods plus 4 hclk periods after that edge. If no beat comes after the
-capture start, the count starts at the capture start.
+periods plus 4 hclk periods after that edge (the specification, section
+8.2, gives the exact figures). If no beat comes after the capture start,
+the count starts at the capture start.
 
 A tx_clk reset in the update step lets the samples already launched finish
 their bins in both master copies before the command ends ABORTED, at most
-24 orx_clk cycles after the engine first sees the reset (specification,
+18 orx_clk cycles after the engine first sees the reset (specification,
 section 8.4). An orx_clk reset stops the engine at once, and software must
 then reload both master copies before the next publish (specification,
 section 5.3).

@@ -499,7 +499,7 @@ An adapt command whose observation stops ends with TIMEOUT in its capture
 step (section 8.2) and runs none of the later steps. A tx_clk reset ends
 a command with ABORTED at once in every step except the update, where the
 samples already launched finish first (section 8.4). That wait adds at
-most 24 orx_clk cycles to the worst-case time of an aborted command.
+most 18 orx_clk cycles to the worst-case time of an aborted command.
 
 8.2 Capture
 -----------
@@ -528,11 +528,16 @@ and answers the command. Both master copies, both datapath tables, the
 active bank, tables-valid and the alignment lag keep their values. The
 time-out cannot fire while a beat arrives every cycle.
 
-At the ports, a command never ends with TIMEOUT earlier than 1,024
-orx_clk cycles after the orx_clk edge at which s_axis_orx_tvalid is last
-seen high during the capture, and STATUS.BUSY reads 0 no later than 1,030
-orx_clk periods plus 4 hclk periods after that edge. If no beat comes
-after the capture start, the count starts at the capture start.
+The engine raises its acknowledge exactly 1,024 orx_clk cycles after the
+orx_clk edge at which s_axis_orx_tvalid is last seen high during the
+capture, or after the edge at which the synchronized start is seen if no
+beat comes. The acknowledge then crosses to hclk and the four-phase
+handshake closes, which takes at most 3 orx_clk periods and 6 hclk
+periods. STATUS.BUSY therefore reads 0 at most 1,027 orx_clk periods plus
+6 hclk periods after the last beat, 1,872.3 ns at the clocks of section
+4.1. That is within the interface's bound of 1,030 orx_clk periods plus 4
+hclk periods (1,872.7 ns) as long as two hclk periods are no longer than
+three orx_clk periods.
 
 8.3 Alignment
 -------------
@@ -585,9 +590,15 @@ Every sample already launched completes the read and write-back of all
 four words of its bin in both master copies, and the command ends ABORTED
 once the last of them is written. Every bin of both master copies then
 holds either its value before a sample's update or its value after it,
-never a mix. The wait from the orx_clk edge at which the engine first sees
-the reset to the abort is at most 24 orx_clk cycles. The abort is carried
-out even if the reset ends during the wait. An orx_clk reset in the update
+never a mix. The abort is carried out even if the reset ends during the
+wait.
+
+The engine first sees the reset at the first rising orx_clk edge after
+tx_rst_n is asserted. The last sample can have been launched at the edge
+before it. A sample writes the last of its four words 18 cycles after its
+launch, and the acknowledge rises at the edge after that write, so it
+rises at most 18 orx_clk cycles after the edge that first sees the reset.
+In every other step it rises at that edge. An orx_clk reset in the update
 is not covered by this rule (section 5.3).
 
 8.5 Publish

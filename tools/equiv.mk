@@ -88,3 +88,32 @@ define equiv_fault
 	sed -i -E '0,/^ XOR2x2_ASAP7_75t_([LR]) /s// XNOR2x2_ASAP7_75t_\1 /' $(3)/in/$(1).v
 	! cmp -s $(2)/in/$(1).v $(3)/in/$(1).v
 endef
+
+# ===========================================================================
+# Patch of the top
+# ===========================================================================
+
+# equiv_patch_job FOLDER BRANCH_LIB
+#
+# The new netlist against the old one with the patch, register by
+# register (registers: paired), with every differing point reported. The
+# netlists lie in FOLDER/in as golden.v and candidate.v.
+define equiv_patch_job
+	printf '%s\n' \
+	  "input_paths: ['in/golden.v', 'in/candidate.v']" \
+	  "verilog_design1_top: 'bayamo_dpd'" \
+	  "verilog_design2_top: 'bayamo_dpd'" \
+	  "liberty_files: $(call quoted_list,$(EQUIV_LIBS) $(realpath $(2)))" \
+	  'registers: paired' \
+	  "clock: ['tx_clk', 'orx_clk', 'hclk', 'scan_clk']" \
+	  'control_rule: off' \
+	  'max_reported_differences: 5000' \
+	  'report_json: report.json' \
+	  'log_file: eqcheck.log' \
+	  'threads: $(THREADS)' \
+	  'budget_wall_s: $(EQUIV_BUDGET)' \
+	  > $(1)/job.yaml
+endef
+
+# The points that differ, one a line, from the report of a failed check
+EQUIV_DIFFERENCES := python3 tools/equiv_differences.py

@@ -187,14 +187,32 @@ PATCH_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_12
 
 $(B)/bayamo_dpd/patch.stamp: $(B)/bayamo_dpd/synth.v $(BASE_TOP)/final.odb $(B)/dpd_branch/dpd_branch.lef FORCE
 	$(call stamp,$(B)/bayamo_dpd/synth.stamp $(BASE_TOP)/final.def $(BASE_TOP)/synth.v $(BASE_TOP)/scan_chains.txt \
-	  scripts/eco_patch.py flow/common/patch.tcl $(COMMON_TCL) flow/bayamo_dpd/config.tcl \
+	  scripts/eco_patch.py flow/common/patch.tcl tools/equiv.mk tools/equiv_differences.py $(COMMON_TCL) flow/bayamo_dpd/config.tcl \
 	  $(call sdc_set,bayamo_dpd) $(B)/dpd_branch/views.stamp,$(VTS))
+
+# The patch is applied to the old netlist too and proved against the new
+# one, register by register. Every endpoint that the proof finds changed
+# and the simulation missed is forced, with its cone copied whole, until
+# the proof passes (one round so far).
+PATCH_EQUIV := $(B)/bayamo_dpd/patch_equiv
 
 $(B)/bayamo_dpd/patch.odb: $(B)/bayamo_dpd/patch.stamp
 	awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && $$1 == "-" {print $$2}' \
 	  $(BASE_TOP)/final.def > $(@D)/base_instances.txt
-	python3 scripts/eco_patch.py --old $(BASE_TOP)/synth.v --new $(@D)/synth.v --instances $(@D)/base_instances.txt \
-	  $(PATCH_LIBS:%=--lib %) $(PATCH_MACRO_LIBS:%=--macro-lib %) --out $(@D)/patch.txt > $(@D)/patch_diff.log
+	rm -rf $(PATCH_EQUIV) && mkdir -p $(PATCH_EQUIV)/in && cp $(@D)/synth.v $(PATCH_EQUIV)/in/golden.v
+	$(call equiv_patch_job,$(PATCH_EQUIV),$(BASE)/build/dpd_branch/dpd_branch_SS.lib)
+	: > $(@D)/patch_force.txt; \
+	for round in 1 2 3 4 5; do \
+	  python3 scripts/eco_patch.py --old $(BASE_TOP)/synth.v --new $(@D)/synth.v --instances $(@D)/base_instances.txt \
+	    $(PATCH_LIBS:%=--lib %) $(PATCH_MACRO_LIBS:%=--macro-lib %) --force $(@D)/patch_force.txt \
+	    --netlist $(PATCH_EQUIV)/in/candidate.v --out $(@D)/patch.txt > $(@D)/patch_diff.log || exit 1; \
+	  ( $(call equiv_run,$(PATCH_EQUIV)) ) > $(@D)/patch_equiv_$$round.log 2>&1; status=$$?; \
+	  echo "patch round $$round: $$(wc -l < $(@D)/patch_force.txt) endpoints forced, proof exit $$status"; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 1 ] || [ $$round -eq 5 ]; then echo "the patch is not proved"; exit 1; fi; \
+	  $(EQUIV_DIFFERENCES) $(PATCH_EQUIV)/report.json >> $(@D)/patch_force.txt || exit 1; \
+	  sort -u -o $(@D)/patch_force.txt $(@D)/patch_force.txt; \
+	done
 	cp $(BASE_TOP)/final.odb $(@D)/base.odb
 	$(call pnr_env,bayamo_dpd) PATCH_FILE=$(@D)/patch.txt CHAINS_IN=$(BASE_TOP)/scan_chains.txt \
 	  /usr/bin/time -f '%e s, %M kB' -o $(@D)/patch.time $(PNR_RUN) flow/common/patch.tcl > $(@D)/patch.log 2>&1

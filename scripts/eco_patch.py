@@ -26,7 +26,7 @@ import re
 import sys
 from collections import defaultdict
 
-WORDS = 4096
+WORDS = 5 * 4096
 
 # ===========================================================================
 # Liberty
@@ -78,7 +78,7 @@ def compile_function(expression):
     # Liberty's operators as Python's, on integers of WORDS bits. A tie
     # cell's function names its supply pins.
     if expression.strip() in ('0', '1'):
-        return compile(str(int(expression.strip()) * ((1 << WORDS) - 1)), expression, 'eval')
+        return compile('v["VDD"]' if expression.strip() == '1' else '0', expression, 'eval')
     text = expression.replace('!', ' ~').replace('*', ' & ').replace('+', ' | ')
     text = re.sub(r"(\w+)'", r'~\1', text)
     text = re.sub(r'\b([A-Za-z_]\w*)\b', r'v["\1"]', text)
@@ -139,7 +139,7 @@ def read_netlist(path, cells):
         instances[name] = (master, pins)
     if re.search(r'^\s*assign\b', body, re.M):
         sys.exit('eco_patch: assign statements are not handled')
-    return {'inputs': inputs, 'outputs': outputs, 'instances': instances}
+    return {'inputs': inputs, 'outputs': outputs, 'instances': instances, 'path': path}
 
 
 class Design:
@@ -147,6 +147,7 @@ class Design:
 
     def __init__(self, netlist, cells):
         self.netlist = netlist
+        self.path = netlist['path']
         self.cells = cells
         self.driver = {}
         self.loads = defaultdict(list)
@@ -202,9 +203,24 @@ class Design:
 # ===========================================================================
 
 
+# Each leaf is drawn in several segments, a 1 in half of its bits, then
+# rarely and mostly. A condition on many leaves at once (an address of all
+# zeros, a full count) then shows in the rare segments.
+BIASES = [(1, 'and'), (3, 'and'), (3, 'or'), (6, 'and'), (6, 'or')]
+SEGMENT = WORDS // len(BIASES)
+
+
 def leaf_value(leaf):
     seed = int.from_bytes(hashlib.sha256(repr(leaf).encode()).digest()[:8], 'little')
-    return random.Random(seed).getrandbits(WORDS)
+    draw = random.Random(seed)
+    value = 0
+    for index, (count, kind) in enumerate(BIASES):
+        bits = draw.getrandbits(SEGMENT)
+        for _ in range(count - 1):
+            more = draw.getrandbits(SEGMENT)
+            bits = bits & more if kind == 'and' else bits | more
+        value |= bits << (index * SEGMENT)
+    return value
 
 
 class Simulator:
@@ -268,6 +284,95 @@ def signal(design, net, created, reuse):
     return ['pin', leaf[1], leaf[2]]
 
 
+def escaped(name):
+    return name if re.fullmatch(r'[A-Za-z_]\w*(\[\d+\])?', name) else '\\' + name + ' '
+
+
+def write_patched(old, new, gates, registers, endpoints, path):
+    """The old netlist with the patch applied, as the layout will hold it"""
+    instances = {name: (master, dict(pins)) for name, (master, pins) in old.netlist['instances'].items()}
+    assigns = {}
+
+    def net_of(signal):
+        if signal[0] == 'net':
+            return signal[1]
+        if signal[0] == 'port':
+            return signal[1]
+        name, pin = signal[1], signal[2]
+        if name not in instances:
+            sys.exit(f'eco_patch: {name} is not in the patched netlist')
+        pins = instances[name][1]
+        if pin not in pins:
+            pins[pin] = 'eco_open_' + re.sub(r'[^\w]', '_', name) + '_' + pin
+        return pins[pin]
+
+    for register in registers:
+        master, pins = new.netlist['instances'][register['name']]
+        peer = instances[register['clock_peer']][1]
+        connections = {}
+        for pin in new.cells[master]['clocks']:
+            connections[pin] = peer[pin]
+        for pin in register['outputs']:
+            connections[pin] = 'eco_q_' + re.sub(r'[^\w]', '_', register['name'])
+        instances[register['name']] = (master, connections)
+    for gate in gates:
+        instances[gate['name']] = (gate['master'], {})
+    for gate in gates:
+        instances[gate['name']] = (gate['master'], {pin: net_of(signal) for pin, signal in gate['pins'].items()})
+    for end in endpoints:
+        net = net_of(end['signal'])
+        if 'port' in end:
+            assigns[end['port']] = net
+        else:
+            instances[end['inst']][1][end['pin']] = net
+
+    # An output port given a new source is driven by an assign, and its old
+    # driver keeps a net of its own
+    for port in assigns:
+        for name, (master, pins) in instances.items():
+            for pin, net in pins.items():
+                if net == port and old.direction(master, pin) == 'output':
+                    pins[pin] = 'eco_old_' + re.sub(r'[^\w]', '_', port)
+
+    ports = set(old.netlist['inputs']) | set(old.netlist['outputs'])
+    nets = set()
+    for master, pins in instances.values():
+        nets.update(pins.values())
+    nets.update(assigns.values())
+    with open(old.path) as handle:
+        text = handle.read()
+    module = re.search(r'\bmodule\s+\S+\s*\(.*?\);', text, re.S).group(0)
+    declarations = re.findall(r'^\s*(?:input|output)\b[^;]*;', text, re.M)
+    header = module + '\n' + '\n'.join(declarations)
+    with open(path, 'w') as out:
+        out.write(header.rstrip() + '\n')
+        for net in sorted(nets - ports):
+            if re.fullmatch(r'.*\[\d+\]', net) and net.split('[')[0] in {p.split('[')[0] for p in ports}:
+                continue
+            out.write(f'  wire {escaped(net)};\n')
+        for port, net in sorted(assigns.items()):
+            out.write(f'  assign {escaped(port)} = {escaped(net)};\n')
+        for name, (master, pins) in instances.items():
+            groups = defaultdict(dict)
+            for pin, net in pins.items():
+                match = re.fullmatch(r'(\w+)\[(\d+)\]', pin)
+                if match:
+                    groups[match.group(1)][int(match.group(2))] = net
+                else:
+                    groups[pin][None] = net
+            parts = []
+            for pin, bits in groups.items():
+                if None in bits:
+                    parts.append(f'.{pin}({escaped(bits[None])})')
+                else:
+                    width = max(bits) + 1
+                    if set(bits) != set(range(width)):
+                        sys.exit(f'eco_patch: bus {name}.{pin} has gaps')
+                    parts.append(f'.{pin}({{ ' + ', '.join(escaped(bits[b]) for b in reversed(range(width))) + ' })')
+            out.write(f'  {master} {escaped(name)} (' + ', '.join(parts) + ');\n')
+        out.write('endmodule\n')
+
+
 def tcl(value):
     """A value as a Tcl word: lists and dicts as lists, strings in braces"""
     if isinstance(value, dict):
@@ -287,6 +392,9 @@ def main():
     parser.add_argument('--lib', action='append', default=[], help='Liberty of cells')
     parser.add_argument('--macro-lib', action='append', default=[], help='Liberty of macros and blocks')
     parser.add_argument('--instances', required=True, help='instances of the layout, one a line')
+    parser.add_argument('--force', help='endpoints that the equivalence check found changed: '
+                        'a register or output port a line; their cones are copied whole')
+    parser.add_argument('--netlist', help='the old netlist with the patch, for the equivalence check')
     parser.add_argument('--out', required=True, help='patch, as a Tcl dictionary')
     args = parser.parse_args()
 
@@ -306,9 +414,21 @@ def main():
 
     # Endpoints whose function changed, or that are new
     old_ends, new_ends = old.endpoints(), new.endpoints()
+    forced = set()
+    if args.force:
+        with open(args.force) as handle:
+            names = {line.strip() for line in handle if line.strip()}
+        for end in new_ends:
+            name = end[1] if end[0] == 'port' else end[1].split('$')[0]
+            if name in names or end[1] in names:
+                forced.add(end)
+        found = {end[1] if end[0] == 'port' else end[1].split('$')[0] for end in forced}
+        missing = {name for name in names if name not in found and not any(e[1] == name for e in forced)}
+        if missing:
+            sys.exit(f'eco_patch: forced endpoints not in the new netlist: {sorted(missing)[:5]}')
     changed = []
     for end, net in sorted(new_ends.items()):
-        if end not in old_ends or old_sim.value(old_ends[end]) != new_sim.value(net):
+        if end in forced or end not in old_ends or old_sim.value(old_ends[end]) != new_sim.value(net):
             changed.append(end)
     old_regs = {n for n, (m, _) in old.netlist['instances'].items() if not old.combinational(m)}
     new_regs = {n for n, (m, _) in new.netlist['instances'].items() if not new.combinational(m)}
@@ -342,13 +462,28 @@ def main():
         if match:
             reuse[net] = match
 
+    # The cones of forced endpoints are copied whole, since a net taken
+    # from the layout by its simulated function may be the cause
+    whole = set()
+    pending = [new_ends[end] for end in forced]
+    while pending:
+        net = pending.pop()
+        if new.leaf(net) is not None or net in whole:
+            continue
+        whole.add(net)
+        master, pins = new.netlist['instances'][new.driver[net][1]]
+        for pin, source in pins.items():
+            if new.direction(master, pin) != 'output':
+                pending.append(source)
+
     gates = set()
     pending = [new_ends[end] for end in changed]
     while pending:
         net = pending.pop()
         if new.leaf(net) is not None or net in reuse:
             continue
-        find_reuse(net)
+        if net not in whole:
+            find_reuse(net)
         if net in reuse:
             continue
         name = new.driver[net][1]
@@ -406,6 +541,9 @@ def main():
             endpoints.append({'port': end[1], 'signal': source})
         else:
             endpoints.append({'inst': end[1], 'pin': end[2], 'signal': source})
+
+    if args.netlist:
+        write_patched(old, new, patch_gates, patch_registers, endpoints, args.netlist)
 
     patch = {'gates': patch_gates, 'registers': patch_registers, 'removed_registers': removed,
              'endpoints': endpoints}

@@ -114,10 +114,16 @@ proc signal_net {signal} {
   error "patch: unknown signal $signal"
 }
 
+# New names are escaped as the netlist's were read, so that a register's
+# bit reads as part of its name and not as a bus in the DEF
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 set added {}
 foreach gate [dict get $patch gates] {
   set master [$db findMaster [dict get $gate master]]
-  set inst [odb::dbInst_create $db_block $master [dict get $gate name]]
+  set inst [odb::dbInst_create $db_block $master [db_name [dict get $gate name]]]
   dict set inst_of [dict get $gate name] $inst
   lappend added $inst
 }
@@ -129,7 +135,7 @@ foreach register [dict get $patch registers] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
     error "patch: register [dict get $register name] is a $master, which has no scan twin"
   }
-  set inst [odb::dbInst_create $db_block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [dict get $register name]]
+  set inst [odb::dbInst_create $db_block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [db_name [dict get $register name]]]
   dict set inst_of [dict get $register name] $inst
   lappend added $inst
   lappend new_registers [list $inst [dict get $register clock_peer]]
@@ -391,10 +397,26 @@ for {set round 0} {$round < 8} {incr round} {
     }
   }
 }
+# A cell that reaches only new cells through wide nets, such as a tie,
+# starts at the middle of the others
+set xs 0
+set ys 0
+set count 0
+dict for {id point} $estimate {
+  if {$point ne ""} {
+    set xs [expr {$xs + [lindex $point 0]}]
+    set ys [expr {$ys + [lindex $point 1]}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "patch: no new cell connects to anything placed"
+}
 foreach inst $added {
   set point [dict get $estimate [$inst getId]]
   if {$point eq ""} {
-    error "patch: [$inst getName] connects to nothing placed"
+    set point [list [expr {$xs / $count}] [expr {$ys / $count}]]
+    puts "patch: [$inst getName] connects to nothing placed, and starts at the middle of the new cells"
   }
   $inst setLocation [lindex $point 0] [lindex $point 1]
 }
@@ -478,7 +500,7 @@ foreach entry $new_registers {
   set si_net [[$next findITerm SI] getNet]
   set qn_net [[$inst findITerm QN] getNet]
   if {$qn_net eq "NULL"} {
-    set qn_net [odb::dbNet_create $db_block "[$inst getName]_qn"]
+    set qn_net [odb::dbNet_create $db_block "eco_qn_[$inst getId]"]
     [$inst findITerm QN] connect $qn_net
   }
   [$inst findITerm SI] connect $si_net

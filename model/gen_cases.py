@@ -488,7 +488,7 @@ def case_timeout(directory, readback=WINDOW_READBACK):
     valid_beats = np.ones(length // 2, dtype=bool)
     for start, beats in zip(starts, TIMEOUT_BEATS):
         first = first_counted_beat(start)
-        stop = first + TIMEOUT_RESUME_BEATS if beats is not None else first
+        stop = first + beats + TIMEOUT_RESUME_BEATS if beats is not None else first
         valid_beats[start // 2 - TIMEOUT_QUIET:first] = False
         if beats is not None:
             valid_beats[first + beats:stop] = False

@@ -449,6 +449,10 @@ TIMEOUT_OFFSET = 6
 # one beat before the last.
 TIMEOUT_BEATS = (None, TIMEOUT_OFFSET // 2, TIMEOUT_OFFSET + 64, TIMEOUT_OFFSET + 127, None)
 
+# The first two of them get one more beat 1,023 cycles after the run, one
+# cycle before the time-out would fire, which restarts the count.
+TIMEOUT_LATE = (False, True, True, False, False)
+
 # IRQ_EN during each command
 TIMEOUT_IRQ = (1, 1, 0, 1, 1)
 
@@ -486,13 +490,16 @@ def case_timeout(directory, readback=WINDOW_READBACK):
 
     # beat validity
     valid_beats = np.ones(length // 2, dtype=bool)
-    for start, beats in zip(starts, TIMEOUT_BEATS):
+    for start, beats, late in zip(starts, TIMEOUT_BEATS, TIMEOUT_LATE):
         first = first_counted_beat(start)
-        stop = first + beats + TIMEOUT_RESUME_BEATS if beats is not None else first
         valid_beats[start // 2 - TIMEOUT_QUIET:first] = False
-        if beats is not None:
-            valid_beats[first + beats:stop] = False
+        if beats is None:
+            continue
+        last = first + beats - 1 + (bm.TIMEOUT_CYCLES - 1 if late else 0)
+        stop = last + 1 + TIMEOUT_RESUME_BEATS
         check(stop < len(valid_beats), "stream ends inside a command")
+        valid_beats[first + beats:stop] = False
+        valid_beats[last] = True
 
     stream = workload_traffic(rng, length)
     tables = (smooth_table(ONE // 10, ONE // 36, ONE // 6, ONE // 7, ONE // 14),
@@ -518,13 +525,19 @@ def case_timeout(directory, readback=WINDOW_READBACK):
         first = first_counted_beat(start)
         if beats is not None:
             # the observation side counts from about first - TIMEOUT_GATE
-            gate = [False] * TIMEOUT_GATE + [True] * beats + [False] * (bm.TIMEOUT_CYCLES + 1)
-            run = bm.observation_run(gate, cfg.obs_offset)
-            check(run.outcome == bm.OUTCOME_TIMEOUT and run.beats == beats, f"command {k} does not time out")
+            gate = [False] * TIMEOUT_GATE + [True] * beats
+            if TIMEOUT_LATE[k]:
+                gate += [False] * (bm.TIMEOUT_CYCLES - 2) + [True]
+            run = bm.observation_run(gate + [False] * (bm.TIMEOUT_CYCLES + 1), cfg.obs_offset)
+            check(run.outcome == bm.OUTCOME_TIMEOUT and run.beats == beats + TIMEOUT_LATE[k],
+                  f"command {k} does not time out after its last beat")
             status = bm.command_end(status, bm.OUTCOME_TIMEOUT)
-            events += [f"# beats {first} to {first + beats - 1}, then none for {TIMEOUT_RESUME_BEATS}",
-                       f"T {request} {status.word():08X}"]
-            summary.append(f"{request} (s0 {start}, {beats} beats, TIMEOUT, STATUS {status.word():08X})")
+            events.append(f"# beats {first} to {first + beats - 1}")
+            if TIMEOUT_LATE[k]:
+                events.append(f"# and {first + beats - 2 + bm.TIMEOUT_CYCLES}, 1,023 cycles after the last of them")
+            events += [f"# then none for {TIMEOUT_RESUME_BEATS}", f"T {request} {status.word():08X}"]
+            summary.append(f"{request} (s0 {start}, {beats} + {int(TIMEOUT_LATE[k])} beats, TIMEOUT, "
+                           f"STATUS {status.word():08X})")
             continue
 
         run = bm.observation_run([False] * TIMEOUT_GATE + [True] * 200, cfg.obs_offset)

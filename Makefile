@@ -584,6 +584,30 @@ flat-timing-fault:
 	@echo "flat-timing-fault: the short periods fail, as they must"
 
 # ===========================================================================
+# Capture pulse position
+# ===========================================================================
+
+# The window opened and closed one cycle early, so that each capture still
+# gives two pulses, one period too soon. The pulse position check of the
+# controller testbench must find it, and the target passes only if it does.
+OCC_PULSE_FAULT := $(B)/occ_pulse_fault
+
+.PHONY: occ-pulse-fault
+occ-pulse-fault:
+	mkdir -p $(OCC_PULSE_FAULT)
+	sed "s/count == 4'd7/count == 4'd6/; s/count == 4'd9/count == 4'd8/" rtl/top/occ.sv > $(OCC_PULSE_FAULT)/occ.sv
+	! cmp -s rtl/top/occ.sv $(OCC_PULSE_FAULT)/occ.sv
+	verilator --binary --build-jobs 1 --timing -Wno-fatal -Wno-lint -Wno-style -Mdir $(OCC_PULSE_FAULT)/obj \
+	  --top-module occ_tb -o occ_tb rtl/common/sync_2ff.sv rtl/common/clock_gate.sv \
+	  rtl/common/clock_mux.sv $(OCC_PULSE_FAULT)/occ.sv rtl/top/hclk_root.sv tb/unit/occ_tb.sv \
+	  > $(OCC_PULSE_FAULT)/build.log 2>&1
+	$(OCC_PULSE_FAULT)/obj/occ_tb > $(OCC_PULSE_FAULT)/occ_tb.log 2>&1 || true
+	grep -q '^FAIL capture pulses 11 to 13 periods' $(OCC_PULSE_FAULT)/occ_tb.log \
+	  || { echo "the pulse position check passed an early window"; exit 1; }
+	grep -m 3 '^FAIL' $(OCC_PULSE_FAULT)/occ_tb.log
+	@echo "occ-pulse-fault: the early window fails, as it must"
+
+# ===========================================================================
 # Sign-off of both levels
 # ===========================================================================
 

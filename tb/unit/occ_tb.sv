@@ -263,6 +263,24 @@ module occ_tb;
     settle();
   endtask
 
+  // Pulse position. The scan_en timing check of the layout assumes that the
+  // pulses come 11 and 12 periods after the edge that takes the scan_en
+  // fall, so never before 11 periods after the fall and never after 13.
+  realtime fall_time;
+  int      position_checks = 0;
+  int      position_errors = 0;
+
+  function automatic void pulse_position(int out, realtime first, realtime last);
+    position_checks++;
+    if (first < fall_time + 11 * period[out] - 1ps || last > fall_time + 13 * period[out] + 1ps) begin
+      position_errors++;
+      if (position_errors <= 8) begin
+        $display("FAIL %s: capture pulses %0.3f and %0.3f ns after the scan_en fall, expected from %0.3f to %0.3f ns",
+                 out_name[out], first - fall_time, last - fall_time, 11 * period[out], 13 * period[out]);
+      end
+    end
+  endfunction
+
   // One shift of a few scan_clk cycles, then one capture
   task automatic shift_and_capture(int shift_cycles, logic [1:0] enable);
     random_wait(5ns);
@@ -280,10 +298,14 @@ module occ_tb;
     random_wait(5ns);
     clear_counts();
     scan_en = 1'b0;
+    fall_time = $realtime;
     repeat (40) @(posedge orx_clk);
     for (int o = 0; o < 2; o++) begin
       expect_count($sformatf("%s capture pulses (enable %b)", out_name[o], enable),
                    rises[o], enable[o] ? 2 : 0);
+      if (enable[o] && rises[o] == 2) begin
+        pulse_position(o, rise_time[o] - rise_gap[o], rise_time[o]);
+      end
       if (enable[o] && rises[o] == 2) begin
         if (rise_gap[o] < period[o] - 1ps || rise_gap[o] > period[o] + 1ps) begin
           errors++;
@@ -353,6 +375,15 @@ module occ_tb;
       check_func();
     end
     close_check("no phase under 45% over 60 random mode sequences");
+
+    if (position_checks > 0 && position_errors == 0) begin
+      passed++;
+      $display("PASS capture pulses 11 to 13 periods after the scan_en fall (%0d captures)", position_checks);
+    end else begin
+      failed++;
+      $display("FAIL capture pulses 11 to 13 periods after the scan_en fall (%0d errors in %0d captures)",
+               position_errors, position_checks);
+    end
 
     // Broken order, scan_en moving while scan_clk runs
     expect_short = 1'b1;

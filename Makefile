@@ -584,6 +584,36 @@ flat-timing-fault:
 	@echo "flat-timing-fault: the short periods fail, as they must"
 
 # ===========================================================================
+# scan_en as a signal
+# ===========================================================================
+
+# Both levels' final layouts as they stand, with scan_en free, at SS and FF:
+# every SE pin against the scan_clk edges and capture pulses on either side
+# of each scan_en change, and the controllers' synchronizers and muxes.
+# The layout flow is never started.
+SCAN_EN_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' SCAN_EN_JOBS=$(SCAN_EN_JOBS) \
+                 bash scripts/scan_en_timing.sh
+SCAN_EN_JOBS   ?= 3
+
+.PHONY: scan-en-timing scan-en-timing-fault
+scan-en-timing:
+	$(SCAN_EN_TIMING)
+
+# scan_clk held low for 1 ns after a scan_en change, in place of three
+# orx_clk periods, which is less than the latest SE pin needs. The target
+# passes only if the rise before the first shift edge fails at every level.
+scan-en-timing-fault:
+	mkdir -p $(B)/scan_en
+	if SCAN_EN_GAP=1000 SCAN_EN_CORNERS=SS SCAN_EN_DIR=$(B)/scan_en/fault $(SCAN_EN_TIMING) \
+	    > $(B)/scan_en/fault.log; then echo "scan-en-timing passed with scan_clk low for 1 ns"; exit 1; fi
+	for level in dpd_branch bayamo_dpd flat; do \
+	  grep -q "^FAIL $$level shift SS rise setup" $(B)/scan_en/fault.log \
+	    || { echo "$$level: the short gap did not fail"; exit 1; }; \
+	done
+	grep '^FAIL .* shift SS rise setup' $(B)/scan_en/fault.log
+	@echo "scan-en-timing-fault: the short gap fails, as it must"
+
+# ===========================================================================
 # Capture pulse position
 # ===========================================================================
 
@@ -623,6 +653,7 @@ signoff: gds-branch views-branch gds-top measure-branch measure-top $(BASE)/buil
 	  tail -1 $(B)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { echo "$$level is not signed off"; status=1; }; \
 	done; \
 	$(MAKE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \
+	$(MAKE) scan-en-timing || status=1; \
 	bash scripts/xprop_reset.sh || status=1; \
 	if grep -l FAIL $(B)/*/clocks.rpt $(B)/*/chains.rpt $(B)/*/vt_share.rpt; then \
 	  echo "a measurement above fails"; status=1; fi; \

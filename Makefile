@@ -595,7 +595,7 @@ SCAN_EN_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' SCAN_EN_JOBS=$(SCAN_E
                  bash scripts/scan_en_timing.sh
 SCAN_EN_JOBS   ?= 3
 
-.PHONY: scan-en-timing scan-en-timing-fault
+.PHONY: scan-en-timing scan-en-timing-fault scan-en-eco
 scan-en-timing:
 	$(SCAN_EN_TIMING)
 
@@ -612,6 +612,12 @@ scan-en-timing-fault:
 	done
 	grep '^FAIL .* shift SS rise setup' $(B)/scan_en/fault.log
 	@echo "scan-en-timing-fault: the short gap fails, as it must"
+
+# The proposed ECO of the top's scan_en tree, edited into the flat netlist
+# with estimated loads on its new nets. An estimate for the ECO, not a
+# check of the layout.
+scan-en-eco:
+	SCAN_EN_ECO=6 SCAN_EN_LEVELS=flat SCAN_EN_DIR=$(B)/scan_en/eco $(SCAN_EN_TIMING)
 
 # ===========================================================================
 # Capture pulse position

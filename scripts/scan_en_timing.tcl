@@ -87,6 +87,11 @@ if {$missing > 0} {
   error "scan_en_timing: $missing loaded drivers have no parasitics"
 }
 
+# The proposed tree ECO, only for the top's netlist
+if {[info exists ::env(SCAN_EN_ECO)] && $level ne "dpd_branch"} {
+  source scripts/scan_en_eco.tcl
+}
+
 # ===========================================================================
 # Mode constraints
 # ===========================================================================
@@ -147,14 +152,14 @@ proc check {pass transition kind group pins} {
               -group_path_count 100000 -endpoint_path_count 1]
   set worst ""
   set worst_end ""
-  set failing 0
+  set failing {}
   set timed {}
   foreach end $ends {
     set slack [get_property $end slack]
     set pin [get_full_name [get_property $end endpoint]]
     lappend timed $pin
     if {$slack < 0} {
-      incr failing
+      lappend failing $pin
     }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -163,6 +168,7 @@ proc check {pass transition kind group pins} {
     }
   }
   set timed [llength [lsort -unique $timed]]
+  set failing [llength [lsort -unique $failing]]
   puts $out [join [list check $pass $transition $kind $group [llength $pins] $timed $failing \
                      [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $worst_end] \t]
   if {$worst ne ""} {

@@ -179,6 +179,61 @@ foreach end [dict get $patch endpoints] {
 }
 
 # ===========================================================================
+# scan_en tree
+# ===========================================================================
+
+# In release 1.0 both controllers' scan_en synchronizers sat at the far end
+# of a chain of 19 buffers, about 1.1 ns from the port at SS, while the
+# nearest SE pins were 125 ps from it. The capture pulses, which count from
+# the synchronized fall, then came up to 0.87 ns after the fall plus 13
+# periods, and a rise that kept the specified 13 periods reached the early
+# SE pins before the last pulse (own check scan_en timing). The
+# synchronizers now take scan_en from a buffer of their own beside the port
+# buffer, and six buffers ahead of the SE tree delay every SE pin by about
+# 180 ps at SS. None of them may be repaired away.
+set port_net {}
+foreach iterm [[[$db_block findBTerm scan_en] getNet] getITerms] {
+  if {![$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set port_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$port_net eq ""} {
+  error "patch: scan_en has no port buffer"
+}
+set tree_loads {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend tree_loads $iterm
+  }
+}
+
+set tap [odb::dbInst_create $db_block [$db findMaster BUFx4_ASAP7_75t_R] scan_en_sync_tap]
+set tap_net [odb::dbNet_create $db_block scan_en_sync]
+[$tap findITerm A] connect $port_net
+[$tap findITerm Y] connect $tap_net
+foreach name {u_occ_tx.u_sync_mode.stage1[1]$_DFF_P_ u_occ_orx.u_sync_mode.stage1[1]$_DFF_P_} {
+  reconnect [[inst_named $name] findITerm D] $tap_net
+}
+lappend added $tap
+
+set previous $port_net
+for {set stage 0} {$stage < 6} {incr stage} {
+  set delay [odb::dbInst_create $db_block [$db findMaster BUFx2_ASAP7_75t_R] scan_en_delay_$stage]
+  set net [odb::dbNet_create $db_block scan_en_delay_net_$stage]
+  [$delay findITerm A] connect $previous
+  [$delay findITerm Y] connect $net
+  lappend added $delay
+  set previous $net
+}
+foreach iterm $tree_loads {
+  reconnect $iterm $previous
+}
+touch $port_net
+foreach inst [list $tap {*}[lrange $added end-5 end]] {
+  $inst setDoNotTouch 1
+}
+
+# ===========================================================================
 # Chains before the patch
 # ===========================================================================
 

@@ -423,7 +423,7 @@ runs/%_final.png: $(B)/%/final.odb
 # The chain description files for the test team, copied from the layout
 doc/scan/%_chains.txt: $(B)/%/final.odb
 	mkdir -p $(@D)
-	{ echo "# Written by flow/common/scan_stitch.tcl in the place stage, copied by make chain-files"; \
+	{ echo "# Written by the layout flow (scan_stitch.tcl, and patch.tcl at the top), copied by make chain-files"; \
 	  cat $(B)/$*/scan_chains.txt; } > $@
 
 .PHONY: chain-files

@@ -233,18 +233,22 @@ following table.
    * - tx_rst_n
      - Pipeline, trap and thermal states cleared. Active bank 0 and
        tables-valid cleared, so samples pass with g = 1.0. Shadows
-       reloaded. A command in progress ends ABORTED, however short the
-       reset.
+       reloaded. A command that the engine takes while it sees the reset,
+       or that is running when it starts to see it, ends ABORTED, however
+       short the reset. In the update step the samples already launched
+       finish first, so no bin is left partly updated. A command taken
+       later waits for TX_READY and completes (specification, section
+       5.3).
      - Wait for TX_READY, clear ABORTED and issue a publish (COMMAND = 2)
        to make the tables valid again. Repeat an aborted adapt command.
    * - orx_rst_n
      - Engine, captures and window cleared. Active bank and tables kept,
        so the outputs do not change. A command in progress ends ABORTED,
        and a window access in progress answers ERROR.
-     - Wait for ORX_READY, clear ABORTED and repeat the command. An adapt
-       aborted in its update step can leave a bin partly updated in the
-       master copy, which the next full adapt or a reload through the
-       window repairs.
+     - Wait for ORX_READY and clear ABORTED. An adapt aborted in its
+       update step can leave the bins of the samples in flight partly
+       updated, so reload both master copies through the window before
+       the next publish, then repeat the command.
    * - hresetn
      - Registers return to their reset values, so DPD_EN is 0 and the
        shadows reload reset values. A command in progress runs to its
@@ -390,20 +394,26 @@ Software brings the block into service in the following order:
 Adaptation runs on demand. Software runs each adapt command in the
 following steps:
 
-1. Write 1 to STATUS.DONE and STATUS.ABORTED. Both are sticky and keep
-   irq high while CTRL.IRQ_EN is set.
+1. Write 1 to STATUS.DONE, STATUS.ABORTED and STATUS.TIMEOUT (bits 1, 2
+   and 12). All three are sticky and keep irq high while CTRL.IRQ_EN is
+   set.
 2. Write COMMAND = 1. The write answers ERROR and is dropped while BUSY or
    APPLYING is set or a fast domain is not ready.
 3. Wait for irq, or poll until STATUS.BUSY is clear.
-4. Read DONE or ABORTED, and LAG.
+4. Read DONE, ABORTED or TIMEOUT, and LAG.
 
 Each adapt command captures, aligns, updates and publishes, and ends with
-DONE, or with ABORTED if a tx_clk or orx_clk reset occurred during it.
-The testbench's workload run at commit 9dc7458, in sign-off run TF5,
-measured at most 3,388 orx_clk cycles from the COMMAND write to the
-STATUS read that shows DONE, against the 4,096 of the specification. A
-configuration written during a command takes effect through APPLY only
-when the command ends.
+DONE. It ends with ABORTED if a tx_clk or orx_clk reset occurred during
+it, and with TIMEOUT if the observation stream stopped for 1,024 orx_clk
+cycles during its capture. A time-out changes no master word, table word
+or bank, so software checks the observation link and repeats the command.
+The testbench's workload run measured at most 3,388 orx_clk cycles from
+the COMMAND write to the STATUS read that shows DONE, against the 4,096
+of the specification, in sign-off runs TF5 (release 1.0) and TE1
+(release 1.1). A configuration written during a command takes effect
+through APPLY only when the command ends. Software tells release 1.1's
+register map by ID, which reads 0x42440002 there and 0x42440001 in
+release 1.0.
 
 7.3 After a reset of one domain
 -------------------------------

@@ -260,10 +260,12 @@ $(B)/bayamo_dpd/final.gds: $(B)/dpd_branch/final.gds
 # The top uses the branch's; the top's own go to the hand-off.
 define views_rules
 $(B)/$(1)/views.stamp: $(B)/$(1)/final.odb FORCE
-	$$(call stamp,$(B)/$(1)/final.stamp $$(COMMON_TCL) flow/common/views.tcl \
-	  $$(call sdc_set,$(1)),$$(VTS))
+	$$(call stamp,$(B)/$(1)/final.stamp $$(COMMON_TCL) flow/common/views.tcl flow/common/views_spef.tcl \
+	  scripts/view_derate.py $$(call sdc_set,$(1)),$$(VTS))
 
 $(B)/$(1)/$(1).lef: $(B)/$(1)/views.stamp
+	$$(call pnr_env,$(1)) /usr/bin/time -f '%e s, %M kB' -o $$(@D)/views_spef.time \
+	  openroad -no_splash -threads $$(THREADS) -exit flow/common/views_spef.tcl > $$(@D)/views_spef.log 2>&1
 	for corner in SS TT FF; do \
 	  CORNERS=$$$$corner $$(call pnr_env,$(1)) /usr/bin/time -f '%e s, %M kB' -o $$(@D)/views_$$$$corner.time \
 	    $$(PNR_RUN) flow/common/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 || exit 1; \

@@ -12,10 +12,91 @@ proc set_driving_cell {args} {}
 
 source flow/common/setup.tcl
 read_design final
-use_extraction_rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-write_timing_model -corner $view_corner -library_name ${block}_$view_corner $results/${block}_$view_corner.lib
+# Sign-off's extraction, written by views_spef.tcl. The layout tool's own
+# gives the branch 10.5% more capacitance, which put the view's input
+# arcs up to 8 ps off flat timing.
+read_spef $results/views.spef
+
+# The branch's views carry the branch's own derate, so the top's must
+# not be applied to them a second time
+if {[llength [get_lib_cells -quiet */dpd_branch]] > 0} {
+  foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay [get_lib_cells */dpd_branch]
+  }
+}
+
+set view $results/${block}_$view_corner.lib
+write_timing_model -corner $view_corner -library_name ${block}_$view_corner $view
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/$block.lef
 }
+
+# ===========================================================================
+# Derates of the delay arcs
+# ===========================================================================
+
+# The writer derates the check arcs but leaves every clock-to-output and
+# combinational arc at its nominal delay. Each output's arcs are scaled
+# afterwards by the derated over the nominal arrival of its worst path,
+# as this session times it.
+proc arrival {port side kind} {
+  set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 20 -unconstrained]
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set from_input [expr {[get_property $start is_port] && [get_property $start direction] eq "input"}]
+    if {$from_input == ($kind eq "through")} {
+      set points [get_property $path points]
+      set begin [expr {$from_input ? [get_property [lindex $points 0] arrival] : 0.0}]
+      return [expr {[get_property [lindex $points end] arrival] - $begin}]
+    }
+  }
+  return ""
+}
+
+set measured {}
+foreach pass {derated nominal} {
+  if {$pass eq "nominal"} {
+    foreach side {-early -late} {
+      set_timing_derate $side 1.0 -cell_delay
+      set_timing_derate $side 1.0 -net_delay
+      foreach macro $macros {
+        set_timing_derate $side 1.0 -cell_delay [get_lib_cells */$macro]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach kind {edge through} {
+      foreach side {max min} {
+        dict set measured [get_full_name $port] $kind $side $pass [arrival $port $side $kind]
+      }
+    }
+  }
+}
+
+set factors [open $results/${block}_$view_corner.derates w]
+dict for {port kinds} $measured {
+  dict for {kind sides} $kinds {
+    set words [list $port $kind]
+    foreach side {max min} {
+      set derated   [dict get $sides $side derated]
+      set nominal [dict get $sides $side nominal]
+      if {$derated eq "" || $nominal eq "" || $nominal <= 0} {
+        set words {}
+        break
+      }
+      lappend words [format %.5f [expr {$derated / $nominal}]]
+    }
+    if {[llength $words] == 4} {
+      puts $factors [join $words \t]
+    }
+  }
+}
+close $factors
+
+# The early clock-to-output arcs lose a further 1.5%, because the view
+# sees the net that it drives at the top as a load at its pin, and flat
+# timing gave those arcs up to 1.2% less. The check arcs gain 1 ps for
+# the tables' interpolation, which left them up to 0.9 ps short.
+exec python3 scripts/view_derate.py --factors $results/${block}_$view_corner.derates \
+  --early-guard 0.015 --check-guard 1.0 $view

@@ -41,17 +41,14 @@ if {$view_corner eq "SS"} {
 # afterwards by the derated over the nominal arrival of its worst path,
 # as this session times it.
 proc arrival {port side kind} {
-  set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 20 -unconstrained]
-  foreach path $paths {
-    set start [get_property $path startpoint]
-    set from_input [expr {[get_property $start is_port] && [get_property $start direction] eq "input"}]
-    if {$from_input == ($kind eq "through")} {
-      set points [get_property $path points]
-      set begin [expr {$from_input ? [get_property [lindex $points 0] arrival] : 0.0}]
-      return [expr {[get_property [lindex $points end] arrival] - $begin}]
-    }
+  set from [expr {$kind eq "edge" ? [all_registers -clock_pins] : [all_inputs]}]
+  set paths [find_timing_paths -from $from -to $port -path_delay $side -group_path_count 1 -unconstrained]
+  if {[llength $paths] == 0} {
+    return ""
   }
-  return ""
+  set points [get_property [lindex $paths 0] points]
+  set begin [expr {$kind eq "through" ? [get_property [lindex $points 0] arrival] : 0.0}]
+  return [expr {[get_property [lindex $points end] arrival] - $begin}]
 }
 
 set measured {}
@@ -94,9 +91,12 @@ dict for {port kinds} $measured {
 }
 close $factors
 
-# The early clock-to-output arcs lose a further 1.5%, because the view
-# sees the net that it drives at the top as a load at its pin, and flat
-# timing gave those arcs up to 1.2% less. The check arcs gain 1 ps for
-# the tables' interpolation, which left them up to 0.9 ps short.
+# Guards over what flat timing still found after the derates, on the
+# layout of runs F6 and TF5: the branch's early arcs up to 1.2% short,
+# because the view sees the top's net on each output as a load at its pin,
+# and the top's arcs up to 0.6% (early) and 0.2% (late) short and its
+# setup checks up to 1.7 ps. The guards are shares of the delay arcs, in
+# order late and early, and ps on the setup and hold tables.
+set guard [dict get {dpd_branch {0.0 0.015 1.0} bayamo_dpd {0.003 0.007 3.0}} $block]
 exec python3 scripts/view_derate.py --factors $results/${block}_$view_corner.derates \
-  --early-guard 0.015 --check-guard 1.0 $view
+  --late-guard [lindex $guard 0] --early-guard [lindex $guard 1] --check-guard [lindex $guard 2] $view

@@ -161,23 +161,49 @@ handoff-check-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/ba
 	@echo "handoff-check-fault: the changed port delay fails, as it must"
 
 # ===========================================================================
-# Liberty model against flat timing
+# Liberty views against flat timing
 # ===========================================================================
 
-# Each budgeted port of func at zero budget, once flat with both branch
-# netlists and once through the top's model, at SS and FF
-$(HANDOFF_WORK)/arcs/%/ports.tsv: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/constraints/bayamo_dpd_func_FF.sdc \
-    $(HANDOFF_SPEF) $(HANDOFF)/bayamo_dpd.v $(HANDOFF)/dpd_branch.v $(HANDOFF)/bayamo_dpd_SS.lib \
-    $(HANDOFF)/bayamo_dpd_FF.lib scripts/handoff_arcs.tcl
+# Every boundary pin of each level in func at each corner, once flat with
+# both netlists and once by the level's view: the top's ports at zero
+# budget with the view in a shell, the branch's pins inside the top
+ARCS_CASES   := $(foreach block,bayamo_dpd dpd_branch,$(foreach levels,flat model,\
+                  $(foreach corner,$(HANDOFF_CORNERS),$(block).$(levels).$(corner))))
+ARCS_MARGIN  ?= 7.0
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bayamo_dpd_$(corner).lib $(HANDOFF)/dpd_branch_$(corner).lib)
+
+arcs_run = BLOCK=$(word 1,$(subst ., ,$(1))) LEVELS=$(word 2,$(subst ., ,$(1))) CORNER=$(word 3,$(subst ., ,$(1)))
+
+$(HANDOFF_WORK)/arcs/%/ports.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/constraints/bayamo_dpd_func_$(corner).sdc) \
+    $(HANDOFF_SPEF) $(HANDOFF)/bayamo_dpd.v $(HANDOFF)/dpd_branch.v $(HANDOFF_LIBS) $(HANDOFF_SEQ) scripts/handoff_arcs.tcl
 	@mkdir -p $(@D)
-	LEVELS=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) RESULTS=$(@D) $(HANDOFF_ENV) \
+	$(call arcs_run,$*) RESULTS=$(@D) $(HANDOFF_ENV) \
 	  $(TIMED) $(@D)/arcs.time $(STA_RUN) scripts/handoff_arcs.tcl > $(@D)/arcs.log 2>&1 \
 	  || { tail -5 $(@D)/arcs.log; exit 1; }
 
-$(HANDOFF)/check/arcs.rpt: $(foreach levels,flat model,$(foreach corner,SS FF,$(HANDOFF_WORK)/arcs/$(levels)_$(corner)/ports.tsv)) \
-    scripts/handoff_arcs.py
+$(HANDOFF)/check/arcs.rpt: $(foreach case,$(ARCS_CASES),$(HANDOFF_WORK)/arcs/$(case)/ports.tsv) scripts/handoff_arcs.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff_arcs.py --results $(HANDOFF_WORK)/arcs > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+	python3 scripts/handoff_arcs.py --results $(HANDOFF_WORK)/arcs --margin $(ARCS_MARGIN) > $@.new; \
+	  status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+
+# The top's SS view with the late clock-to-output arcs of hrdata[19]
+# 10% faster, against the flat session of the check. The target passes
+# only if the comparison fails.
+ARCS_FAULT := $(HANDOFF)/arcs_fault
+
+.PHONY: handoff-arcs-fault
+handoff-arcs-fault: $(HANDOFF)/bayamo_dpd_SS.lib $(HANDOFF_WORK)/arcs/bayamo_dpd.flat.SS/ports.tsv
+	rm -rf $(ARCS_FAULT) && mkdir -p $(ARCS_FAULT)/bayamo_dpd.model.SS
+	cp $(HANDOFF)/dpd_branch_SS.lib $(ARCS_FAULT)/
+	python3 scripts/handoff_arcs.py --make-fault 'hrdata[19]' $< $(ARCS_FAULT)/bayamo_dpd_SS.lib
+	$(call arcs_run,bayamo_dpd.model.SS) VIEWS=$(ARCS_FAULT) RESULTS=$(ARCS_FAULT)/bayamo_dpd.model.SS $(HANDOFF_ENV) \
+	  $(STA_RUN) scripts/handoff_arcs.tcl > $(ARCS_FAULT)/arcs.log 2>&1
+	if python3 scripts/handoff_arcs.py --results $(HANDOFF_WORK)/arcs --model-results $(ARCS_FAULT) \
+	     --blocks bayamo_dpd --corners SS --margin $(ARCS_MARGIN) > $(ARCS_FAULT)/arcs.rpt; then \
+	  echo "the comparison passed a view with an optimistic arc"; exit 1; fi
+	grep '^FAIL' $(ARCS_FAULT)/arcs.rpt
+	grep 'hrdata\[19\]' $(ARCS_FAULT)/arcs.rpt
+	@echo "handoff-arcs-fault: the optimistic arc fails, as it must"
 
 # ===========================================================================
 # LEF abstract against the GDS

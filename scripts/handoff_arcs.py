@@ -1,74 +1,140 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# handoff_arcs.py : Liberty model's port arcs against flat timing
+# handoff_arcs.py : Liberty views' boundary arcs against flat timing
 # ---------------------------------------------------------------------------
-"""Slack of every budgeted port at zero budget, by the top's Liberty
-model and by flat timing of both levels. A positive difference (flat
-less model) means the model is pessimistic there."""
+"""Slack at every boundary pin of both levels, by flat timing and by the
+level's Liberty view, at SS, TT and FF. The difference is flat slack less
+the view's: negative means the view is optimistic, which fails, and a
+difference above the margin fails too. With --make-fault, writes a copy
+of a view with one pin's late clock-to-output arcs 10% faster."""
 
 import argparse
 import os
+import re
 import sys
 
-CORNERS = ("SS", "FF")
+BLOCKS = ("bayamo_dpd", "dpd_branch")
+CORNERS = ("SS", "TT", "FF")
+CHECKS = ((2, "setup"), (3, "hold"))
+ARCS = {("input", "setup"): "setup arc", ("input", "hold"): "hold arc",
+        ("output", "setup"): "late clock to output", ("output", "hold"): "early clock to output",
+        ("through", "setup"): "late combinational", ("through", "hold"): "early combinational"}
+RESOLUTION = 0.005
 
 
 def read_ports(path):
     found = {}
-    for line in open(path).read().splitlines():
-        port, direction, clock, setup, hold = line.split("\t")
-        found[port] = (direction, clock, float(setup), float(hold))
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        words = line.split("\t")
+        if len(words) != 5:
+            raise ValueError(f"{path}:{number}: unparsed line")
+        found[words[0]] = (words[1], words[2], words[3], words[4])
     return found
+
+
+def make_fault(pin, source, target):
+    text = open(source).read()
+    start = text.index(f'\n    pin("{pin}") {{')
+    end = text.index("\n    }", start)
+    body = text[start:end]
+    groups = list(re.finditer(r"(      timing\(\) \{\n)(.*?)(\n      \})", body, re.S))
+    late = [group for group in groups if "rising_edge" in group.group(2) and "sdf_cond" not in group.group(2)]
+    if not late:
+        sys.exit(f"handoff_arcs: {pin} has no late clock-to-output arc")
+
+    def faster(match):
+        values = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) * 0.9:.2f}", match.group(2))
+        return match.group(1) + values
+    changed = re.sub(r"((?:cell_rise|cell_fall)\(\w+\) \{\s*values\()([^;]*)", faster, late[0].group(2))
+    body = body[:late[0].start(2)] + changed + body[late[0].end(2):]
+    open(target, "w").write(text[:start] + body + text[end:])
+    print(f"handoff_arcs: {target}: late clock-to-output arcs of {pin} 10% faster")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--results", required=True, help="folder of the LEVELS_CORNER sessions")
-    parser.add_argument("--count", type=int, default=8, help="largest differences listed a corner and check")
+    parser.add_argument("--results", help="folder of the BLOCK.LEVELS.CORNER sessions")
+    parser.add_argument("--model-results", help="folder of the view sessions, if not --results")
+    parser.add_argument("--blocks", nargs="+", default=BLOCKS)
+    parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--margin", type=float, default=7.0, help="largest pessimism that passes, ps")
+    parser.add_argument("--count", type=int, default=4, help="largest differences listed a case")
+    parser.add_argument("--make-fault", nargs=3, metavar=("PIN", "VIEW", "COPY"))
     args = parser.parse_args()
+    if args.make_fault:
+        make_fault(*args.make_fault)
+        return
+    model_results = args.model_results or args.results
 
     items = []
+    notes = []
     lines = []
-    for corner in CORNERS:
-        try:
-            flat = read_ports(os.path.join(args.results, f"flat_{corner}", "ports.tsv"))
-            model = read_ports(os.path.join(args.results, f"model_{corner}", "ports.tsv"))
-        except OSError as error:
-            items.append((False, f"{corner}: a session did not run ({error.filename})"))
-            continue
-        missing = sorted(set(flat) ^ set(model))
-        items.append((not missing, f"{corner}: {len(flat)} ports flat, {len(model)} by the model, "
-                                   f"{len(missing)} on one side only {missing[:3]}"))
-        for index, check in ((2, "setup"), (3, "hold")):
-            for direction, arc in (("input", f"{check} arc"), ("output", "clock to output")):
-                rows = []
-                unmeasured = []
-                for port in sorted(set(flat) & set(model)):
-                    if flat[port][0] != direction:
-                        continue
-                    both = (flat[port][index], model[port][index])
-                    if max(abs(value) for value in both) > 1e6:
-                        unmeasured.append(port)
-                        continue
-                    rows.append((both[0] - both[1], port, flat[port][1], *both))
-                if unmeasured:
-                    lines.append(f"{corner} {check} {direction}: no path on one side for {len(unmeasured)} ports "
-                                 f"({', '.join(unmeasured[:4])})")
-                if not rows:
-                    continue
-                differences = [row[0] for row in rows]
-                pessimistic = sum(1 for value in differences if value > 0)
-                lines.append(f"{corner} {check} {direction}s ({arc}), {len(rows)} ports: difference "
-                             f"{min(differences):+.1f} to {max(differences):+.1f} ps, mean "
-                             f"{sum(differences) / len(rows):+.1f} ps, model pessimistic at {pessimistic}")
-                lines.append(f"  {'port':26} {'clock':8} {'flat':>9} {'model':>9} {'flat-model':>11}")
-                for difference, port, clock, flat_slack, model_slack in sorted(rows, key=lambda row: -abs(row[0]))[:args.count]:
-                    lines.append(f"  {port:26} {clock:8} {flat_slack:9.1f} {model_slack:9.1f} {difference:+11.1f}")
-                lines.append("")
+    summary = []
+    for block in args.blocks:
+        for corner in args.corners:
+            try:
+                flat = read_ports(os.path.join(args.results, f"{block}.flat.{corner}", "ports.tsv"))
+                model = read_ports(os.path.join(model_results, f"{block}.model.{corner}", "ports.tsv"))
+            except (OSError, ValueError) as error:
+                items.append((False, f"{block} {corner}: a session did not run or wrote a bad line ({error})"))
+                continue
+            missing = sorted(set(flat) ^ set(model))
+            items.append((not missing and len(flat) > 0,
+                          f"{block} {corner}: {len(flat)} pins flat, {len(model)} by the view, "
+                          f"{len(missing)} on one side only {missing[:3]}"))
+            for index, check in CHECKS:
+                for direction in ("input", "output", "through"):
+                    rows = []
+                    one_sided = []
 
-    print("Port slack at zero budget, ps: flat timing of both levels against the top's Liberty model")
+                    unmeasured = 0
+                    for pin in sorted(set(flat) & set(model)):
+                        if flat[pin][0] != direction:
+                            continue
+                        both = (flat[pin][index], model[pin][index])
+                        if both == ("none", "none"):
+                            unmeasured += 1
+                            continue
+                        if both[1] == "none":
+                            one_sided.append(pin)
+                            continue
+                        if both[0] == "none":
+                            unmeasured += 1
+                            notes.append(f"{block} {corner} {check}: {pin} has an arc in the view and no path flat")
+                            continue
+                        flat_slack, model_slack = float(both[0]), float(both[1])
+                        rows.append((flat_slack - model_slack, pin, flat_slack, model_slack))
+                    if one_sided:
+                        items.append((False, f"{block} {corner} {check} {direction}: no arc in the view for a flat path "
+                                             f"at {len(one_sided)} pins ({', '.join(one_sided[:4])})"))
+                    if not rows:
+                        continue
+                    low = min(rows)
+                    high = max(rows)
+                    optimistic = [row for row in rows if row[0] < -RESOLUTION]
+                    over = [row for row in rows if row[0] > args.margin + RESOLUTION]
+                    arc = ARCS[(direction, check)]
+                    items.append((not optimistic and not over,
+                                  f"{block} {corner} {arc}: {len(rows)} pins, {low[0]:+.2f} to {high[0]:+.2f} ps "
+                                  f"({len(optimistic)} optimistic, {len(over)} over {args.margin} ps)"))
+                    summary.append(f"  {block:11} {corner:6} {arc:22} {len(rows):5} {low[0]:+8.2f} {high[0]:+8.2f}"
+                                   f"   {unmeasured}")
+                    lines.append(f"{block} {corner} {arc}, {len(rows)} pins:")
+                    lines.append(f"  {'pin':32} {'flat':>9} {'view':>9} {'flat-view':>10}")
+                    listed = sorted(rows)[:args.count] + sorted(rows)[-args.count:]
+                    for difference, pin, flat_slack, model_slack in sorted(set(listed)):
+                        lines.append(f"  {pin:32} {flat_slack:9.2f} {model_slack:9.2f} {difference:+10.2f}")
+                    lines.append("")
+
+    print("Slack at the boundary pins, ps: flat timing against each level's Liberty view")
+    print(f"Flat less view; negative is optimistic. Margin {args.margin} ps.")
+    print()
+    print(f"  {'level':11} {'corner':6} {'arc':22} {'pins':>5} {'least':>8} {'most':>8}   no path")
+    print("\n".join(summary))
     print()
     print("\n".join(lines))
+    for text in notes:
+        print("note: " + text)
     for passed, text in items:
         print(("PASS " if passed else "FAIL ") + text)
     failed = sum(1 for passed, _ in items if not passed)

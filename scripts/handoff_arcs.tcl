@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
-# handoff_arcs.tcl : port slack of the top, flat or by its model
+# handoff_arcs.tcl : boundary slack of one level, flat or by its view
 # ---------------------------------------------------------------------------
 
 set handoff  $::env(HANDOFF)
+set block    $::env(BLOCK)
 set corner   $::env(CORNER)
 set levels   $::env(LEVELS)
 set results  $::env(RESULTS)
@@ -10,14 +11,73 @@ set platform $::env(PLATFORM_DIR)
 set vts      $::env(VTS)
 set work     $handoff/work
 set macros   {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64}
+set branches {u_branch_main u_branch_peak}
 file mkdir $results
 
-# The model was written in functional mode, so the ports are compared there
-set sdc_lines [split [read [set file [open $handoff/constraints/bayamo_dpd_func_$corner.sdc]]] \n]
+# The fault target hands in a changed view
+set views $handoff
+if {[info exists ::env(VIEWS)]} {
+  set views $::env(VIEWS)
+}
+
+# The views were written in functional mode, so they are compared there
+set sdc_file $handoff/constraints/bayamo_dpd_func_$corner.sdc
+set sdc_lines [split [read [set file [open $sdc_file]]] \n]
 close $file
 
 # ===========================================================================
-# Ports and their clocks
+# Libraries
+# ===========================================================================
+
+proc read_cell_libraries {} {
+  global vts platform work corner macros
+  set families {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz}
+  foreach vt $vts {
+    foreach family $families {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $corner]
+    }
+    read_liberty $work/lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+proc read_flat {} {
+  global handoff corner branches
+  read_cell_libraries
+  read_verilog $handoff/dpd_branch.v
+  read_verilog $handoff/bayamo_dpd.v
+  link_design bayamo_dpd
+  read_spef $handoff/spef/bayamo_dpd_$corner.spef
+  foreach branch $branches {
+    read_spef -path $branch $handoff/spef/dpd_branch_$corner.spef
+  }
+}
+
+# A loaded view whose cell is missing would leave the session timing
+# nothing at the boundary without a word
+proc check_view {cell} {
+  if {[llength [get_lib_cells -quiet */$cell]] != 1} {
+    error "handoff_arcs: no single Liberty cell $cell"
+  }
+}
+
+proc slack_text {value} {
+  if {abs($value) > 1e6} {
+    return none
+  }
+  return [format %.2f $value]
+}
+
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+if {$block eq "bayamo_dpd"} {
+
+# ===========================================================================
+# Top: ports and their clocks
 # ===========================================================================
 
 # Each budgeted port is measured against the port clock behind the clock
@@ -45,39 +105,37 @@ foreach line $sdc_lines {
   }
 }
 
+# The view's combinational arcs, input to output, as pairs of ports
+set view_file $views/bayamo_dpd_$corner.lib
+set through {}
+set source [open $view_file]
+while {[gets $source line] >= 0} {
+  if {[regexp {^    pin\("([^"]+)"\)} $line -> output]} {
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> input]} {
+  } elseif {[string match "*timing_type : combinational;*" $line] && [list $input $output] ni $through} {
+    lappend through [list $input $output]
+  }
+}
+close $source
+
 # ===========================================================================
-# Design
+# Top: design
 # ===========================================================================
 
 if {$levels eq "flat"} {
-  set families {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz}
-  foreach vt $vts {
-    foreach family $families {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $corner]
-    }
-    read_liberty $work/lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
-  }
-  read_verilog $handoff/dpd_branch.v
-  read_verilog $handoff/bayamo_dpd.v
-  link_design bayamo_dpd
-  read_spef $handoff/spef/bayamo_dpd_$corner.spef
-  foreach branch {u_branch_main u_branch_peak} {
-    read_spef -path $branch $handoff/spef/dpd_branch_$corner.spef
-  }
+  read_flat
   set kept {^(?!set_input_delay|set_output_delay)}
 } else {
-  # The model as a cell in a shell with the top's ports. Only the port
-  # clocks, drivers, loads and constants apply to it. Its clocks stay
-  # propagated: with ideal clocks the timer takes the model's clock tree
-  # path off every check, as if a tree outside were balanced to it.
+  # The view as a cell in a shell with the top's ports. Only the port
+  # clocks, drivers, loads and constants apply to it, and no derate: the
+  # view carries the block's own. Its clocks stay propagated: with ideal
+  # clocks the timer takes the view's clock tree path off every check,
+  # as if a tree outside were balanced to it.
   foreach vt $vts {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   }
-  read_liberty $handoff/bayamo_dpd_$corner.lib
+  read_liberty $view_file
+  check_view bayamo_dpd
 
   set ports {}
   set declarations {}
@@ -112,32 +170,104 @@ foreach line $sdc_lines {
 close $constraints
 read_sdc $results/constraints.sdc
 
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-
 # ===========================================================================
-# Port slack at zero budgets
+# Top: port slack at zero budgets
 # ===========================================================================
 
-# Every budgeted port gets a delay of 0 against its port clock. Paths from
-# input to output are cut, so that an input's slack is that of its setup
-# and hold arcs and an output's that of its clock-to-output arcs.
+# Every budgeted port gets a delay of 0 against its port clock, and each
+# combinational arc is read as the slack of its own path
 dict for {port entry} $budgeted {
   lassign $entry direction clock
   foreach side {-max -min} {
     set_${direction}_delay 0 -clock [get_clocks $clock] $side [get_ports $port]
   }
 }
-set_false_path -from [all_inputs] -to [all_outputs]
 
 set out [open $results/ports.tsv w]
+foreach pair $through {
+  lassign $pair input output
+  set slack {}
+  foreach side {max min} {
+    set path [find_timing_paths -from [get_ports $input] -to [get_ports $output] -path_delay $side -group_path_count 1]
+    lappend slack [slack_text [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1e30}]]
+  }
+  puts $out [join [list $input>$output through [lindex [dict get $budgeted $output] 1] {*}$slack] \t]
+}
+
+# Paths from input to output are then cut, so that an input's slack is
+# that of its setup and hold arcs and an output's that of its
+# clock-to-output arcs
+set_false_path -from [all_inputs] -to [all_outputs]
+# An input that drives nothing (htrans[0]) reads a slack of 0 flat
 dict for {port entry} $budgeted {
   lassign $entry direction clock
   set pin [get_ports $port]
-  set setup [get_property $pin slack_max]
-  set hold  [get_property $pin slack_min]
-  puts $out [join [list $port $direction $clock [format %.2f $setup] [format %.2f $hold]] \t]
+  set slack [list [slack_text [get_property $pin slack_max]] [slack_text [get_property $pin slack_min]]]
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet $port]]] == 0} {
+    set slack {none none}
+  }
+  puts $out [join [list $port $direction $clock {*}$slack] \t]
 }
 close $out
+puts "handoff_arcs: $block $levels $corner, [dict size $budgeted] ports, [llength $through] combinational arcs"
 
-puts "handoff_arcs: $levels $corner, [dict size $budgeted] ports"
+} else {
+
+# ===========================================================================
+# Branch: design
+# ===========================================================================
+
+# The branch is timed where it stands, inside the top, with the top's
+# resolved constraints, nets and clock trees. Flat, both netlists are
+# read; by its view, the top's netlist sees each branch as a cell.
+if {$levels eq "flat"} {
+  read_flat
+} else {
+  read_cell_libraries
+  read_liberty $views/dpd_branch_$corner.lib
+  check_view dpd_branch
+  read_verilog $handoff/bayamo_dpd.v
+  link_design bayamo_dpd
+  read_spef $handoff/spef/bayamo_dpd_$corner.spef
+}
+read_sdc $sdc_file
+
+# The top's own derate is lifted from the view, which must carry the
+# branch's: otherwise this would compare the top's derate, not the view
+if {$levels eq "model"} {
+  foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay [get_lib_cells */dpd_branch]
+  }
+}
+
+# ===========================================================================
+# Branch: slack at every data pin
+# ===========================================================================
+
+# The worst path through each pin, flat through the branch's port and by
+# the view through the cell's pin. The timer's slack of a pin leaves out
+# the reconvergence credit, so each is read from a path.
+proc worst {pin side} {
+  set value 1e30
+  foreach path [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+    set value [expr {min($value, [get_property $path slack])}]
+  }
+  return $value
+}
+
+set out [open $results/ports.tsv w]
+set count 0
+foreach branch $branches {
+  foreach pin [get_pins $branch/*] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    if {$name in {tx_clk orx_clk}} {
+      continue
+    }
+    puts $out [join [list $branch/$name [get_property $pin direction] - \
+                       [slack_text [worst $pin max]] [slack_text [worst $pin min]]] \t]
+    incr count
+  }
+}
+close $out
+puts "handoff_arcs: $block $levels $corner, $count pins"
+}

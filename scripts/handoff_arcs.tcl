@@ -245,8 +245,9 @@ if {$levels eq "model"} {
 # ===========================================================================
 
 # The worst path through each pin, flat through the branch's port and by
-# the view through the cell's pin. The timer's slack of a pin leaves out
-# the reconvergence credit, so each is read from a path.
+# the view through the cell's pin. The slack property of the loads read
+# 16 ps off the worst path at one branch input, so each is read from a
+# path.
 proc worst {pin side} {
   set value 1e30
   foreach path [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {

@@ -30,10 +30,10 @@ File                             Contents
 ===============================  ==================================================
 bayamo_dpd.gds                   Top layout with both branches merged
 bayamo_dpd.lef                   Abstract of the top
-bayamo_dpd_{SS,TT,FF}.lib        Timing model of the top, func mode
+bayamo_dpd_{SS,TT,FF}.lib        Timing view of the top, func mode
 bayamo_dpd.v                     Routed scan netlist of the top
 dpd_branch.v                     Routed scan netlist of the branch
-dpd_branch_{SS,TT,FF}.lib        Timing model of the branch, as sign-off uses it
+dpd_branch_{SS,TT,FF}.lib        Timing view of the branch, as sign-off uses it
 spef/bayamo_dpd_{corner}.spef    Parasitics of the top, branches as cells
 spef/dpd_branch_{corner}.spef    Parasitics of one branch
 constraints/\*.sdc               One SDC for each mode and corner, port budgets
@@ -156,73 +156,199 @@ input's path to ``u_tx_front.x1[2]``::
   FAIL func_SS setup: -4.160 ps against sign-off's 82.318 ps (bound 2.0 ps)
   handoff-check-fault: the changed port delay fails, as it must
 
-4 Liberty models against flat timing
-====================================
+4 Liberty views against flat timing
+===================================
 
-The timing models ``bayamo_dpd_{SS,FF}.lib`` are written by the layout
-tool in func mode. They leave out the exceptions that name ``-through``
-or ``-to`` points. ``scripts/handoff_arcs.tcl`` measures every budgeted
-port twice, in sta at SS and FF. The flat session reads both netlists and
-SPEFs and the resolved func SDC. The model session reads the model as a
-cell in a shell with the top's ports, with the port clocks, uncertainty,
-driving cells, loads and port constants of the same SDC. Every budgeted
-port gets a delay of 0 against the port clock behind its budget (for
-example ``tx_clk`` for a budget on ``tx_clk_occ``), and paths from inputs
-to outputs are cut. An input's slack then reflects its setup and hold
-arcs, and an output's its clock-to-output arcs. The model's clocks are
-propagated. With ideal clocks the timer takes the model's clock tree
-path off every check, as if a tree outside had been balanced to it. On
-the layout of run TF4 the model then read about 220 ps pessimistic for
-setup at SS.
+4.1 How the views are written
+-----------------------------
 
-``scripts/handoff_arcs.py`` lists the difference, flat slack less model
-slack, so that a positive value marks the model as pessimistic. The
-summary for the layout of run TF5 is given in the following table, in
-ps. The asynchronous inputs (section 3.2) have no budget and are not
-compared, and ``htrans[0]`` drives nothing.
+Each level's views ``{level}_{SS,TT,FF}.lib`` are written by the layout
+tool in func mode, one session a corner, by ``flow/common/views.tcl``
+(``make views-branch`` and ``make views-top``). The top's views are the
+ones handed to the SoC, and the branch's are read by the top's layout and
+sign-off. Every view carries the on-chip variation of the constraints
+(5% on cells and nets, 10% on the memories), so it is read without a
+derate of its own. The session does the following:
 
-=========  ======  ===================  ==================  ===============
-Ports      Corner  Check                Flat less model     Mean
-=========  ======  ===================  ==================  ===============
-169 in     SS      setup                -4.9 to +4.8        +1.2
-169 in     SS      hold                 -6.2 to +0.6        -3.4
-169 in     FF      setup                -3.1 to +1.9        +0.2
-169 in     FF      hold                 -2.0 to +1.6        -0.9
-117 out    SS      setup                -42.0 to -15.6      -25.6
-117 out    SS      hold                 -41.3 to -15.9      -24.0
-117 out    FF      setup                -21.1 to -7.8       -13.0
-117 out    FF      hold                 -20.1 to -8.0       -12.8
-=========  ======  ===================  ==================  ===============
+* It reads sign-off's extraction of the final DEF, which
+  ``flow/common/views_spef.tcl`` writes in openroad with the platform's
+  rules and via resistances (section 2).
+* It leaves out the constraints' driving cells, which the writer would
+  otherwise count into every arc.
+* At the top, it lifts the top's derate from the branch's cell, because
+  the branch's views carry the branch's own.
+* After the writer, ``scripts/view_derate.py`` scales each output's
+  clock-to-output and combinational arcs by the derated over the nominal
+  arrival of the output's worst path, as the same session times it. The
+  writer derates the check arcs itself.
+* The guards of the following table are added. They cover what flat
+  timing still found after the derates on the layout of runs F6 and TF5.
 
-The largest differences are given in the following table, in ps.
+==========  ==============  ===============  ===================
+Level       Late delay      Early delay      Setup and hold
+==========  ==============  ===============  ===================
+dpd_branch  none            1.5% less        1 ps more
+bayamo_dpd  0.3% more       0.7% less        3 ps more
+==========  ==============  ===============  ===================
 
-===================  ========  ======  =====  ======  ======  ===============
-Port                 Clock     Corner  Check  Flat    Model   Flat less model
-===================  ========  ======  =====  ======  ======  ===============
-hrdata[19]           hclk      SS      setup  1466.2  1508.2  -42.0
-scan_out[3]          tx_clk    SS      hold   572.5   613.7   -41.3
-hrdata[21]           hclk      SS      setup  1465.8  1506.7  -40.9
-scan_out[7]          orx_clk   SS      hold   576.2   613.7   -37.6
-hrdata[19]           hclk      FF      setup  1951.3  1972.4  -21.1
-scan_out[3]          tx_clk    FF      hold   290.4   310.5   -20.1
-s_axis_tx_tdata[14]  tx_clk    SS      hold   -201.7  -195.5  -6.2
-scan_in[1]           tx_clk    SS      setup  943.8   948.7   -4.9
-hwdata[6]            hclk      SS      setup  2339.2  2334.4  +4.8
-===================  ========  ======  =====  ======  ======  ===============
+The measured factors are 1.05 late and 0.95 early at every branch output
+and at the top's own outputs. Outputs that the branch drives, such as
+``scan_out[0]`` to ``scan_out[7]`` and ``m_axis_*_tdata``, take about
+1.02 and 0.978, because the branch's part of the arc carries its derate
+already. Each session leaves its factors in ``{level}_{corner}.derates``
+beside the view, and the view's first line names the script and the
+guards.
 
-At the inputs the model follows flat timing within 6.2 ps on either side.
-It is pessimistic by up to 4.8 ps on the setup of ``hwdata`` and
-``haddr`` at SS, and optimistic by up to 6.2 ps on the hold of the sample
-and observation inputs at SS. At the outputs the model is optimistic on
-both checks, by up to 42.0 ps for setup and 41.3 ps for hold at SS, and
-about half that at FF. Its clock-to-output arcs carry no on-chip
-variation. In a one-off run of the same model session on the layout of
-run TF4, with the SDC's 5% cell and net derate applied to the model, the
-outputs came within -10.0 to +23.9 ps of flat timing at SS and -4.9 to
-+11.0 ps at FF, now mostly pessimistic for setup. That run was not
-repeated on the layout of run TF5. The SoC must therefore derate the
-model's arcs as it derates its own cells. The share of the differences
-that the left-out exceptions cause was not separated out.
+4.2 Cause of the release 1.0 differences
+----------------------------------------
+
+The views of release 1.0 were optimistic at the outputs of both levels,
+by up to 42.0 ps at the top and 27.6 ps at the branch at SS. The writer
+puts the derates into the setup and hold arcs only, so each
+clock-to-output and combinational arc was written at its nominal delay.
+The views were also timed on the layout tool's own extraction, which
+gives the branch 10.5% more capacitance than sign-off's, and which put
+the branch's input arcs from 8.4 ps optimistic to 5.3 ps pessimistic.
+With sign-off's extraction alone the branch's inputs came within 0.9 ps
+of flat timing and its outputs stayed optimistic. With the derate scaling
+as well, 136 of the branch's 138 early clock-to-output arcs were still
+optimistic, by up to 3.0 ps (1.2%), the most at the state outputs that
+feed the top's capture registers. There the view sees the top's net as a
+load at its pin, and the arrival at the top's first gate came 2.3 ps later
+than flat. At the top the remaining differences were up to 1.7 ps
+optimistic on the setup arcs, 0.75 ps on the late and about 0.6% on the
+early clock-to-output arcs, and their source was not traced. The clock
+port's driving cell was already left out, and the clock tree delay arcs
+were not changed.
+
+4.3 The check
+-------------
+
+``scripts/handoff_arcs.tcl`` times every boundary pin of each level at SS,
+TT and FF, once flat with both netlists and SPEFs and once by the level's
+view, and ``scripts/handoff_arcs.py`` compares the slack of each pin for
+setup and hold. The difference is flat slack less the view's slack, so a
+negative value marks the view as optimistic. The check fails if any pin
+is optimistic by more than the 0.005 ps of the figures' rounding, if any
+pin is more than 7 ps pessimistic (``ARCS_MARGIN``), if a pin has a flat
+path and no arc in the view, or if a session did not run. It is part of
+``make handoff-check``.
+
+At the top, every budgeted port gets a delay of 0 against its port clock,
+as in release 1.0, and paths from inputs to outputs are cut after each
+combinational arc has been read as the slack of its own path. The view
+is read as a cell in a shell with the top's ports, with the port clocks,
+uncertainty, driving cells, loads and port constants of the resolved func
+SDC and no derate.
+
+The branch is timed inside the top, with the top's resolved func SDC,
+netlist, SPEF and clock trees, and the worst path through each of its 712
+data pins (both copies) is read. By the view, the top's netlist sees each
+branch as a cell, with the top's derate lifted from it. Inside the top
+was chosen over the branch alone because the top is the only reader of
+the branch's views, and its nets, slews, clock arrival and reconvergence
+credit at the branch's pins are then exactly those that the views are
+read under.
+
+4.4 Results
+-----------
+
+The worst differences of the layout of runs TF5 and F6 are given in the
+following table, in ps, flat slack less the view's, for the views of
+release 1.0 and for those of this flow. Each cell gives the least and the
+most over the pins.
+
+==========  ======  ======================  ================  ============
+Level       Corner  Arc                     Release 1.0       Now
+==========  ======  ======================  ================  ============
+bayamo_dpd  SS      setup                   -4.9 to +4.8      +0.3 to +1.8
+bayamo_dpd  SS      hold                    -6.2 to +0.6      +1.8 to +3.0
+bayamo_dpd  SS      late clock to output    -42.0 to -15.6    +0.2 to +3.4
+bayamo_dpd  SS      early clock to output   -41.3 to -15.9    +0.6 to +6.6
+bayamo_dpd  SS      combinational, late     -10.9 to -10.4    +1.1 to +1.2
+bayamo_dpd  SS      combinational, early    -12.1 to -11.0    +1.2 to +1.4
+bayamo_dpd  TT      setup                   -3.5 to +2.9      +0.9 to +2.0
+bayamo_dpd  TT      hold                    -3.4 to +1.3      +2.6 to +3.6
+bayamo_dpd  TT      late clock to output    -28.2 to -10.5    +0.5 to +2.9
+bayamo_dpd  TT      early clock to output   -27.6 to -10.6    +0.3 to +4.6
+bayamo_dpd  TT      combinational, late     -7.4 to -7.0      +0.7 to +0.7
+bayamo_dpd  TT      combinational, early    -8.0 to -7.5      +0.8 to +0.8
+bayamo_dpd  FF      setup                   -3.1 to +1.9      +1.0 to +2.2
+bayamo_dpd  FF      hold                    -2.0 to +1.6      +2.9 to +3.8
+bayamo_dpd  FF      late clock to output    -21.1 to -7.8     +0.6 to +3.0
+bayamo_dpd  FF      early clock to output   -20.1 to -8.0     +0.1 to +3.2
+bayamo_dpd  FF      combinational, late     -5.4 to -5.1      +0.5 to +0.5
+bayamo_dpd  FF      combinational, early    -5.9 to -5.5      +0.6 to +0.6
+dpd_branch  SS      setup                   -8.4 to +5.3      +0.1 to +1.2
+dpd_branch  SS      hold                    -3.7 to +6.6      +0.8 to +2.1
+dpd_branch  SS      late clock to output    -18.4 to -4.3     +0.3 to +4.7
+dpd_branch  SS      early clock to output   -27.6 to -12.5    +0.7 to +5.0
+dpd_branch  TT      setup                   -5.6 to +3.6      +0.4 to +1.2
+dpd_branch  TT      hold                    -2.5 to +4.7      +0.9 to +1.9
+dpd_branch  TT      late clock to output    -13.1 to -3.9     +0.3 to +2.9
+dpd_branch  TT      early clock to output   -19.6 to -8.6     +0.7 to +3.5
+dpd_branch  FF      setup                   -3.4 to +2.4      +0.6 to +1.1
+dpd_branch  FF      hold                    -1.6 to +3.3      +0.9 to +1.6
+dpd_branch  FF      late clock to output    -10.1 to -3.4     +0.1 to +1.8
+dpd_branch  FF      early clock to output   -14.4 to -6.3     +0.8 to +2.6
+==========  ======  ======================  ================  ============
+
+The figures come from ``make -j4 handoff-check`` with the scripts of
+commit 93f4354 on the build of release 1.0, with the layout unchanged.
+The views were rewritten by the commands of the Makefile's views rule run
+by hand at each level, because make would have rebuilt the top's layout
+once the branch's views changed, and that layout is frozen. The comparison passed all 36 of
+its checks, and the resolved-constraint and LEF checks passed 61 and 27,
+as in release 1.0. The top's ``htrans[0]`` drives nothing and is the one
+top input without a path, and the branch's ``scan_en`` and ``test_mode``,
+held by case analysis, have none in either copy.
+
+The largest pessimism is on ``scan_out[7]`` of the top at SS for hold
+(6.6 ps), where the branch's early guard and the top's both apply, and on
+the branch's ``therm_state[4]`` and ``scan_out[3]`` (4.7 and 5.0 ps). The
+least is on the top's setup arcs of the sample inputs (0.3 ps at SS) and
+on the branch's ``scan_in[0]`` (0.1 ps).
+
+4.5 The branch's views in the top's sign-off
+--------------------------------------------
+
+The top's constraints apply their 5% cell derate to every cell, the
+branch's included, and sign-off's constraint check asks for it on every
+instance unless a reason is listed. The top's
+sign-off therefore reads the branch's delay arcs with the derate counted
+twice. Read that way, at SS, the branch's outputs come 12.7 to 21.2 ps
+pessimistic against flat timing, and 7.1 to 11.2 ps at FF, while the
+inputs keep the figures of section 4.4. The views of release 1.0, read
+the same way, were between 11.0 ps optimistic and 14.3 ps pessimistic at
+the outputs and up to 8.4 ps optimistic at the inputs. A sign-off run of
+the timing group on the layout of run TF5 with the branch's new views
+(``build/so_views``) gave the same worst setup and hold slack as run TF5
+in every mode and corner, because no path through the branch's boundary
+is the worst one. The worst slack through the branch's pins in func, read
+by a one-off copy of the check's session with the top's derate left on
+the branch's cell, moved as given in the following table, in ps.
+
+=======  ======  ===========  =================  =============
+Corner   Check   Flat timing  Release 1.0 views  New views
+=======  ======  ===========  =================  =============
+SS       setup   231.0        229.9              209.8
+SS       hold    126.5        128.0              113.7
+FF       setup   423.2        422.8              412.3
+FF       hold    57.6         58.0               50.5
+=======  ======  ===========  =================  =============
+
+4.6 A bad input
+---------------
+
+``make handoff-arcs-fault`` copies the top's SS view with the late
+clock-to-output arcs of ``hrdata[19]`` 10% faster, times it as the check
+does against the check's flat session, and passes only if the comparison
+fails. With the views of section 4.4 it failed as it must,
+on the one optimistic arc::
+
+  FAIL bayamo_dpd SS late clock to output: 117 pins, -91.42 to +3.36 ps (1 optimistic, 0 over 7.0 ps)
+    hrdata[19]                         1466.21   1557.63     -91.42
+  handoff-arcs-fault: the optimistic arc fails, as it must
 
 5 LEF abstract
 ==============
@@ -294,7 +420,14 @@ The following is not covered by these checks:
 * The resolved SDC describes this layout. After a new layout both
   ``make handoff-views`` and a sign-off run of that layout are needed,
   and the comparison fails until the sign-off run matches.
-* The Liberty comparison covers func mode, which the models were written
-  in, at SS and FF. TT is not compared.
+* The Liberty comparison covers func mode, which the views are written
+  in. Shift and capture read the same views and are not compared.
+* The views leave out the exceptions that name -through or -to points.
+  Their share of the differences in section 4 was not separated out.
+* The guards of section 4.1 were set on the layout of runs F6 and TF5. A
+  new layout may need others, and the check of section 4 then fails.
+* The top's constraints apply their 5% cell derate to the branch's cell
+  as well, so the top's sign-off counts the derate twice on the branch's
+  clock-to-output arcs. The top's own views session lifts it.
 * The memories have a typical view only, timed at every corner with the
   SDC's 10% derate.

@@ -433,15 +433,15 @@ hand-off views. The timing of the memories in those views rests on the
 kit's typical-only macro views, so figures that include them are
 estimates.
 
-The Liberty models leave out the exceptions that name -through or -to
-points, and their arcs carry no derate. Against flat timing of the same
-ports in run TF5 the models lie within 6.2 ps at the inputs, but are
-optimistic at the outputs: by up to 42.0 ps for setup and 41.3 ps for
-hold at SS, and about half that at FF. The flat side is therefore the
-pessimistic one at the outputs. The SoC should apply the constraints' 5%
-cell and net derate to the models' arcs, or time the block flat from the
-hand-off netlists and SPEF, which give sign-off's slack exactly (Bayamo-DPD
-hand-off views).
+The Liberty views carry the block's on-chip variation, the constraints'
+5% on cells and nets and 10% on the memories, in every arc, so the SoC
+reads them as they are and leaves them out of its own cell derate. Against
+flat timing of the same ports on the layout of runs TF5 and F6, every
+boundary arc of the top's views is pessimistic by 0.1 to 6.6 ps at SS, TT
+and FF, and the check fails at 7 ps or at any optimistic arc. The views
+leave out the exceptions that name -through or -to points. A flat
+analysis from the hand-off netlists and SPEF gives sign-off's slack
+exactly (Bayamo-DPD hand-off views, sections 3 and 4).
 
 The M7 straps, one VDD and one VSS strap of 0.544 um in every 2.7 um,
 cover about 40% of M7 over the block, and the block's own signals and

@@ -446,7 +446,13 @@ runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb
 	  $(PNR_ENV_bayamo_dpd) WIDTH=640 PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/bayamo_dpd/picture_small.log 2>&1
 
-pictures: runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png \
+# The patched top, the patch's cells against release 1.0's layout
+runs/bayamo_dpd_patch.png: $(B)/bayamo_dpd/final.odb scripts/patch_picture.py
+	$(PYTHON_EXE) scripts/patch_picture.py --start $(BASE_TOP)/final.def --final $(B)/bayamo_dpd/final.def \
+	  $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --lef $(B)/dpd_branch/dpd_branch.lef --out $@
+
+pictures: runs/bayamo_dpd_patch.png runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png \
           runs/bayamo_dpd_small.png
 
 versions:

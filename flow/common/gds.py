@@ -102,5 +102,9 @@ print(f"gds: {len(orphans)} library cells that the design does not use were drop
 if errors:
     sys.exit(1)
 
-layout.write(out)
+# Without the time stamps the same layout streams to the same bytes, so a
+# level's sign-off run still matches its GDS after a rebuild
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: wrote {out}")

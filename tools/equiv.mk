@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# equiv.mk : eqcheck of a placed netlist against its RTL
+# equiv.mk : eqcheck of netlists and of mutants against the RTL
 # ---------------------------------------------------------------------------
 
 # Included at the end of the Makefile, whose B, VTS, PLATFORM_DIR, RTL_*
@@ -91,6 +91,8 @@ endef
 
 # ===========================================================================
 # Patch of the top
+# ====================================================================
+
 # ===========================================================================
 
 # equiv_patch_job FOLDER BRANCH_LIB
@@ -117,3 +119,81 @@ endef
 
 # The points that differ, one a line, from the report of a failed check
 EQUIV_DIFFERENCES := python3 tools/equiv_differences.py
+=======
+# Surviving mutants of the engine
+# ===========================================================================
+
+# The engine is compared alone, with every input free, which covers every
+# sequence that the top can give it. Its arithmetic and the units that only
+# answer the sequencer are boxes, whose outputs are free in both designs
+# and whose input pins are compared. sample_fetch must stay in, because the
+# search relies on its busy flag covering out_valid: boxed, it gave a
+# difference that the engine cannot make.
+MUTANTS          := 3 98
+MUTANT_DIR       := $(B)/equiv/mutants
+MUTANT_TOP       := adapt_engine
+MUTANT_BOXES     := update_unit publish_unit window_port obs_capture obs_scale env_unit
+MUTANT_RTL        = $(filter rtl/common/bayamo_pkg.sv rtl/common/sync_2ff.sv rtl/engine/%,$(RTL_bayamo_dpd))
+MUTANT_BUDGET    ?= 900
+MUTANT_THREADS   ?= 2
+
+# mutant_prepare NAME
+#
+# eqcheck takes word cells only in the golden, so the mutated engine is
+# bit-blasted by Yosys without optimisation. Its x values become 0, while
+# those of the golden stay free, so the mutant has to agree with every
+# value they may take. One srst edge sets every register that srst
+# resets, so the reset is held for one tick, and registers that it leaves
+# alone power up alike in both designs (unset_registers: coupled).
+define mutant_prepare
+	rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)/in
+	patch -s -o - rtl/engine/align_unit.sv tb/mutants/align_unit_$(1).patch > $(MUTANT_DIR)/$(1)/align_unit.sv
+	$(SYNTH) ref --top $(MUTANT_TOP) $(MUTANT_BOXES:%=--blackbox %) --findings $(MUTANT_DIR)/$(1)/golden.findings \
+	  -o $(MUTANT_DIR)/$(1)/in/golden.v $(MUTANT_RTL) > $(MUTANT_DIR)/$(1)/ref.log 2>&1
+	$(SYNTH) ref --top $(MUTANT_TOP) $(MUTANT_BOXES:%=--blackbox %) --findings $(MUTANT_DIR)/$(1)/mutant.findings \
+	  -o $(MUTANT_DIR)/$(1)/mutant_words.v \
+	  $(patsubst rtl/engine/align_unit.sv,$(MUTANT_DIR)/$(1)/align_unit.sv,$(MUTANT_RTL)) >> $(MUTANT_DIR)/$(1)/ref.log 2>&1
+	yosys -q -l $(MUTANT_DIR)/$(1)/blast.log -p 'read_verilog -sv -icells $(MUTANT_DIR)/$(1)/mutant_words.v; \
+	  hierarchy -top $(MUTANT_TOP); techmap; setundef -zero; opt_clean; \
+	  write_verilog -noexpr -noattr $(MUTANT_DIR)/$(1)/in/mutant.v'
+	printf '%s\n' \
+	  'input_paths:' \
+	  "  - ['in/golden.v', 'in/golden.v.boxes']" \
+	  "  - ['in/mutant.v', 'in/golden.v.boxes']" \
+	  "verilog_design1_top: '$(MUTANT_TOP)'" \
+	  "verilog_design2_top: '$(MUTANT_TOP)'" \
+	  'mode: reset' \
+	  'golden_x: free' \
+	  'coarse_cells: true' \
+	  'fine_cells: both' \
+	  "clock: ['clk']" \
+	  'reset: {srst: 1}' \
+	  'reset_cycles: 1' \
+	  'unset_registers: coupled' \
+	  'report_json: report.json' \
+	  'log_file: eqcheck.log' \
+	  'threads: $(MUTANT_THREADS)' \
+	  'budget_wall_s: $(MUTANT_BUDGET)' \
+	  > $(MUTANT_DIR)/$(1)/job.yaml
+endef
+
+# Each mutant is checked in turn, and a later one runs even when an
+# earlier one ends without a proof. Only exit 0 proves a mutant.
+.PHONY: mutant-proofs mutant-proofs-fault
+mutant-proofs:
+	@failed=; for mutant in $(MUTANTS); do \
+	  $(MAKE) --no-print-directory mutant-proof-$$mutant || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant-proofs: no proof for mutant$$failed"; exit 1; fi
+
+mutant-proof-%:
+	$(call mutant_prepare,$*)
+	$(call equiv_run,$(MUTANT_DIR)/$*)
+
+# The same job on a change that the ports show at once (lag leaves reset
+# at 1). It must end in exit 1; no answer (exit 2) does not count.
+mutant-proofs-fault:
+	$(call mutant_prepare,lag_reset)
+	( $(call equiv_run,$(MUTANT_DIR)/lag_reset) ); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the changed lag reset"; exit 1; fi
+	@echo "mutant-proofs-fault: the changed lag reset fails, as it must"

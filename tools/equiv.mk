@@ -147,7 +147,8 @@ MUTANT_THREADS   ?= 2
 # alone power up alike in both designs (unset_registers: coupled).
 define mutant_prepare
 	rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)/in
-	patch -s -o - rtl/engine/align_unit.sv tb/mutants/align_unit_$(1).patch > $(MUTANT_DIR)/$(1)/align_unit.sv
+	$(if $(filter unchanged,$(1)),cat rtl/engine/align_unit.sv,patch -s -o - rtl/engine/align_unit.sv tb/mutants/align_unit_$(1).patch) \
+	  > $(MUTANT_DIR)/$(1)/align_unit.sv
 	$(SYNTH) ref --top $(MUTANT_TOP) $(MUTANT_BOXES:%=--blackbox %) --findings $(MUTANT_DIR)/$(1)/golden.findings \
 	  -o $(MUTANT_DIR)/$(1)/in/golden.v $(MUTANT_RTL) > $(MUTANT_DIR)/$(1)/ref.log 2>&1
 	$(SYNTH) ref --top $(MUTANT_TOP) $(MUTANT_BOXES:%=--blackbox %) --findings $(MUTANT_DIR)/$(1)/mutant.findings \
@@ -189,6 +190,13 @@ mutant-proofs:
 mutant-proof-%:
 	$(call mutant_prepare,$*)
 	$(call equiv_run,$(MUTANT_DIR)/$*)
+
+# The same job on the unchanged align_unit must pass, which shows that the
+# checker reads both sides alike.
+.PHONY: mutant-proofs-control
+mutant-proofs-control:
+	$(call mutant_prepare,unchanged)
+	$(call equiv_run,$(MUTANT_DIR)/unchanged)
 
 # The same job on a change that the ports show at once (lag leaves reset
 # at 1). It must end in exit 1; no answer (exit 2) does not count.

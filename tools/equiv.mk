@@ -126,9 +126,9 @@ EQUIV_DIFFERENCES := python3 tools/equiv_differences.py
 # The engine is compared alone, with every input free, which covers every
 # sequence that the top can give it. Its arithmetic and the units that only
 # answer the sequencer are boxes, whose outputs are free in both designs
-# and whose input pins are compared. sample_fetch must stay in, because the
-# search relies on its busy flag covering out_valid: boxed, it gave a
-# difference that the engine cannot make.
+# and whose input pins are compared. sample_fetch stays in, because the
+# search relies on its busy flag covering out_valid. With it boxed, a job
+# reported a difference whose witness showed none.
 MUTANTS          := 3 98
 MUTANT_DIR       := $(B)/equiv/mutants
 MUTANT_TOP       := adapt_engine

@@ -2,19 +2,19 @@ name,figure,value
 bayamo_dpd,bench_adapt_cycles,3388
 bayamo_dpd,bench_latency_cycles,14
 bayamo_dpd,bench_latency_skew_cycles,0
-bayamo_dpd,cell_area_um2,4342.24
+bayamo_dpd,cell_area_um2,4367.02
 bayamo_dpd,core_area_um2,19293.2
 bayamo_dpd,die_area_um2,19450.1
-bayamo_dpd,excepted_endpoints,2046
+bayamo_dpd,excepted_endpoints,2051
 bayamo_dpd,exceptions,60
-bayamo_dpd,hold_slack_ns,0.011686
+bayamo_dpd,hold_slack_ns,0.013681
 bayamo_dpd,max_delays_ns,5.21266
 bayamo_dpd,period_ns,0.90422
-bayamo_dpd,power_mw,77.4586
-bayamo_dpd,setup_slack_ns,0.082318
-bayamo_dpd,synth_cells,22925
-bayamo_dpd,timed_endpoints,29069
-bayamo_dpd,wire_length_um,155597
+bayamo_dpd,power_mw,77.4744
+bayamo_dpd,setup_slack_ns,0.040598
+bayamo_dpd,synth_cells,22968
+bayamo_dpd,timed_endpoints,29147
+bayamo_dpd,wire_length_um,163065
 dpd_branch,bench_adapt_cycles,3388
 dpd_branch,bench_latency_cycles,14
 dpd_branch,bench_latency_skew_cycles,0

@@ -5,7 +5,9 @@ Bayamo-DPD design review
 Findings R1 to R11 came from a review of the plan before design work,
 which worked concrete cases through it, and S1 to S6 from a second reading
 of the plan against the requirements. R-a to R-c are the faults of
-release 1.0 that release 1.1 mends in the engine and the register block.
+release 1.0 that release 1.1 mends in the engine and the register block,
+and R-d and R-e the faults of its hand-off that release 1.1 mends in the
+top's scan_en tree and in the timing views.
 Each finding is fixed in the specification, and
 each has a test or run that shows the fix. The state column says whether
 that test or run has been run on the design as it stands, and with what
@@ -135,16 +137,28 @@ fails, and low where a budget is off.
      - An adapt command whose observation beats stop in the middle of the capture stays busy until a reset.
      - A fixed time-out of 1,024 orx_clk cycles without a beat ends the command with STATUS.TIMEOUT, writing no master word, no table word and no bank switch.
      - bayamo_tb +test=timeout, run release 1.1 sign-off.
-     - not yet run
+     - passed, bench run timeout in sign-off run TE1 at e25c324 (failed on the 1.0 RTL)
    * - R-b
      - medium
      - A tx_clk reset seen in the middle of an update leaves a bin of a master copy with some of its four words updated and some not.
      - No sample is launched after the reset is seen, and every launched sample writes back all four words of its bin in both copies before the command ends ABORTED.
      - bayamo_tb +test=abort_point, run release 1.1 sign-off.
-     - not yet run
+     - passed, bench run abort_point in sign-off run TE1 at e25c324 (failed on the 1.0 RTL)
    * - R-c
      - medium
      - The specification's sections on resets and on the shadow transfer, and the interface's order of requests, differ on a command that reaches the engine just after a tx_clk reset, and the bench accepts either outcome.
      - One rule in all three: a command taken while the engine sees the reset, which lasts until the second orx_clk edge after the release, ends ABORTED, and a later one runs to DONE or TIMEOUT.
      - bayamo_tb +test=reset_tx, check 'command after a reset released before the take', run release 1.1 sign-off.
-     - not yet run
+     - passed, bench run reset_tx in sign-off run TE1 at e25c324 (the 1.0 RTL already gave this outcome; the change is the specification's)
+   * - R-d
+     - high
+     - scan_en is held by case analysis in every mode, so nothing times its rise after capture. On release 1.0's layout it reached the nearest SE pins up to 1,025 ps before the last capture pulse at SS, because both controllers' synchronizers sat at the far end of a chain of 19 buffers.
+     - The synchronizers take scan_en from a buffer of their own beside the port buffer, and six buffers ahead of the SE tree delay every SE pin (patch of the top, release 1.1).
+     - Own check make scan-en-timing, at both levels and flat, at SS and FF.
+     - passed, 108 of 108 items on the layout of run TE1 at e25c324 (failed on release 1.0's layout)
+   * - R-e
+     - medium
+     - The Liberty views of both levels were optimistic against flat timing, by up to 42 ps at the top's outputs at SS, since their delay arcs carried no derate.
+     - The views carry the constraints' derate and sign-off's parasitics, with a guard for the residuals.
+     - Hand-off check make handoff-check (arcs against flat timing at SS, TT and FF, 7 ps margin).
+     - passed on the layouts of runs F7 and TE1 (release 1.1 record)

@@ -52,6 +52,11 @@ F6   dpd_branch  shift at 10 ns, gate         sign-off   +30.0   0    +9.6      
 TF5  bayamo_dpd  scan_clk leg on a BUFx16f,   sign-off   +82.3   0    +11.7     0         0           4,342
                  shift hold cut into D pins,
                  gate inputs timed apart
+F7   dpd_branch  release 1.0's layout, 1.1    sign-off   +30.0   0    +9.6      0         0           2,073
+                 RTL in the bench, frozen
+TE1  bayamo_dpd  release 1.1 patch of         sign-off   +40.6   0    +13.7     0         0           4,367
+                 release 1.0's routed top,
+                 scan_en tree mended
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -59,7 +64,11 @@ P2 to P5 in ``place_bayamo_dpd.rst``, R1 to F6 in ``route_dpd_branch.rst``
 and T1 to TF5 in ``route_bayamo_dpd.rst``. F5 and TF4 were made from
 commit 41a73d3. F6 and TF5 were made from commit 9dc7458, end on SIGNOFF
 PASS and wrote ``signoff.csv``. The release runs of 1.0 (commit 3044c62,
-the same layout) are in ``release_1_0.rst``. The routed runs' DRC counts
+the same layout) are in ``release_1_0.rst``. F7 and TE1 were made from
+commit e25c324, end on SIGNOFF PASS and wrote ``signoff.csv``; TE1 is
+the functional patch of release 1.0's top, recorded in
+``eco_bayamo_dpd.rst``, and F7 judges release 1.0's branch again with
+the release 1.1 RTL in its bench. The routed runs' DRC counts
 the router's and sign-off's markers. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed

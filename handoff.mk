@@ -169,7 +169,7 @@ handoff-check-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/ba
 # budget with the view in a shell, the branch's pins inside the top
 ARCS_CASES   := $(foreach block,bayamo_dpd dpd_branch,$(foreach levels,flat model,\
                   $(foreach corner,$(HANDOFF_CORNERS),$(block).$(levels).$(corner))))
-ARCS_MARGIN  ?= 7.0
+ARCS_MARGIN  ?= 10.0
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bayamo_dpd_$(corner).lib $(HANDOFF)/dpd_branch_$(corner).lib)
 
 arcs_run = BLOCK=$(word 1,$(subst ., ,$(1))) LEVELS=$(word 2,$(subst ., ,$(1))) CORNER=$(word 3,$(subst ., ,$(1)))

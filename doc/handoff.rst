@@ -182,14 +182,19 @@ derate of its own. The session does the following:
   arrival of the output's worst path, as the same session times it. The
   writer derates the check arcs itself.
 * The guards of the following table are added. They cover what flat
-  timing still found after the derates on the layout of runs F6 and TF5.
+  timing still found after the derates on the layouts of runs F6 and TF5,
+  and, for the top's late arcs, on the patched top of run TE1, where
+  hrdata[2] to hrdata[11] came out up to 4.0 ps short at SS with the
+  share alone. A share large enough for them put the longest arcs more
+  than 10 ps over flat timing, so those arcs take a fixed 4.5 ps.
 
-==========  ==============  ===============  ===================
-Level       Late delay      Early delay      Setup and hold
-==========  ==============  ===============  ===================
-dpd_branch  none            1.5% less        1 ps more
-bayamo_dpd  0.3% more       0.7% less        3 ps more
-==========  ==============  ===============  ===================
+==========  ==================  ===============  ===================
+Level       Late delay          Early delay      Setup and hold
+==========  ==================  ===============  ===================
+dpd_branch  none                1.5% less        1 ps more
+bayamo_dpd  0.3% and 4.5 ps     0.7% less        3 ps more
+            more
+==========  ==================  ===============  ===================
 
 The measured factors are 1.05 late and 0.95 early at every branch output
 and at the top's own outputs. Outputs that the branch drives, such as
@@ -230,7 +235,8 @@ view, and ``scripts/handoff_arcs.py`` compares the slack of each pin for
 setup and hold. The difference is flat slack less the view's slack, so a
 negative value marks the view as optimistic. The check fails if any pin
 is optimistic by more than the 0.005 ps of the figures' rounding, if any
-pin is more than 7 ps pessimistic (``ARCS_MARGIN``), if a pin has a flat
+pin is more than 10 ps pessimistic (``ARCS_MARGIN``, 7 ps until the
+top's late guard rose for run TE1), if a pin has a flat
 path and no arc in the view, or if a session did not run. It is part of
 ``make handoff-check``.
 
@@ -302,6 +308,13 @@ its checks, and the resolved-constraint and LEF checks passed 61 and 27,
 as in release 1.0. The top's ``htrans[0]`` drives nothing and is the one
 top input without a path, and the branch's ``scan_en`` and ``test_mode``,
 held by case analysis, have none in either copy.
+
+On the patched top of run TE1 (release 1.1) with the top's late guard
+of 0.3% and 4.5 ps, the same check passed 36 of 36 (run of ``make -j4
+handoff`` on that layout). The top's late arcs lie +0.5 to +7.9 ps at SS,
++3.5 to +7.5 at TT and +5.0 to +7.5 at FF, and its late combinational
+arcs +5.0 to +5.8; every other figure of the table is as above, the
+branch's among them. The margin is 10 ps.
 
 The largest pessimism is on ``scan_out[7]`` of the top at SS for hold
 (6.6 ps), where the branch's early guard and the top's both apply, and on

@@ -51,6 +51,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--factors", required=True, help="pin, edge or through, late and early factor a line")
     parser.add_argument("--late-guard", type=float, default=0.0, help="share added to every late delay")
+    parser.add_argument("--late-guard-ps", type=float, default=0.0, help="ps added to every late delay")
     parser.add_argument("--early-guard", type=float, default=0.0, help="share taken off every early delay")
     parser.add_argument("--check-guard", type=float, default=0.0, help="ps added to every setup and hold table")
     parser.add_argument("view", help="Liberty view, rewritten in place")
@@ -96,7 +97,7 @@ def main():
             faults.append(f"{key}: factors {late} and {early} out of range")
         late *= 1.0 + args.late_guard
         early *= 1.0 - args.early_guard
-        changes[sides["late"].start(2)] = (DELAY_TABLE, lambda value, late=late: value * late)
+        changes[sides["late"].start(2)] = (DELAY_TABLE, lambda value, late=late: value * late + args.late_guard_ps)
         changes[sides["early"].start(2)] = (DELAY_TABLE, lambda value, early=early: value * early)
     if faults:
         sys.exit("view_derate: " + "\n  ".join(faults))
@@ -113,7 +114,8 @@ def main():
             position = match.end(2)
     pieces.append(text[position:])
 
-    header = (f"/* derated-by: view_derate.py, factors {args.factors}, late guard {args.late_guard}, "
+    header = (f"/* derated-by: view_derate.py, factors {args.factors}, late guard {args.late_guard} "
+              f"and {args.late_guard_ps} ps, "
               f"early guard {args.early_guard}, "
               f"check guard {args.check_guard} ps */\n")
     open(args.view, "w").write(header + "".join(pieces))

@@ -95,8 +95,13 @@ close $factors
 # layout of runs F6 and TF5: the branch's early arcs up to 1.2% short,
 # because the view sees the top's net on each output as a load at its pin,
 # and the top's arcs up to 0.6% (early) and 0.2% (late) short and its
-# setup checks up to 1.7 ps. The guards are shares of the delay arcs, in
-# order late and early, and ps on the setup and hold tables.
-set guard [dict get {dpd_branch {0.0 0.015 1.0} bayamo_dpd {0.003 0.007 3.0}} $block]
+# setup checks up to 1.7 ps. On the patched top of release 1.1 the late
+# arcs of hrdata[2] to hrdata[11] came out up to 4.0 ps short at SS with
+# the 0.3% guard, and a share large enough for them put the longest arcs
+# over the margin, so the top's late arcs take 4.5 ps more instead. The
+# guards are, in order, a share and ps on the late delay arcs, a share
+# off the early ones, and ps on the setup and hold tables.
+set guard [dict get {dpd_branch {0.0 0.0 0.015 1.0} bayamo_dpd {0.003 4.5 0.007 3.0}} $block]
 exec python3 scripts/view_derate.py --factors $results/${block}_$view_corner.derates \
-  --late-guard [lindex $guard 0] --early-guard [lindex $guard 1] --check-guard [lindex $guard 2] $view
+  --late-guard [lindex $guard 0] --late-guard-ps [lindex $guard 1] --early-guard [lindex $guard 2] \
+  --check-guard [lindex $guard 3] $view

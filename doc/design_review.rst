@@ -160,5 +160,5 @@ fails, and low where a budget is off.
      - medium
      - The Liberty views of both levels were optimistic against flat timing, by up to 42 ps at the top's outputs at SS, since their delay arcs carried no derate.
      - The views carry the constraints' derate and sign-off's parasitics, with a guard for the residuals.
-     - Hand-off check make handoff-check (arcs against flat timing at SS, TT and FF, 7 ps margin).
+     - Hand-off check make handoff-check (arcs against flat timing at SS, TT and FF, 10 ps margin).
      - passed on the layouts of runs F7 and TE1 (release 1.1 record)

@@ -6,7 +6,7 @@
 Bayamo-DPD scan chains
 ===========================
 
-``bayamo_dpd`` has sixteen scan chains of 503 or 504 scan flops, 8,059
+``bayamo_dpd`` has sixteen scan chains of 503 to 514 scan flops, 8,072
 flops in all, with four negative-level lockup latches. Each of the two
 ``dpd_branch`` instances carries four chain segments of its own, 1,882
 flops with one lockup latch, which the top stitches into its chains 0 to
@@ -15,10 +15,14 @@ controllers of the three trees. This folder holds one chain file a level,
 written by the layout flow when it stitched the chains after global
 placement:
 
-* ``bayamo_dpd_chains.txt`` holds the top, from the layout of run TF5.
-* ``dpd_branch_chains.txt`` holds the branch, from the layout of run F6.
+* ``bayamo_dpd_chains.txt`` holds the top, from the layout of run TE1
+  (release 1.1). Its chains are those of run TF5 (release 1.0) with the
+  13 flops that the release 1.1 patch added, each placed after the
+  nearest flop of its clock in that flop's chain.
+* ``dpd_branch_chains.txt`` holds the branch, from the layout of run F6,
+  which run F7 keeps unchanged.
 
-Both runs were made from commit 9dc7458. Each file is the flow's own chain
+Runs F6 and TF5 were made from commit 9dc7458, F7 and TE1 from e25c324. Each file is the flow's own chain
 file of that layout with one comment line added at its head. A new layout
 will change the files, and every figure below names the run it comes from.
 
@@ -105,7 +109,7 @@ P the chain's parity. The following then hold:
 * A bit driven on scan-in reaches scan-out as b XOR P, ``cells`` shifts
   later.
 
-No chain of runs TF5 and F6 has an inversion between its cells other than
+No chain of runs TE1 and F6 has an inversion between its cells other than
 the flops' own, so P equals the flop count modulo 2. The chains of 504
 flops have parity 0 and those of 503 flops parity 1.
 
@@ -117,9 +121,9 @@ the chain's parity is 1.
 2 Chains of bayamo_dpd
 ======================
 
-The chains of the top in run TF5 are given in the following table. Their
-lengths, lockup latches and division by tree are the same as in run TF4,
-and the cells were stitched anew. The
+The chains of the top in run TE1 are given in the following table. Chains
+12, 13 and 15 took the patch's flops (1, 11 and 1); the rest are as in
+run TF5. The
 lockup column counts a branch segment's own latch.
 
 =====  ======  =======  ======  =============================================
@@ -140,14 +144,14 @@ Chain  Flops   Lockups  Parity  Content in shift order
 9      504     0        0       top orx_clk
 10     503     0        1       top orx_clk
 11     504     0        0       top orx_clk
-12     503     0        1       top orx_clk
-13     503     0        1       top orx_clk
+12     504     0        0       top orx_clk
+13     514     0        0       top orx_clk
 14     504     1        0       395 top orx_clk, ``scan_lockup_14_0``, 109
                                 top hclk
-15     503     0        1       top hclk
+15     504     0        0       top hclk
 =====  ======  =======  ======  =============================================
 
-The longest chain holds 504 flops and the shortest 503, a spread of 0.2%
+The longest chain holds 514 flops and the shortest 503, a spread of 2.2%
 against the 10% that the specification allows. Chain i runs from
 scan_in[i] to scan_out[i] for every i. No chain ends on the first stage of
 a synchronizer, nor on a register from which a listed clock-domain crossing

@@ -214,6 +214,7 @@ $(B)/bayamo_dpd/patch.odb: $(B)/bayamo_dpd/patch.stamp
 	  sort -u -o $(@D)/patch_force.txt $(@D)/patch_force.txt; \
 	done
 	cp $(BASE_TOP)/final.odb $(@D)/base.odb
+	cp $(BASE_TOP)/synth_insts.txt $(@D)/synth_insts.txt
 	$(call pnr_env,bayamo_dpd) PATCH_FILE=$(@D)/patch.txt CHAINS_IN=$(BASE_TOP)/scan_chains.txt \
 	  /usr/bin/time -f '%e s, %M kB' -o $(@D)/patch.time $(PNR_RUN) flow/common/patch.tcl > $(@D)/patch.log 2>&1
 

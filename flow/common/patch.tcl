@@ -632,6 +632,14 @@ dict for {name flag} $touched {
 }
 puts "patch: [llength $added] cells added, $swept swept, $rerouted nets to route again"
 
+# The unit counts take the patch's cells as synthesized cells, beside
+# release 1.0's list of them
+set handle [open $results/synth_insts.txt a]
+foreach inst $added {
+  puts $handle [$inst getName]
+}
+close $handle
+
 global_route -end_incremental -congestion_report_file $results/patch_congestion.rpt
 use_extraction_rules $platform/rcx_patterns.rules
 detailed_route -output_drc $results/patch_drc.rpt -droute_end_iter $flow(route_iterations)

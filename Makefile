@@ -439,7 +439,11 @@ HANDOFF := $(B)/handoff
 include handoff.mk
 
 .PHONY: handoff
-handoff: gds-top views-top chain-files handoff-views handoff-check
+# The hand-off reads the build and never makes it, so it starts only once
+# the layout and views are built: under -j4 a clean clone copied the
+# top's LEF before the views rule had written it
+handoff: gds-top views-top chain-files
+	$(MAKE) --no-print-directory -f Makefile handoff-views handoff-check
 
 # A small one of the routed top for the README
 runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb

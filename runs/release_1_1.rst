@@ -99,7 +99,8 @@ the hand-off's copy of the top's LEF ran before the views rule had
 written it, since the hand-off reads the build and never makes it. The
 call was repeated serially in the same clone and passed. Commit 02579aa,
 after the release, makes ``make handoff`` build the layout and views
-first and only then copy and check them.
+first and only then copy and check them; that order was not run again
+from a clean clone.
 
 4 CI
 ====

@@ -99,8 +99,10 @@ the hand-off's copy of the top's LEF ran before the views rule had
 written it, since the hand-off reads the build and never makes it. The
 call was repeated serially in the same clone and passed. Commit 02579aa,
 after the release, makes ``make handoff`` build the layout and views
-first and only then copy and check them; that order was not run again
-from a clean clone.
+first and only then copy and check them. In the same clone at commit
+b3e6264, with the top's views and the hand-off folder deleted first,
+``make -j4 handoff`` rebuilt the views, then passed 61, 36 and 27 items
+in 667 s.
 
 4 CI
 ====

@@ -129,11 +129,51 @@ $(B)/%/eco.odb: $(B)/%/eco.stamp
 	done
 	cp $(@D)/eco_func.odb $@
 
-$(B)/%/final.stamp: $(B)/%/eco.odb FORCE
+# Release 1.1's layout of each level is the finish stage's
+$(B)/%/finish.stamp: $(B)/%/eco.odb FORCE
 	$(call stamp,$(B)/$*/eco.stamp $(COMMON_TCL) $(call stage_tcl,$*,finish) $(call sdc_set,$*),$(VTS))
 
+$(B)/%/finish.odb: $(B)/%/finish.stamp
+	FINISH_NAME=finish $(call run_stage,$*,finish,finish)
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+
+# Release 1.2 adds spare clusters to release 1.1's layout of each level.
+# Where the router finds no access to a spare's pin under the held wires,
+# or the spliced layout shows a marker at a spare, that place is avoided
+# and the clusters are placed again.
+SPARES_TCL = flow/common/spares.tcl flow/common/hold_route.tcl flow/common/spares_final.tcl \
+             flow/$(1)/spares.tcl scripts/def_splice.py scripts/spare_avoid.py
+SPARE_ROUNDS := 1 2 3 4 5 6
+
+$(B)/%/final.stamp: $(B)/%/finish.odb FORCE
+	$(call stamp,$(B)/$*/finish.stamp $(COMMON_TCL) $(call SPARES_TCL,$*) $(call sdc_set,$*),$(VTS))
+
+$(B)/bayamo_dpd/final.stamp: $(B)/dpd_branch/dpd_branch.lef
+
 $(B)/%/final.odb: $(B)/%/final.stamp
-	$(call run_stage,$*,final,finish)
+	: > $(@D)/spares_avoid.txt
+	for round in $(SPARE_ROUNDS); do \
+	  $(call pnr_env,$*) /usr/bin/time -f '%e s, %M kB' -o $(@D)/spares_$$round.time \
+	    $(PNR_RUN) flow/common/spares.tcl > $(@D)/spares_$$round.log 2>&1 || exit 1; \
+	  if ! $(call pnr_env,$*) DEF_IN=$(@D)/spares_placed.def ROUTE_NETS=$(@D)/spares_nets.txt DEF_OUT=$(@D)/spares_routed.def \
+	       $(PNR_RUN) flow/common/hold_route.tcl > $(@D)/hold_route_$$round.log 2>&1; then \
+	    python3 scripts/spare_avoid.py --boxes $(@D)/spares_boxes.txt --log $(@D)/hold_route_$$round.log \
+	      --avoid $(@D)/spares_avoid.txt || exit 1; \
+	    continue; \
+	  fi; \
+	  python3 scripts/def_splice.py --base $(@D)/spares_placed.def --routed $(@D)/spares_routed.def \
+	    --nets $(@D)/spares_nets.txt --out $(@D)/spares_spliced.def || exit 1; \
+	  if $(call pnr_env,$*) $(PNR_RUN) flow/common/spares_final.tcl > $(@D)/final.log 2>&1; then \
+	    echo "$*: spares placed and tied in round $$round"; exit 0; \
+	  fi; \
+	  grep -q "not clean" $(@D)/final.log || exit 1; \
+	  python3 scripts/spare_avoid.py --boxes $(@D)/spares_boxes.txt --drc $(@D)/final_drc.rpt \
+	    --avoid $(@D)/spares_avoid.txt || exit 1; \
+	done; \
+	echo "$*: spares not clean after $(words $(SPARE_ROUNDS)) rounds"; exit 1
 
 # ===========================================================================
 # Release 1.0 and the functional patch of the top
@@ -158,9 +198,22 @@ $(BASE_TOP)/final.odb: $(BASE)/src/Makefile FORCE
 release-1.0: $(BASE_TOP)/final.odb
 
 # The branch of this tree must be release 1.0's, byte for byte
-release-1.0-check: $(BASE_TOP)/final.odb $(B)/dpd_branch/final.odb
+release-1.0-check: $(BASE_TOP)/final.odb $(B)/dpd_branch/finish.odb
 	cd $(BASE)/build && sha256sum --strict -c $(CURDIR)/runs/release_1_0.sha256
-	grep dpd_branch/final.def runs/release_1_0.sha256 | sed 's#dpd_branch/#$(B)/dpd_branch/#' | sha256sum --strict -c
+	grep dpd_branch/final.def runs/release_1_0.sha256 | sed 's#dpd_branch/final#$(B)/dpd_branch/finish#' | sha256sum --strict -c
+
+# Release 1.1 is this tree's layout of each level before its spares, and
+# its DEFs must hash as those of release 1.1's runs F7 and TE1
+.PHONY: release-1.1-check release-1.1-check-fault
+release-1.1-check: $(B)/bayamo_dpd/finish.odb $(B)/dpd_branch/finish.odb
+	cd $(B) && sha256sum --strict -c $(CURDIR)/runs/release_1_1.sha256
+
+release-1.1-check-fault:
+	mkdir -p $(B)/release_fault
+	sed -E '1{s/^0/1/;t;s/^./0/}' runs/release_1_1.sha256 > $(B)/release_fault/release_1_1.sha256
+	if ( cd $(B) && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_1.sha256 ); then \
+	  echo "the release check passed a wrong hash"; exit 1; fi
+	@echo "release-1.1-check-fault: the wrong hash fails, as it must"
 
 # The branch's sign-off compares its layout with release 1.0's, which it
 # takes only from another file than the final one: OpenROAD writes it
@@ -185,10 +238,29 @@ PATCH_LIBS = $(foreach vt,$(VTS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap
 PATCH_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
                    $(BASE)/build/dpd_branch/dpd_branch_SS.lib
 
-$(B)/bayamo_dpd/patch.stamp: $(B)/bayamo_dpd/synth.v $(BASE_TOP)/final.odb $(B)/dpd_branch/dpd_branch.lef FORCE
+# Release 1.1's top was laid out against the views of release 1.1's
+# branch, which are written again from the branch's finish stage
+B11 := $(B)/dpd_branch_1_1
+
+$(B11)/views.stamp: $(B)/dpd_branch/finish.odb FORCE
+	$(call stamp,$(B)/dpd_branch/finish.stamp $(COMMON_TCL) flow/common/views.tcl flow/common/views_spef.tcl \
+	  scripts/view_derate.py $(call sdc_set,dpd_branch),$(VTS))
+
+$(B11)/dpd_branch.lef: $(B11)/views.stamp
+	cp $(B)/dpd_branch/finish.odb $(@D)/final.odb
+	cp $(B)/dpd_branch/finish.def $(@D)/final.def
+	$(call pnr_env,dpd_branch) RESULTS=$(@D) openroad -no_splash -threads $(THREADS) -exit flow/common/views_spef.tcl \
+	  > $(@D)/views_spef.log 2>&1
+	for corner in SS TT FF; do \
+	  CORNERS=$$corner $(call pnr_env,dpd_branch) RESULTS=$(@D) $(PNR_RUN) flow/common/views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(B)/bayamo_dpd/patch.odb $(B)/bayamo_dpd/eco.odb $(B)/bayamo_dpd/finish.odb: PNR_ENV_bayamo_dpd := BRANCH_DIR=$(B11)
+
+$(B)/bayamo_dpd/patch.stamp: $(B)/bayamo_dpd/synth.v $(BASE_TOP)/final.odb $(B11)/dpd_branch.lef FORCE
 	$(call stamp,$(B)/bayamo_dpd/synth.stamp $(BASE_TOP)/final.def $(BASE_TOP)/synth.v $(BASE_TOP)/scan_chains.txt \
 	  scripts/eco_patch.py flow/common/patch.tcl tools/equiv.mk tools/equiv_differences.py $(COMMON_TCL) flow/bayamo_dpd/config.tcl \
-	  $(call sdc_set,bayamo_dpd) $(B)/dpd_branch/views.stamp,$(VTS))
+	  $(call sdc_set,bayamo_dpd) $(B11)/views.stamp,$(VTS))
 
 # The patch is applied to the old netlist too and proved against the new
 # one, register by register. Every endpoint that the proof finds changed
@@ -452,8 +524,8 @@ runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/bayamo_dpd/picture_small.log 2>&1
 
 # The patched top, the patch's cells against release 1.0's layout
-runs/bayamo_dpd_patch.png: $(B)/bayamo_dpd/final.odb scripts/patch_picture.py
-	$(PYTHON_EXE) scripts/patch_picture.py --start $(BASE_TOP)/final.def --final $(B)/bayamo_dpd/final.def \
+runs/bayamo_dpd_patch.png: $(B)/bayamo_dpd/finish.odb scripts/patch_picture.py
+	$(PYTHON_EXE) scripts/patch_picture.py --start $(BASE_TOP)/final.def --final $(B)/bayamo_dpd/finish.def \
 	  $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --lef $(B)/dpd_branch/dpd_branch.lef --out $@
 
@@ -664,7 +736,7 @@ occ-pulse-fault:
 # and the top, one at a time, and the project's own checks. Only SIGNOFF
 # PASS at both levels lets it pass.
 .PHONY: signoff
-signoff: gds-branch views-branch gds-top measure-branch measure-top $(BASE)/build/dpd_branch/start.def release-1.0-check
+signoff: gds-branch views-branch gds-top measure-branch measure-top release-1.0-check release-1.1-check
 	status=0; \
 	python3 scripts/feed_points.py --def $(B)/bayamo_dpd/final.def --check signoff/bayamo_dpd.toml || status=1; \
 	for level in dpd_branch bayamo_dpd; do \

@@ -5,6 +5,13 @@
 source flow/common/setup.tcl
 read_design eco
 
+# Release 1.1's layout is the last one without spares, and the spare stage
+# starts from it
+set name final
+if {[info exists ::env(FINISH_NAME)]} {
+  set name $::env(FINISH_NAME)
+}
+
 # ===========================================================================
 # Fill and supplies
 # ===========================================================================
@@ -18,8 +25,8 @@ check_placement
 # ===========================================================================
 
 set faults [check_wiring]
-drt::check_drc -output_file $results/final_drc.rpt
-set in [open $results/final_drc.rpt]
+drt::check_drc -output_file $results/${name}_drc.rpt
+set in [open $results/${name}_drc.rpt]
 set markers [regexp -all {violation type} [read $in]]
 close $in
 puts "finish: $faults wiring faults, $markers markers"
@@ -33,12 +40,12 @@ if {$faults > 0 || $markers > 0} {
 
 # The database and DEF go out before extraction, which drops the
 # router's patches
-write_db  $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
+write_db  $results/$name.odb
+write_def $results/$name.def
+write_verilog $results/$name.v
 
 use_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_stage final
-report_clock_skew > $results/final_skew.rpt
-report_units $results/final_units.rpt $results/synth_insts.txt
+report_stage $name
+report_clock_skew > $results/${name}_skew.rpt
+report_units $results/${name}_units.rpt $results/synth_insts.txt

@@ -672,7 +672,7 @@ flat-timing-fault:
 # scan_en as a signal
 # ===========================================================================
 
-# Both levels' final layouts as they stand, with scan_en free, at SS and FF:
+# Both levels' final layouts as they stand, with scan_en free, at SS, TT and FF:
 # every SE pin against the scan_clk edges and capture pulses on either side
 # of each scan_en change, and the controllers' synchronizers and muxes.
 # The layout flow is never started.

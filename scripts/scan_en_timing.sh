@@ -13,7 +13,7 @@ top=${TOP_RESULTS:-build/bayamo_dpd}
 branch=${BRANCH_RESULTS:-build/dpd_branch}
 jobs=${SCAN_EN_JOBS:-3}
 levels=${SCAN_EN_LEVELS:-dpd_branch bayamo_dpd flat}
-corners=${SCAN_EN_CORNERS:-SS FF}
+corners=${SCAN_EN_CORNERS:-SS TT FF}
 sides="shift capture"
 start=$SECONDS
 
@@ -30,8 +30,9 @@ for kind in def v; do
   cp "$branch/final.$kind" "$out/in/dpd_branch.$kind" || ready=0
   cp "$top/final.$kind" "$out/in/bayamo_dpd.$kind" || ready=0
 done
-for view in dpd_branch.lef dpd_branch_SS.lib dpd_branch_FF.lib; do
-  cp "$branch/$view" "$out/in/$view" || ready=0
+cp "$branch/dpd_branch.lef" "$out/in/dpd_branch.lef" || ready=0
+for corner in $corners; do
+  cp "$branch/dpd_branch_$corner.lib" "$out/in/dpd_branch_$corner.lib" || ready=0
 done
 
 # The clock gate's arcs lose their condition on ENA and SE, as in the flat
@@ -53,7 +54,7 @@ export PLATFORM_DIR=$platform VTS=$vts INPUTS=$out/in SPEF_DIR=$out/spef SEQ_DIR
 # Parasitics
 # ===========================================================================
 
-# The flat timing's extraction, one SPEF a level for both corners
+# The flat timing's extraction, one SPEF a level for every corner
 if [ $ready = 1 ]; then
   for level in dpd_branch bayamo_dpd; do
     STEP=extract LEVEL=$level openroad -no_splash -threads 1 -exit scripts/flat_timing.tcl \

@@ -5,6 +5,9 @@
 # One session writes one corner: with several loaded, the fast view would
 # get the slow clock-to-output and hide hold misses at the top.
 set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "views: one corner a session, not '$view_corner'"
+}
 
 # The views are written without the constraints' driving cells, which
 # the model would otherwise count into every arc once more at the top.
@@ -51,6 +54,13 @@ proc arrival {port side kind} {
   return [expr {[get_property [lindex $points end] arrival] - $begin}]
 }
 
+# Reconvergence credit is off while the arrivals are measured. The output
+# budgets count from a reference register's clock pin, so the credit
+# differs by launch flop and exists only in the derated pass: the worst
+# slack of hrdata[2] to hrdata[11] then came from another flop in each
+# pass, and their factors read 1.043 for 1.05.
+set sta_crpr_enabled 0
+
 set measured {}
 foreach pass {derated nominal} {
   if {$pass eq "nominal"} {
@@ -92,16 +102,13 @@ dict for {port kinds} $measured {
 close $factors
 
 # Guards over what flat timing still found after the derates, on the
-# layout of runs F6 and TF5: the branch's early arcs up to 1.2% short,
-# because the view sees the top's net on each output as a load at its pin,
-# and the top's arcs up to 0.6% (early) and 0.2% (late) short and its
-# setup checks up to 1.7 ps. On the patched top of release 1.1 the late
-# arcs of hrdata[2] to hrdata[11] came out up to 4.0 ps short at SS with
-# the 0.3% guard, and a share large enough for them put the longest arcs
-# over the margin, so the top's late arcs take 4.5 ps more instead. The
-# guards are, in order, a share and ps on the late delay arcs, a share
-# off the early ones, and ps on the setup and hold tables.
-set guard [dict get {dpd_branch {0.0 0.0 0.015 1.0} bayamo_dpd {0.003 4.5 0.007 3.0}} $block]
+# layouts of runs F6 and TF5 and of run TE1: the branch's early arcs up to
+# 1.2% short, because the view sees the top's net on each output as a load
+# at its pin, and the top's arcs up to 0.6% (early) and 0.2% (late) short
+# and its setup checks up to 1.7 ps. The guards are, in order, a share and
+# ps on the late delay arcs, a share off the early ones, and ps on the
+# setup and hold tables.
+set guard [dict get {dpd_branch {0.0 0.0 0.015 1.0} bayamo_dpd {0.003 0.0 0.007 3.0}} $block]
 exec python3 scripts/view_derate.py --factors $results/${block}_$view_corner.derates \
   --late-guard [lindex $guard 0] --late-guard-ps [lindex $guard 1] --early-guard [lindex $guard 2] \
   --check-guard [lindex $guard 3] $view

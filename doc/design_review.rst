@@ -162,3 +162,32 @@ fails, and low where a budget is off.
      - The views carry the constraints' derate and sign-off's parasitics, with a guard for the residuals.
      - Hand-off check make handoff-check (arcs against flat timing at SS, TT and FF, 10 ps margin).
      - passed on the layouts of runs F7 and TE1 (release 1.1 record)
+
+Release 1.2 review findings
+===========================
+
+The findings of the release 1.2 review are listed in the following table,
+with the same columns as section 1. Release 1.2 changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - scan_en at TT
+     - low
+     - The own check of scan_en as a signal ran at SS and FF only, while sign-off and the views cover TT as well.
+     - The check runs every level at SS, TT and FF. TT lies between SS and FF in every item and binds none.
+     - Own check make scan-en-timing, and make scan-en-timing-fault.
+     - passed, 162 of 162 items at 9f0a2c0 on the layout of runs F7 and TE1 (rise hold at TT +87.1 ps at the branch pins, +98.3 ps flat); the fault target fails as it must
+   * - view guard
+     - low
+     - The top's late view arcs carried a fixed 4.5 ps for hrdata[2] to hrdata[11], up to 4.0 ps optimistic at SS without it, whose cause was not traced.
+     - The views session measures its derate factors with the clock reconvergence credit off, so the derated and the nominal pass take the same path; the fixed 4.5 ps is dropped. A views session refuses more than one corner.
+     - Hand-off check make handoff (arcs against flat timing at SS, TT and FF, 10 ps margin), and make handoff-arcs-fault.
+     - passed, 36 of 36 at 533fc21 (arcs 0.1 to 6.6 ps pessimistic, none optimistic); the fault target fails as it must

@@ -164,7 +164,10 @@ input's path to ``u_tx_front.x1[2]``::
 
 Each level's views ``{level}_{SS,TT,FF}.lib`` are written by the layout
 tool in func mode, one session a corner, by ``flow/common/views.tcl``
-(``make views-branch`` and ``make views-top``). The top's views are the
+(``make views-branch`` and ``make views-top``). A session loads the
+libraries of its own corner alone and stops if it is given more than one,
+because with several corners loaded the writer takes the slow delays
+into the fast view, which would hide hold misses at the top. The top's views are the
 ones handed to the SoC, and the branch's are read by the top's layout and
 sign-off. Every view carries the on-chip variation of the constraints
 (5% on cells and nets, 10% on the memories), so it is read without a
@@ -179,22 +182,23 @@ derate of its own. The session does the following:
   the branch's views carry the branch's own.
 * After the writer, ``scripts/view_derate.py`` scales each output's
   clock-to-output and combinational arcs by the derated over the nominal
-  arrival of the output's worst path, as the same session times it. The
-  writer derates the check arcs itself.
+  arrival of the output's latest path, as the same session times it with
+  the clock reconvergence credit turned off (section 4.5). The writer
+  derates the check arcs itself.
 * The guards of the following table are added. They cover what flat
-  timing still found after the derates on the layouts of runs F6 and TF5,
-  and, for the top's late arcs, on the patched top of run TE1, where
-  hrdata[2] to hrdata[11] came out up to 4.0 ps short at SS with the
-  share alone. A share large enough for them put the longest arcs more
-  than 10 ps over flat timing, so those arcs take a fixed 4.5 ps.
+  timing still found after the derates on the layouts of runs F6 and TF5
+  and on the patched top of run TE1.
 
 ==========  ==================  ===============  ===================
 Level       Late delay          Early delay      Setup and hold
 ==========  ==================  ===============  ===================
 dpd_branch  none                1.5% less        1 ps more
-bayamo_dpd  0.3% and 4.5 ps     0.7% less        3 ps more
-            more
+bayamo_dpd  0.3% more           0.7% less        3 ps more
 ==========  ==================  ===============  ===================
+
+Release 1.1 added a fixed 4.5 ps to the top's late arcs for hrdata[2] to
+hrdata[11]. Release 1.2 removes it, because the cause of that residual
+was found in the factors (section 4.5).
 
 The measured factors are 1.05 late and 0.95 early at every branch output
 and at the top's own outputs. Outputs that the branch drives, such as
@@ -316,13 +320,92 @@ handoff`` on that layout). The top's late arcs lie +0.5 to +7.9 ps at SS,
 arcs +5.0 to +5.8; every other figure of the table is as above, the
 branch's among them. The margin is 10 ps.
 
+Release 1.2 measures the factors without the reconvergence credit and
+drops the fixed 4.5 ps (section 4.5). ``make -j4 THREADS=1 handoff`` at
+commit 533fc21 on 2026-12-23, on copies of the layouts of runs F7 and
+TE1, passed 61, 36 and 27 items in 780 s. Make rewrote both levels' views
+and ran the top's patch, repairs and finish stages again, because the
+patch stage takes the branch's views stamp. The rebuilt top has the same
+DEF, GDS and netlist as run TE1, and the branch's views came out byte for
+byte as before. The top's late arcs moved as given in the following
+table, in ps, flat slack less the view's. The middle column is the
+release 1.1 flow with the 4.5 ps set to 0, written and checked by hand
+with the same scripts and flat sessions. Every other figure, the
+branch's among them, is that of run TE1.
+
+======  ======================  ===============  ===============  ===============
+Corner  Arc                     Release 1.1      Without 4.5 ps   Release 1.2
+======  ======================  ===============  ===============  ===============
+SS      late clock to output    +0.46 to +7.86   -4.04 to +3.36   +0.22 to +3.36
+SS      combinational, late     +5.64 to +5.75   +1.14 to +1.25   +1.14 to +1.25
+TT      late clock to output    +3.47 to +7.49   -1.03 to +2.99   +0.51 to +2.99
+TT      combinational, late     +5.16 to +5.36   +0.66 to +0.86   +0.66 to +0.86
+FF      late clock to output    +5.13 to +7.51   +0.63 to +3.01   +0.63 to +3.01
+FF      combinational, late     +5.01 to +5.03   +0.51 to +0.53   +0.51 to +0.53
+======  ======================  ===============  ===============  ===============
+
+No arc is optimistic. Over both levels the arcs now lie 0.10 to 6.60 ps
+above flat timing, against 0.10 to 7.86 ps in release 1.1. hrdata[2] to
+hrdata[11] lie +2.46 to +3.24 ps at SS, where they were the least
+pessimistic arcs of the top.
+
 The largest pessimism is on ``scan_out[7]`` of the top at SS for hold
 (6.6 ps), where the branch's early guard and the top's both apply, and on
 the branch's ``therm_state[4]`` and ``scan_out[3]`` (4.7 and 5.0 ps). The
 least is on the top's setup arcs of the sample inputs (0.3 ps at SS) and
 on the branch's ``scan_in[0]`` (0.1 ps).
 
-4.5 The branch's views in the top's sign-off
+4.5 Reconvergence credit in the derate factors
+----------------------------------------------
+
+The factor of an output is the derated over the nominal arrival of its
+worst path, and the timer ranks paths by slack. The committed output
+budgets count from a reference register's clock pin, so the capture
+clock of an output path runs down the top's own tree. The timer then
+credits the part of the tree that the launch and capture clocks share.
+The credit exists only in the derated pass, because only there do the
+early and late clock paths differ, and it depends on the launch flop. In
+the release 1.1 flow the worst-slack path to hrdata[2] to hrdata[11] came
+from another flop in each pass. For hrdata[10] at SS, in the views session
+of the top, the paths from two flops of the read address decode gave the
+figures of the following table, in ps.
+
+=======  ====================  =======  ======  ======
+Pass     Launch flop           Arrival  Credit  Slack
+=======  ====================  =======  ======  ======
+derated  u_regs.dp_word[9]     896.54   20.82   686.37
+derated  u_regs.dp_word[4]     902.94   27.31   686.46
+nominal  u_regs.dp_word[4]     859.94   0       721.63
+nominal  u_regs.dp_word[9]     853.85   0       724.31
+=======  ====================  =======  ======  ======
+
+u_regs.dp_word[4] shares the leaf buffer of the reference register and
+gets the larger credit, so the derated pass ranked u_regs.dp_word[9]
+first. The factor came out 896.54 over 859.94, 1.0426, where every cell
+and net carries 1.05, and the arc was 6.4 ps short before the guards.
+The flat check times the ports against the port clock at a budget of 0,
+with no such credit, and takes u_regs.dp_word[4]. The ten ports read
+1.043 to 1.045 at SS and 1.045 to 1.046 at TT. At FF both passes took the
+same flop and the factors were 1.05.
+
+The rest of the path was compared with flat timing stage by stage. From
+the flop's clock pin to the port, the cell and wire delays, slews and the
+10 fF load agree to 0.03 ps (738.54 ps in the views session and 738.57 ps
+flat, both derated). The clock paths differ only by the driving cell of
+hclk and the slew that it carries down the tree, 27.7 ps in all at the
+flop. The view leaves the driver out and the check's shell adds it back,
+so that part is looked up in the arc's table by the clock pin's
+transition. Without the 0.3% guard the ten ports still come out up to
+0.3 ps short, as much as the top's other late arcs (section 4.1).
+
+``flow/common/views.tcl`` now turns the credit off while it measures
+the arrivals, so both passes rank paths by arrival alone. Every one of
+the ten ports then reads 1.05, and the branch's factors do not change.
+The session keeps its one corner, and the hand-off sessions each read
+one corner's libraries, so no session that writes or checks a view has
+two corners loaded.
+
+4.6 The branch's views in the top's sign-off
 --------------------------------------------
 
 The top's constraints apply their 5% cell derate to every cell, the
@@ -350,17 +433,17 @@ FF       setup   423.2        422.8              412.3
 FF       hold    57.6         58.0               50.5
 =======  ======  ===========  =================  =============
 
-4.6 A bad input
+4.7 A bad input
 ---------------
 
 ``make handoff-arcs-fault`` copies the top's SS view with the late
 clock-to-output arcs of ``hrdata[19]`` 10% faster, times it as the check
 does against the check's flat session, and passes only if the comparison
-fails. With the views of section 4.4 it failed as it must,
-on the one optimistic arc::
+fails. With the views of release 1.2 (commit 533fc21, 2026-12-23) it
+failed as it must, on the one optimistic arc::
 
-  FAIL bayamo_dpd SS late clock to output: 117 pins, -91.42 to +3.36 ps (1 optimistic, 0 over 7.0 ps)
-    hrdata[19]                         1466.21   1557.63     -91.42
+  FAIL bayamo_dpd SS late clock to output: 117 pins, -91.72 to +3.36 ps (1 optimistic, 0 over 10.0 ps)
+    hrdata[19]                         1462.86   1554.58     -91.72
   handoff-arcs-fault: the optimistic arc fails, as it must
 
 5 LEF abstract
@@ -437,8 +520,17 @@ The following is not covered by these checks:
   in. Shift and capture read the same views and are not compared.
 * The views leave out the exceptions that name -through or -to points.
   Their share of the differences in section 4 was not separated out.
-* The guards of section 4.1 were set on the layout of runs F6 and TF5. A
-  new layout may need others, and the check of section 4 then fails.
+* The guards of section 4.1 were set on the layouts of runs F6, TF5 and
+  TE1. A new layout may need others, and the check of section 4 then
+  fails. The top's residuals that they cover were not traced. Without
+  them its late arcs come out up to 0.2% short on the layout of run TE1
+  (``scan_out[15]``, ``scan_out[14]`` and ``irq`` at SS), and its early
+  arcs came out up to 0.6% and its setup checks up to 1.7 ps short on
+  that of run TF5.
+* The top's patch stage takes the branch's views stamp, which hashes the
+  views scripts. A change of those scripts alone therefore runs the top's
+  patch, repairs and finish again. In release 1.2 that rebuild gave run
+  TE1's DEF, GDS and netlist.
 * The top's constraints apply their 5% cell derate to the branch's cell
   as well, so the top's sign-off counts the derate twice on the branch's
   clock-to-output arcs. The top's own views session lifts it.

@@ -437,8 +437,9 @@ The Liberty views carry the block's on-chip variation, the constraints'
 5% on cells and nets and 10% on the memories, in every arc, so the SoC
 reads them as they are and leaves them out of its own cell derate. Against
 flat timing of the same ports on the layout of runs TE1 and F7, every
-boundary arc of the top's views is pessimistic by 0.1 to 7.9 ps at SS, TT
-and FF, and the check fails at 10 ps or at any optimistic arc. The views
+boundary arc of the top's views is pessimistic by 0.1 to 6.6 ps at SS, TT
+and FF (views of release 1.2), and the check fails at 10 ps or at any
+optimistic arc. The views
 leave out the exceptions that name -through or -to points. A flat
 analysis from the hand-off netlists and SPEF gives sign-off's slack
 exactly (Bayamo-DPD hand-off views, sections 3 and 4).

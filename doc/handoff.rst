@@ -396,7 +396,8 @@ hclk and the slew that it carries down the tree, 27.7 ps in all at the
 flop. The view leaves the driver out and the check's shell adds it back,
 so that part is looked up in the arc's table by the clock pin's
 transition. Without the 0.3% guard the ten ports still come out up to
-0.3 ps short, as much as the top's other late arcs (section 4.1).
+0.3 ps short, like other late arcs of the top that launch from hclk
+(section 7).
 
 ``flow/common/views.tcl`` now turns the credit off while it measures
 the arrivals, so both passes rank paths by arrival alone. Every one of
@@ -522,11 +523,17 @@ The following is not covered by these checks:
   Their share of the differences in section 4 was not separated out.
 * The guards of section 4.1 were set on the layouts of runs F6, TF5 and
   TE1. A new layout may need others, and the check of section 4 then
-  fails. The top's residuals that they cover were not traced. Without
-  them its late arcs come out up to 0.2% short on the layout of run TE1
-  (``scan_out[15]``, ``scan_out[14]`` and ``irq`` at SS), and its early
-  arcs came out up to 0.6% and its setup checks up to 1.7 ps short on
-  that of run TF5.
+  fails. Without the 0.3% share the top's late arcs come out up to 0.8 ps
+  short on the layout of run TE1 (``irq``, ``scan_out[15]`` and
+  ``scan_out[14]`` at SS, 0.2% of their arcs). For those ports the
+  shortfall sits at the hclk port. Flat timing gives the port's driving
+  cell 19.4 ps into the extracted net and no wire delay to the first
+  clock buffer. The view's reader gives the driver 16.1 ps into the
+  view's pin capacitance, and the view's arc carries about 2.5 ps from
+  the pin to that buffer. A Liberty pin cannot carry the net's effect on
+  the driver, so the share stays. The top's early arcs (up to 0.6% short)
+  and setup checks (up to 1.7 ps) on the layout of run TF5 were not
+  traced.
 * The top's patch stage takes the branch's views stamp, which hashes the
   views scripts. A change of those scripts alone therefore runs the top's
   patch, repairs and finish again. In release 1.2 that rebuild gave run

@@ -165,13 +165,13 @@ input's path to ``u_tx_front.x1[2]``::
 Each level's views ``{level}_{SS,TT,FF}.lib`` are written by the layout
 tool in func mode, one session a corner, by ``flow/common/views.tcl``
 (``make views-branch`` and ``make views-top``). A session loads the
-libraries of its own corner alone and stops if it is given more than one,
-because with several corners loaded the writer takes the slow delays
-into the fast view, which would hide hold misses at the top. The top's views are the
-ones handed to the SoC, and the branch's are read by the top's layout and
-sign-off. Every view carries the on-chip variation of the constraints
-(5% on cells and nets, 10% on the memories), so it is read without a
-derate of its own. The session does the following:
+libraries of its own corner alone and stops if it is given more than
+one, because with several corners loaded the writer takes the slow
+delays into the fast view, which would hide hold misses at the top. The
+top's views are the ones handed to the SoC, and the branch's are read by
+the top's layout and sign-off. Every view carries the on-chip variation
+of the constraints (5% on cells and nets, 10% on the memories), so it is
+read without a derate of its own. The session does the following:
 
 * It reads sign-off's extraction of the final DEF, which
   ``flow/common/views_spef.tcl`` writes in openroad with the platform's
@@ -346,8 +346,8 @@ FF      combinational, late     +5.01 to +5.03   +0.51 to +0.53   +0.51 to +0.53
 
 No arc is optimistic. Over both levels the arcs now lie 0.10 to 6.60 ps
 above flat timing, against 0.10 to 7.86 ps in release 1.1. hrdata[2] to
-hrdata[11] lie +2.46 to +3.24 ps at SS, where they were the least
-pessimistic arcs of the top.
+hrdata[11] now lie +2.46 to +3.24 ps at SS, and the top's least
+pessimistic late arc is ``scan_out[15]`` (+0.22 ps at SS).
 
 The largest pessimism is on ``scan_out[7]`` of the top at SS for hold
 (6.6 ps), where the branch's early guard and the top's both apply, and on

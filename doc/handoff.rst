@@ -404,7 +404,8 @@ the arrivals, so both passes rank paths by arrival alone. Every one of
 the ten ports then reads 1.05, and the branch's factors do not change.
 The session keeps its one corner, and the hand-off sessions each read
 one corner's libraries, so no session that writes or checks a view has
-two corners loaded.
+two corners loaded. A fast view with the slow delays would also fail the
+check of section 4.3 at FF, by far more than the 10 ps margin.
 
 4.6 The branch's views in the top's sign-off
 --------------------------------------------

@@ -404,8 +404,11 @@ the arrivals, so both passes rank paths by arrival alone. Every one of
 the ten ports then reads 1.05, and the branch's factors do not change.
 The session keeps its one corner, and the hand-off sessions each read
 one corner's libraries, so no session that writes or checks a view has
-two corners loaded. A fast view with the slow delays would also fail the
-check of section 4.3 at FF, by far more than the 10 ps margin.
+two corners loaded. The check of section 4.3 also fails a fast view
+with the slow delays: the top's SS view read as its FF view, by hand
+with the check's scripts and flat sessions, failed 6 of the 7 items at
+FF, with early clock-to-output arcs up to 266.9 ps optimistic and late
+ones up to 506.3 ps pessimistic.
 
 4.6 The branch's views in the top's sign-off
 --------------------------------------------

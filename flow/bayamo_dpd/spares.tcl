@@ -17,7 +17,7 @@ set flow(spare_tie_hi) TIEHIx1_ASAP7_75t_R
 set flow(spare_reach)  19.0
 
 # A cluster whose cells would lie farther apart than this is not placed
-set flow(spare_spread) 8.0
+set flow(spare_spread) 12.0
 set flow(spare_extra)  40
 
 # Kind, cell and count in each cluster

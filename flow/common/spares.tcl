@@ -329,7 +329,7 @@ proc occupy {index x0 x1} {
   dict set free $index $kept
 }
 
-set reach_x [expr {round(12.0 * $dbu)}]
+set reach_x [expr {round(14.0 * $dbu)}]
 
 # The place nearest to (x, y) in a row where a cell of this width fits,
 # as {cost x} on the row's site grid, or {} when none fits
@@ -382,7 +382,7 @@ proc place_in_row {index x master} {
 proc plan_cluster {members x y} {
   global row_count row_height row_y0 dbu free
   set saved $free
-  set reach  [expr {round(12.0 * $dbu / $row_height)}]
+  set reach  [expr {round(14.0 * $dbu / $row_height)}]
   set centre [expr {($y - $row_y0) / $row_height}]
   set places {}
   set spread 0
@@ -401,6 +401,7 @@ proc plan_cluster {members x y} {
     }
     if {$best eq ""} {
       set free $saved
+      set ::plan_failed [$master getName]
       return {}
     }
     lassign $best cost index px row
@@ -430,8 +431,13 @@ set order [lmap entry $contents {lindex $entry 1}]
 
 # The best plan around any of the points, each given as {shift x y}: the
 # site may move by up to 4 um where its rows are crowded
-proc best_plan {points} {
+set plan_failed {}
+proc best_plan {points {limit {}}} {
   global order dbu flow
+  if {$limit eq ""} {
+    set limit [expr {$flow(spare_spread) * $dbu}]
+  }
+  set ::plan_failed {}
   set step [expr {round(2.0 * $dbu)}]
   set plan {}
   foreach point $points {
@@ -454,7 +460,7 @@ proc best_plan {points} {
       }
     }
   }
-  if {$plan ne "" && [lindex $plan 0] > $flow(spare_spread) * $dbu} {
+  if {$plan ne "" && [lindex $plan 0] > $limit} {
     return {}
   }
   return $plan
@@ -464,8 +470,9 @@ proc best_plan {points} {
 set spares {}
 set tie_nets {}
 set boxes {}
+set centres {}
 proc add_cluster {plan} {
-  global db_block contents spares tie_nets boxes row_y0 row_height
+  global db_block contents spares tie_nets boxes row_y0 row_height centres
   set cluster [format c%03d [llength $boxes]]
   set lo_net [odb::dbNet_create $db_block spare_${cluster}_lo]
   lappend tie_nets [$lo_net getName]
@@ -503,6 +510,14 @@ proc add_cluster {plan} {
     }
   }
   lappend boxes $box
+  set points {}
+  foreach entry $spares {
+    if {[lindex $entry 0] eq $cluster} {
+      set cell_box [[lindex $entry 1] getBBox]
+      lappend points [list [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}] [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]]
+    }
+  }
+  lappend centres $points
   return $cluster
 }
 
@@ -510,8 +525,8 @@ foreach points $sites {
   set plan [best_plan $points]
   if {$plan eq ""} {
     lassign [lindex $points 0] shift sx sy
-    puts [format "spares: no cluster fits within %.1f um of the site at (%.1f, %.1f)" $flow(spare_spread) \
-            [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]]
+    puts [format "spares: no cluster fits within %.1f um of the site at (%.1f, %.1f), last short of room: %s" $flow(spare_spread) \
+            [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] $::plan_failed]
     continue
   }
   set cluster [add_cluster $plan]
@@ -525,13 +540,30 @@ foreach points $sites {
 # Cover
 # ===========================================================================
 
-# A cell's distance to a cluster is taken to the cluster's far corner, an
-# upper bound of its distance to every kind. Where a cell lies beyond the
-# reach, a cluster is added at it, until none does or none added there
-# would serve it (the narrow channels beside the hardened blocks).
-proc reach_of {x y box} {
-  lassign $box x0 y0 x1 y1
-  expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}
+# A cell's distance to a cluster is that of the cluster's farthest cell,
+# so that every kind lies within it. Where a cell lies beyond the reach, a
+# cluster is added at it, until none does or none added there would serve
+# it (the narrow channels beside the hardened blocks and memories).
+proc cluster_reach {x y points} {
+  set far 0
+  foreach point $points {
+    set far [expr {max($far, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+  }
+  return $far
+}
+
+proc nearest_cluster {x y} {
+  global boxes centres
+  set best 1e12
+  foreach box $boxes points $centres {
+    lassign $box x0 y0 x1 y1
+    set low [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+    if {$low >= $best} {
+      continue
+    }
+    set best [expr {min($best, [cluster_reach $x $y $points])}]
+  }
+  return $best
 }
 
 set cells {}
@@ -543,11 +575,7 @@ foreach inst [$db_block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best 1e12
-  foreach cluster_box $boxes {
-    set best [expr {min($best, [reach_of $x $y $cluster_box])}]
-  }
-  lappend cells [list $inst $x $y $best]
+  lappend cells [list $inst $x $y [nearest_cluster $x $y]]
 }
 
 set reach  [expr {round($flow(spare_reach) * $dbu)}]
@@ -566,19 +594,15 @@ while {$added < $flow(spare_extra)} {
     break
   }
   lassign $worst inst x y distance
-  set plan [best_plan [list [list 0 $x $y]]]
-  set box {}
+  set plan [best_plan [list [list 0 $x $y]] $reach]
+  set far 1e12
   if {$plan ne ""} {
-    set box [list $x $y $x $y]
-    foreach place [lindex $plan 1] {
+    set far [cluster_reach $x $y [lmap place [lindex $plan 1] {
       lassign $place master index px row
-      set py [expr {$row_y0 + $index * $row_height}]
-      lassign $box bx0 by0 bx1 by1
-      set box [list [expr {min($bx0, $px)}] [expr {min($by0, $py)}] \
-                    [expr {max($bx1, $px + [$master getWidth])}] [expr {max($by1, $py + $row_height)}]]
-    }
+      list [expr {$px + [$master getWidth] / 2}] [expr {$row_y0 + $index * $row_height + $row_height / 2}]
+    }]]
   }
-  if {$box eq "" || [reach_of $x $y $box] > $reach} {
+  if {$far > $reach} {
     foreach cell $cells {
       if {abs([lindex $cell 1] - $x) + abs([lindex $cell 2] - $y) < $reach / 4} {
         dict set served [[lindex $cell 0] getName] 0
@@ -592,7 +616,7 @@ while {$added < $flow(spare_extra)} {
           [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
   set cells [lmap cell $cells {
     lassign $cell inst x y distance
-    list $inst $x $y [expr {min($distance, [reach_of $x $y [lindex $boxes end]])}]
+    list $inst $x $y [expr {min($distance, [cluster_reach $x $y [lindex $centres end]])}]
   }]
 }
 set beyond 0
@@ -604,7 +628,7 @@ foreach cell $cells {
   }
   set farthest [expr {max($farthest, $distance)}]
 }
-puts [format "spares: %d clusters, %d added for cover; %d cells beyond %.1f um, farthest %.1f um (far-corner bound)" \
+puts [format "spares: %d clusters, %d added for cover; %d cells beyond %.1f um of a whole cluster, farthest %.1f um" \
         [llength $boxes] $added $beyond $flow(spare_reach) [expr {double($farthest) / $dbu}]]
 
 # ===========================================================================

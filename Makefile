@@ -749,3 +749,4 @@ signoff: gds-branch views-branch gds-top measure-branch measure-top release-1.0-
 	if grep -l FAIL $(B)/*/clocks.rpt $(B)/*/chains.rpt $(B)/*/vt_share.rpt; then \
 	  echo "a measurement above fails"; status=1; fi; \
 	exit $$status
+include eco/trial.mk

@@ -501,6 +501,14 @@ doc/scan/%_chains.txt: $(B)/%/final.odb
 	{ echo "# Written by the layout flow (scan_stitch.tcl, and patch.tcl at the top), copied by make chain-files"; \
 	  cat $(B)/$*/scan_chains.txt; } > $@
 
+doc/spares/%_spares.txt: $(B)/%/final.odb
+	mkdir -p $(@D)
+	{ echo "# Written by the spare stage (flow/common/spares.tcl), copied by make spare-lists"; \
+	  cat $(B)/$*/spares.txt; } > $@
+
+.PHONY: spare-lists
+spare-lists: doc/spares/bayamo_dpd_spares.txt doc/spares/dpd_branch_spares.txt
+
 .PHONY: chain-files
 chain-files: doc/scan/bayamo_dpd_chains.txt doc/scan/dpd_branch_chains.txt
 

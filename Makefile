@@ -365,8 +365,18 @@ $(B)/%/clocks.rpt: $(B)/%/final.odb scripts/clock_report.tcl scripts/clock_summa
 # The top adds each branch's own tree to its clock pins
 $(B)/bayamo_dpd/clocks.rpt: $(B)/dpd_branch/clocks.rpt
 
-$(B)/%/chains.rpt: $(B)/%/final.odb scripts/check_chains.py constraints/%/ports_test.sdc
-	-python3 scripts/check_chains.py --results $(@D) --block $* --branch-results $(B)/dpd_branch > $@
+# The layout writes each level's spare list beside its DEF. Under
+# .SECONDARY make would skip a missing list as an intermediate file.
+SPARE_LISTS := $(B)/dpd_branch/spares.txt $(B)/bayamo_dpd/spares.txt
+.NOTINTERMEDIATE: $(SPARE_LISTS)
+
+$(SPARE_LISTS): $(B)/%/spares.txt: $(B)/%/final.odb
+	@test -f $@ || { echo "$@ is missing: the layout wrote no spare list"; exit 1; }
+
+$(B)/%/chains.rpt: $(B)/%/final.odb $(B)/%/spares.txt scripts/check_chains.py scripts/spare_list.py \
+    constraints/%/ports_test.sdc
+	-python3 scripts/check_chains.py --results $(@D) --block $* --branch-results $(B)/dpd_branch \
+	  --spares $(@D)/spares.txt > $@
 	@tail -1 $@
 
 $(B)/%/vt_share.rpt: $(B)/%/final.odb scripts/vt_share.py
@@ -410,20 +420,53 @@ measure-top:      clocks-top chains-top $(B)/bayamo_dpd/vt_share.rpt
 # The chain check fails when the constraints time a scan port against
 # another clock than the flop that it meets, and when a scan flop's SE pin
 # is taken off scan_en
+CHAINS_FAULT        := $(B)/chains_fault
+CHAINS_BRANCH        = --results $(B)/dpd_branch --block dpd_branch
+CHAINS_BRANCH_SPARES = --spares $(B)/dpd_branch/spares.txt
+
 .PHONY: chains-fault
-chains-fault: $(B)/dpd_branch/final.odb
-	mkdir -p $(B)/chains_fault
-	sed 's/orx_clk {3}/orx_clk {2}/' constraints/dpd_branch/ports_test.sdc > $(B)/chains_fault/ports_test.sdc
-	if python3 scripts/check_chains.py --results $(B)/dpd_branch --block dpd_branch \
-	     --sdc $(B)/chains_fault/ports_test.sdc > $(B)/chains_fault/chains.rpt; then \
+chains-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
+	mkdir -p $(CHAINS_FAULT)
+	sed 's/orx_clk {3}/orx_clk {2}/' constraints/dpd_branch/ports_test.sdc > $(CHAINS_FAULT)/ports_test.sdc
+	if python3 scripts/check_chains.py $(CHAINS_BRANCH) $(CHAINS_BRANCH_SPARES) \
+	     --sdc $(CHAINS_FAULT)/ports_test.sdc > $(CHAINS_FAULT)/chains.rpt; then \
 	  echo "check_chains passed a wrong chain-end table"; exit 1; fi
-	grep -m 2 '^FAIL' $(B)/chains_fault/chains.rpt
-	perl -0pe 's/ \( \S+ SE \)//' $(B)/dpd_branch/final.def > $(B)/chains_fault/final.def
-	if python3 scripts/check_chains.py --results $(B)/dpd_branch --block dpd_branch \
-	     --def $(B)/chains_fault/final.def > $(B)/chains_fault/enable.rpt; then \
+	grep -m 2 '^FAIL' $(CHAINS_FAULT)/chains.rpt
+	perl -0pe 's/ \( (?!spare_)\S+ SE \)//' $(B)/dpd_branch/final.def > $(CHAINS_FAULT)/final.def
+	if python3 scripts/check_chains.py $(CHAINS_BRANCH) $(CHAINS_BRANCH_SPARES) \
+	     --def $(CHAINS_FAULT)/final.def > $(CHAINS_FAULT)/enable.rpt; then \
 	  echo "check_chains passed a scan flop off scan_en"; exit 1; fi
-	grep -m 2 '^FAIL' $(B)/chains_fault/enable.rpt
+	grep -m 2 '^FAIL' $(CHAINS_FAULT)/enable.rpt
 	@echo "chains-fault: the wrong table and the flop off scan_en fail, as they must"
+
+# The last flop of a chain taken out of it, and a spare flop clocked and
+# put on a chain but left off scan_en and off the list. chain_fault.py
+# writes a chain file and spare list to match each layout, so only the
+# rule under test may fail.
+.PHONY: chains-spare-fault chains-used-spare-fault
+chains-spare-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt scripts/chain_fault.py
+	mkdir -p $(CHAINS_FAULT)/drop
+	python3 scripts/chain_fault.py drop-flop --def $(B)/dpd_branch/final.def --chains $(B)/dpd_branch/scan_chains.txt \
+	  $(CHAINS_BRANCH_SPARES) --out $(CHAINS_FAULT)/drop
+	if python3 scripts/check_chains.py $(CHAINS_BRANCH) --spares $(CHAINS_FAULT)/drop/spares.txt \
+	     --def $(CHAINS_FAULT)/drop/final.def --chains $(CHAINS_FAULT)/drop/scan_chains.txt \
+	     > $(CHAINS_FAULT)/drop/chains.rpt; then echo "check_chains passed a scan flop on no chain"; exit 1; fi
+	grep '^FAIL' $(CHAINS_FAULT)/drop/chains.rpt
+	grep -q '^FAIL scan flop .* is on no chain' $(CHAINS_FAULT)/drop/chains.rpt \
+	  || { echo "check_chains failed, but not on the flop on no chain"; exit 1; }
+	@echo "chains-spare-fault: the flop on no chain fails, as it must"
+
+chains-used-spare-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt scripts/chain_fault.py
+	mkdir -p $(CHAINS_FAULT)/used
+	python3 scripts/chain_fault.py use-spare --def $(B)/dpd_branch/final.def --chains $(B)/dpd_branch/scan_chains.txt \
+	  $(CHAINS_BRANCH_SPARES) --out $(CHAINS_FAULT)/used
+	if python3 scripts/check_chains.py $(CHAINS_BRANCH) --spares $(CHAINS_FAULT)/used/spares.txt \
+	     --def $(CHAINS_FAULT)/used/final.def --chains $(CHAINS_FAULT)/used/scan_chains.txt \
+	     > $(CHAINS_FAULT)/used/chains.rpt; then echo "check_chains passed a used spare off scan_en"; exit 1; fi
+	grep '^FAIL' $(CHAINS_FAULT)/used/chains.rpt
+	grep -q '^FAIL scan_en does not reach spare_' $(CHAINS_FAULT)/used/chains.rpt \
+	  || { echo "check_chains failed, but not on the used spare off scan_en"; exit 1; }
+	@echo "chains-used-spare-fault: the used spare off scan_en fails, as it must"
 
 check-%: $(B)/%/place.odb
 	python3 scripts/check_floorplan.py --block $* --results $(B)/$* --branch-results $(B)/dpd_branch
@@ -522,7 +565,7 @@ include handoff.mk
 # The hand-off reads the build and never makes it, so it starts only once
 # the layout and views are built: under -j4 a clean clone copied the
 # top's LEF before the views rule had written it
-handoff: gds-top views-top chain-files
+handoff: gds-top views-top chain-files spare-lists
 	$(MAKE) --no-print-directory -f Makefile handoff-views handoff-check
 
 # A small one of the routed top for the README
@@ -593,21 +636,21 @@ FLUSH       = PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_flush.sh
 FLUSH_FAULT = $(B)/flush/dpd_branch_fault
 
 .PHONY: flush-branch flush-top flush-branch-fault
-flush-branch: $(B)/dpd_branch/final.odb
-	$(FLUSH) dpd_branch $(B)/dpd_branch/final.v $(B)/dpd_branch/scan_chains.txt
+flush-branch: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
+	$(FLUSH) dpd_branch $(B)/dpd_branch/final.v $(B)/dpd_branch/scan_chains.txt $(B)/dpd_branch/spares.txt
 
-flush-top: $(B)/bayamo_dpd/final.odb $(B)/dpd_branch/final.odb
-	BRANCH_NETLIST=$(B)/dpd_branch/final.v \
-	  $(FLUSH) bayamo_dpd $(B)/bayamo_dpd/final.v $(B)/bayamo_dpd/scan_chains.txt
+flush-top: $(B)/bayamo_dpd/final.odb $(B)/dpd_branch/final.odb $(SPARE_LISTS)
+	BRANCH_NETLIST=$(B)/dpd_branch/final.v BRANCH_SPARES=$(B)/dpd_branch/spares.txt \
+	  $(FLUSH) bayamo_dpd $(B)/bayamo_dpd/final.v $(B)/bayamo_dpd/scan_chains.txt $(B)/bayamo_dpd/spares.txt
 
 # A chain file with one cell of chain 1 left out and its header made to
 # match. The target passes only if the flush fails.
-flush-branch-fault: $(B)/dpd_branch/final.odb
+flush-branch-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
 	mkdir -p $(FLUSH_FAULT)
 	awk '/^chain 1 /{ c = 1; sub(/cells [0-9]+/, "cells " $$6 - 1) } /^chain 2 /{ c = 0 } !(c && $$1 == 100)' \
 	  $(B)/dpd_branch/scan_chains.txt > $(FLUSH_FAULT)/scan_chains.txt
 	if FLUSH_DIR=$(FLUSH_FAULT)/run $(FLUSH) dpd_branch $(B)/dpd_branch/final.v $(FLUSH_FAULT)/scan_chains.txt \
-	    > $(FLUSH_FAULT)/flush.log; then echo "the flush passed a broken chain file"; exit 1; fi
+	    $(B)/dpd_branch/spares.txt > $(FLUSH_FAULT)/flush.log; then echo "the flush passed a broken chain file"; exit 1; fi
 	grep '^FAIL' $(FLUSH_FAULT)/flush.log
 	@echo "flush-branch-fault: the broken chain file fails, as it must"
 

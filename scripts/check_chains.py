@@ -10,6 +10,8 @@ import os
 import re
 import sys
 
+import spare_list
+
 CHAINS = {"bayamo_dpd": 16, "dpd_branch": 4}
 BALANCE = 0.10
 FIRST_STAGE = ["*.stage1*"]
@@ -123,7 +125,44 @@ def trace(masters, pins, net_of, blocks, port_in):
     raise ValueError(f"{port_in}: no end")
 
 
-def scan_enable(masters, pins, net_of, blocks):
+def spare_ties(masters, pins, net_of, spares):
+    """Failures where a listed spare is not in the layout exactly as listed."""
+    failures = []
+    connected = {}
+    for (inst, pin), net in net_of.items():
+        connected.setdefault(inst, {})[pin] = net
+    for name, spare in sorted(spares.items()):
+        if masters.get(name) != spare["master"]:
+            failures.append(f"spare {name}: {masters.get(name, 'not in the layout')}, "
+                            f"listed as {spare['master']}")
+            continue
+        found = connected.get(name, {})
+        if spare["kind"] in spare_list.TIES:
+            output = spare_list.TIES[spare["kind"]]
+            if set(found) - {output}:
+                failures.append(f"spare {name}: pins {sorted(set(found) - {output})} connected")
+            continue
+        if found != spare["tied"]:
+            extra = sorted(f"{pin}={net}" for pin, net in found.items() if spare["tied"].get(pin) != net)
+            missing = sorted(f"{pin}={net}" for pin, net in spare["tied"].items() if found.get(pin) != net)
+            failures.append(f"spare {name}: in the layout {extra or 'nothing more'}, "
+                            f"listed {missing or 'nothing more'}")
+            continue
+        if spare["kind"] == "DFF" and sorted(found) != sorted(spare_list.FLOP_PINS):
+            failures.append(f"spare {name}: a flop with {','.join(sorted(found))} tied, not CLK, D, SE and SI")
+        for pin, net in sorted(found.items()):
+            ties = [(inst, tie_pin) for inst, tie_pin in pins.get(net, [])
+                    if spares.get(inst, {}).get("kind") in spare_list.TIES
+                    and tie_pin == spare_list.TIES[spares[inst]["kind"]]]
+            ports = [tie_pin for inst, tie_pin in pins.get(net, []) if inst == "PIN"]
+            if len(ties) != 1 or ports:
+                failures.append(f"spare {name}: {pin} on {net}, which no single listed tie cell drives")
+            elif spare["kind"] == "DFF" and spares[ties[0][0]]["kind"] != "TIELO":
+                failures.append(f"spare {name}: {pin} tied high")
+    return failures
+
+
+def scan_enable(masters, pins, net_of, blocks, spares):
     """Failures where a scan flop's SE or a block's scan_en is not the scan_en port, buffered."""
     reached = {}
     queue = [(net_of[("PIN", "scan_en")], 0)]
@@ -142,7 +181,8 @@ def scan_enable(masters, pins, net_of, blocks):
             elif (master.startswith("SDFH") and pin == "SE") or (master in blocks and pin == "scan_en"):
                 reached[inst] = parity
     failures = []
-    loads = [inst for inst, master in masters.items() if master.startswith("SDFH") or master in blocks]
+    loads = [inst for inst, master in masters.items()
+             if (master.startswith("SDFH") and inst not in spares) or master in blocks]
     for inst in loads:
         if inst not in reached:
             failures.append(f"scan_en does not reach {inst} through buffers")
@@ -158,11 +198,19 @@ def main():
     parser.add_argument("--branch-results", default="build/dpd_branch")
     parser.add_argument("--sdc", help="the constraints' chain-end table (default: the level's ports_test.sdc)")
     parser.add_argument("--def", dest="def_file", help="the layout (default: final.def of the level)")
+    parser.add_argument("--chains", help="the chain file (default: scan_chains.txt of the level)")
+    parser.add_argument("--spares", required=True, help="the level's spare list, whose cells stay off the chains")
     args = parser.parse_args()
+    try:
+        spares = spare_list.read(args.spares)
+    except (OSError, ValueError) as error:
+        print(f"FAIL no spare list: {error}")
+        print("0 passed, 1 failed")
+        sys.exit(1)
     sdc_table = read_sdc_table(args.sdc or os.path.join("constraints", args.block, "ports_test.sdc"))
 
     masters, pins, net_of = read_def(args.def_file or os.path.join(args.results, "final.def"))
-    chains = read_chains(os.path.join(args.results, "scan_chains.txt"))
+    chains = read_chains(args.chains or os.path.join(args.results, "scan_chains.txt"))
     blocks = {}
     if args.block == "bayamo_dpd":
         blocks["dpd_branch"] = read_chains(os.path.join(args.branch_results, "scan_chains.txt"))
@@ -172,6 +220,7 @@ def main():
         failures.append(f"{len(chains)} chains, not {CHAINS[args.block]}")
 
     lengths = []
+    traced = set()
     print(f"{'chain':>5} {'flops':>6} {'lockups':>7} {'parity':>6}  clocks")
     for index, chain in enumerate(chains):
         try:
@@ -180,6 +229,7 @@ def main():
             failures.append(f"chain {index}: trace broken: {error}")
             continue
         names = [name for name, _, _ in cells]
+        traced.update(names)
         recorded = [cell[0] for cell in chain["list"]]
         flops = sum(1 for _, kind, _ in cells if kind == "flop")
         lockups = len(cells) - flops
@@ -221,11 +271,28 @@ def main():
     # constraints rely on when they cut hold into the flops' D pins from the
     # other trees: each SE pin, and each block's scan_en, hangs on the port
     # through buffers alone
-    loads, enable_failures = scan_enable(masters, pins, net_of, blocks)
+    loads, enable_failures = scan_enable(masters, pins, net_of, blocks, spares)
     print(f"scan_en reaches {loads - len(enable_failures)} of {loads} scan flops and blocks, not inverted")
     failures += enable_failures[:20]
     if len(enable_failures) > 20:
         failures.append(f"and {len(enable_failures) - 20} more loads off scan_en")
+
+    # Every scan flop but the listed spares is on a chain, and every spare
+    # is tied as listed, so it is clocked by nothing and on no chain
+    flops = [inst for inst, master in masters.items() if master.startswith("SDFH")]
+    listed = [inst for inst in flops if inst in spares]
+    loose = sorted(inst for inst in flops if inst not in spares and inst not in traced)
+    print(f"scan flops {len(flops)}: {len(listed)} listed spares, {len(flops) - len(listed) - len(loose)} "
+          f"on the chains, {len(loose)} on no chain")
+    failures += [f"scan flop {inst} is on no chain and not a listed spare" for inst in loose[:20]]
+    if len(loose) > 20:
+        failures.append(f"and {len(loose) - 20} more scan flops on no chain")
+    tie_failures = spare_ties(masters, pins, net_of, spares)
+    wrong = {failure.split(":")[0] for failure in tie_failures}
+    print(f"spares listed {len(spares)}, {len(spares) - len(wrong)} as listed in the layout")
+    failures += tie_failures[:20]
+    if len(tie_failures) > 20:
+        failures.append(f"and {len(tie_failures) - 20} more spares not as listed")
 
     if lengths:
         spread = (max(lengths) - min(lengths)) / min(lengths)

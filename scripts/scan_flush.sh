@@ -6,15 +6,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
-if [ $# -ne 3 ]; then
-  echo "usage: bash scripts/scan_flush.sh LEVEL NETLIST CHAINS" >&2
+if [ $# -ne 4 ]; then
+  echo "usage: bash scripts/scan_flush.sh LEVEL NETLIST CHAINS SPARES" >&2
   exit 2
 fi
 level=$1
 netlist=$2
 chains=$3
+spares=$4
 out=${FLUSH_DIR:-build/flush/$level}
-for file in "$netlist" "$chains"; do
+for file in "$netlist" "$chains" "$spares"; do
   if [ ! -f "$file" ]; then
     echo "scan_flush: no $file" >&2
     exit 2
@@ -29,18 +30,20 @@ rm -rf "$out/in"
 mkdir -p "$out/in"
 cp "$netlist" "$out/in/$level.v"
 cp "$chains" "$out/in/scan_chains.txt"
+cp "$spares" "$out/in/spares.txt"
 
-# A top's hardened branch comes from BRANCH_NETLIST
+# A top's hardened branch comes from BRANCH_NETLIST, with its spares
 blocks=()
 if grep -q '^ *dpd_branch ' "$netlist"; then
   cp "${BRANCH_NETLIST:-build/dpd_branch/final.v}" "$out/in/dpd_branch.v" || exit 2
-  blocks+=(--block "$out/in/dpd_branch.v")
+  cp "${BRANCH_SPARES:-build/dpd_branch/spares.txt}" "$out/in/dpd_branch_spares.txt" || exit 2
+  blocks+=(--block "$out/in/dpd_branch.v" --block-spares "$out/in/dpd_branch_spares.txt")
 fi
 
 # Cell models and the level's part of the testbench
 python3 tb/scan/cell_models.py --kit "$kit" --out "$out/cells.v" > "$out/bench.log" || exit 1
 python3 tb/scan/flush_bench.py --netlist "$out/in/$level.v" "${blocks[@]}" \
-  --chains "$out/in/scan_chains.txt" --out "$out/flush_level.svh" >> "$out/bench.log" || {
+  --chains "$out/in/scan_chains.txt" --spares "$out/in/spares.txt" --out "$out/flush_level.svh" >> "$out/bench.log" || {
   cat "$out/bench.log"
   exit 1
 }

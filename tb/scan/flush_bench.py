@@ -75,11 +75,17 @@ def file_faults(chain):
     return faults
 
 
-def coverage(chains, instances, blocks):
-    """Scan flops of the netlists that are on no chain, and chain cells twice listed."""
-    flops = {name for master, name in instances if master.startswith("SDFH")}
+def read_spares(path):
+    """Names of the cells on a spare list."""
+    return {line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")}
+
+
+def coverage(chains, instances, blocks, spares, block_spares):
+    """Scan flops of the netlists, spares aside, that are on no chain, and chain cells twice listed."""
+    flops = {name for master, name in instances if master.startswith("SDFH") and name not in spares}
     for block_module, block_instances in blocks.items():
-        block_flops = [name for master, name in block_instances if master.startswith("SDFH")]
+        block_flops = [name for master, name in block_instances
+                       if master.startswith("SDFH") and name not in block_spares]
         for master, name in instances:
             if master == block_module:
                 flops.update(f"{name}/{flop}" for flop in block_flops)
@@ -197,8 +203,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block")
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--spares", required=True, help="the level's spare list, cells on no chain")
+    parser.add_argument("--block-spares", help="the blocks' spare list")
     parser.add_argument("--out", required=True, help="the level part, included by the testbench")
     args = parser.parse_args()
+    spares = read_spares(args.spares)
+    block_spares = read_spares(args.block_spares) if args.block else set()
 
     module, ports, instances = read_netlist(args.netlist)
     chains = read_chains(args.chains)
@@ -214,7 +224,7 @@ def main():
     for chain in chains:
         for fault in file_faults(chain):
             print(f"FILE chain {chain['index']}: {fault}")
-    flops, missing, unknown, twice = coverage(chains, instances, blocks)
+    flops, missing, unknown, twice = coverage(chains, instances, blocks, spares, block_spares)
     print(f"COVER {flops} scan flops in the netlist, {len(missing)} on no chain, "
           f"{len(unknown)} listed cells not in the netlist, {twice} listed twice")
     for name in (missing + unknown)[:5]:

@@ -581,7 +581,7 @@ runs/bayamo_dpd_patch.png: $(B)/bayamo_dpd/finish.odb scripts/patch_picture.py
 	  --lef $(B)/dpd_branch/dpd_branch.lef --out $@
 
 pictures: runs/bayamo_dpd_patch.png runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png \
-          runs/bayamo_dpd_small.png
+          runs/bayamo_dpd_small.png runs/dpd_branch_spares.png runs/bayamo_dpd_spares.png
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -626,6 +626,56 @@ equiv-branch-fault: equiv-branch
 	( $(call equiv_run,$(B)/equiv/dpd_branch_fault) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the changed gate"; exit 1; fi
 	@echo "equiv-branch-fault: the changed gate fails, as it must"
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+
+# Every standard cell of a level within SPARE_BAR of a spare of each kind.
+# At the top the channel between the branches and the strip east of them
+# (release 1.0's floorplan) are too narrow for a cluster, so their cells
+# are listed with their distance to the nearest full cluster instead.
+SPARE_BAR  ?= 20.0
+SPARE_LEFS  = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+              $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+              $(B)/dpd_branch/dpd_branch.lef
+
+SPARE_ALLOW_bayamo_dpd := --allow "88.452,49.176,187.11,54.816:channel between the branches" \
+                          --allow "185.22,0,187.11,103.95:strip east of the branches" \
+                          --chains doc/scan/bayamo_dpd_chains.txt
+
+spare_distance = python3 scripts/spare_distance.py --def $(B)/$(1)/final.def --spares $(2) \
+                 $(addprefix --lef ,$(SPARE_LEFS)) --bar $(SPARE_BAR) $(SPARE_ALLOW_$(1))
+spare_verdict  = grep -E '^(spare_distance|largest|PASS|FAIL|[0-9]+ passed)' $(1)
+
+.PHONY: spare-distance-branch spare-distance-top spare-distance-fault
+spare-distance-branch: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
+	$(call spare_distance,dpd_branch,$(B)/dpd_branch/spares.txt) > $(B)/dpd_branch/spare_distance.rpt; \
+	  status=$$?; $(call spare_verdict,$(B)/dpd_branch/spare_distance.rpt); exit $$status
+
+spare-distance-top: $(B)/bayamo_dpd/final.odb $(B)/bayamo_dpd/spares.txt
+	$(call spare_distance,bayamo_dpd,$(B)/bayamo_dpd/spares.txt) > $(B)/bayamo_dpd/spare_distance.rpt; \
+	  status=$$?; $(call spare_verdict,$(B)/bayamo_dpd/spare_distance.rpt); exit $$status
+
+# The branch's spare list without its NAND2 cells, which leaves every cell
+# without a NAND2 in reach. The target passes only if the check fails.
+SPARE_FAULT := $(B)/spare_fault
+
+spare-distance-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
+	mkdir -p $(SPARE_FAULT)
+	awk '$$2 != "NAND2"' $(B)/dpd_branch/spares.txt > $(SPARE_FAULT)/spares.txt
+	! cmp -s $(B)/dpd_branch/spares.txt $(SPARE_FAULT)/spares.txt
+	if $(call spare_distance,dpd_branch,$(SPARE_FAULT)/spares.txt) > $(SPARE_FAULT)/spare_distance.rpt; then \
+	  echo "spare_distance passed a list without NAND2"; exit 1; fi
+	$(call spare_verdict,$(SPARE_FAULT)/spare_distance.rpt)
+	grep -q '^FAIL cells beyond' $(SPARE_FAULT)/spare_distance.rpt \
+	  || { echo "spare_distance failed, but not on the distance"; exit 1; }
+	@echo "spare-distance-fault: the list without NAND2 fails, as it must"
+
+# Each level's layout with its spare clusters framed
+runs/%_spares.png: $(B)/%/final.odb $(B)/%/spares.txt scripts/spare_picture.py scripts/spare_distance.py
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(B)/$*/final.def --spares $(B)/$*/spares.txt \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --out $@
 
 # ===========================================================================
 # Scan flush of the final netlists

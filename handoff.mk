@@ -70,6 +70,11 @@ $(HANDOFF_WORK)/in/dpd_branch.lef: FORCE
 $(HANDOFF_WORK)/in/%_chains.txt: FORCE
 	$(call refresh,$(if $(filter dpd_branch,$*),$(HANDOFF_BRANCH),$(HANDOFF_TOP))/scan_chains.txt)
 
+# The top's spare list of the same layout as the netlist timed. The build's
+# list is read, not doc/spares, which make handoff rewrites from it first.
+$(HANDOFF_WORK)/in/bayamo_dpd_spares.txt: FORCE
+	$(call refresh,$(HANDOFF_TOP)/spares.txt)
+
 $(HANDOFF)/%_chains.txt: $(HANDOFF_WORK)/in/%_chains.txt
 	{ echo "# Written by flow/common/scan_stitch.tcl in the place stage"; cat $<; } > $@
 
@@ -136,10 +141,13 @@ $(HANDOFF_WORK)/timing/%/reader.tsv: $(HANDOFF)/constraints/bayamo_dpd_%.sdc $(H
 	  $(TIMED) $(@D)/reader.time $(STA_RUN) scripts/handoff_timing.tcl > $(@D)/reader.log 2>&1 \
 	  || { tail -5 $(@D)/reader.log; exit 1; }
 
-$(HANDOFF)/check/sdc.rpt: $(call every_case,$(HANDOFF_WORK)/timing/,/reader.tsv) scripts/handoff_compare.py
+HANDOFF_SPARES := $(HANDOFF_WORK)/in/bayamo_dpd_spares.txt
+
+$(HANDOFF)/check/sdc.rpt: $(call every_case,$(HANDOFF_WORK)/timing/,/reader.tsv) $(HANDOFF_SPARES) \
+    scripts/handoff_compare.py scripts/spare_list.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/bayamo_dpd \
-	  --bound $(HANDOFF_BOUND) > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+	  --bound $(HANDOFF_BOUND) --spares $(HANDOFF_SPARES) > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
 
 # One port delay of func at SS made 100 ps later, on the sample input
 # that leads the setup at TT. The target passes only if the comparison
@@ -147,7 +155,7 @@ $(HANDOFF)/check/sdc.rpt: $(call every_case,$(HANDOFF_WORK)/timing/,/reader.tsv)
 HANDOFF_FAULT := $(HANDOFF)/fault
 
 .PHONY: handoff-check-fault
-handoff-check-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/bayamo_dpd.v
+handoff-check-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/bayamo_dpd.v $(HANDOFF_SPARES)
 	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/func_SS
 	awk '/^set_input_delay .* -max .*\{s_axis_tx_tvalid\}/ { $$2 = sprintf("%.3f", $$2 + 100); changed++ } 1; \
 	     END { if (changed != 1) exit 1 }' $< > $(HANDOFF_FAULT)/bayamo_dpd_func_SS.sdc
@@ -155,10 +163,36 @@ handoff-check-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/ba
 	MODE=func CORNER=SS SDC=$(HANDOFF_FAULT)/bayamo_dpd_func_SS.sdc RESULTS=$(HANDOFF_FAULT)/func_SS $(HANDOFF_ENV) \
 	  $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_FAULT)/func_SS/reader.log 2>&1
 	if python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/bayamo_dpd \
-	     --results $(HANDOFF_FAULT) --case func_SS --bound $(HANDOFF_BOUND) > $(HANDOFF_FAULT)/sdc.rpt; then \
+	     --results $(HANDOFF_FAULT) --case func_SS --bound $(HANDOFF_BOUND) --spares $(HANDOFF_SPARES) \
+	     > $(HANDOFF_FAULT)/sdc.rpt; then \
 	  echo "the comparison passed a changed port delay"; exit 1; fi
 	grep '^FAIL' $(HANDOFF_FAULT)/sdc.rpt
 	@echo "handoff-check-fault: the changed port delay fails, as it must"
+
+# The first flop of chain 0 with its clock pin left open in a copy of the
+# netlist, timed in func at SS. The target passes only if the comparison
+# fails on that flop as unclocked.
+UNCLOCKED_FAULT := $(HANDOFF)/unclocked_fault
+
+.PHONY: handoff-unclocked-fault
+handoff-unclocked-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/bayamo_dpd.v \
+    $(HANDOFF)/bayamo_dpd_chains.txt $(HANDOFF_SPARES)
+	rm -rf $(UNCLOCKED_FAULT) && mkdir -p $(UNCLOCKED_FAULT)/func_SS
+	awk '/^chain 0 / { getline; print $$2; exit }' $(HANDOFF)/bayamo_dpd_chains.txt > $(UNCLOCKED_FAULT)/flop.txt
+	FLOP="$$(cat $(UNCLOCKED_FAULT)/flop.txt)" \
+	  perl -pe '$$cut += s/^(\s*\S+\s+\\\Q$$ENV{FLOP}\E\s+\(\.CLK\()[^)]*\)/$$1)/; END { exit($$cut != 1) }' \
+	  $(HANDOFF)/bayamo_dpd.v > $(UNCLOCKED_FAULT)/bayamo_dpd.v
+	diff $(HANDOFF)/bayamo_dpd.v $(UNCLOCKED_FAULT)/bayamo_dpd.v || true
+	MODE=func CORNER=SS SDC=$< RESULTS=$(UNCLOCKED_FAULT)/func_SS NETLIST=$(UNCLOCKED_FAULT)/bayamo_dpd.v $(HANDOFF_ENV) \
+	  $(STA_RUN) scripts/handoff_timing.tcl > $(UNCLOCKED_FAULT)/func_SS/reader.log 2>&1
+	if python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/bayamo_dpd \
+	     --results $(UNCLOCKED_FAULT) --case func_SS --bound $(HANDOFF_BOUND) --spares $(HANDOFF_SPARES) \
+	     > $(UNCLOCKED_FAULT)/sdc.rpt; then \
+	  echo "the comparison passed a flop with its clock cut"; exit 1; fi
+	grep '^FAIL' $(UNCLOCKED_FAULT)/sdc.rpt
+	grep -F "$$(cat $(UNCLOCKED_FAULT)/flop.txt)" $(UNCLOCKED_FAULT)/sdc.rpt | grep -q '^FAIL .* unclocked' \
+	  || { echo "the comparison failed, but not on the flop with its clock cut"; exit 1; }
+	@echo "handoff-unclocked-fault: the flop with its clock cut fails, as it must"
 
 # ===========================================================================
 # Liberty views against flat timing

@@ -12,6 +12,8 @@ import os
 import re
 import sys
 
+import spare_list
+
 MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "TT", "FF")
 
@@ -68,6 +70,7 @@ def main():
     parser.add_argument("--results", help="folder of the MODE_CORNER sessions (default HANDOFF/work/timing)")
     parser.add_argument("--case", action="append", help="MODE_CORNER to compare (default all nine)")
     parser.add_argument("--bound", type=float, default=2.0, help="largest difference allowed, ps")
+    parser.add_argument("--spares", required=True, help="the top's spare list, whose flops are unclocked")
     args = parser.parse_args()
 
     results = args.results or os.path.join(args.handoff, "work", "timing")
@@ -76,6 +79,11 @@ def main():
     figures = report["figures"]
     bounded, clocks = allowed_inputs(args.handoff)
     items = []
+    try:
+        spares = spare_list.read(args.spares)
+    except (OSError, ValueError) as error:
+        spares = {}
+        items.append((False, f"spare list: {error}"))
 
     # The sign-off run must be of the layout handed off
     layout = os.path.join(args.handoff, "work", "in", "bayamo_dpd.def")
@@ -136,6 +144,12 @@ def main():
                 loose = [name for name in names if name not in bounded and name not in clocks]
                 items.append((not loose, f"{case} check_setup: {count} {what}, "
                                          f"{len(loose)} neither bounded nor a clock of another mode {loose[:4]}"))
+            elif what.startswith(("unclocked register", "unconstrained endpoint")):
+                # The spare flops are tied off and clocked by nothing
+                loose = [name for name in names if name.replace("\\", "").rsplit("/", 1)[0] not in spares]
+                items.append((not loose and len(names) == count,
+                              f"{case} check_setup: {count} {what}, {len(loose)} not of a listed spare "
+                              f"{loose[:4]}"))
             else:
                 items.append((False, f"{case} check_setup: {count} {what} {names[:4]}"))
 

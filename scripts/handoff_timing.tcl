@@ -30,7 +30,12 @@ foreach macro $macros {
 }
 read_liberty $handoff/dpd_branch_$corner.lib
 
-read_verilog $handoff/bayamo_dpd.v
+# NETLIST stands in for the hand-off netlist in a fault target
+if {[info exists ::env(NETLIST)]} {
+  read_verilog $::env(NETLIST)
+} else {
+  read_verilog $handoff/bayamo_dpd.v
+}
 link_design bayamo_dpd
 read_spef $handoff/spef/bayamo_dpd_$corner.spef
 
@@ -110,10 +115,14 @@ puts $out [join [list unmatched $unmatched] \t]
 puts $out [join [list unannotated $loaded_unannotated] \t]
 puts $out [join [list partial $partial] \t]
 
-# Each finding of check_setup with the objects that it names
+# Each finding of check_setup with the objects that it names. A finding
+# can follow the last name of the one before without a blank line.
 set finding ""
 foreach line [split $setup_report \n] {
   if {[regexp {^Warning: There (?:are|is) (\d+) (.*?)\.?$} $line -> count what]} {
+    if {$finding ne ""} {
+      puts $out [join $finding \t]
+    }
     set finding [list check_setup $what $count]
   } elseif {[regexp {^\s+(\S+)$} $line -> name] && $finding ne ""} {
     lappend finding $name

@@ -206,9 +206,10 @@ def main():
     # Allowed regions, each cell with its distance to the nearest full cluster
     for number, (box, reason) in enumerate(allowed):
         members = excused.get(number, [])
+        within = sum(1 for point in points if inside(box, *point))
         print()
         print(f"allowed region {number} ({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}): {reason}; "
-              f"{len(members)} cells over the bar")
+              f"{within} cells, {len(members)} over the bar")
         for index in members[:30]:
             best, best_cluster = math.inf, "none"
             for cluster, cluster_members in full.items():

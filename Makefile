@@ -442,7 +442,8 @@ chains-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
 # The last flop of a chain taken out of it, and a spare flop clocked and
 # put on a chain but left off scan_en and off the list. chain_fault.py
 # writes a chain file and spare list to match each layout, so only the
-# rule under test may fail.
+# rule under test may fail. The used spare must also fail while it is
+# still listed.
 .PHONY: chains-spare-fault chains-used-spare-fault
 chains-spare-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt scripts/chain_fault.py
 	mkdir -p $(CHAINS_FAULT)/drop
@@ -466,7 +467,13 @@ chains-used-spare-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt sc
 	grep '^FAIL' $(CHAINS_FAULT)/used/chains.rpt
 	grep -q '^FAIL scan_en does not reach spare_' $(CHAINS_FAULT)/used/chains.rpt \
 	  || { echo "check_chains failed, but not on the used spare off scan_en"; exit 1; }
-	@echo "chains-used-spare-fault: the used spare off scan_en fails, as it must"
+	if python3 scripts/check_chains.py $(CHAINS_BRANCH) $(CHAINS_BRANCH_SPARES) \
+	     --def $(CHAINS_FAULT)/used/final.def --chains $(CHAINS_FAULT)/used/scan_chains.txt \
+	     > $(CHAINS_FAULT)/used/listed.rpt; then echo "check_chains passed a listed spare on a clock"; exit 1; fi
+	grep '^FAIL' $(CHAINS_FAULT)/used/listed.rpt
+	grep -q '^FAIL spare spare_.*CLK=' $(CHAINS_FAULT)/used/listed.rpt \
+	  || { echo "check_chains failed, but not on the listed spare on a clock"; exit 1; }
+	@echo "chains-used-spare-fault: the used spare off scan_en, and the same spare left on the list, fail, as they must"
 
 check-%: $(B)/%/place.odb
 	python3 scripts/check_floorplan.py --block $* --results $(B)/$* --branch-results $(B)/dpd_branch

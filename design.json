@@ -83,7 +83,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -98,7 +99,8 @@
       "+test=reset_h",
       "+test=occ",
       "+test=timeout",
-      "+test=abort_point"
+      "+test=abort_point",
+      "+test=scale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -837,6 +837,56 @@ occ-pulse-fault:
 	@echo "occ-pulse-fault: the early window fails, as it must"
 
 # ===========================================================================
+# Bench checks of release 1.2
+# ===========================================================================
+
+# The main bench built on a copy of the RTL with one patch of tb/mutants,
+# or on the RTL itself for the patch name none
+BENCH_FAULT := $(B)/bench_fault
+BENCH_MODELS := $(wildcard models/*.sv)
+
+define bench_on_copy
+	rm -rf $(BENCH_FAULT)/$(1) && mkdir -p $(BENCH_FAULT)/$(1)
+	cp -r rtl $(BENCH_FAULT)/$(1)/rtl
+	$(if $(filter none,$(1)),,patch -s -d $(BENCH_FAULT)/$(1) -p1 < tb/mutants/$(1).patch)
+	verilator --binary --build-jobs 2 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Mdir $(BENCH_FAULT)/$(1)/obj --top-module bayamo_tb -o bench $(BENCH_MODELS) \
+	  $(addprefix $(BENCH_FAULT)/$(1)/,$(RTL_bayamo_dpd)) tb/bayamo_tb.sv > $(BENCH_FAULT)/$(1)/build.log 2>&1
+endef
+
+# Run scale must fail on mutants 18 and 20 of the seed-2 draw, the G_OBS
+# bit and the rounding of the scaled observation that it was written for
+SCALE_MUTANTS := shadow_send_seed2_18 obs_scale_seed2_20
+
+.PHONY: scale-fault
+scale-fault:
+	@for mutant in $(SCALE_MUTANTS); do \
+	  $(MAKE) --no-print-directory scale-fault-$$mutant || exit 1; \
+	done
+	@echo "scale-fault: run scale fails on both mutants, as it must"
+
+scale-fault-%:
+	$(call bench_on_copy,$*)
+	$(BENCH_FAULT)/$*/obj/bench +test=scale > $(BENCH_FAULT)/$*/scale.log 2>&1 || true
+	grep '^BENCH' $(BENCH_FAULT)/$*/scale.log | tail -1 | grep -q '^BENCH FAIL' \
+	  || { echo "run scale passed with $*"; exit 1; }
+	grep -m 2 '^BENCH FAIL' $(BENCH_FAULT)/$*/scale.log
+
+# The time-out bounds tightened by one cycle: irq by one hclk period, BUSY
+# by one orx_clk and one hclk period. The timeout run must fail on both.
+.PHONY: timeout-bound-fault
+timeout-bound-fault:
+	$(call bench_on_copy,none)
+	$(BENCH_FAULT)/none/obj/bench +test=timeout +flag_hclk=2 +busy_orx=1026 +busy_hclk=5 \
+	  > $(BENCH_FAULT)/none/timeout.log 2>&1 || true
+	grep -q 'irq rose at .* later than 1024 orx_clk and 2 hclk' $(BENCH_FAULT)/none/timeout.log \
+	  || { echo "the irq bound passed when tightened"; exit 1; }
+	grep -q 'BUSY still read at .* later than 1026 orx_clk and 5 hclk' $(BENCH_FAULT)/none/timeout.log \
+	  || { echo "the BUSY bound passed when tightened"; exit 1; }
+	grep -m 4 'BENCH FAIL' $(BENCH_FAULT)/none/timeout.log
+	@echo "timeout-bound-fault: both tightened bounds fail, as they must"
+
+# ===========================================================================
 # Sign-off of both levels
 # ===========================================================================
 

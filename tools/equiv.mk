@@ -204,3 +204,98 @@ mutant-proofs-fault:
 	( $(call equiv_run,$(MUTANT_DIR)/lag_reset) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the changed lag reset"; exit 1; fi
 	@echo "mutant-proofs-fault: the changed lag reset fails, as it must"
+
+# ===========================================================================
+# Mutants proved on their own unit
+# ===========================================================================
+
+# Each job compares the unit with one patch of tb/mutants against the unit
+# as written, from one tick of its reset on, with the settings of the
+# engine jobs above. The patch names the file that it changes. mul_c_step
+# has no reset, so en is held low for that tick and every register keeps
+# its power-up value, alike in both designs.
+UNIT_MUTANTS        := 106 seed2_13 seed2_103 seed2_5
+UNIT_MUTANT_DIR     := $(B)/equiv/unit_mutants
+ENGINE_RTL           = $(filter rtl/common/bayamo_pkg.sv rtl/common/sync_2ff.sv rtl/engine/%,$(RTL_bayamo_dpd))
+
+UNIT_PATCH_106      := tb/mutants/obs_capture_106.patch
+UNIT_TOP_106        := obs_capture
+UNIT_RTL_106        := rtl/engine/obs_capture.sv
+UNIT_RESET_106      := srst: 1
+
+UNIT_PATCH_seed2_13 := tb/mutants/mul_split_seed2_13.patch
+UNIT_TOP_seed2_13   := mul_c_step
+UNIT_RTL_seed2_13   := rtl/engine/mul_split.sv tb/mutants/mul_c_step.sv
+UNIT_RESET_seed2_13 := en: 0
+
+UNIT_PATCH_seed2_103 := tb/mutants/adapt_engine_seed2_103.patch
+UNIT_TOP_seed2_103   := adapt_engine
+UNIT_RTL_seed2_103    = $(ENGINE_RTL)
+UNIT_BOXES_seed2_103 := $(MUTANT_BOXES)
+UNIT_RESET_seed2_103 := srst: 1
+
+# The error registers are read two cycles after a sample, so the job keeps
+# the sample's source (sample_fetch with obs_scale) and update_unit as RTL
+UNIT_PATCH_seed2_5  := tb/mutants/update_unit_seed2_5.patch
+UNIT_TOP_seed2_5    := adapt_engine
+UNIT_RTL_seed2_5     = $(ENGINE_RTL)
+UNIT_BOXES_seed2_5  := publish_unit window_port obs_capture env_unit
+UNIT_RESET_seed2_5  := srst: 1
+
+# The control: the time-out count restarting at 0, one cycle late at the
+# ports. Its job must end in exit 1.
+UNIT_PATCH_count_late := tb/mutants/obs_capture_count_late.patch
+UNIT_TOP_count_late   := obs_capture
+UNIT_RTL_count_late   := rtl/engine/obs_capture.sv
+UNIT_RESET_count_late := srst: 1
+
+# unit_mutant_prepare NAME
+define unit_mutant_prepare
+	rm -rf $(UNIT_MUTANT_DIR)/$(1) && mkdir -p $(UNIT_MUTANT_DIR)/$(1)/in
+	target=$$(sed -n 's|^+++ b/||p' $(UNIT_PATCH_$(1))); \
+	patch -s -o - $$target $(UNIT_PATCH_$(1)) > $(UNIT_MUTANT_DIR)/$(1)/$$(basename $$target) && \
+	$(SYNTH) ref --top $(UNIT_TOP_$(1)) $(UNIT_BOXES_$(1):%=--blackbox %) --findings $(UNIT_MUTANT_DIR)/$(1)/golden.findings \
+	  -o $(UNIT_MUTANT_DIR)/$(1)/in/golden.v $(UNIT_RTL_$(1)) > $(UNIT_MUTANT_DIR)/$(1)/ref.log 2>&1 && \
+	$(SYNTH) ref --top $(UNIT_TOP_$(1)) $(UNIT_BOXES_$(1):%=--blackbox %) --findings $(UNIT_MUTANT_DIR)/$(1)/mutant.findings \
+	  -o $(UNIT_MUTANT_DIR)/$(1)/mutant_words.v \
+	  $$(echo $(UNIT_RTL_$(1)) | sed "s|$$target|$(UNIT_MUTANT_DIR)/$(1)/$$(basename $$target)|") >> $(UNIT_MUTANT_DIR)/$(1)/ref.log 2>&1
+	yosys -q -l $(UNIT_MUTANT_DIR)/$(1)/blast.log -p 'read_verilog -sv -icells $(UNIT_MUTANT_DIR)/$(1)/mutant_words.v; \
+	  hierarchy -top $(UNIT_TOP_$(1)); techmap; setundef -zero; opt_clean; \
+	  write_verilog -noexpr -noattr $(UNIT_MUTANT_DIR)/$(1)/in/mutant.v'
+	printf '%s\n' \
+	  'input_paths:' \
+	  "  - ['in/golden.v', 'in/golden.v.boxes']" \
+	  "  - ['in/mutant.v', 'in/golden.v.boxes']" \
+	  "verilog_design1_top: '$(UNIT_TOP_$(1))'" \
+	  "verilog_design2_top: '$(UNIT_TOP_$(1))'" \
+	  'mode: reset' \
+	  'golden_x: free' \
+	  'coarse_cells: true' \
+	  'fine_cells: both' \
+	  "clock: ['clk']" \
+	  'reset: {$(UNIT_RESET_$(1))}' \
+	  'reset_cycles: 1' \
+	  'unset_registers: coupled' \
+	  'report_json: report.json' \
+	  'log_file: eqcheck.log' \
+	  'threads: $(MUTANT_THREADS)' \
+	  'budget_wall_s: $(MUTANT_BUDGET)' \
+	  > $(UNIT_MUTANT_DIR)/$(1)/job.yaml
+endef
+
+.PHONY: unit-mutant-proofs unit-mutant-proofs-fault
+unit-mutant-proofs:
+	@failed=; for mutant in $(UNIT_MUTANTS); do \
+	  $(MAKE) --no-print-directory unit-mutant-proof-$$mutant || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit-mutant-proofs: no proof for mutant$$failed"; exit 1; fi
+
+unit-mutant-proof-%:
+	$(call unit_mutant_prepare,$*)
+	$(call equiv_run,$(UNIT_MUTANT_DIR)/$*)
+
+unit-mutant-proofs-fault:
+	$(call unit_mutant_prepare,count_late)
+	( $(call equiv_run,$(UNIT_MUTANT_DIR)/count_late) ); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the late time-out count"; exit 1; fi
+	@echo "unit-mutant-proofs-fault: the late time-out count fails, as it must"

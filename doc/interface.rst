@@ -239,12 +239,30 @@ takes restarts a count of orx_clk cycles. If 1,024 cycles pass without a
 beat before the capture is complete, the command ends without writing a
 master word or a table word and without a bank switch. Both master
 copies, both tables, the active bank and TABLES_VALID are left as they
-were. The command never ends with TIMEOUT earlier than 1,024 orx_clk
-cycles after the orx_clk edge at which s_axis_orx_tvalid is last seen high
-during the capture, and STATUS.BUSY reads 0 no later than 1,030 orx_clk
-periods plus 4 hclk periods after that edge (the specification, section
-8.2, gives the exact figures). If no beat comes after the capture start,
-the count starts at the capture start.
+were. If no beat comes after the capture start, the count starts at the
+capture start.
+
+The command never ends with TIMEOUT earlier than 1,024 orx_clk cycles
+after the orx_clk edge at which s_axis_orx_tvalid is last seen high during
+the capture. STATUS.TIMEOUT is set, and irq rises, at most 1,024 orx_clk
+periods plus 3 hclk periods after that edge, and STATUS.BUSY reads 0 at
+most 1,027 orx_clk periods plus 6 hclk periods after it (1,872.3 ns at the
+clocks of the specification, section 4.1). These bounds follow from the
+stages of the RTL given in the following table. Each crossing passes two
+synchronizer flops and acts at the third edge of its clock, and the first
+of those edges comes at most one period after the signal changes.
+
+=====================================================  =======  =====
+Stage                                                  Clock    Edges
+=====================================================  =======  =====
+Beat register, time-out count and the engine's         orx_clk  1,024
+acknowledge, from the edge that takes the last beat
+Acknowledge into the register block, TIMEOUT set       hclk     3
+Request released into the engine, acknowledge dropped  orx_clk  3
+and the engine idle
+Acknowledge and idle into the register block, command  hclk     3
+back to idle, BUSY clear
+=====================================================  =======  =====
 
 A tx_clk reset in the update step lets the samples already launched finish
 their bins in both master copies before the command ends ABORTED, at most

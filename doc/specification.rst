@@ -535,9 +535,8 @@ beat comes. The acknowledge then crosses to hclk and the four-phase
 handshake closes, which takes at most 3 orx_clk periods and 6 hclk
 periods. STATUS.BUSY therefore reads 0 at most 1,027 orx_clk periods plus
 6 hclk periods after the last beat, 1,872.3 ns at the clocks of section
-4.1. That is within the interface's bound of 1,030 orx_clk periods plus 4
-hclk periods (1,872.7 ns) as long as two hclk periods are no longer than
-three orx_clk periods.
+4.1, which is the bound that the interface gives (Bayamo-DPD interface,
+section 5).
 
 8.3 Alignment
 -------------

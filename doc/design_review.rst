@@ -7,7 +7,8 @@ which worked concrete cases through it, and S1 to S6 from a second reading
 of the plan against the requirements. R-a to R-c are the faults of
 release 1.0 that release 1.1 mends in the engine and the register block,
 and R-d and R-e the faults of its hand-off that release 1.1 mends in the
-top's scan_en tree and in the timing views.
+top's scan_en tree and in the timing views. V-a and V-b are findings of
+the verification of release 1.2, which changes no RTL (section 2).
 Each finding is fixed in the specification, and
 each has a test or run that shows the fix. The state column says whether
 that test or run has been run on the design as it stands, and with what
@@ -163,11 +164,11 @@ fails, and low where a budget is off.
      - Hand-off check make handoff-check (arcs against flat timing at SS, TT and FF, 10 ps margin).
      - passed on the layouts of runs F7 and TE1 (release 1.1 record)
 
-Release 1.2 review findings
-===========================
+2 Release 1.2 review findings
+=============================
 
-The findings of the release 1.2 review are listed in the following table,
-with the same columns as section 1. Release 1.2 changes no RTL.
+The findings of release 1.2 are listed in the following table, with the
+severities of section 1. Release 1.2 changes no RTL.
 
 .. list-table::
    :header-rows: 1
@@ -179,13 +180,25 @@ with the same columns as section 1. Release 1.2 changes no RTL.
      - Fix
      - Test or run
      - State
-   * - scan_en at TT
+   * - V-a
+     - medium
+     - A second draw of sign-off's mutants (``--seed 2``) caught 25 of 30 at 634b648, under the bar of 85%. No adaptation ran with bit 5 of G_OBS I clear, and no aligned sample rounded on bit 3 of the I by I product, so mutants 18 and 20 survived. Survivors 5, 11, 13, 97 and 103 had not been analysed.
+     - Bench run scale, with G_OBS I 0x48DE and two aligned samples that round on that bit. Mutant 13 is proved equivalent, and 5, 11, 97 and 103 are equivalent by reasoning (testbench notes, section 3.5).
+     - bayamo_tb +test=scale, make scale-fault, sign-off's mutants check with ``--seed 2``, make unit-mutant-proofs.
+     - passed, 27 of 30 and 18 of 20 at 28ed9a5 (mutants 18 and 20 caught by scale). Proofs of 5 and 103 undecided
+   * - V-b
+     - low
+     - The interface bounded BUSY after a time-out at 1,030 orx_clk plus 4 hclk periods, while the RTL gives 1,027 plus 6, which lies within it only while two hclk periods are no longer than three orx_clk periods. The bench checked the interface's figure.
+     - The interface gives the RTL's bounds with their stages: TIMEOUT and irq within 1,024 orx_clk plus 3 hclk periods of the last beat, BUSY within 1,027 plus 6.
+     - bayamo_tb +test=timeout, make timeout-bound-fault.
+     - passed, bench run timeout at 28ed9a5 (irq 0.8 ns and BUSY 3.7 ns inside the bounds at the worst command)
+   * - V-c
      - low
      - The own check of scan_en as a signal ran at SS and FF only, while sign-off and the views cover TT as well.
      - The check runs every level at SS, TT and FF. TT lies between SS and FF in every item and binds none.
      - Own check make scan-en-timing, and make scan-en-timing-fault.
      - passed, 162 of 162 items at 9f0a2c0 on the layout of runs F7 and TE1 (rise hold at TT +87.1 ps at the branch pins, +98.3 ps flat); the fault target fails as it must
-   * - view guard
+   * - V-d
      - low
      - The top's late view arcs carried a fixed 4.5 ps for hrdata[2] to hrdata[11], up to 4.0 ps optimistic at SS without it, whose cause was not traced.
      - The views session measures its derate factors with the clock reconvergence credit off, so the derated and the nominal pass take the same path; the fixed 4.5 ps is dropped. A views session refuses more than one corner.

@@ -1,19 +1,19 @@
 diff --git a/design.json b/design.json
-index 95f179e..22410bf 100644
+index aa9c125..ff8cb2d 100644
 --- a/design.json
 +++ b/design.json
-@@ -98,7 +98,8 @@
-       "+test=reset_h",
+@@ -100,7 +100,8 @@
        "+test=occ",
        "+test=timeout",
--      "+test=abort_point"
-+      "+test=abort_point",
+       "+test=abort_point",
+-      "+test=scale"
++      "+test=scale",
 +      "+test=done_irq_off"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/bayamo_tb.sv b/tb/bayamo_tb.sv
-index a5f9bf8..257b980 100644
+index 78369f2..d23d472 100644
 --- a/tb/bayamo_tb.sv
 +++ b/tb/bayamo_tb.sv
 @@ -94,9 +94,12 @@ module bayamo_tb;
@@ -39,7 +39,7 @@ index a5f9bf8..257b980 100644
      32'h0003_FFFF, 32'h0003_FFFF, 32'h0000_FFFF, 32'h0003_FFFF, 32'hFFFF_000F,
      32'h0003_FFFF, 32'h0003_FFFF, 32'h0000_FFFF, 32'h0003_FFFF, 32'hFFFF_000F
    };
-@@ -821,10 +824,11 @@ module bayamo_tb;
+@@ -828,10 +831,11 @@ module bayamo_tb;
      // irq is judged only when DONE, ABORTED and TIMEOUT held over two reads,
      // because a completion may land between the read and the irq sample.
      irq_now  = status_irq;
@@ -53,7 +53,7 @@ index a5f9bf8..257b980 100644
        end
      end
      status_before = status;
-@@ -2870,6 +2874,116 @@ module bayamo_tb;
+@@ -2939,6 +2943,116 @@ module bayamo_tb;
      finish_run();
    endtask
  
@@ -170,16 +170,16 @@ index a5f9bf8..257b980 100644
    // ==========================================================================
    // Run selection and watchdog
    // ==========================================================================
-@@ -2886,7 +3000,7 @@ module bayamo_tb;
+@@ -2955,7 +3069,7 @@ module bayamo_tb;
      $display("run %s, tx_clk period %0d ps", test_name, period_ps);
      case (test_name)
        "workload", "trap", "thermal", "gainsum", "ahb", "reset_tx", "reset_orx", "reset_h", "occ",
--      "timeout", "abort_point": ;
-+      "timeout", "abort_point", "done_irq_off": ;
+-      "timeout", "abort_point", "scale": ;
++      "timeout", "abort_point", "scale", "done_irq_off": ;
        default: abort_run($sformatf("unknown test %s", test_name));
      endcase
    end
-@@ -2941,6 +3055,13 @@ module bayamo_tb;
+@@ -3010,6 +3124,13 @@ module bayamo_tb;
      end
    end
  

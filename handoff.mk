@@ -38,7 +38,8 @@ endef
 HANDOFF_COPIES := \
   $(HANDOFF)/bayamo_dpd.gds $(HANDOFF)/bayamo_dpd.v $(HANDOFF)/bayamo_dpd.lef $(HANDOFF)/dpd_branch.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bayamo_dpd_$(corner).lib $(HANDOFF)/dpd_branch_$(corner).lib) \
-  $(HANDOFF)/bayamo_dpd_chains.txt $(HANDOFF)/dpd_branch_chains.txt
+  $(HANDOFF)/bayamo_dpd_chains.txt $(HANDOFF)/dpd_branch_chains.txt \
+  $(HANDOFF)/bayamo_dpd_spares.txt $(HANDOFF)/dpd_branch_spares.txt
 HANDOFF_SPEF   := $(foreach level,bayamo_dpd dpd_branch,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef))
 HANDOFF_SDC    := $(call every_case,$(HANDOFF)/constraints/bayamo_dpd_,.sdc)
 
@@ -74,6 +75,10 @@ $(HANDOFF_WORK)/in/%_chains.txt: FORCE
 # list is read, not doc/spares, which make handoff rewrites from it first.
 $(HANDOFF_WORK)/in/bayamo_dpd_spares.txt: FORCE
 	$(call refresh,$(HANDOFF_TOP)/spares.txt)
+
+# The spare lists, as committed in doc/spares
+$(HANDOFF)/%_spares.txt: FORCE
+	$(call refresh,doc/spares/$*_spares.txt)
 
 $(HANDOFF)/%_chains.txt: $(HANDOFF_WORK)/in/%_chains.txt
 	{ echo "# Written by flow/common/scan_stitch.tcl in the place stage"; cat $<; } > $@

@@ -144,6 +144,15 @@ constraints as sign-off reads them, so ``check_setup`` is not entirely
 clean. The comparison accepts exactly these inputs: a missing input delay
 on any other port fails it.
 
+From release 1.2 the top holds 46 spare flip-flops whose clock pins are
+tied (Bayamo-DPD integration notes, section 5.3). ``check_setup`` reports
+their CLK pins as unclocked registers and their D pins as unconstrained
+endpoints in every session. The comparison accepts those two findings
+only where every pin that they name belongs to a cell of the top's spare
+list, which it reads beside the netlist; any other unclocked register or
+unconstrained endpoint fails it. ``make handoff-unclocked-fault`` cuts the
+clock pin of a chain flop in a copy of the netlist and fails as it must.
+
 3.3 A bad input
 ---------------
 

@@ -357,6 +357,21 @@ those rows and on M9. No keep-out outside the outline was analysed. The
 block was checked for DRC and LVS as a die of its own, and no analysis
 covers SoC wires over it or SoC cells beside it.
 
+5.3 Spare cells
+---------------
+
+From release 1.2 both levels hold spare clusters for a fix in metal
+only: 46 at the top and 20 in each branch, each of 17 kinds (inverters,
+buffers, HB delay cells, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
+XNOR2, AO22, a scan flip-flop SDFHx1 and a TIELO and TIEHI). The spare
+lists (``bayamo_dpd_spares.txt`` and ``dpd_branch_spares.txt`` in the
+hand-off) give each cell's
+kind, place and tied pins. Every spare input is tied low by its
+cluster's TIELO and every output is open. The spare flip-flops have their
+clock pins tied, so they are unclocked: the SoC's timing reports them as
+unclocked registers, which is expected for the cells on the lists and
+for no other. Their leakage is counted in the block's power figures.
+
 6 Test
 ======
 

@@ -275,6 +275,10 @@ into the D pin of a scan flop, because scan_en holds every scan flop on
 its SI input. Run TF5 therefore needed none of the 1,184 shift hold
 buffers of run TF4. The chain check of the layout proves that every SE
 pin hangs on the scan_en port through buffers alone and is not inverted.
+From release 1.2 the spare flip-flops of both levels are the only scan
+flops outside that rule: the chain check reads them from the level's
+spare list and requires each to be tied low as listed, so a spare that a
+metal fix uses must leave the list, take scan_en and join a chain.
 Every hop of a chain ends on an SI pin or a lockup latch and keeps its
 hold check, as do the flops without scan.
 
@@ -295,7 +299,8 @@ checked scan_out against the pattern ``cells`` shifts later, inverted
 where the parity is 1, and after every shift the QN of each flop and the Q
 of each lockup latch against its position and inversion. It also checked
 each header against its list and that every scan flop of the netlists sits
-on exactly one chain. test_mode and then scan_en rose with scan_clk low,
+on exactly one chain, the spare flip-flops of the levels' spare lists
+excepted (release 1.2). test_mode and then scan_en rose with scan_clk low,
 each followed by 20 ns, and scan_in changed and scan_out was read 2.5 ns
 after each falling edge of scan_clk. The fast clocks ran free at 1105.92
 and 552.96 MHz and hclk at 400 MHz at the top, and the reset ports were

@@ -57,6 +57,10 @@ F7   dpd_branch  release 1.0's layout, 1.1    sign-off   +30.0   0    +9.6      
 TE1  bayamo_dpd  release 1.1 patch of         sign-off   +40.6   0    +13.7     0         0           4,367
                  release 1.0's routed top,
                  scan_en tree mended
+F8   dpd_branch  release 1.1's layout with    sign-off   +30.0   0    +9.6      0         0           2,117
+                 20 spare clusters
+TE2  bayamo_dpd  release 1.1's layout with    sign-off   +40.6   0    +13.7     0         0           4,470
+                 46 spare clusters
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -68,7 +72,10 @@ the same layout) are in ``release_1_0.rst``. F7 and TE1 were made from
 commit e25c324, end on SIGNOFF PASS and wrote ``signoff.csv``; TE1 is
 the functional patch of release 1.0's top, recorded in
 ``eco_bayamo_dpd.rst``, and F7 judges release 1.0's branch again with
-the release 1.1 RTL in its bench. The routed runs' DRC counts
+the release 1.1 RTL in its bench. F8 and TE2 were made from commit
+3b7b255, end on SIGNOFF PASS and wrote ``signoff.csv``; they add spare
+cells to release 1.1's layouts of both levels, recorded in
+``spares_1_2.rst``. The routed runs' DRC counts
 the router's and sign-off's markers. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed

@@ -2,7 +2,7 @@ name,figure,value
 bayamo_dpd,bench_adapt_cycles,3388
 bayamo_dpd,bench_latency_cycles,14
 bayamo_dpd,bench_latency_skew_cycles,0
-bayamo_dpd,cell_area_um2,4367.02
+bayamo_dpd,cell_area_um2,4469.63
 bayamo_dpd,core_area_um2,19293.2
 bayamo_dpd,die_area_um2,19450.1
 bayamo_dpd,excepted_endpoints,2051
@@ -10,24 +10,24 @@ bayamo_dpd,exceptions,60
 bayamo_dpd,hold_slack_ns,0.013681
 bayamo_dpd,max_delays_ns,5.21266
 bayamo_dpd,period_ns,0.90422
-bayamo_dpd,power_mw,77.4744
-bayamo_dpd,setup_slack_ns,0.040598
+bayamo_dpd,power_mw,77.4784
+bayamo_dpd,setup_slack_ns,0.040584
 bayamo_dpd,synth_cells,22968
 bayamo_dpd,timed_endpoints,29147
-bayamo_dpd,wire_length_um,163065
+bayamo_dpd,wire_length_um,163904
 dpd_branch,bench_adapt_cycles,3388
 dpd_branch,bench_latency_cycles,14
 dpd_branch,bench_latency_skew_cycles,0
-dpd_branch,cell_area_um2,2072.84
+dpd_branch,cell_area_um2,2117.45
 dpd_branch,core_area_um2,4265.87
 dpd_branch,die_area_um2,4572.29
 dpd_branch,excepted_endpoints,4
 dpd_branch,exceptions,8
-dpd_branch,hold_slack_ns,0.009586
+dpd_branch,hold_slack_ns,0.009577
 dpd_branch,max_delays_ns,0.90422
 dpd_branch,period_ns,0.90422
-dpd_branch,power_mw,22.1042
-dpd_branch,setup_slack_ns,0.029982
+dpd_branch,power_mw,22.1053
+dpd_branch,setup_slack_ns,0.02997
 dpd_branch,synth_cells,12487
 dpd_branch,timed_endpoints,11726
-dpd_branch,wire_length_um,63217.7
+dpd_branch,wire_length_um,63533.6

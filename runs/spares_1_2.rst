@@ -201,4 +201,38 @@ the top, 503 to 514 flops, and the chain files do not change.
 6 Sign-off
 ==========
 
-To be filled from runs F8 and TE2.
+Runs F8 (dpd_branch) and TE2 (bayamo_dpd) were made from commit 3b7b255
+with ``--record`` and end on SIGNOFF PASS, 29 and 30 items, in func,
+shift and capture at SS, TT and FF. Their figures are compared with
+release 1.1's runs F7 and TE1 in the following table.
+
+===========================  ============  ============  ============  ============
+Figure                       F7            F8            TE1           TE2
+===========================  ============  ============  ============  ============
+Setup slack, worst           +29.98 ps     +29.97 ps     +40.60 ps     +40.58 ps
+Hold slack, worst            +9.59 ps      +9.58 ps      +13.68 ps     +13.68 ps
+Power at the workload, SS    22.104 mW     22.105 mW     77.474 mW     77.478 mW
+Leakage                      335.47 uW     335.93 uW     731.72 uW     732.79 uW
+Static IR drop               0.914%        0.914%        1.568%        1.568%
+Wire length                  63,218 um     63,534 um     163,065 um    163,904 um
+Cell area                    2,072.84 um2  2,117.45 um2  4,367.02 um2  4,469.63 um2
+Placed cells                 14,043        14,443        30,870        31,790
+Port skew                    10.16 ps      10.15 ps      4.88 ps       4.87 ps
+Cells moved                  0             0             0             0
+Nets routed again            0             20            3,894         46
+===========================  ============  ============  ============  ============
+
+Cell area grew by the spares' 44.61 and 102.61 um2 exactly, and leakage
+by 0.46 and 1.07 uW. Slack moved by at most 0.014 ps and the drop not at
+all. The wire added is the tie nets' (316 and 838 um). ``runs/signoff.csv``
+was recorded again by these runs. The following lines are excerpts of
+the reports.
+
+::
+
+    PASS  frozen       17 of 17 items passed
+            note: netlist: frozen.except allows 874 changes
+            note: clock_tree: frozen.except allows 46 changes
+            note: logic: frozen.except allows 46 changes
+    SIGNOFF PASS dpd_branch: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bayamo_dpd: 30 passed; not applicable: antenna, rebuilt, faults, record

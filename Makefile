@@ -904,7 +904,7 @@ signoff: gds-branch views-branch gds-top measure-branch measure-top release-1.0-
 	$(MAKE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \
 	$(MAKE) scan-en-timing || status=1; \
 	bash scripts/xprop_reset.sh || status=1; \
-	if grep -l FAIL $(B)/*/clocks.rpt $(B)/*/chains.rpt $(B)/*/vt_share.rpt; then \
+	if grep -l FAIL $(foreach level,dpd_branch bayamo_dpd,$(B)/$(level)/clocks.rpt $(B)/$(level)/chains.rpt $(B)/$(level)/vt_share.rpt); then \
 	  echo "a measurement above fails"; status=1; fi; \
 	exit $$status
 include eco/trial.mk

@@ -31,6 +31,8 @@ for kind in def v; do
   cp "$top/final.$kind" "$out/in/bayamo_dpd.$kind" || ready=0
 done
 cp "$branch/dpd_branch.lef" "$out/in/dpd_branch.lef" || ready=0
+cp "$branch/spares.txt" "$out/in/dpd_branch_spares.txt" || ready=0
+cp "$top/spares.txt" "$out/in/bayamo_dpd_spares.txt" || ready=0
 for corner in $corners; do
   cp "$branch/dpd_branch_$corner.lib" "$out/in/dpd_branch_$corner.lib" || ready=0
 done

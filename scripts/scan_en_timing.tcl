@@ -116,9 +116,50 @@ proc se_pins {clock} {
   return [get_pins -quiet -of_objects $flops -filter "name == SE"]
 }
 
+# The spare flip-flops of the levels' spare lists are tied off and on no
+# tree. Every one listed must be found, and no other SE pin is left out.
+proc spare_flops {list prefix} {
+  set names {}
+  set handle [open $list]
+  foreach line [split [read $handle] \n] {
+    if {[string match "#*" $line] || [llength $line] < 7} {
+      continue
+    }
+    if {[lindex $line 1] eq "DFF"} {
+      lappend names $prefix[lindex $line 0]
+    }
+  }
+  close $handle
+  return $names
+}
+
+switch $level {
+  dpd_branch { set spares [spare_flops $inputs/dpd_branch_spares.txt ""] }
+  bayamo_dpd { set spares [spare_flops $inputs/bayamo_dpd_spares.txt ""] }
+  flat {
+    set spares [spare_flops $inputs/bayamo_dpd_spares.txt ""]
+    foreach branch {u_branch_main u_branch_peak} {
+      lappend spares {*}[spare_flops $inputs/dpd_branch_spares.txt $branch/]
+    }
+  }
+}
+set spare_se {}
+foreach name $spares {
+  set pin [get_pins -quiet $name/SE]
+  if {$pin eq ""} {
+    error "scan_en_timing: listed spare $name has no SE pin in $level"
+  }
+  lappend spare_se [get_full_name $pin]
+}
+
 # The clock gates have an SE pin too, tied off
 set scan_flops [get_cells -quiet -of_objects [get_pins -hierarchical -quiet */SI]]
-set all_se [get_pins -quiet -of_objects $scan_flops -filter "name == SE"]
+set all_se {}
+foreach pin [get_pins -quiet -of_objects $scan_flops -filter "name == SE"] {
+  if {[get_full_name $pin] ni $spare_se} {
+    lappend all_se $pin
+  }
+}
 if {[llength $all_se] == 0} {
   error "scan_en_timing: no SE pin in $level"
 }

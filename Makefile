@@ -612,6 +612,7 @@ ci-checks: $(B)/dpd_branch/place.odb
 # ===========================================================================
 
 include tools/equiv.mk
+include tools/metal.mk
 
 EQUIV_BRANCH := $(B)/equiv/dpd_branch
 
@@ -908,3 +909,71 @@ signoff: gds-branch views-branch gds-top measure-branch measure-top release-1.0-
 	  echo "a measurement above fails"; status=1; fi; \
 	exit $$status
 include eco/trial.mk
+
+# ===========================================================================
+# Metal-only change of the top
+# ===========================================================================
+
+# A changed RTL tree (ECO_RTL, which holds design.json and rtl/) is laid
+# onto the spares of a routed top (ECO_BASE) in ECO_OUT. No cell is added,
+# removed or moved: synthesis maps the new RTL onto the spare masters, the
+# patch takes the changed cones, the proof checks it against the new
+# netlist, each cell takes the nearest free spare of its kind within
+# SPARE_REACH, and only the touched nets are routed, with every other net
+# held. The touched paths are then timed in every mode at SS and FF.
+ECO_RTL       ?=
+ECO_BASE      ?= $(B)/bayamo_dpd
+ECO_OUT       ?=
+ECO_BRANCH    ?= $(B)/dpd_branch
+SPARE_REACH   ?= 40
+INSERTION_CAP := 350
+
+# The kinds come from the top's spare settings, and synthesis may also use
+# the flops of the layout's existing registers. Only DFFHQNx1 has a spare
+# kind (DFF, a scan flop whose SE is held low in function).
+METAL_KINDS := $(shell awk '/spare_kinds/ {on = 1; next} on && /^}/ {on = 0} \
+  on && NF == 3 {printf "%s%s=%s", sep, $$1, $$2; sep = ","} \
+  /spare_tie_lo/ {lo = $$3} /spare_tie_hi/ {hi = $$3} END {printf ",TIELO=%s,TIEHI=%s", lo, hi}' \
+  flow/bayamo_dpd/spares.tcl)
+METAL_REGISTER := DFFHQNx1_ASAP7_75t_R
+METAL_CELLS    := $(subst $(space),$(comma),$(filter-out SDF%,$(foreach kind,$(subst $(comma),$(space),$(METAL_KINDS)),\
+                  $(lastword $(subst =,$(space),$(kind)))))),$(METAL_REGISTER),DFFASRHQNx1_ASAP7_75t_R
+
+METAL_PROOF = $(ECO_OUT)/proof
+METAL_LIBS  = $(PATCH_LIBS:%=--lib %) $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,\
+              --macro-lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) --macro-lib $(ECO_BRANCH)/dpd_branch_SS.lib
+
+.PHONY: metal-eco metal-eco-fault
+metal-eco:
+	@test -n "$(ECO_RTL)" && test -n "$(ECO_OUT)" || { echo "metal-eco: give ECO_RTL and ECO_OUT"; exit 1; }
+	@for file in final.odb final.v spares.txt scan_chains.txt; do \
+	  test -f $(ECO_BASE)/$$file || { echo "metal-eco: no $(ECO_BASE)/$$file"; exit 1; }; done
+	rm -rf $(ECO_OUT) && mkdir -p $(ECO_OUT)/synth $(METAL_PROOF)/in
+	python3 -c 'import json, os, sys; tree = sys.argv[1]; \
+	  [print(os.path.join(tree, "rtl/asap7/" + os.path.basename(f) if f.startswith("rtl/common/") \
+	    and os.path.exists(os.path.join(tree, "rtl/asap7", os.path.basename(f))) else f)) \
+	   for f in json.load(open(os.path.join(tree, "design.json")))["files"]]' $(ECO_RTL) > $(ECO_OUT)/synth/rtl.f
+	$(SYNTH_METAL_RUN) top=bayamo_dpd out=$(ECO_OUT)/synth files=$(ECO_OUT)/synth/rtl.f sdc=$(SDC_bayamo_dpd) \
+	  sdc_dir=$(SIGNOFF_DIR) platform=$(PLATFORM_DIR) vts=$(subst $(space),$(comma),$(VTS)) blackbox=dpd_branch \
+	  cells=$(METAL_CELLS) > $(ECO_OUT)/synth/synth.log 2>&1 || { tail -5 $(ECO_OUT)/synth/synth.log; exit 1; }
+	$(call equiv_metal_job,$(METAL_PROOF),$(ECO_BRANCH)/dpd_branch_SS.lib)
+	: > $(ECO_OUT)/force.txt; \
+	for round in 1 2 3 4 5; do \
+	  python3 scripts/metal_eco_map.py --layout $(ECO_BASE)/final.v --new $(ECO_OUT)/synth/synth.v $(METAL_LIBS) \
+	    --kinds $(METAL_KINDS) --register $(METAL_REGISTER) --spares $(ECO_BASE)/spares.txt \
+	    --drop-ports scan_out --drop-block-pins dpd_branch/scan_in --force $(ECO_OUT)/force.txt \
+	    --work $(ECO_OUT)/map --golden $(METAL_PROOF)/in/golden.v --candidate $(METAL_PROOF)/in/candidate.v \
+	    > $(ECO_OUT)/map.log || { tail -3 $(ECO_OUT)/map.log; exit 1; }; \
+	  ( $(call equiv_run,$(METAL_PROOF)) ) > $(ECO_OUT)/proof_$$round.log 2>&1; status=$$?; \
+	  echo "metal-eco round $$round: $$(wc -l < $(ECO_OUT)/force.txt) endpoints forced, proof exit $$status"; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 1 ] || [ $$round -eq 5 ]; then echo "metal-eco: the patch is not proved"; exit 1; fi; \
+	  $(EQUIV_DIFFERENCES) $(METAL_PROOF)/report.json >> $(ECO_OUT)/force.txt || exit 1; \
+	  sort -u -o $(ECO_OUT)/force.txt $(ECO_OUT)/force.txt; \
+	done
+	grep '^metal_eco_map' $(ECO_OUT)/map.log
+	cp $(ECO_OUT)/map/patch.txt $(ECO_OUT)/patch.txt
+	cp $(ECO_BASE)/final.odb $(ECO_OUT)/base.odb
+	PNR_RUN='$(PNR_RUN)' BLOCK=bayamo_dpd PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' BRANCH_DIR=$(ECO_BRANCH) \
+	  BASE=$(ECO_BASE) OUT=$(ECO_OUT) SPARE_REACH=$(SPARE_REACH) INSERTION_CAP=$(INSERTION_CAP) \
+	  bash scripts/metal_eco.sh

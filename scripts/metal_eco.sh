@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# metal_eco.sh : layout, route and timing of a metal-only change
+# ---------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+# From make: PNR_RUN, BLOCK, PLATFORM_DIR, VTS, BRANCH_DIR, and
+#   BASE      folder of the routed level (final.odb, spares.txt, scan_chains.txt)
+#   OUT       folder of the change, which holds patch.txt
+#   SPARE_REACH, INSERTION_CAP, ROUTE_ROUNDS
+for name in PNR_RUN BLOCK PLATFORM_DIR VTS BASE OUT SPARE_REACH INSERTION_CAP; do
+  if [ -z "${!name:-}" ]; then
+    echo "metal_eco: $name is not set" >&2
+    exit 2
+  fi
+done
+export BLOCK PLATFORM_DIR VTS BRANCH_DIR SPARE_REACH RESULTS=$OUT
+sdc_dir=constraints/$BLOCK
+rounds=${ROUTE_ROUNDS:-4}
+
+run() {
+  local log=$1
+  shift
+  env "$@" $PNR_RUN "${script}" > "$OUT/$log" 2>&1
+}
+
+# ===========================================================================
+# Layout, route and checks, once without repairs and once with them
+# ===========================================================================
+
+layout() {
+  script=flow/common/metal_eco.tcl
+  run metal_eco.log SDC_FILE=$sdc_dir/func.sdc PATCH_FILE=$OUT/patch.txt SPARES_IN=$BASE/spares.txt \
+    CHAINS_IN=$BASE/scan_chains.txt REPAIRS=$OUT/repairs.txt || {
+    grep -h 'metal_eco' "$OUT/metal_eco.log" | tail -3
+    return 1
+  }
+  grep -h '^metal_eco: [0-9]' "$OUT/metal_eco.log"
+
+  # Markers beside the routed nets bring their neighbours into the route
+  for round in $(seq "$rounds"); do
+    script=flow/common/hold_route.tcl
+    run hold_route_$round.log SDC_FILE=$sdc_dir/func.sdc DEF_IN=$OUT/metal_placed.def \
+      ROUTE_NETS=$OUT/metal_nets.txt DEF_OUT=$OUT/metal_routed.def || {
+      tail -3 "$OUT/hold_route_$round.log"
+      return 1
+    }
+    python3 scripts/def_splice.py --base "$OUT/metal_placed.def" --routed "$OUT/metal_routed.def" \
+      --nets "$OUT/metal_nets.txt" --out "$OUT/metal_spliced.def" || return 1
+    script=flow/common/metal_eco_final.tcl
+    if run final.log SDC_FILE=$sdc_dir/func.sdc DEF_IN=$OUT/metal_spliced.def; then
+      echo "metal_eco: routed clean in round $round, $(wc -l < "$OUT/metal_nets.txt") nets"
+      return 0
+    fi
+    grep -q 'not clean' "$OUT/final.log" || { tail -3 "$OUT/final.log"; return 1; }
+    python3 scripts/marker_nets.py --drc "$OUT/final_drc.rpt" --nets "$OUT/metal_nets.txt" || return 1
+  done
+  echo "metal_eco: markers are left after $rounds route rounds"
+  return 1
+}
+
+timing() {
+  script=flow/common/metal_eco_timing.tcl
+  for mode in func shift capture; do
+    for corner in SS FF; do
+      run timing_${mode}_$corner.log SDC_FILE=$sdc_dir/$mode.sdc MODE=$mode CORNERS=$corner || {
+        tail -3 "$OUT/timing_${mode}_$corner.log"
+        return 1
+      }
+    done
+  done
+}
+
+: > "$OUT/repairs.txt"
+layout || exit 1
+timing || exit 1
+
+# Hold and slew repairs found in any mode are mapped onto spares, and the
+# change is laid out again from the base with them
+# (the longer delay cell where modes differ)
+grep -h '^repair ' "$OUT"/timing_*_*.txt | awk '{print $2, $3}' | sort -k1,1 -k2,2r \
+  | sort -s -u -k1,1 > "$OUT/repairs.txt"
+if [ -s "$OUT/repairs.txt" ]; then
+  echo "metal_eco: $(wc -l < "$OUT/repairs.txt") repairs to map, laid out again"
+  cp "$OUT/metal_nets.txt" "$OUT/metal_nets_before_repairs.txt"
+  layout || exit 1
+  timing || exit 1
+fi
+
+python3 scripts/metal_eco_report.py --folder "$OUT" --cap "$INSERTION_CAP" --reach "$SPARE_REACH"

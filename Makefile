@@ -948,7 +948,8 @@ metal-eco:
 	@test -n "$(ECO_RTL)" && test -n "$(ECO_OUT)" || { echo "metal-eco: give ECO_RTL and ECO_OUT"; exit 1; }
 	@for file in final.odb final.v spares.txt scan_chains.txt; do \
 	  test -f $(ECO_BASE)/$$file || { echo "metal-eco: no $(ECO_BASE)/$$file"; exit 1; }; done
-	rm -rf $(ECO_OUT) && mkdir -p $(ECO_OUT)/synth $(METAL_PROOF)/in
+	rm -rf $(ECO_OUT)/synth $(ECO_OUT)/map $(METAL_PROOF) $(ECO_OUT)/final.* $(ECO_OUT)/timing_* $(ECO_OUT)/metal_*
+	mkdir -p $(ECO_OUT)/synth $(METAL_PROOF)/in
 	python3 -c 'import json, os, sys; tree = sys.argv[1]; \
 	  [print(os.path.join(tree, "rtl/asap7/" + os.path.basename(f) if f.startswith("rtl/common/") \
 	    and os.path.exists(os.path.join(tree, "rtl/asap7", os.path.basename(f))) else f)) \
@@ -977,3 +978,33 @@ metal-eco:
 	PNR_RUN='$(PNR_RUN)' BLOCK=bayamo_dpd PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' BRANCH_DIR=$(ECO_BRANCH) \
 	  BASE=$(ECO_BASE) OUT=$(ECO_OUT) SPARE_REACH=$(SPARE_REACH) INSERTION_CAP=$(INSERTION_CAP) \
 	  bash scripts/metal_eco.sh
+
+# Three faults on a change that metal-eco has laid out in ECO_OUT: a
+# distance bar of 1 um, under which the layout session must stop for want
+# of a spare near a cell; an insertion cap of 50 ps, which the verdict must
+# fail; and one XOR of the patch turned into an XNOR in the proof's
+# candidate, which the proof must find (exit 1). The target passes only if
+# all three fail.
+METAL_FAULT = $(ECO_OUT)/fault
+
+metal-eco-fault:
+	@test -f $(ECO_OUT)/patch.txt || { echo "metal-eco-fault: no patch in $(ECO_OUT), run metal-eco first"; exit 1; }
+	rm -rf $(METAL_FAULT) && mkdir -p $(METAL_FAULT)/reach
+	cp $(ECO_OUT)/base.odb $(METAL_FAULT)/reach/base.odb
+	if BLOCK=bayamo_dpd RESULTS=$(METAL_FAULT)/reach PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' BRANCH_DIR=$(ECO_BRANCH) \
+	     SDC_FILE=$(SDC_bayamo_dpd) PATCH_FILE=$(ECO_OUT)/patch.txt SPARES_IN=$(ECO_BASE)/spares.txt \
+	     CHAINS_IN=$(ECO_BASE)/scan_chains.txt SPARE_REACH=1 \
+	     $(PNR_RUN) flow/common/metal_eco.tcl > $(METAL_FAULT)/reach/metal_eco.log 2>&1; then \
+	  echo "the layout session found spares within 1 um"; exit 1; fi
+	grep -m 1 'metal_eco: no free .* spare within 1.0 um' $(METAL_FAULT)/reach/metal_eco.log
+	if python3 scripts/metal_eco_report.py --folder $(ECO_OUT) --cap 50 --reach $(SPARE_REACH) \
+	     > $(METAL_FAULT)/cap.log; then echo "the verdict passed a spare flop over 50 ps"; exit 1; fi
+	grep -m 2 '^FAIL .* over the cap' $(METAL_FAULT)/cap.log
+	cp -r $(METAL_PROOF) $(METAL_FAULT)/proof
+	rm -f $(METAL_FAULT)/proof/report.json
+	@grep -m 1 -E '^ *XOR2x1_ASAP7_75t_R metal_' $(METAL_FAULT)/proof/in/candidate.v | sed 's/^/metal-eco-fault: fault planted in /'
+	sed -i -E '0,/^ *XOR2x1_ASAP7_75t_R metal_/s//  XNOR2x1_ASAP7_75t_R metal_/' $(METAL_FAULT)/proof/in/candidate.v
+	! cmp -s $(METAL_PROOF)/in/candidate.v $(METAL_FAULT)/proof/in/candidate.v
+	( $(call equiv_run,$(METAL_FAULT)/proof) ); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the proof gave exit $$status on the changed XOR"; exit 1; fi
+	@echo "metal-eco-fault: the far spares, the late spare flop and the changed XOR fail, as they must"

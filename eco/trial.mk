@@ -38,3 +38,47 @@ trial-bench-fault:
 	grep -q '^BENCH FAIL done_irq_off: ' $(TRIAL)/fault/done_irq_off.log
 	grep -m 3 '^BENCH FAIL done_irq_off .*irq' $(TRIAL)/fault/done_irq_off.log
 	@echo "trial-bench-fault: done_irq_off fails on the release RTL, as it must"
+
+# ===========================================================================
+# Layout of the trial
+# ===========================================================================
+
+# The trial is laid onto the spares of release 1.2's routed top, which
+# make final-top (and the branch's views) must have built first: the
+# targets read the layout as it stands and never start its flow.
+TRIAL_BASE   := $(B)/bayamo_dpd
+TRIAL_DESIGN := eco/trial/design.json
+
+.PHONY: trial trial-gds trial-flush trial-picture
+
+# The committed design file names the patched copy's RTL and bench
+trial: trial-src
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  print(json.dumps(d, indent=2))' $(TRIAL)/src/design.json $(TRIAL)/src/ | cmp - $(TRIAL_DESIGN) \
+	  || { echo "$(TRIAL_DESIGN) does not name the patched copy's files"; exit 1; }
+	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE)
+	$(MAKE) --no-print-directory trial-gds
+
+# As the gds rule streams the top, with the branch's GDS
+trial-gds:
+	/usr/bin/time -f '%e s, %M kB' -o $(TRIAL)/gds.time \
+	  klayout -zz -r flow/common/gds.py -rd routed=$(TRIAL)/final.def -rd out=$(TRIAL)/final.gds -rd top=bayamo_dpd \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(LEFS_bayamo_dpd)" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$(GDS_BLOCKS_bayamo_dpd)" -rd allow_empty='fake.*' \
+	  > $(TRIAL)/gds.log 2>&1
+
+# Every chain of the trial's netlist shifted, the joined spare flop's
+# among them. The flush takes the spare list where it reads one.
+trial-flush:
+	FLUSH_DIR=$(TRIAL)/flush BRANCH_NETLIST=$(B)/dpd_branch/final.v \
+	  $(FLUSH) bayamo_dpd $(TRIAL)/final.v $(TRIAL)/scan_chains.txt \
+	  $(if $(shell grep -l 'CHAINS SPARES' scripts/scan_flush.sh),$(TRIAL)/spares.txt)
+
+runs/eco_trial.png: $(TRIAL)/final.def scripts/metal_eco_picture.py
+	$(PYTHON_EXE) scripts/metal_eco_picture.py --def $(TRIAL)/final.def --spares $(TRIAL_BASE)/spares.txt \
+	  --used $(TRIAL)/spares_used.txt \
+	  $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --lef $(B)/dpd_branch/dpd_branch.lef --out $@
+
+trial-picture: runs/eco_trial.png

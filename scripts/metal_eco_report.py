@@ -31,9 +31,9 @@ def main():
     out = [f'# metal-only change in {folder}', '']
     kinds = Counter(line[2] for line in used)
     out.append('spares used by kind: ' + ', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items())))
-    out.append(f'spares used {len(used)}, farthest {max(float(line[4]) for line in used):.1f} um '
-               f'from its target (bar {args.reach:.1f} um); nets routed {len(nets)}')
     out += [line.rstrip() for line in open(folder / 'spares_left.rpt') if line.startswith('spares')]
+    out.append(f'farthest spare {max(float(line[4]) for line in used):.1f} um from its target '
+               f'(bar {args.reach:.1f} um); nets routed {len(nets)}')
     out.append('')
 
     failures = []

@@ -19,7 +19,9 @@ gds   = "build/trial/final.gds"
 # The trial lays CTRL.DONE_IRQ_OFF and ID revision 3 onto the spares of
 # release 1.2's routed top (make trial, flow/common/metal_eco.tcl). No cell
 # is added, removed or moved, and fill stays, so every base layer is kept
-# against release 1.2's DEF, with the ports, pins and outline.
+# against release 1.2's DEF, with the ports, pins and outline. The upper
+# layers are not kept: a standing net that the change touches loses its
+# wires and is routed again on M1 to M3, wherever it ran before.
 # Only the nets that touch a used spare are routed again. A spare touches
 # at most five nets of its own (four inputs and the output) and its
 # cluster's tie net, which it leaves; a changed endpoint adds its old net

@@ -51,7 +51,9 @@ TRIAL_DESIGN := eco/trial/design.json
 
 .PHONY: trial trial-gds trial-flush trial-picture
 
-# The committed design file names the patched copy's RTL and bench
+# The committed design file names the patched copy's RTL and bench.
+# Sign-off's equivalence check takes the trial's RTL as the flow
+# synthesizes it, which is near the layout's own structure.
 trial: trial-src
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
@@ -59,6 +61,10 @@ trial: trial-src
 	  || { echo "$(TRIAL_DESIGN) does not name the patched copy's files"; exit 1; }
 	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE)
 	$(MAKE) --no-print-directory trial-gds
+	mkdir -p $(TRIAL)/synth_flow
+	$(SYNTH_RUN) top=bayamo_dpd out=$(TRIAL)/synth_flow files=$(TRIAL)/synth/rtl.f sdc=$(SDC_bayamo_dpd) \
+	  sdc_dir=$(SIGNOFF_DIR) platform=$(PLATFORM_DIR) vts=$(subst $(space),$(comma),$(VTS)) $(SYNTH_ARGS_bayamo_dpd) \
+	  > $(TRIAL)/synth_flow/synth.log 2>&1
 
 # As the gds rule streams the top, with the branch's GDS
 trial-gds:

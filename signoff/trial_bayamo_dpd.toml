@@ -9,9 +9,12 @@ design = "eco/trial/design.json"
 [vars]
 branch = "build/dpd_branch"
 
-# The trial's own synthesis (onto the spare masters) and layout
+# The trial's RTL as the flow synthesizes it, and the trial's layout. The
+# stage's own netlist, mapped onto the spare masters alone, differs from
+# the layout in every multiplier, and the equivalence check had not ended
+# on it after 15 minutes.
 [files]
-synth = "build/trial/synth/synth.v"
+synth = "build/trial/synth_flow/synth.v"
 def   = "build/trial/final.def"
 gds   = "build/trial/final.gds"
 

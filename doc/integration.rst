@@ -463,3 +463,76 @@ The M7 straps, one VDD and one VSS strap of 0.544 um in every 2.7 um,
 cover about 40% of M7 over the block, and the block's own signals and
 other M7 metal about 1% more; the abstract blocks M7 wholly. The SoC feeds the straps from its
 M8 rows at the feed points of section 4.2.
+
+9 Metal-only changes
+====================
+
+9.1 Spare cells
+---------------
+
+From release 1.2 both levels carry clusters of spare cells, placed into
+the routed layout with every standing cell locked. A metal-only change
+connects them and leaves every base layer of the block as it was, so the
+SoC's base masks stay and only metal and via masks change. In the trial
+these were M1 to M5 and the vias between them: new wires on M1 to M3,
+and wires taken off M4 and M5 where a net was routed again. The
+pins, the outline and the LEF abstract do not change. The top holds 46
+clusters and each branch 20, with 920 and 400 cells, and each cluster
+holds the cells given in the following table, all of them RVT.
+
+=========  =====================  =====  =========  =====================  =====
+Kind       Cell                   Count  Kind       Cell                   Count
+=========  =====================  =====  =========  =====================  =====
+INV        INVx1_ASAP7_75t_R      2      OAI21      OAI21x1_ASAP7_75t_R    1
+BUF        BUFx2_ASAP7_75t_R      1      AOI22      AOI22x1_ASAP7_75t_R    1
+BUF4       BUFx4_ASAP7_75t_R      1      OAI22      OAI22x1_ASAP7_75t_R    1
+DLY1       HB1xp67_ASAP7_75t_R    1      XOR2       XOR2x1_ASAP7_75t_R     1
+DLY4       HB4xp67_ASAP7_75t_R    1      XNOR2      XNOR2x1_ASAP7_75t_R    1
+NAND2      NAND2x1_ASAP7_75t_R    2      AO22       AO22x1_ASAP7_75t_R     1
+NOR2       NOR2x1_ASAP7_75t_R     2      DFF        SDFHx1_ASAP7_75t_R     1
+AOI21      AOI21x1_ASAP7_75t_R    1      TIELO,     TIELOx1_ASAP7_75t_R,   1, 1
+                                         TIEHI      TIEHIx1_ASAP7_75t_R
+=========  =====================  =====  =========  =====================  =====
+
+Every input of a cluster is tied low by its own TIELO (net
+``spare_cNNN_lo``), and the TIEHI's output is open. The spare lists of the
+hand-off give each spare with its kind, cluster, place and tied pins.
+
+The spare flip-flops are unclocked. Their CLK, D, SE and SI pins sit on
+the tie net, so they load no clock tree, hold no state and are on no scan
+chain. A test flow that counts the scan flops of the netlist must take
+them from the spare lists and leave them out.
+
+9.2 How a change is made
+------------------------
+
+A change starts from its RTL, which synthesis maps onto the spare cells'
+masters alone. The changed endpoints are found against the layout's own
+netlist, and the patch is proved equal to the new netlist by the
+equivalence checker before it is laid out. An endpoint takes a copy of
+its new logic, or keeps its old net and takes one correcting gate where
+that needs fewer spares. Each gate then takes the nearest free spare of
+its kind, at most 40 um from the centre of the pins that it connects to.
+Only the nets that touch the used spares are routed again, on M1 to M3,
+with every other net held where it is, and the touched paths are timed in
+every mode at SS and FF. Hold and slew repairs take spare delay cells and buffers. A
+change stops where no spare of a kind is left near its logic.
+
+A used spare flip-flop joins the leaf clock net of the nearest flop of
+its clock that lies on a chain, never a clock controller's own flop. It
+takes that flop's scan enable and follows it in its chain, so one chain
+grows by one flop. Its clock insertion is held to the 350 ps cap in every
+mode. The change writes a new chain description file and a new spare
+list, from which the used spares are gone, and both go to the SoC with
+the change's GDS.
+
+9.3 Identification register
+---------------------------
+
+The ID register has no flops of its own. Synthesis folds its constant
+into the read logic of hrdata, so a bit that reads 1 is the decode of an
+ID read gated into that bit's read path. A revision change flips bits of
+that constant, and each flipped bit costs one spare (an XOR2 or XNOR2 on
+the bit's old read net, with the decode of an ID read that a standing
+gate already gives). Revision 3 of the trial flips bit 0 and took one
+XOR2 (Bayamo-DPD metal-only ECO trial record).

@@ -174,3 +174,18 @@ F        Bit 9 resets to 1                               FAIL, 1 check         F
   phases at which reset_tx calls it but not at every phase (section 3.1),
   and the task was left unchanged.
 * The testbench document does not list the new run.
+
+4 Layout
+========
+
+``make trial`` lays the trial copy onto the spare cells of release 1.2's
+routed top with the metal-only stage (``make metal-eco``), into
+``build/trial``: ``final.odb``, ``final.def``, ``final.v`` and
+``final.gds``, the new chain file and spare list, and the stage's
+verdict in ``metal_eco.rpt``. It needs release 1.2's top and the branch's
+views built first. The trial has its own sign-off configuration,
+``signoff/trial_bayamo_dpd.toml``, whose design file ``design.json`` in
+this folder names the RTL and bench of the trial copy. ``make
+trial-flush`` shifts the chains of the trial's netlist, and ``make
+trial-picture`` draws the used spares. The results are given in the
+Bayamo-DPD metal-only ECO trial record.

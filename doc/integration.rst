@@ -470,15 +470,14 @@ M8 rows at the feed points of section 4.2.
 9.1 Spare cells
 ---------------
 
-From release 1.2 both levels carry clusters of spare cells, placed into
-the routed layout with every standing cell locked. A metal-only change
-connects them and leaves every base layer of the block as it was, so the
-SoC's base masks stay and only metal and via masks change. In the trial
-these were M1 to M5 and the vias between them: new wires on M1 to M3,
-and wires taken off M4 and M5 where a net was routed again. The
-pins, the outline and the LEF abstract do not change. The top holds 46
-clusters and each branch 20, with 920 and 400 cells, and each cluster
-holds the cells given in the following table, all of them RVT.
+A metal-only change connects the spare cells of section 5.3 and leaves
+every base layer of the block as it was, so the SoC's base masks stay and
+only metal and via masks change. In the trial these were M1 to M5 and the
+vias between them: new wires on M1 to M3, and wires taken off M4 and M5
+where a net was routed again. The pins, the outline and the LEF abstract
+do not change. The top holds 46 clusters and each branch 20, with 920 and
+400 cells, and each cluster holds the cells given in the following
+table, all of them RVT.
 
 =========  =====================  =====  =========  =====================  =====
 Kind       Cell                   Count  Kind       Cell                   Count
@@ -494,14 +493,10 @@ AOI21      AOI21x1_ASAP7_75t_R    1      TIELO,     TIELOx1_ASAP7_75t_R,   1, 1
                                          TIEHI      TIEHIx1_ASAP7_75t_R
 =========  =====================  =====  =========  =====================  =====
 
-Every input of a cluster is tied low by its own TIELO (net
-``spare_cNNN_lo``), and the TIEHI's output is open. The spare lists of the
-hand-off give each spare with its kind, cluster, place and tied pins.
-
-The spare flip-flops are unclocked. Their CLK, D, SE and SI pins sit on
-the tie net, so they load no clock tree, hold no state and are on no scan
-chain. A test flow that counts the scan flops of the netlist must take
-them from the spare lists and leave them out.
+An unused spare flip-flop is unclocked and on no scan chain: its CLK, D,
+SE and SI pins sit on its cluster's tie net (``spare_cNNN_lo``). A test
+flow that counts the scan flops of the netlist takes the spares from the
+spare lists and leaves them out.
 
 9.2 How a change is made
 ------------------------

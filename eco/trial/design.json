@@ -83,7 +83,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -99,6 +100,7 @@
       "+test=occ",
       "+test=timeout",
       "+test=abort_point",
+      "+test=scale",
       "+test=done_irq_off"
     ]
   },

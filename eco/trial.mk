@@ -52,13 +52,19 @@ TRIAL_DESIGN := eco/trial/design.json
 .PHONY: trial trial-gds trial-flush trial-picture
 
 # The committed design file names the patched copy's RTL and bench.
+# Sign-off takes twelve runs at most in one bench, so the trial's own runs
+# come first and the release's last runs stand as an extra bench in the
+# trial's configuration, which counts for coverage and mutants alone.
 # Sign-off's equivalence check takes the trial's RTL as the flow
 # synthesizes it, which is near the layout's own structure.
 trial: trial-src
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  release = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  own = [run for run in d["bench"]["plusargs"] if run not in release]; \
+	  d["bench"]["plusargs"] = release[:12 - len(own)] + own; \
 	  print(json.dumps(d, indent=2))' $(TRIAL)/src/design.json $(TRIAL)/src/ | cmp - $(TRIAL_DESIGN) \
-	  || { echo "$(TRIAL_DESIGN) does not name the patched copy's files"; exit 1; }
+	  || { echo "$(TRIAL_DESIGN) does not name the patched copy's files and runs"; exit 1; }
 	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE)
 	$(MAKE) --no-print-directory trial-gds
 	mkdir -p $(TRIAL)/synth_flow

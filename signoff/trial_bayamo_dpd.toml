@@ -44,6 +44,17 @@ max    = 0
 figure = "nets_rerouted"
 max    = 124
 
+# ==== Trial bench ====
+# Sign-off takes twelve runs at most in one bench. The design file holds
+# the trial's run done_irq_off and the release's first eleven, so the bench
+# and the gate-level runs judge the change, and the release's run scale
+# stands as a bench beside it, for coverage and mutants.
+[[extra_bench]]
+top       = "bayamo_tb"
+files     = ["build/trial/src/tb/bayamo_tb.sv"]
+plusargs  = ["+test=scale"]
+timescale = "1ns/1ps"
+
 # ==== Modes ====
 [[mode]]
 name = "func"

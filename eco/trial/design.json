@@ -100,7 +100,6 @@
       "+test=occ",
       "+test=timeout",
       "+test=abort_point",
-      "+test=scale",
       "+test=done_irq_off"
     ]
   },

@@ -81,11 +81,14 @@ trial-gds:
 	  > $(TRIAL)/gds.log 2>&1
 
 # Every chain of the trial's netlist shifted, the joined spare flop's
-# among them. The flush takes the spare list where it reads one.
+# among them, and the chains traced in the trial's layout with the new
+# spare list
 trial-flush:
 	FLUSH_DIR=$(TRIAL)/flush BRANCH_NETLIST=$(B)/dpd_branch/final.v \
-	  $(FLUSH) bayamo_dpd $(TRIAL)/final.v $(TRIAL)/scan_chains.txt \
-	  $(if $(shell grep -l 'CHAINS SPARES' scripts/scan_flush.sh),$(TRIAL)/spares.txt)
+	  $(FLUSH) bayamo_dpd $(TRIAL)/final.v $(TRIAL)/scan_chains.txt $(TRIAL)/spares.txt
+	python3 scripts/check_chains.py --results $(TRIAL) --block bayamo_dpd --branch-results $(B)/dpd_branch \
+	  --spares $(TRIAL)/spares.txt > $(TRIAL)/chains.rpt
+	@tail -5 $(TRIAL)/chains.rpt
 
 runs/eco_trial.png: $(TRIAL)/final.def scripts/metal_eco_picture.py
 	$(PYTHON_EXE) scripts/metal_eco_picture.py --def $(TRIAL)/final.def --spares $(TRIAL_BASE)/spares.txt \

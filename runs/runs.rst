@@ -61,6 +61,8 @@ F8   dpd_branch  release 1.1's layout with    sign-off   +30.0   0    +9.6      
                  20 spare clusters
 TE2  bayamo_dpd  release 1.1's layout with    sign-off   +40.6   0    +13.7     0         0           4,470
                  46 spare clusters
+ET1  bayamo_dpd  ECO trial on TE2's spares:   sign-off   +40.6   0    +13.7     0         0           4,470
+                 9 spares, no cell added
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -75,7 +77,10 @@ the functional patch of release 1.0's top, recorded in
 the release 1.1 RTL in its bench. F8 and TE2 were made from commit
 3b7b255, end on SIGNOFF PASS and wrote ``signoff.csv``; they add spare
 cells to release 1.1's layouts of both levels, recorded in
-``spares_1_2.rst``. The routed runs' DRC counts
+``spares_1_2.rst``. ET1 lays the ECO trial of ``eco/trial`` onto TE2's
+spares with the metal-only stage, ends on SIGNOFF PASS under its own
+configuration and wrote ``signoff.csv``; it is recorded in
+``eco_trial.rst`` and is not released. The routed runs' DRC counts
 the router's and sign-off's markers. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed

@@ -31,3 +31,19 @@ dpd_branch,setup_slack_ns,0.02997
 dpd_branch,synth_cells,12487
 dpd_branch,timed_endpoints,11726
 dpd_branch,wire_length_um,63533.6
+trial_bayamo_dpd,bench_adapt_cycles,3388
+trial_bayamo_dpd,bench_latency_cycles,14
+trial_bayamo_dpd,bench_latency_skew_cycles,0
+trial_bayamo_dpd,cell_area_um2,4469.63
+trial_bayamo_dpd,core_area_um2,19293.2
+trial_bayamo_dpd,die_area_um2,19450.1
+trial_bayamo_dpd,excepted_endpoints,2051
+trial_bayamo_dpd,exceptions,60
+trial_bayamo_dpd,hold_slack_ns,0.013682
+trial_bayamo_dpd,max_delays_ns,5.21266
+trial_bayamo_dpd,period_ns,0.90422
+trial_bayamo_dpd,power_mw,77.4796
+trial_bayamo_dpd,setup_slack_ns,0.040584
+trial_bayamo_dpd,synth_cells,22954
+trial_bayamo_dpd,timed_endpoints,29153
+trial_bayamo_dpd,wire_length_um,164237

@@ -6,10 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# From make: PNR_RUN, BLOCK, PLATFORM_DIR, VTS, BRANCH_DIR, and
-#   BASE      folder of the routed level (final.odb, spares.txt, scan_chains.txt)
-#   OUT       folder of the change, which holds patch.txt
-#   SPARE_REACH, INSERTION_CAP, ROUTE_ROUNDS
+# Settings from make. BASE holds the routed level and its spare list and
+# chain file, OUT the change with its patch.
 for name in PNR_RUN BLOCK PLATFORM_DIR VTS BASE OUT SPARE_REACH INSERTION_CAP; do
   if [ -z "${!name:-}" ]; then
     echo "metal_eco: $name is not set" >&2
@@ -77,9 +75,9 @@ timing() {
 layout || exit 1
 timing || exit 1
 
-# Hold and slew repairs found in any mode are mapped onto spares, and the
-# change is laid out again from the base with them
-# (the longer delay cell where modes differ)
+# Hold and slew repairs found in any mode are mapped onto spares, the
+# longer delay cell where modes differ, and the change is laid out again
+# from the base with them
 grep -h '^repair ' "$OUT"/timing_*_*.txt | awk '{print $2, $3}' | sort -k1,1 -k2,2r \
   | sort -s -u -k1,1 > "$OUT/repairs.txt"
 if [ -s "$OUT/repairs.txt" ]; then

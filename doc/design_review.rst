@@ -204,3 +204,33 @@ severities of section 1. Release 1.2 changes no RTL.
      - The views session measures its derate factors with the clock reconvergence credit off, so the derated and the nominal pass take the same path; the fixed 4.5 ps is dropped. A views session refuses more than one corner.
      - Hand-off check make handoff (arcs against flat timing at SS, TT and FF, 10 ps margin), and make handoff-arcs-fault.
      - passed, 36 of 36 at 533fc21 (arcs 0.1 to 6.6 ps pessimistic, none optimistic); the fault target fails as it must
+   * - E1
+     - high
+     - A spare flop's clock pin is tied, so the hand-off timing check's unclocked-register finding would fail it in all nine mode and corner cases, and the SoC's timing sees the same warning.
+     - The hand-off check accepts unclocked-register and unconstrained-endpoint findings only for cells on the committed spare list; the integration notes state that the spare flops are unclocked.
+     - make handoff (check_setup items), and make handoff-unclocked-fault (a chain flop with its clock pin open).
+     - passed, 46 spare CLK pins accepted in all nine cases on the layout of c5251fd; the fault target fails as it must
+   * - E2
+     - high
+     - A used spare flop joined to the leaf of the nearest register of its clock would, near a controller, take a port-clocked controller flop's clock ahead of the clock mux: early launch and hold failure in func, a free-running clock in shift and capture.
+     - The metal-only stage joins a used spare flop to the leaf net of the nearest flop that is on a scan chain of that tree, never a controller's port-clocked flop.
+     - Trial record (runs/eco_trial.rst): the joined flop's clock and insertion in func, shift and capture at SS and FF, and the flush through its chain.
+     - passed in trial run ET1: the spare flop on the hclk leaf beside u_regs.win_write (a chain flop, chain 15), insertion 191.8 ps func, 160.4 ps shift and capture at SS (106.2 and 94.0 ps at FF), under the 350 ps cap; make trial-flush passed (16 chains)
+   * - E3
+     - high
+     - A trial RTL kept outside rtl/ with no configuration of its own could not share the top's, and an RTL change for a review finding would break the netlist and logic items kept for the spares.
+     - The trial is an ECO as the requirements define one: RTL and bench changes as patches in eco/trial applied to a copy, its own sign-off configuration with the locked limits and its own [frozen] table and bounds. Release 1.2 changes no RTL.
+     - Trial sign-off run under signoff/trial_bayamo_dpd.toml.
+     - passed, run ET1 under signoff/trial_bayamo_dpd.toml: SIGNOFF PASS, 30 items, frozen in base layers, placement, ports, pins, pin order and outline against release 1.2's DEF, 31 nets routed again against a bound of 124
+   * - E4
+     - high
+     - A metal-only change cannot add or resize a cell, while release 1.1's patch needed 106 shift buffers and 25 hold buffers and hold margins are +9.6 to +13.7 ps. With no delay cells among the spares and no timing step, a hold miss has no remedy.
+     - Every cluster holds HB1xp67 and HB4xp67 delay cells and buffers of drive 2 and 4; the stage times the touched paths in every mode at SS and FF and maps hold and slew repairs onto spares, stopping with a message when none is near.
+     - Trial record: the worst setup and hold of the touched paths at SS and FF.
+     - passed in run ET1: worst setup +574.0 ps (func, SS) and hold +18.2 ps (func, FF) on the touched paths, no repair needed; the repair onto spare delay cells was seen only on a development copy with forced repairs (DLY4 +37.3 to +82.1 ps)
+   * - E5
+     - medium
+     - A used spare flop keeps its ``spare_`` name, so a name-based exclusion would let it stay off scan_en and off a chain, while the shift constraints cut hold into scan flops' D pins on the reason that scan_en holds every scan flop on SI.
+     - The chain check and the flush read their exclusions from the spare list, which the stage rewrites so that a used spare leaves it; a used flop always takes scan_en and a chain position.
+     - make chains-spare-fault and chains-used-spare-fault (a used spare left off scan_en fails the chain check).
+     - passed on the layout of c5251fd (16 chains, 503 to 514 flops, 920 of 920 spares as listed); both fault targets fail as they must

@@ -27,3 +27,14 @@ proc repair_after_route {setup_margin hold_margin rules} {
 proc time_inputs_apart {} {
   set_joint_inputs 0
 }
+
+# Cleanup of the detailed router's last markers, which returns how many
+# are left
+proc route_cleanup {} {
+  return [finish_route]
+}
+
+# Opens, shorts and dangling wires of the routed database, as a count
+proc wiring_fault_count {} {
+  return [check_wiring]
+}

@@ -70,7 +70,7 @@ if {$clean} {
   }
 
   detailed_route -output_drc $results/eco_${mode}_drc.rpt -droute_end_iter $flow(route_iterations)
-  set markers [finish_route]
+  set markers [route_cleanup]
   puts "eco: mode $mode, $markers markers"
   if {$markers > 0} {
     error "eco: $markers markers are left after the reroute of mode $mode"

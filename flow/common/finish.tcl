@@ -24,7 +24,7 @@ check_placement
 # Checks
 # ===========================================================================
 
-set faults [check_wiring]
+set faults [wiring_fault_count]
 drt::check_drc -output_file $results/${name}_drc.rpt
 set in [open $results/${name}_drc.rpt]
 set markers [regexp -all {violation type} [read $in]]

@@ -19,7 +19,7 @@ time_inputs_apart
 # ===========================================================================
 
 check_placement
-set faults [check_wiring]
+set faults [wiring_fault_count]
 drt::check_drc -output_file $results/final_drc.rpt
 set in [open $results/final_drc.rpt]
 set markers [regexp -all {violation type} [read $in]]

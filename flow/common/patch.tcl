@@ -643,7 +643,7 @@ close $handle
 global_route -end_incremental -congestion_report_file $results/patch_congestion.rpt
 use_extraction_rules $platform/rcx_patterns.rules
 detailed_route -output_drc $results/patch_drc.rpt -droute_end_iter $flow(route_iterations)
-set markers [finish_route]
+set markers [route_cleanup]
 puts "patch: $markers markers"
 if {$markers > 0} {
   error "patch: $markers markers are left after the reroute"

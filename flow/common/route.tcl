@@ -61,7 +61,7 @@ write_db $results/groute.odb
 use_extraction_rules $platform/rcx_patterns.rules
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $flow(route_iterations)
 repair_after_route $flow(setup_margin) $flow(hold_margin) $platform/rcx_patterns.rules
-set markers [finish_route]
+set markers [route_cleanup]
 puts "route: $markers markers after the last repair"
 if {$markers > 0} {
   error "route: $markers markers are left"

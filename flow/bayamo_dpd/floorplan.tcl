@@ -19,6 +19,10 @@ set memory_area [expr {[macro_area dpd_branch] + 2 * [dict get $branch_area macr
 set die_area    [expr {($cell_area + $memory_area) / $flow(utilization)}]
 set die_height  [snap_up [expr {sqrt($die_area / $flow(aspect))}] $row_height]
 set die_width   [snap_up [expr {$die_height * $flow(aspect)}] $site_width]
+# A grade in the base grade's slot keeps the base grade's die
+if {[llength [outline_die]] == 4} {
+  lassign [outline_die] - - die_width die_height
+}
 set margin      $flow(core_margin)
 set core_right  [expr {$die_width - $margin}]
 set core_top    [expr {$die_height - $margin}]

@@ -195,6 +195,7 @@ foreach round {1 2 3 4 5 6 7 8} {
   estimate_parasitics -placement
 }
 report_stage cts_tree
+stage_hooks cts_tree
 
 # ===========================================================================
 # Repair
@@ -206,6 +207,7 @@ repair_design_scan_free
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement
+stage_hooks cts_end
 check_placement
 
 # ===========================================================================

@@ -37,6 +37,7 @@ set setup [worst max]
 set hold  [worst min]
 set electrical [electrical_misses_scan_free]
 puts "eco: mode $mode, worst setup $setup ps, worst hold $hold ps, $electrical slew and load misses"
+stage_hooks eco_start
 
 # Setup counts in the modes at speed
 set at_speed [expr {$mode in {func capture}}]

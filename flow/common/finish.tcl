@@ -43,6 +43,7 @@ if {$faults > 0 || $markers > 0} {
 write_db  $results/$name.odb
 write_def $results/$name.def
 write_verilog $results/$name.v
+stage_hooks finish_written
 
 use_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -31,6 +31,9 @@ global_connect
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 place_pins -hor_layers $flow(pin_layers_h) -ver_layers $flow(pin_layers_v) -min_distance $flow(pin_spacing) \
   -min_distance_in_tracks
+if {[info exists flow(outline_pins)]} {
+  place_pins_as_listed
+}
 
 # ===========================================================================
 # Results

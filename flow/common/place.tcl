@@ -36,6 +36,65 @@ foreach port {test_mode scan_en} {
   set_dont_touch $buffer
 }
 
+# ==== scan_en taps ====
+# The controllers' scan_en synchronizers count the capture pulses from the
+# synchronized fall of scan_en, so a rise must not reach the first SE pins
+# before the last pulse. Where a grade sets it, the synchronizers take
+# scan_en from a tap of their own beside the port buffer, and a chain of
+# delay buffers ahead of the SE tree holds every SE pin back; repair may
+# remove neither (release 1.1 made this fix in its patch stage).
+if {[info exists flow(scan_en_delay)]} {
+  set db_block [ord::get_db_block]
+  set port_net [[[$db_block findInst scan_en_port] findITerm Y] getNet]
+  set tree_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend tree_loads $iterm
+    }
+  }
+  set tap [odb::dbInst_create $db_block [[ord::get_db] findMaster $flow(port_buffer)] scan_en_sync_tap]
+  set tap_net [odb::dbNet_create $db_block scan_en_sync]
+  [$tap findITerm A] connect $port_net
+  [$tap findITerm Y] connect $tap_net
+  set moved 0
+  foreach iterm $tree_loads {
+    if {[lsearch -exact $flow(scan_en_sync_loads) [[$iterm getInst] getName]] >= 0} {
+      $iterm disconnect
+      $iterm connect $tap_net
+      incr moved
+    }
+  }
+  if {$moved != [llength $flow(scan_en_sync_loads)]} {
+    error "place: $moved of [llength $flow(scan_en_sync_loads)] scan_en synchronizers found on the port buffer"
+  }
+  lassign $flow(scan_en_delay) delay_master stages
+  set previous $port_net
+  set delays {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set delay [odb::dbInst_create $db_block [[ord::get_db] findMaster $delay_master] scan_en_delay_$stage]
+    set net [odb::dbNet_create $db_block scan_en_delay_net_$stage]
+    [$delay findITerm A] connect $previous
+    [$delay findITerm Y] connect $net
+    lappend delays $delay
+    set previous $net
+  }
+  foreach iterm $tree_loads {
+    if {[$iterm getNet] eq $port_net} {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+  }
+  # New cells stand on the port buffer until legalization spreads them
+  set location [[$db_block findInst scan_en_port] getLocation]
+  foreach inst [list $tap {*}$delays] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+  }
+  global_connect
+  puts "place: scan_en tap drives $moved synchronizers, $stages $delay_master ahead of [expr {[llength $tree_loads] - $moved}] loads"
+}
+
 # ==== Test clock legs ====
 # A clock that reaches its trees' muxes as data would be buffered for
 # length by repair with small cells, which cost the scan_clk leg 130 ps
@@ -60,6 +119,8 @@ foreach {port master} $flow(clock_legs) {
 # Repair and legalization
 # ===========================================================================
 
+stage_hooks place_global
+
 estimate_parasitics -placement
 repair_design_scan_free
 detailed_placement
@@ -68,6 +129,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin)
 detailed_placement
 improve_placement
+stage_hooks place_end
 check_placement
 
 # ===========================================================================

@@ -122,3 +122,61 @@ proc electrical_misses_scan_free {} {
   set_case_analysis [scan_en_value] [get_ports scan_en]
   return $misses
 }
+
+# ===========================================================================
+# Speed grades
+# ===========================================================================
+
+# A grade that drops into the base grade's slot takes its die and its pin
+# places from the base grade's routed DEF, by a generated settings file
+# (scripts/outline_from_def.py): flow(outline_die) is the die in
+# micrometres and flow(outline_pins) a list of {port layer x0 y0 x1 y1}
+# in database units. The base grade sets neither.
+proc outline_die {} {
+  if {[info exists ::flow(outline_die)]} {
+    return $::flow(outline_die)
+  }
+  return {}
+}
+
+proc place_pins_as_listed {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$tech getDbUnitsPerMicron]
+  if {$dbu != $::flow(outline_dbu)} {
+    error "place_pins_as_listed: the list is in $::flow(outline_dbu) units a micrometre, the database in $dbu"
+  }
+  set listed [dict create]
+  foreach pin $::flow(outline_pins) {
+    lassign $pin name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "place_pins_as_listed: port $name of the list is not in the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    dict set listed $name 1
+  }
+  foreach bterm [$block getBTerms] {
+    if {![dict exists $listed [$bterm getName]]} {
+      error "place_pins_as_listed: port [$bterm getName] has no listed place"
+    }
+  }
+  puts "floorplan: [dict size $listed] pins placed as listed"
+}
+
+# Scripts that a grade adds at named points of a stage. The base grade
+# lists none.
+proc stage_hooks {point} {
+  if {![info exists ::flow(hooks,$point)]} {
+    return
+  }
+  foreach script $::flow(hooks,$point) {
+    puts "hook $point: $script"
+    uplevel #0 [list source $script]
+  }
+}

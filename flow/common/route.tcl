@@ -43,6 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -congestion_report_file $results/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage groute
+stage_hooks route_global
 
 repair_design_scan_free
 repair_timing -setup -setup_margin $flow(setup_margin)

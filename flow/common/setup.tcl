@@ -13,6 +13,16 @@ source flow/common/procs.tcl
 source flow/common/report.tcl
 source flow/$block/config.tcl
 
+# A speed grade other than the base grade changes settings in a file of its
+# own, read after the level's settings
+set grade base
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+if {$grade ne "base"} {
+  source flow/$block/grade_$grade.tcl
+}
+
 # ===========================================================================
 # Libraries
 # ===========================================================================

@@ -14,6 +14,12 @@ set core_width  [snap_up [expr {($cell_area + $table_area) / $flow(utilization) 
 set margin      $flow(core_margin)
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
+# A grade in the base grade's slot keeps the base grade's die
+if {[llength [outline_die]] == 4} {
+  lassign [outline_die] - - die_width die_height
+  set core_width  [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

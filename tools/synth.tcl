@@ -100,8 +100,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The constraints source the sign-off procedures from their own folder
-read_sdc -read_dir $arg(sdc_dir) $arg(sdc)
+# The constraints source the sign-off procedures from their own folder,
+# and the speed grades' periods from the folder above their own. Each
+# folder named first is opened to the reader by an empty file.
+set sdc_dirs [list $arg(sdc_dir) [file dirname [file dirname $arg(sdc)]]]
+set opener [open $arg(out)/sdc_folders.sdc w]
+close $opener
+foreach dir [lrange $sdc_dirs 0 end-1] {
+  read_sdc -read_dir $dir $arg(out)/sdc_folders.sdc
+}
+read_sdc -read_dir [lindex $sdc_dirs end] $arg(sdc)
 
 # ===========================================================================
 # Synthesis and results

@@ -3,8 +3,11 @@
 # ---------------------------------------------------------------------------
 
 # ==== Clock ports ====
-create_clock -name tx_clk  -period 904.22  [get_ports tx_clk]
-create_clock -name orx_clk -period 1808.44 [get_ports orx_clk]
+# The speed grade's periods and uncertainties
+source [file dirname [info script]]/../grade.sdc
+
+create_clock -name tx_clk  -period $grade_tx_period  [get_ports tx_clk]
+create_clock -name orx_clk -period $grade_orx_period [get_ports orx_clk]
 create_clock -name hclk    -period 2500.00 [get_ports hclk]
 
 if {$mode ne "func"} {
@@ -36,8 +39,8 @@ if {$mode eq "func"} {
 }
 
 # ==== Uncertainty ====
-set_clock_uncertainty -setup 27.13  [get_clocks {tx_clk*}]
-set_clock_uncertainty -setup 54.26  [get_clocks {orx_clk*}]
+set_clock_uncertainty -setup $grade_tx_setup  [get_clocks {tx_clk*}]
+set_clock_uncertainty -setup $grade_orx_setup  [get_clocks {orx_clk*}]
 set_clock_uncertainty -setup 75.00  [get_clocks {hclk*}]
 if {$mode ne "func"} {
   set_clock_uncertainty -setup 300.00 [get_clocks {scan_clk*}]

@@ -10,20 +10,20 @@
 # ==== Functional mode ====
 if {$mode eq "func"} {
   # The tx_clk and orx_clk trees are asynchronous, bounded by the tx_clk period
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks tx_clk_occ] -to [get_clocks orx_clk_occ]
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks orx_clk_occ] -to [get_clocks tx_clk_occ]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks tx_clk_occ] -to [get_clocks orx_clk_occ]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks orx_clk_occ] -to [get_clocks tx_clk_occ]
   set_false_path -hold -from [get_clocks tx_clk_occ] -to [get_clocks orx_clk_occ]
   set_false_path -hold -from [get_clocks orx_clk_occ] -to [get_clocks tx_clk_occ]
 
   # The tx_clk and hclk trees are asynchronous, bounded by the tx_clk period
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks tx_clk_occ] -to [get_clocks hclk_root]
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks hclk_root] -to [get_clocks tx_clk_occ]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks tx_clk_occ] -to [get_clocks hclk_root]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks hclk_root] -to [get_clocks tx_clk_occ]
   set_false_path -hold -from [get_clocks tx_clk_occ] -to [get_clocks hclk_root]
   set_false_path -hold -from [get_clocks hclk_root] -to [get_clocks tx_clk_occ]
 
   # The orx_clk and hclk trees are asynchronous, bounded by the orx_clk period
-  set_max_delay 1808.44 -ignore_clock_latency -from [get_clocks orx_clk_occ] -to [get_clocks hclk_root]
-  set_max_delay 1808.44 -ignore_clock_latency -from [get_clocks hclk_root] -to [get_clocks orx_clk_occ]
+  set_max_delay $grade_orx_period -ignore_clock_latency -from [get_clocks orx_clk_occ] -to [get_clocks hclk_root]
+  set_max_delay $grade_orx_period -ignore_clock_latency -from [get_clocks hclk_root] -to [get_clocks orx_clk_occ]
   set_false_path -hold -from [get_clocks orx_clk_occ] -to [get_clocks hclk_root]
   set_false_path -hold -from [get_clocks hclk_root] -to [get_clocks orx_clk_occ]
 }
@@ -33,20 +33,20 @@ if {$mode eq "func"} {
 # the register block's crossings run from and to scan_clk.
 if {$mode eq "capture"} {
   # The tx_clk and orx_clk trees are asynchronous, bounded by the tx_clk period
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks tx_clk_occ] -to [get_clocks orx_clk_occ]
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks orx_clk_occ] -to [get_clocks tx_clk_occ]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks tx_clk_occ] -to [get_clocks orx_clk_occ]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks orx_clk_occ] -to [get_clocks tx_clk_occ]
   set_false_path -hold -from [get_clocks tx_clk_occ] -to [get_clocks orx_clk_occ]
   set_false_path -hold -from [get_clocks orx_clk_occ] -to [get_clocks tx_clk_occ]
 
   # The tx_clk and hclk trees are asynchronous, bounded by the tx_clk period
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks tx_clk_occ] -to [get_clocks scan_clk_hclk]
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks scan_clk_hclk] -to [get_clocks tx_clk_occ]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks tx_clk_occ] -to [get_clocks scan_clk_hclk]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks scan_clk_hclk] -to [get_clocks tx_clk_occ]
   set_false_path -hold -from [get_clocks tx_clk_occ] -to [get_clocks scan_clk_hclk]
   set_false_path -hold -from [get_clocks scan_clk_hclk] -to [get_clocks tx_clk_occ]
 
   # The orx_clk and hclk trees are asynchronous, bounded by the orx_clk period
-  set_max_delay 1808.44 -ignore_clock_latency -from [get_clocks orx_clk_occ] -to [get_clocks scan_clk_hclk]
-  set_max_delay 1808.44 -ignore_clock_latency -from [get_clocks scan_clk_hclk] -to [get_clocks orx_clk_occ]
+  set_max_delay $grade_orx_period -ignore_clock_latency -from [get_clocks orx_clk_occ] -to [get_clocks scan_clk_hclk]
+  set_max_delay $grade_orx_period -ignore_clock_latency -from [get_clocks scan_clk_hclk] -to [get_clocks orx_clk_occ]
   set_false_path -hold -from [get_clocks orx_clk_occ] -to [get_clocks scan_clk_hclk]
   set_false_path -hold -from [get_clocks scan_clk_hclk] -to [get_clocks orx_clk_occ]
 }

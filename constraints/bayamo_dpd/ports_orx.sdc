@@ -19,5 +19,5 @@ set_input_delay {*}$outside -min 0.00         $orx_inputs
 # ==== Reset ====
 # orx_rst_n may change at any time, so it has no hold check. Its synchronizers
 # on the orx_clk and hclk trees must see it within one orx_clk period.
-set_max_delay 1808.44 -ignore_clock_latency -from [get_ports orx_rst_n]
+set_max_delay $grade_orx_period -ignore_clock_latency -from [get_ports orx_rst_n]
 set_false_path -hold -from [get_ports orx_rst_n]

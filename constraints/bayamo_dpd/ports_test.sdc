@@ -19,13 +19,13 @@ set chain_last  {tx_clk {0 1 2 3 4 5} orx_clk {6 7 8 9 10 11 12 13} hclk {14 15}
 
 if {$mode eq "func"} {
   set tree_clock {tx_clk tx_clk_occ orx_clk orx_clk_occ hclk hclk_root}
-  set budget     {tx_clk 271.27 orx_clk 542.53 hclk 750.00}
+  set budget     [list tx_clk [period_share $grade_tx_period 0.3] orx_clk [period_share $grade_orx_period 0.3] hclk 750.00]
 } elseif {$mode eq "shift"} {
   set tree_clock {tx_clk scan_clk_tx orx_clk scan_clk_orx hclk scan_clk_hclk}
   set budget     {tx_clk 3000.00 orx_clk 3000.00 hclk 3000.00}
 } else {
   set tree_clock {tx_clk tx_clk_occ orx_clk orx_clk_occ hclk scan_clk_hclk}
-  set budget     {tx_clk 271.27 orx_clk 542.53 hclk 3000.00}
+  set budget     [list tx_clk [period_share $grade_tx_period 0.3] orx_clk [period_share $grade_orx_period 0.3] hclk 3000.00]
 }
 
 foreach {domain chains} $chain_first {
@@ -45,6 +45,6 @@ foreach {domain chains} $chain_last {
 # test_occ_en is set before test_mode rises and held for the whole test. Bit
 # 0 is read on tx_clk and bit 1 on orx_clk, each bounded by its period and cut
 # for hold.
-set_max_delay 904.22 -ignore_clock_latency -from [get_ports {test_occ_en[0]}]
-set_max_delay 1808.44 -ignore_clock_latency -from [get_ports {test_occ_en[1]}]
+set_max_delay $grade_tx_period -ignore_clock_latency -from [get_ports {test_occ_en[0]}]
+set_max_delay $grade_orx_period -ignore_clock_latency -from [get_ports {test_occ_en[1]}]
 set_false_path -hold -from [get_ports {test_occ_en[*]}]

@@ -24,5 +24,5 @@ set_output_delay {*}$outside -min 0.00          $tx_outputs
 # ==== Reset ====
 # tx_rst_n may change at any time, so it has no hold check. Its synchronizers
 # on the tx_clk and orx_clk trees must see it within one tx_clk period.
-set_max_delay 904.22 -ignore_clock_latency -from [get_ports tx_rst_n]
+set_max_delay $grade_tx_period -ignore_clock_latency -from [get_ports tx_rst_n]
 set_false_path -hold -from [get_ports tx_rst_n]

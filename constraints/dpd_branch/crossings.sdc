@@ -8,6 +8,6 @@
 # drives both trees, so there is nothing to bound.
 if {$mode ne "shift"} {
   # tx_clk to orx_clk is asynchronous, bounded by the tx_clk period
-  set_max_delay 904.22 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks orx_clk]
+  set_max_delay $grade_tx_period -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks orx_clk]
   set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks orx_clk]
 }

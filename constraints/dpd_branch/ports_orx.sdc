@@ -10,7 +10,7 @@ if {$mode eq "shift"} {
   set budget  5000.00
 } else {
   set outside [at_mean_arrival orx_clk]
-  set budget  904.22
+  set budget  [period_share $grade_orx_period 0.5]
 }
 
 set_input_delay {*}$outside -max $budget $orx_inputs

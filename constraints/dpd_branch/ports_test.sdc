@@ -16,7 +16,7 @@ if {$mode eq "shift"} {
   set budget     {tx_clk 5000.00 orx_clk 5000.00}
 } else {
   set tree_clock {tx_clk tx_clk orx_clk orx_clk}
-  set budget     {tx_clk 452.11 orx_clk 904.22}
+  set budget     [list tx_clk [period_share $grade_tx_period 0.5] orx_clk [period_share $grade_orx_period 0.5]]
 }
 
 foreach {domain chains} $chain_first {

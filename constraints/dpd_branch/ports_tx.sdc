@@ -13,7 +13,7 @@ if {$mode eq "shift"} {
   set budget  5000.00
 } else {
   set outside [at_mean_arrival tx_clk]
-  set budget  452.11
+  set budget  [period_share $grade_tx_period 0.5]
 }
 
 set_input_delay  {*}$outside -max $budget $tx_inputs

@@ -13,7 +13,7 @@
 # scan_clk period after its last rising edge
 set scan_period 10000.00
 if {![info exists scan_en_gap]} {
-  set scan_en_gap [expr {3 * 1808.44}]
+  set scan_en_gap [expr {3 * $grade_orx_period}]
 }
 set scan_en_after [expr {$scan_period / 2}]
 
@@ -60,7 +60,7 @@ if {$scan_en_pass eq "shift"} {
 # launched from edge A+10 and captured at A+11 without a multicycle path.
 # The rise comes 13 periods after the fall, so no earlier than sync_late
 # before the last pulse, and is held against that same edge.
-foreach {pulse_pass port_clock pulse_period} {tx tx_clk 904.22 orx orx_clk 1808.44} {
+foreach {pulse_pass port_clock pulse_period} [list tx tx_clk $grade_tx_period orx orx_clk $grade_orx_period] {
   if {$scan_en_pass ne $pulse_pass} {
     continue
   }

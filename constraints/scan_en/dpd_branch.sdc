@@ -10,7 +10,7 @@
 # ==== Tester timing ====
 set scan_period 10000.00
 if {![info exists scan_en_gap]} {
-  set scan_en_gap [expr {3 * 1808.44}]
+  set scan_en_gap [expr {3 * $grade_orx_period}]
 }
 set scan_en_after [expr {$scan_period / 2}]
 
@@ -28,7 +28,7 @@ if {$scan_en_pass eq "shift"} {
 # Edge 0 stands for the edge before the first pulse, so the fall arrives
 # half of the 11 periods ahead of the first pulse. The rise arrives no
 # earlier than 200 ps after the last pulse at the clock port.
-foreach {pulse_pass port_clock pulse_period} {tx tx_clk 904.22 orx orx_clk 1808.44} {
+foreach {pulse_pass port_clock pulse_period} [list tx tx_clk $grade_tx_period orx orx_clk $grade_orx_period] {
   if {$scan_en_pass ne $pulse_pass} {
     continue
   }

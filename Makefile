@@ -32,13 +32,46 @@ PNR_ENV_bayamo_dpd    := BRANCH_DIR=$(B)/dpd_branch
 FLOORPLAN_IN_bayamo_dpd := $(B)/dpd_branch/views.stamp
 GDS_BLOCKS_bayamo_dpd := $(B)/dpd_branch/final.gds
 
-# A mode's file sources the others of its folder
-sdc_set = $(sort $(wildcard $(dir $(SDC_$(1)))*.sdc))
+# ==== Speed grades ====
+# The 1228.8 MHz grade builds the same modules from the same RTL into
+# levels of its own (build/LEVEL_1229). Its constraints are the base
+# grade's, read with GRADE=1229 (constraints/grade.sdc); its settings by
+# stage are the level's, changed by flow/MODULE/grade_1229.tcl and the
+# hook scripts that it names. Repair may also use SLVT cells there.
+GRADE_LEVELS          := dpd_branch_1229 bayamo_dpd_1229
+module_of              = $(patsubst %_1229,%,$(1))
+grade_of               = $(if $(filter %_1229,$(1)),1229,base)
+vts_of                 = $(or $(VTS_$(1)),$(VTS))
+GRADE_TCL              = $(if $(filter %_1229,$(1)),flow/$(call module_of,$(1))/grade_1229.tcl \
+                           flow/$(call module_of,$(1))/grade_1229_outline.tcl $(wildcard flow/common/hooks/*.tcl))
+
+RTL_dpd_branch_1229   := $(RTL_dpd_branch)
+RTL_bayamo_dpd_1229   := $(RTL_bayamo_dpd)
+SDC_dpd_branch_1229   := $(SDC_dpd_branch)
+SDC_bayamo_dpd_1229   := $(SDC_bayamo_dpd)
+VTS_dpd_branch_1229   := LVT RVT SLVT
+VTS_bayamo_dpd_1229   := LVT RVT SLVT
+# Synthesis and repair may use SLVT cells, on the paths that need them.
+# Without them synthesis met 814 ps in the branch with 5.6% more area than
+# the base grade, past the floorplan's band; with them, 2.4% more, a fifth
+# of the branch's cells SLVT and a twentieth of the top's.
+SYNTH_VTS_dpd_branch_1229 := LVT RVT SLVT
+SYNTH_VTS_bayamo_dpd_1229 := LVT RVT SLVT
+SYNTH_ARGS_bayamo_dpd_1229 := blackbox=dpd_branch
+PNR_ENV_bayamo_dpd_1229    := BRANCH_DIR=$(B)/dpd_branch_1229
+FLOORPLAN_IN_bayamo_dpd_1229 := $(B)/dpd_branch_1229/views.stamp
+GDS_BLOCKS_bayamo_dpd_1229 := $(B)/dpd_branch_1229/final.gds
+
+# A mode's file sources the others of its folder, and a grade's stages
+# also read the grades' periods
+sdc_set = $(sort $(wildcard $(dir $(SDC_$(1)))*.sdc)) $(if $(filter %_1229,$(1)),constraints/grade.sdc)
 
 COMMON_TCL    := flow/common/setup.tcl flow/common/procs.tcl flow/common/report.tcl $(PNR_HOOKS)
 FLOORPLAN_TCL  = flow/common/floorplan.tcl flow/common/pdn.tcl flow/common/scan_swap.tcl \
-                 flow/$(1)/config.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
-PLACE_TCL      = flow/common/place.tcl flow/common/scan_stitch.tcl flow/$(1)/config.tcl
+                 flow/$(call module_of,$(1))/config.tcl flow/$(call module_of,$(1))/floorplan.tcl \
+                 flow/$(call module_of,$(1))/pdn.tcl $(call GRADE_TCL,$(1))
+PLACE_TCL      = flow/common/place.tcl flow/common/scan_stitch.tcl flow/$(call module_of,$(1))/config.tcl \
+                 $(call GRADE_TCL,$(1))
 
 # ===========================================================================
 # Stamps
@@ -52,8 +85,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-pnr_env = BLOCK=$(1) RESULTS=$(B)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' \
-          SDC_FILE=$(SDC_$(1)) $(PNR_ENV_$(1))
+pnr_env = BLOCK=$(call module_of,$(1)) RESULTS=$(B)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(call vts_of,$(1))' \
+          GRADE=$(call grade_of,$(1)) SDC_FILE=$(SDC_$(1)) $(PNR_ENV_$(1))
 
 # A stage's wall time and peak memory go to STAGE.time beside its log
 run_stage = $(call pnr_env,$(1)) /usr/bin/time -f '%e s, %M kB' -o $(B)/$(1)/$(2).time \
@@ -68,13 +101,13 @@ run_stage = $(call pnr_env,$(1)) /usr/bin/time -f '%e s, %M kB' -o $(B)/$(1)/$(2
 # ===========================================================================
 
 $(B)/%/synth.stamp: FORCE
-	$(call stamp,$(RTL_$*) $(CELL_RTL) $(SYNTH_SCRIPT) $(call sdc_set,$*),$(VTS) $(SDC_$*) $(SYNTH_ARGS_$*))
+	$(call stamp,$(RTL_$*) $(CELL_RTL) $(SYNTH_SCRIPT) $(call sdc_set,$*),$(or $(SYNTH_VTS_$*),$(VTS)) $(SDC_$*) $(SYNTH_ARGS_$*))
 
 $(B)/%/synth.v: $(B)/%/synth.stamp
 	printf '%s\n' $(RTL_$*) > $(@D)/rtl.f
-	$(SYNTH_RUN) top=$* out=$(@D) files=$(@D)/rtl.f sdc=$(SDC_$*) sdc_dir=$(SIGNOFF_DIR) \
-	  platform=$(PLATFORM_DIR) vts=$(subst $(space),$(comma),$(VTS)) $(SYNTH_ARGS_$*) \
-	  > $(@D)/synth.log 2>&1
+	GRADE=$(call grade_of,$*) $(SYNTH_RUN) top=$(call module_of,$*) out=$(@D) files=$(@D)/rtl.f sdc=$(SDC_$*) \
+	  sdc_dir=$(SIGNOFF_DIR) platform=$(PLATFORM_DIR) vts=$(subst $(space),$(comma),$(or $(SYNTH_VTS_$*),$(VTS))) \
+	  $(SYNTH_ARGS_$*) > $(@D)/synth.log 2>&1
 
 # ===========================================================================
 # Floorplan and placement
@@ -84,13 +117,13 @@ $(B)/bayamo_dpd/floorplan.stamp: $(B)/dpd_branch/dpd_branch.lef
 
 $(B)/%/floorplan.stamp: $(B)/%/synth.v FORCE
 	$(call stamp,$(B)/$*/synth.stamp $(COMMON_TCL) $(call FLOORPLAN_TCL,$*) $(call sdc_set,$*) \
-	  $(FLOORPLAN_IN_$*),$(VTS))
+	  $(FLOORPLAN_IN_$*),$(call vts_of,$*))
 
 $(B)/%/floorplan.odb: $(B)/%/floorplan.stamp
 	$(call run_stage,$*,floorplan,floorplan)
 
 $(B)/%/place.stamp: $(B)/%/floorplan.odb FORCE
-	$(call stamp,$(B)/$*/floorplan.stamp $(COMMON_TCL) $(call PLACE_TCL,$*) $(call sdc_set,$*),$(VTS))
+	$(call stamp,$(B)/$*/floorplan.stamp $(COMMON_TCL) $(call PLACE_TCL,$*) $(call sdc_set,$*),$(call vts_of,$*))
 
 $(B)/%/place.odb: $(B)/%/place.stamp
 	$(call run_stage,$*,place,place)
@@ -100,22 +133,22 @@ $(B)/%/place.odb: $(B)/%/place.stamp
 # ===========================================================================
 
 # Each stage reads the database of the one before and writes its own
-stage_tcl = flow/common/$(2).tcl flow/$(1)/config.tcl
+stage_tcl = flow/common/$(2).tcl flow/$(call module_of,$(1))/config.tcl $(call GRADE_TCL,$(1))
 
 $(B)/%/cts.stamp: $(B)/%/place.odb FORCE
-	$(call stamp,$(B)/$*/place.stamp $(COMMON_TCL) $(call stage_tcl,$*,cts) $(call sdc_set,$*),$(VTS))
+	$(call stamp,$(B)/$*/place.stamp $(COMMON_TCL) $(call stage_tcl,$*,cts) $(call sdc_set,$*),$(call vts_of,$*))
 
 $(B)/%/cts.odb: $(B)/%/cts.stamp
 	$(call run_stage,$*,cts,cts)
 
 $(B)/%/route.stamp: $(B)/%/cts.odb FORCE
-	$(call stamp,$(B)/$*/cts.stamp $(COMMON_TCL) $(call stage_tcl,$*,route) $(call sdc_set,$*),$(VTS))
+	$(call stamp,$(B)/$*/cts.stamp $(COMMON_TCL) $(call stage_tcl,$*,route) $(call sdc_set,$*),$(call vts_of,$*))
 
 $(B)/%/route.odb: $(B)/%/route.stamp
 	$(call run_stage,$*,route,route)
 
 $(B)/%/eco.stamp: $(B)/%/route.odb FORCE
-	$(call stamp,$(B)/$*/route.stamp $(COMMON_TCL) $(call stage_tcl,$*,eco) $(call sdc_set,$*),$(VTS))
+	$(call stamp,$(B)/$*/route.stamp $(COMMON_TCL) $(call stage_tcl,$*,eco) $(call sdc_set,$*),$(call vts_of,$*))
 
 # One session a mode on the database of the one before, func last
 ECO_MODES := shift capture func
@@ -131,10 +164,17 @@ $(B)/%/eco.odb: $(B)/%/eco.stamp
 
 # Release 1.1's layout of each level is the finish stage's
 $(B)/%/finish.stamp: $(B)/%/eco.odb FORCE
-	$(call stamp,$(B)/$*/eco.stamp $(COMMON_TCL) $(call stage_tcl,$*,finish) $(call sdc_set,$*),$(VTS))
+	$(call stamp,$(B)/$*/eco.stamp $(COMMON_TCL) $(call stage_tcl,$*,finish) $(call sdc_set,$*),$(call vts_of,$*))
 
 $(B)/%/finish.odb: $(B)/%/finish.stamp
 	FINISH_NAME=finish $(call run_stage,$*,finish,finish)
+
+# The grade's spares go in at placement, so its finish stage writes the
+# final layout itself, with the spare list beside it
+$(B)/%_1229/final.odb: $(B)/%_1229/finish.stamp
+	FINISH_NAME=final $(call run_stage,$*_1229,finish,finish)
+
+$(B)/bayamo_dpd_1229/floorplan.stamp: $(B)/dpd_branch_1229/dpd_branch.lef
 
 # ===========================================================================
 # Spare cells
@@ -310,20 +350,26 @@ $(B)/bayamo_dpd/eco.odb: $(B)/bayamo_dpd/eco.stamp
 # The DEF is streamed with the cells' own layouts, and each hardened block
 # with its own GDS. The memories have no layout and stay empty.
 vt_tags    = $(patsubst %VT,%,$(VTS))
+cell_lefs  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach tag,$(patsubst %VT,%,$(call vts_of,$(1))),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+             $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+cell_gds   = $(foreach tag,$(patsubst %VT,%,$(call vts_of,$(1))),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 CELL_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
              $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS   = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 LEFS_bayamo_dpd := $(B)/dpd_branch/dpd_branch.lef
+LEFS_bayamo_dpd_1229 := $(B)/dpd_branch_1229/dpd_branch.lef
 
 $(B)/%/final.gds: $(B)/%/final.odb flow/common/gds.py
 	/usr/bin/time -f '%e s, %M kB' -o $(@D)/gds.time \
-	  klayout -zz -r flow/common/gds.py -rd routed=$(@D)/final.def -rd out=$@ -rd top=$* \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(LEFS_$*)" \
-	  -rd cells="$(CELL_GDS)" -rd blocks="$(GDS_BLOCKS_$*)" -rd allow_empty='fake.*' \
+	  klayout -zz -r flow/common/gds.py -rd routed=$(@D)/final.def -rd out=$@ -rd top=$(call module_of,$*) \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(call cell_lefs,$*) $(LEFS_$*)" \
+	  -rd cells="$(call cell_gds,$*)" -rd blocks="$(GDS_BLOCKS_$*)" -rd allow_empty='fake.*' \
 	  > $(@D)/gds.log 2>&1
 
 $(B)/bayamo_dpd/final.gds: $(B)/dpd_branch/final.gds
+$(B)/bayamo_dpd_1229/final.gds: $(B)/dpd_branch_1229/final.gds
 
 # ===========================================================================
 # Views of the routed levels
@@ -333,10 +379,10 @@ $(B)/bayamo_dpd/final.gds: $(B)/dpd_branch/final.gds
 # The top uses the branch's; the top's own go to the hand-off.
 define views_rules
 $(B)/$(1)/views.stamp: $(B)/$(1)/final.odb FORCE
-	$$(call stamp,$(B)/$(1)/final.stamp $$(COMMON_TCL) flow/common/views.tcl flow/common/views_spef.tcl \
-	  scripts/view_derate.py $$(call sdc_set,$(1)),$$(VTS))
+	$$(call stamp,$(B)/$(1)/$(if $(filter %_1229,$(1)),finish,final).stamp $$(COMMON_TCL) flow/common/views.tcl \
+	  flow/common/views_spef.tcl scripts/view_derate.py $$(call sdc_set,$(1)),$$(call vts_of,$(1)))
 
-$(B)/$(1)/$(1).lef: $(B)/$(1)/views.stamp
+$(B)/$(1)/$(call module_of,$(1)).lef: $(B)/$(1)/views.stamp
 	$$(call pnr_env,$(1)) /usr/bin/time -f '%e s, %M kB' -o $$(@D)/views_spef.time \
 	  openroad -no_splash -threads $$(THREADS) -exit flow/common/views_spef.tcl > $$(@D)/views_spef.log 2>&1
 	for corner in SS TT FF; do \
@@ -344,7 +390,7 @@ $(B)/$(1)/$(1).lef: $(B)/$(1)/views.stamp
 	    $$(PNR_RUN) flow/common/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
 endef
-$(foreach level,dpd_branch bayamo_dpd,$(eval $(call views_rules,$(level))))
+$(foreach level,dpd_branch bayamo_dpd $(GRADE_LEVELS),$(eval $(call views_rules,$(level))))
 
 # ===========================================================================
 # Clock and scan measurements
@@ -412,6 +458,18 @@ clocks-branch:    $(B)/dpd_branch/clocks.rpt
 clocks-top:       $(B)/bayamo_dpd/clocks.rpt
 chains-branch:    $(B)/dpd_branch/chains.rpt
 chains-top:       $(B)/bayamo_dpd/chains.rpt
+
+# The 1228.8 MHz grade's stages, as STAGE-branch-1229 and STAGE-top-1229
+define grade_targets
+.PHONY: $(1)-branch-1229 $(1)-top-1229
+$(1)-branch-1229: $(B)/dpd_branch_1229/$(2)
+$(1)-top-1229:    $(B)/bayamo_dpd_1229/$(2)
+endef
+$(foreach pair,synth:synth.v floorplan:floorplan.odb place:place.odb cts:cts.odb route:route.odb \
+  final:final.odb gds:final.gds,$(eval $(call grade_targets,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+.PHONY: views-branch-1229 views-top-1229
+views-branch-1229: $(B)/dpd_branch_1229/dpd_branch.lef
+views-top-1229:    $(B)/bayamo_dpd_1229/bayamo_dpd.lef
 
 # Every measurement of a routed level
 measure-branch:   clocks-branch chains-branch $(B)/dpd_branch/vt_share.rpt

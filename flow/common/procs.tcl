@@ -162,6 +162,9 @@ proc place_pins_as_listed {} {
     dict set listed $name 1
   }
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
     if {![dict exists $listed [$bterm getName]]} {
       error "place_pins_as_listed: port [$bterm getName] has no listed place"
     }

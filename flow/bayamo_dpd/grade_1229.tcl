@@ -1,0 +1,25 @@
+# ---------------------------------------------------------------------------
+# grade_1229.tcl : bayamo_dpd settings of the 1228.8 MHz grade
+# ---------------------------------------------------------------------------
+
+# Read after config.tcl when GRADE is 1229; only what differs from the base
+# grade stands here.
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+# The base grade's die and pin places, from its routed DEF (run TE2)
+source flow/bayamo_dpd/grade_1229_outline.tcl
+
+# ===========================================================================
+# Placement and repair
+# ===========================================================================
+
+# Repair may also use SLVT cells, as synthesis does, on the paths that miss
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# scan_en: the synchronizers on a tap of their own and a delay chain ahead
+# of the SE tree (release 1.1's fix of the rise hold after capture)
+set flow(scan_en_sync_loads) {u_occ_tx.u_sync_mode.stage1[1]$_DFF_P_ u_occ_orx.u_sync_mode.stage1[1]$_DFF_P_}
+set flow(scan_en_delay)      {BUFx2_ASAP7_75t_R 6}

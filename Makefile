@@ -57,7 +57,11 @@ VTS_bayamo_dpd_1229   := LVT RVT SLVT
 # of the branch's cells SLVT and a twentieth of the top's.
 SYNTH_VTS_dpd_branch_1229 := LVT RVT SLVT
 SYNTH_VTS_bayamo_dpd_1229 := LVT RVT SLVT
-SYNTH_ARGS_bayamo_dpd_1229 := blackbox=dpd_branch
+# At medium effort the branch came out 2.4% larger than the base grade's
+# (56.3% starting utilization, past the floorplan's 55% plus or minus 1
+# point); high effort gives 0.7% (top: 0.2% smaller)
+SYNTH_ARGS_dpd_branch_1229 := effort=high
+SYNTH_ARGS_bayamo_dpd_1229 := blackbox=dpd_branch effort=high
 PNR_ENV_bayamo_dpd_1229    := BRANCH_DIR=$(B)/dpd_branch_1229
 FLOORPLAN_IN_bayamo_dpd_1229 := $(B)/dpd_branch_1229/views.stamp
 GDS_BLOCKS_bayamo_dpd_1229 := $(B)/dpd_branch_1229/final.gds
@@ -254,6 +258,36 @@ release-1.1-check-fault:
 	if ( cd $(B) && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_1.sha256 ); then \
 	  echo "the release check passed a wrong hash"; exit 1; fi
 	@echo "release-1.1-check-fault: the wrong hash fails, as it must"
+
+# Release 1.2 is this tree's base grade with its spares: its DEFs must hash
+# as those of runs F8 and TE2, both as the base grade rebuilt at this
+# commit and as release 1.2 rebuilt from its own commit in a tree of its
+# own (which rebuilds release 1.0 in turn, from this repository)
+RELEASE_1_2 := f0b517e
+REL12       := $(B)/release_1_2
+
+.PHONY: release-1.2 release-1.2-check release-1.2-rebuild-check release-1.2-check-fault
+release-1.2-check: $(B)/bayamo_dpd/final.odb $(B)/dpd_branch/final.odb
+	cd $(B) && sha256sum --strict -c $(CURDIR)/runs/release_1_2.sha256
+
+$(REL12)/src/Makefile:
+	rm -rf $(REL12)/src && mkdir -p $(REL12)/src $(REL12)/build
+	git archive $(RELEASE_1_2) | tar -x -C $(REL12)/src
+	ln -sfn ../build $(REL12)/src/build
+
+release-1.2: $(REL12)/src/Makefile
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL12)/src gds-top > $(REL12)/make.log 2>&1 \
+	  || { tail -20 $(REL12)/make.log; exit 1; }
+
+release-1.2-rebuild-check: release-1.2
+	cd $(REL12)/build && sha256sum --strict -c $(CURDIR)/runs/release_1_2.sha256
+
+release-1.2-check-fault:
+	mkdir -p $(B)/release_fault
+	sed -E '1{s/^0/1/;t;s/^./0/}' runs/release_1_2.sha256 > $(B)/release_fault/release_1_2.sha256
+	if ( cd $(B) && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_2.sha256 ); then \
+	  echo "the release check passed a wrong hash"; exit 1; fi
+	@echo "release-1.2-check-fault: the wrong hash fails, as it must"
 
 # The branch's sign-off compares its layout with release 1.0's, which it
 # takes only from another file than the final one: OpenROAD writes it
@@ -534,7 +568,8 @@ chains-used-spare-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt sc
 	@echo "chains-used-spare-fault: the used spare off scan_en, and the same spare left on the list, fail, as they must"
 
 check-%: $(B)/%/place.odb
-	python3 scripts/check_floorplan.py --block $* --results $(B)/$* --branch-results $(B)/dpd_branch
+	python3 scripts/check_floorplan.py --block $(call module_of,$*) --results $(B)/$* \
+	  --branch-results $(B)/$(patsubst bayamo_dpd%,dpd_branch%,$*)
 
 # The SLVT share fails with every RVT cell taken as SLVT, and the clock
 # summary with every arrival half as late again

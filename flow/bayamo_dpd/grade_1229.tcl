@@ -23,3 +23,10 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*
 # of the SE tree (release 1.1's fix of the rise hold after capture)
 set flow(scan_en_sync_loads) {u_occ_tx.u_sync_mode.stage1[1]$_DFF_P_ u_occ_orx.u_sync_mode.stage1[1]$_DFF_P_}
 set flow(scan_en_delay)      {BUFx2_ASAP7_75t_R 6}
+
+# ===========================================================================
+# Fill
+# ===========================================================================
+
+# SLVT rows take SLVT fill, as each threshold takes its own
+lappend flow(fill_cells) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

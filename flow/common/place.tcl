@@ -45,7 +45,17 @@ foreach port {test_mode scan_en} {
 # remove neither (release 1.1 made this fix in its patch stage).
 if {[info exists flow(scan_en_delay)]} {
   set db_block [ord::get_db_block]
-  set port_net [[[$db_block findInst scan_en_port] findITerm Y] getNet]
+  set port_buffers {}
+  foreach iterm [[[$db_block findBTerm scan_en] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend port_buffers [$iterm getInst]
+    }
+  }
+  if {[llength $port_buffers] != 1} {
+    error "place: scan_en has [llength $port_buffers] loads at the port, its buffer alone expected"
+  }
+  set port_buffer [lindex $port_buffers 0]
+  set port_net [[$port_buffer findITerm Y] getNet]
   set tree_loads {}
   foreach iterm [$port_net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -58,7 +68,7 @@ if {[info exists flow(scan_en_delay)]} {
   [$tap findITerm Y] connect $tap_net
   set moved 0
   foreach iterm $tree_loads {
-    if {[lsearch -exact $flow(scan_en_sync_loads) [[$iterm getInst] getName]] >= 0} {
+    if {[lsearch -exact $flow(scan_en_sync_loads) [string map {\\ {}} [[$iterm getInst] getName]]] >= 0} {
       $iterm disconnect
       $iterm connect $tap_net
       incr moved
@@ -85,7 +95,7 @@ if {[info exists flow(scan_en_delay)]} {
     }
   }
   # New cells stand on the port buffer until legalization spreads them
-  set location [[$db_block findInst scan_en_port] getLocation]
+  set location [$port_buffer getLocation]
   foreach inst [list $tap {*}$delays] {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED

@@ -18,3 +18,10 @@ source flow/dpd_branch/grade_1229_outline.tcl
 
 # Repair may also use SLVT cells, as synthesis does, on the paths that miss
 set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# ===========================================================================
+# Fill
+# ===========================================================================
+
+# SLVT rows take SLVT fill, as each threshold takes its own
+lappend flow(fill_cells) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

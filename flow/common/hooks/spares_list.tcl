@@ -6,8 +6,15 @@
 # stage's name) stay as they were
 proc spares_list {} {
   global flow results block
+  if {![info exists flow(spare_kinds)]} {
+    error "spares_list: flow(spare_kinds) is not set"
+  }
   set db_block [ord::get_db_block]
   set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # A list of an earlier run must not outlive a failure here
+  set spare_file $results/spares.txt
+  file delete $spare_file
 
   # ==== Spares by cluster ====
   # Kinds by the lower-case word in the cell names
@@ -52,7 +59,6 @@ proc spares_list {} {
   # ==== List ====
   # Every input pin is listed with its net. The tie cells have none, so
   # they are listed with a dash.
-  set spare_file $results/spares.txt
   set handle [open $spare_file w]
   puts $handle "# $block spare cells, written by flow/common/hooks/spares_list.tcl from the written database (generated)"
   puts $handle "# cell  kind  master  cluster  x_um  y_um  tied_pins"

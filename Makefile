@@ -42,7 +42,7 @@ GRADE_LEVELS          := dpd_branch_1229 bayamo_dpd_1229
 module_of              = $(patsubst %_1229,%,$(1))
 grade_of               = $(if $(filter %_1229,$(1)),1229,base)
 vts_of                 = $(or $(VTS_$(1)),$(VTS))
-GRADE_TCL              = $(if $(filter %_1229,$(1)),flow/$(call module_of,$(1))/grade_1229.tcl \
+GRADE_TCL              = $(if $(filter %_1229,$(1)),flow/$(call module_of,$(1))/grade_1229.tcl flow/$(call module_of,$(1))/spares.tcl \
                            flow/$(call module_of,$(1))/grade_1229_outline.tcl $(wildcard flow/common/hooks/*.tcl))
 
 RTL_dpd_branch_1229   := $(RTL_dpd_branch)
@@ -288,6 +288,43 @@ release-1.2-check-fault:
 	if ( cd $(B) && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_2.sha256 ); then \
 	  echo "the release check passed a wrong hash"; exit 1; fi
 	@echo "release-1.2-check-fault: the wrong hash fails, as it must"
+
+# The base grade's constraints as the timer reads them back, from this
+# tree and from release 1.2's, on release 1.2's layouts, every level and
+# mode: each pair must be equal. The fault target reads this tree at the
+# 1228.8 MHz grade, which must differ.
+SDC_READBACK := $(B)/sdc_readback
+sdc_readback = mkdir -p $(SDC_READBACK)/$(2); \
+  for level in dpd_branch bayamo_dpd; do for mode in func shift capture; do \
+    MODULE=$$level RESULTS=$(B)/$$level PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(if $(3),GRADE=$(3)) \
+      $$( [ $$level = bayamo_dpd ] && echo BRANCH_DIR=$(B)/dpd_branch ) CONSTRAINTS=$(1) MODE=$$mode \
+      OUT=$(SDC_READBACK)/$(2)/$${level}_$$mode.sdc openroad -no_splash -exit scripts/sdc_readback.tcl \
+      > $(SDC_READBACK)/$(2)/$${level}_$$mode.log 2>&1 || { echo "$(2): $$level $$mode not read"; exit 1; }; \
+    sed -i '/^# /d' $(SDC_READBACK)/$(2)/$${level}_$$mode.sdc; \
+  done; done
+
+.PHONY: constraints-base-check constraints-base-check-fault
+$(SDC_READBACK)/release_1_2/extracted:
+	rm -rf $(SDC_READBACK)/release_1_2 && mkdir -p $(SDC_READBACK)/release_1_2
+	git archive $(RELEASE_1_2) constraints | tar -x -C $(SDC_READBACK)/release_1_2
+	touch $@
+
+$(SDC_READBACK)/release_1_2.done: $(SDC_READBACK)/release_1_2/extracted $(B)/bayamo_dpd/final.odb \
+    $(B)/dpd_branch/dpd_branch.lef scripts/sdc_readback.tcl
+	$(call sdc_readback,$(SDC_READBACK)/release_1_2/constraints,old)
+	touch $@
+
+constraints-base-check: $(SDC_READBACK)/release_1_2.done
+	$(call sdc_readback,constraints,new)
+	diff -r $(SDC_READBACK)/old $(SDC_READBACK)/new --exclude='*.log'
+	@echo "constraints-base-check: the base grade's constraints read back as release 1.2's, $$(ls $(SDC_READBACK)/new/*.sdc | wc -l) files"
+
+constraints-base-check-fault: $(SDC_READBACK)/release_1_2.done
+	$(call sdc_readback,constraints,grade,1229)
+	if diff -rq $(SDC_READBACK)/old $(SDC_READBACK)/grade --exclude='*.log' > /dev/null; then \
+	  echo "the read-back compare passed the 1228.8 MHz grade's constraints as the base grade's"; exit 1; fi
+	diff $(SDC_READBACK)/old/dpd_branch_func.sdc $(SDC_READBACK)/grade/dpd_branch_func.sdc | head -6
+	@echo "constraints-base-check-fault: the grade's constraints differ, as they must"
 
 # The branch's sign-off compares its layout with release 1.0's, which it
 # takes only from another file than the final one: OpenROAD writes it
@@ -772,6 +809,50 @@ spare-distance-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
 	grep -q '^FAIL cells beyond' $(SPARE_FAULT)/spare_distance.rpt \
 	  || { echo "spare_distance failed, but not on the distance"; exit 1; }
 	@echo "spare-distance-fault: the list without NAND2 fails, as it must"
+
+# The 1228.8 MHz grade's spares go in at placement, so they also cover the
+# channel between the branches; only the strip east of them, 0.62 um
+# beside the branches' keep-out, stays too narrow for a cluster
+SPARE_LISTS_1229 := $(B)/dpd_branch_1229/spares.txt $(B)/bayamo_dpd_1229/spares.txt
+.NOTINTERMEDIATE: $(SPARE_LISTS_1229)
+$(SPARE_LISTS_1229): $(B)/%/spares.txt: $(B)/%/final.odb
+	@test -f $@ || { echo "$@ is missing: the layout wrote no spare list"; exit 1; }
+
+SPARE_LEFS_1229 = $(filter-out $(B)/dpd_branch/dpd_branch.lef,$(SPARE_LEFS))
+SPARE_ALLOW_bayamo_dpd_1229 := --allow "185.22,0,187.11,103.95:strip east of the branches" \
+                               --chains $(B)/bayamo_dpd_1229/scan_chains.txt
+spare_distance_1229 = python3 scripts/spare_distance.py --def $(B)/$(1)/final.def --spares $(2) \
+                      $(addprefix --lef ,$(SPARE_LEFS_1229) $(LEFS_$(1))) --bar $(SPARE_BAR) $(SPARE_ALLOW_$(1))
+
+.PHONY: spare-distance-branch-1229 spare-distance-top-1229 spare-distance-fault-1229 spares-list-fault-1229
+spare-distance-branch-1229: $(B)/dpd_branch_1229/final.odb $(B)/dpd_branch_1229/spares.txt
+	$(call spare_distance_1229,dpd_branch_1229,$(B)/dpd_branch_1229/spares.txt) > $(B)/dpd_branch_1229/spare_distance.rpt; \
+	  status=$$?; $(call spare_verdict,$(B)/dpd_branch_1229/spare_distance.rpt); exit $$status
+
+spare-distance-top-1229: $(B)/bayamo_dpd_1229/final.odb $(B)/bayamo_dpd_1229/spares.txt $(B)/dpd_branch_1229/dpd_branch.lef
+	$(call spare_distance_1229,bayamo_dpd_1229,$(B)/bayamo_dpd_1229/spares.txt) > $(B)/bayamo_dpd_1229/spare_distance.rpt; \
+	  status=$$?; $(call spare_verdict,$(B)/bayamo_dpd_1229/spare_distance.rpt); exit $$status
+
+# One cluster taken off the grade branch's list; the target passes only if
+# the check fails. The list hook must refuse a cluster that lost a cell.
+SPARE_FAULT_1229 := $(B)/spare_fault_1229
+SPARE_FAULT_DROP := c009
+spare-distance-fault-1229: $(B)/dpd_branch_1229/final.odb $(B)/dpd_branch_1229/spares.txt
+	mkdir -p $(SPARE_FAULT_1229)
+	awk '$$4 != "$(SPARE_FAULT_DROP)"' $(B)/dpd_branch_1229/spares.txt > $(SPARE_FAULT_1229)/spares.txt
+	! cmp -s $(B)/dpd_branch_1229/spares.txt $(SPARE_FAULT_1229)/spares.txt
+	if $(call spare_distance_1229,dpd_branch_1229,$(SPARE_FAULT_1229)/spares.txt) > $(SPARE_FAULT_1229)/spare_distance.rpt; then \
+	  echo "spare_distance passed a list without cluster $(SPARE_FAULT_DROP)"; exit 1; fi
+	$(call spare_verdict,$(SPARE_FAULT_1229)/spare_distance.rpt)
+	grep -q '^FAIL cells beyond' $(SPARE_FAULT_1229)/spare_distance.rpt \
+	  || { echo "spare_distance failed, but not on the distance"; exit 1; }
+	@echo "spare-distance-fault-1229: the list without cluster $(SPARE_FAULT_DROP) fails, as it must"
+
+spares-list-fault-1229: $(B)/dpd_branch_1229/final.odb
+	mkdir -p $(SPARE_FAULT_1229)/list
+	$(call pnr_env,dpd_branch_1229) FAULT_DIR=$(SPARE_FAULT_1229)/list $(PNR_RUN) scripts/spares_list_fault.tcl \
+	  > $(SPARE_FAULT_1229)/list/spares_list.log 2>&1 || { tail -3 $(SPARE_FAULT_1229)/list/spares_list.log; exit 1; }
+	@grep '^spares_list_fault:' $(SPARE_FAULT_1229)/list/spares_list.log
 
 # Each level's layout with its spare clusters framed
 runs/%_spares.png: $(B)/%/final.odb $(B)/%/spares.txt scripts/spare_picture.py scripts/spare_distance.py

@@ -317,8 +317,7 @@ proc spares_place {} {
   for {set number 0} {$number < [llength $clusters]} {incr number} {
     set label  [format c%03d $number]
     set lo_net [odb::dbNet_create $db_block spare_${label}_lo]
-    set hi_net [odb::dbNet_create $db_block spare_${label}_hi]
-    lappend untouched $lo_net $hi_net
+    lappend untouched $lo_net
     set counts [dict create]
     foreach place [lindex $clusters $number 3] {
       lassign $place kind master x y orient
@@ -335,10 +334,10 @@ proc spares_place {} {
         if {[$mterm getSigType] in {POWER GROUND}} {
           continue
         }
+        # The TIEHI's output stays open, as in release 1.2, until a fix
+        # takes it
         if {[$mterm getIoType] eq "INPUT" || $kind eq "TIELO"} {
           $iterm connect $lo_net
-        } elseif {$kind eq "TIEHI"} {
-          $iterm connect $hi_net
         }
       }
       $inst setOrient $orient

@@ -291,16 +291,17 @@ release-1.2-check-fault:
 
 # The base grade's constraints as the timer reads them back, from this
 # tree and from release 1.2's, on release 1.2's layouts, every level and
-# mode: each pair must be equal. The fault target reads this tree at the
-# 1228.8 MHz grade, which must differ.
+# mode: each pair must be equal, compared as sets of lines, since the
+# timer writes the derates of library cells in no fixed order. The fault
+# target reads this tree at the 1228.8 MHz grade, which must differ.
 SDC_READBACK := $(B)/sdc_readback
 sdc_readback = mkdir -p $(SDC_READBACK)/$(2); \
   for level in dpd_branch bayamo_dpd; do for mode in func shift capture; do \
-    MODULE=$$level RESULTS=$(B)/$$level PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(if $(3),GRADE=$(3)) \
+    env MODULE=$$level RESULTS=$(B)/$$level PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(if $(3),GRADE=$(3)) \
       $$( [ $$level = bayamo_dpd ] && echo BRANCH_DIR=$(B)/dpd_branch ) CONSTRAINTS=$(1) MODE=$$mode \
       OUT=$(SDC_READBACK)/$(2)/$${level}_$$mode.sdc openroad -no_splash -exit scripts/sdc_readback.tcl \
       > $(SDC_READBACK)/$(2)/$${level}_$$mode.log 2>&1 || { echo "$(2): $$level $$mode not read"; exit 1; }; \
-    sed -i '/^# /d' $(SDC_READBACK)/$(2)/$${level}_$$mode.sdc; \
+    sed '/^\# /d' $(SDC_READBACK)/$(2)/$${level}_$$mode.sdc | LC_ALL=C sort > $(SDC_READBACK)/$(2)/$${level}_$$mode.sorted; \
   done; done
 
 .PHONY: constraints-base-check constraints-base-check-fault
@@ -316,12 +317,13 @@ $(SDC_READBACK)/release_1_2.done: $(SDC_READBACK)/release_1_2/extracted $(B)/bay
 
 constraints-base-check: $(SDC_READBACK)/release_1_2.done
 	$(call sdc_readback,constraints,new)
-	diff -r $(SDC_READBACK)/old $(SDC_READBACK)/new --exclude='*.log'
-	@echo "constraints-base-check: the base grade's constraints read back as release 1.2's, $$(ls $(SDC_READBACK)/new/*.sdc | wc -l) files"
+	for file in $(SDC_READBACK)/new/*.sorted; do \
+	  diff $(SDC_READBACK)/old/$$(basename $$file) $$file || { echo "$$file differs"; exit 1; }; done
+	@echo "constraints-base-check: the base grade's constraints read back as release 1.2's, $$(ls $(SDC_READBACK)/new/*.sorted | wc -l) files"
 
 constraints-base-check-fault: $(SDC_READBACK)/release_1_2.done
 	$(call sdc_readback,constraints,grade,1229)
-	if diff -rq $(SDC_READBACK)/old $(SDC_READBACK)/grade --exclude='*.log' > /dev/null; then \
+	if diff -q $(SDC_READBACK)/old/dpd_branch_func.sorted $(SDC_READBACK)/grade/dpd_branch_func.sorted > /dev/null; then \
 	  echo "the read-back compare passed the 1228.8 MHz grade's constraints as the base grade's"; exit 1; fi
 	diff $(SDC_READBACK)/old/dpd_branch_func.sdc $(SDC_READBACK)/grade/dpd_branch_func.sdc | head -6
 	@echo "constraints-base-check-fault: the grade's constraints differ, as they must"

@@ -53,6 +53,15 @@ step top_early signoff run signoff/bayamo_dpd.toml --early build/bayamo_dpd/plac
 
 # Four-state reset simulation
 step xprop_reset bash scripts/xprop_reset.sh
+# The 1228.8 MHz grade: the lock, the bench at 808 ps (the top's reset_tx
+# run is a pending item), the grade's constraints on its placed levels and
+# the floorplan check of both
+step grade_top_function signoff run signoff/bayamo_dpd_1229.toml --only lock,design,bench --out build/ci/signoff_top_1229_function
+step grade_branch_function signoff run signoff/dpd_branch_1229.toml --only lock,design,bench --out build/ci/signoff_branch_1229_function
+step grade_branch_place make place-branch-1229 check-dpd_branch_1229
+step grade_branch_early signoff run signoff/dpd_branch_1229.toml --early build/dpd_branch_1229/place.def --out build/ci/branch_1229_early
+step grade_top_place make place-top-1229 check-bayamo_dpd_1229
+step grade_top_early signoff run signoff/bayamo_dpd_1229.toml --early build/bayamo_dpd_1229/place.def --out build/ci/top_1229_early
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -670,11 +670,11 @@ ci-place: check-dpd_branch
 
 # Pictures of the placed and routed levels, drawn by OpenROAD from the DEF
 runs/%_place.png: $(B)/%/place.odb
-	STAGE=place BLOCK=$* RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(PNR_ENV_$*) \
+	STAGE=place BLOCK=$(call module_of,$*) RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(call vts_of,$*)' $(PNR_ENV_$*) WIDTH=1600 PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/$*/picture.log 2>&1
 
 runs/%_final.png: $(B)/%/final.odb
-	STAGE=final BLOCK=$* RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' $(PNR_ENV_$*) \
+	STAGE=final BLOCK=$(call module_of,$*) RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(call vts_of,$*)' $(PNR_ENV_$*) WIDTH=1600 PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/$*/picture.log 2>&1
 
 # The chain description files for the test team, copied from the layout

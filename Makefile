@@ -1097,10 +1097,17 @@ include eco/trial.mk
 # netlist, each cell takes the nearest free spare of its kind within
 # SPARE_REACH, and only the touched nets are routed, with every other net
 # held. The touched paths are then timed in every mode at SS and FF.
+#
+# GRADE names the speed grade of the base (base or 1229). It reaches every
+# session of the stage, so that the touched paths are timed at that grade's
+# periods, and the base and branch default to the grade's own levels. A
+# grade whose layout holds SLVT cells needs VTS='LVT RVT SLVT'.
+ECO_GRADE     := $(or $(GRADE),base)
+eco_level      = $(1)$(if $(filter 1229,$(ECO_GRADE)),_1229)
 ECO_RTL       ?=
-ECO_BASE      ?= $(B)/bayamo_dpd
+ECO_BASE      ?= $(B)/$(call eco_level,bayamo_dpd)
 ECO_OUT       ?=
-ECO_BRANCH    ?= $(B)/dpd_branch
+ECO_BRANCH    ?= $(B)/$(call eco_level,dpd_branch)
 SPARE_REACH   ?= 40
 INSERTION_CAP := 350
 
@@ -1130,7 +1137,7 @@ metal-eco:
 	  [print(os.path.join(tree, "rtl/asap7/" + os.path.basename(f) if f.startswith("rtl/common/") \
 	    and os.path.exists(os.path.join(tree, "rtl/asap7", os.path.basename(f))) else f)) \
 	   for f in json.load(open(os.path.join(tree, "design.json")))["files"]]' $(ECO_RTL) > $(ECO_OUT)/synth/rtl.f
-	$(SYNTH_METAL_RUN) top=bayamo_dpd out=$(ECO_OUT)/synth files=$(ECO_OUT)/synth/rtl.f sdc=$(SDC_bayamo_dpd) \
+	GRADE=$(ECO_GRADE) $(SYNTH_METAL_RUN) top=bayamo_dpd out=$(ECO_OUT)/synth files=$(ECO_OUT)/synth/rtl.f sdc=$(SDC_bayamo_dpd) \
 	  sdc_dir=$(SIGNOFF_DIR) platform=$(PLATFORM_DIR) vts=$(subst $(space),$(comma),$(VTS)) blackbox=dpd_branch \
 	  cells=$(METAL_CELLS) > $(ECO_OUT)/synth/synth.log 2>&1 || { tail -5 $(ECO_OUT)/synth/synth.log; exit 1; }
 	$(call equiv_metal_job,$(METAL_PROOF),$(ECO_BRANCH)/dpd_branch_SS.lib)
@@ -1152,30 +1159,36 @@ metal-eco:
 	cp $(ECO_OUT)/map/patch.txt $(ECO_OUT)/patch.txt
 	cp $(ECO_BASE)/final.odb $(ECO_OUT)/base.odb
 	PNR_RUN='$(PNR_RUN)' BLOCK=bayamo_dpd PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' BRANCH_DIR=$(ECO_BRANCH) \
-	  BASE=$(ECO_BASE) OUT=$(ECO_OUT) SPARE_REACH=$(SPARE_REACH) INSERTION_CAP=$(INSERTION_CAP) \
+	  GRADE=$(ECO_GRADE) BASE=$(ECO_BASE) OUT=$(ECO_OUT) SPARE_REACH=$(SPARE_REACH) INSERTION_CAP=$(INSERTION_CAP) \
 	  bash scripts/metal_eco.sh
 
-# Three faults on a change that metal-eco has laid out in ECO_OUT: a
+# Four faults on a change that metal-eco has laid out in ECO_OUT: a
 # distance bar of 1 um, under which the layout session must stop for want
 # of a spare near a cell; an insertion cap of 50 ps, which the verdict must
-# fail; and one XOR of the patch turned into an XNOR in the proof's
-# candidate, which the proof must find (exit 1). The target passes only if
-# all three fail.
-METAL_FAULT = $(ECO_OUT)/fault
+# fail; the other speed grade's periods, which the verdict must find in no
+# timing session; and one XOR of the patch turned into an XNOR in the
+# proof's candidate, which the proof must find (exit 1). The target passes
+# only if all four fail.
+METAL_FAULT       = $(ECO_OUT)/fault
+METAL_OTHER_GRADE = $(if $(filter 1229,$(ECO_GRADE)),base,1229)
 
 metal-eco-fault:
 	@test -f $(ECO_OUT)/patch.txt || { echo "metal-eco-fault: no patch in $(ECO_OUT), run metal-eco first"; exit 1; }
 	rm -rf $(METAL_FAULT) && mkdir -p $(METAL_FAULT)/reach
 	cp $(ECO_OUT)/base.odb $(METAL_FAULT)/reach/base.odb
-	if BLOCK=bayamo_dpd RESULTS=$(METAL_FAULT)/reach PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' BRANCH_DIR=$(ECO_BRANCH) \
-	     SDC_FILE=$(SDC_bayamo_dpd) PATCH_FILE=$(ECO_OUT)/patch.txt SPARES_IN=$(ECO_BASE)/spares.txt \
+	if BLOCK=bayamo_dpd RESULTS=$(METAL_FAULT)/reach PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' GRADE=$(ECO_GRADE) \
+	     BRANCH_DIR=$(ECO_BRANCH) SDC_FILE=$(SDC_bayamo_dpd) PATCH_FILE=$(ECO_OUT)/patch.txt SPARES_IN=$(ECO_BASE)/spares.txt \
 	     CHAINS_IN=$(ECO_BASE)/scan_chains.txt SPARE_REACH=1 \
 	     $(PNR_RUN) flow/common/metal_eco.tcl > $(METAL_FAULT)/reach/metal_eco.log 2>&1; then \
 	  echo "the layout session found spares within 1 um"; exit 1; fi
 	grep -m 1 'metal_eco: no free .* spare within 1.0 um' $(METAL_FAULT)/reach/metal_eco.log
-	if python3 scripts/metal_eco_report.py --folder $(ECO_OUT) --cap 50 --reach $(SPARE_REACH) \
-	     > $(METAL_FAULT)/cap.log; then echo "the verdict passed a spare flop over 50 ps"; exit 1; fi
+	if python3 scripts/metal_eco_report.py --folder $(ECO_OUT) --cap 50 --reach $(SPARE_REACH) --grade $(ECO_GRADE) \
+	     --report $(METAL_FAULT)/cap.rpt > $(METAL_FAULT)/cap.log; then echo "the verdict passed a spare flop over 50 ps"; exit 1; fi
 	grep -m 2 '^FAIL .* over the cap' $(METAL_FAULT)/cap.log
+	if python3 scripts/metal_eco_report.py --folder $(ECO_OUT) --cap $(INSERTION_CAP) --reach $(SPARE_REACH) \
+	     --grade $(METAL_OTHER_GRADE) --report $(METAL_FAULT)/grade.rpt > $(METAL_FAULT)/grade.log; then \
+	  echo "the verdict took grade $(METAL_OTHER_GRADE)'s periods"; exit 1; fi
+	grep -m 2 '^FAIL .* not the .* of grade $(METAL_OTHER_GRADE)' $(METAL_FAULT)/grade.log
 	cp -r $(METAL_PROOF) $(METAL_FAULT)/proof
 	rm -f $(METAL_FAULT)/proof/report.json
 	@grep -m 1 -E '^ *XOR2x1_ASAP7_75t_R metal_' $(METAL_FAULT)/proof/in/candidate.v | sed 's/^/metal-eco-fault: fault planted in /'
@@ -1183,4 +1196,5 @@ metal-eco-fault:
 	! cmp -s $(METAL_PROOF)/in/candidate.v $(METAL_FAULT)/proof/in/candidate.v
 	( $(call equiv_run,$(METAL_FAULT)/proof) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the proof gave exit $$status on the changed XOR"; exit 1; fi
-	@echo "metal-eco-fault: the far spares, the late spare flop and the changed XOR fail, as they must"
+	@echo "metal-eco-fault: the far spares, the late spare flop, the other grade's periods and the changed XOR fail," \
+	  "as they must"

@@ -8,13 +8,13 @@ cd "$(dirname "$0")/.."
 
 # Settings from make. BASE holds the routed level and its spare list and
 # chain file, OUT the change with its patch.
-for name in PNR_RUN BLOCK PLATFORM_DIR VTS BASE OUT SPARE_REACH INSERTION_CAP; do
+for name in PNR_RUN BLOCK PLATFORM_DIR VTS GRADE BASE OUT SPARE_REACH INSERTION_CAP; do
   if [ -z "${!name:-}" ]; then
     echo "metal_eco: $name is not set" >&2
     exit 2
   fi
 done
-export BLOCK PLATFORM_DIR VTS BRANCH_DIR SPARE_REACH RESULTS=$OUT
+export BLOCK PLATFORM_DIR VTS GRADE BRANCH_DIR SPARE_REACH RESULTS=$OUT
 sdc_dir=constraints/$BLOCK
 rounds=${ROUTE_ROUNDS:-4}
 
@@ -87,4 +87,4 @@ if [ -s "$OUT/repairs.txt" ]; then
   timing || exit 1
 fi
 
-python3 scripts/metal_eco_report.py --folder "$OUT" --cap "$INSERTION_CAP" --reach "$SPARE_REACH"
+python3 scripts/metal_eco_report.py --folder "$OUT" --cap "$INSERTION_CAP" --reach "$SPARE_REACH" --grade "$GRADE"

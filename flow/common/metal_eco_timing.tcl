@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # Writes timing_MODE_CORNER.txt in the change's folder:
-#   setup|hold SLACK_PS FROM TO     worst path through the touched nets
+#   period CLOCK PS                    period of a port clock as timed
+#   setup|hold SLACK_PS FROM TO        worst path through the touched nets
 #   insertion SPARE CLOCK EARLY LATE   a used spare flop's clock arrival
 #   slew PIN SLEW LIMIT                a routed net's load over its limit
 #   repair PIN KIND                    hold or slew repair to be mapped
@@ -63,6 +64,11 @@ set clock_ends [get_pins -quiet $clock_ends]
 
 set out [open $results/timing_${mode}_$corner.txt w]
 puts $out "# $block metal-only change, mode $mode, corner $corner"
+
+# The report holds these against the grade's periods
+foreach clock {tx_clk orx_clk} {
+  puts $out [format "period %s %.2f" $clock [get_property [get_clocks $clock] period]]
+}
 
 proc worst {kind args} {
   global out

@@ -1123,8 +1123,9 @@ METAL_CELLS    := $(subst $(space),$(comma),$(filter-out SDF%,$(foreach kind,$(s
                   $(lastword $(subst =,$(space),$(kind)))))),$(METAL_REGISTER),DFFASRHQNx1_ASAP7_75t_R
 
 METAL_PROOF = $(ECO_OUT)/proof
-METAL_LIBS  = $(PATCH_LIBS:%=--lib %) $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,\
-              --macro-lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) --macro-lib $(ECO_BRANCH)/dpd_branch_SS.lib
+METAL_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,\
+                   --macro-lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) --macro-lib $(ECO_BRANCH)/dpd_branch_SS.lib
+METAL_LIBS       = $(PATCH_LIBS:%=--lib %) $(METAL_MACRO_LIBS)
 
 .PHONY: metal-eco metal-eco-fault
 metal-eco:
@@ -1162,19 +1163,26 @@ metal-eco:
 	  GRADE=$(ECO_GRADE) BASE=$(ECO_BASE) OUT=$(ECO_OUT) SPARE_REACH=$(SPARE_REACH) INSERTION_CAP=$(INSERTION_CAP) \
 	  bash scripts/metal_eco.sh
 
-# Four faults on a change that metal-eco has laid out in ECO_OUT: a
-# distance bar of 1 um, under which the layout session must stop for want
-# of a spare near a cell; an insertion cap of 50 ps, which the verdict must
-# fail; the other speed grade's periods, which the verdict must find in no
-# timing session; and one XOR of the patch turned into an XNOR in the
-# proof's candidate, which the proof must find (exit 1). The target passes
-# only if all four fail.
+# Five faults on a change that metal-eco has laid out in ECO_OUT: the
+# libraries without LVT, under which the map must refuse the layout's LVT
+# cells; a distance bar of 1 um, under which the layout session must stop
+# for want of a spare near a cell; an insertion cap of 50 ps, which the
+# verdict must fail; the other speed grade's periods, which the verdict
+# must find in no timing session; and one XOR of the patch turned into an
+# XNOR in the proof's candidate, which the proof must find (exit 1). The
+# target passes only if all five fail.
 METAL_FAULT       = $(ECO_OUT)/fault
 METAL_OTHER_GRADE = $(if $(filter 1229,$(ECO_GRADE)),base,1229)
 
 metal-eco-fault:
 	@test -f $(ECO_OUT)/patch.txt || { echo "metal-eco-fault: no patch in $(ECO_OUT), run metal-eco first"; exit 1; }
 	rm -rf $(METAL_FAULT) && mkdir -p $(METAL_FAULT)/reach
+	if python3 scripts/metal_eco_map.py --layout $(ECO_BASE)/final.v --new $(ECO_OUT)/synth/synth.v \
+	     $(foreach lib,$(PATCH_LIBS),$(if $(findstring _LVT_SS_,$(lib)),,--lib $(lib))) $(METAL_MACRO_LIBS) --kinds $(METAL_KINDS) --register $(METAL_REGISTER) \
+	     --spares $(ECO_BASE)/spares.txt --work $(METAL_FAULT)/map --golden $(METAL_FAULT)/golden.v \
+	     --candidate $(METAL_FAULT)/candidate.v > $(METAL_FAULT)/map.log 2>&1; then \
+	  echo "the map took the layout without the LVT libraries"; exit 1; fi
+	grep -m 1 'metal_eco_map: .* masters of .* have no Liberty view' $(METAL_FAULT)/map.log
 	cp $(ECO_OUT)/base.odb $(METAL_FAULT)/reach/base.odb
 	if BLOCK=bayamo_dpd RESULTS=$(METAL_FAULT)/reach PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' GRADE=$(ECO_GRADE) \
 	     BRANCH_DIR=$(ECO_BRANCH) SDC_FILE=$(SDC_bayamo_dpd) PATCH_FILE=$(ECO_OUT)/patch.txt SPARES_IN=$(ECO_BASE)/spares.txt \
@@ -1196,5 +1204,5 @@ metal-eco-fault:
 	! cmp -s $(METAL_PROOF)/in/candidate.v $(METAL_FAULT)/proof/in/candidate.v
 	( $(call equiv_run,$(METAL_FAULT)/proof) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the proof gave exit $$status on the changed XOR"; exit 1; fi
-	@echo "metal-eco-fault: the far spares, the late spare flop, the other grade's periods and the changed XOR fail," \
-	  "as they must"
+	@echo "metal-eco-fault: the libraries without LVT, the far spares, the late spare flop, the other grade's periods" \
+	  "and the changed XOR fail, as they must"

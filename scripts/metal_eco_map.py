@@ -56,11 +56,12 @@ def write_netlist(path, name, ports, declarations, instances):
         out.write('endmodule\n')
 
 
-def read_instances(text, cells, drop_pins, dropped, layout_only, tie_low):
+def read_instances(text, cells, drop_pins, dropped, layout_only, tie_low, skipped):
     """Cells with a Liberty view, as (master, name, [(pin, nets, bus)]).
     The bits of a dropped port become plain nets of their own, and the
     layout's own registers (the chains' lockup latches) become ties, since
-    the checker refuses an open net even where scan_en masks it."""
+    the checker refuses an open net even where scan_en masks it. Masters
+    without a view go to skipped."""
     module, parts = statements(text)
     ports = [port.strip() for port in module.group(2).split(',') if port.strip()]
     declarations, instances = [], []
@@ -84,6 +85,7 @@ def read_instances(text, cells, drop_pins, dropped, layout_only, tie_low):
             continue
         master, name, body = head.groups()
         if master not in cells:
+            skipped.add(master)
             continue
         pins = []
         for pin, connection in re.findall(r'\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)', body):
@@ -402,6 +404,8 @@ def main():
     parser.add_argument('--layout-only', default='scan_lockup_',
                         help='start of the names of registers that only the layout has')
     parser.add_argument('--prefix', default='metal_', help='start of the names of the patch')
+    parser.add_argument('--physical', default='FILLER,TAPCELL,DECAP',
+                        help='starts of the names of masters without logic, which need no Liberty view')
     parser.add_argument('--force', help='endpoints that the proof found changed')
     parser.add_argument('--work', required=True, help='folder of the netlists and the patch')
     parser.add_argument('--golden', required=True, help='new netlist for the proof')
@@ -426,9 +430,17 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    # A master of logic without a view (a threshold left out of the
+    # libraries) would drop its cells from both sides unseen
+    physical = tuple(filter(None, args.physical.split(',')))
     for side, source in (('old', args.layout), ('new', args.new)):
+        skipped = set()
         name, ports, declarations, instances = read_instances(open(source).read(), cells, drop_pins, dropped,
-                                                              args.layout_only, kinds['TIELO'])
+                                                              args.layout_only, kinds['TIELO'], skipped)
+        lost = sorted(master for master in skipped if not master.startswith(physical))
+        if lost:
+            sys.exit(f'metal_eco_map: {len(lost)} masters of {source} have no Liberty view '
+                     f'({", ".join(lost[:3])}{", .." if len(lost) > 3 else ""})')
         ports, declarations = without_ports(ports, declarations, dropped)
         write_netlist(work / f'{side}.v', name, ports, declarations, instances)
         if side == 'old':

@@ -97,3 +97,16 @@ runs/eco_trial.png: $(TRIAL)/final.def scripts/metal_eco_picture.py
 	  --lef $(B)/dpd_branch/dpd_branch.lef --out $@
 
 trial-picture: runs/eco_trial.png
+
+# ===========================================================================
+# Trial on the 1228.8 MHz grade
+# ===========================================================================
+
+# The same change laid onto the grade's routed top, whose spares went in at
+# placement, and timed at the grade's periods
+TRIAL_1229 := $(B)/trial_1229
+
+.PHONY: trial-1229
+trial-1229: trial-src
+	$(MAKE) --no-print-directory metal-eco GRADE=1229 VTS='$(VTS_bayamo_dpd_1229)' ECO_RTL=$(TRIAL)/src \
+	  ECO_OUT=$(TRIAL_1229) ECO_BASE=$(B)/bayamo_dpd_1229 ECO_BRANCH=$(B)/dpd_branch_1229

@@ -17,6 +17,17 @@ set handle [open $::env(PATCH_FILE)]
 set patch  [read $handle]
 close $handle
 
+# A grade whose spares go in at placement marks them and their tie nets
+# dont_touch, and the database then refuses every connection to them. The
+# mark is lifted for the edits and set again before the layout is written.
+set untouched {}
+foreach object [concat [$db_block getInsts] [$db_block getNets]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend untouched $object
+  }
+}
+
 # ===========================================================================
 # Names, nets and spares
 # ===========================================================================
@@ -622,6 +633,11 @@ set handle [open $results/metal_nets.txt w]
 puts $handle [join [lsort $routed] \n]
 close $handle
 puts "metal_eco: [llength $routed] nets to route"
+
+foreach object $untouched {
+  $object setDoNotTouch 1
+}
+puts "metal_eco: dont_touch lifted and set again on [llength $untouched] cells and nets"
 
 write_db  $results/metal_placed.odb
 write_def $results/metal_placed.def

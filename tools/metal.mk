@@ -8,6 +8,9 @@
 # but the spare masters barred (tools/synth_metal.tcl)
 SYNTH_METAL_RUN = $(SYNTH) tools/synth_metal.tcl threads=$(THREADS)
 
+# The route session's own hooks (tools/metal_hooks.tcl)
+METAL_HOOKS := tools/metal_hooks.tcl
+
 # equiv_metal_job FOLDER BRANCH_LIB
 #
 # As the patch job, with the old side the layout's own netlist, so scan_en

@@ -1111,6 +1111,10 @@ ECO_BRANCH    ?= $(B)/$(call eco_level,dpd_branch)
 SPARE_REACH   ?= 40
 INSERTION_CAP := 350
 
+# A standing net is routed again on the layers that it used (old), or on
+# the spare settings' M2 and M3 alone (low), as release 1.2's stage did
+NET_LAYERS    ?= old
+
 # The kinds come from the top's spare settings, and synthesis may also use
 # the flops of the layout's existing registers. Only DFFHQNx1 has a spare
 # kind (DFF, a scan flop whose SE is held low in function).
@@ -1130,7 +1134,7 @@ METAL_LIBS       = $(PATCH_LIBS:%=--lib %) $(METAL_MACRO_LIBS)
 .PHONY: metal-eco metal-eco-fault
 metal-eco:
 	@test -n "$(ECO_RTL)" && test -n "$(ECO_OUT)" || { echo "metal-eco: give ECO_RTL and ECO_OUT"; exit 1; }
-	@for file in final.odb final.v spares.txt scan_chains.txt; do \
+	@for file in final.odb final.def final.v spares.txt scan_chains.txt; do \
 	  test -f $(ECO_BASE)/$$file || { echo "metal-eco: no $(ECO_BASE)/$$file"; exit 1; }; done
 	rm -rf $(ECO_OUT)/synth $(ECO_OUT)/map $(METAL_PROOF) $(ECO_OUT)/final.* $(ECO_OUT)/timing_* $(ECO_OUT)/metal_*
 	mkdir -p $(ECO_OUT)/synth $(METAL_PROOF)/in
@@ -1161,16 +1165,18 @@ metal-eco:
 	cp $(ECO_BASE)/final.odb $(ECO_OUT)/base.odb
 	PNR_RUN='$(PNR_RUN)' BLOCK=bayamo_dpd PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' BRANCH_DIR=$(ECO_BRANCH) \
 	  GRADE=$(ECO_GRADE) BASE=$(ECO_BASE) OUT=$(ECO_OUT) SPARE_REACH=$(SPARE_REACH) INSERTION_CAP=$(INSERTION_CAP) \
+	  METAL_HOOKS=$(METAL_HOOKS) TECH_LEF=$(firstword $(CELL_LEFS)) NET_LAYERS=$(NET_LAYERS) \
 	  bash scripts/metal_eco.sh
 
-# Five faults on a change that metal-eco has laid out in ECO_OUT: the
+# Six faults on a change that metal-eco has laid out in ECO_OUT: the
 # libraries without LVT, under which the map must refuse the layout's LVT
 # cells; a distance bar of 1 um, under which the layout session must stop
-# for want of a spare near a cell; an insertion cap of 50 ps, which the
-# verdict must fail; the other speed grade's periods, which the verdict
-# must find in no timing session; and one XOR of the patch turned into an
-# XNOR in the proof's candidate, which the proof must find (exit 1). The
-# target passes only if all five fail.
+# for want of a spare near a cell; every routed net's range cut to M2,
+# which the layer check must find exceeded; an insertion cap of 50 ps,
+# which the verdict must fail; the other speed grade's periods, which the
+# verdict must find in no timing session; and one XOR of the patch turned
+# into an XNOR in the proof's candidate, which the proof must find (exit
+# 1). The target passes only if all six fail.
 METAL_FAULT       = $(ECO_OUT)/fault
 METAL_OTHER_GRADE = $(if $(filter 1229,$(ECO_GRADE)),base,1229)
 
@@ -1190,6 +1196,11 @@ metal-eco-fault:
 	     $(PNR_RUN) flow/common/metal_eco.tcl > $(METAL_FAULT)/reach/metal_eco.log 2>&1; then \
 	  echo "the layout session found spares within 1 um"; exit 1; fi
 	grep -m 1 'metal_eco: no free .* spare within 1.0 um' $(METAL_FAULT)/reach/metal_eco.log
+	awk '!/^#/ {print $$1, $$2, "M2"}' $(ECO_OUT)/metal_ranges.txt > $(METAL_FAULT)/ranges.txt
+	if python3 scripts/metal_eco_layers.py --lef $(firstword $(CELL_LEFS)) check --base $(ECO_BASE)/final.def \
+	     --def $(ECO_OUT)/final.def --nets $(ECO_OUT)/metal_nets.txt --ranges $(METAL_FAULT)/ranges.txt \
+	     --report $(METAL_FAULT)/layers.rpt > /dev/null; then echo "the layer check passed every net on M2"; exit 1; fi
+	grep -m 2 '^FAIL .* above its range M2-M2' $(METAL_FAULT)/layers.rpt
 	if python3 scripts/metal_eco_report.py --folder $(ECO_OUT) --cap 50 --reach $(SPARE_REACH) --grade $(ECO_GRADE) \
 	     --report $(METAL_FAULT)/cap.rpt > $(METAL_FAULT)/cap.log; then echo "the verdict passed a spare flop over 50 ps"; exit 1; fi
 	grep -m 2 '^FAIL .* over the cap' $(METAL_FAULT)/cap.log
@@ -1204,5 +1215,5 @@ metal-eco-fault:
 	! cmp -s $(METAL_PROOF)/in/candidate.v $(METAL_FAULT)/proof/in/candidate.v
 	( $(call equiv_run,$(METAL_FAULT)/proof) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the proof gave exit $$status on the changed XOR"; exit 1; fi
-	@echo "metal-eco-fault: the libraries without LVT, the far spares, the late spare flop, the other grade's periods" \
-	  "and the changed XOR fail, as they must"
+	@echo "metal-eco-fault: the libraries without LVT, the far spares, the ranges cut to M2, the late spare flop," \
+	  "the other grade's periods and the changed XOR fail, as they must"

@@ -5,6 +5,7 @@
 # Writes timing_MODE_CORNER.txt in the change's folder:
 #   period CLOCK PS                    period of a port clock as timed
 #   setup|hold SLACK_PS FROM TO        worst path through the touched nets
+#   end PIN SETUP_PS HOLD_PS           an endpoint that the patch drives
 #   insertion SPARE CLOCK EARLY LATE   a used spare flop's clock arrival
 #   slew PIN SLEW LIMIT                a routed net's load over its limit
 #   repair PIN KIND                    hold or slew repair to be mapped
@@ -104,6 +105,34 @@ foreach kind {setup hold} {
   if {$found ne ""} {
     puts $out [format "%s %.1f %s %s" $kind [lindex $found 0] {*}[lrange $found 1 2]]
   }
+}
+
+# The patch's own endpoints, a new register's by the spare that holds it
+set spare_of [dict create]
+foreach entry [read_lines $results/spares_used.txt] {
+  dict set spare_of [lindex $entry 0] [lindex $entry 1]
+}
+set handle [open $results/patch.txt]
+set patch [read $handle]
+close $handle
+foreach end [dict get $patch endpoints] {
+  if {[dict exists $end port]} {
+    set name [dict get $end port]
+    set pin [get_ports $name]
+  } else {
+    set inst [dict get $end inst]
+    if {[dict exists $spare_of $inst]} {
+      set inst [dict get $spare_of $inst]
+    }
+    set name $inst/[dict get $end pin]
+    set pin [get_pins $name]
+  }
+  set slacks {}
+  foreach delay {max min} {
+    set path [find_timing_paths -to $pin -path_delay $delay]
+    lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  }
+  puts $out "end $name [join $slacks]"
 }
 
 # Every endpoint behind the touched nets that misses hold takes a delay

@@ -1174,9 +1174,9 @@ metal-eco:
 # for want of a spare near a cell; every routed net's range cut to M2,
 # which the layer check must find exceeded; an insertion cap of 50 ps,
 # which the verdict must fail; the other speed grade's periods, which the
-# verdict must find in no timing session; and one XOR of the patch turned
-# into an XNOR in the proof's candidate, which the proof must find (exit
-# 1). The target passes only if all six fail.
+# verdict must find in no timing session; and the patch's first XOR2 or
+# XNOR2 turned into the other in the proof's candidate, which the proof
+# must find (exit 1). The target passes only if all six fail.
 METAL_FAULT       = $(ECO_OUT)/fault
 METAL_OTHER_GRADE = $(if $(filter 1229,$(ECO_GRADE)),base,1229)
 
@@ -1210,10 +1210,11 @@ metal-eco-fault:
 	grep -m 2 '^FAIL .* not the .* of grade $(METAL_OTHER_GRADE)' $(METAL_FAULT)/grade.log
 	cp -r $(METAL_PROOF) $(METAL_FAULT)/proof
 	rm -f $(METAL_FAULT)/proof/report.json
-	@grep -m 1 -E '^ *XOR2x1_ASAP7_75t_R metal_' $(METAL_FAULT)/proof/in/candidate.v | sed 's/^/metal-eco-fault: fault planted in /'
-	sed -i -E '0,/^ *XOR2x1_ASAP7_75t_R metal_/s//  XNOR2x1_ASAP7_75t_R metal_/' $(METAL_FAULT)/proof/in/candidate.v
+	@grep -m 1 -E '^ *XN?OR2x1_ASAP7_75t_R metal_' $(METAL_FAULT)/proof/in/candidate.v | sed 's/^/metal-eco-fault: fault planted in /'
+	sed -i -E '0,/^ *XN?OR2x1_ASAP7_75t_R metal_/{s/^ *XOR2x1_ASAP7_75t_R metal_/  XNOR2x1_ASAP7_75t_R metal_/;t;s/^ *XNOR2x1_ASAP7_75t_R metal_/  XOR2x1_ASAP7_75t_R metal_/}' \
+	  $(METAL_FAULT)/proof/in/candidate.v
 	! cmp -s $(METAL_PROOF)/in/candidate.v $(METAL_FAULT)/proof/in/candidate.v
 	( $(call equiv_run,$(METAL_FAULT)/proof) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the proof gave exit $$status on the changed XOR"; exit 1; fi
 	@echo "metal-eco-fault: the libraries without LVT, the far spares, the ranges cut to M2, the late spare flop," \
-	  "the other grade's periods and the changed XOR fail, as they must"
+	  "the other grade's periods and the turned XOR fail, as they must"

@@ -634,9 +634,14 @@ puts $handle [join [lsort $routed] \n]
 close $handle
 puts "metal_eco: [llength $routed] nets to route"
 
+# The final session reads the routed DEF, which carries no dont_touch, so
+# the marked names go to it in a list
+set handle [open $results/metal_dont_touch.txt w]
 foreach object $untouched {
   $object setDoNotTouch 1
+  puts $handle [list [expr {[string match *dbInst* $object] ? "inst" : "net"}] [$object getName]]
 }
+close $handle
 puts "metal_eco: dont_touch lifted and set again on [llength $untouched] cells and nets"
 
 write_db  $results/metal_placed.odb

@@ -33,6 +33,24 @@ if {$faults > 0 || $markers > 0} {
 # Results
 # ===========================================================================
 
+set db_block [ord::get_db_block]
+set marked 0
+set handle [open $results/metal_dont_touch.txt]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  lassign $line kind name
+  set object [expr {$kind eq "inst" ? [$db_block findInst $name] : [$db_block findNet $name]}]
+  if {$object eq "NULL"} {
+    error "metal_eco_final: no $kind $name to mark dont_touch"
+  }
+  $object setDoNotTouch 1
+  incr marked
+}
+close $handle
+puts "metal_eco_final: dont_touch set again on $marked cells and nets"
+
 write_db  $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v

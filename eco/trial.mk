@@ -106,7 +106,16 @@ trial-picture: runs/eco_trial.png
 # placement, and timed at the grade's periods
 TRIAL_1229 := $(B)/trial_1229
 
-.PHONY: trial-1229
+.PHONY: trial-1229 trial-1229-flush
 trial-1229: trial-src
 	$(MAKE) --no-print-directory metal-eco GRADE=1229 VTS='$(VTS_bayamo_dpd_1229)' ECO_RTL=$(TRIAL)/src \
 	  ECO_OUT=$(TRIAL_1229) ECO_BASE=$(B)/bayamo_dpd_1229 ECO_BRANCH=$(B)/dpd_branch_1229
+
+# As trial-flush, with the grade's branch and its spare list
+trial-1229-flush:
+	FLUSH_DIR=$(TRIAL_1229)/flush BRANCH_NETLIST=$(B)/dpd_branch_1229/final.v \
+	  BRANCH_SPARES=$(B)/dpd_branch_1229/spares.txt \
+	  $(FLUSH) bayamo_dpd $(TRIAL_1229)/final.v $(TRIAL_1229)/scan_chains.txt $(TRIAL_1229)/spares.txt
+	python3 scripts/check_chains.py --results $(TRIAL_1229) --block bayamo_dpd --branch-results $(B)/dpd_branch_1229 \
+	  --spares $(TRIAL_1229)/spares.txt > $(TRIAL_1229)/chains.rpt
+	@tail -5 $(TRIAL_1229)/chains.rpt

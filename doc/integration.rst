@@ -472,12 +472,10 @@ M8 rows at the feed points of section 4.2.
 
 A metal-only change connects the spare cells of section 5.3 and leaves
 every base layer of the block as it was, so the SoC's base masks stay and
-only metal and via masks change. In the trial these were M1 to M5 and the
-vias between them: new wires on M1 to M3, and wires taken off M4 and M5
-where a net was routed again. The pins, the outline and the LEF abstract
-do not change. The top holds 46 clusters and each branch 20, with 920 and
-400 cells, and each cluster holds the cells given in the following
-table, all of them RVT.
+only metal and via masks change. The pins, the outline and the LEF
+abstract do not change. The top holds 46 clusters and each branch 20,
+with 920 and 400 cells, and each cluster holds the cells given in the
+following table, all of them RVT.
 
 =========  =====================  =====  =========  =====================  =====
 Kind       Cell                   Count  Kind       Cell                   Count
@@ -498,6 +496,10 @@ SE and SI pins sit on its cluster's tie net (``spare_cNNN_lo``). A test
 flow that counts the scan flops of the netlist takes the spares from the
 spare lists and leaves them out.
 
+In the 1228.8 MHz grade the top holds 45 clusters and each branch 19,
+with 900 and 380 cells of the same kinds, placed with the logic and fixed
+there.
+
 9.2 How a change is made
 ------------------------
 
@@ -508,9 +510,10 @@ equivalence checker before it is laid out. An endpoint takes a copy of
 its new logic, or keeps its old net and takes one correcting gate where
 that needs fewer spares. Each gate then takes the nearest free spare of
 its kind, at most 40 um from the centre of the pins that it connects to.
-Only the nets that touch the used spares are routed again, on M1 to M3,
-with every other net held where it is, and the touched paths are timed in
-every mode at SS and FF. Hold and slew repairs take spare delay cells and buffers. A
+Only the nets that touch the used spares are routed again, each on the
+layers of section 9.4, with every other net held where it is, and the
+touched paths are timed in every mode at SS and FF at the speed grade's
+periods. Hold and slew repairs take spare delay cells and buffers. A
 change stops where no spare of a kind is left near its logic.
 
 A used spare flip-flop joins the leaf clock net of the nearest flop of
@@ -530,4 +533,35 @@ ID read gated into that bit's read path. A revision change flips bits of
 that constant, and each flipped bit costs one spare (an XOR2 or XNOR2 on
 the bit's old read net, with the decode of an ID read that a standing
 gate already gives). Revision 3 of the trial flips bit 0 and took one
-XOR2 (Bayamo-DPD metal-only ECO trial record).
+XOR2 (Bayamo-DPD metal-only ECO trial record), and one XNOR2 on the
+1228.8 MHz grade, whose read net of that bit has the other polarity.
+
+9.4 Masks
+---------
+
+Every net that a change touches is routed again from its pins, so its
+old wires come off every layer that they used and its new wires go onto
+every layer that it uses now. The masks that change are those from M1,
+where the pins are entered, up to the highest layer that a touched net
+used before or after the change, with the vias between them. Every mask
+above that layer stays, and so do the wires of every net that the change
+does not touch. A touched net may be routed again on the layers up to the
+highest that it used before, and a net of the change's own keeps to M1 to
+M3. Keeping every net to M1 to M3 would spare no mask, because the old
+wires of a touched net leave the upper layers in either case. On the
+1228.8 MHz grade it also moved the nets that had run as high as M7 onto
+M2 and M3, where the route took one round more and 150 vias more. The
+masks that the trials changed are given in the following table.
+
+=====  ==========  ===================  ================  ==================
+Trial  Grade       Touched nets routed  Highest layer     Masks changed
+                                        touched (before)
+=====  ==========  ===================  ================  ==================
+ET1    base        on M1 to M3          M5                M1 to M5, V1 to V4
+ET2    1228.8 MHz  on M1 to M3          M7                M1 to M7, V1 to V6
+ET3    1228.8 MHz  on their own layers  M7                M1 to M7, V1 to V6
+=====  ==========  ===================  ================  ==================
+
+A fix can therefore change any metal and via mask up to M7 (Bayamo-DPD
+metal-only ECO trial record, 1228.8 MHz grade). No range passes M7, the
+top's highest signal layer, so V7 and the SoC's M8 and M9 stay.

@@ -56,7 +56,9 @@ TRIAL_DESIGN := eco/trial/design.json
 # come first and the release's last runs stand as an extra bench in the
 # trial's configuration, which counts for coverage and mutants alone.
 # Sign-off's equivalence check takes the trial's RTL as the flow
-# synthesizes it, which is near the layout's own structure.
+# synthesizes it, which is near the layout's own structure. Run ET1 routed
+# every touched net on M2 and M3 alone, and NET_LAYERS=low gives its DEF
+# again; on their own layers the same change took one route round more.
 trial: trial-src
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
@@ -65,7 +67,7 @@ trial: trial-src
 	  d["bench"]["plusargs"] = release[:12 - len(own)] + own; \
 	  print(json.dumps(d, indent=2))' $(TRIAL)/src/design.json $(TRIAL)/src/ | cmp - $(TRIAL_DESIGN) \
 	  || { echo "$(TRIAL_DESIGN) does not name the patched copy's files and runs"; exit 1; }
-	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE)
+	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE) NET_LAYERS=low
 	$(MAKE) --no-print-directory trial-gds
 	mkdir -p $(TRIAL)/synth_flow
 	$(SYNTH_RUN) top=bayamo_dpd out=$(TRIAL)/synth_flow files=$(TRIAL)/synth/rtl.f sdc=$(SDC_bayamo_dpd) \

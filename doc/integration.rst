@@ -534,7 +534,7 @@ that constant, and each flipped bit costs one spare (an XOR2 or XNOR2 on
 the bit's old read net, with the decode of an ID read that a standing
 gate already gives). Revision 3 of the trial flips bit 0 and took one
 XOR2 (Bayamo-DPD metal-only ECO trial record), and one XNOR2 on the
-1228.8 MHz grade, whose read net of that bit has the other polarity.
+1228.8 MHz grade, whose standing decode of an ID read is inverted.
 
 9.4 Masks
 ---------

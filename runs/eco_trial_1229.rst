@@ -51,11 +51,11 @@ the following changes, each in a commit of its own.
   in the constraints. Before, only a GRADE in the caller's environment
   reached the sessions, and nothing showed which periods were timed.
 * The grade marks its spares and their tie nets dont_touch at placement,
-  and the first connection stopped the layout session
-  (``[ERROR ODB-0370] Attempt to disconnect term A1 of dont_touch instance
-  spare_c029_oai22_0``). The mark is now lifted for the edits and set
-  again on all 911 cells and nets, in the final database as well, which
-  is read from the routed DEF and had lost every mark.
+  and the database refused the first connection, to spare_c029_oai22_0,
+  which stopped the layout session (Bayamo-DPD flow tools, section 6). The
+  mark is now lifted for the edits and set again on all 911 cells and
+  nets, in the final database as well, which is read from the routed DEF
+  and had lost every mark.
 * The map skipped every cell of the layout's netlist without a Liberty
   view. With the base grade's VTS it would have dropped the grade's 71
   SLVT masters unseen. A master of logic without a view now stops the map.
@@ -273,7 +273,8 @@ all 4,311 scan flops and blocks and 4,309 flops on the chains (1 passed,
 ========
 
 ``make metal-eco-fault`` on ET3's folder passed, with all six faults
-failing as they must:
+failing as they must. The stage's own lines were these, and the proof of
+the turned XNOR2 ended not equivalent (exit 1):
 
 ::
 
@@ -282,7 +283,6 @@ failing as they must:
   FAIL _0160_ has wire on M3, above its range M2-M2
   FAIL func SS: spare_c029_dff_0 on hclk_root at 180.9 ps, over the cap of 50 ps
   FAIL func SS: tx_clk timed at 813.80 ps, not the 904.22 ps of grade base
-  [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
 
 9 Base grade
 ============

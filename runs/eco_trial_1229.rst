@@ -69,7 +69,9 @@ the following changes, each in a commit of its own.
 =======
 
 The changed RTL was synthesized onto the spare masters and the two
-flip-flops of the existing registers, with the grade's constraints. Four
+flip-flops of the existing registers, with the grade's constraints: its
+estimate read tx_clk at 814 ps, which the spare masters alone miss by 40
+ps over the whole top, a figure that no laid-out cone depends on. Four
 of 5,546 endpoints differ, as at the base grade, and the patch was proved
 equal to the new netlist in the first round (26.4 s). The endpoints and
 what mends them are given in the following table.

@@ -33,10 +33,10 @@ at four threads. The commands were these:
   make metal-eco-fault GRADE=1229 VTS='LVT RVT SLVT' THREADS=4 ECO_OUT=build/trial_1229
   make trial-1229-flush THREADS=4
 
-ET2 was first made with the stage of commit c20ffbb, which still routed
+ET2 was first made with the stage of commit 02de11d, which still routed
 through ``hold_route.tcl``. The second command above, with the stage's
-own route session of commit 398339f, gave the same DEF (SHA-256
-4d1590bfa68e7b4c). ET3 was made with the stage of commit b01a3f9 and gave
+own route session of commit 9463974, gave the same DEF (SHA-256
+4d1590bfa68e7b4c). ET3 was made with the stage of commit dc5e1ba and gave
 DEF f21fe7e157f7115f in two runs.
 
 2 Changes to the stage

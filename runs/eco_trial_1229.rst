@@ -297,7 +297,9 @@ that setting. With each net on its own layers the same change took 2
 route rounds, routed 31 nets, 12 of them above M3, and changed the same
 masks (M1 to M5, V1 to V4), with the worst setup +572.5 ps against
 +574.0 ps and the worst hold +18.6 ps against +18.2 ps (DEF
-5e0e3095d8512863).
+5e0e3095d8512863). ``make metal-eco-fault ECO_OUT=build/trial_base`` on
+that run passed, all six faults failing, the grade's among them
+(``tx_clk timed at 904.22 ps, not the 813.80 ps of grade 1229``).
 
 10 Not run and not checked
 ==========================
@@ -315,8 +317,6 @@ masks (M1 to M5, V1 to V4), with the worst setup +572.5 ps against
 * The upper wires of a touched net are not kept. A route that kept the
   parts of an old wire that still serve might change fewer masks, and it
   was not tried.
-* ``metal-eco-fault`` was run on the grade's trial only, not on a base
-  grade trial with the new faults.
 * Spares are still chosen by distance to the centre of the connected
   pins, and the repair path was not exercised, since neither run needed a
   repair.

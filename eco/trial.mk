@@ -56,7 +56,9 @@ TRIAL_DESIGN := eco/trial/design.json
 # come first and the release's last runs stand as an extra bench in the
 # trial's configuration, which counts for coverage and mutants alone.
 # Sign-off's equivalence check takes the trial's RTL as the flow
-# synthesizes it, which is near the layout's own structure.
+# synthesizes it, which is near the layout's own structure. Run ET1 routed
+# every touched net on M2 and M3 alone, and NET_LAYERS=low gives its DEF
+# again; on their own layers the same change took one route round more.
 trial: trial-src
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
@@ -65,7 +67,7 @@ trial: trial-src
 	  d["bench"]["plusargs"] = release[:12 - len(own)] + own; \
 	  print(json.dumps(d, indent=2))' $(TRIAL)/src/design.json $(TRIAL)/src/ | cmp - $(TRIAL_DESIGN) \
 	  || { echo "$(TRIAL_DESIGN) does not name the patched copy's files and runs"; exit 1; }
-	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE)
+	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE) NET_LAYERS=low
 	$(MAKE) --no-print-directory trial-gds
 	mkdir -p $(TRIAL)/synth_flow
 	$(SYNTH_RUN) top=bayamo_dpd out=$(TRIAL)/synth_flow files=$(TRIAL)/synth/rtl.f sdc=$(SDC_bayamo_dpd) \
@@ -97,3 +99,25 @@ runs/eco_trial.png: $(TRIAL)/final.def scripts/metal_eco_picture.py
 	  --lef $(B)/dpd_branch/dpd_branch.lef --out $@
 
 trial-picture: runs/eco_trial.png
+
+# ===========================================================================
+# Trial on the 1228.8 MHz grade
+# ===========================================================================
+
+# The same change laid onto the grade's routed top, whose spares went in at
+# placement, and timed at the grade's periods
+TRIAL_1229 := $(B)/trial_1229
+
+.PHONY: trial-1229 trial-1229-flush
+trial-1229: trial-src
+	$(MAKE) --no-print-directory metal-eco GRADE=1229 VTS='$(VTS_bayamo_dpd_1229)' ECO_RTL=$(TRIAL)/src \
+	  ECO_OUT=$(TRIAL_1229) ECO_BASE=$(B)/bayamo_dpd_1229 ECO_BRANCH=$(B)/dpd_branch_1229
+
+# As trial-flush, with the grade's branch and its spare list
+trial-1229-flush:
+	FLUSH_DIR=$(TRIAL_1229)/flush BRANCH_NETLIST=$(B)/dpd_branch_1229/final.v \
+	  BRANCH_SPARES=$(B)/dpd_branch_1229/spares.txt \
+	  $(FLUSH) bayamo_dpd $(TRIAL_1229)/final.v $(TRIAL_1229)/scan_chains.txt $(TRIAL_1229)/spares.txt
+	python3 scripts/check_chains.py --results $(TRIAL_1229) --block bayamo_dpd --branch-results $(B)/dpd_branch_1229 \
+	  --spares $(TRIAL_1229)/spares.txt > $(TRIAL_1229)/chains.rpt
+	@tail -5 $(TRIAL_1229)/chains.rpt

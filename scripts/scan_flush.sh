@@ -14,7 +14,12 @@ level=$1
 netlist=$2
 chains=$3
 spares=$4
-out=${FLUSH_DIR:-build/flush/$level}
+
+# A speed grade other than the base grade has folders of its own
+grade=${GRADE:-base}
+suffix=
+[ "$grade" = base ] || suffix=_$grade
+out=${FLUSH_DIR:-build/flush/$level$suffix}
 for file in "$netlist" "$chains" "$spares"; do
   if [ ! -f "$file" ]; then
     echo "scan_flush: no $file" >&2
@@ -35,15 +40,25 @@ cp "$spares" "$out/in/spares.txt"
 # A top's hardened branch comes from BRANCH_NETLIST, with its spares
 blocks=()
 if grep -q '^ *dpd_branch ' "$netlist"; then
-  cp "${BRANCH_NETLIST:-build/dpd_branch/final.v}" "$out/in/dpd_branch.v" || exit 2
-  cp "${BRANCH_SPARES:-build/dpd_branch/spares.txt}" "$out/in/dpd_branch_spares.txt" || exit 2
+  cp "${BRANCH_NETLIST:-build/dpd_branch$suffix/final.v}" "$out/in/dpd_branch.v" || exit 2
+  cp "${BRANCH_SPARES:-build/dpd_branch$suffix/spares.txt}" "$out/in/dpd_branch_spares.txt" || exit 2
   blocks+=(--block "$out/in/dpd_branch.v" --block-spares "$out/in/dpd_branch_spares.txt")
+fi
+
+# The controllers' free-running clocks at the grade's periods
+periods=()
+if [ "$grade" != base ]; then
+  read -r tx_period orx_period _ < <(GRADE=$grade tclsh scripts/grade_periods.tcl) || exit 2
+  periods=(--period "tx_clk=$(awk "BEGIN { print $tx_period / 1000 }")"
+           --period "orx_clk=$(awk "BEGIN { print $orx_period / 1000 }")")
+  echo "grade $grade: tx_clk $tx_period ps, orx_clk $orx_period ps"
 fi
 
 # Cell models and the level's part of the testbench
 python3 tb/scan/cell_models.py --kit "$kit" --out "$out/cells.v" > "$out/bench.log" || exit 1
 python3 tb/scan/flush_bench.py --netlist "$out/in/$level.v" "${blocks[@]}" \
-  --chains "$out/in/scan_chains.txt" --spares "$out/in/spares.txt" --out "$out/flush_level.svh" >> "$out/bench.log" || {
+  --chains "$out/in/scan_chains.txt" --spares "$out/in/spares.txt" "${periods[@]}" \
+  --out "$out/flush_level.svh" >> "$out/bench.log" || {
   cat "$out/bench.log"
   exit 1
 }

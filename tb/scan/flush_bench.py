@@ -8,7 +8,8 @@ import argparse
 import re
 import sys
 
-# Free-running periods in ns (Bayamo-DPD specification, section 4.1)
+# Free-running periods in ns of the base grade (Bayamo-DPD specification,
+# section 4.1). Another speed grade gives its own with --period.
 PERIODS = {"tx_clk": 0.90422, "orx_clk": 1.80844, "hclk": 2.5}
 
 LATCHES = ("DLL", "DHL")
@@ -117,7 +118,7 @@ def title(out, name):
     out.append("")
 
 
-def write_bench(path, module, ports, chains):
+def write_bench(path, module, ports, chains, periods):
     names = {name for _, _, name in ports}
     controllers = "scan_clk" in names
     out = []
@@ -139,7 +140,7 @@ def write_bench(path, module, ports, chains):
     # The controllers' synchronizers need their free-running clocks
     if controllers:
         title(out, "Free-running clocks")
-        for name, period in PERIODS.items():
+        for name, period in periods.items():
             if name in names:
                 out.append(f"always #({period / 2:.5f}) {name} = ~{name};")
         out.append("")
@@ -206,7 +207,15 @@ def main():
     parser.add_argument("--spares", required=True, help="the level's spare list, cells on no chain")
     parser.add_argument("--block-spares", help="the blocks' spare list")
     parser.add_argument("--out", required=True, help="the level part, included by the testbench")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="a free-running clock's period, in place of the base grade's")
     args = parser.parse_args()
+    periods = dict(PERIODS)
+    for entry in args.period:
+        name, _, value = entry.partition("=")
+        if name not in PERIODS:
+            sys.exit(f"flush_bench: no free-running clock {name}")
+        periods[name] = float(value)
     spares = read_spares(args.spares)
     block_spares = read_spares(args.block_spares) if args.block else set()
 
@@ -219,7 +228,7 @@ def main():
         block_module, _, block_instances = read_netlist(path)
         blocks[block_module] = block_instances
 
-    probes = write_bench(args.out, module, ports, chains)
+    probes = write_bench(args.out, module, ports, chains, periods)
 
     for chain in chains:
         for fault in file_faults(chain):

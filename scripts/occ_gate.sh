@@ -33,15 +33,30 @@ case $fault in
   *) usage ;;
 esac
 
+# A speed grade other than the base grade has folders of its own
+grade=${GRADE:-base}
+suffix=
+[ "$grade" = base ] || suffix=_$grade
+
 run=$test
 [ "$cut" -eq 1 ] && run=${run}_cut
 [ -n "$fault" ] && run=${run}_$fault
-out=${OCC_DIR:-build/occ_gate}/$run
+out=${OCC_DIR:-build/occ_gate$suffix}/$run
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 kit=$platform/verilog/stdcell
-top=${OCC_TOP:-build/bayamo_dpd}
-branch=${OCC_BRANCH:-build/dpd_branch}
+top=${OCC_TOP:-build/bayamo_dpd$suffix}
+branch=${OCC_BRANCH:-build/dpd_branch$suffix}
 start=$SECONDS
+
+# The testbench's tx_clk period, orx_clk at twice it
+read -r tx_period _ bench_period < <(GRADE=$grade tclsh scripts/grade_periods.tcl)
+if [ -z "${bench_period:-}" ]; then
+  echo "occ_gate: no periods for grade $grade" >&2
+  exit 2
+fi
+if [ "$grade" != base ]; then
+  echo "grade $grade: tx_clk $bench_period ps in the testbench, for $tx_period ps"
+fi
 
 # ===========================================================================
 # Inputs
@@ -93,7 +108,7 @@ verdict() {
   failed=$((failed + $(echo "$summary" | awk '{ print $4 }')))
 }
 
-plusargs=()
+plusargs=("+period_ns=$(awk "BEGIN { print $bench_period / 1000 }")")
 [ -n "$fault" ] && plusargs+=("+fault=$fault")
 
 # ===========================================================================
@@ -129,7 +144,7 @@ if [ "$test" = sweep ]; then
 
   # One layout session a corner, side by side
   for corner in SS FF; do
-    CORNERS=$corner BLOCK=bayamo_dpd RESULTS=$out PLATFORM_DIR=$platform VTS="${VTS:-LVT RVT}" \
+    CORNERS=$corner BLOCK=bayamo_dpd RESULTS=$out PLATFORM_DIR=$platform VTS="${VTS:-LVT RVT}" GRADE=$grade \
       BRANCH_DIR=$out/in ODB_FILE=$out/in/final.odb SDF_FILE=$out/routed_$corner.sdf \
       $PNR_RUN scripts/write_sdf.tcl > "$out/sdf_$corner.log" 2>&1 &
   done

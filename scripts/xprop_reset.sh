@@ -8,8 +8,21 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-out=build/xprop
+# A speed grade other than the base grade has a folder of its own. The RTL
+# is the same in every grade, and only the testbench's tx_clk period moves.
+grade=${GRADE:-base}
+suffix=
+[ "$grade" = base ] || suffix=_$grade
+out=build/xprop$suffix
 mkdir -p "$out"
+read -r tx_period _ bench_period < <(GRADE=$grade tclsh scripts/grade_periods.tcl)
+if [ -z "${bench_period:-}" ]; then
+  echo "FAIL no periods for grade $grade"
+  exit 1
+fi
+if [ "$grade" != base ]; then
+  echo "grade $grade: tx_clk $bench_period ps in the testbench, for $tx_period ps"
+fi
 
 # Design, memory models and testbench
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$out/files.f"
@@ -18,7 +31,7 @@ echo tb/xprop/xprop_tb.sv >> "$out/files.f"
 
 # Run
 start=$SECONDS
-bash tools/sim.sh "$out/files.f" xprop_tb "$@" > "$out/sim.log" 2>&1
+bash tools/sim.sh "$out/files.f" xprop_tb "+tx_period_ps=$bench_period" "$@" > "$out/sim.log" 2>&1
 status=$?
 
 # Verdict

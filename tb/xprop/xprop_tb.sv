@@ -70,13 +70,23 @@ module xprop_tb;
 
   // orx_clk rises on every other tx_clk rising edge, from one process, so
   // that neither domain sees the other's edge first. hclk and scan_clk
-  // edges fall on odd and 2 mod 4 picoseconds and never meet a tx_clk edge.
+  // edges fall on odd and 2 mod 4 picoseconds and never meet a tx_clk edge,
+  // whose period (+tx_period_ps, 904 by default) must be a multiple of 8 ps.
+  int tx_half_ps = 452;
+
   initial begin
+    int tx_period_ps;
+    if ($value$plusargs("tx_period_ps=%d", tx_period_ps)) begin
+      if (tx_period_ps <= 0 || tx_period_ps % 8 != 0) begin
+        $fatal(1, "xprop_tb: tx_clk period %0d ps is no multiple of 8 ps", tx_period_ps);
+      end
+      tx_half_ps = tx_period_ps / 2;
+    end
     forever begin
-      #452ps;
+      #(tx_half_ps * 1ps);
       tx_clk  = 1'b1;
       orx_clk = ~orx_clk;
-      #452ps;
+      #(tx_half_ps * 1ps);
       tx_clk = 1'b0;
     end
   end
@@ -106,7 +116,7 @@ module xprop_tb;
   // ==========================================================================
 
   // Each reset is released on a falling edge of its own clock, after 16
-  // hclk cycles (44 tx_clk cycles). +skip_reset=tx, orx or h holds that
+  // hclk cycles (44 tx_clk cycles in the base grade). +skip_reset=tx, orx or h holds that
   // one high from the start, which the checks must catch.
   localparam int RESET_HCLK_CYCLES = 16;
 

@@ -6,11 +6,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# A speed grade other than the base grade has folders of its own, and its
+# sessions read its periods from the constraints
+grade=${GRADE:-base}
+suffix=
+[ "$grade" = base ] || suffix=_$grade
+
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 vts=${VTS:-LVT RVT}
-out=${FLAT_DIR:-build/flat}
-top=${TOP_RESULTS:-build/bayamo_dpd}
-branch=${BRANCH_RESULTS:-build/dpd_branch}
+out=${FLAT_DIR:-build/flat$suffix}
+top=${TOP_RESULTS:-build/bayamo_dpd$suffix}
+branch=${BRANCH_RESULTS:-build/dpd_branch$suffix}
 jobs=${FLAT_JOBS:-9}
 threads=${FLAT_THREADS:-1}
 period_scale=${PERIOD_SCALE:-1.0}
@@ -55,8 +61,16 @@ for vt in $vts; do
   done
 done
 
+# The grade's periods, as the sessions must find them. EXPECT_GRADE names
+# another grade, to see the comparison fail.
+read -r tx_period orx_period _ < <(GRADE=${EXPECT_GRADE:-$grade} tclsh scripts/grade_periods.tcl)
+if [ -z "${orx_period:-}" ]; then
+  echo "flat_timing: no periods for grade ${EXPECT_GRADE:-$grade}" >&2
+  ready=0
+fi
+
 export PLATFORM_DIR=$platform VTS=$vts INPUTS=$out/in SPEF_DIR=$out/spef SEQ_DIR=$out/lib \
-       PERIOD_SCALE=$period_scale
+       PERIOD_SCALE=$period_scale GRADE=$grade
 
 # ===========================================================================
 # Parasitics
@@ -114,11 +128,14 @@ wait
 # Summary
 # ===========================================================================
 
-python3 - "$out" "$modes" "$corners" "$period_scale" "$((SECONDS - start))" <<'EOF'
+python3 - "$out" "$modes" "$corners" "$period_scale" "$((SECONDS - start))" "bayamo_dpd$suffix" \
+  "tx_clk=${tx_period:-0} orx_clk=${orx_period:-0}" <<'EOF'
 import os
 import sys
 
-out, modes, corners, scale, seconds = sys.argv[1], sys.argv[2].split(), sys.argv[3].split(), sys.argv[4], sys.argv[5]
+out, modes, corners, scale, seconds, top = sys.argv[1], sys.argv[2].split(), sys.argv[3].split(), sys.argv[4], \
+    sys.argv[5], sys.argv[6]
+periods = {clock: float(value) * float(scale) for clock, value in (word.split("=") for word in sys.argv[7].split())}
 checks = {"max": "setup", "min": "hold"}
 
 
@@ -129,10 +146,12 @@ def session(levels, mode, corner):
         lines = open(os.path.join(folder, "result.tsv")).read().splitlines()
     except OSError:
         return None
-    found = {"groups": [], "total": {}, "edge": {}, "paths": []}
+    found = {"groups": [], "total": {}, "edge": {}, "paths": [], "periods": {}}
     for line in lines:
         kind, side, *words = line.split("\t")
-        if kind == "group":
+        if kind == "period":
+            found["periods"][side] = float(words[0])
+        elif kind == "group":
             found["groups"].append([checks[side]] + words)
         elif kind == "total":
             found["total"][checks[side]] = (float(words[1]), float(words[2]), int(words[3]))
@@ -155,7 +174,7 @@ flat = {(mode, corner): session("flat", mode, corner) for mode in modes for corn
 views = {(mode, corner): session("views", mode, corner) for mode in modes for corner in corners}
 
 # Path groups, the ten worst paths and the edge paths go to the report alone
-report = [f"Flat timing of bayamo_dpd by path group, ps (period scale {scale})", ""]
+report = [f"Flat timing of {top} by path group, ps (period scale {scale})", ""]
 report.append(f"{'mode':8} {'corner':6} {'check':6} {'group':14} {'worst':>9} {'tns':>10} {'failing':>8}")
 for (mode, corner), found in flat.items():
     if found is None:
@@ -175,7 +194,7 @@ for levels, table in (("flat", flat), ("views", views)):
         for check, (value, begin, end) in [] if found is None else found["edge"].items():
             report.append(f"{levels:6} {mode:8} {corner:6} {check:6} {value:8.1f} {begin} -> {end}")
 
-summary = ["", f"Flat timing of bayamo_dpd, worst slack and TNS in ps (period scale {scale})", ""]
+summary = ["", f"Flat timing of {top}, worst slack and TNS in ps (period scale {scale})", ""]
 summary.append(f"{'mode':8} {'corner':6} {'setup':>8} {'tns':>9} {'failing':>7} {'hold':>8} {'tns':>9} {'failing':>7}")
 items = []
 for (mode, corner), found in flat.items():
@@ -184,6 +203,10 @@ for (mode, corner), found in flat.items():
         for check in checks.values():
             items.append((False, f"{mode} {corner} {check}: did not run, see {out}/flat/{mode}_{corner}/sta.log"))
         continue
+    for clock, period in periods.items():
+        timed = found["periods"].get(clock)
+        if timed is None or abs(timed - period) > 0.01:
+            items.append((False, f"{mode} {corner}: {clock} timed at {timed} ps, not the grade's {period:.2f} ps"))
     setup, hold = found["total"]["setup"], found["total"]["hold"]
     summary.append(f"{mode:8} {corner:6} {setup[0]:8.1f} {setup[1]:9.1f} {setup[2]:7d} "
                    f"{hold[0]:8.1f} {hold[1]:9.1f} {hold[2]:7d}")

@@ -155,6 +155,12 @@ foreach macro $macros {
 # Each clock is a group. Exceptions with a max delay, recovery and removal
 # and clock gating checks have groups of their own.
 set out [open $results/result.tsv w]
+
+# The periods that the constraints gave, which the summary compares with
+# the speed grade's
+foreach clock {tx_clk orx_clk} {
+  puts $out [join [list period $clock [format %.2f [get_property [get_clocks $clock] period]]] \t]
+}
 foreach side {max min} {
   foreach group [sta::path_group_names] {
     if {$group eq "unconstrained"} {

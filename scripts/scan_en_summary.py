@@ -7,7 +7,11 @@ import os
 import sys
 
 out, levels, corners, seconds = sys.argv[1], sys.argv[2].split(), sys.argv[3].split(), sys.argv[4]
+expected = [float(value) for value in sys.argv[5].split()]
 sides = ["shift", "capture"]
+
+# Fields of each kind of line in a session's result.tsv
+FIELDS = {"check": 10, "coverage": 4, "mux": 5, "sync": 4, "periods": 4}
 
 against = {
     ("shift", "rise"): "first shift edge",
@@ -38,9 +42,27 @@ def read_session(level, side, corner):
     return [line.split("\t") for line in lines[:-1]], folder
 
 
+def unreadable(row):
+    """Why a line of result.tsv cannot be read, or None."""
+    if row[0] not in FIELDS:
+        return "unknown kind"
+    if len(row) != FIELDS[row[0]]:
+        return f"{len(row)} fields, not {FIELDS[row[0]]}"
+    if row[0] == "check":
+        numbers = row[5:8] + ([] if row[8] == "none" else [row[8]])
+    else:
+        numbers = {"coverage": row[2:4], "mux": row[4:5], "sync": row[3:4], "periods": row[1:4]}[row[0]]
+    try:
+        [float(value) for value in numbers]
+    except ValueError:
+        return "a figure that is no number"
+    return None
+
+
 items = []
 checks = []
 figures = []
+periods = set()
 for level in levels:
     for side in sides:
         for corner in corners:
@@ -49,11 +71,23 @@ for level in levels:
             if rows is None:
                 items.append((False, f"{name}: did not run, see {folder}/sta.log"))
                 continue
+            faults = [(number, unreadable(row)) for number, row in enumerate(rows, 1) if unreadable(row)]
+            if faults:
+                number, reason = faults[0]
+                items.append((False, f"{name}: line {number} of {folder}/result.tsv unreadable ({reason}), "
+                                     f"{len(faults)} unreadable in all"))
+                continue
             kinds = [row[0] for row in rows]
             want_mux = 6 if level != "dpd_branch" and side == "capture" else 0
-            if "check" not in kinds or "coverage" not in kinds or kinds.count("mux") != want_mux:
+            if ("check" not in kinds or "coverage" not in kinds or kinds.count("mux") != want_mux
+                    or kinds.count("periods") != 1):
                 items.append((False, f"{name}: report incomplete, see {folder}/result.tsv"))
                 continue
+            used = [float(value) for row in rows if row[0] == "periods" for value in row[1:]]
+            periods.add(tuple(used))
+            if len(expected) != 3 or any(abs(a - b) > 0.01 for a, b in zip(used, expected)):
+                items.append((False, f"{name}: timed with tx_clk {used[0]:.2f}, orx_clk {used[1]:.2f} and a gap "
+                                     f"of {used[2]:.2f} ps, not the grade's {', '.join(sys.argv[5].split())} ps"))
             for row in rows:
                 if row[0] == "check":
                     _, scan_pass, transition, kind, group, count, timed, failing, worst, endpoint = row
@@ -98,7 +132,15 @@ def worst_table(title, keep):
     return table
 
 
-report = worst_table("scan_en at the SE pins and branch pins, worst slack in ps", lambda c: c[4] != "mux")
+report = []
+for used in sorted(periods):
+    report.append(f"Periods: tx_clk {used[0]:.2f} ps, orx_clk {used[1]:.2f} ps; scan_clk held low for "
+                  f"{used[2]:.2f} ps after a scan_en change")
+sources = os.path.join(out, "sources.txt")
+if os.path.exists(sources):
+    report += [line.rstrip("\n") for line in open(sources)]
+report.append("")
+report += worst_table("scan_en at the SE pins and branch pins, worst slack in ps", lambda c: c[4] != "mux")
 report += [""] + worst_table("Controllers' muxes, worst slack in ps", lambda c: c[4] == "mux")
 
 report += ["", "By tree, ps (failing of timed)", ""]

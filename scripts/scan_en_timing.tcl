@@ -61,9 +61,13 @@ switch $level {
 }
 
 # A driver with loads and no parasitics means a SPEF that missed part of
-# its level. Open outputs have no wire and are let through.
+# its level. Open outputs have no wire and are let through. Placement
+# estimates leave out the tie cells' constant nets, which are let through
+# too when the SPEF is one (SCAN_EN_ESTIMATED).
+set estimated [info exists ::env(SCAN_EN_ESTIMATED)]
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set missing 0
+set ties 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
@@ -77,8 +81,16 @@ foreach line [split $annotation \n] {
     set self 1
   }
   if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > $self} {
+    if {$estimated && $self
+        && [string match TIE* [get_name [get_lib_cells -of_objects [get_cells -of_objects [get_pins $name]]]]]} {
+      incr ties
+      continue
+    }
     incr missing
   }
+}
+if {$ties > 0} {
+  puts "scan_en_timing: $ties tie cells' nets without estimates, let through"
 }
 if {[regexp {Found (\d+) partially unannotated} $annotation -> partial] && $partial > 0} {
   error "scan_en_timing: $partial drivers are partly annotated"
@@ -273,7 +285,7 @@ proc slack_of {ends} {
 # can take it once sync_early has passed
 set sync_early [dict create]
 set sync_late  [dict create]
-set controllers {tx {u_occ_tx tx_clk 904.22} orx {u_occ_orx orx_clk 1808.44}}
+set controllers [list tx [list u_occ_tx tx_clk $grade_tx_period] orx [list u_occ_orx orx_clk $grade_orx_period]]
 set figures  [dict create]
 if {$block eq "bayamo_dpd" && $side eq "capture"} {
   foreach {name spec} $controllers {
@@ -341,7 +353,7 @@ puts $out [join [list coverage $side [llength $all_se] $uncovered] \t]
 # analysis in capture, so it is freed last, once the SE checks are done
 if {$block eq "bayamo_dpd" && $side eq "capture"} {
   clear_pass
-  set gap [expr {[info exists scan_en_gap] ? $scan_en_gap : 3 * 1808.44}]
+  set gap [expr {[info exists scan_en_gap] ? $scan_en_gap : 3 * $grade_orx_period}]
   foreach {name spec} $controllers {
     lassign $spec instance clock period
     set mux $instance.u_mux.u_mux
@@ -382,6 +394,11 @@ if {$block eq "bayamo_dpd" && $side eq "capture"} {
     }
   }
 }
+
+# The periods that the constraints gave and the gap after a scan_en change,
+# which the summary compares with the speed grade's
+puts $out [join [list periods [format %.2f $grade_tx_period] [format %.2f $grade_orx_period] \
+                   [format %.2f $scan_en_gap]] \t]
 
 puts $out "end"
 close $out

@@ -469,6 +469,31 @@ $(foreach level,dpd_branch bayamo_dpd $(GRADE_LEVELS),$(eval $(call views_rules,
 # Clock and scan measurements
 # ===========================================================================
 
+# ==== Speed grade of the own checks ====
+# GRADE chooses the levels that the own checks read and time: empty for the
+# base grade's, 1229 for build/LEVEL_1229. The stage rules give each session
+# its level's grade themselves, and every own check is given GRADE and the
+# grade's threshold flavours (VTS) here, so GRADE is never exported: under
+# make GRADE=1229 a base level's session would read the grade's periods.
+GRADE ?=
+unexport GRADE
+ifneq ($(filter-out 1229,$(GRADE)),)
+$(error GRADE is empty, for the base grade, or 1229, not '$(GRADE)')
+endif
+
+grade_suffix   := $(if $(GRADE),_$(GRADE))
+BRANCH_LEVEL   := dpd_branch$(grade_suffix)
+TOP_LEVEL      := bayamo_dpd$(grade_suffix)
+BRANCH_RESULTS := $(B)/$(BRANCH_LEVEL)
+TOP_RESULTS    := $(B)/$(TOP_LEVEL)
+CHECK_ENV      := GRADE=$(or $(GRADE),base) VTS='$(call vts_of,$(TOP_LEVEL))'
+
+# A level's grade suffix, and the branch that it holds or is
+suffix_of       = $(if $(filter %_1229,$(1)),_1229)
+branch_of       = dpd_branch$(call suffix_of,$(1))
+CHECK_LEVELS   := dpd_branch bayamo_dpd $(GRADE_LEVELS)
+
+# ==== Measurements ====
 # Each report ends on its verdict, which is printed; a failing one does not
 # stop make, so that every report is written
 MODES := func shift capture
@@ -478,25 +503,28 @@ $(B)/%/clocks.rpt: $(B)/%/final.odb scripts/clock_report.tcl scripts/clock_summa
 	  CORNERS=$$corner MODE=$$mode $(call pnr_env,$*) SDC_FILE=$(dir $(SDC_$*))$$mode.sdc \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(@D)/clocks_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
-	-python3 scripts/clock_summary.py --results $(@D) --block $* --branch-results $(B)/dpd_branch > $@
+	-python3 scripts/clock_summary.py --results $(@D) --block $(call module_of,$*) \
+	  --branch-results $(B)/$(call branch_of,$*) > $@
 	@echo "$*: $$(grep -c FAIL $@) clock figures failing"
 
 # The top adds each branch's own tree to its clock pins
 $(B)/bayamo_dpd/clocks.rpt: $(B)/dpd_branch/clocks.rpt
+$(B)/bayamo_dpd_1229/clocks.rpt: $(B)/dpd_branch_1229/clocks.rpt
 
 # The layout writes each level's spare list beside its DEF. Under
 # .SECONDARY make would skip a missing list as an intermediate file.
-SPARE_LISTS := $(B)/dpd_branch/spares.txt $(B)/bayamo_dpd/spares.txt
+SPARE_LISTS := $(foreach level,$(CHECK_LEVELS),$(B)/$(level)/spares.txt)
 .NOTINTERMEDIATE: $(SPARE_LISTS)
 
 $(SPARE_LISTS): $(B)/%/spares.txt: $(B)/%/final.odb
 	@test -f $@ || { echo "$@ is missing: the layout wrote no spare list"; exit 1; }
 
-$(B)/%/chains.rpt: $(B)/%/final.odb $(B)/%/spares.txt scripts/check_chains.py scripts/spare_list.py \
-    constraints/%/ports_test.sdc
-	-python3 scripts/check_chains.py --results $(@D) --block $* --branch-results $(B)/dpd_branch \
-	  --spares $(@D)/spares.txt > $@
+$(B)/%/chains.rpt: $(B)/%/final.odb $(B)/%/spares.txt scripts/check_chains.py scripts/spare_list.py
+	-python3 scripts/check_chains.py --results $(@D) --block $(call module_of,$*) \
+	  --branch-results $(B)/$(call branch_of,$*) --spares $(@D)/spares.txt > $@
 	@tail -1 $@
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(B)/$(level)/chains.rpt: constraints/$(call module_of,$(level))/ports_test.sdc))
 
 $(B)/%/vt_share.rpt: $(B)/%/final.odb scripts/vt_share.py
 	-python3 scripts/vt_share.py --results $(@D) > $@
@@ -527,10 +555,10 @@ gds-branch:       $(B)/dpd_branch/final.gds
 gds-top:          $(B)/bayamo_dpd/final.gds
 views-branch:     $(B)/dpd_branch/dpd_branch.lef
 views-top:        $(B)/bayamo_dpd/bayamo_dpd.lef
-clocks-branch:    $(B)/dpd_branch/clocks.rpt
-clocks-top:       $(B)/bayamo_dpd/clocks.rpt
-chains-branch:    $(B)/dpd_branch/chains.rpt
-chains-top:       $(B)/bayamo_dpd/chains.rpt
+clocks-branch:    $(BRANCH_RESULTS)/clocks.rpt
+clocks-top:       $(TOP_RESULTS)/clocks.rpt
+chains-branch:    $(BRANCH_RESULTS)/chains.rpt
+chains-top:       $(TOP_RESULTS)/chains.rpt
 
 # The 1228.8 MHz grade's stages, as STAGE-branch-1229 and STAGE-top-1229
 define grade_targets
@@ -544,26 +572,27 @@ $(foreach pair,synth:synth.v floorplan:floorplan.odb place:place.odb cts:cts.odb
 views-branch-1229: $(B)/dpd_branch_1229/dpd_branch.lef
 views-top-1229:    $(B)/bayamo_dpd_1229/bayamo_dpd.lef
 
-# Every measurement of a routed level
-measure-branch:   clocks-branch chains-branch $(B)/dpd_branch/vt_share.rpt
-measure-top:      clocks-top chains-top $(B)/bayamo_dpd/vt_share.rpt
+# Every measurement of a routed level, of the grade that GRADE names
+measures          = $(foreach report,clocks chains vt_share,$(B)/$(1)/$(report).rpt)
+measure-branch:   $(call measures,$(BRANCH_LEVEL))
+measure-top:      $(call measures,$(TOP_LEVEL))
 
 # The chain check fails when the constraints time a scan port against
 # another clock than the flop that it meets, and when a scan flop's SE pin
 # is taken off scan_en
-CHAINS_FAULT        := $(B)/chains_fault
-CHAINS_BRANCH        = --results $(B)/dpd_branch --block dpd_branch
-CHAINS_BRANCH_SPARES = --spares $(B)/dpd_branch/spares.txt
+CHAINS_FAULT        := $(B)/chains_fault$(grade_suffix)
+CHAINS_BRANCH        = --results $(BRANCH_RESULTS) --block dpd_branch
+CHAINS_BRANCH_SPARES = --spares $(BRANCH_RESULTS)/spares.txt
 
 .PHONY: chains-fault
-chains-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
+chains-fault: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.txt
 	mkdir -p $(CHAINS_FAULT)
 	sed 's/orx_clk {3}/orx_clk {2}/' constraints/dpd_branch/ports_test.sdc > $(CHAINS_FAULT)/ports_test.sdc
 	if python3 scripts/check_chains.py $(CHAINS_BRANCH) $(CHAINS_BRANCH_SPARES) \
 	     --sdc $(CHAINS_FAULT)/ports_test.sdc > $(CHAINS_FAULT)/chains.rpt; then \
 	  echo "check_chains passed a wrong chain-end table"; exit 1; fi
 	grep -m 2 '^FAIL' $(CHAINS_FAULT)/chains.rpt
-	perl -0pe 's/ \( (?!spare_)\S+ SE \)//' $(B)/dpd_branch/final.def > $(CHAINS_FAULT)/final.def
+	perl -0pe 's/ \( (?!spare_)\S+ SE \)//' $(BRANCH_RESULTS)/final.def > $(CHAINS_FAULT)/final.def
 	if python3 scripts/check_chains.py $(CHAINS_BRANCH) $(CHAINS_BRANCH_SPARES) \
 	     --def $(CHAINS_FAULT)/final.def > $(CHAINS_FAULT)/enable.rpt; then \
 	  echo "check_chains passed a scan flop off scan_en"; exit 1; fi
@@ -576,9 +605,9 @@ chains-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
 # rule under test may fail. The used spare must also fail while it is
 # still listed.
 .PHONY: chains-spare-fault chains-used-spare-fault
-chains-spare-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt scripts/chain_fault.py
+chains-spare-fault: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.txt scripts/chain_fault.py
 	mkdir -p $(CHAINS_FAULT)/drop
-	python3 scripts/chain_fault.py drop-flop --def $(B)/dpd_branch/final.def --chains $(B)/dpd_branch/scan_chains.txt \
+	python3 scripts/chain_fault.py drop-flop --def $(BRANCH_RESULTS)/final.def --chains $(BRANCH_RESULTS)/scan_chains.txt \
 	  $(CHAINS_BRANCH_SPARES) --out $(CHAINS_FAULT)/drop
 	if python3 scripts/check_chains.py $(CHAINS_BRANCH) --spares $(CHAINS_FAULT)/drop/spares.txt \
 	     --def $(CHAINS_FAULT)/drop/final.def --chains $(CHAINS_FAULT)/drop/scan_chains.txt \
@@ -588,9 +617,9 @@ chains-spare-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt scripts
 	  || { echo "check_chains failed, but not on the flop on no chain"; exit 1; }
 	@echo "chains-spare-fault: the flop on no chain fails, as it must"
 
-chains-used-spare-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt scripts/chain_fault.py
+chains-used-spare-fault: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.txt scripts/chain_fault.py
 	mkdir -p $(CHAINS_FAULT)/used
-	python3 scripts/chain_fault.py use-spare --def $(B)/dpd_branch/final.def --chains $(B)/dpd_branch/scan_chains.txt \
+	python3 scripts/chain_fault.py use-spare --def $(BRANCH_RESULTS)/final.def --chains $(BRANCH_RESULTS)/scan_chains.txt \
 	  $(CHAINS_BRANCH_SPARES) --out $(CHAINS_FAULT)/used
 	if python3 scripts/check_chains.py $(CHAINS_BRANCH) --spares $(CHAINS_FAULT)/used/spares.txt \
 	     --def $(CHAINS_FAULT)/used/final.def --chains $(CHAINS_FAULT)/used/scan_chains.txt \
@@ -613,33 +642,39 @@ check-%: $(B)/%/place.odb
 # The SLVT share fails with every RVT cell taken as SLVT, and the clock
 # summary with every arrival half as late again
 .PHONY: vt-fault clocks-fault
-vt-fault: $(B)/bayamo_dpd/vt_share.rpt
-	mkdir -p $(B)/vt_fault
-	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(B)/bayamo_dpd/final.def > $(B)/vt_fault/final.def
-	if python3 scripts/vt_share.py --results $(B)/vt_fault > $(B)/vt_fault/vt_share.rpt; then \
+VT_FAULT     := $(B)/vt_fault$(grade_suffix)
+CLOCKS_FAULT := $(B)/clocks_fault$(grade_suffix)
+
+vt-fault: $(TOP_RESULTS)/vt_share.rpt
+	mkdir -p $(VT_FAULT)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TOP_RESULTS)/final.def > $(VT_FAULT)/final.def
+	if python3 scripts/vt_share.py --results $(VT_FAULT) > $(VT_FAULT)/vt_share.rpt; then \
 	  echo "vt_share passed with 90% SLVT"; exit 1; fi
-	tail -2 $(B)/vt_fault/vt_share.rpt
+	tail -2 $(VT_FAULT)/vt_share.rpt
 	@echo "vt-fault: the SLVT cells fail, as they must"
 
-clocks-fault: $(B)/bayamo_dpd/clocks.rpt
-	mkdir -p $(B)/clocks_fault
-	for file in $(B)/bayamo_dpd/clocks_*_*.txt; do \
-	  awk '/^#/ {print; next} {$$4 *= 1.5; $$5 *= 1.5; print}' $$file > $(B)/clocks_fault/$$(basename $$file); \
+clocks-fault: $(TOP_RESULTS)/clocks.rpt
+	mkdir -p $(CLOCKS_FAULT)
+	for file in $(TOP_RESULTS)/clocks_*_*.txt; do \
+	  awk '/^#/ {print; next} {$$4 *= 1.5; $$5 *= 1.5; print}' $$file > $(CLOCKS_FAULT)/$$(basename $$file); \
 	done
-	if python3 scripts/clock_summary.py --results $(B)/clocks_fault --block bayamo_dpd --branch-results $(B)/dpd_branch \
-	     > $(B)/clocks_fault/clocks.rpt; then echo "clock_summary passed late trees"; exit 1; fi
-	grep -m 2 FAIL $(B)/clocks_fault/clocks.rpt
+	if python3 scripts/clock_summary.py --results $(CLOCKS_FAULT) --block bayamo_dpd --branch-results $(BRANCH_RESULTS) \
+	     > $(CLOCKS_FAULT)/clocks.rpt; then echo "clock_summary passed late trees"; exit 1; fi
+	grep -m 2 FAIL $(CLOCKS_FAULT)/clocks.rpt
 	@echo "clocks-fault: the late trees fail, as they must"
 
 # The feed-point check fails on a configuration that lacks one point
 .PHONY: feed-points-fault
-feed-points-fault: $(B)/bayamo_dpd/final.odb
-	mkdir -p $(B)/feed_fault
-	sed '0,/\["M7", *[0-9.]*, *10.0\], /s///' signoff/bayamo_dpd.toml > $(B)/feed_fault/bayamo_dpd.toml
-	if python3 scripts/feed_points.py --def $(B)/bayamo_dpd/final.def \
-	     --check $(B)/feed_fault/bayamo_dpd.toml > $(B)/feed_fault/check.log; then \
+FEED_FAULT := $(B)/feed_fault$(grade_suffix)
+
+feed-points-fault: $(TOP_RESULTS)/final.odb
+	mkdir -p $(FEED_FAULT)
+	sed '0,/\["M7", *[0-9.]*, *10.0\], /s///' signoff/$(TOP_LEVEL).toml > $(FEED_FAULT)/$(TOP_LEVEL).toml
+	! cmp -s signoff/$(TOP_LEVEL).toml $(FEED_FAULT)/$(TOP_LEVEL).toml
+	if python3 scripts/feed_points.py --def $(TOP_RESULTS)/final.def \
+	     --check $(FEED_FAULT)/$(TOP_LEVEL).toml > $(FEED_FAULT)/check.log; then \
 	  echo "feed_points passed a missing point"; exit 1; fi
-	grep -m 2 '^FAIL' $(B)/feed_fault/check.log
+	grep -m 2 '^FAIL' $(FEED_FAULT)/check.log
 	@echo "feed-points-fault: the missing point fails, as it must"
 
 # The floorplan check fails with tx_clk moved off the west edge
@@ -656,9 +691,9 @@ check-top-fault: $(B)/bayamo_dpd/place.odb
 .PHONY: xprop-fault
 xprop-fault:
 	for reset in h tx; do \
-	  if bash scripts/xprop_reset.sh +skip_reset=$$reset > $(B)/xprop_fault_$$reset.log 2>&1; then \
+	  if $(CHECK_ENV) bash scripts/xprop_reset.sh +skip_reset=$$reset > $(B)/xprop_fault$(grade_suffix)_$$reset.log 2>&1; then \
 	    echo "the four-state simulation passed without reset $$reset"; exit 1; fi; \
-	  grep -m 2 'FAIL' $(B)/xprop_fault_$$reset.log; \
+	  grep -m 2 'FAIL' $(B)/xprop_fault$(grade_suffix)_$$reset.log; \
 	done
 	@echo "xprop-fault: each missing reset fails, as it must"
 
@@ -866,25 +901,25 @@ runs/%_spares.png: $(B)/%/final.odb $(B)/%/spares.txt scripts/spare_picture.py s
 # ===========================================================================
 
 # Every chain shifted at gate level in shift mode, from the chain file
-FLUSH       = PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_flush.sh
-FLUSH_FAULT = $(B)/flush/dpd_branch_fault
+FLUSH       = PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_ENV) bash scripts/scan_flush.sh
+FLUSH_FAULT = $(B)/flush/$(BRANCH_LEVEL)_fault
 
 .PHONY: flush-branch flush-top flush-branch-fault
-flush-branch: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
-	$(FLUSH) dpd_branch $(B)/dpd_branch/final.v $(B)/dpd_branch/scan_chains.txt $(B)/dpd_branch/spares.txt
+flush-branch: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.txt
+	$(FLUSH) dpd_branch $(BRANCH_RESULTS)/final.v $(BRANCH_RESULTS)/scan_chains.txt $(BRANCH_RESULTS)/spares.txt
 
-flush-top: $(B)/bayamo_dpd/final.odb $(B)/dpd_branch/final.odb $(SPARE_LISTS)
-	BRANCH_NETLIST=$(B)/dpd_branch/final.v BRANCH_SPARES=$(B)/dpd_branch/spares.txt \
-	  $(FLUSH) bayamo_dpd $(B)/bayamo_dpd/final.v $(B)/bayamo_dpd/scan_chains.txt $(B)/bayamo_dpd/spares.txt
+flush-top: $(TOP_RESULTS)/final.odb $(BRANCH_RESULTS)/final.odb $(TOP_RESULTS)/spares.txt $(BRANCH_RESULTS)/spares.txt
+	BRANCH_NETLIST=$(BRANCH_RESULTS)/final.v BRANCH_SPARES=$(BRANCH_RESULTS)/spares.txt \
+	  $(FLUSH) bayamo_dpd $(TOP_RESULTS)/final.v $(TOP_RESULTS)/scan_chains.txt $(TOP_RESULTS)/spares.txt
 
 # A chain file with one cell of chain 1 left out and its header made to
 # match. The target passes only if the flush fails.
-flush-branch-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
+flush-branch-fault: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.txt
 	mkdir -p $(FLUSH_FAULT)
 	awk '/^chain 1 /{ c = 1; sub(/cells [0-9]+/, "cells " $$6 - 1) } /^chain 2 /{ c = 0 } !(c && $$1 == 100)' \
-	  $(B)/dpd_branch/scan_chains.txt > $(FLUSH_FAULT)/scan_chains.txt
-	if FLUSH_DIR=$(FLUSH_FAULT)/run $(FLUSH) dpd_branch $(B)/dpd_branch/final.v $(FLUSH_FAULT)/scan_chains.txt \
-	    $(B)/dpd_branch/spares.txt > $(FLUSH_FAULT)/flush.log; then echo "the flush passed a broken chain file"; exit 1; fi
+	  $(BRANCH_RESULTS)/scan_chains.txt > $(FLUSH_FAULT)/scan_chains.txt
+	if FLUSH_DIR=$(FLUSH_FAULT)/run $(FLUSH) dpd_branch $(BRANCH_RESULTS)/final.v $(FLUSH_FAULT)/scan_chains.txt \
+	    $(BRANCH_RESULTS)/spares.txt > $(FLUSH_FAULT)/flush.log; then echo "the flush passed a broken chain file"; exit 1; fi
 	grep '^FAIL' $(FLUSH_FAULT)/flush.log
 	@echo "flush-branch-fault: the broken chain file fails, as it must"
 
@@ -897,8 +932,9 @@ flush-branch-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
 # at SS and FF. Both read the final layout as it stands and never start
 # the layout flow, or a saved one from OCC_TOP and OCC_BRANCH in the
 # environment. OCC_SWEEP_ARGS=--cut times the controllers' cells alone.
-OCC_GATE       = PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' PNR_RUN='$(PNR_RUN)' bash scripts/occ_gate.sh
+OCC_GATE       = PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_ENV) PNR_RUN='$(PNR_RUN)' bash scripts/occ_gate.sh
 OCC_SWEEP_ARGS ?=
+OCC_FAULT      := $(B)/occ_gate$(grade_suffix)
 
 .PHONY: occ-gate occ-sweep occ-gate-fault occ-sweep-fault
 occ-gate:
@@ -910,11 +946,11 @@ occ-sweep:
 # A capture expected to give three pulses, and scan_en dropped while
 # scan_clk is high. The target passes only if both runs fail.
 occ-gate-fault:
-	mkdir -p $(B)/occ_gate
+	mkdir -p $(OCC_FAULT)
 	for fault in count order; do \
-	  if $(OCC_GATE) pulses --fault $$fault > $(B)/occ_gate/pulses_$$fault.log; then \
+	  if $(OCC_GATE) pulses --fault $$fault > $(OCC_FAULT)/pulses_$$fault.log; then \
 	    echo "occ-gate passed with fault $$fault"; exit 1; fi; \
-	  grep -m 3 '^  FAIL' $(B)/occ_gate/pulses_$$fault.log; \
+	  grep -m 3 '^  FAIL' $(OCC_FAULT)/pulses_$$fault.log; \
 	done
 	@echo "occ-gate-fault: both faults fail, as they must"
 
@@ -922,10 +958,10 @@ occ-gate-fault:
 # The target passes only if the sweep fails. It times the cut alone, since
 # the whole top takes about half an hour with the chains shifting at speed.
 occ-sweep-fault:
-	mkdir -p $(B)/occ_gate
-	if $(OCC_GATE) sweep --cut --fault order > $(B)/occ_gate/sweep_order.log; then \
+	mkdir -p $(OCC_FAULT)
+	if $(OCC_GATE) sweep --cut --fault order > $(OCC_FAULT)/sweep_order.log; then \
 	  echo "occ-sweep passed with mode changes out of order"; exit 1; fi
-	grep -m 6 '^  FAIL' $(B)/occ_gate/sweep_order.log
+	grep -m 6 '^  FAIL' $(OCC_FAULT)/sweep_order.log
 	@echo "occ-sweep-fault: the broken order fails, as it must"
 
 # ===========================================================================
@@ -936,22 +972,37 @@ occ-sweep-fault:
 # mode at SS and FF. The layout flow is never started. Nine single-thread
 # sessions run at once: a views run takes half as long as a flat one, so
 # all six views runs end within the six flat ones.
-FLAT_TIMING  = PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=1 \
+FLAT_TIMING  = PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_ENV) FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=1 \
                bash scripts/flat_timing.sh
 FLAT_JOBS    ?= 9
 PERIOD_SCALE ?= 1.0
+FLAT_OUT     := $(B)/flat$(grade_suffix)
 
-.PHONY: flat-timing flat-timing-fault
+# The grade that a fault expects in place of GRADE's
+OTHER_GRADE  := $(if $(GRADE),base,1229)
+
+.PHONY: flat-timing flat-timing-fault flat-timing-grade-fault
 flat-timing:
 	PERIOD_SCALE=$(PERIOD_SCALE) $(FLAT_TIMING)
 
 # Every clock 30% shorter. The target passes only if the check fails.
 flat-timing-fault:
-	mkdir -p $(B)/flat
-	if PERIOD_SCALE=0.7 FLAT_DIR=$(B)/flat/fault $(FLAT_TIMING) > $(B)/flat/fault.log; then \
+	mkdir -p $(FLAT_OUT)
+	if PERIOD_SCALE=0.7 FLAT_DIR=$(FLAT_OUT)/fault $(FLAT_TIMING) > $(FLAT_OUT)/fault.log; then \
 	  echo "flat-timing passed with every period cut by 30%"; exit 1; fi
-	grep -m 6 '^FAIL' $(B)/flat/fault.log
+	grep -m 6 '^FAIL' $(FLAT_OUT)/fault.log
 	@echo "flat-timing-fault: the short periods fail, as they must"
+
+# The sessions timed at GRADE's periods and judged against the other
+# grade's. The target passes only if every session fails on its periods.
+flat-timing-grade-fault:
+	mkdir -p $(FLAT_OUT)
+	if EXPECT_GRADE=$(OTHER_GRADE) FLAT_DIR=$(FLAT_OUT)/grade_fault $(FLAT_TIMING) > $(FLAT_OUT)/grade_fault.log; then \
+	  echo "flat-timing passed at the periods of another grade"; exit 1; fi
+	test "$$(grep -c '^FAIL .* timed at .* not the grade' $(FLAT_OUT)/grade_fault.log)" -eq 12 \
+	  || { echo "flat-timing failed, but not on the periods of all six sessions"; exit 1; }
+	grep -m 4 '^FAIL' $(FLAT_OUT)/grade_fault.log
+	@echo "flat-timing-grade-fault: the other grade's periods fail, as they must"
 
 # ===========================================================================
 # scan_en as a signal
@@ -961,33 +1012,78 @@ flat-timing-fault:
 # every SE pin against the scan_clk edges and capture pulses on either side
 # of each scan_en change, and the controllers' synchronizers and muxes.
 # The layout flow is never started.
-SCAN_EN_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' SCAN_EN_JOBS=$(SCAN_EN_JOBS) \
+SCAN_EN_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_ENV) SCAN_EN_JOBS=$(SCAN_EN_JOBS) \
                  bash scripts/scan_en_timing.sh
 SCAN_EN_JOBS   ?= 3
+SCAN_EN_OUT    := $(B)/scan_en$(grade_suffix)
+SCAN_EN_CTS    := $(B)/scan_en_cts$(grade_suffix)
 
-.PHONY: scan-en-timing scan-en-timing-fault scan-en-eco
+.PHONY: scan-en-timing scan-en-timing-fault scan-en-summary-fault scan-en-eco \
+        scan-en-timing-cts scan-en-timing-cts-fault
 scan-en-timing:
 	$(SCAN_EN_TIMING)
 
 # scan_clk held low for 1 ns after a scan_en change, in place of three
 # orx_clk periods, which is less than the latest SE pin needs. The target
 # passes only if the rise before the first shift edge fails at every level.
-scan-en-timing-fault:
-	mkdir -p $(B)/scan_en
-	if SCAN_EN_GAP=1000 SCAN_EN_CORNERS=SS SCAN_EN_DIR=$(B)/scan_en/fault $(SCAN_EN_TIMING) \
-	    > $(B)/scan_en/fault.log; then echo "scan-en-timing passed with scan_clk low for 1 ns"; exit 1; fi
+define scan_en_gap_fault
+	mkdir -p $(1)
+	if SCAN_EN_GAP=1000 SCAN_EN_CORNERS=SS SCAN_EN_DIR=$(1)/fault $(2) $(SCAN_EN_TIMING) \
+	    > $(1)/fault.log; then echo "scan-en-timing passed with scan_clk low for 1 ns"; exit 1; fi
 	for level in dpd_branch bayamo_dpd flat; do \
-	  grep -q "^FAIL $$level shift SS rise setup" $(B)/scan_en/fault.log \
+	  grep -q "^FAIL $$level shift SS rise setup" $(1)/fault.log \
 	    || { echo "$$level: the short gap did not fail"; exit 1; }; \
 	done
-	grep '^FAIL .* shift SS rise setup' $(B)/scan_en/fault.log
+	grep '^FAIL .* shift SS rise setup' $(1)/fault.log
+endef
+
+scan-en-timing-fault:
+	$(call scan_en_gap_fault,$(SCAN_EN_OUT))
 	@echo "scan-en-timing-fault: the short gap fails, as it must"
+
+# The sessions of the last scan-en-timing run judged once against the other
+# grade's periods, and once with a line of two results made unreadable (an
+# extra field, an unknown kind). The target passes only if the summary
+# fails on each.
+SCAN_EN_SUMMARY_FAULT := $(SCAN_EN_OUT)/summary_fault
+
+scan-en-summary-fault:
+	@test -f $(SCAN_EN_OUT)/report.txt || { echo "scan-en-summary-fault: run scan-en-timing first"; exit 1; }
+	rm -rf $(SCAN_EN_SUMMARY_FAULT) && mkdir -p $(SCAN_EN_SUMMARY_FAULT)
+	cp -r $(SCAN_EN_OUT)/sessions $(SCAN_EN_SUMMARY_FAULT)/sessions
+	set -- $$(GRADE=$(OTHER_GRADE) tclsh scripts/grade_periods.tcl); test $$# -eq 3 || exit 1; \
+	if python3 scripts/scan_en_summary.py $(SCAN_EN_SUMMARY_FAULT) "dpd_branch bayamo_dpd flat" "SS TT FF" 0 \
+	     "$$1 $$2 $$(awk "BEGIN { printf \"%.2f\", 3 * $$2 }")" > $(SCAN_EN_SUMMARY_FAULT)/grade.log; then \
+	  echo "scan_en_summary passed the periods of another grade"; exit 1; fi
+	test "$$(grep -c '^FAIL .* not the grade' $(SCAN_EN_SUMMARY_FAULT)/grade.log)" -eq 18 \
+	  || { echo "scan_en_summary failed, but not on the periods of all 18 sessions"; exit 1; }
+	grep -m 2 '^FAIL' $(SCAN_EN_SUMMARY_FAULT)/grade.log
+	sed -i '1s/^check\t/check\tx\t/' $(SCAN_EN_SUMMARY_FAULT)/sessions/flat_shift_TT/result.tsv
+	sed -i '2s/^/x/' $(SCAN_EN_SUMMARY_FAULT)/sessions/dpd_branch_capture_FF/result.tsv
+	if python3 scripts/scan_en_summary.py $(SCAN_EN_SUMMARY_FAULT) "dpd_branch bayamo_dpd flat" "SS TT FF" 0 \
+	     "$$(awk '$$1 == "periods" { print $$2, $$3, $$4; exit }' $(SCAN_EN_OUT)/sessions/dpd_branch_shift_SS/result.tsv)" \
+	     > $(SCAN_EN_SUMMARY_FAULT)/lines.log; then \
+	  echo "scan_en_summary passed an unreadable line"; exit 1; fi
+	test "$$(grep -c '^FAIL .* unreadable' $(SCAN_EN_SUMMARY_FAULT)/lines.log)" -eq 2 \
+	  || { echo "scan_en_summary failed, but not on the two unreadable lines"; exit 1; }
+	grep '^FAIL' $(SCAN_EN_SUMMARY_FAULT)/lines.log
+	@echo "scan-en-summary-fault: the other grade's periods and the unreadable line fail, as they must"
+
+# The same check on the clock-tree databases, before detailed routing:
+# the stage's netlist and SPEF where it wrote them, else a netlist written
+# from cts.odb and the layout tool's placement estimates
+scan-en-timing-cts:
+	SCAN_EN_STAGE=cts PNR_RUN='$(PNR_RUN)' $(SCAN_EN_TIMING)
+
+scan-en-timing-cts-fault:
+	$(call scan_en_gap_fault,$(SCAN_EN_CTS),SCAN_EN_STAGE=cts PNR_RUN='$(PNR_RUN)')
+	@echo "scan-en-timing-cts-fault: the short gap fails, as it must"
 
 # The proposed ECO of the top's scan_en tree, edited into the flat netlist
 # with estimated loads on its new nets. An estimate for the ECO, not a
 # check of the layout.
 scan-en-eco:
-	SCAN_EN_ECO=6 SCAN_EN_LEVELS=flat SCAN_EN_DIR=$(B)/scan_en/eco $(SCAN_EN_TIMING)
+	SCAN_EN_ECO=6 SCAN_EN_LEVELS=flat SCAN_EN_DIR=$(SCAN_EN_OUT)/eco $(SCAN_EN_TIMING)
 
 # ===========================================================================
 # Capture pulse position
@@ -1064,25 +1160,62 @@ timeout-bound-fault:
 	@echo "timeout-bound-fault: both tightened bounds fail, as they must"
 
 # ===========================================================================
-# Sign-off of both levels
+# Sign-off of every level
 # ===========================================================================
 
-# Every level from the RTL to GDS, then the sign-off command on the branch
-# and the top, one at a time, and the project's own checks. Only SIGNOFF
-# PASS at both levels lets it pass.
-.PHONY: signoff
-signoff: gds-branch views-branch gds-top measure-branch measure-top release-1.0-check release-1.1-check
+# The IR drop of the branch and of the top that feeds it, added by rail
+# from the two levels' sign-off reports
+IR_REPORTS = $(foreach level,$(BRANCH_LEVEL) $(TOP_LEVEL),$(B)/signoff/$(level)/report.json)
+IR_FAULT  := $(B)/ir_fault$(grade_suffix)
+
+.PHONY: ir-drop-sum ir-drop-sum-fault
+ir-drop-sum:
+	python3 scripts/ir_drop_sum.py --branch $(word 1,$(IR_REPORTS)) --top $(word 2,$(IR_REPORTS))
+
+# The branch's report with every rail's drop 2.5 points higher. The target
+# passes only if the sum fails on each rail.
+ir-drop-sum-fault:
+	mkdir -p $(IR_FAULT)
+	python3 scripts/ir_drop_sum.py --make-fault $(word 1,$(IR_REPORTS)) $(IR_FAULT)/report.json
+	if python3 scripts/ir_drop_sum.py --branch $(IR_FAULT)/report.json --top $(word 2,$(IR_REPORTS)) \
+	     > $(IR_FAULT)/check.log; then echo "ir_drop_sum passed drops 2.5 points higher"; exit 1; fi
+	for rail in VDD VSS; do \
+	  grep -q "^FAIL $$rail: .* over" $(IR_FAULT)/check.log || { echo "$$rail: the high drop did not fail"; exit 1; }; \
+	done
+	grep '^FAIL' $(IR_FAULT)/check.log
+	@echo "ir-drop-sum-fault: the high drops fail, as they must"
+
+# One grade's levels from the RTL to GDS with their measurements, then the
+# sign-off command on the branch and the top, one at a time, and the own
+# checks at the grade. Only SIGNOFF PASS at both levels lets it pass.
+grade_layouts   = $(B)/dpd_branch$(1)/final.gds $(B)/dpd_branch$(1)/dpd_branch.lef $(B)/bayamo_dpd$(1)/final.gds \
+                  $(call measures,dpd_branch$(1)) $(call measures,bayamo_dpd$(1))
+SIGNOFF_GRADES := $(sort $(foreach level,$(GRADE_LEVELS),$(call grade_of,$(level))))
+
+.PHONY: signoff signoff-grade
+signoff-grade: $(call grade_layouts,$(grade_suffix))
 	status=0; \
-	python3 scripts/feed_points.py --def $(B)/bayamo_dpd/final.def --check signoff/bayamo_dpd.toml || status=1; \
-	for level in dpd_branch bayamo_dpd; do \
+	python3 scripts/feed_points.py --def $(TOP_RESULTS)/final.def --check signoff/$(TOP_LEVEL).toml || status=1; \
+	for level in $(BRANCH_LEVEL) $(TOP_LEVEL); do \
 	  signoff run signoff/$$level.toml | tee $(B)/signoff_$$level.log; \
 	  tail -1 $(B)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { echo "$$level is not signed off"; status=1; }; \
 	done; \
-	$(MAKE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \
-	$(MAKE) scan-en-timing || status=1; \
-	bash scripts/xprop_reset.sh || status=1; \
-	if grep -l FAIL $(foreach level,dpd_branch bayamo_dpd,$(B)/$(level)/clocks.rpt $(B)/$(level)/chains.rpt $(B)/$(level)/vt_share.rpt); then \
+	$(MAKE) GRADE=$(GRADE) ir-drop-sum || status=1; \
+	$(MAKE) GRADE=$(GRADE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \
+	$(MAKE) GRADE=$(GRADE) scan-en-timing || status=1; \
+	$(CHECK_ENV) bash scripts/xprop_reset.sh || status=1; \
+	if grep -l FAIL $(call measures,$(BRANCH_LEVEL)) $(call measures,$(TOP_LEVEL)); then \
 	  echo "a measurement above fails"; status=1; fi; \
+	exit $$status
+
+# The base grade, then every other grade of the speed grades above. Every
+# layout is built before the first sign-off.
+signoff: $(call grade_layouts,) $(foreach grade,$(SIGNOFF_GRADES),$(call grade_layouts,_$(grade))) \
+         release-1.0-check release-1.1-check
+	status=0; \
+	for grade in '' $(SIGNOFF_GRADES); do \
+	  $(MAKE) GRADE=$$grade signoff-grade || { echo "grade $${grade:-base} is not signed off"; status=1; }; \
+	done; \
 	exit $$status
 include eco/trial.mk
 

@@ -512,8 +512,9 @@ $(B)/bayamo_dpd/clocks.rpt: $(B)/dpd_branch/clocks.rpt
 $(B)/bayamo_dpd_1229/clocks.rpt: $(B)/dpd_branch_1229/clocks.rpt
 
 # The layout writes each level's spare list beside its DEF. Under
-# .SECONDARY make would skip a missing list as an intermediate file.
-SPARE_LISTS := $(foreach level,$(CHECK_LEVELS),$(B)/$(level)/spares.txt)
+# .SECONDARY make would skip a missing list as an intermediate file. The
+# grade's lists are SPARE_LISTS_1229, below.
+SPARE_LISTS := $(B)/dpd_branch/spares.txt $(B)/bayamo_dpd/spares.txt
 .NOTINTERMEDIATE: $(SPARE_LISTS)
 
 $(SPARE_LISTS): $(B)/%/spares.txt: $(B)/%/final.odb

@@ -116,6 +116,7 @@ if [ $ready = 1 ] && [ "$stage" = cts ]; then
     echo "scan_en_timing: PNR_RUN must hold the layout command (make scan-en-timing-cts sets it)" >&2
     ready=0
   fi
+  pids=()
   for level in dpd_branch bayamo_dpd; do
     [ $ready = 1 ] || break
     sdc=constraints/$level/func.sdc
@@ -124,8 +125,11 @@ if [ $ready = 1 ] && [ "$stage" = cts ]; then
     env BLOCK=$level RESULTS=$out/in/$level CORNERS=SS SDC_FILE=$sdc "${extra[@]}" \
       NETLIST_OUT=$out/in/$level/estimated.v SPEF_OUT=$out/in/$level/estimated.spef \
       $PNR_RUN scripts/scan_en_cts.tcl > "$out/spef/${level}_cts.log" 2>&1 &
+    pids+=($!)
   done
-  wait
+  for pid in "${pids[@]}"; do
+    wait "$pid" || { echo "scan_en_timing: a clock-tree session failed, see $out/spef/*_cts.log" >&2; ready=0; }
+  done
   declare -A names=([v]=netlist [spef]=parasitics)
   declare -A estimates=([v]="written from cts.odb"
                         [spef]="placement estimates of cts.odb (estimate_parasitics -placement, the stage's wire values, no coupling, tie nets left out)")

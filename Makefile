@@ -470,23 +470,23 @@ $(foreach level,dpd_branch bayamo_dpd $(GRADE_LEVELS),$(eval $(call views_rules,
 # ===========================================================================
 
 # ==== Speed grade of the own checks ====
-# GRADE chooses the levels that the own checks read and time: empty for the
-# base grade's, 1229 for build/LEVEL_1229. The stage rules give each session
-# its level's grade themselves, and every own check is given GRADE and the
-# grade's threshold flavours (VTS) here, so GRADE is never exported: under
-# make GRADE=1229 a base level's session would read the grade's periods.
+# GRADE chooses the levels that the own checks read and time: empty or base
+# for the base grade's, 1229 for build/LEVEL_1229. The stage rules give each
+# session its level's grade themselves, and every own check is given GRADE
+# and the grade's threshold flavours (VTS) here, so GRADE is never exported:
+# under make GRADE=1229 a base level's session would read the grade's periods.
 GRADE ?=
 unexport GRADE
-ifneq ($(filter-out 1229,$(GRADE)),)
-$(error GRADE is empty, for the base grade, or 1229, not '$(GRADE)')
+ifneq ($(filter-out base 1229,$(GRADE)),)
+$(error GRADE is empty or base, for the base grade, or 1229, not '$(GRADE)')
 endif
 
-grade_suffix   := $(if $(GRADE),_$(GRADE))
+grade_suffix   := $(if $(filter 1229,$(GRADE)),_1229)
 BRANCH_LEVEL   := dpd_branch$(grade_suffix)
 TOP_LEVEL      := bayamo_dpd$(grade_suffix)
 BRANCH_RESULTS := $(B)/$(BRANCH_LEVEL)
 TOP_RESULTS    := $(B)/$(TOP_LEVEL)
-CHECK_ENV      := GRADE=$(or $(GRADE),base) VTS='$(call vts_of,$(TOP_LEVEL))'
+CHECK_ENV      := GRADE=$(if $(grade_suffix),1229,base) VTS='$(call vts_of,$(TOP_LEVEL))'
 
 # A level's grade suffix, and the branch that it holds or is
 suffix_of       = $(if $(filter %_1229,$(1)),_1229)
@@ -980,7 +980,7 @@ PERIOD_SCALE ?= 1.0
 FLAT_OUT     := $(B)/flat$(grade_suffix)
 
 # The grade that a fault expects in place of GRADE's
-OTHER_GRADE  := $(if $(GRADE),base,1229)
+OTHER_GRADE  := $(if $(grade_suffix),base,1229)
 
 .PHONY: flat-timing flat-timing-fault flat-timing-grade-fault
 flat-timing:
@@ -1214,8 +1214,8 @@ signoff-grade: $(call grade_layouts,$(grade_suffix))
 signoff: $(call grade_layouts,) $(foreach grade,$(SIGNOFF_GRADES),$(call grade_layouts,_$(grade))) \
          release-1.0-check release-1.1-check
 	status=0; \
-	for grade in '' $(SIGNOFF_GRADES); do \
-	  $(MAKE) GRADE=$$grade signoff-grade || { echo "grade $${grade:-base} is not signed off"; status=1; }; \
+	for grade in base $(SIGNOFF_GRADES); do \
+	  $(MAKE) GRADE=$$grade signoff-grade || { echo "grade $$grade is not signed off"; status=1; }; \
 	done; \
 	exit $$status
 include eco/trial.mk

@@ -16,6 +16,8 @@ import spare_list
 
 MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "TT", "FF")
+FLAVOURS = ("LVT", "RVT", "SLVT")
+PHYSICAL = re.compile(r"(FILLER|FILLERxp5|TAPCELL|DECAPx\d+)_ASAP7_75t_(L|R|SL)$")
 
 
 def sha256(path):
@@ -41,6 +43,12 @@ def read_tsv(path):
         words = line.split("\t")
         if words[0] == "check_setup":
             found.setdefault("check_setup", []).append((words[1], int(words[2]), words[3:]))
+        elif words[0] == "period":
+            found.setdefault("period", {})[words[1]] = float(words[2])
+        elif words[0] == "cells":
+            found["cells"] = (words[1].split(), dict(zip(FLAVOURS, map(int, words[2:]))))
+        elif words[0] == "unlinked":
+            found["unlinked"] = words[1:]
         else:
             found[words[0]] = words[1]
     return found
@@ -67,6 +75,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="hand-off folder")
     parser.add_argument("--signoff", required=True, help="sign-off output of bayamo_dpd")
+    parser.add_argument("--branch-signoff", help="sign-off output of dpd_branch (default beside --signoff)")
+    parser.add_argument("--levels", nargs=2, metavar=("TOP", "BRANCH"), default=("build/bayamo_dpd", "build/dpd_branch"),
+                        help="build folders of the levels, as sign-off names its inputs")
     parser.add_argument("--results", help="folder of the MODE_CORNER sessions (default HANDOFF/work/timing)")
     parser.add_argument("--case", action="append", help="MODE_CORNER to compare (default all nine)")
     parser.add_argument("--bound", type=float, default=2.0, help="largest difference allowed, ps")
@@ -85,19 +96,34 @@ def main():
         spares = {}
         items.append((False, f"spare list: {error}"))
 
-    # The sign-off run must be of the layout handed off
-    layout = os.path.join(args.handoff, "work", "in", "bayamo_dpd.def")
-    recorded = report["inputs"].get("build/bayamo_dpd/final.def")
-    same = recorded == sha256(layout)
-    items.append((same, f"layout: sign-off's final.def {'is' if same else 'is not'} the one handed off"))
+    branch_signoff = args.branch_signoff or os.path.join(os.path.dirname(os.path.abspath(args.signoff)), "dpd_branch")
+    try:
+        branch_report = json.load(open(os.path.join(branch_signoff, "report.json")))
+    except (OSError, ValueError) as error:
+        branch_report = {"inputs": {}, "figures": {}}
+        items.append((False, f"branch sign-off: {error}"))
+
+    # The sign-off runs must be of the layouts and branch views handed off
+    top_folder, branch_folder = (os.path.normpath(folder) for folder in args.levels)
+    handed = [(report, f"{top_folder}/final.def", os.path.join(args.handoff, "work", "in", "bayamo_dpd.def")),
+              (branch_report, f"{branch_folder}/final.def", os.path.join(args.handoff, "work", "in", "dpd_branch.def")),
+              (report, f"{branch_folder}/dpd_branch.lef", os.path.join(args.handoff, "work", "in", "dpd_branch.lef"))]
+    handed += [(report, f"{branch_folder}/dpd_branch_{corner}.lib", os.path.join(args.handoff, f"dpd_branch_{corner}.lib"))
+               for corner in CORNERS]
+    for source, key, ours in handed:
+        try:
+            same = source["inputs"].get(key) == sha256(ours)
+        except OSError:
+            items.append((False, f"inputs: {ours} is missing"))
+            continue
+        items.append((same, f"inputs: {key} {'is' if same else 'is not'} the one that sign-off read"))
 
     # Each SPEF against sign-off's of the same level and corner, its date aside
     if not args.case:
-        for level in ("bayamo_dpd", "dpd_branch"):
+        for level, folder in (("bayamo_dpd", os.path.abspath(args.signoff)), ("dpd_branch", branch_signoff)):
             for corner in CORNERS:
                 ours = os.path.join(args.handoff, "spef", f"{level}_{corner}.spef")
-                theirs = os.path.join(os.path.dirname(os.path.abspath(args.signoff)), level, "parasitics",
-                                      f"{corner}.spef")
+                theirs = os.path.join(folder, "parasitics", f"{corner}.spef")
                 try:
                     same = spef_body(ours) == spef_body(theirs)
                 except OSError as error:
@@ -139,6 +165,28 @@ def main():
         for what in ("unmatched", "unannotated", "partial"):
             count = int(reader.get(what, -1))
             items.append((count == 0, f"{case} {what}: {count}"))
+
+        # The periods timed are sign-off's, so the session read the grade's
+        for clock in ("tx_clk", "orx_clk"):
+            key = f"period_{clock}_ns"
+            signed = figures.get(key)
+            signed = (signed["value"] if isinstance(signed, dict) else signed) if signed is not None else None
+            timed = reader.get("period", {}).get(clock)
+            same = signed is not None and timed is not None and abs(timed - signed * 1000.0) < 0.0005
+            items.append((same, f"{case} period {clock}: {timed} ps timed, sign-off's {key} {signed}"))
+
+        # The flavours read are exactly those of the netlist's cells, and
+        # only physical cells are left as black boxes
+        if "cells" in reader and "unlinked" in reader:
+            read, counts = reader["cells"]
+            used = [flavour for flavour in FLAVOURS if counts[flavour]]
+            logic = [name for name in reader["unlinked"] if not PHYSICAL.match(name)]
+            text = ", ".join(f"{counts[flavour]} {flavour}" for flavour in FLAVOURS)
+            items.append((set(used) == set(read) and not logic,
+                          f"{case} cells: {text} linked, libraries read {' '.join(read)}, "
+                          f"{len(reader['unlinked'])} black boxes of which {len(logic)} not physical {logic[:4]}"))
+        else:
+            items.append((False, f"{case} cells: the session gave no count by flavour"))
         for what, count, names in reader.get("check_setup", []):
             if what.startswith("input ports missing set_input_delay"):
                 loose = [name for name in names if name not in bounded and name not in clocks]

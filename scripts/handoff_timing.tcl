@@ -114,6 +114,28 @@ puts $out [join [list hold  [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd
 puts $out [join [list unmatched $unmatched] \t]
 puts $out [join [list unannotated $loaded_unannotated] \t]
 puts $out [join [list partial $partial] \t]
+foreach clock {tx_clk orx_clk} {
+  puts $out [join [list period $clock [format %.3f [get_property [get_clocks $clock] period]]] \t]
+}
+
+# Cells by the threshold flavour of their library cell. The linker makes
+# a black box of a cell that no library holds, without an error, so a
+# flavour whose libraries were not read shows up among the black boxes.
+set references [dict create]
+foreach cell [get_cells *] {
+  dict incr references [get_property $cell ref_name]
+}
+set flavours [dict create LVT 0 RVT 0 SLVT 0]
+set unlinked {}
+dict for {reference count} $references {
+  if {[get_lib_cells -quiet */$reference] eq ""} {
+    lappend unlinked $reference
+  } elseif {[regexp {_ASAP7_75t_(SL|L|R)$} $reference -> tag]} {
+    dict incr flavours [dict get {L LVT R RVT SL SLVT} $tag] $count
+  }
+}
+puts $out [join [list cells $vts {*}[dict values $flavours]] \t]
+puts $out [join [list unlinked {*}[lsort $unlinked]] \t]
 
 # Each finding of check_setup with the objects that it names. A finding
 # can follow the last name of the one before without a blank line.

@@ -44,12 +44,35 @@ proc read_cell_libraries {} {
   }
 }
 
+# The linker makes a black box of a cell that no library holds, without
+# an error, so a threshold flavour left out of VTS would cut the paths
+# through its cells. Only the physical cells may stay unlinked.
+proc check_linked {} {
+  set references [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical]} {
+      dict incr references [get_property $cell ref_name]
+    }
+  }
+  set unlinked {}
+  dict for {reference count} $references {
+    if {[get_lib_cells -quiet */$reference] eq ""
+        && ![regexp {^(FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_(L|R|SL)$} $reference]} {
+      dict set unlinked $reference $count
+    }
+  }
+  if {[dict size $unlinked] > 0} {
+    error "handoff_arcs: [dict size $unlinked] masters of no library read, first [lrange $unlinked 0 7]"
+  }
+}
+
 proc read_flat {} {
   global handoff corner branches
   read_cell_libraries
   read_verilog $handoff/dpd_branch.v
   read_verilog $handoff/bayamo_dpd.v
   link_design bayamo_dpd
+  check_linked
   read_spef $handoff/spef/bayamo_dpd_$corner.spef
   foreach branch $branches {
     read_spef -path $branch $handoff/spef/dpd_branch_$corner.spef
@@ -228,6 +251,7 @@ if {$levels eq "flat"} {
   check_view dpd_branch
   read_verilog $handoff/bayamo_dpd.v
   link_design bayamo_dpd
+  check_linked
   read_spef $handoff/spef/bayamo_dpd_$corner.spef
 }
 read_sdc $sdc_file

@@ -2,17 +2,27 @@
 # handoff.mk : hand-off views of bayamo_dpd and their checks
 # ---------------------------------------------------------------------------
 
-# Read after the Makefile, whose B, PLATFORM_DIR, VTS, HANDOFF and FORCE
-# it uses. Each level's build folder is an input, so a later layout run
-# is taken up unchanged.
+# Read after the Makefile, whose B, PLATFORM_DIR, VTS, HANDOFF, grade_of
+# and FORCE it uses. Each level's build folder is an input, so a later
+# layout run is taken up unchanged.
 HANDOFF_TOP     ?= $(B)/bayamo_dpd
 HANDOFF_BRANCH  ?= $(B)/dpd_branch
 HANDOFF_SIGNOFF ?= $(B)/signoff
 HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := SS TT FF
 
+# A level signs off under its folder's name, with the configuration of
+# that name
+HANDOFF_TOP_SIGNOFF    = $(HANDOFF_SIGNOFF)/$(notdir $(HANDOFF_TOP))
+HANDOFF_BRANCH_SIGNOFF = $(HANDOFF_SIGNOFF)/$(notdir $(HANDOFF_BRANCH))
+HANDOFF_TOML           = signoff/$(notdir $(HANDOFF_TOP)).toml
+
+# Every session that reads the constraints is given the speed grade, so
+# that none takes the base grade's periods by default
+HANDOFF_GRADE   ?= $(or $(GRADE),base)
+
 HANDOFF_WORK    := $(HANDOFF)/work
-HANDOFF_ENV      = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)'
+HANDOFF_ENV      = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' GRADE=$(HANDOFF_GRADE)
 TIMED            = /usr/bin/time -f '%e s, %M kB' -o
 
 # One thread a session; make -j runs the sessions side by side
@@ -76,9 +86,16 @@ $(HANDOFF_WORK)/in/%_chains.txt: FORCE
 $(HANDOFF_WORK)/in/bayamo_dpd_spares.txt: FORCE
 	$(call refresh,$(HANDOFF_TOP)/spares.txt)
 
-# The spare lists, as committed in doc/spares
-$(HANDOFF)/%_spares.txt: FORCE
-	$(call refresh,doc/spares/$*_spares.txt)
+# The spare lists: the base grade's as committed in doc/spares, another
+# grade's from its build folders
+HANDOFF_TOP_SPARES    ?= doc/spares/bayamo_dpd_spares.txt
+HANDOFF_BRANCH_SPARES ?= doc/spares/dpd_branch_spares.txt
+
+$(HANDOFF)/bayamo_dpd_spares.txt: FORCE
+	$(call refresh,$(HANDOFF_TOP_SPARES))
+
+$(HANDOFF)/dpd_branch_spares.txt: FORCE
+	$(call refresh,$(HANDOFF_BRANCH_SPARES))
 
 $(HANDOFF)/%_chains.txt: $(HANDOFF_WORK)/in/%_chains.txt
 	{ echo "# Written by flow/common/scan_stitch.tcl in the place stage"; cat $<; } > $@
@@ -146,13 +163,15 @@ $(HANDOFF_WORK)/timing/%/reader.tsv: $(HANDOFF)/constraints/bayamo_dpd_%.sdc $(H
 	  $(TIMED) $(@D)/reader.time $(STA_RUN) scripts/handoff_timing.tcl > $(@D)/reader.log 2>&1 \
 	  || { tail -5 $(@D)/reader.log; exit 1; }
 
-HANDOFF_SPARES := $(HANDOFF_WORK)/in/bayamo_dpd_spares.txt
+HANDOFF_SPARES  := $(HANDOFF_WORK)/in/bayamo_dpd_spares.txt
+HANDOFF_COMPARE  = python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_TOP_SIGNOFF) \
+                     --branch-signoff $(HANDOFF_BRANCH_SIGNOFF) --levels $(HANDOFF_TOP) $(HANDOFF_BRANCH) \
+                     --bound $(HANDOFF_BOUND) --spares $(HANDOFF_SPARES)
 
 $(HANDOFF)/check/sdc.rpt: $(call every_case,$(HANDOFF_WORK)/timing/,/reader.tsv) $(HANDOFF_SPARES) \
     scripts/handoff_compare.py scripts/spare_list.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/bayamo_dpd \
-	  --bound $(HANDOFF_BOUND) --spares $(HANDOFF_SPARES) > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+	$(HANDOFF_COMPARE) > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
 
 # One port delay of func at SS made 100 ps later, on the sample input
 # that leads the setup at TT. The target passes only if the comparison
@@ -167,9 +186,7 @@ handoff-check-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/ba
 	diff $< $(HANDOFF_FAULT)/bayamo_dpd_func_SS.sdc || true
 	MODE=func CORNER=SS SDC=$(HANDOFF_FAULT)/bayamo_dpd_func_SS.sdc RESULTS=$(HANDOFF_FAULT)/func_SS $(HANDOFF_ENV) \
 	  $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_FAULT)/func_SS/reader.log 2>&1
-	if python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/bayamo_dpd \
-	     --results $(HANDOFF_FAULT) --case func_SS --bound $(HANDOFF_BOUND) --spares $(HANDOFF_SPARES) \
-	     > $(HANDOFF_FAULT)/sdc.rpt; then \
+	if $(HANDOFF_COMPARE) --results $(HANDOFF_FAULT) --case func_SS > $(HANDOFF_FAULT)/sdc.rpt; then \
 	  echo "the comparison passed a changed port delay"; exit 1; fi
 	grep '^FAIL' $(HANDOFF_FAULT)/sdc.rpt
 	@echo "handoff-check-fault: the changed port delay fails, as it must"
@@ -190,9 +207,7 @@ handoff-unclocked-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF
 	diff $(HANDOFF)/bayamo_dpd.v $(UNCLOCKED_FAULT)/bayamo_dpd.v || true
 	MODE=func CORNER=SS SDC=$< RESULTS=$(UNCLOCKED_FAULT)/func_SS NETLIST=$(UNCLOCKED_FAULT)/bayamo_dpd.v $(HANDOFF_ENV) \
 	  $(STA_RUN) scripts/handoff_timing.tcl > $(UNCLOCKED_FAULT)/func_SS/reader.log 2>&1
-	if python3 scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/bayamo_dpd \
-	     --results $(UNCLOCKED_FAULT) --case func_SS --bound $(HANDOFF_BOUND) --spares $(HANDOFF_SPARES) \
-	     > $(UNCLOCKED_FAULT)/sdc.rpt; then \
+	if $(HANDOFF_COMPARE) --results $(UNCLOCKED_FAULT) --case func_SS > $(UNCLOCKED_FAULT)/sdc.rpt; then \
 	  echo "the comparison passed a flop with its clock cut"; exit 1; fi
 	grep '^FAIL' $(UNCLOCKED_FAULT)/sdc.rpt
 	grep -F "$$(cat $(UNCLOCKED_FAULT)/flop.txt)" $(UNCLOCKED_FAULT)/sdc.rpt | grep -q '^FAIL .* unclocked' \
@@ -252,22 +267,74 @@ handoff-arcs-fault: $(HANDOFF)/bayamo_dpd_SS.lib $(HANDOFF_WORK)/arcs/bayamo_dpd
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(HANDOFF)/check/lef.rpt: $(HANDOFF)/bayamo_dpd.lef $(HANDOFF)/bayamo_dpd.gds $(HANDOFF)/bayamo_dpd.v \
-    $(HANDOFF_WORK)/in/bayamo_dpd.def signoff/bayamo_dpd.toml scripts/handoff_lef.py scripts/feed_points.py
+    $(HANDOFF_WORK)/in/bayamo_dpd.def $(HANDOFF_TOML) scripts/handoff_lef.py scripts/feed_points.py
 	@mkdir -p $(@D)
 	$(HANDOFF_PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/bayamo_dpd.lef --gds $(HANDOFF)/bayamo_dpd.gds \
-	  --netlist $(HANDOFF)/bayamo_dpd.v --def $(HANDOFF_WORK)/in/bayamo_dpd.def --toml signoff/bayamo_dpd.toml \
+	  --netlist $(HANDOFF)/bayamo_dpd.v --def $(HANDOFF_WORK)/in/bayamo_dpd.def --toml $(HANDOFF_TOML) \
 	  > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+
+# ===========================================================================
+# Pins against the base grade
+# ===========================================================================
+
+# Another speed grade takes the base grade's slot in the SoC, so both of
+# its abstracts must keep the base grade's outline and pins. The base
+# grade's build folders are named by HANDOFF_BASE_TOP and
+# HANDOFF_BASE_BRANCH, and the base grade's own hand-off leaves them empty.
+HANDOFF_BASE_TOP    ?=
+HANDOFF_BASE_BRANCH ?=
+
+$(HANDOFF_WORK)/base/bayamo_dpd.lef: FORCE
+	$(call refresh,$(HANDOFF_BASE_TOP)/bayamo_dpd.lef)
+
+$(HANDOFF_WORK)/base/dpd_branch.lef: FORCE
+	$(call refresh,$(HANDOFF_BASE_BRANCH)/dpd_branch.lef)
+
+HANDOFF_PIN_PAIRS := --pair $(HANDOFF_WORK)/base/bayamo_dpd.lef $(HANDOFF)/bayamo_dpd.lef \
+                     --pair $(HANDOFF_WORK)/base/dpd_branch.lef $(HANDOFF_WORK)/in/dpd_branch.lef
+
+$(HANDOFF)/check/pins.rpt: $(HANDOFF)/bayamo_dpd.lef $(HANDOFF_WORK)/in/dpd_branch.lef \
+    $(HANDOFF_WORK)/base/bayamo_dpd.lef $(HANDOFF_WORK)/base/dpd_branch.lef scripts/handoff_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_pins.py $(HANDOFF_PIN_PAIRS) > $@.new; status=$$?; mv $@.new $@; tail -1 $@; exit $$status
+
+# One pin of the top's abstract, s_axis_tx_tvalid on M6, moved up the
+# west edge by two tracks (0.128 um) in a copy. The target passes only
+# if the comparison fails on that pin.
+PINS_FAULT     := $(HANDOFF)/pins_fault
+PINS_FAULT_PIN ?= s_axis_tx_tvalid
+
+.PHONY: handoff-pins-fault
+handoff-pins-fault: $(HANDOFF)/bayamo_dpd.lef $(HANDOFF_WORK)/in/dpd_branch.lef \
+    $(HANDOFF_WORK)/base/bayamo_dpd.lef $(HANDOFF_WORK)/base/dpd_branch.lef
+	rm -rf $(PINS_FAULT) && mkdir -p $(PINS_FAULT)
+	python3 scripts/handoff_pins.py --make-fault '$(PINS_FAULT_PIN)' 0 0.128 $(HANDOFF)/bayamo_dpd.lef $(PINS_FAULT)/bayamo_dpd.lef
+	diff $(HANDOFF)/bayamo_dpd.lef $(PINS_FAULT)/bayamo_dpd.lef || true
+	if python3 scripts/handoff_pins.py $(subst $(HANDOFF)/bayamo_dpd.lef,$(PINS_FAULT)/bayamo_dpd.lef,$(HANDOFF_PIN_PAIRS)) \
+	     > $(PINS_FAULT)/pins.rpt; then \
+	  echo "the comparison passed a moved pin"; exit 1; fi
+	grep '^FAIL' $(PINS_FAULT)/pins.rpt
+	grep '^FAIL' $(PINS_FAULT)/pins.rpt | grep -qF "'$(PINS_FAULT_PIN) moved" \
+	  || { echo "the comparison failed, but not on the moved pin"; exit 1; }
+	@echo "handoff-pins-fault: the moved pin fails, as it must"
 
 # ===========================================================================
 # All checks
 # ===========================================================================
 
 # Every report is written before the target fails on any of them
-HANDOFF_REPORTS := $(HANDOFF)/check/sdc.rpt $(HANDOFF)/check/arcs.rpt $(HANDOFF)/check/lef.rpt
+HANDOFF_REPORTS := $(HANDOFF)/check/sdc.rpt $(HANDOFF)/check/arcs.rpt $(HANDOFF)/check/lef.rpt \
+                   $(if $(HANDOFF_BASE_TOP),$(HANDOFF)/check/pins.rpt)
+
+# A failing report is kept, since the Makefile's .DELETE_ON_ERROR would
+# remove it. A kept report is then up to date, so each one's verdict line
+# is read as well as make's status.
+.PRECIOUS: $(HANDOFF_REPORTS)
 
 .PHONY: handoff-check
 handoff-check: handoff-views
 	status=0; for report in $(HANDOFF_REPORTS); do \
 	  $(MAKE) -f Makefile --no-print-directory $$report || status=1; \
+	  tail -1 $$report 2>/dev/null | grep -q ' passed, 0 failed$$' || { echo "$$report: not passed"; status=1; }; \
 	done; \
 	grep -h '^FAIL' $(HANDOFF_REPORTS); exit $$status

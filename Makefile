@@ -694,18 +694,41 @@ spare-lists: doc/spares/bayamo_dpd_spares.txt doc/spares/dpd_branch_spares.txt
 .PHONY: chain-files
 chain-files: doc/scan/bayamo_dpd_chains.txt doc/scan/dpd_branch_chains.txt
 
-# The views that the SoC takes, in build/handoff
+# The views that the SoC takes, in build/handoff, and those of the
+# 1228.8 MHz grade in build/handoff_1229
 HANDOFF := $(B)/handoff
 
 # The SoC's views are written and checked by handoff.mk
 include handoff.mk
 
-.PHONY: handoff
+# The grade's hand-off reads the grade's levels, sign-off runs and spare
+# lists, with its periods (GRADE) and threshold flavours, and checks its
+# abstracts' pins against the base grade's
+HANDOFF_1229 := HANDOFF=$(B)/handoff_1229 HANDOFF_TOP=$(B)/bayamo_dpd_1229 HANDOFF_BRANCH=$(B)/dpd_branch_1229 \
+                HANDOFF_SIGNOFF=$(B)/signoff GRADE=1229 VTS='$(VTS_bayamo_dpd_1229)' \
+                HANDOFF_TOP_SPARES=$(B)/bayamo_dpd_1229/spares.txt HANDOFF_BRANCH_SPARES=$(B)/dpd_branch_1229/spares.txt \
+                HANDOFF_BASE_TOP=$(B)/bayamo_dpd HANDOFF_BASE_BRANCH=$(B)/dpd_branch
+HANDOFF_FAULTS := handoff-check-fault handoff-unclocked-fault handoff-arcs-fault
+
+.PHONY: handoff handoff-base handoff-1229 handoff-faults handoff-faults-1229
+handoff: handoff-base handoff-1229
+
 # The hand-off reads the build and never makes it, so it starts only once
 # the layout and views are built: under -j4 a clean clone copied the
-# top's LEF before the views rule had written it
-handoff: gds-top views-top chain-files spare-lists
-	$(MAKE) --no-print-directory -f Makefile handoff-views handoff-check
+# top's LEF before the views rule had written it. GRADE is emptied, so
+# that the base grade's sessions never take another grade's periods.
+handoff-base: gds-top views-top chain-files spare-lists
+	$(MAKE) --no-print-directory -f Makefile GRADE= handoff-views handoff-check
+
+handoff-1229: gds-top-1229 views-top-1229 views-branch-1229 $(B)/dpd_branch_1229/spares.txt $(B)/bayamo_dpd_1229/spares.txt \
+              views-top views-branch
+	$(MAKE) --no-print-directory -f Makefile $(HANDOFF_1229) handoff-views handoff-check
+
+handoff-faults:
+	$(MAKE) --no-print-directory -f Makefile GRADE= $(HANDOFF_FAULTS)
+
+handoff-faults-1229:
+	$(MAKE) --no-print-directory -f Makefile $(HANDOFF_1229) $(HANDOFF_FAULTS) handoff-pins-fault
 
 # A small one of the routed top for the README
 runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb

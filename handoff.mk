@@ -39,6 +39,11 @@ every_case       = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 # the Makefile's rules start the layout flow. Each copy runs every time
 # and is rewritten only when its source differs, so the sessions behind
 # it rerun only on a new layout.
+#
+# Every copy names its files, in static pattern rules where there are
+# several. Copies made by plain pattern rules were taken as changed
+# whenever they ran, and on a clean run the arcs sessions had the func
+# SDC files written again after the timing check had read them.
 define refresh
 	@mkdir -p $(@D)
 	@test -f $(1) || { echo "handoff: $(1) is missing"; exit 1; }
@@ -65,20 +70,20 @@ $(HANDOFF)/dpd_branch.v: FORCE
 $(HANDOFF)/bayamo_dpd.lef: FORCE
 	$(call refresh,$(HANDOFF_TOP)/bayamo_dpd.lef)
 
-$(HANDOFF)/bayamo_dpd_%.lib: FORCE
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bayamo_dpd_$(corner).lib): $(HANDOFF)/bayamo_dpd_%.lib: FORCE
 	$(call refresh,$(HANDOFF_TOP)/bayamo_dpd_$*.lib)
 
-$(HANDOFF)/dpd_branch_%.lib: FORCE
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dpd_branch_$(corner).lib): $(HANDOFF)/dpd_branch_%.lib: FORCE
 	$(call refresh,$(HANDOFF_BRANCH)/dpd_branch_$*.lib)
 
-$(HANDOFF_WORK)/in/%.def: FORCE
+$(HANDOFF_WORK)/in/bayamo_dpd.def $(HANDOFF_WORK)/in/dpd_branch.def: $(HANDOFF_WORK)/in/%.def: FORCE
 	$(call refresh,$(if $(filter dpd_branch,$*),$(HANDOFF_BRANCH),$(HANDOFF_TOP))/final.def)
 
 $(HANDOFF_WORK)/in/dpd_branch.lef: FORCE
 	$(call refresh,$(HANDOFF_BRANCH)/dpd_branch.lef)
 
 # The chain files of the layouts handed off, headed as in doc/scan
-$(HANDOFF_WORK)/in/%_chains.txt: FORCE
+$(HANDOFF_WORK)/in/bayamo_dpd_chains.txt $(HANDOFF_WORK)/in/dpd_branch_chains.txt: $(HANDOFF_WORK)/in/%_chains.txt: FORCE
 	$(call refresh,$(if $(filter dpd_branch,$*),$(HANDOFF_BRANCH),$(HANDOFF_TOP))/scan_chains.txt)
 
 # The top's spare list of the same layout as the netlist timed. The build's

@@ -565,3 +565,140 @@ ET3    1228.8 MHz  on their own layers  M7                M1 to M7, V1 to V6
 A fix can therefore change any metal and via mask up to M7 (Bayamo-DPD
 metal-only ECO trial record, 1228.8 MHz grade). No range passes M7, the
 top's highest signal layer, so V7 and the SoC's M8 and M9 stay.
+
+10 The 1228.8 MHz grade
+=======================
+
+10.1 What differs
+-----------------
+
+The 1228.8 MHz grade is the same block, built from the same RTL with the
+same modules, ports and registers, and laid out again for a faster
+tx_clk. It is delivered as a hand-off of its own (Bayamo-DPD hand-off
+views, section 7) and takes the base grade's slot in the SoC. Its
+differences from the base grade are given in the following table. The
+base grade's figures are those of release 1.2 (runs TE2 and F8).
+
+=============================  ======================  ======================
+Item                           Base grade              1228.8 MHz grade
+=============================  ======================  ======================
+tx_clk                         1105.92 MHz, 904.22 ps  1228.8 MHz, 813.80 ps
+orx_clk                        552.96 MHz, 1808.44 ps  614.4 MHz, 1627.60 ps
+Setup uncertainty, tx_clk      27.13 ps                24.42 ps
+Setup uncertainty, orx_clk     54.26 ps                48.83 ps
+SLVT cells, top                none                    9.8% of 31,329
+SLVT cells, dpd_branch         none                    15.4% of 14,691
+Power at SS, workload          77.5 mW                 87.3 mW
+Power of one dpd_branch        22.1 mW                 25.0 mW
+Leakage of the top level       0.73 mW                 0.95 mW
+Static drop, top (VDD, VSS)    1.57%, 1.45%            1.78%, 1.64%
+Static drop, branch            0.91%, 0.83%            1.02%, 0.93%
+Static drop together           2.48%, 2.28%            2.80%, 2.57%
+Worst setup slack, top         40.6 ps                 58.5 ps
+Worst setup slack, branch      30.0 ps                 18.1 ps
+=============================  ======================  ======================
+
+hclk (400 MHz) and scan_clk (100 MHz), the hold uncertainty of 8 ps, the
+5% and 10% derates and the test modes are those of the base grade. The
+setup uncertainty stays at 3% of each period. The memories' power is
+taken to scale with their access rate, from 4 and 2 mW to 4.45 and
+2.23 mW a macro, so the power and drop figures rest on that estimate as
+well as on the memories' typical-only views.
+
+The grade's sign-off configurations split the 3% drop as 1.9% at the
+top and 1.1% inside ``dpd_branch``, in place of 2% and 1%, because the
+grade's power is about a ninth higher. Both levels keep to their limits,
+and together the drop stays within 3% (18.9 mV) on each rail, with
+17.6 mV on VDD and 16.2 mV on VSS.
+
+10.2 Slot, outline and pins
+---------------------------
+
+The grade's floorplans take the die and the pin places from the base
+grade's routed layouts, and its power grid is the base grade's, so the
+block keeps the outline of 187.11 by 103.95 um, its 298 signal pins and
+its VDD and VSS pins. The hand-off compares both levels' LEF abstracts
+with the base grade's, pin by pin, and finds the same macro size, and
+for every pin the same direction, use, layers and shapes to 1 nm. The supply straps
+and the feed points of section 4.2 are the same, 340 VDD and 345 VSS
+points, and the drop of section 10.1 was analysed from them. An SoC
+floorplan made for the base grade therefore takes the grade unchanged.
+
+Only the obstructions differ. The grade's abstracts also block the
+SLVT implant layers, which the base grade does not use, and the SoC
+places no cell inside the outline in either grade. Metal other than
+the straps takes 1.2% of M7 over the block, against 0.9% in release 1.2,
+and the abstract blocks M7 wholly in both.
+
+10.3 Clocks and port budgets
+----------------------------
+
+The mean arrival of each tree clock at the block's port registers, from
+which the port budgets count, is given in the following table in ps,
+as the grade's sign-off measured it.
+
+=============  =================  ======  ======  ===========  ===========
+Tree clock     Modes              SS      FF      SS, base     FF, base
+=============  =================  ======  ======  ===========  ===========
+tx_clk_occ     func, capture      271.4   153.9   283.6        160.9
+orx_clk_occ    func, capture      248.9   138.6   263.6        148.1
+hclk_root      func               169.1   96.4    176.1        98.6
+scan_clk_tx    shift              219.9   129.3   241.1        142.5
+scan_clk_orx   shift              213.3   123.3   228.1        133.6
+scan_clk_hclk  shift, capture     139.1   83.9    147.3        87.3
+=============  =================  ======  ======  ===========  ===========
+
+The grade's tx_clk tree is 12.2 ps shorter at SS, so an SoC that
+balances the block to the 350 ps of section 1.3 adds 78.6 ps of its
+own tree ahead of the tx_clk pin, against 66.4 ps for release 1.2's
+layout. The project's own clock measurement, which gives the earliest
+and latest flop and the insertion to every sink, was not run on the
+grade's layout, so the grade's insertion against the 350 ps cap is not
+measured. Sign-off measured 7.8 ps of port skew.
+
+The budgets that are a share of a period follow the grade, and the
+others are the base grade's, because they come from the neighbours'
+clock insertion and the SoC's wiring. The budgets that change are given
+in the following table, as the SoC's share in ps in func and capture.
+The block's share is the period less the SoC's share and the setup
+uncertainty.
+
+====================  =====================================  ======  ============
+Interface             Ports                                  SoC     Block, func
+====================  =====================================  ======  ============
+Sample input          s_axis_tx_tvalid, s_axis_tx_tdata      405     384.4
+Branch outputs        m_axis_main_*, m_axis_peak_*           360     429.4
+Observation input     s_axis_orx_tvalid, s_axis_orx_tdata    900     678.8
+Scan, tx_clk tree     scan_in, scan_out at tx_clk flops      244.14  545.2
+Scan, orx_clk tree    scan_in, scan_out at orx_clk flops     488.28  1090.5
+====================  =====================================  ======  ============
+
+tx_rst_n and test_occ_en[0] are bounded by 813.80 ps, and orx_rst_n and
+test_occ_en[1] by 1627.60 ps. The AHB-Lite and hclk scan budgets and
+every shift budget are those of section 2.
+
+10.4 Status and sources
+-----------------------
+
+The figures of this section come from the grade's layouts made from
+commit 37a382f, whose final DEFs have the SHA-256 digests ff4b7ef2...
+(top) and d5004973... (``dpd_branch``), and from the grade's sign-off
+reports of those layouts. The SLVT shares were counted from the final
+DEFs by the project's threshold count, physical cells aside, against a
+limit of 28%. The grade's sign-off has no run of record yet. The
+branch's run ends on SIGNOFF FAIL only because no row of the run record
+names it. The top's run passes timing, power, drop, DRC, LVS and
+equivalence. It fails in the bench's reset_tx test at the bench's
+808 ps tx_clk, where the locked testbench expects three samples dropped
+that the design passes (an open point of the locked testbench), and in
+its levels check, because the branch's run fails. The grade is
+therefore not signed off.
+
+The grade's hand-off passes its constraint, abstract and pin checks,
+and its resolved constraints give sign-off's slack to 0.001 ps. Its
+Liberty views fail the check against flat timing, with setup and early
+clock-to-output arcs up to 1.18 ps optimistic, because the views take
+the base grade's guards (Bayamo-DPD hand-off views, section 7.2). Until
+they pass, the SoC times the grade flat from the hand-off netlists and
+SPEF, or takes a margin of its own of 1.2 ps on every boundary arc of
+the views.

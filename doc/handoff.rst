@@ -406,7 +406,7 @@ flop. The view leaves the driver out and the check's shell adds it back,
 so that part is looked up in the arc's table by the clock pin's
 transition. Without the 0.3% guard the ten ports still come out up to
 0.3 ps short, like other late arcs of the top that launch from hclk
-(section 7).
+(section 8).
 
 ``flow/common/views.tcl`` now turns the credit off while it measures
 the arrivals, so both passes rank paths by arrival alone. Every one of
@@ -520,7 +520,182 @@ inversion. The branch's cells appear in the top's file under their
 hierarchical names (``u_branch_main/...``), and each top chain's header
 counts the lockup latches of its branch segment.
 
-7 Open points
+7 The 1228.8 MHz grade
+======================
+
+7.1 Contents
+------------
+
+The 1228.8 MHz grade (tx_clk 813.80 ps, orx_clk 1627.60 ps) is the same
+design laid out again in the levels ``bayamo_dpd_1229`` and
+``dpd_branch_1229`` (Bayamo-DPD integration notes, section 10). Its
+hand-off is written by the same rules of ``handoff.mk`` into
+``build/handoff_1229``, with the files of section 1 under the same names,
+since the modules keep theirs. ``make handoff`` writes it after the base
+grade's, and ``make handoff-1229`` writes it alone. The differences from
+the base grade's hand-off are given in the following table.
+
+=======================  ==============================  ==================================
+Item                     Base grade                      1228.8 MHz grade
+=======================  ==============================  ==================================
+Folder (``HANDOFF``)     build/handoff                   build/handoff_1229
+Levels read              build/bayamo_dpd,               build/bayamo_dpd_1229,
+                         build/dpd_branch                build/dpd_branch_1229
+Sign-off runs compared   build/signoff/bayamo_dpd,       build/signoff/bayamo_dpd_1229,
+                         build/signoff/dpd_branch        build/signoff/dpd_branch_1229
+Feed points from         signoff/bayamo_dpd.toml         signoff/bayamo_dpd_1229.toml
+Sessions' speed grade    GRADE=base                      GRADE=1229
+Libraries read           LVT, RVT                        LVT, RVT, SLVT
+Spare lists              doc/spares                      the levels' spares.txt
+Pins compared with       none                            the base grade's abstracts
+=======================  ==============================  ==================================
+
+Every session that reads the committed constraints is given the grade,
+so each resolved SDC of the grade creates tx_clk with a period of
+813.800 ps and orx_clk with 1627.600 ps, and sets their setup
+uncertainty to 24.420 and 48.830 ps. The timing check also compares the
+periods that each reading session timed with sign-off's, and counts the
+cells of the netlist by the threshold flavour of the library cell that
+they link to. The timer links a cell of a library that was not read as
+an empty black box without an error, so a session that lacked the SLVT
+libraries would time the grade's 3,061 SLVT cells at the top as nothing.
+The check fails unless the flavours linked are exactly those read and
+only physical cells (fillers and tap cells) are left as black boxes, and
+the arcs sessions stop on any other cell of no library read.
+
+7.2 Results
+-----------
+
+The hand-off of the grade's layouts made from commit 37a382f (final DEF
+SHA-256 ff4b7ef2... at the top and d5004973... in ``dpd_branch``) was
+written and checked by the commands of ``make handoff-1229`` on copies of
+those layouts and their sign-off runs, with the top's views written by
+``make views-top-1229``. The checks ended as given in the following
+table.
+
+=============================  ========  ======  ==============================
+Check                          Items     Failed  Result
+=============================  ========  ======  ==============================
+Resolved SDC against sign-off  102       0       largest difference 0.001 ps
+Liberty views against flat     36        11      up to 1.18 ps optimistic
+LEF abstract against GDS       27        0       as section 5
+Pins against the base grade    18        0       section 7.3
+=============================  ========  ======  ==============================
+
+The worst slack of sign-off and of the resolved SDC in a fresh session is
+given in the following table, in ps. Both differ by no more than
+0.001 ps in any mode and corner, and the SPEF of both levels equals
+sign-off's apart from the date.
+
+=======  ======  ==============  ==============  =============  =============
+Mode     Corner  Setup sign-off  Setup resolved  Hold sign-off  Hold resolved
+=======  ======  ==============  ==============  =============  =============
+func     SS      58.550          58.550          20.932         20.932
+func     TT      211.748         211.749         13.570         13.570
+func     FF      248.019         248.020         9.977          9.977
+shift    SS      358.998         358.998         20.932         20.932
+shift    TT      488.756         488.756         13.570         13.570
+shift    FF      563.977         563.977         9.977          9.977
+capture  SS      58.550          58.550          20.932         20.932
+capture  TT      211.748         211.749         13.570         13.570
+capture  FF      248.019         248.020         9.977          9.977
+=======  ======  ==============  ==============  =============  =============
+
+``check_setup`` reports the same inputs without an input delay as in the
+base grade, and the 45 clusters' spare flip-flops of the grade's top as
+unclocked registers, all of them on the spare list.
+
+The Liberty views of the grade fail the check of section 4.3. They are
+written by the same views session, with the guards of section 4.1 that
+were set on the base grade's layouts, and these do not cover the
+grade's. The optimistic arcs are given in the following table, in ps,
+flat slack less the view's. The other 19 rows of arcs lie 0.10 to
+6.14 ps above flat timing, and no pin is more than 10 ps pessimistic.
+
+==========  ======  ======================  ====  ==========  =============================
+Level       Corner  Arc                     Pins  Least       Worst pins
+==========  ======  ======================  ====  ==========  =============================
+bayamo_dpd  SS      setup                   42    -0.91       scan_in, s_axis_tx_tdata
+bayamo_dpd  TT      setup                   42    -0.92       scan_in, s_axis_tx_tdata
+bayamo_dpd  FF      setup                   42    -0.33       scan_in, s_axis_tx_tdata
+bayamo_dpd  SS      late clock to output    2     -0.35       scan_out[15], scan_out[14]
+bayamo_dpd  TT      early clock to output   65    -0.81       m_axis_main_tdata
+bayamo_dpd  FF      early clock to output   68    -1.18       m_axis_main_tdata
+dpd_branch  SS      setup                   108   -0.23
+dpd_branch  TT      setup                   19    -0.07
+dpd_branch  FF      setup                   104   -0.13
+dpd_branch  SS      late clock to output    2     -0.03
+dpd_branch  FF      late clock to output    1     -0.03
+==========  ======  ======================  ====  ==========  =============================
+
+Against section 4.4 the top's setup arcs lie about 1.2 ps lower, and
+its early clock-to-output arcs at TT and FF 1.1 to 1.3 ps lower, on the
+branch outputs that the top drives. The grade's views therefore need
+guards of their own before they are handed off. By the figures above,
+the top's setup guard raised from 3 to 4 ps, its late share from 0.3%
+to 0.4% and its early share from 0.7% to 1.4%, and the branch's setup
+guard raised from 1 to 1.3 ps with a late share of 0.1%, would cover
+the differences found. This was not tried.
+
+7.3 Pins against the base grade
+-------------------------------
+
+The grade takes the base grade's slot in the SoC, so
+``scripts/handoff_pins.py`` compares the grade's LEF abstracts of both
+levels with the base grade's, the top's hand-off abstract with the base
+grade's build and the branch's build abstracts likewise. It reads each
+file's first macro and compares what is given in the following table.
+
+=================  =========================================================
+Compared           How
+=================  =========================================================
+Macro              name, CLASS, ORIGIN, SIZE, FOREIGN, SYMMETRY and SITE as
+                   written
+Pin names          the same set in both, supply pins included
+Each pin           DIRECTION and USE, the set of layers, and every RECT and
+                   POLYGON, in database units (1 nm), in any order
+=================  =========================================================
+
+Obstructions, antenna figures, pin properties other than those above,
+the order of the pins, and the GDS behind the abstract are not compared.
+Obstruction layers that differ are listed as a note. The GDS is checked
+against each grade's own abstract by the check of section 5. On the
+grade's layouts all 18 items passed. Both abstracts have the base
+grade's size and all 300 and 360 pins with the same direction, use,
+layers and shapes, 437 and 376 shapes in all. The one difference is
+that the grade's obstructions also cover the SLVT implant layers
+(``SLVTN`` and ``SLVTP``). The top's M7 metal other than the straps
+covers 1.23% of the die, against 0.90% in the base grade.
+
+``make handoff-pins-fault`` moves ``s_axis_tx_tvalid`` on M6 up the
+west edge by two tracks (0.128 um) in a copy of the grade's top abstract
+and passes only if the comparison fails on that pin.
+
+7.4 Bad inputs
+--------------
+
+``make handoff-faults-1229`` runs the fault targets of sections 3.3, 3.2,
+4.7 and 7.3 on the grade's hand-off. Their outcome is given in the
+following table.
+
+=========================  ==================================  ======================================
+Target                     Bad input                           Outcome on the grade
+=========================  ==================================  ======================================
+handoff-check-fault        s_axis_tx_tvalid 100 ps later in    fails as it must, func SS setup 39.495
+                           func at SS                          ps against sign-off's 58.550 ps
+handoff-unclocked-fault    clock pin of the first flop of      fails as it must, 46 unclocked pins,
+                           chain 0 left open                   u_shadow_tx.q[113] not a spare
+handoff-arcs-fault         late arcs of hrdata[19] 10% faster  fails, but the check fails without it
+                           in the top's SS view                too; the row falls from -0.35 to
+                                                               -84.40 ps, 3 pins optimistic for 2
+handoff-pins-fault         s_axis_tx_tvalid moved 0.128 um     fails as it must, on that pin alone
+=========================  ==================================  ======================================
+
+Because the grade's views already fail the check of section 4.3,
+``handoff-arcs-fault`` shows the fault only in the figures of its row
+until the grade's views pass.
+
+8 Open points
 =============
 
 The following is not covered by these checks:
@@ -556,3 +731,12 @@ The following is not covered by these checks:
   clock-to-output arcs. The top's own views session lifts it.
 * The memories have a typical view only, timed at every corner with the
   SDC's 10% derate.
+* The 1228.8 MHz grade's Liberty views are up to 1.18 ps optimistic
+  (section 7.2) and need guards of their own. Until they pass, ``make
+  handoff`` fails on the grade and its views are not fit to hand off.
+* The grade's sign-off runs that its hand-off is compared with end on
+  SIGNOFF FAIL, for reasons outside timing (Bayamo-DPD integration
+  notes, section 10.4). The comparison uses their timing figures,
+  parasitics and input digests, which those runs give in full.
+* The grade's spare lists are read from its build folders, because
+  ``doc/spares`` holds the base grade's only.

@@ -219,6 +219,32 @@ handoff-unclocked-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF
 	  || { echo "the comparison failed, but not on the flop with its clock cut"; exit 1; }
 	@echo "handoff-unclocked-fault: the flop with its clock cut fails, as it must"
 
+# The reader's periods and libraries, each given a bad input in func at
+# SS: tx_clk's period 10% longer in a copy of the resolved SDC, and VTS
+# without SLVT, or without LVT where SLVT is not read, whose cells are
+# then left as black boxes. RVT stays, since the constraints name an RVT
+# driving cell. The target passes only if the comparison fails on each.
+READER_FAULT := $(HANDOFF)/reader_fault
+READER_VTS   := $(if $(filter SLVT,$(VTS)),$(filter-out SLVT,$(VTS)),$(filter-out LVT,$(VTS)))
+
+.PHONY: handoff-reader-fault
+handoff-reader-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/bayamo_dpd.v $(HANDOFF_SPARES)
+	rm -rf $(READER_FAULT) && mkdir -p $(READER_FAULT)/period/func_SS $(READER_FAULT)/vts/func_SS
+	awk '/^create_clock -name tx_clk / { for (i = 1; i < NF; i++) if ($$i == "-period") $$(i + 1) = sprintf("%.3f", $$(i + 1) * 1.1); \
+	     changed++ } 1; END { if (changed != 1) exit 1 }' $< > $(READER_FAULT)/period/bayamo_dpd_func_SS.sdc
+	diff $< $(READER_FAULT)/period/bayamo_dpd_func_SS.sdc || true
+	MODE=func CORNER=SS SDC=$(READER_FAULT)/period/bayamo_dpd_func_SS.sdc RESULTS=$(READER_FAULT)/period/func_SS $(HANDOFF_ENV) \
+	  $(STA_RUN) scripts/handoff_timing.tcl > $(READER_FAULT)/period/func_SS/reader.log 2>&1
+	MODE=func CORNER=SS SDC=$< RESULTS=$(READER_FAULT)/vts/func_SS $(HANDOFF_ENV) VTS='$(READER_VTS)' \
+	  $(STA_RUN) scripts/handoff_timing.tcl > $(READER_FAULT)/vts/func_SS/reader.log 2>&1
+	for fault in period vts; do \
+	  if $(HANDOFF_COMPARE) --results $(READER_FAULT)/$$fault --case func_SS > $(READER_FAULT)/$$fault/sdc.rpt; then \
+	    echo "the comparison passed the reader's $$fault fault"; exit 1; fi; \
+	done
+	grep '^FAIL func_SS period tx_clk' $(READER_FAULT)/period/sdc.rpt
+	grep '^FAIL func_SS cells' $(READER_FAULT)/vts/sdc.rpt
+	@echo "handoff-reader-fault: the longer period and the missing flavour fail, as they must"
+
 # ===========================================================================
 # Liberty views against flat timing
 # ===========================================================================
@@ -263,6 +289,19 @@ handoff-arcs-fault: $(HANDOFF)/bayamo_dpd_SS.lib $(HANDOFF_WORK)/arcs/bayamo_dpd
 	grep '^FAIL' $(ARCS_FAULT)/arcs.rpt
 	grep 'hrdata\[19\]' $(ARCS_FAULT)/arcs.rpt
 	@echo "handoff-arcs-fault: the optimistic arc fails, as it must"
+
+# One flat session of the branch at SS with the reader fault's VTS. The
+# target passes only if the session stops on the cells of no library.
+ARCS_LINK_FAULT := $(HANDOFF)/arcs_link_fault
+
+.PHONY: handoff-arcs-link-fault
+handoff-arcs-link-fault: $(HANDOFF)/constraints/bayamo_dpd_func_SS.sdc $(HANDOFF)/bayamo_dpd.v $(HANDOFF)/dpd_branch.v
+	rm -rf $(ARCS_LINK_FAULT) && mkdir -p $(ARCS_LINK_FAULT)
+	if $(call arcs_run,dpd_branch.flat.SS) RESULTS=$(ARCS_LINK_FAULT) $(HANDOFF_ENV) VTS='$(READER_VTS)' \
+	     $(STA_RUN) scripts/handoff_arcs.tcl > $(ARCS_LINK_FAULT)/arcs.log 2>&1; then \
+	  echo "the arcs session timed a netlist with cells of no library read"; exit 1; fi
+	grep 'masters of no library read' $(ARCS_LINK_FAULT)/arcs.log
+	@echo "handoff-arcs-link-fault: the missing flavour stops the session, as it must"
 
 # ===========================================================================
 # LEF abstract against the GDS

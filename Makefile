@@ -708,7 +708,8 @@ HANDOFF_1229 := HANDOFF=$(B)/handoff_1229 HANDOFF_TOP=$(B)/bayamo_dpd_1229 HANDO
                 HANDOFF_SIGNOFF=$(B)/signoff GRADE=1229 VTS='$(VTS_bayamo_dpd_1229)' \
                 HANDOFF_TOP_SPARES=$(B)/bayamo_dpd_1229/spares.txt HANDOFF_BRANCH_SPARES=$(B)/dpd_branch_1229/spares.txt \
                 HANDOFF_BASE_TOP=$(B)/bayamo_dpd HANDOFF_BASE_BRANCH=$(B)/dpd_branch
-HANDOFF_FAULTS := handoff-check-fault handoff-unclocked-fault handoff-arcs-fault
+HANDOFF_FAULTS := handoff-check-fault handoff-unclocked-fault handoff-reader-fault handoff-arcs-fault \
+                  handoff-arcs-link-fault
 
 .PHONY: handoff handoff-base handoff-1229 handoff-faults handoff-faults-1229
 handoff: handoff-base handoff-1229

@@ -118,6 +118,16 @@ parasitics, or when ``check_setup`` reports anything beyond the inputs
 described below. The script exits with 1 on a failure. The results are
 given in the following table, in ps.
 
+For the speed grades the comparison also fails when either level's
+sign-off run read another DEF, or the top's another branch abstract or
+view, than the hand-off holds, when a session timed tx_clk or orx_clk at
+another period than sign-off's, or when the flavours of the libraries
+read differ from those of the netlist's cells (section 7.1). With these
+items it counts 102. On release 1.2's layouts (runs TE2 and F8) all 102
+passed, with the slack of release 1.2's hand-off, and the resolved SDC
+files equal release 1.2's apart from the order of the memories' derate
+lines.
+
 =======  ======  ==============  ==============  =============  =============  ==========
 Mode     Corner  Setup sign-off  Setup resolved  Hold sign-off  Hold resolved  Difference
 =======  ======  ==============  ==============  =============  =============  ==========
@@ -583,7 +593,7 @@ Pins against the base grade    18        0       section 7.3
 =============================  ========  ======  ==============================
 
 The worst slack of sign-off and of the resolved SDC in a fresh session is
-given in the following table, in ps. Both differ by no more than
+given in the following table, in ps. The two differ by no more than
 0.001 ps in any mode and corner, and the SPEF of both levels equals
 sign-off's apart from the date.
 
@@ -621,16 +631,17 @@ bayamo_dpd  FF      setup                   42    -0.33       scan_in, s_axis_tx
 bayamo_dpd  SS      late clock to output    2     -0.35       scan_out[15], scan_out[14]
 bayamo_dpd  TT      early clock to output   65    -0.81       m_axis_main_tdata
 bayamo_dpd  FF      early clock to output   68    -1.18       m_axis_main_tdata
-dpd_branch  SS      setup                   108   -0.23
-dpd_branch  TT      setup                   19    -0.07
-dpd_branch  FF      setup                   104   -0.13
-dpd_branch  SS      late clock to output    2     -0.03
-dpd_branch  FF      late clock to output    1     -0.03
+dpd_branch  SS      setup                   108   -0.23       scan_in[2], in_x
+dpd_branch  TT      setup                   19    -0.07       in_x, scan_in[0], cfg_beta
+dpd_branch  FF      setup                   104   -0.13       in_x
+dpd_branch  SS      late clock to output    2     -0.03       scan_out[3]
+dpd_branch  FF      late clock to output    1     -0.03       therm_state[12]
 ==========  ======  ======================  ====  ==========  =============================
 
-Against section 4.4 the top's setup arcs lie about 1.2 ps lower, and
-its early clock-to-output arcs at TT and FF 1.1 to 1.3 ps lower, on the
-branch outputs that the top drives. The grade's views therefore need
+Against section 4.4 the top's setup arcs lie about 1.2 ps lower. Its
+early clock-to-output arcs at TT and FF lie 1.1 to 1.3 ps lower, on the
+outputs that the branch drives through the top (``m_axis_main_tdata``).
+The grade's views therefore need
 guards of their own before they are handed off. By the figures above,
 the top's setup guard raised from 3 to 4 ps, its late share from 0.3%
 to 0.4% and its early share from 0.7% to 1.4%, and the branch's setup
@@ -642,8 +653,8 @@ the differences found. This was not tried.
 
 The grade takes the base grade's slot in the SoC, so
 ``scripts/handoff_pins.py`` compares the grade's LEF abstracts of both
-levels with the base grade's, the top's hand-off abstract with the base
-grade's build and the branch's build abstracts likewise. It reads each
+levels with the base grade's, which it takes from the base grade's build
+folders (``HANDOFF_BASE_TOP`` and ``HANDOFF_BASE_BRANCH``). It reads each
 file's first macro and compares what is given in the following table.
 
 =================  =========================================================
@@ -675,8 +686,14 @@ and passes only if the comparison fails on that pin.
 --------------
 
 ``make handoff-faults-1229`` runs the fault targets of sections 3.3, 3.2,
-4.7 and 7.3 on the grade's hand-off. Their outcome is given in the
-following table.
+4.7 and 7.3 on the grade's hand-off, with two more for the checks of
+section 7.1. ``handoff-reader-fault`` times a copy of the func SS
+constraints with tx_clk's period 10% longer, and the same constraints
+with VTS short of SLVT (of LVT in the base grade, since the constraints
+name an RVT driving cell). ``handoff-arcs-link-fault`` runs one flat
+arcs session with that VTS. ``make handoff-faults`` runs all but the pin
+fault on the base grade, where each failed as it must. The outcome on
+the grade is given in the following table.
 
 =========================  ==================================  ======================================
 Target                     Bad input                           Outcome on the grade
@@ -688,6 +705,11 @@ handoff-unclocked-fault    clock pin of the first flop of      fails as it must,
 handoff-arcs-fault         late arcs of hrdata[19] 10% faster  fails, but the check fails without it
                            in the top's SS view                too; the row falls from -0.35 to
                                                                -84.40 ps, 3 pins optimistic for 2
+handoff-reader-fault       tx_clk at 895.18 ps, then VTS       fails as it must, on the period item,
+                           LVT RVT                             then on the cells item with 69 SLVT
+                                                               masters left as black boxes
+handoff-arcs-link-fault    VTS LVT RVT in a flat session       stops as it must, 73 masters of no
+                                                               library read
 handoff-pins-fault         s_axis_tx_tvalid moved 0.128 um     fails as it must, on that pin alone
 =========================  ==================================  ======================================
 

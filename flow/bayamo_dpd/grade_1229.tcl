@@ -51,3 +51,15 @@ set flow(spare_width)  2.2
 lappend flow(hooks,place_global)   flow/common/hooks/spares_place.tcl
 lappend flow(hooks,place_end)      flow/common/hooks/spares_fix.tcl
 lappend flow(hooks,finish_written) flow/common/hooks/spares_list.tcl
+
+# ===========================================================================
+# Views
+# ===========================================================================
+
+# Guards of the timing views over flat timing (flow/common/views.tcl). With
+# the base grade's, the hand-off check found the grade's setup arcs up to
+# 0.92 ps (TT), its early clock-to-output up to 1.18 ps (FF) and its late
+# clock-to-output up to 0.35 ps (SS) optimistic; the check guard goes from
+# 3.0 to 4.0 ps, the late share from 0.3% to 0.5% and the early one from
+# 0.7% to 1.5%.
+set flow(view_guard) {0.005 0.0 0.015 4.0}

@@ -108,7 +108,12 @@ close $factors
 # and its setup checks up to 1.7 ps. The guards are, in order, a share and
 # ps on the late delay arcs, a share off the early ones, and ps on the
 # setup and hold tables.
+# A speed grade whose layouts leave other residuals sets its own guards
+# (flow(view_guard), in the grade's settings).
 set guard [dict get {dpd_branch {0.0 0.0 0.015 1.0} bayamo_dpd {0.003 0.0 0.007 3.0}} $block]
+if {[info exists flow(view_guard)]} {
+  set guard $flow(view_guard)
+}
 exec python3 scripts/view_derate.py --factors $results/${block}_$view_corner.derates \
   --late-guard [lindex $guard 0] --late-guard-ps [lindex $guard 1] --early-guard [lindex $guard 2] \
   --check-guard [lindex $guard 3] $view

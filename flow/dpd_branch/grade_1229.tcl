@@ -46,3 +46,13 @@ set flow(spare_width)  2.2
 lappend flow(hooks,place_global)   flow/common/hooks/spares_place.tcl
 lappend flow(hooks,place_end)      flow/common/hooks/spares_fix.tcl
 lappend flow(hooks,finish_written) flow/common/hooks/spares_list.tcl
+
+# ===========================================================================
+# Views
+# ===========================================================================
+
+# Guards of the timing views over flat timing (flow/common/views.tcl). With
+# the base grade's, the hand-off check found the grade's setup arcs up to
+# 0.23 ps and its late clock-to-output up to 0.03 ps optimistic (SS); the
+# check guard goes from 1.0 to 1.5 ps and the late arcs take 0.2%.
+set flow(view_guard) {0.002 0.0 0.015 1.5}

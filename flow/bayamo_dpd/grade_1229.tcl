@@ -61,5 +61,6 @@ lappend flow(hooks,finish_written) flow/common/hooks/spares_list.tcl
 # 0.92 ps (TT), its early clock-to-output up to 1.18 ps (FF) and its late
 # clock-to-output up to 0.35 ps (SS) optimistic; the check guard goes from
 # 3.0 to 4.0 ps, the late share from 0.3% to 0.5% and the early one from
-# 0.7% to 1.5%.
-set flow(view_guard) {0.005 0.0 0.015 4.0}
+# 0.7% to 1.25%. An early share of 1.5% put one SS arc 10.33 ps above flat
+# timing, past the hand-off's 10 ps margin, while FF kept +1.13 ps.
+set flow(view_guard) {0.005 0.0 0.0125 4.0}

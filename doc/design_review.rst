@@ -234,3 +234,89 @@ severities of section 1. Release 1.2 changes no RTL.
      - The chain check and the flush read their exclusions from the spare list, which the stage rewrites so that a used spare leaves it; a used flop always takes scan_en and a chain position.
      - make chains-spare-fault and chains-used-spare-fault (a used spare left off scan_en fails the chain check).
      - passed on the layout of c5251fd (16 chains, 503 to 514 flops, 920 of 920 spares as listed); both fault targets fail as they must
+
+3 Release 1.3 review findings
+=============================
+
+Findings G1 to G5 came from the review of the plan for the 1228.8 MHz
+speed grade (Bayamo-DPD architecture, section 10). H1 to H3 are the
+findings of the review of release 1.2 that the grade's job carries, and
+H4 to H6 were found while building the grade. The severities are those of
+section 1. Release 1.3 changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - G1
+     - high
+     - The floorplan scripts size the die from the synthesized area at the starting utilization and place the pins from the die, so a grade with more area would move the die and every pin of the SoC's slot; pinning the outline instead lets the starting utilization drift out of the floorplan check's band.
+     - The grade takes its die and pin places from the base grade's routed DEFs (runs F8 and TE2) through generated settings (scripts/outline_from_def.py, flow/LEVEL/grade_1229_outline.tcl); its synthesized area must keep the starting utilization within the band. Synthesis at high effort with SLVT cells keeps the branch's area 0.7% over the base grade's (medium effort gave 2.4%, 56.3%, outside the band).
+     - Floorplan check (make check-dpd_branch_1229, check-bayamo_dpd_1229) on the grade's netlists; the hand-off's pin comparison (scripts/handoff_pins.py, make handoff-pins-fault moves one pin).
+     - passed at d878f34: branch 55.4% (55% plus or minus 1 point), top within 53% plus or minus 1 point; all 300 top pins and 360 branch pins equal to the base grade's; the fault target fails on the moved pin
+   * - G2
+     - high
+     - Release 1.1's scan_en fix (the synchronizers' own tap beside the port buffer and a kept delay chain ahead of the SE tree) lived only in the patch stage, so a fresh layout of the grade would lose it; the scan_en check and its constraints hard-coded the base grade's periods.
+     - The tap and the delay chain are built at placement, before scan_en's repair, where a grade sets them (flow/common/place.tcl; six BUFx2 in the grade's top, the figure that the grade's clock-tree and routed databases were timed with). The check and its constraints read the periods from the grade's one place (constraints/grade.sdc); its report prints the periods and gap that it used.
+     - make GRADE=1229 scan-en-timing-cts on the clock-tree databases, make GRADE=1229 scan-en-timing on the routed layouts at SS, TT and FF; make scan-en-summary-fault.
+     - passed: 162 of 162 items on the clock-tree databases (worst rise hold after capture +46.9 ps) and on the routed layouts (+42.4 ps at FF), gap 4,882.80 ps printed; the summary fault fails as it must
+   * - G3
+     - high
+     - The plan gave about 630 ps of logic per tx_clk stage where 616 ps are left, so the branch's complex products were about 64 ps short, the alignment sum about 35 ps, and the plan let routing start at negative placed slack.
+     - The plan states 616 ps and both deficits, treats the orx_clk paths as their own class, and requires placed setup of at least 0 ps on both fast clocks at SS before clock tree synthesis.
+     - The grade's trial and full placements, with the 20 worst setup endpoints of each clock by unit (grade run record, sections 2 and 3; scripts/worst_paths.tcl).
+     - passed: placed setup at SS +29.5 ps in the branch (trap accumulators and complex products), +22.0 ps on tx_clk and +44.4 ps on orx_clk at the top (transmit front end; shadow to sample fetch, alignment and update units). Synthesis with SLVT cells at the grade's clocks met the paths that the plan found short
+   * - G4
+     - medium
+     - At +period_ns=0.8138 the bench rounds to 814 ps, whose tx_clk edges fall on odd picoseconds with hclk's, and an hclk rise meets a tx_clk rise at 180.301 ns.
+     - The grade's design files give tx_clk a period_ns of 0.808 (target_ns 0.8138), so that every bench run takes +period_ns=0.808; the bench's tx_clk is 0.7% fast, and power at the workload slightly pessimistic.
+     - The grade's bench runs at 808 ps in sign-off.
+     - 11 of 12 top runs and the branch's run pass at 808 ps; run reset_tx fails there (H4), a pending item
+   * - G5
+     - medium
+     - With the grade at HEAD, the base grade's configurations would judge nothing or fail, while every level that HEAD names must end on SIGNOFF PASS.
+     - HEAD signs off every level that its configurations name: make signoff builds both grades and signs off the base grade, then the grade, each with every own check. With no RTL change the base grade rebuilt at HEAD gives release 1.2's DEFs (make release-1.2-check).
+     - make release-1.2-check and release-1.2-check-fault; sign-off of the base grade at HEAD; make signoff from a clean clone of release 1.3.
+     - passed at 10bcd84: the base grade rebuilt at HEAD gives runs F8's and TE2's DEFs, and its sign-off at HEAD passes (runs F9 and TE3); the clean-clone record is in the release 1.3 record
+   * - H1
+     - low
+     - The flow scripts called the layout tool's route finish and wiring check directly, outside tools/.
+     - Both are reached through hooks in tools/ (route_cleanup, wiring_fault_count), in commits of their own.
+     - Release 1.2 rebuilt after the move: make release-1.2-check.
+     - passed: both levels' final DEFs hash as runs F8's and TE2's, and release 1.1's finish DEFs as F7's and TE1's
+   * - H2
+     - medium
+     - The metal-only stage had been tried on the base grade alone.
+     - The stage takes the grade (GRADE, SLVT masters, the grade's dont_touch spares) and times the touched paths at the grade's periods.
+     - make trial-1229 (runs ET2 and ET3, Bayamo-DPD metal-only trial on the 1228.8 MHz grade).
+     - passed: 9 spares, 31 nets routed again, touched paths +502.5 ps setup (func SS) and +15.8 ps hold (FF); flush 17 passed; the trial's sign-off on the grade was not run
+   * - H3
+     - low
+     - The metal-only stage routed a touched standing net again on M1 to M3 only, where it may have run on M4 and M5.
+     - Each touched standing net may again use the layers up to the highest that it used (NET_LAYERS=old, the default), new nets keep to M2 and M3; a layer check after the route fails a wire above a net's range. Integration notes, section 9, say which masks a metal fix changes and why.
+     - Runs ET2 (M2 and M3) and ET3 (own layers); scripts/metal_eco_layers.py.
+     - passed in ET3: 13 of 31 nets routed above M3, no wire above a net's range; make trial keeps NET_LAYERS=low so that run ET1's DEF is rebuilt
+   * - H4
+     - high
+     - The locked testbench's tx_clk reset task expects every sample dropped until four cycles after the counter start, while the specification (sections 5.2 and 7.2) lets the domain pass samples once its reset is inactive and its shadows are loaded, and starts the reload at once. At 808 ps the reload, requested from hclk while the reset is still held, lands at the first tx_clk edge after the reset, and three samples pass with g = 1.0.
+     - None in the design: the RTL keeps the specification, and the testbench is locked. The run stays in and failing, with pending rows for bench, coverage, mutants and gatesim at the grade's top.
+     - Bench run reset_tx of the grade's top sign-off (tb/bayamo_tb.sv, task tx_reset, lines 1503 to 1507).
+     - failing, a pending item: the grade's top ends SIGNOFF OPEN, not PASS
+   * - H5
+     - medium
+     - The views' guards over flat timing were measured on the base grade's layouts; on the grade's they left arcs up to 1.18 ps optimistic.
+     - A grade sets its own guards (flow(view_guard)); the grade's are reasoned from the residuals in the hand-off check.
+     - make handoff (the grade's arcs against flat timing at SS, TT and FF, 10 ps margin).
+     - passed at d878f34: 36 of 36 items, none optimistic, at most 9.08 ps pessimistic
+   * - H6
+     - medium
+     - Spares added at global placement were pushed up to 10 um along the branch's table channels by the later stages' legalization, and the routed spare distance rose to 22.25 um.
+     - The clusters are fixed once placement is done (hook spares_fix.tcl).
+     - make spare-distance-branch-1229, spare-distance-top-1229, spare-distance-fault-1229.
+     - passed at d878f34: largest distance 15.58 um in the branch; at the top no cell beyond 20 um outside the 1.9 um strip east of the branches, which stays an allowed region as in release 1.2 (32 of its 66 cells over the bar, up to 49.65 um); the fault target fails as it must

@@ -1228,6 +1228,8 @@ signoff-grade: $(call grade_layouts,$(grade_suffix))
 	$(MAKE) GRADE=$(GRADE) ir-drop-sum || status=1; \
 	$(MAKE) GRADE=$(GRADE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \
 	$(MAKE) GRADE=$(GRADE) scan-en-timing || status=1; \
+	$(if $(grade_suffix),$(MAKE) GRADE=$(GRADE) scan-en-timing-cts spare-distance-branch$(subst _,-,$(grade_suffix)) \
+	  spare-distance-top$(subst _,-,$(grade_suffix)) || status=1;) \
 	$(CHECK_ENV) bash scripts/xprop_reset.sh || status=1; \
 	if grep -l FAIL $(call measures,$(BRANCH_LEVEL)) $(call measures,$(TOP_LEVEL)); then \
 	  echo "a measurement above fails"; status=1; fi; \
@@ -1236,7 +1238,7 @@ signoff-grade: $(call grade_layouts,$(grade_suffix))
 # The base grade, then every other grade of the speed grades above. Every
 # layout is built before the first sign-off.
 signoff: $(call grade_layouts,) $(foreach grade,$(SIGNOFF_GRADES),$(call grade_layouts,_$(grade))) \
-         release-1.0-check release-1.1-check
+         release-1.0-check release-1.1-check release-1.2-check constraints-base-check
 	status=0; \
 	for grade in base $(SIGNOFF_GRADES); do \
 	  $(MAKE) GRADE=$$grade signoff-grade || { echo "grade $$grade is not signed off"; status=1; }; \

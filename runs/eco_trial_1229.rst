@@ -301,7 +301,22 @@ masks (M1 to M5, V1 to V4), with the worst setup +572.5 ps against
 that run passed, all six faults failing, the grade's among them
 (``tx_clk timed at 904.22 ps, not the 813.80 ps of grade 1229``).
 
-10 Not run and not checked
+10 On the grade's final layout (run ET4)
+========================================
+
+The grade's top was laid out again after runs ET2 and ET3, when the
+branch's views took the grade's own guards (grade run record, section 3),
+so the trial ran once more on the released layout (top DEF SHA-256
+f820dc16abe8320f), with ``make THREADS=4 trial-1229`` and
+``make THREADS=4 trial-1229-flush`` at commit e41ea08 (run ET4): the same
+9 spares (AO22, two AOI21, DFF, INV, NAND2, two OAI22, XNOR2), 33 nets
+routed again in two rounds, 14 of them above M3, every mask from M1 to M7
+changed, and one net left without wire, a driver whose loads the patch
+moved. The touched paths' worst setup was +417.7 ps (func, SS, to
+``hrdata[9]``) and hold +15.7 ps (FF); METAL ECO PASS, the flush 17
+passed and the chain check passed (chains of 504 and 505 flops).
+
+11 Not run and not checked
 ==========================
 
 * The trial's sign-off on the grade was not run, and no sign-off

@@ -15,6 +15,22 @@ bayamo_dpd,setup_slack_ns,0.040584
 bayamo_dpd,synth_cells,22968
 bayamo_dpd,timed_endpoints,29147
 bayamo_dpd,wire_length_um,163904
+bayamo_dpd_1229,bench_adapt_cycles,3388
+bayamo_dpd_1229,bench_latency_cycles,14
+bayamo_dpd_1229,bench_latency_skew_cycles,0
+bayamo_dpd_1229,cell_area_um2,4431.62
+bayamo_dpd_1229,core_area_um2,19293.2
+bayamo_dpd_1229,die_area_um2,19450.1
+bayamo_dpd_1229,excepted_endpoints,2055
+bayamo_dpd_1229,exceptions,60
+bayamo_dpd_1229,hold_slack_ns,0.012098
+bayamo_dpd_1229,max_delays_ns,4.9414
+bayamo_dpd_1229,period_ns,0.8138
+bayamo_dpd_1229,power_mw,87.3218
+bayamo_dpd_1229,setup_slack_ns,0.095052
+bayamo_dpd_1229,synth_cells,22864
+bayamo_dpd_1229,timed_endpoints,29149
+bayamo_dpd_1229,wire_length_um,150968
 dpd_branch,bench_adapt_cycles,3388
 dpd_branch,bench_latency_cycles,14
 dpd_branch,bench_latency_skew_cycles,0
@@ -31,6 +47,22 @@ dpd_branch,setup_slack_ns,0.02997
 dpd_branch,synth_cells,12487
 dpd_branch,timed_endpoints,11726
 dpd_branch,wire_length_um,63533.6
+dpd_branch_1229,bench_adapt_cycles,3388
+dpd_branch_1229,bench_latency_cycles,14
+dpd_branch_1229,bench_latency_skew_cycles,0
+dpd_branch_1229,cell_area_um2,2140.69
+dpd_branch_1229,core_area_um2,4265.87
+dpd_branch_1229,die_area_um2,4572.29
+dpd_branch_1229,excepted_endpoints,4
+dpd_branch_1229,exceptions,8
+dpd_branch_1229,hold_slack_ns,0.006686
+dpd_branch_1229,max_delays_ns,0.8138
+dpd_branch_1229,period_ns,0.8138
+dpd_branch_1229,power_mw,25.0487
+dpd_branch_1229,setup_slack_ns,0.018066
+dpd_branch_1229,synth_cells,12671
+dpd_branch_1229,timed_endpoints,11726
+dpd_branch_1229,wire_length_um,65848.1
 trial_bayamo_dpd,bench_adapt_cycles,3388
 trial_bayamo_dpd,bench_latency_cycles,14
 trial_bayamo_dpd,bench_latency_skew_cycles,0

@@ -586,15 +586,15 @@ tx_clk                         1105.92 MHz, 904.22 ps  1228.8 MHz, 813.80 ps
 orx_clk                        552.96 MHz, 1808.44 ps  614.4 MHz, 1627.60 ps
 Setup uncertainty, tx_clk      27.13 ps                24.42 ps
 Setup uncertainty, orx_clk     54.26 ps                48.83 ps
-SLVT cells, top                none                    9.8% of 31,329
+SLVT cells, top                none                    9.8% of 31,503
 SLVT cells, dpd_branch         none                    15.4% of 14,691
 Power at SS, workload          77.5 mW                 87.3 mW
 Power of one dpd_branch        22.1 mW                 25.0 mW
-Leakage of the top level       0.73 mW                 0.95 mW
+Leakage of the top level       0.73 mW                 0.96 mW
 Static drop, top (VDD, VSS)    1.57%, 1.45%            1.78%, 1.64%
 Static drop, branch            0.91%, 0.83%            1.02%, 0.93%
 Static drop together           2.48%, 2.28%            2.80%, 2.57%
-Worst setup slack, top         40.6 ps                 58.5 ps
+Worst setup slack, top         40.6 ps                 95.1 ps
 Worst setup slack, branch      30.0 ps                 18.1 ps
 =============================  ======================  ======================
 
@@ -640,21 +640,22 @@ as the grade's sign-off measured it.
 =============  =================  ======  ======  ===========  ===========
 Tree clock     Modes              SS      FF      SS, base     FF, base
 =============  =================  ======  ======  ===========  ===========
-tx_clk_occ     func, capture      271.4   153.9   283.6        160.9
-orx_clk_occ    func, capture      248.9   138.6   263.6        148.1
-hclk_root      func               169.1   96.4    176.1        98.6
-scan_clk_tx    shift              219.9   129.3   241.1        142.5
-scan_clk_orx   shift              213.3   123.3   228.1        133.6
-scan_clk_hclk  shift, capture     139.1   83.9    147.3        87.3
+tx_clk_occ     func, capture      267.5   151.0   283.6        160.9
+orx_clk_occ    func, capture      254.5   140.4   263.6        148.1
+hclk_root      func               168.7   96.1    176.1        98.6
+scan_clk_tx    shift              222.3   130.7   241.1        142.5
+scan_clk_orx   shift              221.9   126.6   228.1        133.6
+scan_clk_hclk  shift, capture     138.8   84.0    147.3        87.3
 =============  =================  ======  ======  ===========  ===========
 
-The grade's tx_clk tree is 12.2 ps shorter at SS, so an SoC that
-balances the block to the 350 ps of section 1.3 adds 78.6 ps of its
+The grade's tx_clk tree is 16.1 ps shorter at SS, so an SoC that
+balances the block to the 350 ps of section 1.3 adds 82.5 ps of its
 own tree ahead of the tx_clk pin, against 66.4 ps for release 1.2's
-layout. The project's own clock measurement, which gives the earliest
-and latest flop and the insertion to every sink, was not run on the
-grade's layout, so the grade's insertion against the 350 ps cap is not
-measured. Sign-off measured 7.8 ps of port skew.
+layout. The project's own clock measurement gives an insertion of at
+most 317.3 ps at SS (tx_clk tree, func and capture) against the 350 ps
+cap, 33.7 ps of skew and the port registers within 15.6 ps of their
+mean arrival (``make GRADE=1229 measure-top``). Sign-off measured 7.9 ps
+of port skew.
 
 The budgets that are a share of a period follow the grade, and the
 others are the base grade's, because they come from the neighbours'
@@ -680,25 +681,21 @@ every shift budget are those of section 2.
 10.4 Status and sources
 -----------------------
 
-The figures of this section come from the grade's layouts made from
-commit 37a382f, whose final DEFs have the SHA-256 digests ff4b7ef2...
-(top) and d5004973... (``dpd_branch``), and from the grade's sign-off
-reports of those layouts. The SLVT shares were counted from the final
-DEFs by the project's threshold count, physical cells aside, against a
-limit of 28%. The grade's sign-off has no run of record yet. The
-branch's run ends on SIGNOFF FAIL only because no row of the run record
-names it. The top's run passes timing, power, drop, DRC, LVS and
-equivalence. It fails in the bench's reset_tx test at the bench's
-808 ps tx_clk, where the locked testbench expects three samples dropped
-that the design passes (an open point of the locked testbench), and in
-its levels check, because the branch's run fails. The grade is
-therefore not signed off.
+The figures of this section come from the grade's sign-off runs QF2
+(``dpd_branch_1229``) and QT3 (``bayamo_dpd_1229``), made from commit
+d878f34 on the layouts whose final DEFs have the SHA-256 digests
+f820dc16... (top) and d5004973... (``dpd_branch``), and from the
+project's own checks on those layouts. The SLVT shares were counted from
+the final DEFs by the project's threshold count, physical cells aside,
+against a limit of 28%. The branch ends on SIGNOFF PASS. The top passes
+timing, power, drop, DRC, LVS, equivalence and the level check, and ends
+on SIGNOFF OPEN: the locked testbench's reset_tx run fails at the bench's
+808 ps tx_clk, where it expects three samples dropped that the block
+passes as the specification allows (section 3.3 and the README's open
+items), and coverage, mutants and the netlist runs that need that run
+are open with it. The grade is therefore not signed off at the top.
 
-The grade's hand-off passes its constraint, abstract and pin checks,
-and its resolved constraints give sign-off's slack to 0.001 ps. Its
-Liberty views fail the check against flat timing, with setup and early
-clock-to-output arcs up to 1.18 ps optimistic, because the views take
-the base grade's guards (Bayamo-DPD hand-off views, section 7.2). Until
-they pass, the SoC times the grade flat from the hand-off netlists and
-SPEF, or takes a margin of its own of 1.2 ps on every boundary arc of
-the views.
+The grade's hand-off passes its constraint, abstract, pin and view
+checks: its resolved constraints give sign-off's slack, and its Liberty
+views lie at or above flat timing within 10 ps at SS, TT and FF, with the
+grade's own guards (Bayamo-DPD hand-off views, section 7.2).

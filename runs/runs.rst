@@ -63,6 +63,27 @@ TE2  bayamo_dpd  release 1.1's layout with    sign-off   +40.6   0    +13.7     
                  46 spare clusters
 ET1  bayamo_dpd  ECO trial on TE2's spares:   sign-off   +40.6   0    +13.7     0         0           4,470
                  9 spares, no cell added
+F9   dpd_branch  release 1.2's layout at      sign-off   +30.0   0    +9.6      0         0           2,117
+                 HEAD, rebuilt
+TE3  bayamo_dpd  release 1.2's layout at      sign-off   +40.6   0    +13.7     0         0           4,470
+                 HEAD, rebuilt
+QS1  dpd_b_1229  grade, LVT and RVT, medium   synthesis  +5                                           2,464
+QS2  dpd_b_1229  with SLVT, medium            synthesis  +2                                           2,390
+QS3  dpd_b_1229  with SLVT, high effort       synthesis  +4                                           2,352
+QS4  top_1229    LVT and RVT, medium          synthesis  +2                                           5,580
+QS5  top_1229    with SLVT, medium            synthesis  +4                                           5,548
+QS6  top_1229    with SLVT, high effort       synthesis  +3                                           5,540
+QP1  dpd_b_1229  trial placement of QS2       placement  +30.4   0                        not routed
+QP2  top_1229    trial placement of QS5       placement  +99.8   0                        not routed
+QP3  dpd_b_1229  QS3 with spares              placement  +29.5   0                        not routed
+QP4  top_1229    QS6 with spares              placement  +22.0   0                        not routed
+QF1  dpd_b_1229  first whole run              sign-off   +18.1   0    +6.7      0         0           2,141
+QT1  top_1229    first whole run              sign-off   +58.6   0    +10.0     0         0           4,416
+QF2  dpd_b_1229  views' own guards, recorded  sign-off   +18.1   0    +6.7      0         0           2,141
+QT3  top_1229    against QF2's views,         sign-off   +95.1   0    +12.1     0         0           4,432
+                 recorded (OPEN)
+ET4  top_1229    ECO trial on QT3's spares,   trial      +417.7  0    +15.7     0         0
+                 touched paths only
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -81,7 +102,19 @@ cells to release 1.1's layouts of both levels, recorded in
 spares with the metal-only stage, ends on SIGNOFF PASS under its own
 configuration and wrote ``signoff.csv``; it is recorded in
 ``eco_trial.rst`` and is not released. The routed runs' DRC counts
-the router's and sign-off's markers. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+the router's and sign-off's markers. F9 and TE3 sign off release 1.2's
+layouts, rebuilt at commit 10bcd84, again beside the 1228.8 MHz grade;
+both end on SIGNOFF PASS. The Q runs are the grade's (``dpd_b_1229`` is
+dpd_branch_1229, ``top_1229`` bayamo_dpd_1229), recorded in
+``grade_1229.rst``: QS and QP at commits fd16453 to 946d223 (QP2 on
+QP1's branch views), QF1 at 326a7dc, QT1 at 37a382f, QF2 and QT3 at
+d878f34, which end on SIGNOFF PASS and SIGNOFF OPEN and wrote
+``signoff.csv``. QT1 failed on the pending reset_tx run's gatesim items,
+then unlisted, and on its branch report, not yet recorded; QT2, at the
+same commit as QT3, was spoilt by a second sign-off of the branch
+started while it ran and is not used. ET2 to ET4 are the metal-only
+trial on the grade (``eco_trial_1229.rst``); ET4's figures are the
+touched paths' own, and its sign-off was not run. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

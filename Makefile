@@ -716,19 +716,21 @@ runs/%_final.png: $(B)/%/final.odb
 # The chain description files for the test team, copied from the layout
 doc/scan/%_chains.txt: $(B)/%/final.odb
 	mkdir -p $(@D)
-	{ echo "# Written by the layout flow (scan_stitch.tcl, and patch.tcl at the top), copied by make chain-files"; \
+	{ echo "# Written by the layout flow (scan_stitch.tcl$(if $(filter %_1229,$*),,$(comma) and patch.tcl at the top)), copied by make chain-files"; \
 	  cat $(B)/$*/scan_chains.txt; } > $@
 
 doc/spares/%_spares.txt: $(B)/%/final.odb
 	mkdir -p $(@D)
-	{ echo "# Written by the spare stage (flow/common/spares.tcl), copied by make spare-lists"; \
+	{ echo "# Written by $(if $(filter %_1229,$*),the finish stage's spare hook (flow/common/hooks/spares_list.tcl),the spare stage (flow/common/spares.tcl)), copied by make spare-lists"; \
 	  cat $(B)/$*/spares.txt; } > $@
 
 .PHONY: spare-lists
-spare-lists: doc/spares/bayamo_dpd_spares.txt doc/spares/dpd_branch_spares.txt
+spare-lists: doc/spares/bayamo_dpd_spares.txt doc/spares/dpd_branch_spares.txt \
+             doc/spares/bayamo_dpd_1229_spares.txt doc/spares/dpd_branch_1229_spares.txt
 
 .PHONY: chain-files
-chain-files: doc/scan/bayamo_dpd_chains.txt doc/scan/dpd_branch_chains.txt
+chain-files: doc/scan/bayamo_dpd_chains.txt doc/scan/dpd_branch_chains.txt \
+             doc/scan/bayamo_dpd_1229_chains.txt doc/scan/dpd_branch_1229_chains.txt
 
 # The views that the SoC takes, in build/handoff, and those of the
 # 1228.8 MHz grade in build/handoff_1229
@@ -766,6 +768,18 @@ handoff-faults:
 
 handoff-faults-1229:
 	$(MAKE) --no-print-directory -f Makefile $(HANDOFF_1229) $(HANDOFF_FAULTS) handoff-pins-fault
+
+# The grade's cost against the base grade, per level, from the sign-off
+# runs in build/signoff and the levels' layout folders (generated tables
+# in the grade's run record)
+COST_RUNS_dpd_branch := F9 QF2
+COST_RUNS_bayamo_dpd := TE3 QT3
+.PHONY: cost-tables
+cost-tables: runs/grade_1229_cost_dpd_branch.rst runs/grade_1229_cost_bayamo_dpd.rst
+runs/grade_1229_cost_%.rst: scripts/cost_table.py scripts/slack_by_clock.py FORCE
+	python3 scripts/cost_table.py --level $* --base-run $(B)/signoff/$* --base-results $(B)/$* \
+	  --base-name $(word 1,$(COST_RUNS_$*)) --grade-run $(B)/signoff/$*_1229 --grade-results $(B)/$*_1229 \
+	  --grade-name $(word 2,$(COST_RUNS_$*)) > $@
 
 # A small one of the routed top for the README
 runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb

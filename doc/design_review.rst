@@ -265,7 +265,7 @@ section 1. Release 1.3 changes no RTL.
      - Release 1.1's scan_en fix (the synchronizers' own tap beside the port buffer and a kept delay chain ahead of the SE tree) lived only in the patch stage, so a fresh layout of the grade would lose it; the scan_en check and its constraints hard-coded the base grade's periods.
      - The tap and the delay chain are built at placement, before scan_en's repair, where a grade sets them (flow/common/place.tcl; six BUFx2 in the grade's top, the figure that the grade's clock-tree and routed databases were timed with). The check and its constraints read the periods from the grade's one place (constraints/grade.sdc); its report prints the periods and gap that it used.
      - make GRADE=1229 scan-en-timing-cts on the clock-tree databases, make GRADE=1229 scan-en-timing on the routed layouts at SS, TT and FF; make scan-en-summary-fault.
-     - passed: 162 of 162 items on the clock-tree databases (worst rise hold after capture +46.9 ps) and on the routed layouts (+42.4 ps at FF), gap 4,882.80 ps printed; the summary fault fails as it must
+     - passed on the layouts of runs QF2 and QT3: 162 of 162 items on the clock-tree databases (worst rise hold after capture +45.4 ps, FF, branch pins) and on the routed layouts (+42.8 ps), gap 4,882.80 ps printed; the summary fault fails as it must
    * - G3
      - high
      - The plan gave about 630 ps of logic per tx_clk stage where 616 ps are left, so the branch's complex products were about 64 ps short, the alignment sum about 35 ps, and the plan let routing start at negative placed slack.

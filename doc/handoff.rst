@@ -576,77 +576,75 @@ the arcs sessions stop on any other cell of no library read.
 7.2 Results
 -----------
 
-The hand-off of the grade's layouts made from commit 37a382f (final DEF
-SHA-256 ff4b7ef2... at the top and d5004973... in ``dpd_branch``) was
-written and checked by the commands of ``make handoff-1229`` on copies of
-those layouts and their sign-off runs, with the top's views written by
-``make views-top-1229``. The checks ended as given in the following
-table.
+The hand-off of the grade's released layouts, runs QF2 and QT3 of commit
+d878f34 (final DEF SHA-256 f820dc16... at the top and d5004973... in
+``dpd_branch``), was written and checked by ``make -j4 handoff`` in the
+project's own build. The checks ended as given in the following table.
 
 =============================  ========  ======  ==============================
 Check                          Items     Failed  Result
 =============================  ========  ======  ==============================
-Resolved SDC against sign-off  102       0       largest difference 0.001 ps
-Liberty views against flat     36        11      up to 1.18 ps optimistic
+Resolved SDC against sign-off  102       0       equal to 0.001 ps
+Liberty views against flat     36        0       0.31 to 9.08 ps pessimistic
 LEF abstract against GDS       27        0       as section 5
 Pins against the base grade    18        0       section 7.3
 =============================  ========  ======  ==============================
 
-The worst slack of sign-off and of the resolved SDC in a fresh session is
-given in the following table, in ps. The two differ by no more than
-0.001 ps in any mode and corner, and the SPEF of both levels equals
-sign-off's apart from the date.
+The worst slack of sign-off (run QT3) and of the resolved SDC in a fresh
+session is given in the following table, in ps; the two are equal in
+every mode and corner, and the SPEF of both levels equals sign-off's
+apart from the date.
 
 =======  ======  ==============  ==============  =============  =============
 Mode     Corner  Setup sign-off  Setup resolved  Hold sign-off  Hold resolved
 =======  ======  ==============  ==============  =============  =============
-func     SS      58.550          58.550          20.932         20.932
-func     TT      211.748         211.749         13.570         13.570
-func     FF      248.019         248.020         9.977          9.977
-shift    SS      358.998         358.998         20.932         20.932
-shift    TT      488.756         488.756         13.570         13.570
-shift    FF      563.977         563.977         9.977          9.977
-capture  SS      58.550          58.550          20.932         20.932
-capture  TT      211.748         211.749         13.570         13.570
-capture  FF      248.019         248.020         9.977          9.977
+func     SS      95.052          95.052          30.267         30.267
+func     TT      221.948         221.948         18.422         18.422
+func     FF      255.200         255.200         12.098         12.098
+shift    SS      321.302         321.302         30.267         30.267
+shift    TT      464.797         464.797         18.422         18.422
+shift    FF      547.048         547.048         12.098         12.098
+capture  SS      95.052          95.052          30.267         30.267
+capture  TT      221.948         221.948         18.422         18.422
+capture  FF      255.200         255.200         12.098         12.098
 =======  ======  ==============  ==============  =============  =============
 
 ``check_setup`` reports the same inputs without an input delay as in the
-base grade, and the 45 clusters' spare flip-flops of the grade's top as
+base grade, and the 46 clusters' spare flip-flops of the grade's top as
 unclocked registers, all of them on the spare list.
 
-The Liberty views of the grade fail the check of section 4.3. They are
-written by the same views session, with the guards of section 4.1 that
-were set on the base grade's layouts, and these do not cover the
-grade's. The optimistic arcs are given in the following table, in ps,
-flat slack less the view's. The other 19 rows of arcs lie 0.10 to
-6.14 ps above flat timing, and no pin is more than 10 ps pessimistic.
+On the grade's earlier layouts (commit 37a382f), the views, written with
+the guards of section 4.1 that were set on the base grade's layouts,
+failed 11 of the 36 items, up to 1.18 ps optimistic: the top's setup
+arcs by up to 0.92 ps (TT, on ``scan_in`` and ``s_axis_tx_tdata``), its
+early clock-to-output arcs by up to 1.18 ps (FF, on
+``m_axis_main_tdata``, which the branch drives through the top) and two
+late ones by 0.35 ps (SS), and the branch's setup arcs by up to 0.23 ps
+(SS). The grade now sets its own guards (``flow(view_guard)`` in the
+grade's settings): in the branch a check guard of 1.5 ps and 0.2% on the
+late arcs, at the top a check guard of 4.0 ps, 0.5% on the late arcs
+and 1.25% off the early ones. An early share of 1.5% put one SS arc of
+the top 10.33 ps above flat timing, past the 10 ps margin. With the
+grade's guards every row lies at or above flat timing, as given in the
+following table, in ps (flat slack less the view's, least and most over
+the row's pins).
 
-==========  ======  ======================  ====  ==========  =============================
-Level       Corner  Arc                     Pins  Least       Worst pins
-==========  ======  ======================  ====  ==========  =============================
-bayamo_dpd  SS      setup                   42    -0.91       scan_in, s_axis_tx_tdata
-bayamo_dpd  TT      setup                   42    -0.92       scan_in, s_axis_tx_tdata
-bayamo_dpd  FF      setup                   42    -0.33       scan_in, s_axis_tx_tdata
-bayamo_dpd  SS      late clock to output    2     -0.35       scan_out[15], scan_out[14]
-bayamo_dpd  TT      early clock to output   65    -0.81       m_axis_main_tdata
-bayamo_dpd  FF      early clock to output   68    -1.18       m_axis_main_tdata
-dpd_branch  SS      setup                   108   -0.23       scan_in[2], in_x
-dpd_branch  TT      setup                   19    -0.07       in_x, scan_in[0], cfg_beta
-dpd_branch  FF      setup                   104   -0.13       in_x
-dpd_branch  SS      late clock to output    2     -0.03       scan_out[3]
-dpd_branch  FF      late clock to output    1     -0.03       therm_state[12]
-==========  ======  ======================  ====  ==========  =============================
+==========  ======  ======================  ====  ======  ======
+Level       Corner  Arc                     Pins  Least   Most
+==========  ======  ======================  ====  ======  ======
+bayamo_dpd  SS      setup                   169   +0.77   +2.71
+bayamo_dpd  SS      early clock to output   117   +2.04   +9.08
+bayamo_dpd  TT      setup                   169   +0.94   +2.86
+bayamo_dpd  FF      early clock to output   117   +0.67   +4.46
+bayamo_dpd  FF      late clock to output    117   +1.28   +5.27
+dpd_branch  SS      setup                   570   +0.46   +1.81
+dpd_branch  FF      late clock to output    138   +0.31   +2.00
+==========  ======  ======================  ====  ======  ======
 
-Against section 4.4 the top's setup arcs lie about 1.2 ps lower. Its
-early clock-to-output arcs at TT and FF lie 1.1 to 1.3 ps lower, on the
-outputs that the branch drives through the top (``m_axis_main_tdata``).
-The grade's views therefore need
-guards of their own before they are handed off. By the figures above,
-the top's setup guard raised from 3 to 4 ps, its late share from 0.3%
-to 0.4% and its early share from 0.7% to 1.4%, and the branch's setup
-guard raised from 1 to 1.3 ps with a late share of 0.1%, would cover
-the differences found. This was not tried.
+The other rows lie between these (``build/handoff_1229/check/arcs.rpt``).
+The margin to the 10 ps bound is least on the top's early
+clock-to-output arcs at SS (0.92 ps); a layout that moves them needs the
+guards set again.
 
 7.3 Pins against the base grade
 -------------------------------
@@ -753,12 +751,14 @@ The following is not covered by these checks:
   clock-to-output arcs. The top's own views session lifts it.
 * The memories have a typical view only, timed at every corner with the
   SDC's 10% derate.
-* The 1228.8 MHz grade's Liberty views are up to 1.18 ps optimistic
-  (section 7.2) and need guards of their own. Until they pass, ``make
-  handoff`` fails on the grade and its views are not fit to hand off.
-* The grade's sign-off runs that its hand-off is compared with end on
-  SIGNOFF FAIL, for reasons outside timing (Bayamo-DPD integration
-  notes, section 10.4). The comparison uses their timing figures,
-  parasitics and input digests, which those runs give in full.
-* The grade's spare lists are read from its build folders, because
-  ``doc/spares`` holds the base grade's only.
+* The 1228.8 MHz grade's views take guards of their own, set from the
+  residuals of one layout (section 7.2); the top's early clock-to-output
+  arcs at SS come within 0.92 ps of the 10 ps bound.
+* The grade's top sign-off run that its hand-off is compared with ends
+  on SIGNOFF OPEN, on the locked testbench's reset_tx run, outside
+  timing (Bayamo-DPD integration notes, section 10.4). The comparison
+  uses its timing figures, parasitics and input digests, which the run
+  gives in full.
+* The grade's spare lists are copied into ``doc/spares`` as
+  ``LEVEL_1229_spares.txt`` by ``make spare-lists``; the hand-off reads
+  them from the grade's build folders.

@@ -294,8 +294,8 @@ section 1. Release 1.3 changes no RTL.
      - medium
      - The metal-only stage had been tried on the base grade alone.
      - The stage takes the grade (GRADE, SLVT masters, the grade's dont_touch spares) and times the touched paths at the grade's periods.
-     - make trial-1229 (runs ET2 and ET3, Bayamo-DPD metal-only trial on the 1228.8 MHz grade).
-     - passed: 9 spares, 31 nets routed again, touched paths +502.5 ps setup (func SS) and +15.8 ps hold (FF); flush 17 passed; the trial's sign-off on the grade was not run
+     - make trial-1229 (runs ET2 to ET4, Bayamo-DPD metal-only ECO trial record, 1228.8 MHz grade).
+     - passed in ET3 on an earlier layout of the grade (9 spares, 31 nets routed again, touched paths +502.5 ps setup, func SS, and +15.8 ps hold, FF) and in ET4 on the released layout of run QT3 (9 spares, 33 nets, +417.7 ps and +15.7 ps); flush 17 passed in both; the trial's sign-off on the grade was not run
    * - H3
      - low
      - The metal-only stage routed a touched standing net again on M1 to M3 only, where it may have run on M4 and M5.

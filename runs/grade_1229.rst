@@ -118,7 +118,11 @@ QP3 and QP4:
 
 Placed setup was at least 0 ps on both fast clocks before clock tree
 synthesis at both levels, as G3 requires, so no RTL change was needed and
-none was made.
+none was made. The placement is timing-driven and repair sizes cells and
+takes SLVT masters on the paths that miss; the memories and branches keep
+the base grade's places beside their pins. No path missed after the tree
+or after routing, so neither useful skew nor a move of registers or
+macros was needed, and none was made.
 
 3 Full pass
 ===========

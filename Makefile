@@ -1199,6 +1199,42 @@ timeout-bound-fault:
 	@echo "timeout-bound-fault: both tightened bounds fail, as they must"
 
 # ===========================================================================
+# Bench checks of release 1.3.1
+# ===========================================================================
+
+# Run reset_tx on RTL variants that break the tx_clk readiness rule, each
+# made in a scratch copy from a patch of tb/variants: samples passed from
+# the counter's zero cycle, one sample passed in the last reset cycle,
+# readiness six cycles late, the second sample after a reset dropped
+RESET_VARIANTS := pass_at_release pass_in_reset late_ready drop_second
+VARIANT_DIR    := $(B)/reset_variants
+
+$(VARIANT_DIR)/%/obj/bench: tb/bayamo_tb.sv $(wildcard tb/variants/*.patch) $(RTL_bayamo_dpd) $(BENCH_MODELS)
+	@echo "reset variant $*: building"
+	@rm -rf $(VARIANT_DIR)/$* && mkdir -p $(VARIANT_DIR)/$*
+	@cp -r rtl $(VARIANT_DIR)/$*/rtl
+	@$(if $(filter release,$*),,patch -s -d $(VARIANT_DIR)/$* -p1 < tb/variants/$*.patch)
+	@verilator --binary --build-jobs 2 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Mdir $(VARIANT_DIR)/$*/obj --top-module bayamo_tb -o bench $(BENCH_MODELS) \
+	  $(addprefix $(VARIANT_DIR)/$*/,$(RTL_bayamo_dpd)) tb/bayamo_tb.sv > $(VARIANT_DIR)/$*/build.log 2>&1
+
+# The release RTL passes at both grades' bench periods, and every variant
+# fails at both
+.PHONY: reset-tx-variants
+reset-tx-variants: $(foreach v,release $(RESET_VARIANTS),$(VARIANT_DIR)/$(v)/obj/bench)
+	@bash scripts/reset_tx_runs.sh $(VARIANT_DIR) "904.22 808" release $(RESET_VARIANTS) \
+	  | tee $(VARIANT_DIR)/variants.txt
+
+# reset_tx at every bench period from 800 to 912 ps in steps of 8 ps: the
+# release RTL passes at each, and both early variants fail at each
+RESET_SWEEP_PS := $(shell seq 800 8 912)
+
+.PHONY: reset-tx-sweep
+reset-tx-sweep: $(foreach v,release pass_at_release pass_in_reset,$(VARIANT_DIR)/$(v)/obj/bench)
+	@bash scripts/reset_tx_runs.sh $(VARIANT_DIR) "$(RESET_SWEEP_PS)" release pass_at_release pass_in_reset \
+	  | tee $(VARIANT_DIR)/sweep.txt
+
+# ===========================================================================
 # Sign-off of every level
 # ===========================================================================
 

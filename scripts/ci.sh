@@ -53,9 +53,12 @@ step top_early signoff run signoff/bayamo_dpd.toml --early build/bayamo_dpd/plac
 
 # Four-state reset simulation
 step xprop_reset bash scripts/xprop_reset.sh
-# The 1228.8 MHz grade: the lock, the bench at 808 ps (the top's reset_tx
-# run is a pending item), the grade's constraints on its placed levels and
-# the floorplan check of both
+# The tx_clk reset check on the release RTL and its four variants
+step reset_tx_variants make reset-tx-variants
+
+# The 1228.8 MHz grade: the lock, the bench at 808 ps with every run
+# passing, the grade's constraints on its placed levels and the floorplan
+# check of both
 step grade_top_function signoff run signoff/bayamo_dpd_1229.toml --only lock,design,bench --out build/ci/signoff_top_1229_function
 step grade_branch_function signoff run signoff/dpd_branch_1229.toml --only lock,design,bench --out build/ci/signoff_branch_1229_function
 step grade_branch_place make place-branch-1229 check-dpd_branch_1229

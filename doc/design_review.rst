@@ -277,7 +277,7 @@ section 1. Release 1.3 changes no RTL.
      - At +period_ns=0.8138 the bench rounds to 814 ps, whose tx_clk edges fall on odd picoseconds with hclk's, and an hclk rise meets a tx_clk rise at 180.301 ns.
      - The grade's design files give tx_clk a period_ns of 0.808 (target_ns 0.8138), so that every bench run takes +period_ns=0.808; the bench's tx_clk is 0.7% fast, and power at the workload slightly pessimistic.
      - The grade's bench runs at 808 ps in sign-off.
-     - 11 of 12 top runs and the branch's run pass at 808 ps; run reset_tx fails there (H4), a pending item
+     - at release 1.3, 11 of 12 top runs and the branch's run passed at 808 ps and run reset_tx failed (H4); since release 1.3.1 every run passes at 808 ps
    * - G5
      - medium
      - With the grade at HEAD, the base grade's configurations would judge nothing or fail, while every level that HEAD names must end on SIGNOFF PASS.
@@ -307,7 +307,7 @@ section 1. Release 1.3 changes no RTL.
      - The locked testbench's tx_clk reset task expects every sample dropped until four cycles after the counter start, while the specification (sections 5.2 and 7.2) lets the domain pass samples once its reset is inactive and its shadows are loaded, and starts the reload at once. At 808 ps the reload, requested from hclk while the reset is still held, lands at the first tx_clk edge after the reset, and three samples pass with g = 1.0.
      - None in the design: the RTL keeps the specification, and the testbench is locked. The run stays in and failing, with pending rows for bench, coverage, mutants and gatesim at the grade's top.
      - Bench run reset_tx of the grade's top sign-off (tb/bayamo_tb.sv, task tx_reset, lines 1503 to 1507).
-     - failing, a pending item: the grade's top ends SIGNOFF OPEN, not PASS
+     - failing at release 1.3, a pending item; fixed in release 1.3.1 by the corrected check (section 4, J1 to J5): reset_tx passes at 904.22 and 808 ps and at every period from 800 to 912 ps, and the pending rows are gone
    * - H5
      - medium
      - The views' guards over flat timing were measured on the base grade's layouts; on the grade's they left arcs up to 1.18 ps optimistic.
@@ -320,3 +320,53 @@ section 1. Release 1.3 changes no RTL.
      - The clusters are fixed once placement is done (hook spares_fix.tcl).
      - make spare-distance-branch-1229, spare-distance-top-1229, spare-distance-fault-1229.
      - passed at d878f34: largest distance 15.58 um in the branch; at the top no cell beyond 20 um outside the 1.9 um strip east of the branches, which stays an allowed region as in release 1.2 (32 of its 66 cells over the bar, up to 49.65 um); the fault target fails as it must
+
+4 Release 1.3.1 review findings
+===============================
+
+Findings J1 to J5 came from the review of the plan for the testbench's
+tx_clk reset check (Bayamo-DPD architecture, section 10.1), which replaces
+the fixed four-cycle drop of H4 by a window derived from the shadow
+transfer (testbench notes, section 1.7). The RTL and every layout are
+those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - J1
+     - high
+     - A tx_clk reset clears tables-valid, so every sample after it leaves with g = 1.0 whatever the shadows hold. A variant that passes samples before its shadows load gives the same outputs, and a check with only an upper bound on the ready cycle passes it.
+     - The first passing sample must lie between a lower and an upper bound derived from the shadow transfer, and the sample of the cycle in which the counter reads 0 is always dropped.
+     - make reset-tx-variants (variants pass_at_release and pass_in_reset), make reset-tx-sweep.
+     - passed: both variants fail reset_tx at 904.22 and 808 ps and at every period from 800 to 912 ps in steps of 8 ps; the release RTL passes at each
+   * - J2
+     - high
+     - reset_tx presented valid samples only in the four cycles after the counter start, so at 808 ps after the short pulse (first pass 8 to 11 cycles after the start) either a bound failed or nothing was judged, and a late-readiness variant survived under the 5 us poll.
+     - A valid sample in every cycle from the reset until one cycle past the upper bound.
+     - make reset-tx-variants (late_ready, drop_second).
+     - passed: both variants fail at 904.22 and 808 ps; the short pulse's first passing sample lies at counter 7 to 10 over the sweep
+   * - J3
+     - high
+     - The transmit front end starts its group phase at the first sample that it accepts, while the testbench counted groups from the first sample taken after its TX_READY poll, so the next switch failed the boundary check at some periods.
+     - Group boundaries after a tx_clk reset count from the first sample that passes, read from the outputs.
+     - reset_tx at every period from 800 to 912 ps (its publish after the short pulse switches on a boundary).
+     - passed at every period; in a first trial whose window was wrong (hclk's reset read at the wrong time), the origin fell on the window's start instead of the first passing sample and the boundary check failed at 904 and 808 ps, as it must
+   * - J4
+     - medium
+     - The judge also serves the full reset, where hresetn is released one hclk cycle before tx_rst_n; a bound from the loaded flag alone predicts readiness before the reload can start.
+     - The bounds count from the later of the flag's clear and the first hclk edge after hclk's reset is inactive, and allow one more hclk edge where a transfer may be in progress (after an APPLY write or hclk reset, until a STATUS read shows APPLYING clear). The window is judged only for tx_clk resets with traffic; the full reset presents none.
+     - Every bench run at 904.22 and 808 ps.
+     - passed: all 12 runs at both periods on the RTL, and sign-off's bench at the grade's top (18 of 18 items)
+   * - J5
+     - medium
+     - "Every sample presented before the reset is inactive is dropped" has no start, and read literally it drops outputs that have already left.
+     - Outputs due up to cycle k + 3 leave and are judged, where k is the cycle of the assertion; the top's registers are reset at edge k + 3 and the branch's at k + 4, so outputs due from cycle k + 4 on are dropped.
+     - reset_tx, long reset and short pulse, at 904.22 and 808 ps.
+     - passed; the outputs due in the three cycles after the assertion are judged against the coefficient set in use

@@ -84,6 +84,14 @@ QT3  top_1229    against QF2's views,         sign-off   +95.1   0    +12.1     
                  recorded (OPEN)
 ET4  top_1229    ECO trial on QT3's spares,   trial      +417.7  0    +15.7     0         0
                  touched paths only
+F10  dpd_branch  corrected tx_clk reset       sign-off   +30.0   0    +9.6      0         0           2,117
+                 check, at HEAD
+TE4  bayamo_dpd  corrected tx_clk reset       sign-off   +40.6   0    +13.7     0         0           4,470
+                 check, at HEAD
+QF3  dpd_b_1229  corrected tx_clk reset       sign-off   +18.1   0    +6.7      0         0           2,141
+                 check, at HEAD
+QT4  top_1229    corrected tx_clk reset       sign-off   +95.1   0    +12.1     0         0           4,432
+                 check, recorded
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -114,7 +122,11 @@ then unlisted, and on its branch report, not yet recorded; QT2, at the
 same commit as QT3, was spoilt by a second sign-off of the branch
 started while it ran and is not used. ET2 to ET4 are the metal-only
 trial on the grade (``eco_trial_1229.rst``); ET4's figures are the
-touched paths' own, and its sign-off was not run. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+touched paths' own, and its sign-off was not run. F10, TE4, QF3 and QT4
+were made from commit 2a23857 with the corrected tx_clk reset check of
+release 1.3.1, on the layouts of F8, TE2, QF2 and QT3, and all four end
+on SIGNOFF PASS (30, 31, 28 and 29 items); QT4 wrote ``signoff.csv``,
+whose figures it left unchanged. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

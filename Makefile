@@ -1234,6 +1234,24 @@ reset-tx-sweep: $(foreach v,release pass_at_release pass_in_reset,$(VARIANT_DIR)
 	@bash scripts/reset_tx_runs.sh $(VARIANT_DIR) "$(RESET_SWEEP_PS)" release pass_at_release pass_in_reset \
 	  | tee $(VARIANT_DIR)/sweep.txt
 
+# Run occ on mutant 99 of the grade's first draw, whose window access
+# finishes on the acknowledge of the access before it. The second window
+# write of the run must fail at both grades' bench periods.
+WINDOW_RETURN_MUTANT  := ahb_regs_1229_99
+WINDOW_RETURN_PERIODS := 0.90422 0.808
+
+.PHONY: window-return-fault
+window-return-fault:
+	$(call bench_on_copy,$(WINDOW_RETURN_MUTANT))
+	for period in $(WINDOW_RETURN_PERIODS); do \
+	  log=$(BENCH_FAULT)/$(WINDOW_RETURN_MUTANT)/occ_$$period.log; \
+	  $(BENCH_FAULT)/$(WINDOW_RETURN_MUTANT)/obj/bench +test=occ +period_ns=$$period > $$log 2>&1; \
+	  grep -q '^BENCH FAIL .*second window write on scan_clk finished' $$log \
+	    || { echo "run occ passed the second window write with mutant 99 at $$period ns"; exit 1; }; \
+	  grep -m 1 '^BENCH FAIL' $$log; \
+	done
+	@echo "window-return-fault: run occ fails on mutant 99 at both periods, as it must"
+
 # ===========================================================================
 # Sign-off of every level
 # ===========================================================================

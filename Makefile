@@ -289,6 +289,19 @@ release-1.2-check-fault:
 	  echo "the release check passed a wrong hash"; exit 1; fi
 	@echo "release-1.2-check-fault: the wrong hash fails, as it must"
 
+# Release 1.3 is this tree's 1228.8 MHz grade: its DEFs must hash as
+# those of runs QF2 and QT3
+.PHONY: release-1.3-check release-1.3-check-fault
+release-1.3-check: $(B)/bayamo_dpd_1229/final.odb $(B)/dpd_branch_1229/final.odb
+	cd $(B) && sha256sum --strict -c $(CURDIR)/runs/release_1_3.sha256
+
+release-1.3-check-fault:
+	mkdir -p $(B)/release_fault
+	sed -E '1{s/^0/1/;t;s/^./0/}' runs/release_1_3.sha256 > $(B)/release_fault/release_1_3.sha256
+	if ( cd $(B) && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_3.sha256 ); then \
+	  echo "the release check passed a wrong hash"; exit 1; fi
+	@echo "release-1.3-check-fault: the wrong hash fails, as it must"
+
 # The base grade's constraints as the timer reads them back, from this
 # tree and from release 1.2's, on release 1.2's layouts, every level and
 # mode: each pair must be equal, compared as sets of lines, since the
@@ -1306,7 +1319,7 @@ signoff-grade: $(call grade_layouts,$(grade_suffix))
 # The base grade, then every other grade of the speed grades above. Every
 # layout is built before the first sign-off.
 signoff: $(call grade_layouts,) $(foreach grade,$(SIGNOFF_GRADES),$(call grade_layouts,_$(grade))) \
-         release-1.0-check release-1.1-check release-1.2-check constraints-base-check
+         release-1.0-check release-1.1-check release-1.2-check release-1.3-check constraints-base-check
 	status=0; \
 	for grade in base $(SIGNOFF_GRADES); do \
 	  $(MAKE) GRADE=$$grade signoff-grade || { echo "grade $$grade is not signed off"; status=1; }; \

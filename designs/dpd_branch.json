@@ -74,7 +74,11 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_branch_main",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=trap",
+      "+test=thermal",
+      "+test=gainsum",
+      "+test=reset_tx"
     ]
   },
   "spec": "doc/specification.rst",

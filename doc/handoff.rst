@@ -754,11 +754,12 @@ The following is not covered by these checks:
 * The 1228.8 MHz grade's views take guards of their own, set from the
   residuals of one layout (section 7.2); the top's early clock-to-output
   arcs at SS come within 0.92 ps of the 10 ps bound.
-* The grade's top sign-off run that its hand-off is compared with ends
-  on SIGNOFF OPEN, on the locked testbench's reset_tx run, outside
-  timing (Bayamo-DPD integration notes, section 10.4). The comparison
-  uses its timing figures, parasitics and input digests, which the run
-  gives in full.
+* The grade's top sign-off run that the hand-off is compared with ends
+  on SIGNOFF PASS since release 1.3.1 (Bayamo-DPD integration notes,
+  section 10.4). At release 1.3 it ended on SIGNOFF OPEN on the
+  testbench's reset_tx run, outside timing, and the comparison used its
+  timing figures, parasitics and input digests, which that run gave in
+  full.
 * The grade's spare lists are copied into ``doc/spares`` as
   ``LEVEL_1229_spares.txt`` by ``make spare-lists``; the hand-off reads
   them from the grade's build folders.

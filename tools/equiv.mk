@@ -214,7 +214,7 @@ mutant-proofs-fault:
 # engine jobs above. The patch names the file that it changes. mul_c_step
 # has no reset, so en is held low for that tick and every register keeps
 # its power-up value, alike in both designs.
-UNIT_MUTANTS        := 106 seed2_13 seed2_103 seed2_5
+UNIT_MUTANTS        := 106 seed2_13 seed2_103 seed2_5 seed3_13 seed3_103
 UNIT_MUTANT_DIR     := $(B)/equiv/unit_mutants
 ENGINE_RTL           = $(filter rtl/common/bayamo_pkg.sv rtl/common/sync_2ff.sv rtl/engine/%,$(RTL_bayamo_dpd))
 
@@ -241,6 +241,39 @@ UNIT_TOP_seed2_5    := adapt_engine
 UNIT_RTL_seed2_5     = $(ENGINE_RTL)
 UNIT_BOXES_seed2_5  := publish_unit window_port obs_capture env_unit
 UNIT_RESET_seed2_5  := srst: 1
+
+# Seed 3, mutant 13: the reset value of peak_done inverted. The wrapper
+# adds the registers that feed the estimator in the top, stage 4 with the
+# top's reset and stage 5 with none, and stretches every reset request to
+# the two cycles that reset_sync gives at least.
+UNIT_PATCH_seed3_13  := tb/mutants/trap_estimator_seed3_13.patch
+UNIT_TOP_seed3_13    := trap_reset_step
+UNIT_RTL_seed3_13    := rtl/branch/carry_save_adder.sv rtl/branch/trap_estimator.sv tb/mutants/trap_reset_step.sv
+UNIT_RESET_seed3_13  := reset_request: 1
+
+# Seed 3, mutant 103: cr_addr loaded in every cycle. The wrapper shows the
+# read address only while cr_en is high, as the capture macros take it.
+# The scaling and the envelope are boxes, fed alike in both designs.
+UNIT_PATCH_seed3_103 := tb/mutants/sample_fetch_seed3_103.patch
+UNIT_TOP_seed3_103   := fetch_read_step
+UNIT_RTL_seed3_103   := rtl/engine/obs_scale.sv rtl/engine/env_unit.sv rtl/engine/sample_fetch.sv \
+                        tb/mutants/fetch_read_step.sv
+UNIT_BOXES_seed3_103 := obs_scale env_unit
+UNIT_RESET_seed3_103 := srst: 1
+
+# The same two jobs without the assumption that each wrapper states: a
+# reset of one cycle, and the read address shown in every cycle. Both
+# must end in exit 1, which shows that the jobs see the mutants.
+UNIT_PATCH_seed3_13_short   := $(UNIT_PATCH_seed3_13)
+UNIT_TOP_seed3_13_short     := trap_reset_unstretched
+UNIT_RTL_seed3_13_short     := $(UNIT_RTL_seed3_13)
+UNIT_RESET_seed3_13_short   := $(UNIT_RESET_seed3_13)
+
+UNIT_PATCH_seed3_103_idle   := $(UNIT_PATCH_seed3_103)
+UNIT_TOP_seed3_103_idle     := fetch_read_unmasked
+UNIT_RTL_seed3_103_idle     := $(UNIT_RTL_seed3_103)
+UNIT_BOXES_seed3_103_idle   := $(UNIT_BOXES_seed3_103)
+UNIT_RESET_seed3_103_idle   := $(UNIT_RESET_seed3_103)
 
 # The control: the time-out count restarting at 0, one cycle late at the
 # ports. Its job must end in exit 1.
@@ -299,3 +332,12 @@ unit-mutant-proofs-fault:
 	( $(call equiv_run,$(UNIT_MUTANT_DIR)/count_late) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the late time-out count"; exit 1; fi
 	@echo "unit-mutant-proofs-fault: the late time-out count fails, as it must"
+
+.PHONY: unit-mutant-assumptions-fault
+unit-mutant-assumptions-fault:
+	@failed=; for job in seed3_13_short seed3_103_idle; do \
+	  $(MAKE) --no-print-directory unit-mutant-proof-$$job; status=$$?; \
+	  if [ $$status -ne 1 ]; then failed="$$failed $$job:$$status"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "equivalence without the wrappers' assumptions gave (job:exit)$$failed"; exit 1; fi
+	@echo "unit-mutant-assumptions-fault: both jobs find the mutant without the assumption, as they must"

@@ -1184,6 +1184,42 @@ scale-fault-%:
 	  || { echo "run scale passed with $*"; exit 1; }
 	grep -m 2 '^BENCH FAIL' $(BENCH_FAULT)/$*/scale.log
 
+# The checks added for the survivors of the third draw, each run on a copy
+# of the RTL with the patch of the mutant it was written for. Each run must
+# fail on its new check, and the target fails unless all six do.
+ADDED_MUTANTS := ahb_regs_seed3_4 obs_capture_seed3_7 env_unit_seed3_12 align_unit_seed3_93 \
+                 thermal_tracker_seed3_101 adapt_engine_seed3_108
+
+ADDED_RUN_ahb_regs_seed3_4           := ahb
+ADDED_FAIL_ahb_regs_seed3_4          := COMMAND end, round .* both answered OKAY
+ADDED_RUN_obs_capture_seed3_7        := reset_orx
+ADDED_FAIL_obs_capture_seed3_7       := orx_clk reset in a capture: next command ended with STATUS .* expected DONE
+ADDED_RUN_env_unit_seed3_12          := scale
+ADDED_FAIL_env_unit_seed3_12         := flat alignment: LAG [1-9][0-9]*, expected 0
+ADDED_RUN_align_unit_seed3_93        := scale
+ADDED_FAIL_align_unit_seed3_93       := flat alignment: LAG [1-9][0-9]*, expected 0
+ADDED_RUN_thermal_tracker_seed3_101  := thermal
+ADDED_FAIL_thermal_tracker_seed3_101 := thermal state after a short reset .*: [1-9][0-9]* failed checks
+ADDED_RUN_adapt_engine_seed3_108     := scale
+ADDED_FAIL_adapt_engine_seed3_108    := flat alignment: LAG [1-9][0-9]*, expected 0
+
+.PHONY: added-checks-fault
+added-checks-fault:
+	@failed=; for mutant in $(ADDED_MUTANTS); do \
+	  $(MAKE) --no-print-directory added-checks-fault-$$mutant || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "added-checks-fault: the new checks passed with$$failed"; exit 1; fi
+	@echo "added-checks-fault: every new check fails on its mutant, as it must"
+
+added-checks-fault-%:
+	$(call bench_on_copy,$*)
+	$(BENCH_FAULT)/$*/obj/bench +test=$(ADDED_RUN_$*) > $(BENCH_FAULT)/$*/$(ADDED_RUN_$*).log 2>&1 || true
+	grep '^BENCH' $(BENCH_FAULT)/$*/$(ADDED_RUN_$*).log | tail -1 | grep -q '^BENCH FAIL' \
+	  || { echo "run $(ADDED_RUN_$*) passed with $*"; exit 1; }
+	grep -q -E '$(ADDED_FAIL_$*)' $(BENCH_FAULT)/$*/$(ADDED_RUN_$*).log \
+	  || { echo "run $(ADDED_RUN_$*) failed with $*, but not on its new check"; exit 1; }
+	grep -m 2 -E '$(ADDED_FAIL_$*)' $(BENCH_FAULT)/$*/$(ADDED_RUN_$*).log
+
 # The time-out bounds tightened by one cycle: irq by one hclk period, BUSY
 # by one orx_clk and one hclk period. The timeout run must fail on both.
 .PHONY: timeout-bound-fault

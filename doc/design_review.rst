@@ -370,3 +370,106 @@ those of release 1.3.
      - Outputs due up to cycle k + 3 leave and are judged, where k is the cycle of the assertion; the top's registers are reset at edge k + 3 and the branch's at k + 4, so outputs due from cycle k + 4 on are dropped.
      - reset_tx, long reset and short pulse, at 904.22 and 808 ps.
      - passed; the outputs due in the three cycles after the assertion are judged against the coefficient set in use
+
+The surviving mutants that release 1.3.1 answers are given in the
+following table, each with its test or proof (testbench notes, sections
+3.6 and 3.7). Draw 3 is sign-off's third draw at the base grade's top,
+and draw 1 the default draw at the 1228.8 MHz top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 42 20
+
+   * - Mutant
+     - Change
+     - Test or proof
+     - State
+   * - 4 (draw 3)
+     - ahb_regs, BUSY without the WAIT_LOW state of the command handshake
+     - Run ahb, check "COMMAND end": COMMAND written back to back over the end of a publish; an accepted COMMAND sets BUSY at once (interface, section 3.2), so two OKAY answers in a row fail. make added-checks-fault.
+     - killed
+   * - 7 (draw 3)
+     - obs_capture, active kept over srst and clear
+     - Run reset_orx, check "orx_clk reset in a capture": the next adapt command must end DONE, since the time-out counts from the capture start.
+     - killed
+   * - 12 (draw 3)
+     - env_unit of align_unit, bit 23 of the square stuck at 0
+     - Run scale, check "flat alignment": every SAD is zero, so LAG must be 0 (specification, section 8.3).
+     - killed (LAG 15)
+   * - 13 (draw 3)
+     - trap_estimator, peak_done leaves reset at 1
+     - Proof on the wrapper trap_reset_step (make unit-mutant-proof-seed3_13); make unit-mutant-assumptions-fault shows the job finds it with a one-cycle reset, which the top never gives.
+     - survivor: exit 2 after 290 and 312 s; equivalent by reasoning (testbench notes, section 3.6)
+   * - 93 (draw 3)
+     - align_unit, history word 12 never shifted
+     - Run scale, check "flat alignment".
+     - killed (LAG 3)
+   * - 101 (draw 3)
+     - thermal_tracker of the peaking branch, last_pipe kept through srst
+     - Run thermal, check "thermal state after a short reset": Theta is cleared by the reset (specification, section 5.3), so the first 40 samples give set 1's output exactly.
+     - killed
+   * - 103 (draw 3)
+     - sample_fetch, cr_addr loaded in every cycle
+     - Proof on the wrapper fetch_read_step, which shows the address only with a read enable as the capture macros take it (make unit-mutant-proof-seed3_103).
+     - proved, exit 0 in 0.25 s
+   * - 108 (draw 3)
+     - adapt_engine, launch_tag stuck at 1
+     - Run scale, check "flat alignment".
+     - killed (LAG 15)
+   * - 99 (draw 1, grade)
+     - ahb_regs, win_finish taken while the previous access's acknowledge is still high
+     - Run occ, second window write on scan_clk behind the first write's held acknowledge: it must wait for its own handshake (interface, section 4.3) and read back as written. make window-return-fault at 904.22 and 808 ps.
+     - killed
+   * - 106 (draw 1, grade)
+     - obs_capture, time-out count restarts on any valid beat
+     - Proof on obs_capture (make unit-mutant-proof-106).
+     - proved, exit 0 in 0.5 s
+   * - 98 (draw 1, grade)
+     - align_unit, searching flag held at the end of a search
+     - Proof on the engine (make mutant-proof-98), again with 3,600 s and four threads.
+     - survivor: exit 2 after 1,246 s, no relation found; no port sequence known that shows it
+
+Every hunk of the testbench's change since release 1.3 (``git diff c666f81
+-- tb/bayamo_tb.sv``) is given in the following table with its reason,
+by its place in the new file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - New lines
+     - Change
+     - Reason
+   * - 189 to 206
+     - The tx_clk period printed after +period_ns is read
+     - H4 (the run printed 904 ps at every period)
+   * - 639 to 669, 724
+     - APPLY writes, idle STATUS reads and hresetn tracked for the readiness window
+     - J4 (transfer in progress, hclk's reset)
+   * - 1078 to 1117
+     - Window state, forgetting dropped samples in the latency queue, idle outputs
+     - J1, J5
+   * - 1189 to 1239
+     - Outputs due once the reset has acted are dropped; the first passing sample within the window, and every later one passing
+     - J1, J2, J5 (specification, sections 5.1 to 5.3)
+   * - 1382
+     - The group origin after a tx_clk reset is the first passing sample, read from the outputs
+     - J3 (specification, section 3.5)
+   * - 1503 to 1506
+     - The full reset clears the window state
+     - J4
+   * - 1561 to 1649
+     - tx_reset: the reset marked, the window derived, valid samples until one past its upper bound
+     - J1 to J5, H4 (specification, sections 5.2 and 7.2)
+   * - 2004, 2325, 2730
+     - Added checks started at the end of the case runs, ahb and reset_orx
+     - Mutants 4, 7, 12, 93, 101 and 108 of draw 3
+   * - 3017, 3039
+     - Second window write in run occ and its read-back
+     - Mutant 99 of the grade's draw 1
+   * - 3077 to 3420
+     - Sections "Run occ: window access behind a held acknowledge" and "Added checks"
+     - Mutants 99 (draw 1, grade) and 4, 7, 12, 93, 101, 108 (draw 3)
+   * - 3427
+     - The print of the run selection removed (moved to the clock process)
+     - H4

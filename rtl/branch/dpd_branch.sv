@@ -118,6 +118,7 @@ module dpd_branch
 
   regfile_128x64_wrap u_mem_gain (
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wclk      (orx_clk),
     .we        (table_we),
     .waddr     (table_waddr),
@@ -130,6 +131,7 @@ module dpd_branch
 
   regfile_128x64_wrap u_mem_sens (
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wclk      (orx_clk),
     .we        (table_we),
     .waddr     (table_waddr),
@@ -341,6 +343,7 @@ module dpd_branch
   thermal_tracker u_therm (
     .clk     (tx_clk),
     .srst    (srst),
+    .scan_en (scan_en),
     .started (started),
     .e18     (s5_e18),
     .c1      (c1),
@@ -361,6 +364,7 @@ module dpd_branch
   table_write_port u_write_port (
     .clk       (orx_clk),
     .srst      (orx_srst_q),
+    .scan_en   (scan_en),
     .en        (tw_en),
     .addr      (tw_addr),
     .gain      (tw_gain),

@@ -6,6 +6,7 @@ module table_write_port
 (
   input  logic        clk,
   input  logic        srst,
+  input  logic        scan_en,
   input  logic        en,
   input  logic [6:0]  addr,
   input  logic [63:0] gain,
@@ -29,10 +30,24 @@ module table_write_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    waddr       <= addr;
-    gain_fields <= gain[FIELDS_W-1:0];
-    sens_fields <= sens[FIELDS_W-1:0];
+  // ==== Word bank ====
+  // The table reads the bank only in the cycle after a request, so it
+  // loads and is clocked only on one
+  logic bank_clk;
+
+  clock_gate u_cg_bank (
+    .clk     (clk),
+    .en      (en),
+    .test_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    if (en) begin
+      waddr       <= addr;
+      gain_fields <= gain[FIELDS_W-1:0];
+      sens_fields <= sens[FIELDS_W-1:0];
+    end
   end
 
   // Bits above the four fields are written as zero

@@ -4,6 +4,7 @@
 module thermal_tracker (
   input  logic        clk,
   input  logic        srst,
+  input  logic        scan_en,
   input  logic        started,
   input  logic [17:0] e18,
   input  logic [7:0]  c1,
@@ -123,17 +124,49 @@ module thermal_tracker (
   assign mean_wide = window_sum[29:6] >> mean_shift;
   assign mean      = (|mean_wide[23:16]) ? 16'hFFFF : mean_wide[15:0];
 
-  always_ff @(posedge clk) begin
-    diff <= $signed({1'b0, mean}) - $signed({1'b0, accum[31:16]});
+  // ==== Decimated bank clocks ====
+  // The difference, the products and the state are read only at the end
+  // of a window, so their clocks run in those cycles alone
+  logic diff_clk;
+  logic product_clk;
+  logic accum_clk;
+
+  clock_gate u_cg_diff (
+    .clk     (clk),
+    .en      (last_pipe[2]),
+    .test_en (scan_en),
+    .gclk    (diff_clk)
+  );
+
+  clock_gate u_cg_product (
+    .clk     (clk),
+    .en      (last_pipe[3]),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  clock_gate u_cg_accum (
+    .clk     (clk),
+    .en      (srst | last_pipe[4]),
+    .test_en (scan_en),
+    .gclk    (accum_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
+    if (last_pipe[2]) begin
+      diff <= $signed({1'b0, mean}) - $signed({1'b0, accum[31:16]});
+    end
   end
 
   // Edge c + 5: b * (mean - Theta), left as two partial products
   logic signed [25:0] product_hi;
   logic signed [25:0] product_lo;
 
-  always_ff @(posedge clk) begin
-    product_hi <= $signed({1'b0, beta[15:8]}) * diff;
-    product_lo <= $signed({1'b0, beta[7:0]}) * diff;
+  always_ff @(posedge product_clk) begin
+    if (last_pipe[3]) begin
+      product_hi <= $signed({1'b0, beta[15:8]}) * diff;
+      product_lo <= $signed({1'b0, beta[7:0]}) * diff;
+    end
   end
 
   // Edge c + 6: Theta_acc. Theta_acc + b * (mean - Theta) stays within 0 to
@@ -149,7 +182,7 @@ module thermal_tracker (
     .carry (accum_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accum_clk) begin
     if (srst) begin
       accum <= 32'd0;
     end else if (last_pipe[4]) begin

@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 module sram_128x64_wrap (
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        ce,
   input  logic        we,
@@ -12,9 +13,20 @@ module sram_128x64_wrap (
 );
 
   logic [63:0] macro_rdata;
+  logic        macro_clk;
+
+  // ==== Clock gate ====
+  // The clock runs only in the cycles that access the memory, whose model
+  // keeps its read data while idle
+  clock_gate u_cg_clk (
+    .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (macro_clk)
+  );
 
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -320,8 +320,12 @@ module bayamo_dpd
   logic [63:0] cr_data_lo;
   logic [63:0] cr_data_hi;
 
-  regfile_128x64_wrap u_mem_txcap_lo (
+  regfile_128x64_wrap #(
+    .GATE_WCLK (1'b1),
+    .GATE_RCLK (1'b1)
+  ) u_mem_txcap_lo (
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wclk      (tx_clk_root),
     .we        (cw_en_lo),
     .waddr     (cw_addr),
@@ -332,8 +336,12 @@ module bayamo_dpd
     .rdata     (cr_data_lo)
   );
 
-  regfile_128x64_wrap u_mem_txcap_hi (
+  regfile_128x64_wrap #(
+    .GATE_WCLK (1'b1),
+    .GATE_RCLK (1'b1)
+  ) u_mem_txcap_hi (
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wclk      (tx_clk_root),
     .we        (cw_en_hi),
     .waddr     (cw_addr),
@@ -440,6 +448,7 @@ module bayamo_dpd
 
   sram_256x64_wrap u_mem_master_main (
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk       (orx_clk_root),
     .ce        (mm_ce_main),
     .we        (mm_we_main),
@@ -450,6 +459,7 @@ module bayamo_dpd
 
   sram_256x64_wrap u_mem_master_peak (
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk       (orx_clk_root),
     .ce        (mm_ce_peak),
     .we        (mm_we_peak),
@@ -460,6 +470,7 @@ module bayamo_dpd
 
   sram_128x64_wrap u_mem_obs (
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .clk       (orx_clk_root),
     .ce        (om_ce),
     .we        (om_we),

@@ -2,6 +2,7 @@
   "top": "dpd_branch",
   "files": [
     "rtl/common/bayamo_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/mem/regfile_128x64_wrap.sv",
     "rtl/branch/carry_save_adder.sv",
     "rtl/branch/gain_sum.sv",

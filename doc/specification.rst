@@ -26,6 +26,11 @@ and this specification gave two outcomes for a command that reaches the
 engine just after a tx_clk reset. Any other change to the RTL still needs
 a reason from a report, a review or a failing test.
 
+Release 1.4 changes the RTL for its power goals. It adds clock gates to
+the memories' clock pins and to the registers of the thermal tracker and
+the table write port that load rarely (section 4.5), and no port behaves
+differently in any cycle. The ID register keeps the value of release 1.1.
+
 1 Overview
 ==========
 
@@ -302,7 +307,68 @@ domains has a negative-level lockup latch at the crossing. Each branch
 carries its own chain segments, which the top stitches into its chains.
 No chain ends on the first stage of a synchronizer. In test_mode every
 memory wrapper's read data are zero, so no memory output puts an unknown
-into a capture.
+into a capture. The clock gates below the roots, and their behaviour in
+shift and capture, are given in section 4.5.
+
+4.5 Clock gates
+---------------
+
+Below the roots of section 4.2, 19 clock gates stop the clock of a memory
+pin or of a register bank in the cycles that do not use it. Every gate is
+an instance of ``clock_gate``, which maps to the kit's integrated
+clock-gating cell, sized by the layout for the buffers that it drives
+(ICGx2 to ICGx5). It holds its enable in a latch that is open
+while the clock is low and ANDs the latch output with the clock, so a
+rising edge passes only in a cycle whose enable was high before that edge.
+
+The gates are listed in the following table. Paths start at the level's
+top module, so each branch gate is present under both ``u_branch_main``
+and ``u_branch_peak``.
+
+=================================  ======  =======  =======================================  ====================
+Instance                           Level   Clock    Gated pin or registers                   Enable
+=================================  ======  =======  =======================================  ====================
+u_mem_gain.g_wclk.u_cg_wclk        branch  orx_clk  Gain table, write clock                  table_we
+u_mem_sens.g_wclk.u_cg_wclk        branch  orx_clk  Sensitivity table, write clock           table_we
+u_write_port.u_cg_bank             branch  orx_clk  Write port's address and fields          tw_en
+u_therm.u_cg_diff                  branch  tx_clk   Difference mean - Theta                  last_pipe[2]
+u_therm.u_cg_product               branch  tx_clk   Product b (mean - Theta)                 last_pipe[3]
+u_therm.u_cg_accum                 branch  tx_clk   Theta accumulator                        srst or last_pipe[4]
+u_mem_txcap_lo.g_wclk.u_cg_wclk    top     tx_clk   Capture samples 0 to 127, write clock    cw_en_lo
+u_mem_txcap_hi.g_wclk.u_cg_wclk    top     tx_clk   Capture samples 128 to 255, write clock  cw_en_hi
+u_mem_txcap_lo.g_rclk.u_cg_rclk    top     orx_clk  Capture samples 0 to 127, read clock     cr_en
+u_mem_txcap_hi.g_rclk.u_cg_rclk    top     orx_clk  Capture samples 128 to 255, read clock   cr_en
+u_mem_master_main.u_cg_clk         top     orx_clk  Master copy, main                        mm_ce_main
+u_mem_master_peak.u_cg_clk         top     orx_clk  Master copy, peaking                     mm_ce_peak
+u_mem_obs.u_cg_clk                 top     orx_clk  Observation capture                      om_ce
+=================================  ======  =======  =======================================  ====================
+
+A memory gate takes the enable of the port that it clocks, which is the
+write enable for a write clock, the read enable for a read clock and the
+chip enable for a single-port memory. The tables' read clocks on tx_clk
+have no gate and run freely. The write port loads its bank only in a cycle
+with a write request, and the tables write that word in the next cycle.
+The thermal tracker's three banks are loaded only at the end of a window,
+at edges c + 4, c + 5 and c + 6 of section 3.6, and the accumulator also
+in reset.
+
+An idle macro keeps its read data, because the register inside it is
+loaded only at an enabled read (section 6.1), and an edge without an access
+changes nothing in it. A gated register keeps its value between loads and
+is read only after one. The ports therefore behave as in earlier releases.
+
+Every enable comes from registers of the gate's own clock through a few
+gates, and it must settle before the rising edge of the clock at the gate.
+The layout places each gate one level above the leaves of its tree. A gate
+drives one buffer for each memory clock pin or for each cluster of up to
+24 registers, and never drives a memory pin or a leaf flop itself.
+
+The test enable of every gate is scan_en. In shift every gate passes
+scan_clk, so every scan flop and every memory is clocked at each shift edge
+as before. In capture (test_mode = 1, scan_en = 0) the functional enables
+decide, so a pulse reaches a gated memory or register only if its enable,
+computed from the shifted state, was high before that pulse. A gated
+register whose enable is low keeps its shifted value through the capture.
 
 5 Resets
 ========

@@ -16,13 +16,24 @@ EQUIV_LIBS     = $(foreach vt,$(VTS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/
 EQUIV_DROPS_dpd_branch := scan_out
 EQUIV_CLOCKS_dpd_branch := tx_clk orx_clk
 
+# ==== Synthesized netlists ====
+# Each level's synthesized netlist against its RTL, before scan: the
+# clock gates stand in both, as the RTL's latch and AND and as the kit's
+# gating cell, and the top keeps its branches as boxes
+EQUIV_SYNTH_LEVELS := dpd_branch bayamo_dpd dpd_branch_1229 bayamo_dpd_1229
+EQUIV_CLOCKS_bayamo_dpd := tx_clk orx_clk hclk scan_clk
+EQUIV_BOXES_bayamo_dpd  := dpd_branch
+
 quoted_list = [$(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))]
 
 # ===========================================================================
 # Stages, reference and job
 # ===========================================================================
 
-# equiv_prepare LEVEL FOLDER
+# equiv_prepare LEVEL FOLDER [synth]
+#
+# With synth, the synthesized netlist is checked, whose scan outputs are
+# still the RTL's, so no port comes off.
 #
 # The stages come from a second synthesis with the flow's own words, which
 # takes seconds and gives the same netlist. Without them the check of
@@ -35,20 +46,20 @@ define equiv_prepare
 	  || echo "equiv: $(B)/$(1)/synth.v differs from the netlist of the stages, which may then not fit"
 	rm -rf $(2)/in/stages
 	cp -r $(2)/flow/$(1)/stages $(2)/in/stages
-	$(SYNTH) ref --top $(1) $(foreach macro,$(EQUIV_MACROS),--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
-	  $(foreach port,$(EQUIV_DROPS_$(1)),--remove-port $(port)) \
+	$(SYNTH) ref --top $(call module_of,$(1)) $(foreach macro,$(EQUIV_MACROS),--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+	  $(if $(3),,$(foreach port,$(EQUIV_DROPS_$(1)),--remove-port $(port))) $(foreach box,$(EQUIV_BOXES_$(call module_of,$(1))),--blackbox $(box)) \
 	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_$(1)) > $(2)/ref.log 2>&1
 	printf '%s\n' \
 	  'input_paths:' \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/$(1).v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(1)'" \
-	  "verilog_design2_top: '$(1)'" \
+	  "verilog_design1_top: '$(call module_of,$(1))'" \
+	  "verilog_design2_top: '$(call module_of,$(1))'" \
 	  "liberty_files: $(call quoted_list,$(EQUIV_LIBS))" \
 	  'mode: replace' \
 	  'golden_x: free' \
 	  'coarse_cells: true' \
-	  "clock: $(call quoted_list,$(EQUIV_CLOCKS_$(1)))" \
+	  "clock: $(call quoted_list,$(EQUIV_CLOCKS_$(call module_of,$(1))))" \
 	  'control_rule: off' \
 	  'constants: {scan_en: 0}' \
 	  "hints: ['in/stages']" \
@@ -341,3 +352,16 @@ unit-mutant-assumptions-fault:
 	done; \
 	if [ -n "$$failed" ]; then echo "equivalence without the wrappers' assumptions gave (job:exit)$$failed"; exit 1; fi
 	@echo "unit-mutant-assumptions-fault: both jobs find the mutant without the assumption, as they must"
+
+# ===========================================================================
+# Synthesized netlists
+# ===========================================================================
+
+.PHONY: equiv-synth $(EQUIV_SYNTH_LEVELS:%=equiv-synth-%)
+equiv-synth: $(EQUIV_SYNTH_LEVELS:%=equiv-synth-%)
+
+$(EQUIV_SYNTH_LEVELS:%=equiv-synth-%): equiv-synth-%: $(B)/%/synth.v
+	rm -rf $(B)/equiv/synth_$* && mkdir -p $(B)/equiv/synth_$*/in
+	cp $(B)/$*/synth.v $(B)/equiv/synth_$*/in/$*.v
+	$(call equiv_prepare,$*,$(B)/equiv/synth_$*,synth)
+	$(call equiv_run,$(B)/equiv/synth_$*)

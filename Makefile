@@ -42,8 +42,9 @@ GRADE_LEVELS          := dpd_branch_1229 bayamo_dpd_1229
 module_of              = $(patsubst %_1229,%,$(1))
 grade_of               = $(if $(filter %_1229,$(1)),1229,base)
 vts_of                 = $(or $(VTS_$(1)),$(VTS))
-GRADE_TCL              = $(if $(filter %_1229,$(1)),flow/$(call module_of,$(1))/grade_1229.tcl flow/$(call module_of,$(1))/spares.tcl \
-                           flow/$(call module_of,$(1))/grade_1229_outline.tcl $(wildcard flow/common/hooks/*.tcl))
+GRADE_TCL              = flow/$(call module_of,$(1))/revision2.tcl flow/$(call module_of,$(1))/spares.tcl \
+                         flow/$(call module_of,$(1))/grade_1229_outline.tcl $(wildcard flow/common/hooks/*.tcl) \
+                         $(if $(filter %_1229,$(1)),flow/$(call module_of,$(1))/grade_1229.tcl)
 
 RTL_dpd_branch_1229   := $(RTL_dpd_branch)
 RTL_bayamo_dpd_1229   := $(RTL_bayamo_dpd)
@@ -71,7 +72,7 @@ GDS_BLOCKS_bayamo_dpd_1229 := $(B)/dpd_branch_1229/final.gds
 sdc_set = $(sort $(wildcard $(dir $(SDC_$(1)))*.sdc)) $(if $(filter %_1229,$(1)),constraints/grade.sdc)
 
 COMMON_TCL    := flow/common/setup.tcl flow/common/procs.tcl flow/common/report.tcl $(PNR_HOOKS)
-FLOORPLAN_TCL  = flow/common/floorplan.tcl flow/common/pdn.tcl flow/common/scan_swap.tcl \
+FLOORPLAN_TCL  = flow/common/floorplan.tcl flow/common/pdn.tcl flow/common/scan_swap.tcl flow/common/scan_gates.tcl \
                  flow/$(call module_of,$(1))/config.tcl flow/$(call module_of,$(1))/floorplan.tcl \
                  flow/$(call module_of,$(1))/pdn.tcl $(call GRADE_TCL,$(1))
 PLACE_TCL      = flow/common/place.tcl flow/common/scan_stitch.tcl flow/$(call module_of,$(1))/config.tcl \
@@ -166,141 +167,54 @@ $(B)/%/eco.odb: $(B)/%/eco.stamp
 	done
 	cp $(@D)/eco_func.odb $@
 
-# Release 1.1's layout of each level is the finish stage's
+# The spares go in at placement, so the finish stage writes the final
+# layout itself, with the spare list beside it
 $(B)/%/finish.stamp: $(B)/%/eco.odb FORCE
 	$(call stamp,$(B)/$*/eco.stamp $(COMMON_TCL) $(call stage_tcl,$*,finish) $(call sdc_set,$*),$(call vts_of,$*))
 
-$(B)/%/finish.odb: $(B)/%/finish.stamp
-	FINISH_NAME=finish $(call run_stage,$*,finish,finish)
-
-# The grade's spares go in at placement, so its finish stage writes the
-# final layout itself, with the spare list beside it
-$(B)/%_1229/final.odb: $(B)/%_1229/finish.stamp
-	FINISH_NAME=final $(call run_stage,$*_1229,finish,finish)
+$(B)/%/final.odb: $(B)/%/finish.stamp
+	FINISH_NAME=final $(call run_stage,$*,finish,finish)
 
 $(B)/bayamo_dpd_1229/floorplan.stamp: $(B)/dpd_branch_1229/dpd_branch.lef
 
 # ===========================================================================
-# Spare cells
+# Earlier releases
 # ===========================================================================
 
-# Release 1.2 adds spare clusters to release 1.1's layout of each level.
-# Where the router finds no access to a spare's pin under the held wires,
-# or the spliced layout shows a marker at a spare, that place is avoided
-# and the clusters are placed again.
-SPARES_TCL = flow/common/spares.tcl flow/common/hold_route.tcl flow/common/spares_final.tcl \
-             flow/$(1)/spares.tcl scripts/def_splice.py scripts/spare_avoid.py
-SPARE_ROUNDS := 1 2 3 4 5 6
+# Each earlier release is built from its own commit in a tree of its own,
+# with its own checks. Release 1.3.1 holds releases 1.2 and 1.3 as its
+# layouts, and its checks hash them against runs F8, TE2, QF2 and QT3
+# (runs/release_1_2.sha256, runs/release_1_3.sha256) and rebuild release
+# 1.0 from its commit in turn, and 1.1 as its finish stages (runs F7 and
+# TE1). They run at a release, since they rebuild every layout of 1.3.1.
+RELEASE_1_3_1 := 91240e2
+REL131        := $(B)/release_1_3_1
+RELEASE_CHECKS_1_3_1 := release-1.0-check release-1.1-check release-1.2-check release-1.3-check
 
-$(B)/%/final.stamp: $(B)/%/finish.odb FORCE
-	$(call stamp,$(B)/$*/finish.stamp $(COMMON_TCL) $(call SPARES_TCL,$*) $(call sdc_set,$*),$(VTS))
+$(REL131)/src/Makefile:
+	rm -rf $(REL131)/src && mkdir -p $(REL131)/src $(REL131)/build
+	git archive $(RELEASE_1_3_1) | tar -x -C $(REL131)/src
+	ln -sfn ../build $(REL131)/src/build
 
-$(B)/bayamo_dpd/final.stamp: $(B)/dpd_branch/dpd_branch.lef
+.PHONY: release-1.3.1 release-1.3.1-check release-1.3.1-check-fault
+release-1.3.1: $(REL131)/src/Makefile
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL131)/src gds-top gds-top-1229 > $(REL131)/make.log 2>&1 \
+	  || { tail -20 $(REL131)/make.log; exit 1; }
 
-$(B)/%/final.odb: $(B)/%/final.stamp
-	: > $(@D)/spares_avoid.txt
-	for round in $(SPARE_ROUNDS); do \
-	  $(call pnr_env,$*) /usr/bin/time -f '%e s, %M kB' -o $(@D)/spares_$$round.time \
-	    $(PNR_RUN) flow/common/spares.tcl > $(@D)/spares_$$round.log 2>&1 || exit 1; \
-	  if ! $(call pnr_env,$*) DEF_IN=$(@D)/spares_placed.def ROUTE_NETS=$(@D)/spares_nets.txt DEF_OUT=$(@D)/spares_routed.def \
-	       $(PNR_RUN) flow/common/hold_route.tcl > $(@D)/hold_route_$$round.log 2>&1; then \
-	    python3 scripts/spare_avoid.py --boxes $(@D)/spares_boxes.txt --log $(@D)/hold_route_$$round.log \
-	      --avoid $(@D)/spares_avoid.txt || exit 1; \
-	    continue; \
-	  fi; \
-	  python3 scripts/def_splice.py --base $(@D)/spares_placed.def --routed $(@D)/spares_routed.def \
-	    --nets $(@D)/spares_nets.txt --out $(@D)/spares_spliced.def || exit 1; \
-	  if $(call pnr_env,$*) $(PNR_RUN) flow/common/spares_final.tcl > $(@D)/final.log 2>&1; then \
-	    echo "$*: spares placed and tied in round $$round"; exit 0; \
-	  fi; \
-	  grep -q "not clean" $(@D)/final.log || exit 1; \
-	  python3 scripts/spare_avoid.py --boxes $(@D)/spares_boxes.txt --drc $(@D)/final_drc.rpt \
-	    --avoid $(@D)/spares_avoid.txt || exit 1; \
-	done; \
-	echo "$*: spares not clean after $(words $(SPARE_ROUNDS)) rounds"; exit 1
+release-1.3.1-check: release-1.3.1
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL131)/src $(RELEASE_CHECKS_1_3_1) > $(REL131)/checks.log 2>&1 \
+	  || { tail -20 $(REL131)/checks.log; exit 1; }
+	cd $(REL131)/build && sha256sum --strict -c $(CURDIR)/runs/release_1_2.sha256 $(CURDIR)/runs/release_1_3.sha256
+	@echo "release-1.3.1-check: release 1.3.1's layouts hash as runs F8, TE2, QF2 and QT3, and its own release checks pass"
 
-# ===========================================================================
-# Release 1.0 and the functional patch of the top
-# ===========================================================================
-
-# Release 1.1 is release 1.0's routed top with a functional patch, and
-# release 1.0's branch. Release 1.0 is rebuilt from its own commit in a tree
-# of its own, and its DEFs must hash as that release's did.
-RELEASE_1_0 := 3044c62
-BASE        := $(B)/release_1_0
-BASE_TOP    := $(BASE)/build/bayamo_dpd
-
-$(BASE)/src/Makefile:
-	rm -rf $(BASE)/src && mkdir -p $(BASE)/src $(BASE)/build
-	git archive $(RELEASE_1_0) | tar -x -C $(BASE)/src
-	ln -sfn ../build $(BASE)/src/build
-
-$(BASE_TOP)/final.odb: $(BASE)/src/Makefile FORCE
-	$(MAKE) --no-print-directory -C $(BASE)/src gds-top > $(BASE)/make.log 2>&1 || { tail -20 $(BASE)/make.log; exit 1; }
-
-.PHONY: release-1.0 release-1.0-check release-1.0-check-fault
-release-1.0: $(BASE_TOP)/final.odb
-
-# The branch of this tree must be release 1.0's, byte for byte
-release-1.0-check: $(BASE_TOP)/final.odb $(B)/dpd_branch/finish.odb
-	cd $(BASE)/build && sha256sum --strict -c $(CURDIR)/runs/release_1_0.sha256
-	grep dpd_branch/final.def runs/release_1_0.sha256 | sed 's#dpd_branch/final#$(B)/dpd_branch/finish#' | sha256sum --strict -c
-
-# Release 1.1 is this tree's layout of each level before its spares, and
-# its DEFs must hash as those of release 1.1's runs F7 and TE1
-.PHONY: release-1.1-check release-1.1-check-fault
-release-1.1-check: $(B)/bayamo_dpd/finish.odb $(B)/dpd_branch/finish.odb
-	cd $(B) && sha256sum --strict -c $(CURDIR)/runs/release_1_1.sha256
-
-release-1.1-check-fault:
-	mkdir -p $(B)/release_fault
-	sed -E '1{s/^0/1/;t;s/^./0/}' runs/release_1_1.sha256 > $(B)/release_fault/release_1_1.sha256
-	if ( cd $(B) && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_1.sha256 ); then \
-	  echo "the release check passed a wrong hash"; exit 1; fi
-	@echo "release-1.1-check-fault: the wrong hash fails, as it must"
-
-# Release 1.2 is this tree's base grade with its spares: its DEFs must hash
-# as those of runs F8 and TE2, both as the base grade rebuilt at this
-# commit and as release 1.2 rebuilt from its own commit in a tree of its
-# own (which rebuilds release 1.0 in turn, from this repository)
-RELEASE_1_2 := f0b517e
-REL12       := $(B)/release_1_2
-
-.PHONY: release-1.2 release-1.2-check release-1.2-rebuild-check release-1.2-check-fault
-release-1.2-check: $(B)/bayamo_dpd/final.odb $(B)/dpd_branch/final.odb
-	cd $(B) && sha256sum --strict -c $(CURDIR)/runs/release_1_2.sha256
-
-$(REL12)/src/Makefile:
-	rm -rf $(REL12)/src && mkdir -p $(REL12)/src $(REL12)/build
-	git archive $(RELEASE_1_2) | tar -x -C $(REL12)/src
-	ln -sfn ../build $(REL12)/src/build
-
-release-1.2: $(REL12)/src/Makefile
-	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL12)/src gds-top > $(REL12)/make.log 2>&1 \
-	  || { tail -20 $(REL12)/make.log; exit 1; }
-
-release-1.2-rebuild-check: release-1.2
-	cd $(REL12)/build && sha256sum --strict -c $(CURDIR)/runs/release_1_2.sha256
-
-release-1.2-check-fault:
-	mkdir -p $(B)/release_fault
-	sed -E '1{s/^0/1/;t;s/^./0/}' runs/release_1_2.sha256 > $(B)/release_fault/release_1_2.sha256
-	if ( cd $(B) && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_2.sha256 ); then \
-	  echo "the release check passed a wrong hash"; exit 1; fi
-	@echo "release-1.2-check-fault: the wrong hash fails, as it must"
-
-# Release 1.3 is this tree's 1228.8 MHz grade: its DEFs must hash as
-# those of runs QF2 and QT3
-.PHONY: release-1.3-check release-1.3-check-fault
-release-1.3-check: $(B)/bayamo_dpd_1229/final.odb $(B)/dpd_branch_1229/final.odb
-	cd $(B) && sha256sum --strict -c $(CURDIR)/runs/release_1_3.sha256
-
-release-1.3-check-fault:
+# A hash list with one digit changed, which the strict check must refuse
+release-1.3.1-check-fault:
+	@test -d $(REL131)/build/bayamo_dpd_1229 || { echo "release-1.3.1-check-fault: build release-1.3.1 first"; exit 1; }
 	mkdir -p $(B)/release_fault
 	sed -E '1{s/^0/1/;t;s/^./0/}' runs/release_1_3.sha256 > $(B)/release_fault/release_1_3.sha256
-	if ( cd $(B) && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_3.sha256 ); then \
+	if ( cd $(REL131)/build && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_3.sha256 ); then \
 	  echo "the release check passed a wrong hash"; exit 1; fi
-	@echo "release-1.3-check-fault: the wrong hash fails, as it must"
+	@echo "release-1.3.1-check-fault: the wrong hash fails, as it must"
 
 # The base grade's constraints as the timer reads them back, from this
 # tree and from release 1.2's, on release 1.2's layouts, every level and
@@ -341,93 +255,10 @@ constraints-base-check-fault: $(SDC_READBACK)/release_1_2.done
 	diff $(SDC_READBACK)/old/dpd_branch_func.sdc $(SDC_READBACK)/grade/dpd_branch_func.sdc | head -6
 	@echo "constraints-base-check-fault: the grade's constraints differ, as they must"
 
-# The branch's sign-off compares its layout with release 1.0's, which it
-# takes only from another file than the final one: OpenROAD writes it
-# again from release 1.0's DEF. Blockages lose their EXCEPTPGNET flag on
-# the way, which no frozen item compares.
-$(BASE)/build/dpd_branch/start.def: $(BASE_TOP)/final.odb scripts/def_rewrite.tcl
-	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
-	  DEF_IN=$(BASE)/build/dpd_branch/final.def DEF_OUT=$@ \
-	  openroad -no_splash -exit scripts/def_rewrite.tcl > $(BASE)/build/dpd_branch/start.log 2>&1
-
-# A hash list with one digit changed, which the strict check must refuse. The target passes only if the check fails.
-release-1.0-check-fault: $(BASE_TOP)/final.odb
-	mkdir -p $(B)/release_fault
-	sed -E '1{s/^0/1/;t;s/^./0/}' runs/release_1_0.sha256 > $(B)/release_fault/release_1_0.sha256
-	if ( cd $(BASE)/build && sha256sum --strict -c $(abspath $(B))/release_fault/release_1_0.sha256 ); then \
-	  echo "the release check passed a wrong hash"; exit 1; fi
-	@echo "release-1.0-check-fault: the wrong hash fails, as it must"
-
-# The patch compares the two netlists endpoint by endpoint and copies the
-# changed cones. The layout session then starts from 1.0's final database.
+# Libraries of the metal-only stage's patch
 PATCH_LIBS = $(foreach vt,$(VTS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
-PATCH_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
-                   $(BASE)/build/dpd_branch/dpd_branch_SS.lib
+PATCH_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Release 1.1's top was laid out against the views of release 1.1's
-# branch, which are written again from the branch's finish stage
-B11 := $(B)/dpd_branch_1_1
-
-$(B11)/views.stamp: $(B)/dpd_branch/finish.odb FORCE
-	$(call stamp,$(B)/dpd_branch/finish.stamp $(COMMON_TCL) flow/common/views.tcl flow/common/views_spef.tcl \
-	  scripts/view_derate.py $(call sdc_set,dpd_branch),$(VTS))
-
-$(B11)/dpd_branch.lef: $(B11)/views.stamp
-	cp $(B)/dpd_branch/finish.odb $(@D)/final.odb
-	cp $(B)/dpd_branch/finish.def $(@D)/final.def
-	$(call pnr_env,dpd_branch) RESULTS=$(@D) openroad -no_splash -threads $(THREADS) -exit flow/common/views_spef.tcl \
-	  > $(@D)/views_spef.log 2>&1
-	for corner in SS TT FF; do \
-	  CORNERS=$$corner $(call pnr_env,dpd_branch) RESULTS=$(@D) $(PNR_RUN) flow/common/views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1; \
-	done
-
-$(B)/bayamo_dpd/patch.odb $(B)/bayamo_dpd/eco.odb $(B)/bayamo_dpd/finish.odb: PNR_ENV_bayamo_dpd := BRANCH_DIR=$(B11)
-
-$(B)/bayamo_dpd/patch.stamp: $(B)/bayamo_dpd/synth.v $(BASE_TOP)/final.odb $(B11)/dpd_branch.lef FORCE
-	$(call stamp,$(B)/bayamo_dpd/synth.stamp $(BASE_TOP)/final.def $(BASE_TOP)/synth.v $(BASE_TOP)/scan_chains.txt \
-	  scripts/eco_patch.py flow/common/patch.tcl tools/equiv.mk tools/equiv_differences.py $(COMMON_TCL) flow/bayamo_dpd/config.tcl \
-	  $(call sdc_set,bayamo_dpd) $(B11)/views.stamp,$(VTS))
-
-# The patch is applied to the old netlist too and proved against the new
-# one, register by register. Every endpoint that the proof finds changed
-# and the simulation missed is forced, with its cone copied whole, until
-# the proof passes (one round so far).
-PATCH_EQUIV := $(B)/bayamo_dpd/patch_equiv
-
-$(B)/bayamo_dpd/patch.odb: $(B)/bayamo_dpd/patch.stamp
-	awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && $$1 == "-" {print $$2}' \
-	  $(BASE_TOP)/final.def > $(@D)/base_instances.txt
-	rm -rf $(PATCH_EQUIV) && mkdir -p $(PATCH_EQUIV)/in && cp $(@D)/synth.v $(PATCH_EQUIV)/in/golden.v
-	$(call equiv_patch_job,$(PATCH_EQUIV),$(BASE)/build/dpd_branch/dpd_branch_SS.lib)
-	: > $(@D)/patch_force.txt; \
-	for round in 1 2 3 4 5; do \
-	  python3 scripts/eco_patch.py --old $(BASE_TOP)/synth.v --new $(@D)/synth.v --instances $(@D)/base_instances.txt \
-	    $(PATCH_LIBS:%=--lib %) $(PATCH_MACRO_LIBS:%=--macro-lib %) --force $(@D)/patch_force.txt \
-	    --netlist $(PATCH_EQUIV)/in/candidate.v --out $(@D)/patch.txt > $(@D)/patch_diff.log || exit 1; \
-	  ( $(call equiv_run,$(PATCH_EQUIV)) ) > $(@D)/patch_equiv_$$round.log 2>&1; status=$$?; \
-	  echo "patch round $$round: $$(wc -l < $(@D)/patch_force.txt) endpoints forced, proof exit $$status"; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 1 ] || [ $$round -eq 5 ]; then echo "the patch is not proved"; exit 1; fi; \
-	  $(EQUIV_DIFFERENCES) $(PATCH_EQUIV)/report.json >> $(@D)/patch_force.txt || exit 1; \
-	  sort -u -o $(@D)/patch_force.txt $(@D)/patch_force.txt; \
-	done
-	cp $(BASE_TOP)/final.odb $(@D)/base.odb
-	cp $(BASE_TOP)/synth_insts.txt $(@D)/synth_insts.txt
-	$(call pnr_env,bayamo_dpd) PATCH_FILE=$(@D)/patch.txt CHAINS_IN=$(BASE_TOP)/scan_chains.txt \
-	  /usr/bin/time -f '%e s, %M kB' -o $(@D)/patch.time $(PNR_RUN) flow/common/patch.tcl > $(@D)/patch.log 2>&1
-
-# The top's last repairs start from the patched database
-$(B)/bayamo_dpd/eco.stamp: $(B)/bayamo_dpd/patch.odb FORCE
-	$(call stamp,$(B)/bayamo_dpd/patch.stamp $(COMMON_TCL) $(call stage_tcl,bayamo_dpd,eco) $(call sdc_set,bayamo_dpd),$(VTS))
-
-$(B)/bayamo_dpd/eco.odb: $(B)/bayamo_dpd/eco.stamp
-	from=patch; for mode in $(ECO_MODES); do \
-	  $(call pnr_env,bayamo_dpd) SDC_FILE=$(dir $(SDC_bayamo_dpd))$$mode.sdc ECO_MODE=$$mode ECO_FROM=$$from \
-	    /usr/bin/time -f '%e s, %M kB' -o $(@D)/eco_$$mode.time \
-	    $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco_$$mode.log 2>&1 || exit 1; \
-	  from=eco_$$mode; \
-	done
-	cp $(@D)/eco_func.odb $@
 
 # ===========================================================================
 # GDS
@@ -465,7 +296,7 @@ $(B)/bayamo_dpd_1229/final.gds: $(B)/dpd_branch_1229/final.gds
 # The top uses the branch's; the top's own go to the hand-off.
 define views_rules
 $(B)/$(1)/views.stamp: $(B)/$(1)/final.odb FORCE
-	$$(call stamp,$(B)/$(1)/$(if $(filter %_1229,$(1)),finish,final).stamp $$(COMMON_TCL) flow/common/views.tcl \
+	$$(call stamp,$(B)/$(1)/finish.stamp $$(COMMON_TCL) flow/common/views.tcl \
 	  flow/common/views_spef.tcl scripts/view_derate.py $$(call sdc_set,$(1)),$$(call vts_of,$(1)))
 
 $(B)/$(1)/$(call module_of,$(1)).lef: $(B)/$(1)/views.stamp
@@ -800,13 +631,7 @@ runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb
 	  $(PNR_ENV_bayamo_dpd) WIDTH=640 PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/bayamo_dpd/picture_small.log 2>&1
 
-# The patched top, the patch's cells against release 1.0's layout
-runs/bayamo_dpd_patch.png: $(B)/bayamo_dpd/finish.odb scripts/patch_picture.py
-	$(PYTHON_EXE) scripts/patch_picture.py --start $(BASE_TOP)/final.def --final $(B)/bayamo_dpd/finish.def \
-	  $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
-	  --lef $(B)/dpd_branch/dpd_branch.lef --out $@
-
-pictures: runs/bayamo_dpd_patch.png runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png \
+pictures: runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png \
           runs/bayamo_dpd_small.png runs/dpd_branch_spares.png runs/bayamo_dpd_spares.png
 
 versions:
@@ -974,6 +799,22 @@ flush-branch-fault: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.txt
 	    $(BRANCH_RESULTS)/spares.txt > $(FLUSH_FAULT)/flush.log; then echo "the flush passed a broken chain file"; exit 1; fi
 	grep '^FAIL' $(FLUSH_FAULT)/flush.log
 	@echo "flush-branch-fault: the broken chain file fails, as it must"
+
+# The scan step's join of the clock gates' test pins, run again on the
+# routed branch with the pins tied low instead. The gated banks then miss
+# their shift clocks, so the flush must fail.
+SCAN_GATES_FAULT = $(B)/scan_gates_fault$(grade_suffix)
+
+.PHONY: scan-gates-fault
+scan-gates-fault: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.txt
+	rm -rf $(SCAN_GATES_FAULT) && mkdir -p $(SCAN_GATES_FAULT)
+	SCAN_GATE_TEST=low NETLIST=$(SCAN_GATES_FAULT)/final.v $(call pnr_env,$(BRANCH_LEVEL)) \
+	  $(PNR_RUN) flow/common/scan_gates_netlist.tcl > $(SCAN_GATES_FAULT)/netlist.log 2>&1
+	grep '^scan_gates:' $(SCAN_GATES_FAULT)/netlist.log
+	if FLUSH_DIR=$(SCAN_GATES_FAULT)/run $(FLUSH) dpd_branch $(SCAN_GATES_FAULT)/final.v $(BRANCH_RESULTS)/scan_chains.txt \
+	    $(BRANCH_RESULTS)/spares.txt > $(SCAN_GATES_FAULT)/flush.log; then echo "the flush passed gates held off in shift"; exit 1; fi
+	grep '^FAIL' $(SCAN_GATES_FAULT)/flush.log | head -8
+	@echo "scan-gates-fault: the gates' test pins tied low fail the flush, as they must"
 
 # ===========================================================================
 # Clock controllers at gate level
@@ -1355,7 +1196,7 @@ signoff-grade: $(call grade_layouts,$(grade_suffix))
 # The base grade, then every other grade of the speed grades above. Every
 # layout is built before the first sign-off.
 signoff: $(call grade_layouts,) $(foreach grade,$(SIGNOFF_GRADES),$(call grade_layouts,_$(grade))) \
-         release-1.0-check release-1.1-check release-1.2-check release-1.3-check constraints-base-check
+         constraints-base-check
 	status=0; \
 	for grade in base $(SIGNOFF_GRADES); do \
 	  $(MAKE) GRADE=$$grade signoff-grade || { echo "grade $$grade is not signed off"; status=1; }; \

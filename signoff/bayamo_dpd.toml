@@ -14,30 +14,6 @@ synth = "build/bayamo_dpd/synth.v"
 def   = "build/bayamo_dpd/final.def"
 gds   = "build/bayamo_dpd/final.gds"
 
-# ==== Release 1.2: spare cells ====
-# Release 1.2 adds spare clusters to release 1.1's routed top (the
-# functional patch of release 1.0, flow/common/patch.tcl), whose DEF the
-# finish stage writes again and release-1.1-check hashes. Spares go into
-# free sites with every standing cell locked, and only their tie nets are
-# routed, on M2 and M3, with every other net held. So no cell may move,
-# and no net but a tie net may be routed again: one tie net for each of
-# the 46 clusters. The cells and nets of the spares, all named spare_*,
-# are the only additions.
-[frozen]
-start  = "build/bayamo_dpd/finish.def"
-keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["spare_*"]
-reason = "release 1.2 adds spare cells, tied by their own tie cells and routed below M4, to release 1.1's top"
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 46
-
 # ==== Modes ====
 [[mode]]
 name = "func"

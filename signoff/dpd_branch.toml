@@ -10,29 +10,6 @@ synth = "build/dpd_branch/synth.v"
 def   = "build/dpd_branch/final.def"
 gds   = "build/dpd_branch/final.gds"
 
-# ==== Release 1.2: spare cells ====
-# Release 1.2 adds spare clusters to release 1.1's routed branch
-# (flow/common/spares.tcl), whose DEF the finish stage writes again and
-# release-1.1-check hashes. Spares go into free sites with every standing
-# cell locked, and only their tie nets are routed, on M2 and M3, with
-# every other net held. So no cell may move, and no net but a tie net may
-# be routed again: one tie net for each of the 20 clusters. The cells and
-# nets of the spares, all named spare_*, are the only additions.
-[frozen]
-start  = "build/dpd_branch/finish.def"
-keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["spare_*"]
-reason = "release 1.2 adds spare cells, tied by their own tie cells and routed below M4, to release 1.1's branch"
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 20
-
 # ==== Modes ====
 [[mode]]
 name = "func"

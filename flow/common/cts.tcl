@@ -8,6 +8,37 @@ read_design place
 set db_block [ord::get_db_block]
 
 # ===========================================================================
+# Clock gates off the tree
+# ===========================================================================
+
+# A gate and everything that it clocks leave the tree for now. The gate
+# goes back one level above the leaves, with a buffer of its own for each
+# memory pin and each cluster of registers behind it, so that its sinks
+# keep the stage count of the free ones. Driving a memory pin or a leaf of
+# flops itself, a gate took 100 to 185 ps at SS.
+set clock_gates {}
+foreach inst [$db_block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] ||
+      ![string match $flow(clock_gate_names) [$inst getName]]} {
+    continue
+  }
+  set clock_in  [$inst findITerm CLK]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set root [$clock_in getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  $clock_in disconnect
+  lappend clock_gates [list $inst $root $gated_net $sinks]
+}
+
+# ===========================================================================
 # Memories off the tree
 # ===========================================================================
 
@@ -133,6 +164,157 @@ foreach entry $memory_clocks {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, beside [$best getName]"
   incr count
 }
+
+# ===========================================================================
+# Clock gates onto the tree
+# ===========================================================================
+
+# Sinks split in halves across their longer side until each part fits a
+# leaf of the tree builder's size
+proc sink_clusters {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [pin_centre $iterm] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
+         [sink_clusters [lrange $sorted $half end] $size]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set gate_count 0
+foreach entry $clock_gates {
+  lassign $entry gate root gated_net sinks
+  lassign [centre_of $sinks] x y
+
+  # Tap: the input of the leaf buffer's driver nearest to the sinks
+  set best {}
+  set best_distance inf
+  foreach leaf [leaf_buffers $root] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of [$root getName] for the gate [$gate getName]"
+  }
+  set tap [[$best findITerm A] getNet]
+  set parent [driver_of $tap]
+  if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+    set tap [[$parent findITerm A] getNet]
+  }
+  [$gate findITerm CLK] connect $tap
+  set leaf_master [[ord::get_db] findMaster $flow(gate_leaf_buffer)]
+
+  # A buffer for each memory pin, beside the pin, and one for each cluster
+  # of registers, at its centre
+  set memory_pins {}
+  set registers {}
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] in $macros} {
+      lappend memory_pins $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set groups {}
+  foreach iterm $memory_pins {
+    lappend groups [list $iterm]
+  }
+  if {[llength $registers] > 0} {
+    set groups [concat $groups [sink_clusters $registers $flow(cts_cluster_size)]]
+  }
+  set index 0
+  set buffers {}
+  foreach group $groups {
+    set name clkbuf_gate_${gate_count}_$index
+    set buffer [odb::dbInst_create $db_block $leaf_master $name]
+    [$buffer findITerm A] connect $gated_net
+    set net [odb::dbNet_create $db_block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    lassign [centre_of $group] group_x group_y
+    if {[llength $group] == 1 && [[[[lindex $group 0] getInst] getMaster] getName] in $macros} {
+      set box [[[lindex $group 0] getInst] getBBox]
+      if {$group_x - [$box xMin] < [$box xMax] - $group_x} {
+        set group_x [expr {[$box xMin] - 2000}]
+      } else {
+        set group_x [expr {[$box xMax] + 1000}]
+      }
+    }
+    $buffer setLocation $group_x $group_y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    incr index
+  }
+
+  # A gate drives its buffers in about a leaf buffer's delay only when it
+  # is sized for their number
+  foreach {most master} $flow(clock_gate_cells) {
+    if {[llength $buffers] <= $most} {
+      break
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $master]
+
+  # The gate sits among its buffers, which it then reaches on short wires
+  set sum_x 0
+  set sum_y 0
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    incr sum_x $buffer_x
+    incr sum_y $buffer_y
+  }
+  set gate_x [expr {$sum_x / [llength $buffers]}]
+  set gate_y [expr {$sum_y / [llength $buffers]}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  puts "cts: gate [$gate getName] ($master) on [$tap getName] (above [$best getName]), [llength $memory_pins] memory pins and\
+        [llength $registers] registers on $index buffers"
+  incr gate_count
+}
 detailed_placement
 
 # ===========================================================================
@@ -145,6 +327,72 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ===========================================================================
+# Leaves ahead of the mean
+# ===========================================================================
+
+# Ports and skew are judged from each clock's mean arrival. Where a gated
+# bank holds most of a clock's registers (the table write port's on the
+# branch's orx_clk), the few free ones sit a stage ahead of the mean, and
+# a gated bank tapped above a deep tree can sit ahead of the free leaves.
+# A leaf whose registers arrive a step or more ahead of the mean gets a
+# delay buffer, round by round. Leaves with memory pins are left alone.
+proc leaf_arrivals {clock} {
+  set leaves [dict create]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    set total [expr {$total + $arrival}]
+    incr count
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
+  }
+  list [expr {$count ? $total / $count : 0.0}] $leaves
+}
+
+proc has_macro_load {net_name} {
+  global macros
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $macros} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaf_delays 0
+foreach round {1 2 3 4} {
+  set moved 0
+  foreach clock $flow(cts_level_clocks) {
+    lassign [leaf_arrivals $clock] mean leaves
+    dict for {net arrivals} $leaves {
+      set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$mean - $leaf_mean < $flow(cts_balance_step) || [has_macro_load $net]} {
+        continue
+      }
+      set name leaf_delay_$leaf_delays
+      set loads [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+      set loads [get_pins -quiet [lmap pin $loads {expr {[get_full_name [get_nets -of_objects $pin]] eq $net ? [get_full_name $pin] : [continue]}}]]
+      set buffer [insert_buffer -buffer_cell $flow(cts_balance_buffer) -load_pins $loads -buffer_name $name -net_name ${name}_net]
+      set_dont_touch $buffer
+      puts "cts: round $round, $clock leaf $net ([llength $arrivals] registers) at [format %.1f $leaf_mean] ps,\
+            mean [format %.1f $mean] ps: delayed by $name"
+      incr leaf_delays
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ===========================================================================
 # Trees that share the test clock

@@ -64,9 +64,12 @@ foreach inst [$db_block getInsts] {
   incr swapped
 }
 
+source flow/common/scan_gates.tcl
+
 set report [open $results/scan_swap.rpt w]
 puts $report "swapped to scan flops   $swapped"
 puts $report "left as plain flops     $kept"
+puts $report "clock gates on scan_en  $gates_joined"
 foreach name [lsort $excluded] {
   puts $report "  $name"
 }

@@ -12,6 +12,7 @@ source $::env(PNR_HOOKS)
 source flow/common/procs.tcl
 source flow/common/report.tcl
 source flow/$block/config.tcl
+source flow/$block/revision2.tcl
 
 # A speed grade other than the base grade changes settings in a file of its
 # own, read after the level's settings

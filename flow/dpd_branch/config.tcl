@@ -73,6 +73,14 @@ set flow(cts_ndr)              half
 set flow(cts_cluster_size)     24
 set flow(cts_cluster_diameter) 20
 set flow(memory_clock_pins)    {clk rclk wclk}
+# Clock gates that the tree takes off and hangs back above its leaves
+set flow(clock_gate_names)     {*u_cg_*}
+# A gate's cell by the number of buffers that it drives, and the buffer
+# that each memory pin or cluster of registers behind it gets
+set flow(clock_gate_cells)     {1 ICGx2_ASAP7_75t_L 4 ICGx4_ASAP7_75t_L 99 ICGx5_ASAP7_75t_L}
+set flow(gate_leaf_buffer)     BUFx6f_ASAP7_75t_L
+# Clocks whose leaves are brought to their mean arrival
+set flow(cts_level_clocks)     {tx_clk orx_clk}
 # In shift the top's scan clock enters at both clock ports, so both trees
 # are brought to one mean arrival, to within one delay buffer
 set flow(cts_balance)          {tx_clk orx_clk}

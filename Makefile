@@ -351,6 +351,26 @@ $(B)/%/clocks.rpt: $(B)/%/final.odb scripts/clock_report.tcl scripts/clock_summa
 	  --branch-results $(B)/$(call branch_of,$*) > $@
 	@echo "$*: $$(grep -c FAIL $@) clock figures failing"
 
+# ==== Clock-tree trial ====
+# Every gate's stage and delay, and the insertion at every sink in every
+# mode, on the tree's database with wires estimated from placement. The
+# top's trial adds the branch's routed trees, as the final report does.
+$(B)/%/clock_trial/clocks.rpt: $(B)/%/cts.odb scripts/clock_report.tcl scripts/clock_summary.py
+	mkdir -p $(@D)
+	for mode in $(MODES); do for corner in SS FF; do \
+	  STAGE=cts CLOCKS_OUT=$(@D) CORNERS=$$corner MODE=$$mode $(call pnr_env,$*) SDC_FILE=$(dir $(SDC_$*))$$mode.sdc \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(@D)/clocks_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	-python3 scripts/clock_summary.py --results $(@D) --block $(call module_of,$*) \
+	  --branch-results $(B)/$(call branch_of,$*) > $@
+	@echo "$*: clock-tree trial, $$(grep -c FAIL $@) clock figures failing"
+
+$(B)/bayamo_dpd/clock_trial/clocks.rpt: $(B)/dpd_branch/clocks.rpt
+$(B)/bayamo_dpd_1229/clock_trial/clocks.rpt: $(B)/dpd_branch_1229/clocks.rpt
+
+.PHONY: clock-trial
+clock-trial: $(foreach level,$(CHECK_LEVELS),$(B)/$(level)/clock_trial/clocks.rpt)
+
 # The top adds each branch's own tree to its clock pins
 $(B)/bayamo_dpd/clocks.rpt: $(B)/dpd_branch/clocks.rpt
 $(B)/bayamo_dpd_1229/clocks.rpt: $(B)/dpd_branch_1229/clocks.rpt

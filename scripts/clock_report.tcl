@@ -8,11 +8,29 @@
 # kind is reg, port (a register on a port path), macro (a memory's clock
 # pin) or block (a hardened block's clock pin, its own tree behind it).
 # Times are the rising edge's early and late arrival in ps, derates in.
+# Each clock gate adds a line for its clock pin (gate_in) and its output
+# (gate_out), the pin followed by the number of cells between the gate and
+# its clock's root (a port or a clock mux).
 
 source flow/common/setup.tcl
-read_design final
-use_extraction_rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The clock-tree trial reads the tree's database (STAGE=cts) with wires
+# estimated from placement, and writes to a folder of its own (CLOCKS_OUT)
+set stage final
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+set clocks_out $results
+if {[info exists ::env(CLOCKS_OUT)]} {
+  set clocks_out $::env(CLOCKS_OUT)
+}
+read_design $stage
+if {$stage eq "final"} {
+  use_extraction_rules $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set mode   $::env(MODE)
 set corner $::env(CORNERS)
@@ -75,14 +93,48 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set out [open $results/clocks_${mode}_$corner.txt w]
-puts $out "# $block, mode $mode, corner $corner: pin clock kind early late (ps)"
-foreach sink $sinks {
-  lassign $sink pin kind
+# ===========================================================================
+# Clock gates
+# ===========================================================================
+
+# Cells between a gate's clock pin and its root, counted back through the
+# buffers and inverters of the tree
+proc gate_stage {iterm} {
+  set stage 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    incr stage
+    set net [[$driver findITerm A] getNet]
+  }
+  return $stage
+}
+
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match $flow(clock_gate_names) [$inst getName]]} {
+    set stage [gate_stage [$inst findITerm CLK]]
+    lappend gates [list [get_pins [$inst getName]/CLK] gate_in $stage]
+    lappend gates [list [get_pins [$inst getName]/GCLK] gate_out $stage]
+  }
+}
+
+set out [open $clocks_out/clocks_${mode}_$corner.txt w]
+puts $out "# $block, mode $mode, corner $corner: pin clock kind early late (ps), and a gate's stage"
+foreach sink [concat $sinks $gates] {
+  lassign $sink pin kind stage
   with_output_to_variable text {report_arrival -digits 3 $pin}
   foreach line [split $text \n] {
     if {[regexp {^\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $line -> clock early late]} {
-      puts $out [format "%s %s %s %.3f %.3f" [get_full_name $pin] $clock $kind $early $late]
+      puts $out [string trim [format "%s %s %s %.3f %.3f %s" [get_full_name $pin] $clock $kind $early $late $stage]]
     }
   }
 }

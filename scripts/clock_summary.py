@@ -18,14 +18,41 @@ SKEW_PS = 80.0
 SPREAD_PS = 25.0
 
 
-def read_sinks(path):
+def read_lines(path):
     sinks = []
-    for line in open(path):
+    gates = []
+    for number, line in enumerate(open(path), 1):
         if line.startswith("#"):
             continue
-        pin, clock, kind, early, late = line.split()
-        sinks.append((pin, clock, kind, float(early), float(late)))
-    return sinks
+        words = line.split()
+        if len(words) == 5 and not words[2].startswith("gate"):
+            pin, clock, kind, early, late = words
+            sinks.append((pin, clock, kind, float(early), float(late)))
+        elif len(words) == 6 and words[2] in ("gate_in", "gate_out"):
+            pin, clock, kind, early, late, stage = words
+            gates.append((pin, clock, kind, float(early), float(late), int(stage)))
+        else:
+            sys.exit(f"clock_summary: {path}:{number} is not a sink or gate line: {line.strip()}")
+    return sinks, gates
+
+
+def read_sinks(path):
+    return read_lines(path)[0]
+
+
+def gate_rows(gates):
+    """Each gate's clock, stage, arrival at its clock pin and output, and its delay."""
+    pins = {}
+    for pin, clock, kind, early, late, stage in gates:
+        name = pin.rsplit("/", 1)[0]
+        pins.setdefault((name, clock), {})[kind] = (late, stage)
+    rows = []
+    for (name, clock), entry in sorted(pins.items()):
+        if "gate_in" not in entry or "gate_out" not in entry:
+            sys.exit(f"clock_summary: gate {name} lacks its clock pin or output on {clock}")
+        (late_in, stage), (late_out, _) = entry["gate_in"], entry["gate_out"]
+        rows.append((name, clock, stage, late_in, late_out, late_out - late_in))
+    return rows
 
 
 def block_trees(branch_results, corner):
@@ -80,6 +107,7 @@ def main():
     args = parser.parse_args()
 
     failures = 0
+    all_gates = []
     print(f"{args.block}: clock arrivals from the ports, rising edge, ps")
     print("insertion is the latest arrival with the late derate; skew and spread take each sink's")
     print("midpoint of early and late; the mean is that of the level's own registers")
@@ -90,9 +118,12 @@ def main():
         for corner in CORNERS:
             path = os.path.join(args.results, f"clocks_{mode}_{corner}.txt")
             if not os.path.exists(path):
+                print(f"FAIL {path} is missing")
+                failures += 1
                 continue
             trees = {}
-            sinks = read_sinks(path)
+            sinks, gates = read_lines(path)
+            all_gates.append((mode, corner, gate_rows(gates)))
             if any(kind.startswith("block") for _, _, kind, _, _ in sinks):
                 trees = block_trees(args.branch_results, corner)
             for clock, count, insertion, skew, mean, spread in summarise(sinks, trees):
@@ -107,6 +138,13 @@ def main():
                 verdict = "FAIL " + ",".join(faults) if faults else "pass"
                 print(f"{mode:8} {corner:6} {clock:14} {count:6d} {insertion:9.1f} {skew:7.1f} {mean:7.1f} "
                       f"{spread:7.1f}  {verdict}")
+    print()
+    print("clock gates: cells between the root and the gate, late arrival at its clock pin and output, ps")
+    print()
+    print(f"{'mode':8} {'corner':6} {'gate':44} {'clock':14} {'stage':>5} {'clock pin':>9} {'output':>7} {'delay':>6}")
+    for mode, corner, rows in all_gates:
+        for name, clock, stage, late_in, late_out, delay in rows:
+            print(f"{mode:8} {corner:6} {name:44} {clock:14} {stage:5d} {late_in:9.1f} {late_out:7.1f} {delay:6.1f}")
     print()
     print(f"limits: insertion {INSERTION_PS:.0f} (tx_clk and orx_clk trees, every mode), skew {SKEW_PS:.0f}, "
           f"port spread {SPREAD_PS:.0f}")

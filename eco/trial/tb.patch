@@ -13,7 +13,7 @@ index aa9c125..ff8cb2d 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/bayamo_tb.sv b/tb/bayamo_tb.sv
-index 78369f2..d23d472 100644
+index 942e4a5..bd2c7f4 100644
 --- a/tb/bayamo_tb.sv
 +++ b/tb/bayamo_tb.sv
 @@ -94,9 +94,12 @@ module bayamo_tb;
@@ -39,7 +39,7 @@ index 78369f2..d23d472 100644
      32'h0003_FFFF, 32'h0003_FFFF, 32'h0000_FFFF, 32'h0003_FFFF, 32'hFFFF_000F,
      32'h0003_FFFF, 32'h0003_FFFF, 32'h0000_FFFF, 32'h0003_FFFF, 32'hFFFF_000F
    };
-@@ -828,10 +831,11 @@ module bayamo_tb;
+@@ -859,10 +862,11 @@ module bayamo_tb;
      // irq is judged only when DONE, ABORTED and TIMEOUT held over two reads,
      // because a completion may land between the read and the irq sample.
      irq_now  = status_irq;
@@ -53,7 +53,7 @@ index 78369f2..d23d472 100644
        end
      end
      status_before = status;
-@@ -2939,6 +2943,116 @@ module bayamo_tb;
+@@ -3077,6 +3081,117 @@ module bayamo_tb;
      finish_run();
    endtask
  
@@ -167,11 +167,12 @@ index 78369f2..d23d472 100644
 +    finish_run();
 +  endtask
 +
++
    // ==========================================================================
-   // Run selection and watchdog
+   // Run occ: window access behind a held acknowledge
    // ==========================================================================
-@@ -2955,7 +3069,7 @@ module bayamo_tb;
-     $display("run %s, tx_clk period %0d ps", test_name, period_ps);
+@@ -3429,7 +3544,7 @@ module bayamo_tb;
+     end
      case (test_name)
        "workload", "trap", "thermal", "gainsum", "ahb", "reset_tx", "reset_orx", "reset_h", "occ",
 -      "timeout", "abort_point", "scale": ;
@@ -179,7 +180,7 @@ index 78369f2..d23d472 100644
        default: abort_run($sformatf("unknown test %s", test_name));
      endcase
    end
-@@ -3010,6 +3124,13 @@ module bayamo_tb;
+@@ -3484,6 +3599,13 @@ module bayamo_tb;
      end
    end
  

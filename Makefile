@@ -704,17 +704,17 @@ equiv-branch-fault: equiv-branch
 # ===========================================================================
 
 # Every standard cell of a level within SPARE_BAR of a spare of each kind.
-# At the top the channel between the branches and the strip east of them
-# (release 1.0's floorplan) are too narrow for a cluster, so their cells
-# are listed with their distance to the nearest full cluster instead.
+# The spares go in at placement at both grades, so they also cover the
+# channel between the branches; only the strip east of them, 0.62 um
+# beside the branches' keep-out, is too narrow for a cluster, and its
+# cells are listed with their distance to the nearest full cluster.
 SPARE_BAR  ?= 20.0
 SPARE_LEFS  = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
               $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
               $(B)/dpd_branch/dpd_branch.lef
 
-SPARE_ALLOW_bayamo_dpd := --allow "88.452,49.176,187.11,54.816:channel between the branches" \
-                          --allow "185.22,0,187.11,103.95:strip east of the branches" \
-                          --chains doc/scan/bayamo_dpd_chains.txt
+SPARE_ALLOW_bayamo_dpd := --allow "185.22,0,187.11,103.95:strip east of the branches" \
+                          --chains $(B)/bayamo_dpd/scan_chains.txt
 
 spare_distance = python3 scripts/spare_distance.py --def $(B)/$(1)/final.def --spares $(2) \
                  $(addprefix --lef ,$(SPARE_LEFS)) --bar $(SPARE_BAR) $(SPARE_ALLOW_$(1))
@@ -744,9 +744,7 @@ spare-distance-fault: $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
 	  || { echo "spare_distance failed, but not on the distance"; exit 1; }
 	@echo "spare-distance-fault: the list without NAND2 fails, as it must"
 
-# The 1228.8 MHz grade's spares go in at placement, so they also cover the
-# channel between the branches; only the strip east of them, 0.62 um
-# beside the branches' keep-out, stays too narrow for a cluster
+# The 1228.8 MHz grade's levels, with the grade's branch views
 SPARE_LISTS_1229 := $(B)/dpd_branch_1229/spares.txt $(B)/bayamo_dpd_1229/spares.txt
 .NOTINTERMEDIATE: $(SPARE_LISTS_1229)
 $(SPARE_LISTS_1229): $(B)/%/spares.txt: $(B)/%/final.odb
@@ -1200,14 +1198,17 @@ signoff-grade: $(call grade_layouts,$(grade_suffix))
 	status=0; \
 	python3 scripts/feed_points.py --def $(TOP_RESULTS)/final.def --check signoff/$(TOP_LEVEL).toml || status=1; \
 	for level in $(BRANCH_LEVEL) $(TOP_LEVEL); do \
-	  signoff run signoff/$$level.toml | tee $(B)/signoff_$$level.log; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) | tee $(B)/signoff_$$level.log; \
 	  tail -1 $(B)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { echo "$$level is not signed off"; status=1; }; \
 	done; \
 	$(MAKE) GRADE=$(GRADE) ir-drop-sum || status=1; \
 	$(MAKE) GRADE=$(GRADE) flush-branch flush-top flat-timing occ-gate occ-sweep || status=1; \
 	$(MAKE) GRADE=$(GRADE) scan-en-timing || status=1; \
-	$(if $(grade_suffix),$(MAKE) GRADE=$(GRADE) scan-en-timing-cts spare-distance-branch$(subst _,-,$(grade_suffix)) \
-	  spare-distance-top$(subst _,-,$(grade_suffix)) || status=1;) \
+	$(MAKE) GRADE=$(GRADE) scan-en-timing-cts spare-distance-branch$(subst _,-,$(grade_suffix)) \
+	  spare-distance-top$(subst _,-,$(grade_suffix)) || status=1; \
+	$(MAKE) GRADE=$(GRADE) $(BRANCH_RESULTS)/clock_trial/clocks.rpt $(TOP_RESULTS)/clock_trial/clocks.rpt || status=1; \
+	if grep -l FAIL $(BRANCH_RESULTS)/clock_trial/clocks.rpt $(TOP_RESULTS)/clock_trial/clocks.rpt; then \
+	  echo "a clock-tree trial above fails"; status=1; fi; \
 	$(CHECK_ENV) bash scripts/xprop_reset.sh || status=1; \
 	if grep -l FAIL $(call measures,$(BRANCH_LEVEL)) $(call measures,$(TOP_LEVEL)); then \
 	  echo "a measurement above fails"; status=1; fi; \

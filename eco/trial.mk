@@ -47,6 +47,9 @@ trial-bench-fault:
 # make final-top (and the branch's views) must have built first: the
 # targets read the layout as it stands and never start its flow.
 TRIAL_BASE   := $(B)/bayamo_dpd
+# On release 1.4's top, five markers on M2 beside two standing nets stayed
+# after four route rounds; the fifth routed clean
+TRIAL_ROUTE_ROUNDS := 8
 TRIAL_DESIGN := eco/trial/design.json
 
 .PHONY: trial trial-gds trial-flush trial-picture
@@ -67,7 +70,8 @@ trial: trial-src
 	  d["bench"]["plusargs"] = release[:12 - len(own)] + own; \
 	  print(json.dumps(d, indent=2))' $(TRIAL)/src/design.json $(TRIAL)/src/ | cmp - $(TRIAL_DESIGN) \
 	  || { echo "$(TRIAL_DESIGN) does not name the patched copy's files and runs"; exit 1; }
-	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE) NET_LAYERS=low
+	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE) NET_LAYERS=low \
+	  ROUTE_ROUNDS=$(TRIAL_ROUTE_ROUNDS)
 	$(MAKE) --no-print-directory trial-gds
 	mkdir -p $(TRIAL)/synth_flow
 	$(SYNTH_RUN) top=bayamo_dpd out=$(TRIAL)/synth_flow files=$(TRIAL)/synth/rtl.f sdc=$(SDC_bayamo_dpd) \

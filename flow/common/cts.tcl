@@ -336,8 +336,11 @@ estimate_parasitics -placement
 # bank holds most of a clock's registers (the table write port's on the
 # branch's orx_clk), the few free ones sit a stage ahead of the mean, and
 # a gated bank tapped above a deep tree can sit ahead of the free leaves.
-# A leaf whose registers arrive a step or more ahead of the mean gets a
-# delay buffer, round by round. Leaves with memory pins are left alone.
+# A leaf whose registers arrive well ahead of the mean gets a delay
+# buffer, round by round, and only where the buffer brings it closer: at
+# a lead of a step (12 ps), its 24 ps put the branch's Theta accumulator,
+# a port register, 23 ps behind the mean. Leaves with memory or
+# hardened-block clock pins are left alone.
 proc leaf_arrivals {clock} {
   set leaves [dict create]
   set total 0.0
@@ -357,9 +360,8 @@ proc leaf_arrivals {clock} {
 }
 
 proc has_macro_load {net_name} {
-  global macros
   foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] in $macros} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       return 1
     }
   }
@@ -373,7 +375,7 @@ foreach round {1 2 3 4} {
     lassign [leaf_arrivals $clock] mean leaves
     dict for {net arrivals} $leaves {
       set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      if {$mean - $leaf_mean < $flow(cts_balance_step) || [has_macro_load $net]} {
+      if {$mean - $leaf_mean < $flow(cts_leaf_lead) || [has_macro_load $net]} {
         continue
       }
       set name leaf_delay_$leaf_delays

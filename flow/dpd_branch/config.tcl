@@ -79,8 +79,11 @@ set flow(clock_gate_names)     {*u_cg_*}
 # that each memory pin or cluster of registers behind it gets
 set flow(clock_gate_cells)     {1 ICGx2_ASAP7_75t_L 4 ICGx4_ASAP7_75t_L 99 ICGx5_ASAP7_75t_L}
 set flow(gate_leaf_buffer)     BUFx6f_ASAP7_75t_L
-# Clocks whose leaves are brought to their mean arrival
+# Clocks whose leaves are brought to their mean arrival, and the lead
+# past which a leaf gets a delay buffer of about 24 ps: at 18 ps the
+# grade's free orx_clk registers took two and led the shift mean by 27 ps
 set flow(cts_level_clocks)     {tx_clk orx_clk}
+set flow(cts_leaf_lead)        20
 # In shift the top's scan clock enters at both clock ports, so both trees
 # are brought to one mean arrival, to within one delay buffer
 set flow(cts_balance)          {tx_clk orx_clk}

@@ -358,6 +358,8 @@ unit-mutant-assumptions-fault:
 # ===========================================================================
 
 .PHONY: equiv-synth $(EQUIV_SYNTH_LEVELS:%=equiv-synth-%)
+# The grade's netlists hold SLVT cells too
+equiv-synth-%_1229: VTS = LVT RVT SLVT
 equiv-synth: $(EQUIV_SYNTH_LEVELS:%=equiv-synth-%)
 
 $(EQUIV_SYNTH_LEVELS:%=equiv-synth-%): equiv-synth-%: $(B)/%/synth.v

@@ -92,6 +92,14 @@ QF3  dpd_b_1229  corrected tx_clk reset       sign-off   +18.1   0    +6.7      
                  check, at HEAD
 QT4  top_1229    corrected tx_clk reset       sign-off   +95.1   0    +12.1     0         0           4,432
                  check, recorded
+F11  dpd_branch  clock gates, made afresh     sign-off   +21.0   0    +10.8     0         0           2,153
+                 (release 1.4), recorded
+TE5  bayamo_dpd  clock gates, made afresh     sign-off   +93.1   0    +13.1     0         0           4,411
+                 (release 1.4), recorded
+QF4  dpd_b_1229  clock gates, made afresh     sign-off   +23.6   0    +10.0     0         0           2,159
+                 (release 1.4), recorded
+QT5  top_1229    clock gates, made afresh     sign-off   +80.2   0    +9.0      0         0           4,379
+                 (release 1.4), recorded
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -126,7 +134,10 @@ touched paths' own, and its sign-off was not run. F10, TE4, QF3 and QT4
 were made from commit 2a23857 with the corrected tx_clk reset check of
 release 1.3.1, on the layouts of F8, TE2, QF2 and QT3, and all four end
 on SIGNOFF PASS (30, 31, 28 and 29 items); QT4 wrote ``signoff.csv``,
-whose figures it left unchanged. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+whose figures it left unchanged. F11, TE5, QF4 and QT5 are release 1.4's
+layouts with the clock gates, made afresh at both grades from commit
+6adb9e3 and recorded (``power_1_4.rst``); all four end on SIGNOFF PASS
+(28, 29, 28 and 29 items) with their power goals. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

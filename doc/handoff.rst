@@ -715,7 +715,21 @@ Because the grade's views already fail the check of section 4.3,
 ``handoff-arcs-fault`` shows the fault only in the figures of its row
 until the grade's views pass.
 
-8 Open points
+8 Release 1.4
+=============
+
+Release 1.4's layouts are made afresh at both grades, with clock gates on
+the memories' clock pins and on four register banks of each branch. The
+hand-off holds the same files as before, written from the new layouts:
+the views of each level are written again one corner a session, and the
+scan netlists now hold the gates, whose test pins are on scan_en. The
+gates change no boundary arc's kind. The power of each level for the
+SoC's budget is given in Bayamo-DPD integration notes, section 11.1. The
+hand-off checks of sections 3 to 7 on these layouts, and the pin check
+against release 1.3.1's own views, are listed as open in the README
+until they are run.
+
+9 Open points
 =============
 
 The following is not covered by these checks:

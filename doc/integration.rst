@@ -700,3 +700,44 @@ The grade's hand-off passes its constraint, abstract, pin and view
 checks: its resolved constraints give sign-off's slack, and its Liberty
 views lie at or above flat timing within 10 ps at SS, TT and FF, with the
 grade's own guards (Bayamo-DPD hand-off views, section 7.2).
+
+11 Release 1.4
+==============
+
+11.1 Power for the SoC's budget
+-------------------------------
+
+Release 1.4 drops into release 1.3.1's slot with the same die, outline,
+pins and port budgets. Its power at the testbench's workload, at SS with
+each memory's fixed figure, is given in the following table from
+sign-off's power runs. The workload captures, updates and publishes far
+more often than a radio adapts, so the gated memories are open more
+often than in the field (release 1.4 power record).
+
+================  =========  ==========  =======
+Grade             Branch mW  Block mW    Run
+================  =========  ==========  =======
+1105.92 MHz       18.915     58.009      F11, TE5
+1228.8 MHz        21.458     65.473      QF4, QT5
+================  =========  ==========  =======
+
+11.2 Clock gates and test
+-------------------------
+
+The block's clock gates (Bayamo-DPD specification, section 4.5) take
+scan_en as their test enable. The chip's test controller must therefore
+hold scan_en high for the whole of a shift, as before, and every register
+and memory is then clocked at each shift edge. In at-speed capture the
+functional enables decide which memories and gated banks see the
+capture pulses.
+
+11.3 Insertion and timing views
+-------------------------------
+
+The layouts of release 1.4 are new, so the clock latencies of sections
+1.2 and 10.3 are release 1.3.1's. In release 1.4's final reports the
+latest sink is at 318.4 ps (base grade) and 304.2 ps (1228.8 MHz) at SS,
+skew within 44 ps and port registers within 24.4 ps of the mean. The
+timing views of both grades are written again from the new layouts by
+``make views-top views-top-1229``; the hand-off checks of release 1.4 are
+listed as open in the README until they are run.

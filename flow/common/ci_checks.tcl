@@ -18,11 +18,28 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set in [open $report]
 set text [read $in]
 close $in
-foreach line [split $text \n] {
-  if {[regexp -nocase {(unconstrained|unclocked|no clock|loop|not connected)} $line]
-      && [regexp {[1-9]} $line]} {
-    lappend faults "constraints: $line"
+# The spare clusters' flops are tied off and clocked by nothing. An
+# unclocked warning passes only if every pin that it lists is the clock
+# pin of such a spare flop.
+set lines [split $text \n]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {![regexp -nocase {(unconstrained|unclocked|no clock|loop|not connected)} $line] || ![regexp {[1-9]} $line]} {
+    continue
   }
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
+    set spares 0
+    foreach pin [lrange $lines [expr {$index + 1}] [expr {$index + $count}]] {
+      if {[regexp {^\s*spare_c\d+_dff_\d+/CLK\s*$} $pin]} {
+        incr spares
+      }
+    }
+    if {$spares == $count} {
+      puts "ci_checks: $count unclocked pins, each a spare flop's clock pin"
+      continue
+    }
+  }
+  lappend faults "constraints: $line"
 }
 
 # ===========================================================================

@@ -31,8 +31,8 @@ module table_write_port
   end
 
   // ==== Word bank ====
-  // The table reads the bank only in the cycle after a request, so it
-  // loads and is clocked only on one
+  // The table reads the bank only in the cycle after a request, so it is
+  // clocked only on one. The gate is its only load enable.
   logic bank_clk;
 
   clock_gate u_cg_bank (
@@ -43,11 +43,9 @@ module table_write_port
   );
 
   always_ff @(posedge bank_clk) begin
-    if (en) begin
-      waddr       <= addr;
-      gain_fields <= gain[FIELDS_W-1:0];
-      sens_fields <= sens[FIELDS_W-1:0];
-    end
+    waddr       <= addr;
+    gain_fields <= gain[FIELDS_W-1:0];
+    sens_fields <= sens[FIELDS_W-1:0];
   end
 
   // Bits above the four fields are written as zero

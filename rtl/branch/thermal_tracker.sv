@@ -126,7 +126,8 @@ module thermal_tracker (
 
   // ==== Decimated bank clocks ====
   // The difference, the products and the state are read only at the end
-  // of a window, so their clocks run in those cycles alone
+  // of a window, so their clocks run in those cycles alone. The gates are
+  // their only load enables.
   logic diff_clk;
   logic product_clk;
   logic accum_clk;
@@ -153,9 +154,7 @@ module thermal_tracker (
   );
 
   always_ff @(posedge diff_clk) begin
-    if (last_pipe[2]) begin
-      diff <= $signed({1'b0, mean}) - $signed({1'b0, accum[31:16]});
-    end
+    diff <= $signed({1'b0, mean}) - $signed({1'b0, accum[31:16]});
   end
 
   // Edge c + 5: b * (mean - Theta), left as two partial products
@@ -163,10 +162,8 @@ module thermal_tracker (
   logic signed [25:0] product_lo;
 
   always_ff @(posedge product_clk) begin
-    if (last_pipe[3]) begin
-      product_hi <= $signed({1'b0, beta[15:8]}) * diff;
-      product_lo <= $signed({1'b0, beta[7:0]}) * diff;
-    end
+    product_hi <= $signed({1'b0, beta[15:8]}) * diff;
+    product_lo <= $signed({1'b0, beta[7:0]}) * diff;
   end
 
   // Edge c + 6: Theta_acc. Theta_acc + b * (mean - Theta) stays within 0 to
@@ -185,7 +182,7 @@ module thermal_tracker (
   always_ff @(posedge accum_clk) begin
     if (srst) begin
       accum <= 32'd0;
-    end else if (last_pipe[4]) begin
+    end else begin
       accum <= accum_sum + {accum_carry, 1'b0};
     end
   end

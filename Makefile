@@ -671,6 +671,15 @@ ci-checks: $(B)/dpd_branch/place.odb
 	  echo "a constraint matches nothing"; exit 1; fi
 	@grep 'CI CHECKS' $(B)/dpd_branch/ci_checks.log
 
+# The same checks with the spare flops' names taken for no spare's, so the
+# tied spare flops' unclocked pins must fail them
+.PHONY: ci-checks-spare-fault
+ci-checks-spare-fault: $(B)/dpd_branch/place.odb
+	if CI_SPARE_PREFIX=no_spare_ $(call pnr_env,dpd_branch) $(PNR_RUN) flow/common/ci_checks.tcl \
+	    > $(B)/dpd_branch/ci_checks_fault.log 2>&1; then echo "the CI checks passed unclocked flops"; exit 1; fi
+	grep 'CI FAULT constraints: .*unclocked' $(B)/dpd_branch/ci_checks_fault.log
+	@echo "ci-checks-spare-fault: unclocked flops that are no spares fail, as they must"
+
 # ===========================================================================
 # Equivalence of the placed branch to its RTL
 # ===========================================================================

@@ -128,6 +128,23 @@ proc se_pins {clock} {
   return [get_pins -quiet -of_objects $flops -filter "name == SE"]
 }
 
+# Test pins of the RTL's clock gates (the instances u_cg_*) that a clock
+# reaches; the controllers' own gates hold their test pins tied off
+proc gate_se_pins {clock} {
+  set pins {}
+  foreach cell [get_cells -hierarchical -quiet *u_cg_*] {
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set clocks [lmap reached [get_property [get_pins $name/CLK] clocks] {get_name $reached}]
+    if {$clock in $clocks} {
+      lappend pins [get_pins $name/SE]
+    }
+  }
+  return $pins
+}
+
 # The spare flip-flops of the levels' spare lists are tied off and on no
 # tree. Every one listed must be found, and no other SE pin is left out.
 proc spare_flops {list prefix} {
@@ -164,7 +181,7 @@ foreach name $spares {
   lappend spare_se [get_full_name $pin]
 }
 
-# The clock gates have an SE pin too, tied off
+# The clock gates' test pins are checked apart, by their clocks
 set scan_flops [get_cells -quiet -of_objects [get_pins -hierarchical -quiet */SI]]
 set all_se {}
 foreach pin [get_pins -quiet -of_objects $scan_flops -filter "name == SE"] {
@@ -329,6 +346,11 @@ foreach scan_en_pass $passes {
     }
     check $scan_en_pass $setup_on setup $clock $tree_pins
     check $scan_en_pass $hold_on hold $clock $tree_pins
+    set gate_pins [gate_se_pins $clock]
+    if {[llength $gate_pins] > 0} {
+      check $scan_en_pass $setup_on setup ${clock}_gates $gate_pins
+      check $scan_en_pass $hold_on hold ${clock}_gates $gate_pins
+    }
   }
   if {$scan_en_views && $scan_en_pass in {shift tx orx}} {
     set boundary [get_pins {u_branch_main/scan_en u_branch_peak/scan_en}]

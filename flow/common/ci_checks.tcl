@@ -20,7 +20,11 @@ set text [read $in]
 close $in
 # The spare clusters' flops are tied off and clocked by nothing. An
 # unclocked warning passes only if every pin that it lists is the clock
-# pin of such a spare flop.
+# pin of such a spare flop. The fault target names another prefix.
+set spare_prefix spare_c
+if {[info exists ::env(CI_SPARE_PREFIX)]} {
+  set spare_prefix $::env(CI_SPARE_PREFIX)
+}
 set lines [split $text \n]
 for {set index 0} {$index < [llength $lines]} {incr index} {
   set line [lindex $lines $index]
@@ -30,7 +34,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
     set spares 0
     foreach pin [lrange $lines [expr {$index + 1}] [expr {$index + $count}]] {
-      if {[regexp {^\s*spare_c\d+_dff_\d+/CLK\s*$} $pin]} {
+      if {[regexp ^\\s*${spare_prefix}\\d+_dff_\\d+/CLK\\s*\$ $pin]} {
         incr spares
       }
     }

@@ -97,6 +97,12 @@ set flow(gate_leaf_buffer)     BUFx6f_ASAP7_75t_L
 # grade's free orx_clk registers took two and led the shift mean by 27 ps
 set flow(cts_level_clocks)     {}
 set flow(cts_leaf_lead)        20
+# The branches' free orx_clk registers lead their own mean by 20 ps, and
+# with the top's tree they stood 33.8 ps ahead of the top's mean, past the
+# 25 ps port spread. Each branch's orx_clk pin waits one buffer: with
+# BUFx4 (25 ps) its latest port registers came 27.2 ps behind the mean.
+set flow(block_pin_delays)     {orx_clk 1}
+set flow(block_pin_buffer)     BUFx2_ASAP7_75t_L
 # The trees carry generated clocks of their own in every mode, so none is
 # balanced against another
 set flow(cts_balance)          {}

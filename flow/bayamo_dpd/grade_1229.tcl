@@ -14,6 +14,14 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 
 # ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# The grade's branches' orx_clk port registers lie within 17 ps of the
+# top's mean without a delay at their pins
+set flow(block_pin_delays) {}
+
+# ===========================================================================
 # Fill
 # ===========================================================================
 

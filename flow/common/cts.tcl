@@ -336,11 +336,12 @@ estimate_parasitics -placement
 # bank holds most of a clock's registers (the table write port's on the
 # branch's orx_clk), the few free ones sit a stage ahead of the mean, and
 # a gated bank tapped above a deep tree can sit ahead of the free leaves.
-# A leaf whose registers arrive well ahead of the mean gets a delay
-# buffer, round by round, and only where the buffer brings it closer: at
-# a lead of a step (12 ps), its 24 ps put the branch's Theta accumulator,
-# a port register, 23 ps behind the mean. Leaves with memory or
-# hardened-block clock pins are left alone.
+# A leaf whose registers arrive well ahead of the mean gets one delay
+# buffer, and only where the buffer brings it closer: at a lead of a step
+# (12 ps), its 24 ps put the branch's Theta accumulator, a port register,
+# 23 ps behind the mean, and a second buffer on the branch's free orx_clk
+# registers put them 27 ps behind the shift mean, where both trees carry
+# scan_clk. Leaves with memory or hardened-block clock pins are left alone.
 proc leaf_arrivals {clock} {
   set leaves [dict create]
   set total 0.0
@@ -369,7 +370,7 @@ proc has_macro_load {net_name} {
 }
 
 set leaf_delays 0
-foreach round {1 2 3 4} {
+foreach round {1} {
   set moved 0
   foreach clock $flow(cts_level_clocks) {
     lassign [leaf_arrivals $clock] mean leaves
@@ -392,6 +393,32 @@ foreach round {1 2 3 4} {
   if {!$moved} {
     break
   }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ===========================================================================
+# Hardened blocks behind the level's mean
+# ===========================================================================
+
+# The tree takes a block's clock pin for a sink with part of the block's
+# own tree, so the block's port registers can sit far ahead of the
+# level's mean. Each clock pin named here gets this many delay buffers.
+foreach {pin_name stages} $flow(block_pin_delays) {
+  foreach inst [$db_block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $macros} {
+      continue
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set name [$inst getName]_${pin_name}_delay_$stage
+      set buffer [insert_buffer -buffer_cell $flow(block_pin_buffer) -load_pins [get_pins [$inst getName]/$pin_name] \
+                    -buffer_name $name -net_name ${name}_net]
+      set_dont_touch $buffer
+      puts "cts: $name ahead of [$inst getName]/$pin_name"
+    }
+  }
+}
+if {[llength $flow(block_pin_delays)] > 0} {
   detailed_placement
   estimate_parasitics -placement
 }

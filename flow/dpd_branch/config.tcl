@@ -84,6 +84,8 @@ set flow(gate_leaf_buffer)     BUFx6f_ASAP7_75t_L
 # grade's free orx_clk registers took two and led the shift mean by 27 ps
 set flow(cts_level_clocks)     {tx_clk orx_clk}
 set flow(cts_leaf_lead)        20
+set flow(block_pin_delays)     {}
+set flow(block_pin_buffer)     BUFx2_ASAP7_75t_L
 # In shift the top's scan clock enters at both clock ports, so both trees
 # are brought to one mean arrival, to within one delay buffer
 set flow(cts_balance)          {tx_clk orx_clk}

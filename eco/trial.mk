@@ -50,6 +50,10 @@ TRIAL_BASE   := $(B)/bayamo_dpd
 # On release 1.4's top, five markers on M2 beside two standing nets stayed
 # after four route rounds; the fifth routed clean
 TRIAL_ROUTE_ROUNDS := 8
+# On release 1.4's layout a marker brought in a net that ends on a branch
+# pin on M4, which M2 and M3 alone cannot reach, so the touched nets keep
+# their own layers
+TRIAL_NET_LAYERS := old
 TRIAL_DESIGN := eco/trial/design.json
 
 .PHONY: trial trial-gds trial-flush trial-picture
@@ -70,7 +74,7 @@ trial: trial-src
 	  d["bench"]["plusargs"] = release[:12 - len(own)] + own; \
 	  print(json.dumps(d, indent=2))' $(TRIAL)/src/design.json $(TRIAL)/src/ | cmp - $(TRIAL_DESIGN) \
 	  || { echo "$(TRIAL_DESIGN) does not name the patched copy's files and runs"; exit 1; }
-	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE) NET_LAYERS=low \
+	$(MAKE) --no-print-directory metal-eco ECO_RTL=$(TRIAL)/src ECO_OUT=$(TRIAL) ECO_BASE=$(TRIAL_BASE) NET_LAYERS=$(TRIAL_NET_LAYERS) \
 	  ROUTE_ROUNDS=$(TRIAL_ROUTE_ROUNDS)
 	$(MAKE) --no-print-directory trial-gds
 	mkdir -p $(TRIAL)/synth_flow

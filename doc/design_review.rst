@@ -479,7 +479,7 @@ by its place in the new file.
 
 Findings K1 and K2 came from the review of the plan for power recovery
 by clock gating (Bayamo-DPD architecture, section 11). Release 1.4's
-layouts are runs F11, TE5, QF4 and QT5 (release 1.4 power record).
+layouts are runs F12, TE6, QF5 and QT6 (release 1.4 power record).
 
 .. list-table::
    :header-rows: 1
@@ -496,10 +496,10 @@ layouts are runs F11, TE5, QF4 and QT5 (release 1.4 power record).
      - A gate beside its memory drives the memory's 25 fF clock pin in about 184 ps with a 357 ps transition at SS, or a leaf of 20 flops in about 100 ps, which takes the latest sinks past the 350 ps insertion cap and the skew past 80 ps. Synthesis and the flow bar every ICG cell from repair.
      - The tree takes each gate off and hangs it one level above the leaves, driving one BUFx6f for each memory pin or cluster of up to 24 registers, sized ICGx2, ICGx4 or ICGx5 for that number of buffers. A leaf that leads its clock's mean by 20 ps or more gets a delay buffer.
      - make clock-trial on the tree's databases at both grades (every gate's stage and delay); the final clock reports; sign-off's clocks check.
-     - passed at both branches and the grade's top (insertion 166.6, 169.4 and 310.3 ps, skew within 44 ps); the base top's trial passes insertion (329.2 ps) and skew but fails the 25 ps port spread (30.6 ps) on estimated wires, and its routed layout passes (318.4, 32.2, 24.4 ps); gate delays 23 to 53 ps at SS; sign-off's clocks check passes at all four levels
+     - passed at all four levels in the run of record: trial insertion at most 333.2 ps, skew within 46.7 ps, port spread within 24.0 ps; final insertion at most 322.5 ps, skew 48.3 ps, spread 24.9 ps; gate delays 25 to 56 ps at SS; sign-off's clocks check passes at all four levels. In runs F11 to QT5 the base top's trial failed the port spread (30.6 ps), mended by a BUFx2 at the branches' orx_clk pins
    * - K2
      - high
      - A gate whose test pin is not on scan_en passes no shift clock while its enable, which comes from scan data, is low, so the registers behind it stop their chains.
      - The scan step joins every clock gate's test pin to scan_en, the RTL's and any that synthesis adds.
      - Flush of every chain at both grades; make scan-gates-fault (the join run with the pins tied low); the scan_en timing check.
-     - passed: every chain flushes at all four levels, and with the pins tied low chains 0 and 3 of the branch fail; the scan_en timing check does not yet take the gates' test pins as endpoints (open)
+     - passed: every chain flushes at all four levels, and with the pins tied low chains 0 and 3 of the branch fail; the scan_en timing check takes the gates' test pins as endpoints by their clocks, and passes at both grades

@@ -717,8 +717,8 @@ often than in the field (release 1.4 power record).
 ================  =========  ==========  =======
 Grade             Branch mW  Block mW    Run
 ================  =========  ==========  =======
-1105.92 MHz       18.915     58.009      F11, TE5
-1228.8 MHz        21.458     65.473      QF4, QT5
+1105.92 MHz       18.867     57.976      F12, TE6
+1228.8 MHz        21.435     65.426      QF5, QT6
 ================  =========  ==========  =======
 
 11.2 Clock gates and test
@@ -736,8 +736,8 @@ capture pulses.
 
 The layouts of release 1.4 are new, so the clock latencies of sections
 1.2 and 10.3 are release 1.3.1's. In release 1.4's final reports the
-latest sink is at 318.4 ps (base grade) and 304.2 ps (1228.8 MHz) at SS,
-skew within 44 ps and port registers within 24.4 ps of the mean. The
+latest sink is at 322.3 ps (base grade) and 322.5 ps (1228.8 MHz) at SS,
+skew within 48.3 ps and port registers within 21.1 ps of the mean. The
 timing views of both grades are written again from the new layouts by
 ``make views-top views-top-1229``; the hand-off checks of release 1.4 are
 listed as open in the README until they are run.

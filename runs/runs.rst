@@ -100,6 +100,14 @@ QF4  dpd_b_1229  clock gates, made afresh     sign-off   +23.6   0    +10.0     
                  (release 1.4), recorded
 QT5  top_1229    clock gates, made afresh     sign-off   +80.2   0    +9.0      0         0           4,379
                  (release 1.4), recorded
+F12  dpd_branch  banks without hold muxes,    sign-off   +16.6   0    +8.5      0         0           2,118
+                 one leaf delay, recorded   
+TE6  bayamo_dpd  banks without hold muxes,    sign-off   +83.5   0    +12.4     0         0           4,443
+                 one leaf delay, recorded   
+QF5  dpd_b_1229  banks without hold muxes,    sign-off   +18.7   0    +10.4     0         0           2,131
+                 one leaf delay, recorded   
+QT6  top_1229    banks without hold muxes,    sign-off   +49.5   0    +11.9     0         0           4,389
+                 one leaf delay, recorded   
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -137,7 +145,12 @@ on SIGNOFF PASS (30, 31, 28 and 29 items); QT4 wrote ``signoff.csv``,
 whose figures it left unchanged. F11, TE5, QF4 and QT5 are release 1.4's
 layouts with the clock gates, made afresh at both grades from commit
 6adb9e3 and recorded (``power_1_4.rst``); all four end on SIGNOFF PASS
-(28, 29, 28 and 29 items) with their power goals. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+(28, 29, 28 and 29 items) with their power goals. F12, TE6, QF5 and
+QT6 are release 1.4's runs of record, from commit 8583ff8: the gated
+banks without their hold multiplexers, one leaf delay at most and a
+BUFx2 at the base top's branch orx_clk pins; all four end on SIGNOFF
+PASS (28, 29, 28 and 29 items) with their power goals and wrote
+``signoff.csv``. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

@@ -2,67 +2,67 @@ name,figure,value
 bayamo_dpd,bench_adapt_cycles,3388
 bayamo_dpd,bench_latency_cycles,14
 bayamo_dpd,bench_latency_skew_cycles,0
-bayamo_dpd,cell_area_um2,4410.83
+bayamo_dpd,cell_area_um2,4442.76
 bayamo_dpd,core_area_um2,19293.2
 bayamo_dpd,die_area_um2,19450.1
 bayamo_dpd,excepted_endpoints,2051
 bayamo_dpd,exceptions,60
-bayamo_dpd,hold_slack_ns,0.013089
+bayamo_dpd,hold_slack_ns,0.012419
 bayamo_dpd,max_delays_ns,5.21266
 bayamo_dpd,period_ns,0.90422
-bayamo_dpd,power_mw,58.0092
-bayamo_dpd,setup_slack_ns,0.093092
+bayamo_dpd,power_mw,57.976
+bayamo_dpd,setup_slack_ns,0.083455
 bayamo_dpd,synth_cells,22905
 bayamo_dpd,timed_endpoints,29168
-bayamo_dpd,wire_length_um,153401
+bayamo_dpd,wire_length_um,154140
 bayamo_dpd_1229,bench_adapt_cycles,3388
 bayamo_dpd_1229,bench_latency_cycles,14
 bayamo_dpd_1229,bench_latency_skew_cycles,0
-bayamo_dpd_1229,cell_area_um2,4378.52
+bayamo_dpd_1229,cell_area_um2,4388.62
 bayamo_dpd_1229,core_area_um2,19293.2
 bayamo_dpd_1229,die_area_um2,19450.1
 bayamo_dpd_1229,excepted_endpoints,2055
 bayamo_dpd_1229,exceptions,60
-bayamo_dpd_1229,hold_slack_ns,0.008974
+bayamo_dpd_1229,hold_slack_ns,0.011929
 bayamo_dpd_1229,max_delays_ns,4.9414
 bayamo_dpd_1229,period_ns,0.8138
-bayamo_dpd_1229,power_mw,65.4735
-bayamo_dpd_1229,setup_slack_ns,0.080239
+bayamo_dpd_1229,power_mw,65.4261
+bayamo_dpd_1229,setup_slack_ns,0.049532
 bayamo_dpd_1229,synth_cells,23014
 bayamo_dpd_1229,timed_endpoints,29170
-bayamo_dpd_1229,wire_length_um,151832
+bayamo_dpd_1229,wire_length_um,152613
 dpd_branch,bench_adapt_cycles,3388
 dpd_branch,bench_latency_cycles,14
 dpd_branch,bench_latency_skew_cycles,0
-dpd_branch,cell_area_um2,2153.32
+dpd_branch,cell_area_um2,2117.82
 dpd_branch,core_area_um2,4265.87
 dpd_branch,die_area_um2,4572.29
 dpd_branch,excepted_endpoints,4
 dpd_branch,exceptions,8
-dpd_branch,hold_slack_ns,0.010809
+dpd_branch,hold_slack_ns,0.008498
 dpd_branch,max_delays_ns,0.90422
 dpd_branch,period_ns,0.90422
-dpd_branch,power_mw,18.9147
-dpd_branch,setup_slack_ns,0.02098
-dpd_branch,synth_cells,12933
+dpd_branch,power_mw,18.8671
+dpd_branch,setup_slack_ns,0.016573
+dpd_branch,synth_cells,12540
 dpd_branch,timed_endpoints,11744
-dpd_branch,wire_length_um,66158.8
+dpd_branch,wire_length_um,62632.8
 dpd_branch_1229,bench_adapt_cycles,3388
 dpd_branch_1229,bench_latency_cycles,14
 dpd_branch_1229,bench_latency_skew_cycles,0
-dpd_branch_1229,cell_area_um2,2158.76
+dpd_branch_1229,cell_area_um2,2131.09
 dpd_branch_1229,core_area_um2,4265.87
 dpd_branch_1229,die_area_um2,4572.29
 dpd_branch_1229,excepted_endpoints,4
 dpd_branch_1229,exceptions,8
-dpd_branch_1229,hold_slack_ns,0.010047
+dpd_branch_1229,hold_slack_ns,0.010353
 dpd_branch_1229,max_delays_ns,0.8138
 dpd_branch_1229,period_ns,0.8138
-dpd_branch_1229,power_mw,21.4578
-dpd_branch_1229,setup_slack_ns,0.023555
-dpd_branch_1229,synth_cells,12921
+dpd_branch_1229,power_mw,21.4347
+dpd_branch_1229,setup_slack_ns,0.018673
+dpd_branch_1229,synth_cells,12462
 dpd_branch_1229,timed_endpoints,11744
-dpd_branch_1229,wire_length_um,66779.1
+dpd_branch_1229,wire_length_um,65910.3
 trial_bayamo_dpd,bench_adapt_cycles,3388
 trial_bayamo_dpd,bench_latency_cycles,14
 trial_bayamo_dpd,bench_latency_skew_cycles,0

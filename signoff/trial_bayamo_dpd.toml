@@ -18,13 +18,14 @@ synth = "build/trial/synth_flow/synth.v"
 def   = "build/trial/final.def"
 gds   = "build/trial/final.gds"
 
-# ==== Trial: a metal-only change of release 1.2's top ====
+# ==== Trial: a metal-only change of the routed base top ====
 # The trial lays CTRL.DONE_IRQ_OFF and ID revision 3 onto the spares of
-# release 1.2's routed top (make trial, flow/common/metal_eco.tcl). No cell
+# the base grade's routed top (make trial, flow/common/metal_eco.tcl). No cell
 # is added, removed or moved, and fill stays, so every base layer is kept
-# against release 1.2's DEF, with the ports, pins and outline. The upper
+# against the routed top's DEF, with the ports, pins and outline. The upper
 # layers are not kept: a standing net that the change touches loses its
-# wires and is routed again on M1 to M3, wherever it ran before.
+# wires and is routed again on the layers that it used (on release 1.4's
+# top, M2 and M3 alone could not reach a branch pin on M4).
 # Only the nets that touch a used spare are routed again. A spare touches
 # at most five nets of its own (four inputs and the output) and its
 # cluster's tie net, which it leaves; a changed endpoint adds its old net
@@ -34,7 +35,7 @@ gds   = "build/trial/final.gds"
 [frozen]
 start  = "build/bayamo_dpd/final.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "the trial is a metal-only change of release 1.2's routed top, laid onto its spare cells"
+reason = "the trial is a metal-only change of the base grade's routed top, laid onto its spare cells"
 
 [[goal]]
 figure = "cells_moved"

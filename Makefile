@@ -198,7 +198,8 @@ $(REL131)/src/Makefile:
 
 .PHONY: release-1.3.1 release-1.3.1-check release-1.3.1-check-fault
 release-1.3.1: $(REL131)/src/Makefile
-	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL131)/src gds-top gds-top-1229 > $(REL131)/make.log 2>&1 \
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL131)/src gds-top gds-top-1229 views-top views-top-1229 \
+	  > $(REL131)/make.log 2>&1 \
 	  || { tail -20 $(REL131)/make.log; exit 1; }
 
 release-1.3.1-check: release-1.3.1
@@ -206,6 +207,25 @@ release-1.3.1-check: release-1.3.1
 	  || { tail -20 $(REL131)/checks.log; exit 1; }
 	cd $(REL131)/build && sha256sum --strict -c $(CURDIR)/runs/release_1_2.sha256 $(CURDIR)/runs/release_1_3.sha256
 	@echo "release-1.3.1-check: release 1.3.1's layouts hash as runs F8, TE2, QF2 and QT3, and its own release checks pass"
+
+# Release 1.4 is a drop-in for release 1.3.1: both abstracts of each
+# grade, this tree's against release 1.3.1's, built from its commit, must
+# have the same outline and pins (release 1.4 plan, section 4). The fault
+# target moves one pin of this tree's base top in a copy, which must fail.
+REL131_PIN_PAIRS = $(foreach level,bayamo_dpd dpd_branch bayamo_dpd_1229 dpd_branch_1229, \
+                     --pair $(REL131)/build/$(level)/$(call module_of,$(level)).lef $(B)/$(level)/$(call module_of,$(level)).lef)
+
+.PHONY: release-1.3.1-pins release-1.3.1-pins-fault
+release-1.3.1-pins: release-1.3.1 views-top views-top-1229 views-branch views-branch-1229
+	python3 scripts/handoff_pins.py $(REL131_PIN_PAIRS) > $(REL131)/pins.rpt; status=$$?; tail -1 $(REL131)/pins.rpt; exit $$status
+
+release-1.3.1-pins-fault: release-1.3.1 views-top
+	mkdir -p $(REL131)/pins_fault
+	python3 scripts/handoff_pins.py --make-fault s_axis_tx_tvalid 0 0.128 $(B)/bayamo_dpd/bayamo_dpd.lef $(REL131)/pins_fault/bayamo_dpd.lef
+	if python3 scripts/handoff_pins.py $(subst $(B)/bayamo_dpd/bayamo_dpd.lef,$(REL131)/pins_fault/bayamo_dpd.lef,$(REL131_PIN_PAIRS)) \
+	     > $(REL131)/pins_fault/pins.rpt; then echo "the comparison passed a moved pin"; exit 1; fi
+	grep -F "'s_axis_tx_tvalid moved" $(REL131)/pins_fault/pins.rpt
+	@echo "release-1.3.1-pins-fault: the moved pin fails, as it must"
 
 # A hash list with one digit changed, which the strict check must refuse
 release-1.3.1-check-fault:

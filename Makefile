@@ -251,6 +251,9 @@ sdc_readback = mkdir -p $(SDC_READBACK)/$(2); \
     sed '/^\# /d' $(SDC_READBACK)/$(2)/$${level}_$$mode.sdc | LC_ALL=C sort > $(SDC_READBACK)/$(2)/$${level}_$$mode.sorted; \
   done; done
 
+# Release 1.2's commit, whose constraints the base grade's are read against
+RELEASE_1_2 := f0b517e
+
 .PHONY: constraints-base-check constraints-base-check-fault
 $(SDC_READBACK)/release_1_2/extracted:
 	rm -rf $(SDC_READBACK)/release_1_2 && mkdir -p $(SDC_READBACK)/release_1_2

@@ -41,7 +41,12 @@ echo "commit $(git rev-parse --short HEAD), started $(date -u +%FT%TZ)" > "$work
 # beside this tree's sign-off
 step release131 make THREADS=8 release-1.3.1-check &
 release131=$!
-step signoff make THREADS=8 signoff || status=1
+if ! step signoff make THREADS=8 signoff; then
+  # The later steps read the signed-off layouts
+  wait $release131
+  echo "ended $(date -u +%FT%TZ), make signoff failed" >> "$work/steps.txt"
+  exit 1
+fi
 step handoff make -j4 handoff &
 handoff=$!
 for level in dpd_branch bayamo_dpd dpd_branch_1229 bayamo_dpd_1229; do

@@ -293,6 +293,24 @@ UNIT_TOP_count_late   := obs_capture
 UNIT_RTL_count_late   := rtl/engine/obs_capture.sv
 UNIT_RESET_count_late := srst: 1
 
+# Branch seed 1, mutant 103: the latch of the sensitivity table's write
+# gate read as 1, so the write clock runs in every cycle. The wrapper
+# holds one table with both port clocks on clk, and we stays low for the
+# reset tick.
+UNIT_MUTANTS                += branch_seed1_103
+UNIT_PATCH_branch_seed1_103 := tb/mutants/clock_gate_branch_seed1_103.patch
+UNIT_TOP_branch_seed1_103   := table_clock_step
+UNIT_RTL_branch_seed1_103   := rtl/common/clock_gate.sv rtl/mem/regfile_128x64_wrap.sv \
+                               models/fakeregfile_128x64.sv tb/mutants/table_clock_step.sv
+UNIT_RESET_branch_seed1_103 := we: 0
+
+# The same job with a gate that never opens, which loses every write.
+# It must end in exit 1, which shows that the job reads the gated clock.
+UNIT_PATCH_gate_closed := tb/mutants/clock_gate_closed.patch
+UNIT_TOP_gate_closed   := $(UNIT_TOP_branch_seed1_103)
+UNIT_RTL_gate_closed   := $(UNIT_RTL_branch_seed1_103)
+UNIT_RESET_gate_closed := $(UNIT_RESET_branch_seed1_103)
+
 # unit_mutant_prepare NAME
 define unit_mutant_prepare
 	rm -rf $(UNIT_MUTANT_DIR)/$(1) && mkdir -p $(UNIT_MUTANT_DIR)/$(1)/in
@@ -343,6 +361,13 @@ unit-mutant-proofs-fault:
 	( $(call equiv_run,$(UNIT_MUTANT_DIR)/count_late) ); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the late time-out count"; exit 1; fi
 	@echo "unit-mutant-proofs-fault: the late time-out count fails, as it must"
+
+.PHONY: unit-mutant-gate-fault
+unit-mutant-gate-fault:
+	$(call unit_mutant_prepare,gate_closed)
+	( $(call equiv_run,$(UNIT_MUTANT_DIR)/gate_closed) ); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the closed clock gate"; exit 1; fi
+	@echo "unit-mutant-gate-fault: the closed clock gate fails, as it must"
 
 .PHONY: unit-mutant-assumptions-fault
 unit-mutant-assumptions-fault:

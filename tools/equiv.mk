@@ -392,3 +392,6 @@ $(EQUIV_SYNTH_LEVELS:%=equiv-synth-%): equiv-synth-%: $(B)/%/synth.v
 	cp $(B)/$*/synth.v $(B)/equiv/synth_$*/in/$*.v
 	$(call equiv_prepare,$*,$(B)/equiv/synth_$*,synth)
 	$(call equiv_run,$(B)/equiv/synth_$*)
+
+# The top's units, each synthesized alone
+include tools/equiv_units.mk

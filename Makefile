@@ -212,17 +212,20 @@ release-1.3.1-check: release-1.3.1
 # grade, this tree's against release 1.3.1's, built from its commit, must
 # have the same outline and pins (release 1.4 plan, section 4). The fault
 # target moves one pin of this tree's base top in a copy, which must fail.
-REL131_PIN_PAIRS = $(foreach level,bayamo_dpd dpd_branch bayamo_dpd_1229 dpd_branch_1229, \
-                     --pair $(REL131)/build/$(level)/$(call module_of,$(level)).lef $(B)/$(level)/$(call module_of,$(level)).lef)
+# rel131_pairs LEF_OF_THE_BASE_TOP
+rel131_pairs = --pair $(REL131)/build/bayamo_dpd/bayamo_dpd.lef $(1) \
+               $(foreach level,dpd_branch bayamo_dpd_1229 dpd_branch_1229, \
+                 --pair $(REL131)/build/$(level)/$(call module_of,$(level)).lef $(B)/$(level)/$(call module_of,$(level)).lef)
 
 .PHONY: release-1.3.1-pins release-1.3.1-pins-fault
 release-1.3.1-pins: release-1.3.1 views-top views-top-1229 views-branch views-branch-1229
-	python3 scripts/handoff_pins.py $(REL131_PIN_PAIRS) > $(REL131)/pins.rpt; status=$$?; tail -1 $(REL131)/pins.rpt; exit $$status
+	python3 scripts/handoff_pins.py $(call rel131_pairs,$(B)/bayamo_dpd/bayamo_dpd.lef) > $(REL131)/pins.rpt; \
+	  status=$$?; tail -1 $(REL131)/pins.rpt; exit $$status
 
 release-1.3.1-pins-fault: release-1.3.1 views-top
 	mkdir -p $(REL131)/pins_fault
 	python3 scripts/handoff_pins.py --make-fault s_axis_tx_tvalid 0 0.128 $(B)/bayamo_dpd/bayamo_dpd.lef $(REL131)/pins_fault/bayamo_dpd.lef
-	if python3 scripts/handoff_pins.py $(subst $(B)/bayamo_dpd/bayamo_dpd.lef,$(REL131)/pins_fault/bayamo_dpd.lef,$(REL131_PIN_PAIRS)) \
+	if python3 scripts/handoff_pins.py $(call rel131_pairs,$(REL131)/pins_fault/bayamo_dpd.lef) \
 	     > $(REL131)/pins_fault/pins.rpt; then echo "the comparison passed a moved pin"; exit 1; fi
 	grep -F "'s_axis_tx_tvalid moved" $(REL131)/pins_fault/pins.rpt
 	@echo "release-1.3.1-pins-fault: the moved pin fails, as it must"

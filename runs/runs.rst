@@ -108,6 +108,8 @@ QF5  dpd_b_1229  banks without hold muxes,    sign-off   +18.7   0    +10.4     
                  one leaf delay, recorded   
 QT6  top_1229    banks without hold muxes,    sign-off   +49.5   0    +11.9     0         0           4,389
                  one leaf delay, recorded   
+TE7  bayamo_dpd  on the branch's views with   sign-off   +99.3   0    +10.0     0         0           4,417
+                 higher guards, withdrawn
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -150,7 +152,16 @@ QT6 are release 1.4's runs of record, from commit 8583ff8: the gated
 banks without their hold multiplexers, one leaf delay at most and a
 BUFx2 at the base top's branch orx_clk pins; all four end on SIGNOFF
 PASS (28, 29, 28 and 29 items) with their power goals and wrote
-``signoff.csv``. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+``signoff.csv``. TE7, from commit 52319f7, is the base top laid out
+again on the branch's views with the guards that the hand-off check
+asked for on release 1.4's layouts (0.5 ps more on setup and hold, 0.9%
+off the top's early arcs); it ends on SIGNOFF PASS (29 items) with its
+power goal (58.005 mW) and wrote ``signoff.csv``, but the clock-tree
+trial on its tree database put the orx_clk port registers 25.7 ps from
+their mean at SS (bar 25 ps), so it was withdrawn: the branch's views
+went back to their guard, the hand-off guards its own copy of them, the
+top laid out again gave TE6's DEF byte for byte, and ``signoff.csv``
+holds TE6's figures again. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

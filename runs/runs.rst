@@ -110,6 +110,8 @@ QT6  top_1229    banks without hold muxes,    sign-off   +49.5   0    +11.9     
                  one leaf delay, recorded   
 TE7  bayamo_dpd  on the branch's views with   sign-off   +99.3   0    +10.0     0         0           4,417
                  higher guards, withdrawn
+ET5  bayamo_dpd  ECO trial on TE6's spares,   sign-off   +83.4   0    +12.4     0         0           4,443
+                 recorded, not released
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -161,7 +163,10 @@ trial on its tree database put the orx_clk port registers 25.7 ps from
 their mean at SS (bar 25 ps), so it was withdrawn: the branch's views
 went back to their guard, the hand-off guards its own copy of them, the
 top laid out again gave TE6's DEF byte for byte, and ``signoff.csv``
-holds TE6's figures again. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+holds TE6's figures again. ET5 lays the trial of ``eco/trial`` onto
+TE6's spares with the metal-only stage (9 spares, 34 nets) and ends on
+SIGNOFF PASS (30 items) under its own configuration, from commit e8ba2b2;
+it wrote ``signoff.csv`` in place of ET1's figures and is not released. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

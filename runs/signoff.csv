@@ -66,16 +66,16 @@ dpd_branch_1229,wire_length_um,65910.3
 trial_bayamo_dpd,bench_adapt_cycles,3388
 trial_bayamo_dpd,bench_latency_cycles,14
 trial_bayamo_dpd,bench_latency_skew_cycles,0
-trial_bayamo_dpd,cell_area_um2,4469.63
+trial_bayamo_dpd,cell_area_um2,4442.76
 trial_bayamo_dpd,core_area_um2,19293.2
 trial_bayamo_dpd,die_area_um2,19450.1
 trial_bayamo_dpd,excepted_endpoints,2051
 trial_bayamo_dpd,exceptions,60
-trial_bayamo_dpd,hold_slack_ns,0.013682
+trial_bayamo_dpd,hold_slack_ns,0.012419
 trial_bayamo_dpd,max_delays_ns,5.21266
 trial_bayamo_dpd,period_ns,0.90422
-trial_bayamo_dpd,power_mw,77.4796
-trial_bayamo_dpd,setup_slack_ns,0.040584
-trial_bayamo_dpd,synth_cells,22954
-trial_bayamo_dpd,timed_endpoints,29153
-trial_bayamo_dpd,wire_length_um,164237
+trial_bayamo_dpd,power_mw,57.9773
+trial_bayamo_dpd,setup_slack_ns,0.083449
+trial_bayamo_dpd,synth_cells,22915
+trial_bayamo_dpd,timed_endpoints,29174
+trial_bayamo_dpd,wire_length_um,154535

@@ -635,7 +635,7 @@ include handoff.mk
 HANDOFF_1229 := HANDOFF=$(B)/handoff_1229 HANDOFF_TOP=$(B)/bayamo_dpd_1229 HANDOFF_BRANCH=$(B)/dpd_branch_1229 \
                 HANDOFF_SIGNOFF=$(B)/signoff GRADE=1229 VTS='$(VTS_bayamo_dpd_1229)' \
                 HANDOFF_TOP_SPARES=$(B)/bayamo_dpd_1229/spares.txt HANDOFF_BRANCH_SPARES=$(B)/dpd_branch_1229/spares.txt \
-                HANDOFF_BASE_TOP=$(B)/bayamo_dpd HANDOFF_BASE_BRANCH=$(B)/dpd_branch HANDOFF_BRANCH_GUARD=0
+                HANDOFF_BASE_TOP=$(B)/bayamo_dpd HANDOFF_BASE_BRANCH=$(B)/dpd_branch
 HANDOFF_FAULTS := handoff-check-fault handoff-unclocked-fault handoff-reader-fault handoff-arcs-fault \
                   handoff-arcs-link-fault
 

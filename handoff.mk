@@ -73,20 +73,8 @@ $(HANDOFF)/bayamo_dpd.lef: FORCE
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bayamo_dpd_$(corner).lib): $(HANDOFF)/bayamo_dpd_%.lib: FORCE
 	$(call refresh,$(HANDOFF_TOP)/bayamo_dpd_$*.lib)
 
-# The branch's views as the SoC takes them, with HANDOFF_BRANCH_GUARD ps
-# more on every setup and hold table than the views that the top is laid
-# out on: on release 1.4's base-grade branch those checks came up to
-# 0.19 ps short of flat timing at SS and TT (Bayamo-DPD hand-off views,
-# section 8). The grade's hand-off takes none.
-HANDOFF_BRANCH_GUARD ?= 0.5
-
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dpd_branch_$(corner).lib): $(HANDOFF)/dpd_branch_%.lib: FORCE
-	@mkdir -p $(@D) $(HANDOFF_WORK)/guard
-	@test -f $(HANDOFF_BRANCH)/dpd_branch_$*.lib || { echo "handoff: $(HANDOFF_BRANCH)/dpd_branch_$*.lib is missing"; exit 1; }
-	@python3 scripts/view_check_guard.py --ps $(HANDOFF_BRANCH_GUARD) $(HANDOFF_BRANCH)/dpd_branch_$*.lib \
-	  $(HANDOFF_WORK)/guard/dpd_branch_$*.lib > /dev/null
-	@cmp -s $(HANDOFF_WORK)/guard/dpd_branch_$*.lib $@ \
-	  || { cp $(HANDOFF_WORK)/guard/dpd_branch_$*.lib $@ && echo "$@: from $(HANDOFF_BRANCH)/dpd_branch_$*.lib, $(HANDOFF_BRANCH_GUARD) ps on its checks"; }
+	$(call refresh,$(HANDOFF_BRANCH)/dpd_branch_$*.lib)
 
 $(HANDOFF_WORK)/in/bayamo_dpd.def $(HANDOFF_WORK)/in/dpd_branch.def: $(HANDOFF_WORK)/in/%.def: FORCE
 	$(call refresh,$(if $(filter dpd_branch,$*),$(HANDOFF_BRANCH),$(HANDOFF_TOP))/final.def)

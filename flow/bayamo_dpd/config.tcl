@@ -101,8 +101,13 @@ set flow(cts_leaf_lead)        20
 # with the top's tree they stood 33.8 ps ahead of the top's mean, past the
 # 25 ps port spread. Each branch's orx_clk pin waits one buffer: with
 # BUFx4 (25 ps) its latest port registers came 27.2 ps behind the mean.
+# On the branch's views with the 1.5 ps check guard the tree trial put
+# them 25.7 ps ahead to 2.9 ps behind the top's mean with one LVT BUFx2
+# (final layout 20.9 ps), and two put the final layout 27.2 ps behind.
+# The RVT BUFx2 is 6 to 7 ps slower at the pin's few fF, about the 7 ps
+# that centres the branch's 28.6 ps of port registers on the mean.
 set flow(block_pin_delays)     {orx_clk 1}
-set flow(block_pin_buffer)     BUFx2_ASAP7_75t_L
+set flow(block_pin_buffer)     BUFx2_ASAP7_75t_R
 # The trees carry generated clocks of their own in every mode, so none is
 # balanced against another
 set flow(cts_balance)          {}

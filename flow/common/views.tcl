@@ -108,15 +108,14 @@ close $factors
 # and its setup checks up to 1.7 ps. The guards are, in order, a share and
 # ps on the late delay arcs, a share off the early ones, and ps on the
 # setup and hold tables.
-# On release 1.4's layouts the hand-off check found the top's setup
-# checks up to 0.30 ps short at SS and its early clock-to-output arcs up
-# to 0.09% (0.14 ps) at FF, so the top's check guard rose by 0.5 ps and
-# its early share by 0.2 points. The branch's setup checks came up to
-# 0.19 ps short as well; the top is laid out on the branch's views, so
-# the hand-off adds that guard to its own copy of them (handoff.mk).
+# On release 1.4's layouts the hand-off check found the branch's setup
+# checks up to 0.19 ps short at SS and TT, the top's up to 0.30 ps at SS,
+# and the top's early clock-to-output arcs up to 0.09% (0.14 ps) short at
+# FF, so the check guards rose by 0.5 ps and the top's early share by 0.2
+# points.
 # A speed grade whose layouts leave other residuals sets its own guards
 # (flow(view_guard), in the grade's settings).
-set guard [dict get {dpd_branch {0.0 0.0 0.015 1.0} bayamo_dpd {0.003 0.0 0.009 3.5}} $block]
+set guard [dict get {dpd_branch {0.0 0.0 0.015 1.5} bayamo_dpd {0.003 0.0 0.009 3.5}} $block]
 if {[info exists flow(view_guard)]} {
   set guard $flow(view_guard)
 }

@@ -112,6 +112,11 @@ TE7  bayamo_dpd  on the branch's views with   sign-off   +99.3   0    +10.0     
                  higher guards, withdrawn
 ET5  bayamo_dpd  ECO trial on TE6's spares,   sign-off   +83.4   0    +12.4     0         0           4,443
                  recorded, not released
+TE8  bayamo_dpd  TE7 with an RVT BUFx2 at     sign-off   +99.3   0    +10.0     0         0           4,417
+                 the branch orx_clk pins,
+                 recorded
+ET6  bayamo_dpd  ECO trial on TE8's spares,   sign-off   +99.4   0    +10.0     0         0           4,417
+                 recorded, not released
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -166,7 +171,13 @@ top laid out again gave TE6's DEF byte for byte, and ``signoff.csv``
 holds TE6's figures again. ET5 lays the trial of ``eco/trial`` onto
 TE6's spares with the metal-only stage (9 spares, 34 nets) and ends on
 SIGNOFF PASS (30 items) under its own configuration, from commit e8ba2b2;
-it wrote ``signoff.csv`` in place of ET1's figures and is not released. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+it wrote ``signoff.csv`` in place of ET1's figures and is not released. TE8, from the
+tree of commit 8121721, is the base top on the branch's views with the
+raised guards and one RVT BUFx2 at each branch's orx_clk pin; it ends on
+SIGNOFF PASS (29 items, 58.004 mW), every own check of the base grade
+passes, it wrote ``signoff.csv`` and is the base top's run of record in
+place of TE6. ET6 is the trial again on TE8's spares (9 spares, 32 nets),
+SIGNOFF PASS with 30 items, recorded in place of ET5. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

@@ -2,19 +2,19 @@ name,figure,value
 bayamo_dpd,bench_adapt_cycles,3388
 bayamo_dpd,bench_latency_cycles,14
 bayamo_dpd,bench_latency_skew_cycles,0
-bayamo_dpd,cell_area_um2,4442.76
+bayamo_dpd,cell_area_um2,4417.19
 bayamo_dpd,core_area_um2,19293.2
 bayamo_dpd,die_area_um2,19450.1
 bayamo_dpd,excepted_endpoints,2051
 bayamo_dpd,exceptions,60
-bayamo_dpd,hold_slack_ns,0.012419
+bayamo_dpd,hold_slack_ns,0.010023
 bayamo_dpd,max_delays_ns,5.21266
 bayamo_dpd,period_ns,0.90422
-bayamo_dpd,power_mw,57.976
-bayamo_dpd,setup_slack_ns,0.083455
+bayamo_dpd,power_mw,58.0039
+bayamo_dpd,setup_slack_ns,0.099254
 bayamo_dpd,synth_cells,22905
 bayamo_dpd,timed_endpoints,29168
-bayamo_dpd,wire_length_um,154140
+bayamo_dpd,wire_length_um,152885
 bayamo_dpd_1229,bench_adapt_cycles,3388
 bayamo_dpd_1229,bench_latency_cycles,14
 bayamo_dpd_1229,bench_latency_skew_cycles,0
@@ -66,16 +66,16 @@ dpd_branch_1229,wire_length_um,65910.3
 trial_bayamo_dpd,bench_adapt_cycles,3388
 trial_bayamo_dpd,bench_latency_cycles,14
 trial_bayamo_dpd,bench_latency_skew_cycles,0
-trial_bayamo_dpd,cell_area_um2,4442.76
+trial_bayamo_dpd,cell_area_um2,4417.19
 trial_bayamo_dpd,core_area_um2,19293.2
 trial_bayamo_dpd,die_area_um2,19450.1
 trial_bayamo_dpd,excepted_endpoints,2051
 trial_bayamo_dpd,exceptions,60
-trial_bayamo_dpd,hold_slack_ns,0.012419
+trial_bayamo_dpd,hold_slack_ns,0.010023
 trial_bayamo_dpd,max_delays_ns,5.21266
 trial_bayamo_dpd,period_ns,0.90422
-trial_bayamo_dpd,power_mw,57.9773
-trial_bayamo_dpd,setup_slack_ns,0.083449
+trial_bayamo_dpd,power_mw,58.0052
+trial_bayamo_dpd,setup_slack_ns,0.099356
 trial_bayamo_dpd,synth_cells,22915
 trial_bayamo_dpd,timed_endpoints,29174
-trial_bayamo_dpd,wire_length_um,154535
+trial_bayamo_dpd,wire_length_um,153292

@@ -206,7 +206,7 @@ read without a derate of its own. The session does the following:
   derates the check arcs itself.
 * The guards of the following table are added. They cover what flat
   timing still found after the derates on the layouts of runs F6 and TF5
-  and on the patched top of run TE1.
+  and on the patched top of run TE1; release 1.4 raised them (section 8).
 
 ==========  ==================  ===============  ===================
 Level       Late delay          Early delay      Setup and hold
@@ -724,10 +724,55 @@ hand-off holds the same files as before, written from the new layouts:
 the views of each level are written again one corner a session, and the
 scan netlists now hold the gates, whose test pins are on scan_en. The
 gates change no boundary arc's kind. The power of each level for the
-SoC's budget is given in Bayamo-DPD integration notes, section 11.1. The
-hand-off checks of sections 3 to 7 on these layouts, and the pin check
-against release 1.3.1's own views, are listed as open in the README
-until they are run.
+SoC's budget is given in Bayamo-DPD integration notes, section 11.1.
+
+The first run of ``make -j4 handoff`` on these layouts, from a clean
+clone of commit d83757b, passed every check at the 1228.8 MHz grade (102,
+36, 27 and 18 items) and failed five rows of the base grade's comparison
+of section 4 (31 of 36 passed): views optimistic by up to 0.30 ps, as
+given in the following table in ps, flat slack less the view's.
+
+==========  ======  ======================  ==============  =================
+Level       Corner  Arc                     Least and most  Optimistic pins
+==========  ======  ======================  ==============  =================
+bayamo_dpd  SS      setup                   -0.30 to +1.96  42 of 169
+bayamo_dpd  TT      setup                   -0.01 to +2.36  1 of 169
+bayamo_dpd  FF      early clock to output   -0.14 to +2.82  34 of 117
+dpd_branch  SS      setup                   -0.19 to +1.08  134 of 570
+dpd_branch  TT      setup                   -0.17 to +1.13  132 of 570
+==========  ======  ======================  ==============  =================
+
+Commit 52319f7 raised the base grade's guards of section 4.1 to those of
+the following table. The top is laid out on the branch's views, so the
+base top was laid out again (run TE7). Its clock-tree trial put the
+branches' orx_clk port registers 25.7 ps ahead of the top's mean, past
+the 25 ps bar, and a second BUFx2 at each branch's orx_clk pin put the
+final layout's 27.2 ps behind. With one RVT BUFx2 there (run TE8) the
+trial gives 23.2 ps and the final layout 19.2 ps. The grade's guards,
+views and layouts are unchanged.
+
+==========  ==================  ===============  ===================
+Level       Late delay          Early delay      Setup and hold
+==========  ==================  ===============  ===================
+dpd_branch  none                1.5% less        1.5 ps more
+bayamo_dpd  0.3% more           0.9% less        3.5 ps more
+==========  ==================  ===============  ===================
+
+For a while the tree instead kept the branch's flow guard and added the
+0.5 ps to the hand-off's copy of the branch's views only. The comparison
+of section 3.2 then failed, as it must: the top's sign-off reads the
+branch's views (section 4.6), and the copy was not the view that
+sign-off read. That scheme was dropped.
+
+On run TE8's layout ``make handoff-base`` passed 102, 36 and 27 items
+(SDC, views and LEF); the grade's hand-off passed 102, 36, 27 and 18
+items in the clean clone of d83757b, on the same grade layouts.
+
+``make release-1.3.1-pins`` compares both grades' abstracts of both
+levels with release 1.3.1's, built from its commit: at d83757b it passed
+36 of 36 items, every pin in place, the grade's abstracts equal to
+release 1.3.1's byte for byte. The release runs (``runs/release_1_4.rst``)
+repeat both grades' hand-off from a clean clone.
 
 9 Open points
 =============

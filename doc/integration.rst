@@ -717,7 +717,7 @@ often than in the field (release 1.4 power record).
 ================  =========  ==========  =======
 Grade             Branch mW  Block mW    Run
 ================  =========  ==========  =======
-1105.92 MHz       18.867     57.976      F12, TE6
+1105.92 MHz       18.867     58.004      F12, TE8
 1228.8 MHz        21.435     65.426      QF5, QT6
 ================  =========  ==========  =======
 
@@ -735,9 +735,40 @@ capture pulses.
 -------------------------------
 
 The layouts of release 1.4 are new, so the clock latencies of sections
-1.2 and 10.3 are release 1.3.1's. In release 1.4's final reports the
-latest sink is at 322.3 ps (base grade) and 322.5 ps (1228.8 MHz) at SS,
-skew within 48.3 ps and port registers within 21.1 ps of the mean. The
-timing views of both grades are written again from the new layouts by
-``make views-top views-top-1229``; the hand-off checks of release 1.4 are
-listed as open in the README until they are run.
+1.2 and 10.3 are release 1.3.1's. Release 1.4's are given in the
+following table from the project's clock measurement of runs TE8 (base
+grade) and QT6 (1228.8 MHz), in ps for the rising edge with the 5%
+derate: the insertion is the latest sink, memory clock pins included,
+the skew and the mean are those of the sinks' midpoints of early and
+late, the mean that of the top's own registers, and the spread is the
+port registers' largest distance from it. Capture repeats func on the
+tx_clk and orx_clk trees and shift on the hclk tree.
+
+=====  ======  =============  =========  ====  =====  ======  =========  ====  =====  ======
+Mode   Corner  Tree clock     Insertion  Skew  Mean   Spread  Insertion  Skew  Mean   Spread
+                              TE8                             QT6
+=====  ======  =============  =========  ====  =====  ======  =========  ====  =====  ======
+func   SS      tx_clk_occ     329.5      33.5  283.6  10.1    322.5      48.3  273.3  21.1
+func   SS      orx_clk_occ    326.6      30.0  284.7  15.7    309.9      41.9  280.0  17.0
+func   SS      hclk_root      197.4      4.0   179.9  1.7     191.0      3.6   174.4  1.9
+func   FF      tx_clk_occ     184.4      19.2  161.6  8.1     176.6      24.2  154.6  13.4
+func   FF      orx_clk_occ    177.4      24.8  159.2  19.2    175.5      28.8  157.0  19.2
+func   FF      hclk_root      111.0      3.6   101.1  1.7     107.9      3.5   98.4   1.6
+shift  SS      scan_clk_tx    287.0      33.5  244.0  10.1    273.7      48.3  227.0  21.1
+shift  SS      scan_clk_orx   290.6      30.0  251.3  15.7    276.2      41.9  248.1  17.0
+shift  SS      scan_clk_hclk  165.4      4.0   150.6  1.7     158.7      3.6   144.3  1.9
+shift  FF      scan_clk_tx    166.5      19.2  144.6  8.1     154.8      24.2  133.9  13.4
+shift  FF      scan_clk_orx   163.2      24.8  145.7  19.2    161.3      28.8  143.5  19.2
+shift  FF      scan_clk_hclk  98.5       3.6   89.5   1.7     94.6       3.5   86.1   1.6
+=====  ======  =============  =========  ====  =====  ======  =========  ====  =====  ======
+
+At SS the base grade's tx_clk mean of 283.6 ps leaves 66.4 ps of SoC
+tree ahead of the tx_clk pin to reach the 350 ps balance point (section
+1.3), and the grade's 273.3 ps leaves 76.7 ps. Every insertion on the
+tx_clk and orx_clk trees lies under 350 ps in every mode at both
+corners. The timing views of both grades are written again from the
+new layouts, one corner a session, and the hand-off checks them against
+flat timing (Bayamo-DPD hand-off views, section 8). The base top of
+run TE8 is laid out on the branch's views with the guards that the
+hand-off check asked for, and each branch's orx_clk pin waits one RVT
+BUFx2 (README, section 11.2).

@@ -22,7 +22,10 @@ starting utilization at 56.0% on the fixed outline (the floorplan check
 allows 55% within 1 point; now 55.1%). And the tree put a second delay
 buffer on the branch's free orx_clk registers (27 ps behind the shift
 mean), which is now barred, so the base top's branch orx_clk pins wait
-one BUFx2 instead.
+one BUFx2 instead. The tables and figures of the base top below are
+run TE6's; run TE8, which replaced it when the views' guards were
+raised, gives 58.004 mW, and ``power_after_bayamo_dpd.rst`` is TE8's
+(README, section 11.2).
 
 1 Power before and after
 ========================

@@ -304,6 +304,18 @@ UNIT_RTL_branch_seed1_103   := rtl/common/clock_gate.sv rtl/mem/regfile_128x64_w
                                models/fakeregfile_128x64.sv tb/mutants/table_clock_step.sv
 UNIT_RESET_branch_seed1_103 := we: 0
 
+# Branch seed 3, mutant 103: first_pipe kept through reset. The reset
+# sets window_first, which reaches first_pipe[1] by the third edge after
+# the reset and reloads the window sum there in both designs; the sum is
+# read only at a window's end, 64 cycles or more later. The job ends in
+# exit 1 (a listed miss, testbench notes): its trace starts the two
+# designs with unequal product registers, two of which have no partner.
+# It is not in UNIT_MUTANTS, whose jobs all end in exit 0.
+UNIT_PATCH_branch_seed3_103 := tb/mutants/thermal_tracker_branch_seed3_103.patch
+UNIT_TOP_branch_seed3_103   := thermal_tracker
+UNIT_RTL_branch_seed3_103   := rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv rtl/branch/thermal_tracker.sv
+UNIT_RESET_branch_seed3_103 := srst: 1
+
 # The same job with a gate that never opens, which loses every write.
 # It must end in exit 1, which shows that the job reads the gated clock.
 UNIT_PATCH_gate_closed := tb/mutants/clock_gate_closed.patch

@@ -16,6 +16,9 @@ it.
 .. image:: eco_trial.png
    :alt: the routed top with the spares that the trial used in red, the free spares in blue
 
+The picture of run ET1 is ``eco_trial.png`` as committed at 896ccf5.
+The file now shows run ET6, the trial on release 1.4's top.
+
 1 Start
 =======
 

@@ -15,8 +15,12 @@ grade (release 1.2) into ``build/dpd_branch_1229`` and
 No RTL changes. The plan is Bayamo-DPD architecture, section 10, and the
 review of the plan is the design review, section 3.
 
-.. image:: bayamo_dpd_1229_final.png
-   :alt: the grade's routed top, with the two branches on the east edge
+.. image:: bayamo_dpd_1229_qt3.png
+   :alt: the grade's routed top of run QT3, with the two branches on the east edge
+
+The picture is run QT3's layout, drawn by the final picture rule of the
+Makefile at commit c666f81. ``bayamo_dpd_1229_final.png`` now shows
+release 1.4's run QT6.
 
 1 How the grade is built
 ========================

@@ -13,7 +13,8 @@ top's stages took 46 s on eight threads once the branch was placed, and
 two clean runs gave identical reports. The figures below are from the
 final run. Sections 1 and 2 compare runs on an earlier version of the
 RTL, whose top had 65 fewer cells. The placed level is drawn in
-``bayamo_dpd_place.png``.
+``bayamo_dpd_place.png`` as committed at d394e4f; the file now shows
+release 1.4's run TE8.
 
 1 Floorplan
 ===========

@@ -10,7 +10,8 @@ dpd_branch was taken from its netlist through floorplan, power grid, scan
 swap and placement with the func constraints (``make place-branch``), and
 its views were written for the top (``make abstract-branch``). The stages
 took 18 s together on eight threads, and two clean runs gave identical
-reports. The placed block is drawn in ``dpd_branch_place.png``.
+reports. The placed block is drawn in ``dpd_branch_place.png`` as
+committed at d394e4f; the file now shows release 1.4's run F12.
 
 1 Floorplan
 ===========

@@ -11,7 +11,8 @@ routing on M2 to M7, the last repairs by mode, fill and GDS, with
 dpd_branch placed twice from its routed views and merged from its own GDS
 (``make final-top gds-top measure-top``). The last run, TF5, from commit
 9dc7458, ends on SIGNOFF PASS with the branch's run F6 (section 8). The
-routed level is drawn in ``bayamo_dpd_final.png``.
+routed level is drawn in ``bayamo_dpd_final.png`` as committed at
+d394e4f; the file now shows release 1.4's run TE8.
 
 1 Stages
 ========

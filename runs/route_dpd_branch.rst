@@ -10,7 +10,8 @@ dpd_branch was taken from its placement through scan stitching, clock
 trees, global and detailed routing, the last repairs by mode, fill, GDS and
 its timing views (``make final-branch gds-branch views-branch
 measure-branch``). Run F6, from commit 79ef2b4, ends on SIGNOFF PASS
-(section 5). It is drawn in ``dpd_branch_final.png``.
+(section 5). It is drawn in ``dpd_branch_final.png`` as committed at
+d394e4f; the file now shows release 1.4's run F12.
 
 1 Stages
 ========

@@ -16,6 +16,9 @@ The layout was made from commit c5251fd, and its sign-off runs are F8
 .. image:: bayamo_dpd_spares.png
    :alt: the routed top with each spare cluster framed in red
 
+The picture at release 1.2 is ``bayamo_dpd_spares.png`` as
+committed at 0a59a7c. The file now shows release 1.4's run TE8.
+
 1 Mix
 =====
 

@@ -241,7 +241,9 @@ hclk        400 MHz       Fabric, north edge
 scan_clk    100 MHz       Chip test controller, north edge
 ==========  ============  ==========================================
 
-The three functional clocks are asynchronous to one another.
+The three functional clocks are asynchronous to one another. The
+1228.8 MHz grade, built from the same RTL, runs tx_clk at 1228.8 MHz and
+orx_clk at 614.4 MHz, with hclk and scan_clk as above.
 
 4.2 Clock roots
 ---------------
@@ -305,7 +307,9 @@ functional logic uses synchronous resets. Sixteen chains are ordered by
 domain (tx_clk, orx_clk, hclk) and balanced within 10%. A chain that crosses
 domains has a negative-level lockup latch at the crossing. Each branch
 carries its own chain segments, which the top stitches into its chains.
-No chain ends on the first stage of a synchronizer. In test_mode every
+No chain ends on the first stage of a synchronizer. The spare flops that
+the layout adds for metal-only changes are scan flops outside the chains,
+with their inputs tied. In test_mode every
 memory wrapper's read data are zero, so no memory output puts an unknown
 into a capture. The clock gates below the roots, and their behaviour in
 shift and capture, are given in section 4.5.

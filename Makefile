@@ -611,7 +611,7 @@ doc/scan/%_chains.txt: $(B)/%/final.odb
 
 doc/spares/%_spares.txt: $(B)/%/final.odb
 	mkdir -p $(@D)
-	{ echo "# Written by $(if $(filter %_1229,$*),the finish stage's spare hook (flow/common/hooks/spares_list.tcl),the spare stage (flow/common/spares.tcl)), copied by make spare-lists"; \
+	{ echo "# Written by the finish stage's spare hook (flow/common/hooks/spares_list.tcl), copied by make spare-lists"; \
 	  cat $(B)/$*/spares.txt; } > $@
 
 .PHONY: spare-lists

@@ -49,7 +49,7 @@ The record items passed, so the clean clone gave every figure of runs
 F12, TE6, QF5 and QT6 again. The lock item reads not applicable in a
 clone with no locked copy beside it. Own checks at both grades: IR drop
 sums 2.09% and 1.92% (base), 2.36% and 2.17% (grade) on VDD and VSS;
-flushes 5 and 17 chains; flat timing 12 of 12; controllers 4 and 8;
+flushes 5 and 17 items (4 and 16 chains); flat timing 12 of 12; controllers 4 and 8;
 scan_en 228 of 228 on the final layouts and on the tree databases at
 both grades; spare distance 4 of 4 at each level (branch largest 16.17
 and 16.47 um, top 51.33 and 50.03 um in the allowed strip); four-state
@@ -88,9 +88,10 @@ sign-off ``--release``, dpd_branch       0     313     SIGNOFF PASS, 28 passed
 sign-off ``--release``, bayamo_dpd       0     854     SIGNOFF PASS, 29 passed
 sign-off ``--release``, dpd_branch_1229  0     419     SIGNOFF PASS, 28 passed
 sign-off ``--release``, bayamo_dpd_1229  0     653     SIGNOFF PASS, 29 passed
-``make -j4 handoff``                     0     1,399   both grades: views against flat timing 102 of
-                                                       102, LEF 36 of 36, constraints 27 of 27; the
-                                                       grade's pins against the base grade 18 of 18
+``make -j4 handoff``                     0     1,399   both grades: constraints against sign-off 102
+                                                       of 102, views against flat timing 36 of 36,
+                                                       LEF 27 of 27; the grade's pins against the
+                                                       base grade 18 of 18
 ``make release-1.3.1-pins`` and fault    0     2       pins 36 of 36 against release 1.3.1's
                                                        abstracts at both grades; the moved pin fails
 =======================================  ====  ======  ===============================================
@@ -110,7 +111,7 @@ bayamo_dpd_1229  23,014  4,388.6     65.426    0.8138      +49.5      +11.9
 
 Own checks at both grades, from the clone's ``make signoff``: IR drop
 sums 2.09% and 1.92% (base), 2.36% and 2.17% (grade) on VDD and VSS
-against 3%; flushes 5 and 17 chains; flat timing 12 of 12; controllers
+against 3%; flushes 5 and 17 items (4 and 16 chains); flat timing 12 of 12; controllers
 4 and 8; scan_en 228 of 228 on the final layouts and on the tree
 databases; spare distance 4 of 4 at each level (branch largest 16.17
 and 16.47 um, top 50.14 and 50.03 um in the allowed strip); four-state

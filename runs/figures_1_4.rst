@@ -43,7 +43,8 @@ signoff`` but the simulation time, and ``runs/signoff.csv`` holds every
 recorded figure as measured. The project folder's ``build/``
 holds the same sign-off figures, and base-grade own-check and hand-off
 reports equal to the clone's but for their run-time lines. It holds no
-own check of the grade. No make target was run for this record.
+own check of the grade. No make target was run for this record, and
+the floorplan check's script once (section 3.4).
 
 2 Sign-off figures
 ==================
@@ -236,11 +237,28 @@ cell is within 20 um of a spare of each kind. The sweep steps the
 test_mode edge by 5 ps over one period of each clock. The four-state
 reset simulates the RTL, so its figure belongs to no one layout.
 
+3.4 Floorplan
+-------------
+
+The floorplan check that ``make check-LEVEL`` runs
+(``scripts/check_floorplan.py``) was run once more for this record on
+the clone's placed databases of the four levels, and passed at each, as
+given in the following table. The die is 1.80:1 at the tops.
+
+===============  ===============  ==================  =================
+Level            Die, um          Starting util.      Check's target
+===============  ===============  ==================  =================
+dpd_branch       96.77 x 47.25    55.1%               55% within 1 point
+bayamo_dpd       187.11 x 103.95  53.4%               53% within 1 point
+dpd_branch_1229  96.77 x 47.25    55.1%               55% within 1 point
+bayamo_dpd_1229  187.11 x 103.95  53.4%               53% within 1 point
+===============  ===============  ==================  =================
+
 4 Not measured and inconsistent
 ===============================
 
-Every figure of the targets table was found in the clone's reports, so
-none is recorded as not measured. The following points were noted.
+Every figure of the targets table was found in the clone's reports or
+by the floorplan check above, so none is recorded as not measured. The following points were noted.
 
 * The spare share is computed from two reports and is no check's output.
 * Bayamo-DPD release 1.4 run record, section 4, and the README of

@@ -606,7 +606,7 @@ runs/%_final.png: $(B)/%/final.odb
 # The chain description files for the test team, copied from the layout
 doc/scan/%_chains.txt: $(B)/%/final.odb
 	mkdir -p $(@D)
-	{ echo "# Written by the layout flow (scan_stitch.tcl$(if $(filter %_1229,$*),,$(comma) and patch.tcl at the top)), copied by make chain-files"; \
+	{ echo "# Written by the layout flow (scan_stitch.tcl), copied by make chain-files"; \
 	  cat $(B)/$*/scan_chains.txt; } > $@
 
 doc/spares/%_spares.txt: $(B)/%/final.odb

@@ -82,7 +82,7 @@ $(HANDOFF_WORK)/in/bayamo_dpd.def $(HANDOFF_WORK)/in/dpd_branch.def: $(HANDOFF_W
 $(HANDOFF_WORK)/in/dpd_branch.lef: FORCE
 	$(call refresh,$(HANDOFF_BRANCH)/dpd_branch.lef)
 
-# The chain files of the layouts handed off, headed as in doc/scan
+# The chain files of the layouts handed off, with the stitch step in their header
 $(HANDOFF_WORK)/in/bayamo_dpd_chains.txt $(HANDOFF_WORK)/in/dpd_branch_chains.txt: $(HANDOFF_WORK)/in/%_chains.txt: FORCE
 	$(call refresh,$(if $(filter dpd_branch,$*),$(HANDOFF_BRANCH),$(HANDOFF_TOP))/scan_chains.txt)
 

@@ -155,7 +155,8 @@ whose figures it left unchanged. F11, TE5, QF4 and QT5 are release 1.4's
 layouts with the clock gates, made afresh at both grades from commit
 6adb9e3 and recorded (``power_1_4.rst``); all four end on SIGNOFF PASS
 (28, 29, 28 and 29 items) with their power goals. F12, TE6, QF5 and
-QT6 are release 1.4's runs of record, from commit 8583ff8: the gated
+QT6 were made from commit 8583ff8 (F12, QF5 and QT6 are release 1.4's
+runs of record, and TE8 below replaced TE6): the gated
 banks without their hold multiplexers, one leaf delay at most and a
 BUFx2 at the base top's branch orx_clk pins; all four end on SIGNOFF
 PASS (28, 29, 28 and 29 items) with their power goals and wrote

@@ -692,7 +692,7 @@ its two tables and a registered write port from the engine. Every branch
 input is registered inside the branch and every output leaves from a
 register, so each boundary path is budgeted as 50% of its period on each
 side. The branch has no hclk logic, and its configuration arrives as tx_clk
-shadow registers from the top. It routes signals on M1 to M6 and has its
+shadow registers from the top. It routes signals on M2 to M6 and has its
 supply pins on M6. The top joins it on M7.
 
 9.2 Floorplan

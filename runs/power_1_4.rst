@@ -162,4 +162,6 @@ gated sinks' leaf buffers, and the gates added 6 to 10 buffers.
   after reset after 939 s; the grade's top was not run.
 * The hand-off, its pin check against release 1.3.1's own views, the
   metal-only trial's sign-off and the release runs from a clean clone
-  were not run on these layouts.
+  were not run on these layouts when this record was written. They were
+  run later on release 1.4's layouts, run TE8 in place of TE6 (Bayamo-DPD
+  release 1.4 run record; trial ET6 in the runs table).

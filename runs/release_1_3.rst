@@ -8,11 +8,11 @@ Bayamo-DPD release 1.3 record
 
 Release 1.3 is commit c666f81. It adds the 1228.8 MHz speed grade
 (levels ``dpd_branch_1229`` and ``bayamo_dpd_1229``) beside the base
-grade, which is release 1.2. The release runs were made from a clean
+grade, which is release 1.2. The release runs were made in a clean
 clone of c666f81, with an empty cache folder as ``build/`` and an empty
-HOME, with ``/var/cache/release13.sh``'s steps: ``make THREADS=8
-signoff``, then ``make -j4 handoff`` beside the sign-off runs with
-``--release`` at both of the grade's levels, one after the other.
+HOME. ``make THREADS=8 signoff`` ran first, and then ``make -j4 handoff``
+beside the sign-off runs with ``--release`` at both of the grade's levels,
+one after the other.
 
 1 Layouts
 =========

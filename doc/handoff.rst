@@ -683,34 +683,44 @@ build at both grades.
 Each check has a target that feeds it a bad input and passes only if the
 check fails. ``make handoff-faults`` runs the first five of the
 following table on the base grade's hand-off, and ``make
-handoff-faults-1229`` runs all six on the grade's. The table gives each
-bad input and the last release in which it was seen to fail as it must.
-In release 1.3 the grade's targets ran on its layouts of commit 37a382f.
+handoff-faults-1229`` runs all six on the grade's. Both were run on
+release 1.4's hand-off in the release clone of a424e4b after its release
+steps, and every target failed as it must at both grades (exit 0 of
+both targets, 105 s and 127 s; Bayamo-DPD release 1.4.1 record). The
+bad inputs are given in the following table.
 
-=========================  =====================================  ===========  ==============================
-Target                     Bad input                              Check        Last seen to fail
-=========================  =====================================  ===========  ==============================
-handoff-check-fault        ``s_axis_tx_tvalid`` 100 ps later in   section 3.3  both grades, release 1.3
+=========================  =====================================  ===========  =============================
+Target                     Bad input                              Check        Seen to fail on release 1.4
+=========================  =====================================  ===========  =============================
+handoff-check-fault        ``s_axis_tx_tvalid`` 100 ps later in   section 3.3  both grades
                            func at SS
-handoff-unclocked-fault    clock pin of the first flop of chain   section 3.3  both grades, release 1.3
+handoff-unclocked-fault    clock pin of the first flop of chain   section 3.3  both grades
                            0 left open
-handoff-reader-fault       tx_clk's period 10% longer, then one   section 3.3  both grades, release 1.3
+handoff-reader-fault       tx_clk's period 10% longer, then one   section 3.3  both grades
                            flavour left out of VTS
-handoff-arcs-fault         late arcs of ``hrdata[19]`` 10%        section 4.5  base grade, release 1.3
+handoff-arcs-fault         late arcs of ``hrdata[19]`` 10%        section 4.5  both grades
                            faster in the top's SS view
-handoff-arcs-link-fault    one flat session with the reader       section 4.5  both grades, release 1.3
+handoff-arcs-link-fault    one flat session with the reader       section 4.5  both grades
                            fault's VTS
-handoff-pins-fault         ``s_axis_tx_tvalid`` moved up the      section 5.3  grade, release 1.3
+handoff-pins-fault         ``s_axis_tx_tvalid`` moved up the      section 5.3  the grade
                            west edge by 0.128 um (two tracks)
-release-1.3.1-pins-fault   the same pin moved in a copy of the    section 5.4  release clone of a424e4b
-                           base top's abstract                                 (release 1.4)
-=========================  =====================================  ===========  ==============================
+release-1.3.1-pins-fault   the same pin moved in a copy of the    section 5.4  base grade's abstract
+                           base top's abstract
+=========================  =====================================  ===========  =============================
 
 The reader fault keeps RVT, since the constraints name an RVT driving
 cell. It leaves out SLVT where SLVT is read and LVT at the base grade.
+The failing lines of the grade's run were these::
 
-Only the last target was run on release 1.4's layouts. In the release
-clone of a424e4b it failed on the moved pin alone::
+  FAIL func_SS setup: -0.296 ps against sign-off's 49.532 ps (bound 2.0 ps)
+  FAIL func_SS check_setup: 45 unclocked register/latch pins, 1 not of a listed spare ['u_shadow_tx.q[123]$_SDFFE_PP0P_/CLK']
+  FAIL func_SS period tx_clk: 895.18 ps timed, sign-off's period_tx_clk_ns 0.8138
+  FAIL func_SS cells: 3476 LVT, 25060 RVT, 0 SLVT linked, libraries read LVT RVT, 73 black boxes of which 66 not physical
+  FAIL bayamo_dpd SS late clock to output: 117 pins, -83.63 to +6.01 ps (1 optimistic, 0 over 10.0 ps)
+  FAIL bayamo_dpd shapes: 1 of 300 pins moved or reshaped (437 shapes compared) ['s_axis_tx_tvalid moved by (+0.000, +0.128) um']
+
+``release-1.3.1-pins-fault`` ran as the last release step and failed on
+the moved pin alone::
 
   FAIL bayamo_dpd shapes: 1 of 300 pins moved or reshaped (437 shapes compared) ['s_axis_tx_tvalid moved by (+0.000, +0.128) um']
   release-1.3.1-pins-fault: the moved pin fails, as it must
@@ -756,10 +766,6 @@ The following is not covered by these checks or stays open at release
 * The 1228.8 MHz grade's views take guards of their own, set on the
   grade's layouts of commit 37a382f and not derived again for release
   1.4's.
-* The fault targets of section 8 but the last were not run on release
-  1.4's layouts. ``handoff-arcs-fault`` has not been seen to fail on the
-  grade's views since they pass, because on the layouts of commit 37a382f
-  the grade's views failed the check without it.
 * The grade's hand-off reads its spare lists from the grade's build
   folders, not from the committed copies ``doc/spares/LEVEL_1229_spares.txt``
   that ``make spare-lists`` writes, so the delivered lists carry no line

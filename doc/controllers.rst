@@ -7,22 +7,32 @@ Bayamo-DPD clock controllers
 ==================================
 
 Each of the three clock trees of ``bayamo_dpd`` starts at a controller
-that selects what the tree carries. ``u_occ_tx`` and ``u_occ_orx`` are two
-instances of the on-chip clock controller ``occ``, one on tx_clk and one
-on orx_clk. ``u_hclk_root`` (module ``hclk_root``) is a simpler root
-without capture pulses. Every controller synchronizes the test inputs on
-its own free-running clock, gates that clock with an integrated clock gate
-(``ICGx1_ASAP7_75t_R``) and selects between the gated clock and scan_clk in
-an AND-OR mux (``AO22x2_ASAP7_75t_L`` with an ``INVx2_ASAP7_75t_R`` select
-inverter). The gate and both mux cells are kept through synthesis and
-layout. The mux output ``u_mux.u_mux/Y`` is the root of the tree and the
-source pin of the tree's generated clocks in the constraints.
+that selects what the tree carries (specification, section 4.2).
+``u_occ_tx`` and ``u_occ_orx`` are two instances of the on-chip clock
+controller ``occ``, one on tx_clk and one on orx_clk. ``u_hclk_root``
+(module ``hclk_root``) is a simpler root without capture pulses. Every
+controller synchronizes the test inputs on its own free-running clock,
+gates that clock with an integrated clock gate (``ICGx1_ASAP7_75t_R``) and
+selects between the gated clock and scan_clk in an AND-OR mux (``AO22x2``
+with an ``INVx2_ASAP7_75t_R`` select inverter). The synthesis RTL
+(``rtl/asap7``) places the gate and both mux cells as fixed cells, and
+synthesis and layout keep them. The final netlists carry the mux as
+``AO22x2_ASAP7_75t_L`` in run TE8 and ``AO22x2_ASAP7_75t_SL`` in run QT6,
+in place of the RVT cell that the RTL names. The mux output ``u_mux.u_mux/Y`` is the root of the tree and the
+source pin of the tree's generated clocks in the constraints. In both runs
+one ``BUFx16f_ASAP7_75t_L`` port buffer drives scan_clk to the three muxes
+alone.
 
 In functional mode each tree carries its own clock. In shift all three
 carry scan_clk. In capture each fast tree carries exactly two full-rate
 pulses of its own clock when its bit of test_occ_en is set, and the hclk
 tree carries scan_clk. The gates and muxes switch only while their inputs
 are low, provided the test controller keeps the order of section 4.
+
+Both speed grades are built from the same RTL. The 1228.8 MHz grade runs
+tx_clk at 813.80 ps and orx_clk at 1627.60 ps, with hclk and scan_clk as
+at the base grade (specification, section 4.1). Its layouts are runs QF5
+(branch) and QT6 (top), and those of the base grade runs F12 and TE8.
 
 1 Structure
 ===========
@@ -79,9 +89,21 @@ hclk_root  stage3                      1      Third stage of test_mode, the mux 
 
 Each fast controller has 11 flops and the hclk root 3. They are clocked
 from the clock port ahead of the mux, not from the tree, and the tree
-builder brought them close to the tree's mean. In run TF5 they see their
-clock at 269.8 to 306.3 ps (tx_clk), 246.4 to 280.8 ps (orx_clk) and
-164.6 to 189.0 ps (hclk) after the port at SS.
+builder brought them close to the tree's mean. Their clock arrivals at SS
+in func mode are given in the following table, in ps after the port, with
+the mean of the tree that the mux drives (clock reports of runs TE8 and
+QT6).
+
+=======  ================  =========  ================  =========
+Clock    Registers, TE8    Tree, TE8  Registers, QT6    Tree, QT6
+=======  ================  =========  ================  =========
+tx_clk   271.7 to 308.5    283.6      261.2 to 297.4    273.3
+orx_clk  270.7 to 308.8    284.7      260.6 to 296.1    280.0
+hclk     169.4 to 194.1    179.9      164.7 to 186.7    174.4
+=======  ================  =========  ================  =========
+
+1.3 Gate and mux
+----------------
 
 The gate enable and the mux select are given in the following table.
 
@@ -97,6 +119,11 @@ changes after a rising edge takes effect at the next rising edge, and the
 gated clock never carries a partial pulse. The mux has no such protection.
 Its select must change only while both of its inputs are low, which the
 stages behind it and the order of section 4 ensure.
+
+The test pins of the three controllers' gates are tied low, and in both
+final netlists a ``TIELOx1_ASAP7_75t_L`` drives each of them. The clock
+gates below the roots take scan_en on their test pins instead (Bayamo-DPD
+scan chains, section 5.2).
 
 2 Modes and test_occ_en
 =======================
@@ -124,10 +151,12 @@ test_occ_en  tx_clk tree       orx_clk tree
 ===========  ================  ================
 
 The constraints treat test_occ_en as static for a whole test and bound
-bit 0 by one tx_clk period and bit 1 by one orx_clk period from the port.
-Because the controller reads its bit only when it detects the scan_en fall,
-the bits may also change during a load shift, as the unit testbench does.
-In func the controllers ignore test_occ_en.
+each bit from the port by one period of the clock that reads it (section
+4.1). The controller reads its bit only in the cycle in which it detects
+the scan_en fall, so the bits may also change while scan_en is high,
+provided they are stable when it falls. The unit testbench and the
+gate-level testbench of the controllers both set them as scan_en rises for
+each load. In func the controllers ignore test_occ_en.
 
 3 Capture
 =========
@@ -162,17 +191,21 @@ and one period apart. The controller then stays quiet until scan_en rises
 and falls again. Without its bit of test_occ_en the controller never
 starts counting, and its tree carries no pulse.
 
-Measured from the scan_en fall at the port, the first pulse comes 11 to 12
-periods later, or 12 to 13 when the first synchronizer stage resolves late,
-as given in the following table.
+Edge A comes up to one period after the scan_en fall at the port, so the
+first pulse rises 11 to 12 periods after the fall and the second pulse
+has ended 13.5 periods after it. A first synchronizer stage that resolves
+late moves both by one period. The times are given in the following
+table.
 
-=========  ========  ==================  ====================
-Clock      Period    First pulse after   Last pulse ends
-                     scan_en falls       before
-=========  ========  ==================  ====================
-tx_clk     0.904 ns  9.9 to 11.8 ns      12.2 ns
-orx_clk    1.808 ns  19.9 to 23.5 ns     24.4 ns
-=========  ========  ==================  ====================
+=======  ==========  ==========  ==================  ===================
+Clock    Grade       Period      First pulse rises   Second pulse ended
+                                 after the fall      by
+=======  ==========  ==========  ==================  ===================
+tx_clk   base        904.22 ps   9.9 to 10.9 ns      12.2 ns
+orx_clk  base        1808.44 ps  19.9 to 21.7 ns     24.4 ns
+tx_clk   1228.8 MHz  813.80 ps   9.0 to 9.8 ns       11.0 ns
+orx_clk  1228.8 MHz  1627.60 ps  17.9 to 19.5 ns     22.0 ns
+=======  ==========  ==========  ==================  ===================
 
 3.2 hclk root
 -------------
@@ -187,24 +220,24 @@ the fast trees quiet.
 3.3 One pattern at the ports
 ----------------------------
 
-A pattern runs at the ports as given in the following table. Times are
-the least that the controllers need, and section 4 derives them.
+A pattern runs at the ports as given in the following table. Each wait is
+the least that the controllers need, and section 4.1 gives it in ns at
+both grades.
 
 ====  ==========================================  =============================================
 Step  At the ports                                scan_clk then stays low for at least
 ====  ==========================================  =============================================
-1     test_occ_en set, scan_clk and scan_en low,  Four hclk cycles (10 ns)
+1     test_occ_en set, scan_clk and scan_en low,  Four hclk cycles
       test_mode rises
-2     scan_en rises                               Three orx_clk periods (5.4 ns)
-3     scan_clk runs at 10 ns for 504 shifts, the  No wait
+2     scan_en rises                               Three orx_clk periods
+3     scan_clk runs at 10 ns for 505 shifts, the  No wait
       length of the longest chain
 4     scan_en falls                               13 periods of the slowest enabled fast clock
-                                                  (23.5 ns with orx_clk)
 5     scan_clk pulses for the hclk tree, if the   No wait
       pattern captures there
-6     scan_en rises, and step 3 unloads this      Three orx_clk periods (5.4 ns)
+6     scan_en rises, and step 3 unloads this      Three orx_clk periods
       pattern while it loads the next
-7     After the last pattern, test_mode falls     Four hclk cycles (10 ns)
+7     After the last pattern, test_mode falls     Four hclk cycles
       with scan_en low
 ====  ==========================================  =============================================
 
@@ -224,31 +257,51 @@ low inputs:
 3. scan_en changes only while scan_clk is low, the pulse window is
    closed, and at least four cycles of the slowest running clock have
    passed since test_mode changed.
+4. scan_clk stays low for at least three orx_clk periods after scan_en
+   changes, and scan_en stays low in capture for at least 13 periods of
+   the slowest enabled fast clock.
 
-The RTL needs scan_clk low for a time after each scan_en change, which the
-specification does not state, and it gives the closed pulse window of
-rule 3 a length. All timing requirements are given in the following
-table.
+Rule 4 gives the closed pulse window of rule 3 its length. The timing
+requirements are given in the following table for both grades.
 
-=============================================  ====================  ==========================================
-Requirement                                    Least value           Reason
-=============================================  ====================  ==========================================
-scan_clk low after test_mode changes           4 hclk cycles, 10 ns  The hclk mux switches after the third hclk
-                                                                     edge that samples the change, up to three
-                                                                     periods plus one for a late first stage
-scan_clk low after scan_en changes             3 orx_clk periods,    A fast mux switches after the second edge
-                                               5.4 ns                that samples scan_en. A free-running 10 ns
-                                                                     scan_clk leaves only 5 ns, so the tester
-                                                                     stops it. The benches allow 10 ns or more.
-scan_en low in capture                         13 periods of the     The second pulse must leave the mux before
-                                               slowest enabled fast  the select returns to scan_clk
-                                               clock, 23.5 ns
-scan_en after test_mode changes                4 cycles of the       The synchronized test_mode must settle
-                                               slowest running       before scan_en moves
-                                               clock
-test_occ_en from the port                      904.22 ps (bit 0),    Bound by the constraints, hold cut
-                                               1808.44 ps (bit 1)
-=============================================  ====================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - Requirement
+     - Base grade
+     - 1228.8 MHz grade
+     - Reason
+   * - scan_clk low after test_mode changes, 4 hclk cycles
+     - 10 ns
+     - 10 ns
+     - The hclk mux switches after the third hclk edge that samples the
+       change, up to three periods plus one for a late first stage
+   * - scan_clk low after scan_en changes, 3 orx_clk periods
+     - 5.43 ns
+     - 4.88 ns
+     - A fast mux switches after the second edge that samples scan_en
+   * - scan_en low in capture, 13 periods of the slowest enabled fast clock
+     - 23.51 ns (orx_clk), 11.75 ns (tx_clk alone)
+     - 21.16 ns (orx_clk), 10.58 ns (tx_clk alone)
+     - The second pulse must leave the mux before the select returns to
+       scan_clk
+   * - scan_en after test_mode changes, 4 cycles of the slowest running
+       clock
+     - 10 ns (hclk)
+     - 10 ns (hclk)
+     - The synchronized test_mode must settle before scan_en moves
+   * - test_occ_en from the port, bit 0 and bit 1
+     - 904.22 and 1808.44 ps
+     - 813.80 and 1627.60 ps
+     - Bound by the constraints, hold cut
+
+A free-running 10 ns scan_clk is low for 5 ns, which is less than the
+base grade needs after a scan_en change, so the tester stops scan_clk
+around each scan_en change. The benches keep scan_clk low for 10 ns or
+more after every mode change, and the scan_en check holds it low for
+exactly three orx_clk periods (section 4.4). Nothing in the block enforces
+these times.
 
 Under this order every high and low phase at a controller output is at
 least 45% of the period of the clock that it carries (finding R5 of the
@@ -270,7 +323,7 @@ F2      new value       pulse                    no pulse
 F3 on   new value       no pulse                 pulse every edge
 ======  ==============  =======================  ========================
 
-The sweep of section 5.3 counts these pulses on the routed netlist.
+The sweep of section 5.3 counts these pulses on the routed netlists.
 
 4.3 Entry and exit at the hclk root
 -----------------------------------
@@ -308,110 +361,131 @@ its first pulse comes one edge after the mux has switched. The mux
 therefore switches between two low inputs as long as scan_clk is held low
 until after H3.
 
+4.4 Mux switches on the layouts
+-------------------------------
+
+The own check ``make scan-en-timing`` times the switches of each fast
+controller's mux on the final layouts at SS, TT and FF, from the figures
+of the scan_en synchronizers (Bayamo-DPD timing constraints, section 6):
+onto scan_clk before the first shift edge, off scan_clk after its last
+fall, and back onto scan_clk once the last capture pulse has left. Every
+item passed at both grades in the release clone of a424e4b, with the worst
+slacks given in the following table, in ps. At every corner the first
+check binds at ``u_occ_orx`` and the other two at ``u_occ_tx``.
+
+=======================================  ===  ========  ========  ========
+Check                                    Run  SS        TT        FF
+=======================================  ===  ========  ========  ========
+On scan_clk before the first shift edge  TE8  1433.1    1565.5    1636.4
+Off scan_clk after its last fall         TE8  1039.0    991.1     961.8
+Back on scan_clk after the last pulse    TE8  735.1     656.6     613.1
+On scan_clk before the first shift edge  QT6  1277.4    1401.1    1468.5
+Off scan_clk after its last fall         QT6  988.3     928.5     889.8
+Back on scan_clk after the last pulse    QT6  713.0     626.1     575.3
+=======================================  ===  ========  ========  ========
+
+The top timed with the branch's views and the flat netlist give the same
+figures. The hclk root reads no scan_en and is not part of this check.
+
 5 Gate-level results
 ====================
 
 5.1 Runs
 --------
 
-The controllers were simulated on the routed top in two ways. ``make
+The controllers were simulated on the routed tops in two ways. ``make
 occ-gate`` repeats the unit testbench's pulse checks at zero delay on the
 whole routed netlist. ``make occ-sweep`` annotates the routed delays at SS
 and at FF and walks the test_mode edge through one period of each clock in
-5 ps steps (181 steps for tx_clk, 362 for orx_clk, 500 for hclk), keeping
-the order of section 4.1. Each step enters test mode, shifts, captures with
-test_occ_en equal to the step number modulo 4, leaves test mode and checks
-func. Every edge at a mux output must follow a port edge by the path's
-delay, and every phase must be at least 45% of the period of the clock
-that it carries.
+5 ps steps, keeping the order of section 4.1. Each step enters test mode,
+shifts, captures with test_occ_en equal to the step number modulo 4,
+leaves test mode and checks func. Every edge at a mux output must follow a
+port edge by the path's delay, and every phase must be at least 45% of the
+period of the clock that it carries.
 
-Both targets were run on three layouts, as given in the following table.
+Both targets ran at both grades in the release clone's ``make signoff``,
+as given in the following table. Each top took the final branch netlist of
+its grade in both branch instances. The testbench keeps every tx_clk edge
+on a multiple of 4 ps, so at the 1228.8 MHz grade it runs tx_clk at
+808 ps and orx_clk at 1616 ps, the grade's period rounded down to 8 ps.
+The run record "Clock controllers at gate level" gives the method and the
+fitting of the SDF files on an earlier layout.
 
-=====================  ===========================================  ========================================
-Layout                 Netlists                                     Source of the figures
-=====================  ===========================================  ========================================
-Earlier layout         top netlist hash beginning c70579333ee5,     The run record "Clock controllers at
-                       branch b7aeb6e61c85                          gate level"
-TF4                    final netlists of runs TF4 and F5, written   Logs of both targets on TF4's layout,
-                       with the DEFs that sign-off read             with no run record of their own
-TF5                    final netlists of runs TF5 and F6, rebuilt   ``make signoff`` from a clean clone of
-                       by the clean run of commit d394e4f           d394e4f (Bayamo-DPD, section 7.2)
-=====================  ===========================================  ========================================
+=====================  ==========================  ==========================
+Item                   Base grade                  1228.8 MHz grade
+=====================  ==========================  ==========================
+Netlists               runs TE8 and F12            runs QT6 and QF5
+Testbench periods      904 and 1,808 ps            808 and 1,616 ps
+Sweep steps            181 tx_clk, 362 orx_clk,    162 tx_clk, 324 orx_clk,
+                       500 hclk                    500 hclk
+Controllers' fan-in    151 cells, 40 of them       139 cells, 40 of them
+                       their own                   their own
+Cells timed            30,817                      30,791
+Results                pulses 4 of 4, sweep 8 of   pulses 4 of 4, sweep 8 of
+                       8, in 16 s and 206 s        8, in 16 s and 199 s
+=====================  ==========================  ==========================
 
-The earlier layout is not one of the runs of the runs table. Its record
-gives the method, the fitting of the SDF files and the runtimes.
-
-TF5 changed the scan_clk path to the three muxes, which is now one
-``BUFx16f_ASAP7_75t_L`` port buffer that drives the muxes alone. Both
-targets passed on TF5's layout in the clean run of ``make signoff`` from
-commit d394e4f, which rebuilt the layout of runs TF5 and F6.
+The timing checks of the five first synchronizer stages are dropped, so
+that each takes the old or the new value instead of an unknown.
 
 5.2 Zero-delay pulse checks
 ---------------------------
 
 The checks of ``make occ-gate`` are given in the following table.
 
-======================================================  ==============  ==============  ==============
-Check                                                   Earlier layout  TF4             TF5
-======================================================  ==============  ==============  ==============
-Path delays found in func and shift                     pass            pass            pass
-func mode carries the fast clocks                       pass            pass            pass
-Two full-rate pulses per capture for each enable, none  pass            pass            pass
-when disabled, scan_clk in shift
-No phase under 45% over 60 random mode sequences        pass            pass            pass
-Phases measured                                         11,958          11,958          11,958
-Narrowest phase                                         50.00%          50.00%          50.00%
-======================================================  ==============  ==============  ==============
+======================================================================  ======  ======
+Check                                                                   TE8     QT6
+======================================================================  ======  ======
+Path delays found in func and shift                                     pass    pass
+func mode carries the fast clocks                                       pass    pass
+Two pulses per enabled capture, none when disabled, scan_clk in shift   pass    pass
+No phase under 45% over 60 random mode sequences                        pass    pass
+Phases measured                                                         11,958  12,860
+Narrowest phase                                                         50.00%  50.00%
+======================================================================  ======  ======
 
 5.3 Sweep with routed delays
 ----------------------------
 
-Every step passed at both corners on both layouts. The delays from each
+Every step passed at both corners at both grades. The delays from each
 port to the mux output are given in the following table, in ps, rising and
 falling.
 
-===========  =======  =========  ========  =========  ========
-Output       Layout   Own clock  scan_clk  Own clock  scan_clk
-                      SS         SS        FF         FF
-===========  =======  =========  ========  =========  ========
-u_occ_tx     TF5      104, 105   63, 67    53, 53     36, 37
-u_occ_orx    TF5      102, 102   68, 71    52, 51     38, 38
-u_hclk_root  TF5      92, 92     63, 67    47, 45     36, 36
-u_occ_tx     TF4      120, 119   120, 118  60, 61     60, 59
-u_occ_orx    TF4      101, 102   162, 160  51, 51     80, 79
-u_hclk_root  TF4      94, 95     112, 111  47, 47     56, 56
-u_occ_tx     earlier  115, 114   138, 135  58, 57     68, 68
-u_occ_orx    earlier  102, 101   135, 132  52, 50     67, 67
-u_hclk_root  earlier  92, 94     130, 128  47, 46     64, 64
-===========  =======  =========  ========  =========  ========
+===========  ===  =========  ========  =========  ========
+Output       Run  Own clock  scan_clk  Own clock  scan_clk
+                  SS         SS        FF         FF
+===========  ===  =========  ========  =========  ========
+u_occ_tx     TE8  104, 104   65, 67    54, 52     37, 37
+u_occ_orx    TE8  105, 104   73, 74    53, 51     40, 40
+u_hclk_root  TE8  93, 95     64, 66    47, 46     37, 36
+u_occ_tx     QT6  109, 108   61, 64    55, 56     36, 36
+u_occ_orx    QT6  94, 95     62, 65    50, 49     37, 36
+u_hclk_root  QT6  88, 89     57, 61    45, 46     33, 33
+===========  ===  =========  ========  =========  ========
 
-In TF4 the scan_clk path to the orx_clk mux was the longest at 162 ps at
-SS; in TF5 the scan_clk paths take 63 to 71 ps at SS, less than each
-mux's own clock path. The narrowest phases, in percent of the period of the clock that each
-phase carries, are given in the following table.
+The scan_clk paths are shorter than each mux's own clock path. The
+narrowest phases, in percent of the period of the clock that each phase
+carries, are given in the following table with the phases measured at
+each output.
 
-===========  =======  =======  ======  =======  ======
-Output       Layout   High SS  Low SS  High FF  Low FF
-===========  =======  =======  ======  =======  ======
-u_occ_tx     TF5      50.04    49.89   50.00    49.99
-u_occ_orx    TF5      50.00    49.97   49.94    50.00
-u_hclk_root  TF5      50.00    49.96   49.92    50.00
-u_occ_tx     TF4      49.89    50.02   49.99    49.89
-u_occ_orx    TF4      49.98    49.94   49.99    50.00
-u_hclk_root  TF4      49.99    49.96   50.00    50.00
-u_occ_tx     earlier  49.89    50.03   49.89    50.00
-u_occ_orx    earlier  49.94    50.03   49.89    50.00
-u_hclk_root  earlier  49.98    49.92   49.96    50.00
-===========  =======  =======  ======  =======  ======
+===========  ===  =======  ======  =======  ======  =========  =========
+Output       Run  High SS  Low SS  High FF  Low FF  Phases SS  Phases FF
+===========  ===  =======  ======  =======  ======  =========  =========
+u_occ_tx     TE8  50.00    49.98   49.78    50.00   55,895     55,930
+u_occ_orx    TE8  49.94    49.99   49.89    50.00   30,067     30,055
+u_hclk_root  TE8  50.02    49.92   49.96    50.01   18,609     18,601
+u_occ_tx     QT6  49.88    49.97   50.00    49.88   58,653     58,671
+u_occ_orx    QT6  50.03    49.94   49.94    50.01   31,268     31,266
+u_hclk_root  QT6  50.04    49.96   50.00    49.96   17,619     17,627
+===========  ===  =======  ======  =======  ======  =========  =========
 
-In TF5 the sweep measured 55,889 phases at u_occ_tx, 30,055 at u_occ_orx
-and 18,605 at u_hclk_root at SS (TF4: 55,887, 30,061 and 18,607). Every narrowest phase lies within 0.11
-points of 50%. On the earlier layout the record traced the narrowest
-phases to the clocks' own duty cycle, moved by the difference between the
-rising and the falling delay of a path, with no phase next to a gate or
-mux switch closer. The edge crossed the sampling point of every
-synchronizer, and the counts were the same on all three layouts, at both
-corners and in all three sweeps. They are given in the following table.
+Every narrowest phase lies within 0.22 points of 50%, which the
+difference between a path's rising and falling delay accounts for. The
+least, the high phase of ``u_occ_tx`` in run TE8 at FF, is 2 ps short of
+half of 904 ps, the difference between the path's 54 ps rise and 52 ps
+fall. The edge crossed the sampling point of every synchronizer, and the
+counts were the same at both grades, at both corners and in all three
+sweeps. They are given in the following table.
 
 ===========  ==================================  ====================================
 Output       Pulses passed after the entry edge  Cycles held back after the exit edge
@@ -421,26 +495,32 @@ u_occ_orx    1 or 2                              1 or 2
 u_hclk_root  1 or 2                              2 or 3
 ===========  ==================================  ====================================
 
+The hclk root holds one cycle more on exit because its gate waits for
+stage 3.
+
 5.4 Fault runs
 --------------
 
-Each check was run on a bad input and failed, as given in the following
-table for the TF4 layout. The earlier layout's record gives the same
-counts, and also a hand-made run of finding S6 with the hclk mux select
-taken from stage 2, which failed on every entry with a high phase of
-14.1% of hclk at SS.
+Each check has a fault target that feeds it a bad input and passes only
+if the check fails. The targets are given in the following table.
 
-======================  ================================================  ============================================
-Target                  Bad input                                         Result on TF4
-======================  ================================================  ============================================
-occ-gate-fault, count   A capture expected to give three pulses           1 passed, 3 failed
-occ-gate-fault, order   scan_en drops 1 ns into a scan_clk high phase in  3 passed, 1 failed, 90 short phases, the
-                        the first capture of each random sequence         narrowest a high phase of 24.52% of scan_clk
-                                                                          at u_occ_tx
-occ-sweep-fault         test_mode drops in shift with scan_clk running,   2 passed, 6 failed, every sweep at both
-                        every other step, on the controllers' fan-in      corners
+======================  ================================================  ==================================
+Target                  Bad input                                         Check that must fail
+======================  ================================================  ==================================
+occ-gate-fault, count   A capture expected to give three pulses           Pulse count
+occ-gate-fault, order   scan_en drops 1 ns into a scan_clk high phase in  Phase width
+                        the first capture of each random sequence
+occ-sweep-fault         test_mode drops in shift with scan_clk running,   Phase width, in every sweep at
+                        every other step, on the controllers' fan-in      both corners
                         alone
-======================  ================================================  ============================================
+occ-pulse-fault         The unit testbench with the pulse window one      Pulse position
+                        cycle early
+======================  ================================================  ==================================
+
+None of them has a recorded run on release 1.4's RTL or layouts, so
+their results there are not measured. The last recorded results of the
+first three, on older layouts, are given in the Bayamo-DPD release notes,
+release 1.0.
 
 5.5 Not checked
 ---------------
@@ -450,5 +530,10 @@ occ-sweep-fault         test_mode drops in shift with scan_clk running,   2 pass
 * The delays are those of the layout tool's extraction at each corner,
   without derates, crosstalk, jitter or the constraints' uncertainty.
 * Only the offset to the swept clock is stepped. The other clocks run
-  free, and their periods are whole picoseconds (904 and 1,808 ps).
+  free, and their periods are whole picoseconds (section 5.1). The grade's
+  testbench periods are 0.7% shorter than its clocks, so its phases are
+  measured against 808 and 1,616 ps.
+* The sweep does not measure the pulses against the scan_en fall. The
+  pulse position is checked at zero delay in the unit testbench only.
 * The pattern of section 3.3 has been run in the testbenches only.
+* The fault targets of section 5.4 have no recorded run at release 1.4.

@@ -1,30 +1,41 @@
 .. ---------------------------------------------------------------------------
-.. README.rst : scan chains of both levels, for the test team
+.. README.rst : scan chains of all four levels, for the test team
 .. ---------------------------------------------------------------------------
 
 ===========================
 Bayamo-DPD scan chains
 ===========================
 
-``bayamo_dpd`` has sixteen scan chains of 503 to 514 scan flops, 8,072
+``bayamo_dpd`` has sixteen scan chains of 504 and 505 scan flops, 8,072
 flops in all, with four negative-level lockup latches. Each of the two
 ``dpd_branch`` instances carries four chain segments of its own, 1,882
 flops with one lockup latch, which the top stitches into its chains 0 to
 7. The chains shift on scan_clk at 10 ns (100 MHz) through the clock
-controllers of the three trees. This folder holds one chain file a level,
-written by the layout flow when it stitched the chains after global
-placement:
+controllers of the three trees. Both speed grades are built from the same
+RTL by the same flow. Their chains have the same lengths, clocks, lockup
+latches and parities, while the flops that fill each chain and their order
+differ with the placement.
 
-* ``bayamo_dpd_chains.txt`` holds the top, from the layout of run TE1
-  (release 1.1). Its chains are those of run TF5 (release 1.0) with the
-  13 flops that the release 1.1 patch added, each placed after the
-  nearest flop of its clock in that flop's chain.
-* ``dpd_branch_chains.txt`` holds the branch, from the layout of run F6,
-  which run F7 keeps unchanged.
+This folder holds one chain file a level. The layout flow writes it when
+it stitches the chains after global placement, and ``make chain-files``
+copies it here with one comment line added at its head. The files of
+release 1.4 are given in the following table, with the run of record of
+each layout and the commit that the run was made from. The release clone
+of a424e4b wrote the same chain files.
 
-Runs F6 and TF5 were made from commit 9dc7458, F7 and TE1 from e25c324. Each file is the flow's own chain
-file of that layout with one comment line added at its head. A new layout
-will change the files, and every figure below names the run it comes from.
+==========================  ===============  ===  ========
+File                        Level            Run  Commit
+==========================  ===============  ===  ========
+bayamo_dpd_chains.txt       bayamo_dpd       TE8  8121721
+dpd_branch_chains.txt       dpd_branch       F12  8583ff8
+bayamo_dpd_1229_chains.txt  bayamo_dpd_1229  QT6  8583ff8
+dpd_branch_1229_chains.txt  dpd_branch_1229  QF5  8583ff8
+==========================  ===============  ===  ========
+
+Each top is stitched with the branch file of its own grade. The first
+line of a file names the copy rule and the stitch step, and the second
+the step that wrote the chains. A new layout will change the files, and
+every figure below names the run it comes from.
 
 1 Reading a chain file
 ======================
@@ -43,7 +54,7 @@ chain N      Chain number, equal to the bit of scan_in and scan_out it uses
 scan-in      Port (top) or segment input pin (branch) that feeds the chain
 scan-out     Port or segment output pin that the chain drives
 cells N      Scan flops on the chain. Lockup latches are not counted.
-lockups N    Lockup latches on the chain
+lockups N    Lockup latches on the chain, a branch segment's own included
 parity P     Inversion from the scan-in pin to the scan-out pin, 0 or 1
 clocks       Trees that the chain passes, in shift order, comma separated
 ===========  ===================================================================
@@ -58,9 +69,9 @@ position   Place on the chain, 0 next to scan-in. A lockup latch takes a
 cell       Instance name in the final netlist. In the top file a branch cell
            is named through its instance (``u_branch_main/...``).
 master     Master when the chains were stitched, ``SDFHx*`` for a scan flop
-           and ``DLLx1`` for a lockup latch. Later repairs can change a
-           flop's drive strength or threshold in the final netlist, never
-           its function.
+           and ``DLLx1_ASAP7_75t_R`` for a lockup latch. Later repairs can
+           change a flop's drive strength or threshold in the final netlist,
+           never its function.
 clock      Tree that clocks the cell: tx_clk, orx_clk or hclk
 inversion  Inversion from the scan-in pin to this cell's scan input (SI of a
            flop, D of a latch), 0 or 1
@@ -89,12 +100,13 @@ chain passes its trees in the order tx_clk, orx_clk, hclk.
 ------------------
 
 A lockup latch sits at every change of tree within a chain. It is a
-``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by the
-tree of the flop ahead of it, and its file line gives that tree. It holds
-the bit of the last flop of the earlier tree through the high phase, so a
-flop on the next tree cannot take the new bit under skew. The latches are
-named ``scan_lockup_C_N``, with C the chain and N the crossing within it,
-at the top level (chains 8 and 14) and inside each branch (segment 3).
+``DLLx1_ASAP7_75t_R``, transparent while its clock is low. Its clock pin
+is joined to the root of the tree of the flop ahead of it, the tree takes
+it in as a sink, and its file line gives that tree. It holds the bit of the
+last flop of the earlier tree through the high phase, so a flop on the next
+tree cannot take the new bit under skew. The latches are named
+``scan_lockup_C_N``, with C the chain and N the crossing within it, at the
+top level (chains 8 and 14) and inside each branch (segment 3).
 
 1.5 Inversion
 -------------
@@ -109,59 +121,63 @@ P the chain's parity. The following then hold:
 * A bit driven on scan-in reaches scan-out as b XOR P, ``cells`` shifts
   later.
 
-No chain of runs TE1 and F6 has an inversion between its cells other than
-the flops' own, so P equals the flop count modulo 2. The chains of 504
-flops have parity 0 and those of 503 flops parity 1.
+No chain of the release 1.4 layouts has an inversion between its cells
+other than the flops' own, so P equals the flop count modulo 2. At the top
+the chains of 505 flops have parity 1 and those of 504 flops parity 0. In
+the branch the segments of 471 flops have parity 1 and those of 470 flops
+parity 0.
 
-For example, chain 8 of the top holds 453 tx_clk flops at positions 0 to
-452, the lockup latch at 453 and 50 orx_clk flops at 454 to 503. Position
-452 has inversion 0, the latch and position 454 both have inversion 1, and
-the chain's parity is 1.
+For example, chain 8 of the top holds 445 tx_clk flops at positions 0 to
+444, the lockup latch at 445 and 59 orx_clk flops at 446 to 504. Position
+444 has inversion 0, the latch and position 446 both have inversion 1, and
+the chain's parity is 0.
 
 2 Chains of bayamo_dpd
 ======================
 
-The chains of the top in run TE1 are given in the following table. Chains
-12, 13 and 15 took the patch's flops (1, 11 and 1); the rest are as in
-run TF5. The
+The chains of the top in runs TE8 and QT6 are given in the following
+table. Both runs have the same chains, counted by kind and clock. The
 lockup column counts a branch segment's own latch.
 
 =====  ======  =======  ======  =============================================
 Chain  Flops   Lockups  Parity  Content in shift order
 =====  ======  =======  ======  =============================================
-0      504     0        0       33 top tx_clk, u_branch_main segment 0 (471)
-1      504     0        0       34 top tx_clk, u_branch_main segment 1 (470)
-2      504     0        0       33 top tx_clk, u_branch_main segment 2 (471)
-3      504     0        0       33 top tx_clk, u_branch_peak segment 0 (471)
-4      504     0        0       34 top tx_clk, u_branch_peak segment 1 (470)
-5      504     0        0       33 top tx_clk, u_branch_peak segment 2 (471)
-6      504     1        0       34 top tx_clk, u_branch_main segment 3 (333
+0      505     0        1       34 top tx_clk, u_branch_main segment 0 (471)
+1      505     0        1       35 top tx_clk, u_branch_main segment 1 (470)
+2      505     0        1       34 top tx_clk, u_branch_main segment 2 (471)
+3      505     0        1       34 top tx_clk, u_branch_peak segment 0 (471)
+4      505     0        1       35 top tx_clk, u_branch_peak segment 1 (470)
+5      505     0        1       34 top tx_clk, u_branch_peak segment 2 (471)
+6      505     1        1       35 top tx_clk, u_branch_main segment 3 (333
                                 tx_clk, lockup latch, 137 orx_clk)
-7      504     1        0       34 top tx_clk, u_branch_peak segment 3 (333
+7      505     1        1       35 top tx_clk, u_branch_peak segment 3 (333
                                 tx_clk, lockup latch, 137 orx_clk)
-8      503     1        1       453 top tx_clk, ``scan_lockup_8_0``, 50 top
+8      504     1        0       445 top tx_clk, ``scan_lockup_8_0``, 59 top
                                 orx_clk
 9      504     0        0       top orx_clk
-10     503     0        1       top orx_clk
+10     504     0        0       top orx_clk
 11     504     0        0       top orx_clk
 12     504     0        0       top orx_clk
-13     514     0        0       top orx_clk
+13     504     0        0       top orx_clk
 14     504     1        0       395 top orx_clk, ``scan_lockup_14_0``, 109
                                 top hclk
 15     504     0        0       top hclk
 =====  ======  =======  ======  =============================================
 
-The longest chain holds 514 flops and the shortest 503, a spread of 2.2%
-against the 10% that the specification allows. Chain i runs from
-scan_in[i] to scan_out[i] for every i. No chain ends on the first stage of
-a synchronizer, nor on a register from which a listed clock-domain crossing
-starts, so every scan_out port is driven from a plain data register.
+The top's own flops are 721 on tx_clk, 2,974 on orx_clk and 613 on hclk,
+4,308 in all. The longest chain holds 505 flops and the shortest 504, a
+spread of 0.2% against the 10% that the specification allows (chain check
+of runs TE8 and QT6). Chain i runs from scan_in[i] to scan_out[i] for
+every i. No chain ends on the first stage of a synchronizer, nor on a
+register from which a listed clock-domain crossing starts, so every
+scan_out port is driven from a plain data register.
 
 3 Branch segments and stitching
 ===============================
 
 Each branch has four segment ports, scan_in[3:0] and scan_out[3:0]. The
-segments of run F6 are given in the following table.
+segments of runs F12 and QF5 are given in the following table. Both runs
+have the same segments, counted by kind and clock.
 
 =======  ======  =======  ======  ==========================================
 Segment  Flops   Lockups  Parity  Content in shift order
@@ -176,24 +192,30 @@ Segment  Flops   Lockups  Parity  Content in shift order
 The top's RTL ties the segment inputs low and leaves the segment outputs
 open. The layout flow then stitches each segment into one top chain, main
 segments 0 to 3 into chains 0, 1, 2 and 6 and peaking segments 0 to 3 into
-chains 3, 4, 5 and 7. Every such chain starts with 33 or 34 top tx_clk
+chains 3, 4, 5 and 7. Every such chain starts with 34 or 35 top tx_clk
 flops, so that no scan_in port drives a branch pin directly, and ends with
 the segment, so that its scan_out port is driven from the branch pin.
 
 In the top file a segment's cells keep their branch order, and each
 inversion equals the branch file's value XOR the inversion at the segment
-input. In chain 0, for example, the segment input follows 33 flops and
+input. In chain 1, for example, the segment input follows 35 flops and
 has inversion 1, so the branch's position 0 (inversion 0) appears at the
-top's position 33 with inversion 1. Both branch instances carry the same
+top's position 35 with inversion 1. Both branch instances carry the same
 segments, because they are the same hardened netlist, and the mirrored
 placement of the peaking copy does not change its chains.
 
 4 Cells outside the chains
 ==========================
 
-Every scan flop of both netlists is on exactly one chain (section 6). The
-top netlist of run TF5 also holds 35 flops that are not scan flops and
-never shift. They are given in the following table. The branch has none.
+4.1 Flops without scan
+----------------------
+
+The flush of section 6 confirms that every scan flop of the netlists is
+on exactly one chain, except the spare flops of section 4.2. The final top
+netlists of runs TE8 and
+QT6 also hold 35 flops that are not scan flops and never shift. They are
+given in the following table. The branch netlists of runs F12 and QF5 have
+none.
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +242,59 @@ never shift. They are given in the following table. The branch has none.
      - DFFASRHQNx1_ASAP7_75t_R
      - Flag synchronizers of the foreign resets, cleared asynchronously
 
+Repair changed a few of these masters in drive or threshold.
+``u_orx_alive_h.stage2`` is LVT in both runs, and in run QT6
+``u_occ_orx.counting`` is an x2 and ``u_sync_mode.stage2[0]`` of both fast
+controllers is LVT.
+
 The reset synchronizers' last two stages (``retime1``, ``retime2``) are
 scan flops on the chains, so a capture can set or clear the synchronous
 reset of a domain. ATPG must treat the ten asynchronously cleared flops as
 state outside the chains that the reset ports set.
 
+4.2 Spare flops
+---------------
+
+The spare cells that the layout places for metal-only changes include one
+spare flop in each cluster, an ``SDFHx1_ASAP7_75t_R`` whose CLK, D, SE and
+SI pins are tied low by the cluster's TIELO and whose output is open. It
+is a scan flop on no chain, clocked by nothing, and reaches no capture.
+The chain check and the flush take the spares from the level's spare list
+(``doc/spares``). The counts of the chain check are given in the following
+table.
+
+===============  ===  ==========  ===========  =============
+Level            Run  Scan flops  Spare flops  On the chains
+===============  ===  ==========  ===========  =============
+dpd_branch       F12  1,901       19           1,882
+bayamo_dpd       TE8  4,354       46           4,308
+dpd_branch_1229  QF5  1,901       19           1,882
+bayamo_dpd_1229  QT6  4,352       44           4,308
+===============  ===  ==========  ===========  =============
+
+The top's counts are of its own netlist, without the branches. A
+metal-only change that uses a spare flop takes it off the list, joins its
+CLK and SE pins to those of the nearest flop of its clock on a chain and
+puts it on the chain after that flop. That chain then grows by one cell,
+and the inversion of every later cell and the chain's parity turn over.
+The change writes a new chain file and spare list, which then replace the
+files of this folder and of ``doc/spares``. The chain check fails a used
+spare that keeps its place on the list or stays off scan_en.
+
+4.3 Memories
+------------
+
 The memories are not scanned. In test_mode every memory wrapper gives zero
-read data, so no memory output reaches a capture.
+read data, so no memory output reaches a capture. Their clock pins are on
+the trees, most of them behind the gates of section 5.2, so every memory
+is clocked at each shift edge, and shift and capture can change their
+contents.
 
 5 Modes and shift
 =================
+
+5.1 Modes
+---------
 
 The mode is selected by test_mode and scan_en, and the capture pulses by
 test_occ_en, with the values given in the following table.
@@ -248,50 +313,139 @@ scan_clk must be low whenever test_mode or scan_en changes. The order of
 the changes, the time that scan_clk stays low after each, and the capture
 pulses are given in Bayamo-DPD clock controllers, sections 3 and 4.
 
+5.2 Clock gates below the roots
+-------------------------------
+
+Below the controllers, 19 clock gates stop the clock of a memory pin or of
+a register bank in the cycles that do not use it (specification, section
+4.5). Each branch holds 6 of them and the top's own logic 7. The test
+enable of every such gate is scan_en. The RTL connects it, and the
+layout's scan step joins the test pin of every gate named ``*u_cg_*`` to
+scan_en again, 6 gates in each of runs F12 and QF5 and 7 in each of runs
+TE8 and QT6. The controllers' own gates are not among them. Their test pins
+are tied low, and their muxes select scan_clk in shift.
+
+In shift every gate passes scan_clk, so every scan flop and memory behind
+a gate is clocked at each shift edge, and the test controller must hold
+scan_en high for the whole of a shift. In capture the functional enables
+decide. A pulse reaches a gated register or memory only if its enable,
+computed from the shifted state, was high before that pulse, and a gated
+register whose enable is low keeps its shifted value through the capture.
+ATPG must therefore model the gates. Each is an integrated clock-gating
+cell whose latch is open while its clock is low (``ICGx2``, ``ICGx4`` and
+``ICGx5`` in the final netlists).
+
+5.3 Shift timing
+----------------
+
 A chain shifts on the rising edge of scan_clk. The constraints give each
-scan port 30% of the scan_clk period (3.0 ns) in shift, counted from the
-mean arrival of scan_clk at the flops of the tree that the port meets:
-scan_in at the chain's first tree and scan_out at its last. The mean
-arrivals of run TF5 in shift are given in the following table, in ps from
-the scan_clk port.
+scan port of the top 30% of the scan_clk period (3.0 ns) in shift, counted
+from the mean arrival of scan_clk at the flops of the tree that the port
+meets: scan_in at the chain's first tree and scan_out at its last. Each
+segment port of the branch takes half the period (5.0 ns) from the
+branch's own mean (Bayamo-DPD timing constraints, section 4). The mean
+arrivals in shift are given in the following table, in ps from the
+scan_clk port at the top and from the clock ports at the branch, from the
+clock report of each run.
 
-=============  ==============  ========  ========
-Tree           Clock in shift  Mean SS   Mean FF
-=============  ==============  ========  ========
-tx_clk         scan_clk_tx     239.4     141.6
-orx_clk        scan_clk_orx    226.1     132.4
-hclk           scan_clk_hclk   146.5     86.9
-=============  ==============  ========  ========
+===============  ===  =======  ==============  ========  ========
+Level            Run  Tree     Clock in shift  Mean SS   Mean FF
+===============  ===  =======  ==============  ========  ========
+bayamo_dpd       TE8  tx_clk   scan_clk_tx     244.0     144.6
+bayamo_dpd       TE8  orx_clk  scan_clk_orx    251.3     145.7
+bayamo_dpd       TE8  hclk     scan_clk_hclk   150.6     89.5
+bayamo_dpd_1229  QT6  tx_clk   scan_clk_tx     227.0     133.9
+bayamo_dpd_1229  QT6  orx_clk  scan_clk_orx    248.1     143.5
+bayamo_dpd_1229  QT6  hclk     scan_clk_hclk   144.3     86.1
+dpd_branch       F12  both     scan_clk        130.5     74.2
+dpd_branch_1229  QF5  both     scan_clk        130.3     74.3
+===============  ===  =======  ==============  ========  ========
 
-In shift mode the worst setup slack of run TF5 is +374.1 ps at SS, and the
-worst hold slack +35.0 ps at SS and +11.7 ps at FF. Those figures cover
-every shift path, lockup latch and scan port of the top, with each branch
-taken from its timing views. Run F6 timed the branch's own shift paths on
-scan_clk at 10 ns, with a worst setup slack of +4410.3 ps at SS and a
-worst hold slack of +34.3 ps at SS and +9.6 ps at FF.
+The worst slacks in shift mode are given in the following table, in ps.
+The sign-off rows cover every register and port path of the level, with
+each branch of a top taken from its timing views. The flat rows come from
+``make flat-timing`` in the release clone of a424e4b, which times both
+levels' final netlists as one.
+
+=========================  ===========  ========  ========  ========
+Level                      Runs         Setup SS  Hold SS   Hold FF
+=========================  ===========  ========  ========  ========
+dpd_branch, sign-off       F12          +4409.5   +20.5     +8.5
+bayamo_dpd, sign-off       TE8          +361.9    +35.7     +10.0
+bayamo_dpd, flat           TE8 and F12  +361.9    +35.3     +10.0
+dpd_branch_1229, sign-off  QF5          +4442.4   +24.3     +10.4
+bayamo_dpd_1229, sign-off  QT6          +294.4    +28.3     +11.9
+bayamo_dpd_1229, flat      QT6 and QF5  +294.4    +27.4     +11.8
+=========================  ===========  ========  ========  ========
+
+At both tops the worst setup path in shift runs from the tx_clk
+controller's window register to its own gate
+(``u_occ_tx.window`` to ``u_occ_tx.u_gate.u_icg/ENA``), which is clocked by
+tx_clk in every mode.
+
+5.4 Hold and scan_en
+--------------------
 
 The top's shift constraints cut the hold check on paths from another tree
 into the D pin of a scan flop, because scan_en holds every scan flop on
-its SI input. Run TF5 therefore needed none of the 1,184 shift hold
-buffers of run TF4. The chain check of the layout proves that every SE
-pin hangs on the scan_en port through buffers alone and is not inverted.
-From release 1.2 the spare flip-flops of both levels are the only scan
-flops outside that rule: the chain check reads them from the level's
-spare list and requires each to be tied low as listed, so a spare that a
-metal fix uses must leave the list, take scan_en and join a chain.
+its SI input (Bayamo-DPD timing constraints, section 5). The chain check
+of the layout proves that every SE pin hangs on the scan_en port through
+buffers alone and is not inverted. At the top it traced 4,310 of 4,310
+scan flops and branch pins (runs TE8 and QT6), and at the branch 1,882 of
+1,882 scan flops (runs F12 and QF5). The listed spare flops are the
+only scan flops outside that rule. The chain check reads them from the
+level's spare list and requires each to be tied low as listed, so a spare
+that a metal fix uses must leave the list, take scan_en and join a chain.
 Every hop of a chain ends on an SI pin or a lockup latch and keeps its
-hold check, as do the flops without scan.
+hold check, as do the flops without scan. A tester that drops scan_en in
+the middle of a shift would meet the untimed paths.
+
+Every sign-off mode holds scan_en by case analysis. The own check ``make
+scan-en-timing`` times its changes as a signal on the final layouts at SS,
+TT and FF, at the SE pins of the scan flops and the test pins of the clock
+gates, against the shift edges and capture pulses on either side of each
+change (Bayamo-DPD timing constraints, section 6). In the release clone of
+a424e4b it passed 228 of 228 items at each grade, with scan_clk held low
+for 5,425.32 ps (base grade) and 4,882.80 ps (1228.8 MHz grade) after each
+scan_en change. The rise is checked for setup against the first shift edge
+and for hold against the last capture pulse, and the fall for hold against
+the last shift edge and for setup against the first capture pulse or
+scan_clk capture edge. The worst slacks over the three corners are given
+in the following table, in ps, with the corner of each.
+
+===============  =====  ===  ==========  =========  ==========  =========
+Level            Timed  Run  Rise setup  Rise hold  Fall setup  Fall hold
+===============  =====  ===  ==========  =========  ==========  =========
+dpd_branch       alone  F12  1379.1 SS   128.1 SS   4006.4 SS   2403.3 SS
+bayamo_dpd       views  TE8  1810.3 SS   60.6 FF    4073.8 SS   2671.4 FF
+bayamo_dpd       flat   TE8  3456.1 SS   60.6 FF    4073.8 SS   4958.7 FF
+dpd_branch_1229  alone  QF5  1131.8 SS   141.4 SS   3569.1 SS   2422.4 SS
+bayamo_dpd_1229  views  QT6  1615.3 SS   57.8 FF    3642.0 SS   2688.7 FF
+bayamo_dpd_1229  flat   QT6  3037.3 SS   57.8 FF    3642.0 SS   4961.1 FF
+===============  =====  ===  ==========  =========  ==========  =========
+
+A branch timed alone is held to its side of the boundary budget. A top
+timed with the branch's views includes its branch pins, and a flat top
+includes every SE pin of both branches. The gates' test pins have at
+least 216.6 ps (base grade) and 221.9 ps (1228.8 MHz grade), both at the
+branch's orx_clk table gates for the rise hold at FF. The check also
+passed 228 of 228 items at each grade on the clock-tree databases, with
+the placement's estimated parasitics. It takes the tester's own skew
+between scan_clk and scan_en at the ports as zero, since the specification
+gives none.
 
 6 Flush on the routed netlists
 ==============================
 
-A flush pattern was shifted through every chain of the routed netlists
-(``make flush-branch`` and ``make flush-top``). The top run took the final
-top netlist of run TF5 with the final branch netlist of run F6 in both
-branch instances, and the branch run took F6's netlist. Each netlist was
-written in the same final stage as the DEF that sign-off read in its run,
-and the copies in the flush folders carry the same hashes as those
-netlists. The chain files were the flow's files that this folder copies.
+6.1 Runs and results
+--------------------
+
+A flush pattern was shifted through every chain of the final netlists by
+``make flush-branch`` and ``make flush-top`` at each grade in the release
+clone of a424e4b. Each top run took the final top netlist with the final
+branch netlist of the same grade in both branch instances. Each netlist
+was written in the final stage with the DEF that sign-off read, and the
+chain files were the flow's files that this folder copies.
 
 Each chain took eight ones, its own number as five bit pairs and then 0011
 repeated, long enough to pass through the longest chain. The testbench
@@ -299,35 +453,55 @@ checked scan_out against the pattern ``cells`` shifts later, inverted
 where the parity is 1, and after every shift the QN of each flop and the Q
 of each lockup latch against its position and inversion. It also checked
 each header against its list and that every scan flop of the netlists sits
-on exactly one chain, the spare flip-flops of the levels' spare lists
-excepted (release 1.2). test_mode and then scan_en rose with scan_clk low,
-each followed by 20 ns, and scan_in changed and scan_out was read 2.5 ns
-after each falling edge of scan_clk. The fast clocks ran free at 1105.92
-and 552.96 MHz and hclk at 400 MHz at the top, and the reset ports were
-held low. The results are given in the following table.
+on exactly one chain, the spare flops of the levels' spare lists excepted.
+test_mode and then scan_en rose with scan_clk low, each followed by 20 ns,
+and scan_in changed and scan_out was read 2.5 ns after each falling edge
+of scan_clk. At the top the fast clocks ran free at the grade's
+frequencies (1105.92 and 552.96 MHz, or 1228.8 and 614.4 MHz) and hclk at
+400 MHz, and at the branch both clock ports took scan_clk. The reset
+ports were held low. The results are given in the following table.
 
-==========  ======  ======  ====================  ==================================
-Level       Run     Shifts  Result                Coverage
-==========  ======  ======  ====================  ==================================
-bayamo_dpd  TF5     1,060   16 passed, 0 failed   8,059 scan flops, none on no
-                                                  chain, none listed twice
-dpd_branch  F6      992     4 passed, 0 failed    1,882 scan flops, none on no
-                                                  chain, none listed twice
-==========  ======  ======  ====================  ==================================
+===============  ===========  ======  ===================  =================================
+Level            Runs         Shifts  Result               Coverage
+===============  ===========  ======  ===================  =================================
+dpd_branch       F12          992     4 passed, 0 failed   1,882 scan flops, none on no
+                                                           chain, none listed twice
+bayamo_dpd       TE8 and F12  1,062   16 passed, 0 failed  8,072 scan flops, none on no
+                                                           chain, none listed twice
+dpd_branch_1229  QF5          992     4 passed, 0 failed   1,882 scan flops, none on no
+                                                           chain, none listed twice
+bayamo_dpd_1229  QT6 and QF5  1,062   16 passed, 0 failed  8,072 scan flops, none on no
+                                                           chain, none listed twice
+===============  ===========  ======  ===================  =================================
 
 No chain showed a wrong or unknown bit at its port or in any cell. The
-fault target ``make flush-branch-fault`` leaves one flop of segment 1 out
-of a copy of the branch chain file and makes the header match. It was run
-on the branch netlist of run F5 and not repeated on F6. There it failed as
-it must (3 passed, 2 failed). The flop was
-found on no chain, and scan_out[1] was unknown after 469 shifts.
+make targets count the coverage as one more item, so they end with 5 and
+17 passed at each grade.
+
+6.2 Fault targets
+-----------------
+
+``make flush-branch-fault`` leaves the cell at position 100 of chain 1 out
+of a copy of the branch chain file and makes the header match, and it
+passes only if the flush fails. ``make scan-gates-fault`` runs the scan
+step's join on the routed branch with the gates' test pins tied low
+instead, and passes only if the flush fails. The release 1.4 power run
+record gives the second on run F11's branch, the first layout with the
+gates, where chains 0 and 3 failed with unknown bits at their ports.
+Neither target has a recorded run on the layouts of release 1.4, so
+their results there are not measured.
+
+6.3 Not checked
+---------------
 
 The following were not checked:
 
 * The flush runs without delays, so hold on the shift paths and the
   lockup latches under real skew rest on static timing in shift mode
-  (section 5).
-* Capture was not simulated, and this project has produced no ATPG
-  pattern set or fault coverage.
+  (section 5.3).
+* Capture into the chains was not simulated, and this project has
+  produced no ATPG pattern set or fault coverage.
 * The flush held the reset ports low and every other functional input at
   0. No run shifted with a reset port high.
+* The chain and flush checks judge only the spares that the lists name. A
+  functional cell that loads a spare's tie net is not flagged.

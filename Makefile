@@ -470,7 +470,9 @@ measure-top:      $(call measures,$(TOP_LEVEL))
 
 # The chain check fails when the constraints time a scan port against
 # another clock than the flop that it meets, and when a scan flop's SE pin
-# is taken off scan_en
+# is taken off scan_en. The fault skips the clock gates, whose SE pins come
+# first in the DEF since release 1.4 and are the flush's to judge, not the
+# chain check's.
 CHAINS_FAULT        := $(B)/chains_fault$(grade_suffix)
 CHAINS_BRANCH        = --results $(BRANCH_RESULTS) --block dpd_branch
 CHAINS_BRANCH_SPARES = --spares $(BRANCH_RESULTS)/spares.txt
@@ -483,7 +485,7 @@ chains-fault: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.txt
 	     --sdc $(CHAINS_FAULT)/ports_test.sdc > $(CHAINS_FAULT)/chains.rpt; then \
 	  echo "check_chains passed a wrong chain-end table"; exit 1; fi
 	grep -m 2 '^FAIL' $(CHAINS_FAULT)/chains.rpt
-	perl -0pe 's/ \( (?!spare_)\S+ SE \)//' $(BRANCH_RESULTS)/final.def > $(CHAINS_FAULT)/final.def
+	perl -0pe 's/ \( (?!spare_)(?!\S*u_icg )\S+ SE \)//' $(BRANCH_RESULTS)/final.def > $(CHAINS_FAULT)/final.def
 	if python3 scripts/check_chains.py $(CHAINS_BRANCH) $(CHAINS_BRANCH_SPARES) \
 	     --def $(CHAINS_FAULT)/final.def > $(CHAINS_FAULT)/enable.rpt; then \
 	  echo "check_chains passed a scan flop off scan_en"; exit 1; fi

@@ -210,7 +210,7 @@ release-1.3.1-check: release-1.3.1
 
 # Release 1.4 is a drop-in for release 1.3.1: both abstracts of each
 # grade, this tree's against release 1.3.1's, built from its commit, must
-# have the same outline and pins (release 1.4 plan, section 4). The fault
+# have the same outline and pins (integration notes, section 5.1). The fault
 # target moves one pin of this tree's base top in a copy, which must fail.
 # rel131_pairs LEF_OF_THE_BASE_TOP
 rel131_pairs = --pair $(REL131)/build/bayamo_dpd/bayamo_dpd.lef $(1) \

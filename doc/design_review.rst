@@ -183,7 +183,7 @@ severities of section 1. Release 1.2 changes no RTL.
    * - V-a
      - medium
      - A second draw of sign-off's mutants (``--seed 2``) caught 25 of 30 at 634b648, under the bar of 85%. No adaptation ran with bit 5 of G_OBS I clear, and no aligned sample rounded on bit 3 of the I by I product, so mutants 18 and 20 survived. Survivors 5, 11, 13, 97 and 103 had not been analysed.
-     - Bench run scale, with G_OBS I 0x48DE and two aligned samples that round on that bit. Mutant 13 is proved equivalent, and 5, 11, 97 and 103 are equivalent by reasoning (testbench notes, section 3.5).
+     - Bench run scale, with G_OBS I 0x48DE and two aligned samples that round on that bit. Mutant 13 is proved equivalent, and 5, 11, 97 and 103 are equivalent by reasoning (testbench notes, section 4.5).
      - bayamo_tb +test=scale, make scale-fault, sign-off's mutants check with ``--seed 2``, make unit-mutant-proofs.
      - passed, 27 of 30 and 18 of 20 at 28ed9a5 (mutants 18 and 20 caught by scale). Proofs of 5 and 103 undecided
    * - V-b
@@ -373,7 +373,7 @@ those of release 1.3.
 
 The surviving mutants that release 1.3.1 answers are given in the
 following table, each with its test or proof (testbench notes, sections
-3.6 and 3.7). Draw 3 is sign-off's third draw at the base grade's top,
+4.6 and 4.7, with the checks in section 1.11). Draw 3 is sign-off's third draw at the base grade's top,
 and draw 1 the default draw at the 1228.8 MHz top.
 
 .. list-table::
@@ -399,7 +399,7 @@ and draw 1 the default draw at the 1228.8 MHz top.
    * - 13 (draw 3)
      - trap_estimator, peak_done leaves reset at 1
      - Proof on the wrapper trap_reset_step (make unit-mutant-proof-seed3_13); make unit-mutant-assumptions-fault shows the job finds it with a one-cycle reset, which the top never gives.
-     - survivor: exit 2 after 290 and 312 s; equivalent by reasoning (testbench notes, section 3.6)
+     - survivor: exit 2 after 290 and 312 s; equivalent by reasoning (testbench notes, section 4.6)
    * - 93 (draw 3)
      - align_unit, history word 12 never shifted
      - Run scale, check "flat alignment".

@@ -198,7 +198,7 @@ Scan, hclk tree       scan_in, scan_out at hclk flops        750     3000     30
 In capture the AHB-Lite ports are timed on scan_clk, which the hclk tree
 carries. The scan ports are timed against the tree of the first flop
 (scan_in) or the last flop (scan_out) of their chain, as Bayamo-DPD scan
-chains, section 5, gives.
+chains, section 5.3, gives.
 
 At the 1228.8 MHz grade the scan budgets on the tx_clk and orx_clk
 trees, which are 30% of the period, follow the grade. The stream budgets

@@ -237,7 +237,7 @@ adaptation). Setup is +95.1 ps and hold +12.1 ps at the top, +18.1 ps and
 +6.7 ps in the branch, the worst over every mode and corner.
 
 The failing run is the locked testbench's reset_tx, at 808 ps (design
-review H4; README, section 4): the tx_clk reset task expects samples
+review H4; Bayamo-DPD release notes, section 4): the tx_clk reset task expects samples
 dropped until four cycles after the counter starts, while at 808 ps the
 shadow reload, which hclk raises while the reset is still held, lands at
 the first tx_clk edge after the reset and three samples pass with g =
@@ -341,5 +341,6 @@ setup at the shorter period.
 * The views' guards of the grade were reasoned from one layout's
   residuals, as the base grade's were; a new layout can leave other
   residuals, which the hand-off check would show.
-* The weaknesses that the README's section 4 lists for the grade's
-  benches, spares, checks and hand-off hold here too.
+* The weaknesses that release 1.3 lists for the grade's benches,
+  spares, checks and hand-off (Bayamo-DPD release notes, section 4) hold
+  here too.

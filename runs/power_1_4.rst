@@ -25,7 +25,8 @@ mean), which is now barred, so the base top's branch orx_clk pins wait
 one BUFx2 instead. The tables and figures of the base top below are
 run TE6's; run TE8, which replaced it when the views' guards were
 raised, gives 58.004 mW, and ``power_after_bayamo_dpd.rst`` is TE8's
-(README, section 11.2).
+(Bayamo-DPD hand-off views, section 4.2, and the release notes,
+section 6).
 
 1 Power before and after
 ========================

@@ -44,7 +44,7 @@ The items that do not apply are these:
 * antenna: the kit has no antenna rules.
 * faults: the configurations list no fault of their own. The project's
   own checks have their fault targets in the Makefile instead (the
-  project's README, section 3).
+  project's README, section 4).
 * levels and goals at the branch: the branch has no level below it and
   no goal.
 

@@ -48,7 +48,7 @@ The items that do not apply are these:
 * antenna: the kit has no antenna rules.
 * faults: the configurations list no fault of their own. The project's
   own checks have their fault targets in the Makefile instead (the
-  project's README, section 3).
+  project's README, section 4).
 * levels at the branch: the branch has no level below it.
 
 Frozen passed at both levels: the top against release 1.0's DEF, rebuilt

@@ -57,7 +57,7 @@ The items that do not apply are these:
 * antenna: the kit has no antenna rules.
 * faults: the configurations list no fault of their own. The project's
   own checks have their fault targets in the Makefile instead (the
-  project's README, section 3).
+  project's README, section 4).
 * levels at the branch: the branch has no level below it.
 
 Frozen passed at both levels against release 1.1's DEFs, which the clone
@@ -97,8 +97,8 @@ Measurements               clocks, chains (spares as listed), SE on
 =========================  =================================================
 
 The spare distance check is not part of ``make signoff`` and was not run
-in the clone. It fails on this layout, as the project's README, section
-4, lists.
+in the clone. It fails on this layout, as the open items of release 1.2
+list (Bayamo-DPD release notes, section 3).
 
 3 Hand-off
 ==========

@@ -62,7 +62,7 @@ sign-off with ``--release``, bayamo_dpd_1229  1       590     SIGNOFF FAIL bayam
 and the top's release run fails because the release bars allow no open
 item. Both rest on the one cause that ``signoff/pending`` gives: the
 locked testbench's run reset_tx fails at the grade's bench period of
-808 ps (README, section 4; design review H4), and coverage, mutants and
+808 ps (Bayamo-DPD release notes, section 4; design review H4), and coverage, mutants and
 the netlist runs need that run to pass. Every other item of the top's
 release run passed, the record item among them: the figures equal those
 that run QT3 wrote to ``runs/signoff.csv``. Release 1.3 is therefore not

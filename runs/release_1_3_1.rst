@@ -10,7 +10,7 @@ Release 1.3.1 is commit 91240e2 (tagged v1.3.1 in this repository). It
 corrects the testbench's tx_clk reset check to the specification's
 readiness rule and adds tests and proofs for surviving mutants, with no
 RTL or layout change, so that the 1228.8 MHz grade's top is signed off
-(README, section 7.7). The release runs were made in a clean clone of
+(Bayamo-DPD release notes, section 5). The release runs were made in a clean clone of
 91240e2, with an empty cache folder as ``build/`` and an empty HOME.
 ``make THREADS=8 signoff`` ran first, and then ``make -j4 handoff`` beside
 the sign-off runs with ``--release`` at all four levels, one after the

@@ -54,7 +54,7 @@ scan_en 228 of 228 on the final layouts and on the tree databases at
 both grades; spare distance 4 of 4 at each level (branch largest 16.17
 and 16.47 um, top 51.33 and 50.03 um in the allowed strip); four-state
 reset 6 of 6. The failing hand-off rows are given in the hand-off
-notes, section 8.
+views, section 4.2.
 
 3 Clones of 5944ad4 and e8ba2b2
 ===============================

@@ -185,7 +185,7 @@ severities of section 1. Release 1.2 changes no RTL.
      - A second draw of sign-off's mutants (``--seed 2``) caught 25 of 30 at 634b648, under the bar of 85%. No adaptation ran with bit 5 of G_OBS I clear, and no aligned sample rounded on bit 3 of the I by I product, so mutants 18 and 20 survived. Survivors 5, 11, 13, 97 and 103 had not been analysed.
      - Bench run scale, with G_OBS I 0x48DE and two aligned samples that round on that bit. Mutant 13 is proved equivalent, and 5, 11, 97 and 103 are equivalent by reasoning (testbench notes, section 4.5).
      - bayamo_tb +test=scale, make scale-fault, sign-off's mutants check with ``--seed 2``, make unit-mutant-proofs.
-     - passed, 27 of 30 and 18 of 20 at 28ed9a5 (mutants 18 and 20 caught by scale). Proofs of 5 and 103 undecided
+     - passed, 27 of 30 and 18 of 20 at 28ed9a5, a work-branch commit that the history does not keep (mutants 18 and 20 caught by scale). Proofs of 5 and 103 undecided
    * - V-b
      - low
      - The interface bounded BUSY after a time-out at 1,030 orx_clk plus 4 hclk periods, while the RTL gives 1,027 plus 6, which lies within it only while two hclk periods are no longer than three orx_clk periods. The bench checked the interface's figure.
@@ -203,7 +203,7 @@ severities of section 1. Release 1.2 changes no RTL.
      - The top's late view arcs carried a fixed 4.5 ps for hrdata[2] to hrdata[11], up to 4.0 ps optimistic at SS without it, whose cause was not traced.
      - The views session measures its derate factors with the clock reconvergence credit off, so the derated and the nominal pass take the same path; the fixed 4.5 ps is dropped. A views session refuses more than one corner.
      - Hand-off check make handoff (arcs against flat timing at SS, TT and FF, 10 ps margin), and make handoff-arcs-fault.
-     - passed, 36 of 36 at 533fc21 (arcs 0.1 to 6.6 ps pessimistic, none optimistic); the fault target fails as it must
+     - passed, 36 of 36 at 533fc21, a work-branch commit that the history does not keep (arcs 0.1 to 6.6 ps pessimistic, none optimistic); the fault target fails as it must
    * - E1
      - high
      - A spare flop's clock pin is tied, so the hand-off timing check's unclocked-register finding would fail it in all nine mode and corner cases, and the SoC's timing sees the same warning.

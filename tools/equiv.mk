@@ -310,7 +310,9 @@ UNIT_RESET_branch_seed1_103 := we: 0
 # read only at a window's end, 64 cycles or more later. The job ends in
 # exit 1 (a listed miss, testbench notes): its trace starts the two
 # designs with unequal product registers, two of which have no partner.
-# It is not in UNIT_MUTANTS, whose jobs all end in exit 0.
+# It is not in UNIT_MUTANTS. Three jobs of that list (seed2_103, seed2_5
+# and seed3_13) end undecided, so make unit-mutant-proofs ends non-zero
+# (a listed miss, testbench notes).
 UNIT_PATCH_branch_seed3_103 := tb/mutants/thermal_tracker_branch_seed3_103.patch
 UNIT_TOP_branch_seed3_103   := thermal_tracker
 UNIT_RTL_branch_seed3_103   := rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv rtl/branch/thermal_tracker.sv
@@ -382,12 +384,15 @@ unit-mutant-gate-fault:
 	@echo "unit-mutant-gate-fault: the closed clock gate fails, as it must"
 
 .PHONY: unit-mutant-assumptions-fault
+# Each job runs in this recipe, as the gate fault's does: through a make
+# of its own the checker's exit 1 came back as make's exit 2.
 unit-mutant-assumptions-fault:
-	@failed=; for job in seed3_13_short seed3_103_idle; do \
-	  $(MAKE) --no-print-directory unit-mutant-proof-$$job; status=$$?; \
-	  if [ $$status -ne 1 ]; then failed="$$failed $$job:$$status"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "equivalence without the wrappers' assumptions gave (job:exit)$$failed"; exit 1; fi
+	$(call unit_mutant_prepare,seed3_13_short)
+	( $(call equiv_run,$(UNIT_MUTANT_DIR)/seed3_13_short) ); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on seed3_13_short"; exit 1; fi
+	$(call unit_mutant_prepare,seed3_103_idle)
+	( $(call equiv_run,$(UNIT_MUTANT_DIR)/seed3_103_idle) ); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on seed3_103_idle"; exit 1; fi
 	@echo "unit-mutant-assumptions-fault: both jobs find the mutant without the assumption, as they must"
 
 # ===========================================================================

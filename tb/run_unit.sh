@@ -58,32 +58,93 @@ run_bench engine_tb \
   $(ls rtl/engine/*.sv) \
   tb/unit/engine_tb.sv
 
-# The engine bench on the time-out flag that a reset leaves set (the grade
-# top's seed-2 mutant 109, tb/mutants/adapt_engine_1229_seed2_109.patch),
-# which the locked testbench does not catch. The bench must fail on it.
-mutant_dir=$out/engine_tb_mutant109
-mkdir -p "$mutant_dir"
-if ! patch -s -o "$mutant_dir/adapt_engine.sv" rtl/engine/adapt_engine.sv \
-    tb/mutants/adapt_engine_1229_seed2_109.patch; then
-  echo "FAIL engine_tb_mutant109 the patch does not apply"
-  failed=$((failed + 1))
-elif ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    -Mdir "$mutant_dir/obj" --top-module engine_tb -o engine_tb \
-    rtl/common/bayamo_pkg.sv rtl/common/sync_2ff.sv rtl/common/clock_gate.sv \
-    $(ls rtl/engine/*.sv | grep -v adapt_engine.sv) "$mutant_dir/adapt_engine.sv" \
-    tb/unit/engine_tb.sv > "$mutant_dir/build.log" 2>&1; then
-  echo "FAIL engine_tb_mutant109 does not build, see $mutant_dir/build.log"
-  failed=$((failed + 1))
-else
-  "$mutant_dir/obj/engine_tb" > "$mutant_dir/run.log" 2>&1
-  if grep -q '^FAIL engine_tb orx_clk reset clears the command status' "$mutant_dir/run.log"; then
-    echo "PASS engine_tb_mutant109 the bench fails on the time-out flag kept through reset"
+run_bench trap_tb \
+  rtl/branch/carry_save_adder.sv \
+  rtl/branch/trap_estimator.sv \
+  tb/unit/trap_tb.sv
+
+run_bench thermal_tb \
+  rtl/common/clock_gate.sv \
+  rtl/branch/carry_save_adder.sv \
+  rtl/branch/thermal_tracker.sv \
+  tb/unit/thermal_tb.sv
+
+# A bench on one unit with a mutant's patch, which must fail the named check
+run_mutant() {
+  local name=$1
+  local top=$2
+  local source=$3
+  local patch_file=$4
+  local check=$5
+  local change=$6
+  shift 6
+  local dir=$out/$name
+  local copy=$dir/$(basename "$source")
+  local sources=()
+  local file
+  mkdir -p "$dir"
+
+  # patch 2.8 refuses to write its -o file through a symbolic link, and
+  # build/ may be one, so the patched copy is taken from standard output
+  if ! patch -s -o - "$source" "$patch_file" > "$copy"; then
+    echo "FAIL $name the patch does not apply"
+    failed=$((failed + 1))
+    return
+  fi
+
+  for file in "$@"; do
+    if [ "$file" = "$source" ]; then
+      sources+=("$copy")
+    else
+      sources+=("$file")
+    fi
+  done
+
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+      -Mdir "$dir/obj" --top-module "$top" -o "$top" "${sources[@]}" > "$dir/build.log" 2>&1; then
+    echo "FAIL $name does not build, see $dir/build.log"
+    failed=$((failed + 1))
+    return
+  fi
+
+  "$dir/obj/$top" > "$dir/run.log" 2>&1
+  if grep -q "^FAIL $top $check" "$dir/run.log"; then
+    echo "PASS $name the bench fails on $change"
     passed=$((passed + 1))
   else
-    echo "FAIL engine_tb_mutant109 the bench passed the time-out flag kept through reset, see $mutant_dir/run.log"
+    echo "FAIL $name the bench passed $change, see $dir/run.log"
     failed=$((failed + 1))
   fi
-fi
+}
+
+# Mutants that the locked testbench does not catch: the grade top's seed-2
+# mutant 109 and the branch's default-draw mutants 2, 28 and 98
+run_mutant engine_tb_mutant109 engine_tb \
+  rtl/engine/adapt_engine.sv tb/mutants/adapt_engine_1229_seed2_109.patch \
+  "orx_clk reset clears the command status" \
+  "the time-out flag kept through reset" \
+  rtl/common/bayamo_pkg.sv rtl/common/sync_2ff.sv rtl/common/clock_gate.sv \
+  $(ls rtl/engine/*.sv) tb/unit/engine_tb.sv
+
+run_mutant trap_tb_mutant2 trap_tb \
+  rtl/branch/trap_estimator.sv tb/mutants/trap_estimator_branch_2.patch \
+  "ALPHA_C 0x00080, capture at rate bit 7 alone" \
+  "rate bit 7 dropped from the low partial product" \
+  rtl/branch/carry_save_adder.sv rtl/branch/trap_estimator.sv tb/unit/trap_tb.sv
+
+run_mutant thermal_tb_mutant28 thermal_tb \
+  rtl/branch/thermal_tracker.sv tb/mutants/thermal_tracker_branch_28.patch \
+  "E_TH 0x12C00 with d above and below the knee" \
+  "E_TH bit 10 dropped from the excess" \
+  rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv \
+  rtl/branch/thermal_tracker.sv tb/unit/thermal_tb.sv
+
+run_mutant thermal_tb_mutant98 thermal_tb \
+  rtl/branch/thermal_tracker.sv tb/mutants/thermal_tracker_branch_98.patch \
+  "D 14 gives windows of 16,384 cycles" \
+  "count bit 13 set in the increment" \
+  rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv \
+  rtl/branch/thermal_tracker.sv tb/unit/thermal_tb.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -517,10 +517,12 @@ occ-pulse-fault         The unit testbench with the pulse window one      Pulse 
                         cycle early
 ======================  ================================================  ==================================
 
-None of them has a recorded run on release 1.4's RTL or layouts, so
-their results there are not measured. The last recorded results of the
-first three, on older layouts, are given in the Bayamo-DPD release notes,
-release 1.0.
+All of them were run on release 1.4's RTL and routed tops at both grades
+in the release clone of a424e4b during release 1.4.1, and each failed as
+it must (``occ-gate-fault`` 34 and 44 s, ``occ-sweep-fault`` 22 and
+16 s, ``occ-pulse-fault`` 13 and 1 s; Bayamo-DPD release 1.4.1 record).
+The results on older layouts are given in the Bayamo-DPD release notes,
+section 1.
 
 5.5 Not checked
 ---------------
@@ -536,4 +538,3 @@ release 1.0.
 * The sweep does not measure the pulses against the scan_en fall. The
   pulse position is checked at zero delay in the unit testbench only.
 * The pattern of section 3.3 has been run in the testbenches only.
-* The fault targets of section 5.4 have no recorded run at release 1.4.

@@ -488,8 +488,18 @@ step's join on the routed branch with the gates' test pins tied low
 instead, and passes only if the flush fails. The release 1.4 power run
 record gives the second on run F11's branch, the first layout with the
 gates, where chains 0 and 3 failed with unknown bits at their ports.
-Neither target has a recorded run on the layouts of release 1.4, so
-their results there are not measured.
+Both targets, and ``make chains-fault``, were run on release 1.4's
+layouts at both grades in the release clone of a424e4b during release
+1.4.1 (Bayamo-DPD release 1.4.1 record). The flush failed as it must on
+the shortened chain 1 (260 wrong bits at the port, at F12 and QF5) and
+on the gates held off (chains 0 and 3, 521 unknown bits each, at F12 and
+QF5). ``make chains-fault`` ended in exit 2 there: the SE pin that it
+takes off scan_en was the first of the DEF, which since release 1.4 is a
+clock gate's, so the chain check passed. Release 1.4.1 makes the fault
+skip the gates, and the check then fails as it must at both grades
+(scan_en does not reach u_write_port.sens_fields[30] at F12 and
+u_trap.rate[9] at QF5). The chain check judges the scan flops' SE pins
+and the flush the gates' test pins.
 
 6.3 Not checked
 ---------------

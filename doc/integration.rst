@@ -651,18 +651,17 @@ resolved constraints, with each branch timed by its Liberty view as in
 sign-off, gives sign-off's worst slack in every mode and corner.
 
 The hand-off's checks in the release clone are given in the following
-table. A view fails the comparison with flat timing at any optimistic arc
-or at an arc more than 10 ps pessimistic.
+table. The arcs are the views' boundary arcs against flat timing at SS,
+TT and FF, all pessimistic. A view fails the comparison with flat timing
+at any optimistic arc or at an arc more than 10 ps pessimistic.
 
 =============================  ======================  ======================
 Check                          Base grade (F12, TE8)   1228.8 MHz (QF5, QT6)
 =============================  ======================  ======================
 Resolved SDC against sign-off  102 of 102, equal       102 of 102, equal
 Views against flat timing      36 of 36                36 of 36
-Top's boundary arcs, flat      0.03 to 7.48 ps         0.77 to 8.74 ps
-less view, SS, TT and FF       pessimistic             pessimistic
-Branch's boundary arcs         0.26 to 4.39 ps         0.55 to 4.25 ps
-                               pessimistic             pessimistic
+Top's arcs over flat timing    0.03 to 7.48 ps         0.77 to 8.74 ps
+Branch's arcs over flat        0.26 to 4.39 ps         0.55 to 4.25 ps
 LEF abstract against GDS       27 of 27                27 of 27
 Pins against the base grade    not applicable          18 of 18
 =============================  ======================  ======================

@@ -1398,33 +1398,67 @@ stand, with these:
 7 Release 1.4.1
 ===============
 
-Release 1.4.1 is the documentation release of release 1.4. The README is
-short, these notes hold the history, and the integration notes, hand-off
-views and testbench notes are written for release 1.4 at both grades. The
-design files are release 1.4's, every final DEF and GDS hashes as
-``runs/release_1_4.sha256`` lists, and the runs of record stay F12, TE8, QF5
-and QT6 with ET6. The commits after a424e4b add these:
+Release 1.4.1 is the documentation release of release 1.4. Its design
+files (RTL, constraints, flow and its settings, configurations, limits,
+the locked testbench and cases) equal release 1.4's, so the layouts, views
+and runs of record stay those of release 1.4 (F12, TE8, QF5, QT6, with the
+trial ET6). The README is short and gives release 1.4's figures at the
+four levels (Bayamo-DPD release 1.4 figures), these notes hold the
+history, and the integration notes, hand-off views, testbench notes, scan
+chains and clock controllers describe release 1.4 at both grades. The
+commits after a424e4b change documents, records, pictures, tests and
+equivalence jobs, as given in the following table.
 
-* a93afd3, a unit equivalence job for branch seed 3, 103 (first_pipe kept
-  through reset). The mutant is equivalent by reasoning, because the reset's
-  window start reloads the window sum by the third edge, before any window
-  can end. The job ends in exit 1 on a trace with unequal product registers,
-  so it stays outside ``make unit-mutant-proofs`` and a listed miss.
-* f1bb03c, the unit bench ``engine_tb`` of the engine's command status, which
-  kills grade top seed 2, 109. The mutant shows only when an orx_clk reset
-  comes while a timed-out command's answer is held, which the locked run
-  timeout does not do, so sign-off's draw still counts it a survivor.
-  ``tb/run_unit.sh`` checks that the bench fails on it.
-* 8805db9, the record of release 1.4's release runs.
+==============================  ======================================================
+Change                          Reason and result
+==============================  ======================================================
+Unit job, branch seed 3, 103    a93afd3: mutant analysed; the job ends in exit 1, a
+                                listed miss outside ``make unit-mutant-proofs``
+Unit bench ``engine_tb``        f1bb03c: kills grade top seed 2, 109, which the
+                                locked testbench misses
+``trap_tb``, ``thermal_tb``     kill the branch's default-draw survivors 2, 28 and
+                                98, which are not equivalent and which the locked
+                                testbench misses
+``tb/run_unit.sh``              patched copies from standard output, since GNU patch
+                                2.8 refused to write through the link that ``build/``
+                                may be
+``chains-fault``                skips the clock gates: on release 1.4's layouts its
+                                flop fault hit a clock gate's SE pin and the check
+                                passed, so the target failed (exit 2)
+Assumptions fault target        runs its jobs in its own recipe: through a make of
+                                their own, make's exit 2 hid the checker's exit 1
+Pictures of the grade           drawn from QF5 and QT6; the committed ones were
+                                release 1.3's QF2 and QT3
+Spare and chain headers         the base grade's named release 1.2's spare stage and
+                                release 1.1's patch step
+Release 1.4 record              hand-off item labels: 102, 36 and 27 are the
+                                constraints, the views against flat timing and the
+                                LEF, not the reverse
+==============================  ======================================================
+
+During release 1.4.1 every fault target of the own checks and of the
+hand-off was run on release 1.4's layouts and views at both grades, in
+the release clone of a424e4b, and each failed as it must, but for
+``chains-fault`` and ``unit-mutant-assumptions-fault``, which failed as
+targets and were fixed as the table gives (Bayamo-DPD release 1.4.1
+record). ``make unit-mutant-proofs`` was run on release 1.4's RTL and
+ended in exit 2 (1,796 s), because the jobs of seed2_103, seed2_5 and
+seed3_13 end undecided, a listed miss.
 
 7.1 Open items and known weaknesses
 -----------------------------------
 
-The items of section 6.5 stand, but for mutants 109 and 103 as section 7
-gives them.
+The items of section 6.5 stand, with these changes. Grade top seed 2, 109
+is killed by ``engine_tb`` and branch seed 3, 103 is equivalent by
+reasoning, its unit job a listed miss. The branch's default-draw
+survivors 2, 28 and 98 are killed by the unit benches, while sign-off's
+draw, which runs the locked testbench alone, still counts them and 109.
+``make unit-mutant-proofs`` ends non-zero. The project's README lists the
+open items and known weaknesses as they stand.
 
 7.2 Release record
 ------------------
 
-The commit, tag and CI run of release 1.4.1 are given by its release record,
+The commit, tag and CI run of release 1.4.1, and the source of every
+figure of the README, are given in its release record,
 ``runs/release_1_4_1.rst``.

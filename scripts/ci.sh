@@ -54,7 +54,7 @@ step top_early signoff run signoff/bayamo_dpd.toml --early build/bayamo_dpd/plac
 # Four-state reset simulation
 step xprop_reset bash scripts/xprop_reset.sh
 # The tx_clk reset check on the release RTL and its four variants
-step reset_tx_variants make reset-tx-variants
+step reset_tx_variants make -j4 reset-tx-variants
 
 # The 1228.8 MHz grade: the lock, the bench at 808 ps with every run
 # passing, the grade's constraints on its placed levels and the floorplan

@@ -18,7 +18,7 @@ run_bench() {
   shift
   local log=$out/$top.log
 
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --build-jobs 4 --timing -Wno-fatal -Wno-lint -Wno-style \
       -Mdir "$out/$top" --top-module "$top" -o "$top" "$@" > "$out/$top.build.log" 2>&1; then
     echo "FAIL $top does not build, see $out/$top.build.log"
     failed=$((failed + 1))
@@ -100,7 +100,7 @@ run_mutant() {
     fi
   done
 
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --build-jobs 4 --timing -Wno-fatal -Wno-lint -Wno-style \
       -Mdir "$dir/obj" --top-module "$top" -o "$top" "${sources[@]}" > "$dir/build.log" 2>&1; then
     echo "FAIL $name does not build, see $dir/build.log"
     failed=$((failed + 1))

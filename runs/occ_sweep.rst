@@ -105,8 +105,7 @@ Check                                                  Result  Phases
 =====================================================  ======  =========
 Path delays found in func and shift                    pass
 func mode carries the fast clocks                      pass
-Two full-rate pulses per capture for each enable,      pass
-none when disabled, scan_clk in shift
+2 pulses if enabled, none if not, scan_clk in shift    pass
 No phase under 45% over 60 random mode sequences       pass    11,958
 =====================================================  ======  =========
 

@@ -11,8 +11,10 @@ integration and the test team. It is the commit that holds this record
 (tag v1.4.1). Its layouts were rebuilt from a clean clone of commit
 8556b2d and its CI run made on a clean clone of commit 4bf0f22, which
 adds to 8556b2d the CI script's and unit bench script's build jobs
-alone. The release commit adds this record and, in the README, the CI
-run's times, the wording of the scan chains' row and the tags' sentence. The runs of record stay those of release 1.4: F12, TE8,
+alone. The commits after 4bf0f22 add this record, the README's CI times,
+the wording of its scan chains' row and its tags' sentence, and
+one-line first cells in tables of the tools README and the controller
+sweep record. The runs of record stay those of release 1.4: F12, TE8,
 QF5 and QT6, with the trial ET6.
 
 1 What changed
@@ -73,34 +75,30 @@ and views, in the release clone of a424e4b (at both grades where the
 target takes a grade), and ``metal-eco-fault`` on trial ET6 in the
 project folder. The results are given in the following table.
 
-===========================================  ==========  ==============================
-Targets                                      Grades      Result
-===========================================  ==========  ==============================
-chains-fault                                 both        exit 2: the check passed a
-                                                         clock gate off scan_en
-chains-spare, chains-used-spare,             both        exit 0, fail as they must
-flush-branch, scan-gates, occ-gate,
-occ-sweep, occ-pulse, flat-timing,
-scan-en-timing, scan-en-timing-cts,
-spare-distance, ir-drop-sum, clocks, vt,
-feed-points, xprop, check-top,
-equiv-branch, ci-checks-spare (each -fault)
-handoff-faults, handoff-faults-1229          both        exit 0 (105 s, 127 s)
-spares-list-fault-1229,                      grade       exit 0
-spare-distance-fault-1229,
-flat-timing-grade-fault
-scan-en-summary, scale, timeout-bound,       one         exit 0
-added-checks, window-return,
-unit-mutant-gate, unit-mutant-proofs,
-mutant-proofs, equiv-units,
-constraints-base-check,
-release-1.3.1-check, trial-bench (-fault)
-unit-mutant-assumptions-fault                one         exit 2: both jobs ended in
-                                                         exit 1 as wanted, which a
-                                                         make of their own returned
-                                                         as 2
-metal-eco-fault                              base        exit 0 on ET6 (26 s)
-===========================================  ==========  ==============================
+==================  ======  ==========================================================
+Targets             Grades  Result
+==================  ======  ==========================================================
+chains-fault        both    exit 2: the check passed a clock gate off scan_en
+Own checks          both    exit 0, each fails as it must: chains-spare,
+                            chains-used-spare, flush-branch, scan-gates, occ-gate,
+                            occ-sweep, occ-pulse, flat-timing, scan-en-timing,
+                            scan-en-timing-cts, spare-distance, ir-drop-sum, clocks,
+                            vt, feed-points, xprop, check-top, equiv-branch and
+                            ci-checks-spare (each with -fault)
+Hand-off            both    exit 0: handoff-faults (105 s), handoff-faults-1229
+                            (127 s)
+Grade only          grade   exit 0: spares-list-fault-1229,
+                            spare-distance-fault-1229, flat-timing-grade-fault
+Bench and proofs    one     exit 0: scan-en-summary, scale, timeout-bound,
+                            added-checks, window-return, unit-mutant-gate,
+                            unit-mutant-proofs, mutant-proofs, equiv-units,
+                            constraints-base-check, release-1.3.1-check and
+                            trial-bench (each with -fault)
+Assumptions         one     exit 2: unit-mutant-assumptions-fault, whose jobs
+                            ended in exit 1 as wanted, which a make of their own
+                            returned as 2
+Metal-only stage    base    exit 0: metal-eco-fault on ET6 (26 s)
+==================  ======  ==========================================================
 
 ``chains-fault`` took the first SE connection of the branch's DEF off
 scan_en, and since release 1.4 that is a clock gate's::
@@ -158,32 +156,29 @@ The README's figures come from the sources given in the following
 table. Every sign-off figure is that of the run of record, and the
 release clone's sign-offs with ``--release`` gave the same figures.
 
-====================================  ==============================================
-README figures                        Source
-====================================  ==============================================
-Periods, slack, port skew, clock      sign-off reports of runs F12, TE8, QF5 and QT6
-slew, IR drop per level, die area,    (checks slack, sdc, clocks, ir, placement,
-logic cells, power, latency,          size, levels, power, bench, coverage and
-adaptation cycles, coverage, mutants  mutants), and ``runs/signoff.csv``
-Insertion, skew, port registers,      ``make measure-branch`` and ``measure-top`` at
-scan chains, SLVT share               both grades in the release clone's ``make
-                                      signoff`` (Bayamo-DPD release 1.4 figures,
-                                      sections 3.1 and 3.2)
-Flat setup and hold, scan_en          ``make flat-timing`` and ``scan-en-timing`` in
-margins, IR drop of both levels       the release clone, and ``make ir-drop-sum``
-Outline and starting utilization      the floorplan check on the clone's placed
-                                      databases (figures record, section 3.4)
-Views' arcs over flat timing          ``make -j4 handoff`` in the release clone
-Spare share and distance              the finish stage's spare area over sign-off's
-                                      cell area, ``make spare-distance-*``
-Status, release sign-offs, release    Bayamo-DPD release 1.4 run record, section 4
-step times
-Hold buffers and trees                power tables after (runs F12, TE8, QF5, QT6)
-Open items                            the testbench notes, hand-off views and
-                                      integration notes at release 1.4, this
-                                      record's sections 2 to 4
-CI step times                         section 6 of this record
-====================================  ==============================================
+============================  ================================================================
+README figures                Source
+============================  ================================================================
+Sign-off's figures            periods, slack, port skew, clock slew, IR drop per level, die
+                              area, logic cells, power, latency, adaptation cycles, coverage
+                              and mutants: the sign-off reports of runs F12, TE8, QF5 and QT6
+                              and ``runs/signoff.csv``
+Clock trees, chains, SLVT     ``make measure-branch`` and ``measure-top`` at both grades in
+                              the release clone (Bayamo-DPD release 1.4 figures, sections 3.1
+                              and 3.2)
+Flat timing, scan_en, IR sum  ``make flat-timing``, ``scan-en-timing`` and ``ir-drop-sum``
+                              in the release clone
+Outline, utilization          the floorplan check on the clone's placed databases
+                              (Bayamo-DPD release 1.4 figures, section 3.4)
+Views against flat timing     ``make -j4 handoff`` in the release clone
+Spares                        the finish stage's spare area over sign-off's cell area, and
+                              ``make spare-distance-*``
+Status and release steps      Bayamo-DPD release 1.4 run record, section 4
+Hold buffers and trees        power tables after (runs F12, TE8, QF5, QT6)
+Open items                    the testbench notes, hand-off views and integration notes, and
+                              sections 2 to 4 of this record
+CI step times                 section 6 of this record
+============================  ================================================================
 
 6 CI
 ====

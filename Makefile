@@ -39,12 +39,13 @@ GDS_BLOCKS_bayamo_dpd := $(B)/dpd_branch/final.gds
 # stage are the level's, changed by flow/MODULE/grade_1229.tcl and the
 # hook scripts that it names. Repair may also use SLVT cells there.
 GRADE_LEVELS          := dpd_branch_1229 bayamo_dpd_1229
-module_of              = $(patsubst %_1229,%,$(1))
+module_of              = $(patsubst %_b,%,$(patsubst %_1229,%,$(1)))
 grade_of               = $(if $(filter %_1229,$(1)),1229,base)
 vts_of                 = $(or $(VTS_$(1)),$(VTS))
 GRADE_TCL              = flow/$(call module_of,$(1))/revision2.tcl flow/$(call module_of,$(1))/spares.tcl \
                          flow/$(call module_of,$(1))/grade_1229_outline.tcl $(wildcard flow/common/hooks/*.tcl) \
-                         $(if $(filter %_1229,$(1)),flow/$(call module_of,$(1))/grade_1229.tcl)
+                         $(if $(filter %_1229,$(1)),flow/$(call module_of,$(1))/grade_1229.tcl) \
+                         $(if $(filter %_b,$(1)),$(OUTLINE_B_TCL))
 
 RTL_dpd_branch_1229   := $(RTL_dpd_branch)
 RTL_bayamo_dpd_1229   := $(RTL_bayamo_dpd)
@@ -66,6 +67,21 @@ SYNTH_ARGS_bayamo_dpd_1229 := blackbox=dpd_branch effort=high
 PNR_ENV_bayamo_dpd_1229    := BRANCH_DIR=$(B)/dpd_branch_1229
 FLOORPLAN_IN_bayamo_dpd_1229 := $(B)/dpd_branch_1229/views.stamp
 GDS_BLOCKS_bayamo_dpd_1229 := $(B)/dpd_branch_1229/final.gds
+
+# ==== Outline B ====
+# bayamo_dpd_b is the top in the SoC's second slot (1.2:1, at most 153.0
+# by 128.0 um), at the base grade: the same netlist, constraints and
+# hardened branch as bayamo_dpd, with a floorplan, scan order, trees and
+# routing of its own. Its sessions get OUTLINE=B, and its settings are
+# flow/bayamo_dpd/outline_b.tcl, read after the level's.
+OUTLINE_LEVELS        := bayamo_dpd_b
+outline_of             = $(if $(filter %_b,$(1)),B,A)
+OUTLINE_B_TCL         := flow/bayamo_dpd/outline_b.tcl flow/bayamo_dpd/floorplan_b.tcl flow/bayamo_dpd/engine_region.tcl
+RTL_bayamo_dpd_b      := $(RTL_bayamo_dpd)
+SDC_bayamo_dpd_b      := $(SDC_bayamo_dpd)
+PNR_ENV_bayamo_dpd_b  := BRANCH_DIR=$(B)/dpd_branch
+FLOORPLAN_IN_bayamo_dpd_b := $(B)/dpd_branch/views.stamp
+GDS_BLOCKS_bayamo_dpd_b := $(B)/dpd_branch/final.gds
 
 # A mode's file sources the others of its folder, and a grade's stages
 # also read the grades' periods
@@ -91,7 +107,7 @@ define stamp
 endef
 
 pnr_env = BLOCK=$(call module_of,$(1)) RESULTS=$(B)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(call vts_of,$(1))' \
-          GRADE=$(call grade_of,$(1)) SDC_FILE=$(SDC_$(1)) $(PNR_ENV_$(1))
+          GRADE=$(call grade_of,$(1)) SDC_FILE=$(SDC_$(1)) $(PNR_ENV_$(1)) $(if $(filter %_b,$(1)),OUTLINE=B)
 
 # A stage's wall time and peak memory go to STAGE.time beside its log
 run_stage = $(call pnr_env,$(1)) /usr/bin/time -f '%e s, %M kB' -o $(B)/$(1)/$(2).time \
@@ -114,11 +130,22 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 	  sdc_dir=$(SIGNOFF_DIR) platform=$(PLATFORM_DIR) vts=$(subst $(space),$(comma),$(or $(SYNTH_VTS_$*),$(VTS))) \
 	  $(SYNTH_ARGS_$*) > $(@D)/synth.log 2>&1
 
+# Outline B takes outline A's synthesized netlist as it is, and records
+# both hashes, which must be equal
+$(B)/bayamo_dpd_b/synth.stamp: $(B)/bayamo_dpd/synth.v FORCE
+	$(call stamp,$(B)/bayamo_dpd/synth.stamp $(B)/bayamo_dpd/synth.v,netlist of outline A)
+
+$(B)/bayamo_dpd_b/synth.v: $(B)/bayamo_dpd_b/synth.stamp
+	cp $(B)/bayamo_dpd/synth.v $@
+	cd $(B) && sha256sum bayamo_dpd/synth.v bayamo_dpd_b/synth.v > bayamo_dpd_b/synth_hash.txt
+	test "$$(awk '{print $$1}' $(@D)/synth_hash.txt | sort -u | wc -l)" -eq 1
+
 # ===========================================================================
 # Floorplan and placement
 # ===========================================================================
 
 $(B)/bayamo_dpd/floorplan.stamp: $(B)/dpd_branch/dpd_branch.lef
+$(B)/bayamo_dpd_b/floorplan.stamp: $(B)/dpd_branch/dpd_branch.lef
 
 $(B)/%/floorplan.stamp: $(B)/%/synth.v FORCE
 	$(call stamp,$(B)/$*/synth.stamp $(COMMON_TCL) $(call FLOORPLAN_TCL,$*) $(call sdc_set,$*) \
@@ -302,6 +329,7 @@ CELL_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS   = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 LEFS_bayamo_dpd := $(B)/dpd_branch/dpd_branch.lef
+LEFS_bayamo_dpd_b := $(B)/dpd_branch/dpd_branch.lef
 LEFS_bayamo_dpd_1229 := $(B)/dpd_branch_1229/dpd_branch.lef
 
 $(B)/%/final.gds: $(B)/%/final.odb flow/common/gds.py
@@ -312,6 +340,7 @@ $(B)/%/final.gds: $(B)/%/final.odb flow/common/gds.py
 	  > $(@D)/gds.log 2>&1
 
 $(B)/bayamo_dpd/final.gds: $(B)/dpd_branch/final.gds
+$(B)/bayamo_dpd_b/final.gds: $(B)/dpd_branch/final.gds
 $(B)/bayamo_dpd_1229/final.gds: $(B)/dpd_branch_1229/final.gds
 
 # ===========================================================================
@@ -333,7 +362,7 @@ $(B)/$(1)/$(call module_of,$(1)).lef: $(B)/$(1)/views.stamp
 	    $$(PNR_RUN) flow/common/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
 endef
-$(foreach level,dpd_branch bayamo_dpd $(GRADE_LEVELS),$(eval $(call views_rules,$(level))))
+$(foreach level,dpd_branch bayamo_dpd $(GRADE_LEVELS) $(OUTLINE_LEVELS),$(eval $(call views_rules,$(level))))
 
 # ===========================================================================
 # Clock and scan measurements
@@ -347,6 +376,8 @@ $(foreach level,dpd_branch bayamo_dpd $(GRADE_LEVELS),$(eval $(call views_rules,
 # under make GRADE=1229 a base level's session would read the grade's periods.
 GRADE ?=
 unexport GRADE
+# The layout sessions of outline B are given OUTLINE by pnr_env alone
+unexport OUTLINE
 ifneq ($(filter-out base 1229,$(GRADE)),)
 $(error GRADE is empty or base, for the base grade, or 1229, not '$(GRADE)')
 endif
@@ -392,6 +423,7 @@ $(B)/%/clock_trial/clocks.rpt: $(B)/%/cts.odb scripts/clock_report.tcl scripts/c
 	@echo "$*: clock-tree trial, $$(grep -c FAIL $@) clock figures failing"
 
 $(B)/bayamo_dpd/clock_trial/clocks.rpt: $(B)/dpd_branch/clocks.rpt
+$(B)/bayamo_dpd_b/clock_trial/clocks.rpt: $(B)/dpd_branch/clocks.rpt
 $(B)/bayamo_dpd_1229/clock_trial/clocks.rpt: $(B)/dpd_branch_1229/clocks.rpt
 
 .PHONY: clock-trial
@@ -399,6 +431,7 @@ clock-trial: $(foreach level,$(CHECK_LEVELS),$(B)/$(level)/clock_trial/clocks.rp
 
 # The top adds each branch's own tree to its clock pins
 $(B)/bayamo_dpd/clocks.rpt: $(B)/dpd_branch/clocks.rpt
+$(B)/bayamo_dpd_b/clocks.rpt: $(B)/dpd_branch/clocks.rpt
 $(B)/bayamo_dpd_1229/clocks.rpt: $(B)/dpd_branch_1229/clocks.rpt
 
 # The layout writes each level's spare list beside its DEF. Under
@@ -462,6 +495,14 @@ $(foreach pair,synth:synth.v floorplan:floorplan.odb place:place.odb cts:cts.odb
 .PHONY: views-branch-1229 views-top-1229
 views-branch-1229: $(B)/dpd_branch_1229/dpd_branch.lef
 views-top-1229:    $(B)/bayamo_dpd_1229/bayamo_dpd.lef
+
+# Outline B's stages, as STAGE-top-b
+define outline_targets
+.PHONY: $(1)-top-b
+$(1)-top-b: $(B)/bayamo_dpd_b/$(2)
+endef
+$(foreach pair,synth:synth.v floorplan:floorplan.odb place:place.odb cts:cts.odb route:route.odb \
+  final:final.odb gds:final.gds views:bayamo_dpd.lef,$(eval $(call outline_targets,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 # Every measurement of a routed level, of the grade that GRADE names
 measures          = $(foreach report,clocks chains vt_share,$(B)/$(1)/$(report).rpt)
@@ -529,8 +570,8 @@ chains-used-spare-fault: $(BRANCH_RESULTS)/final.odb $(BRANCH_RESULTS)/spares.tx
 	@echo "chains-used-spare-fault: the used spare off scan_en, and the same spare left on the list, fail, as they must"
 
 check-%: $(B)/%/place.odb
-	python3 scripts/check_floorplan.py --block $(call module_of,$*) --results $(B)/$* \
-	  --branch-results $(B)/$(patsubst bayamo_dpd%,dpd_branch%,$*)
+	python3 scripts/check_floorplan.py --block $(if $(filter %_b,$*),$*,$(call module_of,$*)) --results $(B)/$* \
+	  --branch-results $(B)/$(call branch_of,$*)
 
 # The SLVT share fails with every RVT cell taken as SLVT, and the clock
 # summary with every arrival half as late again
@@ -592,6 +633,18 @@ xprop-fault:
 
 check-branch: check-dpd_branch
 check-top:    check-bayamo_dpd
+check-top-b:  check-bayamo_dpd_b
+
+# Outline B's floorplan check fed a die 0.1 um wider than the slot allows
+.PHONY: check-top-b check-top-b-fault
+check-top-b-fault: $(B)/bayamo_dpd_b/place.odb
+	if python3 scripts/check_floorplan.py --block bayamo_dpd_b --results $(B)/bayamo_dpd_b \
+	     --die-width 153.1 > $(B)/bayamo_dpd_b/check_fault.log; then \
+	  echo "check_floorplan passed a die 153.1 um wide"; exit 1; fi
+	grep -q '^FAIL die 153.100 x .* exceeds the slot' $(B)/bayamo_dpd_b/check_fault.log \
+	  || { echo "check_floorplan failed, but not on the die's width"; exit 1; }
+	grep -m 2 '^FAIL' $(B)/bayamo_dpd_b/check_fault.log
+	@echo "check-top-b-fault: the die 0.1 um too wide fails, as it must"
 
 # dpd_branch from the RTL through placement, then the floorplan checks
 ci-place: check-dpd_branch
@@ -618,11 +671,13 @@ doc/spares/%_spares.txt: $(B)/%/final.odb
 
 .PHONY: spare-lists
 spare-lists: doc/spares/bayamo_dpd_spares.txt doc/spares/dpd_branch_spares.txt \
-             doc/spares/bayamo_dpd_1229_spares.txt doc/spares/dpd_branch_1229_spares.txt
+             doc/spares/bayamo_dpd_1229_spares.txt doc/spares/dpd_branch_1229_spares.txt \
+             doc/spares/bayamo_dpd_b_spares.txt
 
 .PHONY: chain-files
 chain-files: doc/scan/bayamo_dpd_chains.txt doc/scan/dpd_branch_chains.txt \
-             doc/scan/bayamo_dpd_1229_chains.txt doc/scan/dpd_branch_1229_chains.txt
+             doc/scan/bayamo_dpd_1229_chains.txt doc/scan/dpd_branch_1229_chains.txt \
+             doc/scan/bayamo_dpd_b_chains.txt
 
 # The views that the SoC takes, in build/handoff, and those of the
 # 1228.8 MHz grade in build/handoff_1229
@@ -641,8 +696,8 @@ HANDOFF_1229 := HANDOFF=$(B)/handoff_1229 HANDOFF_TOP=$(B)/bayamo_dpd_1229 HANDO
 HANDOFF_FAULTS := handoff-check-fault handoff-unclocked-fault handoff-reader-fault handoff-arcs-fault \
                   handoff-arcs-link-fault
 
-.PHONY: handoff handoff-base handoff-1229 handoff-faults handoff-faults-1229
-handoff: handoff-base handoff-1229
+.PHONY: handoff handoff-base handoff-1229 handoff-b handoff-faults handoff-faults-1229 handoff-rename-fault
+handoff: handoff-base handoff-1229 handoff-b
 
 # The hand-off reads the build and never makes it, so it starts only once
 # the layout and views are built: under -j4 a clean clone copied the
@@ -654,6 +709,46 @@ handoff-base: gds-top views-top chain-files spare-lists
 handoff-1229: gds-top-1229 views-top-1229 views-branch-1229 $(B)/dpd_branch_1229/spares.txt $(B)/bayamo_dpd_1229/spares.txt \
               views-top views-branch
 	$(MAKE) --no-print-directory -f Makefile $(HANDOFF_1229) handoff-views handoff-check
+
+# Outline B's views are made and checked under the module's name in
+# build/handoff_b_checked, with outline B's layout, sign-off run and spare
+# list, as outline A's are (no pin comparison: outline B's pins are its
+# own). They are then delivered in build/handoff_b with the cell named
+# bayamo_dpd_b, and every delivered file must be its checked source with
+# the cell renamed and nothing else (scripts/handoff_rename.py).
+HANDOFF_B_CHECKED := $(B)/handoff_b_checked
+HANDOFF_B_OUT     := $(B)/handoff_b
+HANDOFF_B := HANDOFF=$(HANDOFF_B_CHECKED) HANDOFF_TOP=$(B)/bayamo_dpd_b HANDOFF_BRANCH=$(B)/dpd_branch \
+             HANDOFF_SIGNOFF=$(B)/signoff GRADE= HANDOFF_TOP_SPARES=doc/spares/bayamo_dpd_b_spares.txt
+HANDOFF_RENAME := $(or $(PYTHON_EXE),python3) scripts/handoff_rename.py
+
+handoff-b: gds-top-b views-top-b views-branch doc/scan/bayamo_dpd_b_chains.txt doc/spares/bayamo_dpd_b_spares.txt
+	$(MAKE) --no-print-directory -f Makefile $(HANDOFF_B) handoff-views handoff-check
+	rm -rf $(HANDOFF_B_OUT)
+	$(HANDOFF_RENAME) write --src $(HANDOFF_B_CHECKED) --out $(HANDOFF_B_OUT) > $(HANDOFF_B_CHECKED)/rename.log
+	mkdir -p $(HANDOFF_B_CHECKED)/check
+	$(HANDOFF_RENAME) check --src $(HANDOFF_B_CHECKED) --out $(HANDOFF_B_OUT) > $(HANDOFF_B_CHECKED)/check/rename.rpt; \
+	  status=$$?; tail -2 $(HANDOFF_B_CHECKED)/check/rename.rpt; exit $$status
+
+# A delivered copy with one line of the SS Liberty view changed past the
+# cell's name, and one shape added to the GDS's top cell. The target passes
+# only if the rename check fails on both files.
+RENAME_FAULT := $(B)/handoff_b_fault
+
+handoff-rename-fault:
+	@test -f $(HANDOFF_B_OUT)/bayamo_dpd_b.lef || { echo "handoff-rename-fault: run make handoff-b first"; exit 1; }
+	rm -rf $(RENAME_FAULT) && cp -r $(HANDOFF_B_OUT) $(RENAME_FAULT)
+	sed -i '0,/^    area : /s/^    area : .*/    area : 1.0;/' $(RENAME_FAULT)/bayamo_dpd_b_SS.lib
+	! cmp -s $(HANDOFF_B_OUT)/bayamo_dpd_b_SS.lib $(RENAME_FAULT)/bayamo_dpd_b_SS.lib
+	$(or $(PYTHON_EXE),python3) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell("bayamo_dpd_b").shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 10, 10)); layout.write(sys.argv[1])' \
+	  $(RENAME_FAULT)/bayamo_dpd_b.gds
+	if $(HANDOFF_RENAME) check --src $(HANDOFF_B_CHECKED) --out $(RENAME_FAULT) > $(RENAME_FAULT).rpt; then \
+	  echo "the rename check passed changed views"; exit 1; fi
+	grep '^FAIL' $(RENAME_FAULT).rpt
+	test "$$(grep -c '^FAIL bayamo_dpd_b_SS.lib: differs\|^FAIL .*bayamo_dpd_b.gds: its layout differs' $(RENAME_FAULT).rpt)" -eq 2 \
+	  || { echo "the rename check failed, but not on both changed files"; exit 1; }
+	@echo "handoff-rename-fault: the changed Liberty view and GDS fail, as they must"
 
 handoff-faults:
 	$(MAKE) --no-print-directory -f Makefile GRADE= $(HANDOFF_FAULTS)
@@ -1251,14 +1346,82 @@ signoff-grade: $(call grade_layouts,$(grade_suffix))
 	  echo "a measurement above fails"; status=1; fi; \
 	exit $$status
 
-# The base grade, then every other grade of the speed grades above. Every
-# layout is built before the first sign-off.
+# ==== Outline B ====
+# bayamo_dpd_b takes the base grade's branch as it is, so its sign-off
+# runs the top alone and adds its drops to the branch's report of the base
+# grade's run, which must stand in build/signoff/dpd_branch. Every own
+# check of bayamo_dpd runs on it, with folders of its own (*_b).
+B_TOP         := $(B)/bayamo_dpd_b
+B_CHECK_ENV   := GRADE=base VTS='$(VTS)' TOP_RESULTS=$(B_TOP) BRANCH_RESULTS=$(B)/dpd_branch
+outline_b_layouts = $(B)/bayamo_dpd_b/final.gds $(B)/bayamo_dpd_b/bayamo_dpd.lef $(call measures,bayamo_dpd_b) \
+                    $(B)/dpd_branch/final.gds $(B)/dpd_branch/dpd_branch.lef $(call measures,dpd_branch)
+
+.PHONY: signoff-b ir-drop-sum-b flush-top-b flat-timing-b occ-gate-b occ-sweep-b scan-en-timing-b \
+        scan-en-timing-cts-b spare-distance-top-b clock-trial-b
+ir-drop-sum-b:
+	python3 scripts/ir_drop_sum.py --branch $(B)/signoff/dpd_branch/report.json --top $(B)/signoff/bayamo_dpd_b/report.json
+
+flush-top-b: $(B_TOP)/final.odb $(B_TOP)/spares.txt $(B)/dpd_branch/final.odb $(B)/dpd_branch/spares.txt
+	FLUSH_DIR=$(B)/flush/bayamo_dpd_b BRANCH_NETLIST=$(B)/dpd_branch/final.v BRANCH_SPARES=$(B)/dpd_branch/spares.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(B_CHECK_ENV) bash scripts/scan_flush.sh \
+	  bayamo_dpd $(B_TOP)/final.v $(B_TOP)/scan_chains.txt $(B_TOP)/spares.txt
+
+flat-timing-b:
+	FLAT_DIR=$(B)/flat_b TOP_NAME=bayamo_dpd_b PLATFORM_DIR=$(PLATFORM_DIR) $(B_CHECK_ENV) FLAT_JOBS=$(FLAT_JOBS) \
+	  FLAT_THREADS=1 PERIOD_SCALE=1.0 bash scripts/flat_timing.sh
+
+occ-gate-b:
+	OCC_DIR=$(B)/occ_gate_b OCC_TOP=$(B_TOP) OCC_BRANCH=$(B)/dpd_branch PLATFORM_DIR=$(PLATFORM_DIR) $(B_CHECK_ENV) \
+	  PNR_RUN='$(PNR_RUN)' bash scripts/occ_gate.sh pulses
+
+occ-sweep-b:
+	OCC_DIR=$(B)/occ_gate_b OCC_TOP=$(B_TOP) OCC_BRANCH=$(B)/dpd_branch PLATFORM_DIR=$(PLATFORM_DIR) $(B_CHECK_ENV) \
+	  PNR_RUN='$(PNR_RUN)' bash scripts/occ_gate.sh sweep $(OCC_SWEEP_ARGS)
+
+scan-en-timing-b:
+	SCAN_EN_DIR=$(B)/scan_en_b PLATFORM_DIR=$(PLATFORM_DIR) $(B_CHECK_ENV) SCAN_EN_JOBS=$(SCAN_EN_JOBS) \
+	  bash scripts/scan_en_timing.sh
+
+scan-en-timing-cts-b:
+	SCAN_EN_STAGE=cts SCAN_EN_DIR=$(B)/scan_en_cts_b PNR_RUN='$(PNR_RUN)' PLATFORM_DIR=$(PLATFORM_DIR) $(B_CHECK_ENV) \
+	  SCAN_EN_JOBS=$(SCAN_EN_JOBS) bash scripts/scan_en_timing.sh
+
+# The strip east of the branches, 1.8 um between their keep-out and the
+# die's edge, holds no cluster, as in outline A
+SPARE_ALLOW_bayamo_dpd_b = --allow "150.71,0,152.604,104.0:strip east of the branches" \
+                           --chains $(B_TOP)/scan_chains.txt
+
+spare-distance-top-b: $(B_TOP)/final.odb $(B_TOP)/spares.txt
+	$(call spare_distance,bayamo_dpd_b,$(B_TOP)/spares.txt) > $(B_TOP)/spare_distance.rpt; \
+	  status=$$?; $(call spare_verdict,$(B_TOP)/spare_distance.rpt); exit $$status
+
+clock-trial-b: $(B_TOP)/clock_trial/clocks.rpt
+	@if grep FAIL $(B_TOP)/clock_trial/clocks.rpt; then echo "outline B's clock-tree trial fails"; exit 1; fi
+
+# Outline B's layout and measurements, then the sign-off command on its
+# top and every own check. Only SIGNOFF PASS lets it pass.
+signoff-b: $(outline_b_layouts)
+	status=0; \
+	python3 scripts/feed_points.py --def $(B_TOP)/final.def --check signoff/bayamo_dpd_b.toml || status=1; \
+	signoff run signoff/bayamo_dpd_b.toml $(SIGNOFF_ARGS) | tee $(B)/signoff_bayamo_dpd_b.log; \
+	tail -1 $(B)/signoff_bayamo_dpd_b.log | grep -q '^SIGNOFF PASS' || { echo "bayamo_dpd_b is not signed off"; status=1; }; \
+	$(MAKE) ir-drop-sum-b || status=1; \
+	$(MAKE) check-top-b || status=1; \
+	$(MAKE) flush-top-b flat-timing-b occ-gate-b occ-sweep-b || status=1; \
+	$(MAKE) scan-en-timing-b || status=1; \
+	$(MAKE) scan-en-timing-cts-b spare-distance-top-b clock-trial-b || status=1; \
+	if grep -l FAIL $(call measures,bayamo_dpd_b); then echo "a measurement above fails"; status=1; fi; \
+	exit $$status
+
+# The base grade, then every other grade of the speed grades above, then
+# outline B. Every layout is built before the first sign-off.
 signoff: $(call grade_layouts,) $(foreach grade,$(SIGNOFF_GRADES),$(call grade_layouts,_$(grade))) \
-         constraints-base-check
+         $(outline_b_layouts) constraints-base-check
 	status=0; \
 	for grade in base $(SIGNOFF_GRADES); do \
 	  $(MAKE) GRADE=$$grade signoff-grade || { echo "grade $$grade is not signed off"; status=1; }; \
 	done; \
+	$(MAKE) GRADE= signoff-b || { echo "outline B is not signed off"; status=1; }; \
 	exit $$status
 include eco/trial.mk
 

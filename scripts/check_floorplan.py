@@ -33,7 +33,17 @@ PIN_SIDES = {
 TARGETS = {
     "bayamo_dpd": {"aspect": 1.8, "utilization": 0.53, "top_layer": "M7", "supply_layer": "M7"},
     "dpd_branch": {"aspect": None, "utilization": 0.55, "top_layer": "M6", "supply_layer": "M6"},
+    # Outline B, the SoC's second slot (specification, section on outline
+    # B): 1.2:1 within 1%, at most 153.0 by 128.0 um and 19,500 um2, and
+    # the synthesized area of all levels plus the memories at 53% to 54% of
+    # the die (not of the core, as the other levels are read)
+    "bayamo_dpd_b": {"aspect": 1.2, "slot": (153.0, 128.0, 19500.0), "die_utilization": (0.53, 0.54),
+                     "top_layer": "M7", "supply_layer": "M7"},
 }
+
+# Module and settings files of each level
+MODULES = {"bayamo_dpd_b": "bayamo_dpd"}
+SETTINGS = {"bayamo_dpd_b": ["config.tcl", "outline_b.tcl"]}
 
 # Flops that stay plain: the clock controllers' registers and the
 # asynchronous flops of the reset synchronizers
@@ -175,10 +185,13 @@ def matches(name, patterns):
 
 def check(args):
     failures = []
-    block = args.block
-    target = TARGETS[block]
+    level = args.block
+    block = MODULES.get(level, level)
+    target = TARGETS[level]
     design = read_def(os.path.join(args.results, "place.def"))
-    settings = read_settings(os.path.join("flow", block, "config.tcl"))
+    settings = {}
+    for name in SETTINGS.get(level, ["config.tcl"]):
+        settings.update(read_settings(os.path.join("flow", block, name)))
 
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     lefs = [os.path.join(platform, "lef", name) for name in sorted(os.listdir(os.path.join(platform, "lef")))
@@ -193,6 +206,9 @@ def check(args):
         die = design["die"]
         pin["x"], pin["y"] = {"west": (die[0], pin["y"]), "east": (die[2], pin["y"]),
                               "south": (pin["x"], die[1]), "north": (pin["x"], die[3])}[side]
+
+    if args.die_width is not None:
+        design["die"][2] = design["die"][0] + args.die_width
 
     # Outline and starting utilization
     die = design["die"]
@@ -210,10 +226,23 @@ def check(args):
         branch = read_areas(os.path.join(args.branch_results, "synth_area.txt"))
         branch_box = cells["dpd_branch"]["width"] * cells["dpd_branch"]["height"]
         used += 2 * (branch["cells"] + branch["macros"] - branch_box)
-    utilization = used / core_area
-    if abs(utilization - target["utilization"]) > 0.01:
-        failures.append(f"starting utilization {100 * utilization:.1f}% is not "
-                        f"{100 * target['utilization']:.0f}% within 1 point")
+    if "slot" in target:
+        slot_width, slot_height, slot_area = target["slot"]
+        if width > slot_width + 1e-6 or height > slot_height + 1e-6:
+            failures.append(f"die {width:.3f} x {height:.3f} um exceeds the slot, {slot_width} x {slot_height} um")
+        if width * height > slot_area + 1e-6:
+            failures.append(f"die area {width * height:.1f} um2 exceeds {slot_area:.0f} um2")
+    if "die_utilization" in target:
+        low, high = target["die_utilization"]
+        utilization = used / (width * height)
+        if not low - 1e-9 <= utilization <= high + 1e-9:
+            failures.append(f"starting utilization {100 * utilization:.2f}% of the die is outside "
+                            f"{100 * low:.0f}% to {100 * high:.0f}%")
+    else:
+        utilization = used / core_area
+        if abs(utilization - target["utilization"]) > 0.01:
+            failures.append(f"starting utilization {100 * utilization:.1f}% is not "
+                            f"{100 * target['utilization']:.0f}% within 1 point")
 
     # Macros: keep-outs and the edge that faces the logic
     halo = float(settings.get("macro_halo", 0))
@@ -272,6 +301,8 @@ def check(args):
             for name, inst in (("u_branch_main", main), ("u_branch_peak", peak)):
                 if die[2] - (inst["x"] + branch_width) > 2.0:
                     failures.append(f"{name} is not on the east edge")
+            if level == "bayamo_dpd_b" and peak["y"] - die[1] > 2.0:
+                failures.append("the branch stack is not at the south edge")
 
     # Pins
     for side, patterns in PIN_SIDES[block]:
@@ -319,8 +350,8 @@ def check(args):
         elif master.startswith(("DFF", "SDF")):
             failures.append(f"{name} uses {master}, which has no place in the flow")
 
-    print(f"{block}: die {width:.2f} x {height:.2f} um, starting utilization {100 * utilization:.1f}%, "
-          f"{scan} scan flops, {plain} plain flops")
+    print(f"{level}: die {width:.3f} x {height:.3f} um ({width * height:.1f} um2, {width / height:.4f}:1), "
+          f"starting utilization {100 * utilization:.2f}%, {scan} scan flops, {plain} plain flops")
     return failures
 
 
@@ -332,6 +363,8 @@ def main():
                         help="dpd_branch's build folder, for the top")
     parser.add_argument("--move-pin", action="append", default=[], metavar="PIN=SIDE",
                         help="move a pin to another edge before the checks, to see them fail")
+    parser.add_argument("--die-width", type=float, metavar="UM",
+                        help="take the die as this wide before the checks, to see them fail")
     args = parser.parse_args()
 
     failures = check(args)

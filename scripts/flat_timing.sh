@@ -128,7 +128,7 @@ wait
 # Summary
 # ===========================================================================
 
-python3 - "$out" "$modes" "$corners" "$period_scale" "$((SECONDS - start))" "bayamo_dpd$suffix" \
+python3 - "$out" "$modes" "$corners" "$period_scale" "$((SECONDS - start))" "${TOP_NAME:-bayamo_dpd$suffix}" \
   "tx_clk=${tx_period:-0} orx_clk=${orx_period:-0}" <<'EOF'
 import os
 import sys

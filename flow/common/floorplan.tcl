@@ -21,12 +21,18 @@ close $out
 # Outline, macros, rows, pins and grid
 # ===========================================================================
 
-source flow/$block/floorplan.tcl
+# A level in another slot names its own floorplan script
+if {[info exists flow(floorplan_script)]} {
+  source $flow(floorplan_script)
+} else {
+  source flow/$block/floorplan.tcl
+}
 source flow/$block/pdn.tcl
 source flow/common/scan_swap.tcl
 
 # Swapped flops are new instances, so their supply pins join the grid here
 global_connect
+stage_hooks floorplan_end
 
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 place_pins -hor_layers $flow(pin_layers_h) -ver_layers $flow(pin_layers_v) -min_distance $flow(pin_spacing) \

@@ -24,6 +24,16 @@ if {$grade ne "base"} {
   source flow/$block/grade_$grade.tcl
 }
 
+# A level in another slot than the block's own (outline A) changes its
+# settings in a file of its own, read last
+set outline A
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  set outline $::env(OUTLINE)
+}
+if {$outline ne "A"} {
+  source flow/$block/outline_[string tolower $outline].tcl
+}
+
 # ===========================================================================
 # Libraries
 # ===========================================================================

@@ -651,11 +651,13 @@ ci-place: check-dpd_branch
 
 # Pictures of the placed and routed levels, drawn by OpenROAD from the DEF
 runs/%_place.png: $(B)/%/place.odb
-	STAGE=place BLOCK=$(call module_of,$*) RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(call vts_of,$*)' $(PNR_ENV_$*) WIDTH=1600 PICTURE=$@ \
+	STAGE=place BLOCK=$(call module_of,$*) RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(call vts_of,$*)' $(PNR_ENV_$*) \
+	  $(if $(filter %_b,$*),OUTLINE=B) WIDTH=1600 PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/$*/picture.log 2>&1
 
 runs/%_final.png: $(B)/%/final.odb
-	STAGE=final BLOCK=$(call module_of,$*) RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(call vts_of,$*)' $(PNR_ENV_$*) WIDTH=1600 PICTURE=$@ \
+	STAGE=final BLOCK=$(call module_of,$*) RESULTS=$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(call vts_of,$*)' $(PNR_ENV_$*) \
+	  $(if $(filter %_b,$*),OUTLINE=B) WIDTH=1600 PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/$*/picture.log 2>&1
 
 # The chain description files for the test team, copied from the layout
@@ -775,7 +777,8 @@ runs/bayamo_dpd_small.png: $(B)/bayamo_dpd/final.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(B)/bayamo_dpd/picture_small.log 2>&1
 
 pictures: runs/dpd_branch_place.png runs/bayamo_dpd_place.png runs/dpd_branch_final.png runs/bayamo_dpd_final.png \
-          runs/bayamo_dpd_small.png runs/dpd_branch_spares.png runs/bayamo_dpd_spares.png
+          runs/bayamo_dpd_small.png runs/dpd_branch_spares.png runs/bayamo_dpd_spares.png \
+          runs/bayamo_dpd_b_place.png runs/bayamo_dpd_b_final.png runs/bayamo_dpd_b_spares.png
 
 versions:
 	@$(TOOL_VERSIONS)

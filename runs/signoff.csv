@@ -31,6 +31,22 @@ bayamo_dpd_1229,setup_slack_ns,0.049532
 bayamo_dpd_1229,synth_cells,23014
 bayamo_dpd_1229,timed_endpoints,29170
 bayamo_dpd_1229,wire_length_um,152613
+bayamo_dpd_b,bench_adapt_cycles,3388
+bayamo_dpd_b,bench_latency_cycles,14
+bayamo_dpd_b,bench_latency_skew_cycles,0
+bayamo_dpd_b,cell_area_um2,4564.2
+bayamo_dpd_b,core_area_um2,19255.9
+bayamo_dpd_b,die_area_um2,19406.7
+bayamo_dpd_b,excepted_endpoints,2051
+bayamo_dpd_b,exceptions,60
+bayamo_dpd_b,hold_slack_ns,0.008544
+bayamo_dpd_b,max_delays_ns,5.21266
+bayamo_dpd_b,period_ns,0.90422
+bayamo_dpd_b,power_mw,57.9503
+bayamo_dpd_b,setup_slack_ns,0.038143
+bayamo_dpd_b,synth_cells,22905
+bayamo_dpd_b,timed_endpoints,29168
+bayamo_dpd_b,wire_length_um,189172
 dpd_branch,bench_adapt_cycles,3388
 dpd_branch,bench_latency_cycles,14
 dpd_branch,bench_latency_skew_cycles,0

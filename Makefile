@@ -1398,6 +1398,21 @@ spare-distance-top-b: $(B_TOP)/final.odb $(B_TOP)/spares.txt
 	$(call spare_distance,bayamo_dpd_b,$(B_TOP)/spares.txt) > $(B_TOP)/spare_distance.rpt; \
 	  status=$$?; $(call spare_verdict,$(B_TOP)/spare_distance.rpt); exit $$status
 
+# Review finding B1's figures at both outlines' final layouts: the routed
+# length of the nets into the branches' table write ports, and the worst
+# setup paths at SS into each branch copy's inputs by clock
+.PHONY: branch-inputs
+branch-inputs: $(B_TOP)/final.odb $(B)/bayamo_dpd/final.odb $(B_TOP)/bayamo_dpd.lef $(B)/bayamo_dpd/bayamo_dpd.lef
+	for level in bayamo_dpd bayamo_dpd_b; do \
+	  python3 scripts/net_length.py --def $(B)/$$level/final.def --pins 'u_branch_*:tw_*' > $(B)/$$level/write_port_nets.rpt \
+	    || { cat $(B)/$$level/write_port_nets.rpt; exit 1; }; \
+	  STAGE=final CORNERS=SS BLOCK=bayamo_dpd RESULTS=$(B)/$$level PLATFORM_DIR=$(PLATFORM_DIR) VTS='$(VTS)' GRADE=base \
+	    SDC_FILE=$(SDC_bayamo_dpd) BRANCH_DIR=$(B)/dpd_branch OUTLINE=$$( [ $$level = bayamo_dpd_b ] && echo B || echo A ) \
+	    $(PNR_RUN) scripts/branch_inputs.tcl > $(B)/$$level/branch_inputs.log 2>&1 || { tail -3 $(B)/$$level/branch_inputs.log; exit 1; }; \
+	  echo "$$level: $$(head -1 $(B)/$$level/write_port_nets.rpt)"; \
+	  sort -k3 -n $(B)/$$level/final_branch_inputs.rpt | grep -v '^#' | awk '!seen[$$1 $$2]++' | grep -v '^copy'; \
+	done
+
 clock-trial-b: $(B_TOP)/clock_trial/clocks.rpt
 	@if grep FAIL $(B_TOP)/clock_trial/clocks.rpt; then echo "outline B's clock-tree trial fails"; exit 1; fi
 

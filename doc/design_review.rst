@@ -503,3 +503,46 @@ layouts are runs F12, TE6, QF5 and QT6 (release 1.4 power record).
      - The scan step joins every clock gate's test pin to scan_en, the RTL's and any that synthesis adds.
      - Flush of every chain at both grades; make scan-gates-fault (the join run with the pins tied low); the scan_en timing check.
      - passed: every chain flushes at all four levels, and with the pins tied low chains 0 and 3 of the branch fail; the scan_en timing check takes the gates' test pins as endpoints by their clocks, and passes at both grades
+
+6 Release 1.5 review findings
+=============================
+
+Findings B1 to B4 came from the review of the plan for outline B, a top
+level for the SoC's 1.2:1 slot (Bayamo-DPD architecture, section 12;
+specification, section 9.4). Outline B's runs are in the release 1.5 run
+record; its run of record is OB2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - B1
+     - high
+     - With the branches stacked at the north-east and the engine in the band under them, the table write ports and transmit inputs, which each branch brings to its west edge next to the other copy, face the west column at about y = 75 um, and about 270 write-port nets run about 90 um over master copies and branch instead of about 55.
+     - The stack stands at the south-east corner, so that its facing pins lie at about 40% of the die's height beside the engine and the observation pins, and the band lies on the north edge under the AHB pins. The update, publish and write-port logic lies in the column between the master copies and the write ports.
+     - Outline B's placement and global route, and make branch-inputs on both outlines' final layouts: the write-port nets' routed length and the worst paths into each branch copy by clock, in the runs table.
+     - passed: OB2's 265 write-port nets route 2,003 um in all (mean 7.6 um, longest 32.0 um) against outline A's 266 nets and 3,411 um; the worst orx_clk path into a branch has +1,046.8 ps, into a write port +1,407.0 ps. Global route had no overflow, with 459 gcell edges over the adjusted capacity, all with free tracks (outline A: 39)
+   * - B2
+     - high
+     - With the engine in the band, the orx_clk sinks spread about 234 um apart against about 153 um in outline A, whose orx tree already reaches 326.6 of the 350 ps cap; about 40 um more reach costs one buffer stage, the whole margin.
+     - The orx_clk sinks are kept in the west column and the north-west; each controller stands where placement puts it, beside the branches' clock pins, judged by a clock-tree trial on the placed design. A placement region for the engine was tried and dropped: it pushed the transmit path into the band, and global route stopped on overflow.
+     - make clock-trial-b (the trial's insertion report), then the final clock report, flat timing and sign-off's clock checks.
+     - passed: the trial gives at most 323.8 ps (orx_clk, SS), skew at most 44.1 ps and port spread at most 24.9 ps in every mode at SS and FF; the final layout 325.6 ps, 39.7 ps and 23.3 ps; sign-off's clocks check passes. The engine's sample-fetch and alignment units stand in the north band (OB3 and OB4 are the region's trials)
+   * - B3
+     - high
+     - Read over the core, 53% gives a die of about 153.3 by 127.9 um (19,600 um2), and the low end of a 52% to 54% window 154.2 by 128.5 um: both miss the slot and the 19,500 um2 goal.
+     - Utilization over the die, as outline A's floorplan computes it, within 53% to 54%. The floorplan stops on a die outside the slot, and the floorplan check of outline B fails any die over 153.0 by 128.0 um or 19,500 um2, a ratio off 1.2 by over 1% or a utilization outside the window.
+     - make check-top-b on the placed database, and make check-top-b-fault, which feeds the check a die 0.1 um wider than the slot.
+     - passed: 152.604 by 127.170 um, 19,406.7 um2, 1.2000:1, 53.11% of the die; the die 153.1 um wide fails on the slot's width and on its utilization (52.94%)
+   * - B4
+     - high
+     - The requirements fix a 1.8:1 outline at 53% for the block, and a 1.2:1 level read as a revision of it would miss that target by construction.
+     - Outline B is a derivative level, bayamo_dpd_b, beside the released block. bayamo_dpd and bayamo_dpd_1229 keep outline A, every target, their layouts and their sign-off; the specification gives outline B its own section, and its locked limits state it.
+     - make signoff at the release commit signs off all five levels, and release 1.4's four final DEF and GDS hash as runs/release_1_4.sha256 lists.
+     - see the release 1.5 run record, section 2

@@ -39,6 +39,10 @@ bayamo_dpd_1229   1228.8 MHz  QT6  SIGNOFF PASS, 29 items  +49.5     +11.9
 The slacks are sign-off's worst over func, shift and capture at SS, TT
 and FF.
 
+Release 1.5 adds outline B, a derivative top level named
+``bayamo_dpd_b`` for the SoC's second floorplan, whose slot is 1.2:1
+(section 10). The block in outline A and its figures below are unchanged.
+
 Every figure names its run, or the project's own check (``make TARGET``)
 on those layouts. The memories of the block (fakeram and fakeregfile
 macros) have a typical Liberty view only, so every figure that rests on
@@ -773,3 +777,83 @@ masks M1 to M7 and V1 to V6 changed, and no shape changed on V7 or above.
 A fix can therefore change any metal and via mask up to M7. No range
 passes M7, the top's highest signal layer, so V7 and the SoC's M8 and M9
 stay.
+
+10 Outline B (release 1.5)
+==========================
+
+10.1 Slot and outline
+---------------------
+
+The SoC's second floorplan places its eight transmit chains in two
+columns of four, in slots of at most 153.0 by 128.0 um. Outline B,
+``bayamo_dpd_b``, is the base grade's block (1105.92 MHz) for that slot:
+the same RTL, netlist, constraints, registers and hardened ``dpd_branch``
+as ``bayamo_dpd``, laid out again (specification, section 9.4). Its die
+is 152.604 by 127.170 um (19,406.7 um2, 1.2000:1, run OB2 of the release
+1.5 run record), with the metal layers M1 to M7 and supply from the SoC's
+M8 as in outline A. The branches stand at the south-east corner, main above
+peaking. Only the base grade is built in outline B.
+
+10.2 Pins
+---------
+
+Every port keeps outline A's side, name, direction and budget (section 2);
+only its place along the side differs. tx_clk enters the west edge at
+y = 52.96 um, the samples and tx_rst_n within 20 um of it; the outputs
+leave the east edge beside their branch; observation, orx_clk
+(x = 51.90 um) and orx_rst_n stand on the south edge at x below 52 um;
+the register bus, hclk (x = 81.66 um), scan_clk and the test ports on the
+north edge. The places are those of outline B's LEF abstract
+(``build/handoff_b/bayamo_dpd_b.lef``); an SoC floorplan made for outline
+A's pin places does not fit outline B.
+
+10.3 Insertion and balance point
+--------------------------------
+
+The project's clock measurement (``make build/bayamo_dpd_b/clocks.rpt``)
+on run OB2 gives the following figures at SS, in ps, with the same
+definitions as section 1.2; every tx_clk and orx_clk tree stays under the
+350 ps cap in every mode at SS and FF.
+
+=====  =============  =========  ====  =====  ======
+Mode   Tree clock     Insertion  Skew  Mean   Spread
+=====  =============  =========  ====  =====  ======
+func   tx_clk_occ     319.0      34.9  284.4  21.9
+func   orx_clk_occ    325.6      39.7  277.2  23.3
+shift  scan_clk_tx    304.1      34.9  270.9  21.9
+shift  scan_clk_orx   305.8      39.7  259.0  23.3
+=====  =============  =========  ====  =====  ======
+
+Sign-off puts the mean arrival at the tx_clk port registers 284.8 ps
+after the tx_clk pin at SS in func, with 15.0 ps of port skew, so the SoC
+adds 65.2 ps of its own tree ahead of the pin to reach the 350 ps
+balance point (outline A: 61.5 ps, section 1.3). At orx_clk the port
+registers' mean is 280.0 ps, with 11.5 ps of port skew (run OB2's
+sign-off report).
+
+10.4 Power
+----------
+
+At the testbench's workload at SS, sign-off gives 57.950 mW for outline B
+(run OB2, with both branches of run F12 and the memories' fixed
+figures), against 58.004 mW for outline A (run TE8); the goal of 67.4 mW
+holds for both. The SoC feeds outline B from M8 rows at y = 10, 30, 50,
+70, 90 and 110 um, at every M7 strap of either net that a row crosses:
+56 straps of each net a row, VDD at x = 3.358 to 151.858 um and VSS at
+2.270 to 150.770 um, 336 feed points on each rail, as
+``signoff/bayamo_dpd_b.toml`` lists them. The top's static drop at SS is
+1.27% (VDD) and 1.09% (VSS), and with the branch's 0.76% and 0.69% the
+sums are 2.02% and 1.77%, under 3% (``make ir-drop-sum-b``).
+
+10.5 Hand-off views
+-------------------
+
+Outline B is delivered in a hand-off of its own (``make handoff-b``,
+folder ``build/handoff_b``) with outline A's files and checks, in which
+the top's cell and files are named ``bayamo_dpd_b``: the LEF macro, the
+Liberty cell and libraries, the netlist's top module, the GDS's top cell,
+the SPEF's design and the resolved constraints' current design. The
+branch keeps its name and its files are release 1.4's. One library can
+therefore hold both outlines. The views and their checks are described
+in Bayamo-DPD hand-off views, section 10.
+

@@ -718,6 +718,92 @@ form the top's supply pins. The SoC feeds the block from its M8 at a 20 um
 pitch, and the IR analysis uses those crossings as sources. The static drop
 at SS is held to 2% at the top and 1% in dpd_branch, 3% together.
 
+9.4 Outline B (release 1.5)
+---------------------------
+
+Outline B is a derivative for the SoC's second floorplan, whose Bayamo-DPD
+slot is a 1.2:1 rectangle of at most 153.0 by 128.0 um, with outline A's
+pin sides and port budgets. Its level is ``bayamo_dpd_b``, at the base
+grade: the RTL, the synthesized netlist of ``bayamo_dpd`` (its hash is
+recorded equal), the testbench, the constraints and release 1.4's hardened
+``dpd_branch`` are reused as they are, and only the top is floorplanned,
+scan-ordered, clocked, routed and signed off afresh. ``bayamo_dpd``, which
+keeps outline A, and every target of sections 9.2, 9.3 and 10 are
+unchanged (finding B4 of the design review, section 6). The layout settings
+are the file ``flow/bayamo_dpd/outline_b.tcl`` and the floorplan script
+``flow/bayamo_dpd/floorplan_b.tcl``.
+
+Slot and die. The die is 1.2:1 within 1%, at most 153.0 by 128.0 um and
+19,500 um2, with the synthesized cell area of all levels plus the memories
+at 53% to 54% of the die, computed over the die as outline A's floorplan
+computes it (finding B3). Sized at 53% exactly, the die snaps up to the
+rows and sites at 152.93 by 127.44 um, 52.9%; the flow sizes it at 53.2%,
+which gives 152.604 by 127.170 um, 19,406.7 um2, ratio 1.2000 and 53.11%.
+The floorplan check of outline B fails any die over 153.0 by 128.0 um or
+19,500 um2, any ratio off 1.2 by more than 1%, and any utilization outside
+53% to 54%.
+
+Pins. The sides are outline A's. tx_clk enters the west edge at the
+middle of the branch stack (y = 52.96 um), the samples and tx_rst_n within
+20 um of it; each output bus leaves the east edge beside its branch; the
+observation, orx_clk and orx_rst_n stand on the south edge under the west
+column; the register bus, hclk and the test ports on the north edge.
+
+Branches (finding B1). The branches (96.768 by 47.25 um) stack at the
+south-east corner, main (R0) above peaking (MX), at x = 53.946 um with
+outline A's channels: 1.62 um to the die's edges and outline A's gap of
+5.64 um between the copies (peaking at y = 1.926 um, main at 54.816 um).
+Both copies bring their table write ports and transmit inputs to their
+west edges at the stack's middle, about y = 39 to 65 um, facing the west
+column. The west column is 52.9 um wide from the core's edge to the
+branches' keep-out; the north band over the main branch is 23.2 um tall.
+
+Memories. Outline A's south row of three memories (50.2 um) does not fit
+the column with the channels that their pins need, and the branches' west
+faces carry pins over their whole height, so no memory stands with its
+back to them. Every memory keeps outline A's orientation and faces east
+into the column's logic:
+
+- the two master copies stacked at the west edge, the peaking copy at
+  (3.27, 3.31) beside the peaking branch and the main copy at
+  (3.27, 47.52), so that the update and publish logic lies between them
+  and the branches' write ports;
+- the transmit capture pair side by side in the north-west corner at
+  y = 92.11 um, the low copy at the west edge and the high copy 6 um east
+  of it, beside the input stage;
+- the observation capture east of the pair at (32.02, 104.26). In the
+  north band, as first proposed, it left the band joined to the column by
+  its M6 alone (run OB1 of the release 1.5 record).
+
+Placement puts the register block, the shadow senders and the engine's
+sample-fetch and alignment units in the north band, beside the two
+capture memories. A placement region that held the engine in the west
+column pushed the input stage and transmit capture into the band, and
+global route stopped on overflow; the column cannot hold the engine and
+the transmit path together (runs OB3 and OB4).
+
+Clock trees (finding B2). The clock controllers stand where placement
+puts them, at the stack's middle beside the branches' clock pins (tx_clk's
+at (47.8, 59.1), orx_clk's at (52.3, 56.2), hclk's at (51.5, 82.1)). A
+clock-tree trial on the placed design must give 350 ps or less at every
+flop, memory pin and branch internal sink in every mode at SS and FF, skew
+within 80 ps per domain and port registers within 25 ps of the mean,
+before routing; the trees and every other tree setting are outline A's.
+
+Power grid. The grid is outline A's (section 9.3) over outline B's die.
+The SoC feeds it from M8 rows 20 um apart, the first 10 um above the die's
+lower edge, at every M7 strap of either net that a row crosses: 336 feed
+points on each rail, listed in ``signoff/bayamo_dpd_b.toml``. The drops
+are held as in section 9.3.
+
+Checks. ``bayamo_dpd_b`` gets every check that ``bayamo_dpd`` gets, with
+the branch as release 1.4's: sign-off with its power goal of 67.4 mW,
+flat timing of both levels as one, the insertion, skew and port-register
+measurement, the SLVT share, the 16 chains' flush, scan_en timing, the
+controllers' timed sweep, the IR drop sum with the branch, the spare
+distance rule, the floorplan check above, and its own hand-off views, in
+which the cell is named ``bayamo_dpd_b``.
+
 10 Budgets
 ==========
 
@@ -744,6 +830,10 @@ Skew per domain                             at most 80 ps           own script
 Port registers from the mean arrival        within 25 ps            own script
 SLVT cells                                  at most 28%             own script
 Outline, starting utilization               1.8:1, 53%              own script
+Outline B (section 9.4)                     1.2:1, at most 153.0    own script
+                                            by 128.0 um and
+                                            19,500 um2, 53% to
+                                            54% of the die
 Scan chains                                 16                      own script
 Latency                                     20 cycles, equal        testbench
 Adaptation                                  4,096 orx_clk cycles    testbench

@@ -117,6 +117,15 @@ TE8  bayamo_dpd  TE7 with an RVT BUFx2 at     sign-off   +99.3   0    +10.0     
                  recorded
 ET6  bayamo_dpd  ECO trial on TE8's spares,   sign-off   +99.4   0    +10.0     0         0           4,417
                  recorded, not released
+OB1  top_b       outline B, observation       route      +14.4   0              0         0
+                 capture in the north band
+OB2  top_b       outline B, observation       sign-off   +38.1   0    +8.5      0         0           4,564
+                 capture in the north-west,
+                 recorded
+OB3  top_b       OB2 with the engine in a     groute                            GRT-0116
+                 placement region
+OB4  top_b       OB3 with the input stage     groute                            GRT-0116
+                 and transmit capture in it
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -178,7 +187,13 @@ raised guards and one RVT BUFx2 at each branch's orx_clk pin; it ends on
 SIGNOFF PASS (29 items, 58.004 mW), every own check of the base grade
 passes, it wrote ``signoff.csv`` and is the base top's run of record in
 place of TE6. ET6 is the trial again on TE8's spares (9 spares, 32 nets),
-SIGNOFF PASS with 30 items, recorded in place of ET5. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+SIGNOFF PASS with 30 items, recorded in place of ET5. The OB runs are
+outline B's (``top_b`` is bayamo_dpd_b, on outline A's netlist and F12's
+branch), recorded in ``release_1_5.rst``: OB1's slack is that of global
+route after repair, and its detailed route ended with no violation; OB2,
+from commit c0f6acf, ends on SIGNOFF PASS (29 items) with its power goal
+and wrote ``signoff.csv``; OB3 and OB4 stopped in global route on
+overflow. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

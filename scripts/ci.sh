@@ -66,6 +66,12 @@ step grade_branch_early signoff run signoff/dpd_branch_1229.toml --early build/d
 step grade_top_place make place-top-1229 check-bayamo_dpd_1229
 step grade_top_early signoff run signoff/bayamo_dpd_1229.toml --early build/bayamo_dpd_1229/place.def --out build/ci/top_1229_early
 
+# Outline B: the top on outline A's netlist placed in the 1.2:1 slot, its
+# floorplan check and that check's fault (a die 0.1 um too wide), and its
+# constraints on the placed database
+step outline_b_place make place-top-b check-top-b check-top-b-fault
+step outline_b_early signoff run signoff/bayamo_dpd_b.toml --early build/bayamo_dpd_b/place.def --out build/ci/top_b_early
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

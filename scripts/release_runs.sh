@@ -8,9 +8,10 @@
 # WORK/build as its build/ and an empty HOME (WORK/home), and runs there,
 # make THREADS=8 signoff, beside make release-1.3.1-check (release 1.3.1's
 # layouts rebuilt from its own commit, with its own release checks); then
-# make -j4 handoff beside the four sign-off runs with --release, one level
-# at a time; last, the pin check of both grades' abstracts against release
-# 1.3.1's, with its fault target.
+# the hashes of release 1.4's four final DEF and GDS files
+# (runs/release_1_4.sha256), and make -j4 handoff beside the five sign-off
+# runs with --release, one level at a time; last, the pin check of both
+# grades' abstracts against release 1.3.1's, with its fault target.
 # Each step's exit status and time go to WORK/steps.txt, its output to
 # WORK/NAME.log. The script exits 1 if any step failed.
 set -uo pipefail
@@ -47,9 +48,10 @@ if ! step signoff make THREADS=8 signoff; then
   echo "ended $(date -u +%FT%TZ), make signoff failed" >> "$work/steps.txt"
   exit 1
 fi
+step hashes14 bash -c "cd '$work/build' && sha256sum --strict -c '$work/src/runs/release_1_4.sha256'" || status=1
 step handoff make -j4 handoff &
 handoff=$!
-for level in dpd_branch bayamo_dpd dpd_branch_1229 bayamo_dpd_1229; do
+for level in dpd_branch bayamo_dpd dpd_branch_1229 bayamo_dpd_1229 bayamo_dpd_b; do
   step release_$level signoff run signoff/$level.toml --release --out "$work/release_$level" || status=1
 done
 wait $handoff || status=1

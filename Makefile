@@ -437,7 +437,7 @@ $(B)/bayamo_dpd_1229/clocks.rpt: $(B)/dpd_branch_1229/clocks.rpt
 # The layout writes each level's spare list beside its DEF. Under
 # .SECONDARY make would skip a missing list as an intermediate file. The
 # grade's lists are SPARE_LISTS_1229, below.
-SPARE_LISTS := $(B)/dpd_branch/spares.txt $(B)/bayamo_dpd/spares.txt
+SPARE_LISTS := $(B)/dpd_branch/spares.txt $(B)/bayamo_dpd/spares.txt $(B)/bayamo_dpd_b/spares.txt
 .NOTINTERMEDIATE: $(SPARE_LISTS)
 
 $(SPARE_LISTS): $(B)/%/spares.txt: $(B)/%/final.odb
@@ -724,7 +724,10 @@ HANDOFF_B := HANDOFF=$(HANDOFF_B_CHECKED) HANDOFF_TOP=$(B)/bayamo_dpd_b HANDOFF_
              HANDOFF_SIGNOFF=$(B)/signoff GRADE= HANDOFF_TOP_SPARES=doc/spares/bayamo_dpd_b_spares.txt
 HANDOFF_RENAME := $(or $(PYTHON_EXE),python3) scripts/handoff_rename.py
 
-handoff-b: gds-top-b views-top-b views-branch doc/scan/bayamo_dpd_b_chains.txt doc/spares/bayamo_dpd_b_spares.txt
+# The branch's committed spare list is a prerequisite here too, so that
+# under make -j4 handoff no copy reads it while another rule writes it
+handoff-b: gds-top-b views-top-b views-branch doc/scan/bayamo_dpd_b_chains.txt doc/spares/bayamo_dpd_b_spares.txt \
+           doc/spares/dpd_branch_spares.txt
 	$(MAKE) --no-print-directory -f Makefile $(HANDOFF_B) handoff-views handoff-check
 	rm -rf $(HANDOFF_B_OUT)
 	$(HANDOFF_RENAME) write --src $(HANDOFF_B_CHECKED) --out $(HANDOFF_B_OUT) > $(HANDOFF_B_CHECKED)/rename.log

@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--late-guard", type=float, default=0.0, help="share added to every late delay")
     parser.add_argument("--late-guard-ps", type=float, default=0.0, help="ps added to every late delay")
     parser.add_argument("--early-guard", type=float, default=0.0, help="share taken off every early delay")
+    parser.add_argument("--early-guard-ps", type=float, default=0.0, help="ps taken off every early delay")
     parser.add_argument("--check-guard", type=float, default=0.0, help="ps added to every setup and hold table")
     parser.add_argument("view", help="Liberty view, rewritten in place")
     args = parser.parse_args()
@@ -98,7 +99,8 @@ def main():
         late *= 1.0 + args.late_guard
         early *= 1.0 - args.early_guard
         changes[sides["late"].start(2)] = (DELAY_TABLE, lambda value, late=late: value * late + args.late_guard_ps)
-        changes[sides["early"].start(2)] = (DELAY_TABLE, lambda value, early=early: value * early)
+        changes[sides["early"].start(2)] = (DELAY_TABLE,
+                                            lambda value, early=early: value * early - args.early_guard_ps)
     if faults:
         sys.exit("view_derate: " + "\n  ".join(faults))
     for match in checks:
@@ -114,9 +116,10 @@ def main():
             position = match.end(2)
     pieces.append(text[position:])
 
+    early_ps = f" and {args.early_guard_ps} ps" if args.early_guard_ps else ""
     header = (f"/* derated-by: view_derate.py, factors {args.factors}, late guard {args.late_guard} "
               f"and {args.late_guard_ps} ps, "
-              f"early guard {args.early_guard}, "
+              f"early guard {args.early_guard}{early_ps}, "
               f"check guard {args.check_guard} ps */\n")
     open(args.view, "w").write(header + "".join(pieces))
     print(f"view_derate: {args.view}: {len(arcs)} delay arcs and {len(checks)} checks")

@@ -46,3 +46,18 @@ set flow(capture_channel)     6.0
 # spilled over the branches and global route stopped again (release 1.5
 # run record).
 set flow(engine_cells)        {}
+
+# ===========================================================================
+# Views
+# ===========================================================================
+
+# Guards of the timing views over flat timing (flow/common/views.tcl). With
+# outline A's ({0.003 0.0 0.009 3.5}) the hand-off check found outline B's
+# setup arcs up to 0.24 ps (TT) and its early clock-to-output arcs up to
+# 1.48 ps (TT, hclk's outputs, arrivals of 180 to 340 ps) optimistic, while
+# the tx_clk and orx_clk scan outputs (450 to 660 ps) came up to 8.0 ps
+# pessimistic (SS), so a larger early share alone would pass the 10 ps
+# margin there. The early share falls to 0.4% and 4.0 ps come off every
+# early arc, which by those residuals leaves each early arc 1.3 to 8.7 ps
+# pessimistic; the check guard rises by 0.5 ps.
+set flow(view_guard)          {0.003 0.0 0.004 4.0 4.0}

@@ -113,12 +113,17 @@ close $factors
 # and the top's early clock-to-output arcs up to 0.09% (0.14 ps) short at
 # FF, so the check guards rose by 0.5 ps and the top's early share by 0.2
 # points.
-# A speed grade whose layouts leave other residuals sets its own guards
-# (flow(view_guard), in the grade's settings).
+# A speed grade or outline whose layouts leave other residuals sets its
+# own guards (flow(view_guard), in its settings); a fifth word, where
+# given, is ps off the early delay arcs.
 set guard [dict get {dpd_branch {0.0 0.0 0.015 1.5} bayamo_dpd {0.003 0.0 0.009 3.5}} $block]
 if {[info exists flow(view_guard)]} {
   set guard $flow(view_guard)
 }
+set early_ps {}
+if {[llength $guard] == 5} {
+  set early_ps [list --early-guard-ps [lindex $guard 4]]
+}
 exec python3 scripts/view_derate.py --factors $results/${block}_$view_corner.derates \
   --late-guard [lindex $guard 0] --late-guard-ps [lindex $guard 1] --early-guard [lindex $guard 2] \
-  --check-guard [lindex $guard 3] $view
+  --check-guard [lindex $guard 3] {*}$early_ps $view

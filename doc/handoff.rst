@@ -14,9 +14,10 @@ grade (tx_clk 904.22 ps) and the 1228.8 MHz grade (tx_clk 813.80 ps). The
 SoC takes the top as a hard block, and for a flat analysis it also needs
 the parasitics and constraints of each level.
 
-``make handoff`` writes and checks the views of both grades: ``make
-handoff-base`` into ``build/handoff`` and ``make handoff-1229`` into
-``build/handoff_1229``. Each first brings the layouts and views that it
+``make handoff`` writes and checks the views of both grades and of
+outline B: ``make handoff-base`` into ``build/handoff``, ``make
+handoff-1229`` into ``build/handoff_1229`` and ``make handoff-b`` into
+``build/handoff_b`` (section 10). Each first brings the layouts and views that it
 reads up to date, the base grade's target also the committed chain files
 and spare lists, and then runs two targets of ``handoff.mk``. ``handoff-views`` copies and writes the files, and
 ``handoff-check`` checks them against the sign-off runs of the same
@@ -734,7 +735,7 @@ section 3).
 =============
 
 The following is not covered by these checks or stays open at release
-1.4:
+1.4, and for outline B at release 1.5:
 
 * Crosstalk is not analysed. The SPEF holds the coupling capacitance that
   the extraction gives, and the timer counts it to ground.
@@ -770,3 +771,75 @@ The following is not covered by these checks or stays open at release
   folders, not from the committed copies ``doc/spares/LEVEL_1229_spares.txt``
   that ``make spare-lists`` writes, so the delivered lists carry no line
   of the copy rule.
+
+10 Outline B
+============
+
+Release 1.5 adds ``bayamo_dpd_b``, the base grade's top laid out in the
+SoC's second slot, 1.2:1 (specification, section 9.4; integration notes,
+section 10). ``make handoff`` includes ``make handoff-b``, which makes and
+checks outline B's views as outline A's are made and checked, then
+delivers them with the top's cell named ``bayamo_dpd_b``.
+
+10.1 Made and checked as outline A's
+------------------------------------
+
+``handoff-b`` runs ``handoff-views`` and ``handoff-check`` of
+``handoff.mk`` on outline B's layout (run OB2), its sign-off run
+(``build/signoff/bayamo_dpd_b``), its spare list and its sign-off
+configuration, with release 1.4's branch (run F12), into
+``build/handoff_b_checked``. The files there carry the module's name,
+``bayamo_dpd``, so every session and check of sections 2 to 8 reads them
+unchanged: the resolved SDC timed afresh against sign-off (section 3.3),
+the Liberty views against flat timing in func at SS, TT and FF (section
+4.5), and the LEF abstract against the GDS, the netlist, the DEF and the
+feed points of ``signoff/bayamo_dpd_b.toml`` (section 5). The pin check
+against the base grade (section 5.3) does not apply: outline B's pins are
+its own.
+
+Outline B's views take guards of their own (``flow(view_guard)`` in
+``flow/bayamo_dpd/outline_b.tcl``). With outline A's, the check found
+outline B's early clock-to-output arcs up to 1.48 ps optimistic at TT (the
+hclk outputs, with arrivals of 180 to 340 ps) while the tx_clk and orx_clk
+scan outputs, with arrivals of 450 to 660 ps, came up to 8.0 ps
+pessimistic at SS, and its setup arcs up to 0.24 ps optimistic at TT. A
+larger early share alone would have passed the 10 ps margin on the long
+arcs, so outline B's views take 0.4% and 4.0 ps off every early delay arc
+(``view_derate.py --early-guard-ps``) and 4.0 ps on the check tables,
+against outline A's 0.9% and 3.5 ps. On run OB2's layout the check then
+found the top's early clock-to-output arcs +1.36 to +8.76 ps and its setup
+arcs +0.26 to +2.83 ps from flat timing (36 of 36 items), the resolved SDC
+equal to sign-off (102 of 102) and the abstract consistent (27 of 27).
+
+10.2 Delivered under the name bayamo_dpd_b
+------------------------------------------
+
+``scripts/handoff_rename.py write`` then copies every delivered file into
+``build/handoff_b`` and renames the cell at the places that name it: the
+LEF's ``MACRO``, ``FOREIGN`` and ``END`` lines, each Liberty view's
+library (``bayamo_dpd_b_SS`` and so on) and cell, the netlist's top
+module, the GDS's top cell (by KLayout), the SPEF's ``*DESIGN`` and each
+resolved SDC's ``current_design``. The top's files take the name
+``bayamo_dpd_b`` in place of ``bayamo_dpd``; the branch's files are copied
+unchanged, so that one library can hold both outlines beside one
+``dpd_branch``.
+
+``scripts/handoff_rename.py check`` proves that each delivered file is
+its checked source with the cell renamed and nothing else: a text file
+must equal its source after the same substitution, byte for byte, with
+at least the expected number of renamed places, and the GDS must hold
+one top cell, ``bayamo_dpd_b``, the source's other cells by name, and the
+same layout as the source's top cell (KLayout's layout comparison). A
+delivered file with no checked source behind it fails too. On run OB2's
+views the check passed 29 files. ``make handoff-rename-fault`` changes one
+line of the delivered SS Liberty view and adds one shape to the
+delivered GDS's top cell; the check must fail on both.
+
+10.3 Open points of outline B
+-----------------------------
+
+* Outline B's guards were set from the residuals of one layout (OB2). The
+  least margins are +0.26 ps (setup arc, TT) and +1.36 ps (early
+  clock-to-output, TT), and 1.24 ps below the 10 ps margin at SS.
+* The rename check compares the delivered files with the checked ones; it
+  does not time the renamed netlist and views again under the new name.

@@ -717,7 +717,9 @@ handoff-1229: gds-top-1229 views-top-1229 views-branch-1229 $(B)/dpd_branch_1229
 # list, as outline A's are (no pin comparison: outline B's pins are its
 # own). They are then delivered in build/handoff_b with the cell named
 # bayamo_dpd_b, and every delivered file must be its checked source with
-# the cell renamed and nothing else (scripts/handoff_rename.py).
+# the cell renamed and nothing else (scripts/handoff_rename.py). Its log
+# and report stand outside both folders, since the rename copies every
+# file of the checked folder's top.
 HANDOFF_B_CHECKED := $(B)/handoff_b_checked
 HANDOFF_B_OUT     := $(B)/handoff_b
 HANDOFF_B := HANDOFF=$(HANDOFF_B_CHECKED) HANDOFF_TOP=$(B)/bayamo_dpd_b HANDOFF_BRANCH=$(B)/dpd_branch \
@@ -729,11 +731,10 @@ HANDOFF_RENAME := $(or $(PYTHON_EXE),python3) scripts/handoff_rename.py
 handoff-b: gds-top-b views-top-b views-branch doc/scan/bayamo_dpd_b_chains.txt doc/spares/bayamo_dpd_b_spares.txt \
            doc/spares/dpd_branch_spares.txt
 	$(MAKE) --no-print-directory -f Makefile $(HANDOFF_B) handoff-views handoff-check
-	rm -rf $(HANDOFF_B_OUT)
-	$(HANDOFF_RENAME) write --src $(HANDOFF_B_CHECKED) --out $(HANDOFF_B_OUT) > $(HANDOFF_B_CHECKED)/rename.log
-	mkdir -p $(HANDOFF_B_CHECKED)/check
-	$(HANDOFF_RENAME) check --src $(HANDOFF_B_CHECKED) --out $(HANDOFF_B_OUT) > $(HANDOFF_B_CHECKED)/check/rename.rpt; \
-	  status=$$?; tail -2 $(HANDOFF_B_CHECKED)/check/rename.rpt; exit $$status
+	rm -rf $(HANDOFF_B_OUT) $(HANDOFF_B_CHECKED)/rename.log
+	$(HANDOFF_RENAME) write --src $(HANDOFF_B_CHECKED) --out $(HANDOFF_B_OUT) > $(B)/handoff_b_rename.log
+	$(HANDOFF_RENAME) check --src $(HANDOFF_B_CHECKED) --out $(HANDOFF_B_OUT) > $(B)/handoff_b_rename.rpt; \
+	  status=$$?; tail -2 $(B)/handoff_b_rename.rpt; exit $$status
 
 # A delivered copy with one line of the SS Liberty view changed past the
 # cell's name, and one shape added to the GDS's top cell. The target passes

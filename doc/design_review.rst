@@ -545,4 +545,4 @@ record; its run of record is OB2.
      - The requirements fix a 1.8:1 outline at 53% for the block, and a 1.2:1 level read as a revision of it would miss that target by construction.
      - Outline B is a derivative level, bayamo_dpd_b, beside the released block. bayamo_dpd and bayamo_dpd_1229 keep outline A, every target, their layouts and their sign-off; the specification gives outline B its own section, and its locked limits state it.
      - make signoff at the release commit signs off all five levels, and release 1.4's four final DEF and GDS hash as runs/release_1_4.sha256 lists.
-     - see the release 1.5 run record, section 2
+     - passed: in the clean clone of 4dc94d8 make signoff ended in exit 0 with SIGNOFF PASS at all five levels, and release 1.4's eight final DEF and GDS files hash as listed (release 1.5 record, section 6)

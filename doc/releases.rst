@@ -10,7 +10,9 @@ Bayamo-DPD is a trap and thermal compensator for one GaN Doherty transmit
 chain in ASAP7, built as the top ``bayamo_dpd`` with the hardened partition
 ``dpd_branch`` placed twice. The base grade runs tx_clk at 904.22 ps, and
 since release 1.3 the 1228.8 MHz grade (``dpd_branch_1229``,
-``bayamo_dpd_1229``) runs it at 813.80 ps from the same RTL. Each release is
+``bayamo_dpd_1229``) runs it at 813.80 ps from the same RTL. Since release
+1.5 the base grade's top is also laid out for a 1.2:1 slot
+(``bayamo_dpd_b``, outline B). Each release is
 tagged in the local repository, and its release runs are made in a clean
 clone of its commit with an empty cache folder as ``build/`` and an empty
 HOME. The sign-off lock item reads not applicable in such a clone, which has
@@ -34,6 +36,7 @@ Release  Commit    Tag      Release runs          Runs of record
 1.4      a424e4b   v1.4     2026-12-24, 10:23 to  F12, QF5, QT6 (8583ff8), TE8 (8121721)
                             12:29 UTC
 1.4.1    see 7.2   see 7.2  see 7.2               those of release 1.4
+1.5      see 8.3   v1.5     see 8.3               those of release 1.4, and OB2 (c0f6acf)
 =======  ========  =======  ====================  ==========================================
 
 1 Release 1.0
@@ -1462,3 +1465,69 @@ open items and known weaknesses as they stand.
 The commit, tag and CI run of release 1.4.1, and the source of every
 figure of the README, are given in its release record,
 ``runs/release_1_4_1.rst``.
+
+8 Release 1.5
+=============
+
+Release 1.5 adds outline B: ``bayamo_dpd_b``, the base grade's top for the
+SoC's second floorplan, whose slot is a 1.2:1 rectangle of at most 153.0
+by 128.0 um with outline A's pin sides and port budgets (Bayamo-DPD
+architecture, section 12; specification, section 9.4). It takes release
+1.4's RTL, synthesized netlist (hash recorded equal), testbench,
+constraints and hardened branch (run F12) as they are, and has its own
+floorplan, scan order, clock trees, routing, sign-off and hand-off views.
+The four levels of release 1.4 keep outline A, every target and their
+sign-off; laid out again from release 1.5's flow, their final DEF and GDS
+files hash as release 1.4's. No RTL, constraint, limit or testbench file
+changed. The run record is ``runs/release_1_5.rst``.
+
+8.1 Outline B
+-------------
+
+The die is 152.604 by 127.170 um (19,406.7 um2, 1.2000:1, 53.11% of the
+die by outline A's rule), sized at 53.2% because 53% snaps up past the
+window (finding B3). The branches stack at the south-east corner with
+outline A's channels, so that their write ports face the west column at
+about 40% of the die's height (finding B1). The plan's south row of three
+memories does not fit the 52.9 um column with its pins' channels, so the
+master copies stand stacked at the west edge, the transmit capture pair
+side by side in the north-west, and the observation capture east of
+them; in the north band it crowded the band's only way to the column
+(run OB1). The plan's placement region for the engine made global route
+overflow in both trials (OB3, OB4) and is not used: the engine's
+sample-fetch and alignment units stand in the north band, and the clock
+trial of run OB2 meets every target (finding B2). The review findings B1
+to B4 and their runs are in the design review, section 6.
+
+Run OB2, from commit c0f6acf, ends on SIGNOFF PASS (29 items) with
+57.950 mW against the goal of 67.4 mW, setup +38.1 ps and hold +8.5 ps,
+and every own check of ``bayamo_dpd`` passes on it (``make signoff-b``):
+insertion at most 325.6 ps, skew 39.7 ps, port spread 23.3 ps, flat
+timing +16.6 and +5.3 ps, the IR drop sum 2.02%, the 16 chains' flush,
+scan_en timing with +32.0 ps at least, the controllers' sweep, the spare
+distance and the floorplan check. Outline B's timing views take guards of
+their own, since outline A's left its early clock-to-output arcs up to
+1.48 ps optimistic, and its hand-off (``make handoff-b``) delivers them
+with the top's cell named ``bayamo_dpd_b`` in LEF, Liberty, netlist, GDS,
+SPEF and constraints, checked against the views checked under the
+module's name (Bayamo-DPD hand-off views, section 10).
+
+8.2 Open items and known weaknesses
+-----------------------------------
+
+The items of section 7.1 stand. For outline B: global route leaves 459
+gcell edges over the adjusted capacity (outline A's top 39), all with
+free tracks, and detailed routing takes about ten minutes; its thinnest
+margins are the trial's port spread (24.9 of 25 ps), the scan_en margin
+at the branch pins (+32.0 ps, outline A's +63.4 ps), flat hold (+5.3 ps)
+and the views' setup arcs (+0.26 ps); its spares take 2.83% of its cell
+area against the target of about 2%; the view guards rest on one
+layout, and the rename check does not time the renamed views again. The
+project's README lists the open items as they stand.
+
+8.3 Release record
+------------------
+
+The release commit, the tag v1.5, the release runs with their times and
+the CI run are given in the release record, ``runs/release_1_5.rst``.
+

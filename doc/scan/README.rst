@@ -30,7 +30,15 @@ bayamo_dpd_chains.txt       bayamo_dpd       TE8  8121721
 dpd_branch_chains.txt       dpd_branch       F12  8583ff8
 bayamo_dpd_1229_chains.txt  bayamo_dpd_1229  QT6  8583ff8
 dpd_branch_1229_chains.txt  dpd_branch_1229  QF5  8583ff8
+bayamo_dpd_b_chains.txt     bayamo_dpd_b     OB2  c0f6acf
 ==========================  ===============  ===  ========
+
+``bayamo_dpd_b`` is release 1.5's top in outline B, on the base grade's
+netlist and branch (specification, section 9.4). Its 16 chains are
+stitched by its own placement: 504 or 505 flops each, clocks, lockup
+latches and parities as the chain check reads them in
+``build/bayamo_dpd_b/chains.rpt``, and ``make flush-top-b`` shifts every
+chain of its final netlist (17 of 17 items on run OB2).
 
 Each top is stitched with the branch file of its own grade. The first
 line of a file names the copy rule and the stitch step, and the second

@@ -169,7 +169,8 @@ Offset   Name           Access  Reset        Fields
 
 CTRL, CAP_START to MU_SHIFT and the branch registers are configuration. Their
 values reach the datapath and the engine only through a shadow transfer.
-APPLY and COMMAND read as zero.
+APPLY and COMMAND read as zero. A COMMAND write with CMD 0 or 3 answers
+ERROR and starts nothing.
 
 ID bits 31:16 hold the block identifier 0x4244. Bits 15:0 hold the
 revision of the register map, which is 1 for release 1.0 and 2 for
@@ -184,22 +185,28 @@ The STATUS fields are given in the following table.
 Bit    Field         Access  Reset  Meaning
 =====  ============  ======  =====  ====================================================
 0      BUSY          RO      .      A command runs, or the engine is not yet idle
-1      DONE          W1C     0      The last command completed
-2      ABORTED       W1C     0      The last command was aborted by a reset
+1      DONE          W1C     0      A command completed
+2      ABORTED       W1C     0      A command ended by a reset
 3      TX_READY      RO      .      tx_clk logic ready (specification, section 5.2)
 4      ORX_READY     RO      .      orx_clk logic ready
 5      ACTIVE_BANK   RO      .      Datapath bank in use, synchronized
-6      TABLES_VALID  RO      .      The datapath uses its tables
+6      TABLES_VALID  RO      .      The active bank holds published tables, whatever
+                                    DPD_EN (set by a bank switch, cleared by a tx_clk
+                                    reset)
 7      APPLYING      RO      1      A shadow transfer runs or waits
 11:8   LAG           RO      0      Lag of the last alignment
-12     TIMEOUT       W1C     0      The last command ended by the observation time-out
+12     TIMEOUT       W1C     0      A command ended by the observation time-out
 =====  ============  ======  =====  ====================================================
 
-A completion sets exactly one of DONE, ABORTED and TIMEOUT. LAG is loaded
-at every completion. Only an alignment changes the lag, so a time-out
-leaves LAG at the last alignment's value, which is 0 after an orx_clk
-reset. irq is high while IRQ_EN is set and DONE, ABORTED or TIMEOUT is
-set.
+A completion sets exactly one of DONE, ABORTED and TIMEOUT and leaves the
+other two as they are. LAG is loaded at every completion that the engine
+answers, and the ABORTED of an orx_clk reset leaves it unchanged. Only an
+alignment changes the lag, so a time-out leaves LAG at the last
+alignment's value, which is 0 after an orx_clk reset. irq is high while
+IRQ_EN is set and DONE, ABORTED or TIMEOUT is set.
+
+TX_READY reads 0 at most 3 tx_clk and 3 hclk periods after tx_rst_n falls,
+and ORX_READY at most 3 hclk periods after orx_rst_n falls.
 
 4.3 Master-copy window
 ----------------------

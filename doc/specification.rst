@@ -66,7 +66,7 @@ Table write port                   dpd_branch  orx_clk
 The coefficient width COEF_W is a constant of the package ``bayamo_pkg``.
 It may lie in 12 to 18. The slope and thermal fields have the width
 DW = min(COEF_W, 32 - COEF_W), so four fields fit a 64-bit word. COEF_W
-was set from the trial synthesis (section 9.3).
+is 16.
 
 2 Number formats
 ================
@@ -388,7 +388,8 @@ of the domain. Assertion and release are therefore both timed, and no
 register sees the reset one edge before another.
 
 The synchronous reset of a domain becomes inactive at the fourth rising
-edge of its clock after the port is seen high.
+edge of its clock that samples the port high, counting the edge that first
+samples it high as the first.
 
 5.2 Readiness
 -------------
@@ -510,15 +511,18 @@ software, whenever a fast domain reports that it is not loaded, which it does
 after each of its resets. The register block takes a snapshot of the
 configuration when a transfer starts and holds it until the transfer ends,
 so the shadows always receive one consistent set. A transfer that APPLY
-starts waits until no command is busy, so a command runs with one set. A
-reload after a domain's reset starts at once. The engine sees a tx_clk
-reset from the assertion of tx_rst_n until the second rising orx_clk edge
-after its release, and takes a command at the third rising orx_clk edge
-after the hclk edge that writes COMMAND. A command that the engine takes
-while it sees a tx_clk reset, or that is running when it starts to see
-one, ends ABORTED. A command that the engine takes at that second edge or
-later runs, its capture start or its bank switch waits until tx_clk logic
-is ready and its shadows are reloaded, and it ends DONE or TIMEOUT.
+or an hclk reset starts waits until no command is busy, so a command runs
+with one set. A reload after a tx_clk or orx_clk reset starts at once and
+loads that domain's shadows alone. The branches take their fields one
+tx_clk edge after DPD_EN and ENV_SHIFT, through their boundary register.
+The engine sees a tx_clk reset from the assertion of tx_rst_n until the
+second rising orx_clk edge after its release, and takes a command at the
+third rising orx_clk edge after the hclk edge that writes COMMAND. A
+command that the engine takes while it sees a tx_clk reset, or that is
+running when it starts to see one, ends ABORTED. A command that the engine
+takes at that second edge or later runs, its capture start or its bank
+switch waits until tx_clk logic is ready and its shadows are reloaded, and
+it ends DONE or TIMEOUT.
 
 7.3 Commands and busy
 ---------------------
@@ -526,10 +530,11 @@ is ready and its shadows are reloaded, and it ends DONE or TIMEOUT.
 A command (adapt or publish) is written to COMMAND. The write sets busy in
 hclk in the same cycle, and busy clears only when the command's completion
 returns from orx_clk, with status done, aborted or timeout (finding R7).
-Exactly one of the three is set for each command. After an
-hclk reset, busy stays set until the engine reports idle through a
-synchronized level. The master-copy window answers ERROR while busy is
-set or while orx_clk logic is not ready.
+Exactly one of the three is set for each command. After an hclk reset,
+busy reads 1 only while a command runs on, until the engine's synchronized
+idle level rises, so it reads 0 at once when the engine is idle. The
+master-copy window answers ERROR while busy is set or while orx_clk logic
+is not ready.
 
 7.4 Bank switch
 ---------------
@@ -539,7 +544,9 @@ requests a switch by a four-phase handshake whose request carries the bank
 number. The transmit side takes the new bank at the next group boundary,
 on both branches in the same cycle, sets tables-valid and acknowledges.
 If no group has started since the last tx_clk reset, the switch is taken at
-once. The engine learns the active bank from a synchronized copy.
+once. The engine learns the active bank from a synchronized copy. A
+command taken before that copy has followed a tx_clk reset may write
+either bank, and the switch takes the bank written.
 
 8 Adaptation engine
 ===================
@@ -575,28 +582,31 @@ most 18 orx_clk cycles to the worst-case time of an aborted command.
 -----------
 
 The transmit side counts tx_clk cycles with a free-running 10-bit counter,
-cleared by the tx_clk reset. The counter reads 0 in the cycle in which the
-first sample after reset can be presented. When the capture request has
-been synchronized, the capture starts with the sample presented in the
-first later cycle in which the counter equals CAP_START (finding R2), so the
-wait is at most 1,024 tx_clk cycles. It writes the 256 consecutive samples
-from that one, valid or not, each with the T values that the two branches
-used for it (section 3.3), and takes the Theta values that the branches
-used for sample 0.
+cleared by the tx_clk reset. The counter reads 0 in the cycle that follows
+the edge at which the synchronous reset becomes inactive (section 5.1).
+When the capture request has been synchronized, the capture starts with
+the sample presented in the first later cycle in which the counter equals
+CAP_START (finding R2), so the wait is at most 1,024 tx_clk cycles. It
+writes the 256 consecutive samples from that one, valid or not, each with
+the T values that the two branches used for it (section 3.3), and takes
+the Theta values that the branches used for sample 0.
 
-The observation side counts valid beats from the synchronized start. It
-skips OBS_OFFSET beats and then writes the next 128 valid beats, which hold
-observation samples o[0] to o[255].
+The observation side counts valid beats from the synchronized start. At
+the clocks of section 4.1, the earliest beat that it counts is the one
+seen at the sixth or seventh rising orx_clk edge after the tx_clk edge
+that takes sample 0. It skips OBS_OFFSET beats and then writes the next
+128 valid beats, which hold observation samples o[0] to o[255].
 
 The capture has a fixed observation time-out, which is not configurable.
 From the synchronized start the engine counts orx_clk cycles, and every
 beat that the capture takes, skipped or written, restarts the count. If
 1,024 orx_clk cycles pass without such a beat before the 128th word is
-written, the command ends with TIMEOUT. The engine drops its capture
-request, writes no master word and no table word, requests no bank switch
-and answers the command. Both master copies, both datapath tables, the
-active bank, tables-valid and the alignment lag keep their values. The
-time-out cannot fire while a beat arrives every cycle.
+written, the command ends with TIMEOUT. A beat seen at the edge at which
+the acknowledge rises, 1,024 edges after the last beat, comes too late. The
+engine drops its capture request, writes no master word and no table word,
+requests no bank switch and answers the command. Both master copies, both
+datapath tables, the active bank, tables-valid and the alignment lag keep
+their values. The time-out cannot fire while a beat arrives every cycle.
 
 The engine raises its acknowledge exactly 1,024 orx_clk cycles after the
 orx_clk edge at which s_axis_orx_tvalid is last seen high during the

@@ -421,16 +421,21 @@ class TrapLoop:
 
 
 class ThermalLoop:
-    # products, d, window sum, mean - Theta, b * (mean - Theta), Theta_acc
+    # products, d, window sum, mean - Theta, b * (mean - Theta), Theta_acc.
+    # A window keeps the D with which it started, for its end and its mean:
+    # D is read from the branch at each edge that ends a cycle outside a
+    # window or at a window's last sample, so a change takes effect from
+    # the next window.
 
     def __init__(self, branch):
         self.branch = branch
         self.log2 = branch.window_log2
         self.position = 0
-        self.products = (0, 0, False, False, False)
-        self.estimate = (0, False, False, False)
+        self.products = (0, 0, False, False, False, 0)
+        self.estimate = (0, False, False, False, 0)
         self.sum = 0
         self.sum_done = False
+        self.sum_log2 = self.log2
         self.difference = 0
         self.difference_valid = False
         self.product = 0
@@ -445,23 +450,25 @@ class ThermalLoop:
         branch = self.branch
         if restart:
             self.position = 0
+            self.log2 = branch.window_log2
         first = active and self.position == 0
         last = active and self.position == (1 << self.log2) - 1
 
-        products = (branch.c1 * e18, branch.c2 * max(e18 - branch.eth, 0), active, first, last)
+        products = (branch.c1 * e18, branch.c2 * max(e18 - branch.eth, 0), active, first, last, self.log2)
 
-        linear, knee, p_active, p_first, p_last = self.products
-        estimate = (usat((linear + knee) >> 10, 16), p_active, p_first, p_last)
+        linear, knee, p_active, p_first, p_last, p_log2 = self.products
+        estimate = (usat((linear + knee) >> 10, 16), p_active, p_first, p_last, p_log2)
 
-        value, e_active, e_first, e_last = self.estimate
-        total, done = self.sum, False
+        value, e_active, e_first, e_last, e_log2 = self.estimate
+        total, done, total_log2 = self.sum, False, self.sum_log2
         if e_active:
             total = (0 if e_first else self.sum) + value
             done = e_last
+            total_log2 = e_log2
 
         difference = self.difference
         if self.sum_done:
-            difference = (self.sum >> self.log2) - self.state
+            difference = (self.sum >> self.sum_log2) - self.state
 
         product = branch.beta * self.difference if self.difference_valid else self.product
 
@@ -473,10 +480,12 @@ class ThermalLoop:
 
         if active:
             self.position = (self.position + 1) & ((1 << self.log2) - 1)
+        if not active or last:
+            self.log2 = branch.window_log2
         valids = (self.sum_done, self.difference_valid)
         self.products = products
         self.estimate = estimate
-        self.sum, self.sum_done = total, done
+        self.sum, self.sum_done, self.sum_log2 = total, done, total_log2
         self.difference, self.product, self.accumulator = difference, product, accumulator
         self.difference_valid, self.product_valid = valids
 

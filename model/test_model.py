@@ -245,6 +245,37 @@ def thermal_hand_values():
 
 
 @unit
+def thermal_window_keeps_its_depth():
+    # d = 255 * 32768 >> 10 = 8160 in every cycle, b = 0.5. D goes 6, 14,
+    # then 6 again deep inside a D = 14 window: each window's mean is its
+    # own, so Theta never passes d, and the shorter windows start only once
+    # the long one has ended.
+    branch = bm.BranchConfig(c1=255, c2=0, depth=6, beta=0x8000)
+    loop = bm.ThermalLoop(branch)
+    d = bm.dissipation(32768, branch)
+    assert d == 8160
+    ends = []
+    states = []
+    for cycle in range(40000):
+        if cycle == 2000:
+            branch.depth = 14
+        elif cycle == 2000 + 16384 // 2 + 300:
+            branch.depth = 6
+        last = loop.position == (1 << loop.log2) - 1
+        loop.edge(32768, True, cycle == 0)
+        if last:
+            ends.append(cycle)
+        states.append(loop.state)
+    assert max(states) <= d
+    # the D = 14 window that starts after cycle 2000 runs its 16,384 samples
+    long_windows = [b - a for a, b in zip(ends, ends[1:]) if b - a == 1 << 14]
+    assert len(long_windows) == 1
+    assert all(b - a in (64, 1 << 14) for a, b in zip(ends, ends[1:]))
+    # Theta reaches d - 1 at b = 0.5 after enough windows
+    assert states[-1] >= d - 1
+
+
+@unit
 def dissipation_knee_and_saturation():
     branch = bm.BranchConfig(c1=128, c2=255, eth=0x10000)
     assert bm.dissipation(0x10000, branch) == 8192

@@ -34,14 +34,13 @@ module thermal_tracker (
     end
   end
 
-  assign mean_shift  = depth_clamped - 4'd6;
-  assign window_mask = 14'((15'd1 << depth_clamped) - 15'd1);
-
-  // A count beyond a newly shortened window runs on to the next masked match
+  // A window keeps the D with which it started, for its end and its mean
+  logic [3:0]  window_depth;
   logic [13:0] count;
   logic        window_first;
   logic        window_last;
 
+  assign window_mask = 14'((15'd1 << window_depth) - 15'd1);
   assign window_last = started && (&(count | ~window_mask));
 
   always_ff @(posedge clk) begin
@@ -51,6 +50,18 @@ module thermal_tracker (
     end else begin
       count        <= (started && !window_last) ? count + 14'd1 : 14'd0;
       window_first <= !started || window_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst || !started || window_last) begin
+      window_depth <= depth_clamped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_last) begin
+      mean_shift <= window_depth - 4'd6;
     end
   end
 
@@ -114,15 +125,13 @@ module thermal_tracker (
     end
   end
 
-  // Edge c + 4: mean - Theta. The mean is saturated only for a window that
-  // a change of D made longer than 2^D, to keep Theta_acc in range.
-  logic [23:0]        mean_wide;
+  // Edge c + 4: mean - Theta. A window of 2^D samples of at most 0xFFFF
+  // has a mean of 16 bits.
   logic [15:0]        mean;
   logic signed [16:0] diff;
   logic [31:0]        accum;
 
-  assign mean_wide = window_sum[29:6] >> mean_shift;
-  assign mean      = (|mean_wide[23:16]) ? 16'hFFFF : mean_wide[15:0];
+  assign mean = 16'(window_sum[29:6] >> mean_shift);
 
   // ==== Decimated bank clocks ====
   // The difference, the products and the state are read only at the end

@@ -71,19 +71,53 @@ module thermal_tb;
     return (value > 65535) ? 65535 : value;
   endfunction
 
-  function automatic int window_log2();
-    if (depth < 6) begin
+  function automatic int clamp_depth(int value);
+    if (value < 6) begin
       return 6;
     end
-    return (depth > 14) ? 14 : int'(depth);
+    return (value > 14) ? 14 : value;
+  endfunction
+
+  function automatic int window_log2();
+    return clamp_depth(int'(depth));
   endfunction
 
   // ==========================================================================
   // Run
   // ==========================================================================
 
-  // e18 of each cycle from the first one with started high
+  // e18 of each cycle from the first one with started high, and its D if
+  // depths is not empty
   int unsigned samples[$];
+  int unsigned depths[$];
+
+  task automatic restart();
+    @(negedge clk);
+    srst    = 1'b1;
+    started = 1'b0;
+    e18     = '0;
+    if (depths.size() > 0) begin
+      depth = 4'(depths[0]);
+    end
+    repeat (2) @(negedge clk);
+    srst = 1'b0;
+  endtask
+
+  task automatic drive(input int n, input int lead);
+    bit active = n >= lead;
+
+    if (!active) begin
+      e18 = 18'(next_random());
+    end else if (n - lead < samples.size()) begin
+      e18 = 18'(samples[n - lead]);
+      if (depths.size() > 0) begin
+        depth = 4'(depths[n - lead]);
+      end
+    end else begin
+      e18 = '0;
+    end
+    started = active;
+  endtask
 
   task automatic play(input string what);
     localparam int LEAD = 7;
@@ -92,7 +126,8 @@ module thermal_tb;
     longint accum = 0;
     longint total = 0;
     int     position = 0;
-    int     length = 1 << window_log2();
+    int     shift = 0;
+    int     length = 0;
     longint due_cycle[$];
     longint due_state[$];
     longint shown = 0;
@@ -102,16 +137,10 @@ module thermal_tb;
     string  detail = "";
     bit     ok;
 
-    @(negedge clk);
-    srst    = 1'b1;
-    started = 1'b0;
-    e18     = '0;
-    repeat (2) @(negedge clk);
-    srst = 1'b0;
+    restart();
 
     for (int n = 0; n < LEAD + samples.size() + TAIL; n++) begin
-      bit          active = n >= LEAD;
-      int unsigned sample;
+      bit active = n >= LEAD;
 
       while (due_cycle.size() > 0 && due_cycle[0] <= n) begin
         moved += (due_state[0] != shown);
@@ -128,20 +157,17 @@ module thermal_tb;
       end
 
       // Samples before the start must not count
-      if (!active) begin
-        sample = next_random() & 18'h3FFFF;
-      end else if (n - LEAD < samples.size()) begin
-        sample = samples[n - LEAD];
-      end else begin
-        sample = 0;
-      end
-      started = active;
-      e18     = 18'(sample);
+      drive(n, LEAD);
 
+      // A window keeps the D of its first sample
       if (active) begin
-        total = ((position == 0) ? 0 : total) + dissipation(sample);
+        if (position == 0) begin
+          shift  = window_log2();
+          length = 1 << shift;
+        end
+        total = ((position == 0) ? 0 : total) + dissipation(e18);
         if (position == length - 1) begin
-          accum += longint'(beta) * ((total >> window_log2()) - (accum >> 16));
+          accum += longint'(beta) * ((total >> shift) - (accum >> 16));
           due_cycle.push_back(n + 6);
           due_state.push_back(accum >> 16);
           windows++;
@@ -169,6 +195,72 @@ module thermal_tb;
         samples.push_back(pick(low[w % 2], high[w % 2]));
       end
     end
+  endtask
+
+  // Windows as depths gives them, each drawing e18 from the range of its parity
+  task automatic fill_windows(input int unsigned low [2], input int unsigned high [2]);
+    int position = 0;
+    int length = 0;
+    int window = -1;
+
+    samples.delete();
+    foreach (depths[k]) begin
+      if (position == 0) begin
+        length = 1 << clamp_depth(int'(depths[k]));
+        window++;
+      end
+      samples.push_back(pick(low[window % 2], high[window % 2]));
+      position = (position + 1) % length;
+    end
+  endtask
+
+  // D for samples from start onwards
+  task automatic set_depth(input int start, input int unsigned value, input int count);
+    while (depths.size() < count) begin
+      depths.push_back(value);
+    end
+    for (int k = start; k < count; k++) begin
+      depths[k] = value;
+    end
+  endtask
+
+  // Theta must stay at or below the largest d and end at the given value
+  task automatic play_bounded(input string what, input longint settled);
+    localparam int LEAD = 7;
+    localparam int TAIL = 8;
+
+    longint highest = 0;
+    int     over = 0;
+    string  detail = "";
+    bit     ok;
+
+    foreach (samples[k]) begin
+      if (dissipation(samples[k]) > highest) begin
+        highest = dissipation(samples[k]);
+      end
+    end
+
+    restart();
+
+    for (int n = 0; n < LEAD + samples.size() + TAIL; n++) begin
+      if (therm > highest) begin
+        if (over == 0) begin
+          detail = $sformatf("Theta %0d above d %0d at cycle %0d after the first sample",
+                             therm, highest, n - LEAD);
+        end
+        over++;
+      end
+      drive(n, LEAD);
+      @(negedge clk);
+    end
+
+    if (over > 0) begin
+      detail = $sformatf("%s, %0d cycles above, Theta %0d at the end", detail, over, therm);
+    end else if (therm != settled) begin
+      detail = $sformatf("Theta %0d at the end, expected %0d", therm, settled);
+    end
+    ok = over == 0 && therm == settled;
+    check(ok, what, detail);
   endtask
 
   // ==========================================================================
@@ -243,6 +335,38 @@ module thermal_tb;
       check(previous != 0 && errors == 0, "one edge of srst clears Theta, which holds while started is low",
             $sformatf("Theta %0d before the reset, %0d cycles nonzero after it", previous, errors));
     end
+
+    // D changed inside a window
+    c1    = 8'd255;
+    c2    = 8'd0;
+    eth   = 18'h00000;
+    beta  = 16'h8000;
+
+    // e18 0x08000 gives d 8,160. The D 14 window runs from sample 2,048 to
+    // 18,431, and D is lowered 8,000 samples into it.
+    for (int lowered = 6; lowered <= 9; lowered++) begin
+      int total;
+
+      total = 18432 + 8 * (1 << lowered);
+      depths.delete();
+      set_depth(0, 6, total);
+      set_depth(2000, 14, total);
+      set_depth(2048 + 8000, lowered, total);
+      samples.delete();
+      repeat (total) samples.push_back(18'h08000);
+      play_bounded($sformatf("D 14 lowered to %0d inside a window, Theta at most d 8,160", lowered),
+                   8160);
+    end
+
+    // Raised at sample 1,000 of D 6 windows and lowered 7,000 samples into
+    // the D 14 window that starts at 1,024
+    depths.delete();
+    set_depth(0, 6, 17408 + 6 * 128);
+    set_depth(1000, 14, 17408 + 6 * 128);
+    set_depth(1024 + 7000, 7, 17408 + 6 * 128);
+    fill_windows('{18'h20000, 0}, '{18'h3FFFF, 18'h1FFFF});
+    play("D raised and lowered inside windows, a new D from the next window");
+    depths.delete();
 
     $display("thermal_tb: %0d passed, %0d failed", passed, failed);
     $finish;

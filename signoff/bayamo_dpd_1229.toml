@@ -217,7 +217,7 @@ reason = "negative-level lockup latches where a chain passes from one clock's fl
 [[crossing]]
 scheme = "reset"
 from   = ["tx_rst_n", "orx_rst_n", "hresetn"]
-reason = "each reset port is asserted asynchronously and released through the two-flop synchronizer of its domain, and the foreign domains see it through a flag synchronizer"
+reason = "each reset port is asserted asynchronously and released through the two-flop synchronizer of its domain, and the foreign domains see it through two flops that it clears and a plain flop after them, so that its assertion, like its release, reaches their logic at an edge of their clock"
 
 [[crossing]]
 scheme = "static"

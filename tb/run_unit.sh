@@ -69,6 +69,10 @@ run_bench thermal_tb \
   rtl/branch/thermal_tracker.sv \
   tb/unit/thermal_tb.sv
 
+run_bench flag_sync_tb \
+  rtl/common/reset_flag_sync.sv \
+  tb/unit/flag_sync_tb.sv
+
 # A bench on one unit with a mutant's patch, which must fail the named check
 run_mutant() {
   local name=$1
@@ -145,6 +149,27 @@ run_mutant thermal_tb_mutant98 thermal_tb \
   "count bit 13 set in the increment" \
   rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv \
   rtl/branch/thermal_tracker.sv tb/unit/thermal_tb.sv
+
+# Release 1.5's thermal window and reset flag put back into the mended units
+run_mutant thermal_tb_live_depth thermal_tb \
+  rtl/branch/thermal_tracker.sv tb/mutants/thermal_tracker_live_depth.patch \
+  "D 14 lowered to 6 inside a window, Theta at most d 8,160" \
+  "a window ended and divided by the live D" \
+  rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv \
+  rtl/branch/thermal_tracker.sv tb/unit/thermal_tb.sv
+
+run_mutant flag_sync_tb_stage2 flag_sync_tb \
+  rtl/common/reset_flag_sync.sv tb/mutants/reset_flag_sync_stage2.patch \
+  "pulse of 50 ps between two edges, q holds until the next edge and reads 0" \
+  "q taken from the asynchronously cleared stage" \
+  rtl/common/reset_flag_sync.sv tb/unit/flag_sync_tb.sv
+
+# The top's default-draw mutant 23, which the locked testbench does not catch
+run_mutant flag_sync_tb_mutant23 flag_sync_tb \
+  rtl/common/reset_flag_sync.sv tb/mutants/reset_flag_sync_23.patch \
+  "pulse of 50 ps between two edges, q rises at edge 3 of those that sample rst_n high" \
+  "the first stage read as 1" \
+  rtl/common/reset_flag_sync.sv tb/unit/flag_sync_tb.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -7,7 +7,7 @@ module reset_flag_sync (
   output logic q
 );
 
-  // Low while rst_n is low and for two edges after, however short the pulse
+  // Cleared at once by rst_n, so that a pulse of any length is caught
   logic stage1;
   logic stage2;
 
@@ -21,6 +21,14 @@ module reset_flag_sync (
     end
   end
 
-  assign q = stage2;
+  // A plain flop, so that assertion reaches the logic at an edge of clk,
+  // as release does
+  logic stage3;
+
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+  end
+
+  assign q = stage3;
 
 endmodule

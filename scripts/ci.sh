@@ -53,6 +53,7 @@ step top_early signoff run signoff/bayamo_dpd.toml --early build/bayamo_dpd/plac
 
 # Four-state reset simulation
 step xprop_reset bash scripts/xprop_reset.sh
+step ahb_reset bash scripts/ahb_reset.sh
 # The tx_clk reset check on the release RTL and its four variants
 step reset_tx_variants make -j4 reset-tx-variants
 

@@ -4,7 +4,9 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic srst
+  output logic srst,
+  output logic srst_next,
+  output logic rst_high
 );
 
   // Asynchronous assertion, synchronous release
@@ -31,6 +33,10 @@ module reset_sync (
     retime2 <= retime1;
   end
 
-  assign srst = retime2;
+  assign srst      = retime2;
+  assign srst_next = retime1;
+
+  // High once rst_n has been sampled high at two edges, low from its fall
+  assign rst_high = hold2_n;
 
 endmodule

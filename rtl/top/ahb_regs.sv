@@ -6,6 +6,8 @@ module ahb_regs
 (
   input  logic        clk,
   input  logic        srst,
+  input  logic        srst_next,
+  input  logic        rst_high,
 
   // AHB-Lite subordinate
   input  logic        hsel,
@@ -166,7 +168,8 @@ module ahb_regs
     PHASE_ERROR2,
     PHASE_WIN_CHECK,
     PHASE_WIN_WAIT,
-    PHASE_WIN_DONE
+    PHASE_WIN_DONE,
+    PHASE_HOLD
   } phase_t;
 
   logic       take;
@@ -246,6 +249,32 @@ module ahb_regs
   phase_t     phase_next;
   logic [9:0] dp_word;
   logic       dp_write;
+  logic       dp_bad;
+  logic       dp_window;
+
+  // Blocked from the first edge after hresetn falls to the end of the
+  // synchronous reset: only an ERROR response under way ends. A transfer
+  // sampled or under way then is held (PHASE_HOLD), and carried out after
+  // the reset if hresetn was high at the edge that took it and has not
+  // fallen since, else answered ERROR: one taken while hresetn was low
+  // cannot be told from the state in which the registers power up.
+  // rst_high, two edges behind hresetn, shows a take's edge two edges on;
+  // for a take at the last two blocked edges, one edge on suffices, since
+  // rst_high was already high at the edge before.
+  logic blocked;
+  logic taken;
+  logic taken2;
+  logic hold_valid;
+  logic hold_ok;
+
+  assign blocked = srst | srst_next;
+  assign hold_ok = rst_high & (hold_valid | taken2 | taken);
+
+  always_ff @(posedge clk) begin
+    taken      <= take;
+    taken2     <= taken;
+    hold_valid <= rst_high & (taken2 | hold_valid);
+  end
 
   logic       reg_write;
   logic       cmd_write;
@@ -255,7 +284,7 @@ module ahb_regs
   logic       win_launch;
   logic       win_finish;
 
-  assign reg_write  = (phase == PHASE_REG) & dp_write;
+  assign reg_write  = (phase == PHASE_REG) & dp_write & ~blocked;
   assign cmd_write  = reg_write & (dp_word == ADDR_COMMAND);
   assign cmd_reject = busy | applying | ~tx_ready | ~orx_ready
                     | ((hwdata[1:0] != CMD_ADAPT) & (hwdata[1:0] != CMD_PUBLISH));
@@ -265,7 +294,7 @@ module ahb_regs
   // A window request waits for the acknowledge of the previous one to fall
   assign win_launch = (((phase == PHASE_WIN_CHECK) & ~win_reject)
                     | ((phase == PHASE_WIN_WAIT) & orx_alive))
-                    & ~win_req & ~win_ack;
+                    & ~win_req & ~win_ack & ~blocked;
   assign win_finish = (phase == PHASE_WIN_WAIT) & win_req & win_ack;
 
   // Response
@@ -288,7 +317,8 @@ module ahb_regs
         hreadyout = 1'b0;
         hresp     = win_reject;
       end
-      PHASE_WIN_WAIT: begin
+      PHASE_WIN_WAIT,
+      PHASE_HOLD: begin
         hreadyout = 1'b0;
       end
       default: begin
@@ -297,18 +327,27 @@ module ahb_regs
       end
     endcase
 
-    // No transfer is taken while the block is in reset, including the
-    // cycles after hresetn rises that the synchronizer adds
-    if (srst) begin
-      hreadyout = 1'b0;
-      hresp     = 1'b0;
+    // An ERROR response under way ends; every other data phase waits
+    if (blocked) begin
+      hreadyout = (phase == PHASE_ERROR2);
+      hresp     = (phase == PHASE_ERROR1) | (phase == PHASE_ERROR2);
     end
   end
 
-  // Next data phase
+  // Next data phase. While blocked, hready high with no transfer taken
+  // shows that another subordinate owns the data phase.
   always_comb begin
     phase_next = phase;
     case (phase)
+      PHASE_HOLD: begin
+        if (!hold_ok || dp_bad) begin
+          phase_next = PHASE_ERROR1;
+        end else if (dp_window) begin
+          phase_next = PHASE_WIN_CHECK;
+        end else begin
+          phase_next = PHASE_REG;
+        end
+      end
       PHASE_ERROR1: begin
         phase_next = PHASE_ERROR2;
       end
@@ -338,20 +377,33 @@ module ahb_regs
         end
       end
     endcase
-  end
 
-  always_ff @(posedge clk) begin
-    if (srst) begin
-      phase <= PHASE_IDLE;
-    end else begin
-      phase <= phase_next;
+    if (blocked) begin
+      case (phase)
+        PHASE_ERROR1: begin
+          phase_next = PHASE_ERROR2;
+        end
+        PHASE_IDLE,
+        PHASE_ERROR2: begin
+          phase_next = take ? PHASE_HOLD : PHASE_IDLE;
+        end
+        default: begin
+          phase_next = (take || !hready) ? PHASE_HOLD : PHASE_IDLE;
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take && hreadyout) begin
-      dp_word  <= word;
-      dp_write <= hwrite;
+    phase <= phase_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      dp_word   <= word;
+      dp_write  <= hwrite;
+      dp_bad    <= bad_access;
+      dp_window <= window_hit;
     end
   end
 

@@ -87,22 +87,31 @@ module bayamo_dpd
   logic orx_srst;
   logic h_srst;
 
+  logic h_srst_next;
+  logic h_rst_high;
+
   reset_sync u_rst_tx (
-    .clk   (tx_clk_root),
-    .rst_n (tx_rst_n),
-    .srst  (tx_srst)
+    .clk       (tx_clk_root),
+    .rst_n     (tx_rst_n),
+    .srst      (tx_srst),
+    .srst_next (),
+    .rst_high  ()
   );
 
   reset_sync u_rst_orx (
-    .clk   (orx_clk_root),
-    .rst_n (orx_rst_n),
-    .srst  (orx_srst)
+    .clk       (orx_clk_root),
+    .rst_n     (orx_rst_n),
+    .srst      (orx_srst),
+    .srst_next (),
+    .rst_high  ()
   );
 
   reset_sync u_rst_h (
-    .clk   (hclk_root),
-    .rst_n (hresetn),
-    .srst  (h_srst)
+    .clk       (hclk_root),
+    .rst_n     (hresetn),
+    .srst      (h_srst),
+    .srst_next (h_srst_next),
+    .rst_high  (h_rst_high)
   );
 
   // Foreign resets seen by the engine and the register block
@@ -486,6 +495,8 @@ module bayamo_dpd
   ahb_regs u_regs (
     .clk                (hclk_root),
     .srst               (h_srst),
+    .srst_next          (h_srst_next),
+    .rst_high           (h_rst_high),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),

@@ -283,8 +283,8 @@ following table.
 Port       Domain    Also seen by                    Release
 =========  ========  ==============================  ==================================
 tx_rst_n   tx_clk    the engine on orx_clk, as a     Synchronous reset inactive at the
-                     flag                            fourth tx_clk edge after the port
-                                                     is seen high
+                     flag                            fourth tx_clk edge that samples
+                                                     the port high
 orx_rst_n  orx_clk   the register block on hclk, as  Fourth orx_clk edge
                      a flag
 hresetn    hclk      none                            Fourth hclk edge
@@ -294,8 +294,10 @@ Each port clears a two-flop synchronizer asynchronously, and two further
 flops carry its output to every synchronous reset of the domain, so a
 reset acts on the logic only while the domain's clock runs. The SoC keeps
 each clock running in func mode while its reset is asserted and released.
-A foreign domain sees the reset through its flag synchronizer however
-short the pulse.
+A foreign domain sees the reset however short the pulse, through two
+flops that the port clears and a plain flop after them: from the first
+rising edge of its own clock after the assertion until the third after
+the release.
 
 3.2 Order
 ---------

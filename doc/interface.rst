@@ -96,9 +96,15 @@ hsize other than 2, unaligned, or an address outside the map    ERROR
 =============================================================  ===============================
 
 ERROR takes two cycles: hreadyout low with hresp high, then both high.
-hreadyout is low while the hclk logic is in reset, which lasts four hclk
-cycles after hresetn rises (specification, section 5.1), so a transfer
-presented in those cycles waits until the block can take it.
+hreadyout is low from the first rising hclk edge after hresetn falls
+until the hclk logic leaves reset, at the fourth hclk edge that samples
+hresetn high (specification, section 5.1), except in the second cycle of
+an ERROR response under way, so a transfer presented in that time waits
+until the block can take it. A transfer whose address phase is sampled in
+that time, with hready from another subordinate, or whose data phase has
+not ended when it begins, is held and then carried out, or answered ERROR
+if hresetn was not sampled high at the edge before its address phase or
+has fallen since (specification, section 7.1).
 Writes to read-only fields are ignored. Reserved bits read as zero.
 
 3.2 Order of requests
@@ -118,16 +124,20 @@ Requests that can meet on one address or resource are resolved as follows.
   during a command takes effect when the command ends and a command always
   runs with one set. The automatic reload after a tx_clk or orx_clk reset
   starts at once.
-* The engine sees a tx_clk reset from the assertion of tx_rst_n until the
-  second rising orx_clk edge after its release, and takes a command at the
-  third rising orx_clk edge after the hclk edge that writes COMMAND. A
-  command that the engine takes while it sees a tx_clk reset, or that is
-  running when it starts to see one, ends ABORTED. A command that the
-  engine takes at that second edge or later runs, its capture start or its
-  bank switch waits until TX_READY, and it ends DONE or TIMEOUT. A short
-  reset released at least three orx_clk edges before the take therefore
-  gives DONE, and one released in the orx_clk cycle before the take gives
-  ABORTED.
+* The engine sees a tx_clk reset from the first rising orx_clk edge
+  after the assertion of tx_rst_n until the third rising orx_clk edge
+  after its release, and takes a command at the third rising orx_clk edge
+  after the hclk edge that writes COMMAND. A command that the engine takes
+  while it sees a tx_clk reset, or that is running when it starts to see
+  one, ends ABORTED. A command that the engine takes at that third edge or
+  later runs, its capture start or its bank switch waits until TX_READY,
+  and it ends DONE or TIMEOUT. A short reset whose release precedes the
+  take by three or more rising orx_clk edges, the take's own counted,
+  therefore gives DONE, and one released in the two orx_clk cycles before
+  the take gives ABORTED.
+* The register block sees an orx_clk reset from the first rising hclk
+  edge after the assertion of orx_rst_n until the third after its
+  release.
 * A bank switch is taken at a group boundary, and a capture start at a
   counter match. Neither waits for the other.
 * Writing 1 to STATUS.DONE, STATUS.ABORTED or STATUS.TIMEOUT in the cycle
@@ -273,8 +283,9 @@ back to idle, BUSY clear
 
 A tx_clk reset in the update step lets the samples already launched finish
 their bins in both master copies before the command ends ABORTED, at most
-18 orx_clk cycles after the engine first sees the reset (specification,
-section 8.4). An orx_clk reset stops the engine at once, and software must
+18 orx_clk cycles after the engine first acts on the reset, at the
+second rising orx_clk edge after tx_rst_n falls (specification, section
+8.4). An orx_clk reset stops the engine at once, and software must
 then reload both master copies before the next publish (specification,
 section 5.3).
 

@@ -217,6 +217,10 @@ clamped). Each window sums d over its samples, and at its end
 
     Theta_acc <- Theta_acc + b * (mean - Theta)       with Theta = Theta_acc[31:16]
 
+Each window keeps the D with which it started, for its end and its mean,
+so that a new D takes effect from the next window. A window starts with
+the D of the shadow at the edge before its first sample.
+
 The update is computed by ordinary single-cycle pipeline stages. Let the
 window's last sample be in the stage-5 register in cycle c. Then its d is
 registered at edge c + 2, the window's sum is complete at c + 3, mean - Theta
@@ -427,16 +431,22 @@ hresetn     Registers return to their reset values. A command in progress
             values.
 ==========  =================================================================
 
-The engine sees a tx_clk reset from the assertion of tx_rst_n until the
-second rising orx_clk edge after its release (the flag synchronizer). It
-takes a command at the third rising orx_clk edge after the hclk edge that
-writes COMMAND. A command that the engine takes while it sees a tx_clk
-reset, or that is running when it starts to see one, ends ABORTED, after
-the wait of section 8.4 if it is in its update step. A command that the
-engine takes at that second edge or later runs, its capture start or its
-bank switch waits until tx_clk logic is ready, and it ends DONE or
-TIMEOUT. A short reset released at least three orx_clk edges before the
-take therefore gives DONE, and a reset released in the orx_clk cycle
+The engine sees a tx_clk reset through a copy of tx_rst_n: two flops that
+tx_rst_n clears and a plain flop after them. The copy falls at the first
+rising orx_clk edge after the assertion of tx_rst_n, so the engine acts on
+it from the second, and rises at the third rising orx_clk edge after the
+release. The engine sees the reset while the copy is low. The register
+block likewise sees an orx_clk reset through a copy of orx_rst_n that
+falls at the first rising hclk edge after the assertion and rises at the
+third after the release. The engine takes a command at the third rising
+orx_clk edge after the hclk edge that writes COMMAND. A command that the
+engine takes while it sees a tx_clk reset, or that is running when it
+starts to see one, ends ABORTED, after the wait of section 8.4 if it is in
+its update step. A command that the engine takes at that third edge or
+later runs, its capture start or its bank switch waits until tx_clk logic
+is ready, and it ends DONE or TIMEOUT. A short reset whose release
+precedes the take by three or more rising orx_clk edges, the take's own
+counted, therefore gives DONE, and one released in the two orx_clk cycles
 before the take gives ABORTED.
 
 An orx_clk reset stops the engine at once, also in the middle of an
@@ -501,6 +511,17 @@ The register block is an AHB-Lite subordinate on hclk. Its map is in the
 interface document (section 4). Every configuration field that the transmit
 or observation logic uses has a shadow copy in that domain.
 
+From the first rising hclk edge after hresetn falls until its synchronous
+reset becomes inactive, the block ends no data phase but the second cycle
+of an ERROR response under way. A transfer whose address phase it samples
+in that time, or whose data phase has not ended when that time begins, is
+held with hreadyout low until the reset has ended. It is then carried out
+if hresetn was sampled high at the edge before the one that took its
+address phase and has not fallen since, and answered ERROR otherwise,
+since such a transfer cannot be told from the state in which the
+registers power up. No transfer is answered OKAY unless it was carried
+out.
+
 7.2 Shadow transfer
 -------------------
 
@@ -515,12 +536,13 @@ or an hclk reset starts waits until no command is busy, so a command runs
 with one set. A reload after a tx_clk or orx_clk reset starts at once and
 loads that domain's shadows alone. The branches take their fields one
 tx_clk edge after DPD_EN and ENV_SHIFT, through their boundary register.
-The engine sees a tx_clk reset from the assertion of tx_rst_n until the
-second rising orx_clk edge after its release, and takes a command at the
-third rising orx_clk edge after the hclk edge that writes COMMAND. A
-command that the engine takes while it sees a tx_clk reset, or that is
-running when it starts to see one, ends ABORTED. A command that the engine
-takes at that second edge or later runs, its capture start or its bank
+The engine sees a tx_clk reset from the first rising orx_clk edge after
+the assertion of tx_rst_n until the third rising orx_clk edge after its
+release (section 5.3), and takes a command at the third rising orx_clk
+edge after the hclk edge that writes COMMAND. A command that the engine
+takes while it sees a tx_clk reset, or that is running when it starts to
+see one, ends ABORTED. A command that the engine takes at that third edge
+or later runs, its capture start or its bank
 switch waits until tx_clk logic is ready and its shadows are reloaded, and
 it ends DONE or TIMEOUT.
 
@@ -672,11 +694,12 @@ holds either its value before a sample's update or its value after it,
 never a mix. The abort is carried out even if the reset ends during the
 wait.
 
-The engine first sees the reset at the first rising orx_clk edge after
-tx_rst_n is asserted. The last sample can have been launched at the edge
-before it. A sample writes the last of its four words 18 cycles after its
-launch, and the acknowledge rises at the edge after that write, so it
-rises at most 18 orx_clk cycles after the edge that first sees the reset.
+The engine first acts on the reset at the second rising orx_clk edge
+after tx_rst_n is asserted (section 5.3). The last sample can have been
+launched at the edge before it. A sample writes the last of its four words
+18 cycles after its launch, and the acknowledge rises at the edge after
+that write, so it rises at most 18 orx_clk cycles after the edge at which
+the engine first acts on the reset.
 In every other step it rises at that edge. An orx_clk reset in the update
 is not covered by this rule (section 5.3).
 

@@ -48,6 +48,18 @@ set flow(capture_channel)     6.0
 set flow(engine_cells)        {}
 
 # ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# scan_en reaches the main branch's pin by a short arm of its tree here,
+# beside the port: laid out from 34ca98d with outline A's pin delays, its
+# rise after the last capture pulse came 18.1 ps early for the branch's
+# hold at FF (16.8 ps for orx_clk), where outline A keeps 75 ps and more.
+# Four buffers of about 10.7 ps at FF go ahead of each branch's scan_en
+# pin, besides outline A's one at its orx_clk pin.
+set flow(block_pin_delays)    {orx_clk 1 scan_en 4}
+
+# ===========================================================================
 # Views
 # ===========================================================================
 

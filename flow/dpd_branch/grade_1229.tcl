@@ -16,13 +16,14 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*
 # Clock tree
 # ===========================================================================
 
-# The grade's orx_clk tree drifts later than its tx_clk tree between the
-# tree and the final report (by 15.6 ps when laid out from 34ca98d: orx_clk
-# +30.8 ps, tx_clk +15.2 ps at SS). At a step of 12 ps its lead of 15.6 ps
-# at the tree took a root buffer, and after routing its port registers
-# stood 26.5 ps behind the shift mean, past the 25 ps of the clock
-# targets. A lead under 16 ps is left to that drift.
-set flow(cts_balance_step) 16
+# The grade's orx_clk tree leads its tx_clk tree at the tree and drifts
+# later by the final report. Laid out from 34ca98d, its lead of 15.6 ps took
+# the root buffer, a BUFx4 of about 24 ps, and after routing its port
+# registers stood 26.5 ps behind the shift mean, past the 25 ps of the
+# clock targets (run QF6); without the buffer the top's tree put them
+# 33.9 ps behind its own mean (run QT8). The LVT BUFx4f is about 0.6
+# times the RVT BUFx4's delay at SS from 5 to 20 fF, about 10 ps less.
+set flow(cts_balance_buffer) BUFx4f_ASAP7_75t_L
 
 # ===========================================================================
 # Fill

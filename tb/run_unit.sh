@@ -164,6 +164,19 @@ run_mutant flag_sync_tb_stage2 flag_sync_tb \
   "q taken from the asynchronously cleared stage" \
   rtl/common/reset_flag_sync.sv tb/unit/flag_sync_tb.sv
 
+# The branch's default-draw mutants 10, 97 and 106 of release 1.6's tracker,
+# which the locked testbench does not catch
+for mutant in 10:"D 14 gives windows of 16,384 cycles":"window sum bit 25 inverted in the mean" \
+              97:"D raised and lowered inside windows, a new D from the next window":"the mean's shift loaded but at a window's end" \
+              106:"D raised and lowered inside windows, a new D from the next window":"the window's D loaded but at a window's end"; do
+  IFS=: read -r number check change <<< "$mutant"
+  run_mutant thermal_tb_mutant$number thermal_tb \
+    rtl/branch/thermal_tracker.sv tb/mutants/thermal_tracker_branch_$number.patch \
+    "$check" "$change" \
+    rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv \
+    rtl/branch/thermal_tracker.sv tb/unit/thermal_tb.sv
+done
+
 # The top's default-draw mutant 23, which the locked testbench does not catch
 run_mutant flag_sync_tb_mutant23 flag_sync_tb \
   rtl/common/reset_flag_sync.sv tb/mutants/reset_flag_sync_23.patch \

@@ -292,16 +292,18 @@ names the script and the guards.
 
 The guards cover what flat timing still finds after the derates. They are
 added to the delay arcs as a share (late delays grow, early ones shrink)
-and to every setup and hold table in ps. The guards of release 1.4 are
-given in the following table. The base grade's are set in
-``flow/common/views.tcl``, and the grade's in ``flow(view_guard)`` of
+and to every setup and hold table in ps. The guards are given in the
+following table, outline B's in section 10. The base branch's are set in
+``flow/common/views.tcl``, the base top's and the grade's in
+``flow(view_guard)`` of ``flow/bayamo_dpd/config.tcl``,
 ``flow/dpd_branch/grade_1229.tcl`` and ``flow/bayamo_dpd/grade_1229.tcl``.
 
 ================  ==========  ============  ==============
 Level             Late delay  Early delay   Setup and hold
 ================  ==========  ============  ==============
 dpd_branch        none        1.5% less     1.5 ps more
-bayamo_dpd        0.3% more   0.9% less     3.5 ps more
+bayamo_dpd        0.3% more   0.9% and      4.0 ps more
+                              0.5 ps less
 dpd_branch_1229   0.2% more   1.5% less     1.5 ps more
 bayamo_dpd_1229   0.5% more   1.25% less    4.0 ps more
 ================  ==========  ============  ==============
@@ -339,6 +341,11 @@ in the clean clone of d83757b) the branch's setup checks had come up to
 0.19 ps short at SS and TT, the top's up to 0.30 ps short at SS, and the
 top's early clock-to-output arcs up to 0.14 ps (0.09%) short at FF
 (Bayamo-DPD release notes, section 6).
+
+On release 1.6's base top (run TE9) the hand-off check found the top's
+setup arcs up to 0.14 ps (SS) and 0.12 ps (TT) short and its early
+clock-to-output arcs up to 0.31 ps short (FF), so its check guard rose to
+4.0 ps and 0.5 ps comes off each early arc.
 
 The grade's guards were set on the grade's layouts of commit 37a382f,
 where the base grade's guards of that time left the views up to 1.18 ps

@@ -108,6 +108,13 @@ set flow(cts_leaf_lead)        20
 # that centres the branch's 28.6 ps of port registers on the mean.
 set flow(block_pin_delays)     {orx_clk 1}
 set flow(block_pin_buffer)     BUFx2_ASAP7_75t_R
+
+# Guards of the timing views over flat timing (flow/common/views.tcl). On
+# run TE9 the hand-off check found the top's setup arcs up to 0.14 ps and
+# its early clock-to-output arcs up to 0.31 ps (FF) optimistic with
+# release 1.4's guards: the check guard goes from 3.5 to 4.0 ps, and 0.5 ps
+# comes off every early arc. The grade and outline B set their own.
+set flow(view_guard)           {0.003 0.0 0.009 4.0 0.5}
 # The trees carry generated clocks of their own in every mode, so none is
 # balanced against another
 set flow(cts_balance)          {}

@@ -16,9 +16,9 @@ unset -nocomplain flow(outline_die) flow(outline_pins) flow(outline_dbu)
 
 # The slot: at most 153.0 by 128.0 um and 19,500 um2, 1.2:1 within 1%,
 # with the synthesized cell area of all levels plus the memories at 53% to
-# 54% of the die, computed over the die as outline A computes it. Sized at
-# 53% exactly, the die snaps up to 152.93 by 127.44 um, 52.9%: the target
-# is set at 53.2%, which snaps to 152.604 by 127.17 um, 53.1%.
+# 54% of the die, computed over the die as outline A computes it. A die
+# sized at 53% exactly can snap up to rows and sites that leave it under
+# 53%, so the target is 53.2%: 152.928 by 127.44 um, 53.03%.
 set flow(aspect)              1.2
 set flow(utilization)         0.532
 set flow(slot)                {153.0 128.0 19500.0}

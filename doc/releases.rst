@@ -37,6 +37,8 @@ Release  Commit    Tag      Release runs          Runs of record
                             12:29 UTC
 1.4.1    see 7.2   see 7.2  see 7.2               those of release 1.4
 1.5      see 8.3   v1.5     see 8.3               those of release 1.4, and OB2 (c0f6acf)
+1.6      not yet   none     not made              F13, TE9 (5aedd3e), QF8, QT9 (855212f),
+                                                  OB6 (b2f0044)
 =======  ========  =======  ====================  ==========================================
 
 1 Release 1.0
@@ -1531,3 +1533,68 @@ project's README lists the open items as they stand.
 The release commit, the tag v1.5, the release runs with their times and
 the CI run are given in the release record, ``runs/release_1_5.rst``.
 
+9 Release 1.6
+=============
+
+Release 1.6 repairs three defects of release 1.5's RTL and lays out every
+level again from the repaired RTL. It adds no feature, register, mode or
+port. It is not yet released: its layouts were signed off in the
+project's folder, and the release runs in a clean clone were not made, so
+it has no tag. The run record is ``runs/release_1_6.rst``.
+
+9.1 Repairs
+-----------
+
+* Thermal tracker: each window keeps the D with which it started, for its
+  end and its mean, so a new D takes effect from the next window
+  (specification, section 3.6). A D lowered inside a window had ended it
+  at the new length's next match and divided its sum by the new shift,
+  and Theta could pass the largest d. The reference model follows the
+  same rule.
+* Register block: no transfer that meets an hclk reset is answered OKAY
+  without being carried out. hreadyout falls at the first hclk edge after
+  hresetn falls; a transfer sampled from then until the synchronous reset
+  ends, or under way when it begins, is held and carried out after it, or
+  answered ERROR if hresetn was low at the edge that took it
+  (specification, section 7.1; interface, section 3.1).
+* Foreign reset flags: a plain flop on the destination clock follows the
+  two asynchronously cleared stages, so the engine sees a tx_clk reset,
+  and the register block an orx_clk reset, one edge of its own clock
+  later, at an edge (specification, sections 5.3, 7.2 and 8.4; interface,
+  sections 3.2 and 5).
+
+Each repair has a test that fails on release 1.5's RTL: thermal_tb's runs
+with D changed inside a window, flag_sync_tb, and ahb_reset_tb, in CI
+(testbench notes, sections 2.9 to 2.11). The specification and the
+interface were corrected in fourteen places where the RTL already behaved
+as they now say.
+
+9.2 Layouts
+-----------
+
+The 1228.8 MHz branch delays its orx_clk tree by an LVT BUFx4f in place
+of the RVT BUFx4, since with the repaired netlist the tree ended with its
+port registers 26.5 ps from the shift mean (run QF6), and without the
+buffer the grade's top put them 33.9 ps from its own (run QT8). Outline B
+puts four delay buffers ahead of each branch's scan_en pin, since the rise
+of scan_en after the last capture pulse reached the main branch 18.1 ps
+early for its hold at FF (run OB5). Every level ends on SIGNOFF PASS with
+its power goal, and every own check passes (release 1.6 record). The
+hand-off check found the base top's setup arcs up to 0.14 ps and its
+early clock-to-output arcs up to 0.31 ps optimistic, so its check guard
+rose to 4.0 ps and 0.5 ps comes off its early arcs; the views of both
+grades and outline B then pass.
+
+9.3 Open items and known weaknesses
+-----------------------------------
+
+The items of section 8.2 stand but for outline B's congestion, which fell
+to 45 gcell edges over the adjusted capacity; outline B's spares now take
+3.35% of its cell area, and its scan_en margin at the branch pins is
++25.4 ps. A transfer taken while
+hresetn is low is answered ERROR, where a rule that carried every
+transfer out after the reset would be met only by a reset that could be
+told from power-up; and in a system whose hready is the block's own
+hreadyout, the block can answer one ERROR with no transfer presented after
+the first reset from a random power-up state. No clean-clone release run
+was made. The project's README lists the open items as they stand.

@@ -769,9 +769,9 @@ are the file ``flow/bayamo_dpd/outline_b.tcl`` and the floorplan script
 Slot and die. The die is 1.2:1 within 1%, at most 153.0 by 128.0 um and
 19,500 um2, with the synthesized cell area of all levels plus the memories
 at 53% to 54% of the die, computed over the die as outline A's floorplan
-computes it (finding B3). Sized at 53% exactly, the die snaps up to the
-rows and sites at 152.93 by 127.44 um, 52.9%; the flow sizes it at 53.2%,
-which gives 152.604 by 127.170 um, 19,406.7 um2, ratio 1.2000 and 53.11%.
+computes it (finding B3). A die sized at 53% exactly can snap up to rows
+and sites that leave it under 53%, so the flow sizes it at 53.2%, which
+gives 152.928 by 127.440 um, 19,489.1 um2, ratio 1.2000 and 53.03%.
 The floorplan check of outline B fails any die over 153.0 by 128.0 um or
 19,500 um2, any ratio off 1.2 by more than 1%, and any utilization outside
 53% to 54%.

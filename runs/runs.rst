@@ -126,6 +126,27 @@ OB3  top_b       OB2 with the engine in a     groute                            
                  placement region
 OB4  top_b       OB3 with the input stage     groute                            GRT-0116
                  and transmit capture in it
+F13  dpd_branch  repaired RTL, recorded       sign-off   +33.9   0    +7.5      0         0           2,113
+TE9  bayamo_dpd  repaired RTL, recorded       sign-off   +84.3   0    +12.9     0         0           4,447
+QF6  dpd_b_1229  repaired RTL; shift spread   sign-off   +22.6   0    +9.6      0         0
+                 26.5 ps, withdrawn
+QT7  top_1229    repaired RTL on QF6,         sign-off   +79.0   0    +12.0     0         0
+                 withdrawn
+QF7  dpd_b_1229  balance step 16 ps,          sign-off   +19.6   0    +12.2     0         0           2,118
+                 withdrawn
+QT8  top_1229    on QF7; port spread          sign-off   +119.3  0    +12.5     0         0           4,381
+                 33.9 ps, withdrawn
+QX1  top_1229    QT8 with a BUFx2 or BUFx12f  final
+                 at the branch orx_clk pins
+QF8  dpd_b_1229  LVT BUFx4f root buffer,      sign-off   +21.9   0    +9.9      0         0           2,135
+                 recorded
+QT9  top_1229    on QF8, recorded             sign-off   +114.1  0    +12.0     0         0           4,353
+OB5  top_b       repaired RTL; scan_en at     sign-off   +52.4   0    +12.8     0         0           4,586
+                 the branch pins -18.1 ps,
+                 withdrawn
+OB6  top_b       four delay buffers at the    sign-off   +63.0   0    +13.1     0         0           4,595
+                 branch scan_en pins,
+                 recorded
 ===  ==========  ===========================  =========  ======  ===  ========  ========  ==========  ========
 
 S1 to S4 are in ``synth_trial.rst``, P1 in ``place_dpd_branch.rst``,
@@ -193,7 +214,17 @@ branch), recorded in ``release_1_5.rst``: OB1's slack is that of global
 route after repair, and its detailed route ended with no violation; OB2,
 from commit c0f6acf, ends on SIGNOFF PASS (29 items) with its power goal
 and wrote ``signoff.csv``; OB3 and OB4 stopped in global route on
-overflow. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
+overflow. The runs from F13 on are release 1.6's, laid out from the
+repaired RTL and recorded in ``release_1_6.rst``: F13, TE9 and OB5 from
+commit 5aedd3e, which QF6 and QT7 share; each ends on SIGNOFF PASS with
+its power goal and wrote ``signoff.csv``. QF6 failed its clock
+measurement (shift port spread 26.5 ps) and OB5 its scan_en timing at the
+branch pins (-18.1 ps at FF), so both and QT7 were withdrawn. QF7 and
+QT8 (d01ec4d) took QF6's root buffer away; QT8's port spread was 33.9 ps,
+and QX1, QT8 with a buffer at the branches' orx_clk pins, was judged at
+its clock measurement alone (100 and 51 ps) and not kept. QF8 and QT9
+(855212f) and OB6 (b2f0044) are release 1.6's runs of record, with F13
+and TE9. P5 and S4 read RTL edited after P4. Synthesis slack is the estimate of
 the layout. Every placed run passed the legality check and
 ``scripts/check_floorplan.py``, but for P2 and P3, whose floorplan failed
 the utilization, tx_clk pin and main master facing checks.

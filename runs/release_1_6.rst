@@ -207,7 +207,10 @@ The test command (``bash scripts/ci.sh``, through ``.ci/run``) ran on a
 clean clone of a55ae63 with an empty HOME, beside the hand-off runs: 21
 of 21 steps passed in 1,697 s, the AHB reset bench among them (12 of 12
 checks, 327 MISS transfers). The commits after a55ae63 change documents,
-records and one comment of outline B's settings.
+records and one comment of outline B's settings. A clean clone of 906df72, the
+commit that adds this record, passed 21 of 21 steps again with an empty
+HOME, in 1,597 s with nothing else running; the commit after it changes
+this record and the sign-off excerpts' header only.
 
 7 What failed or went unchecked
 ===============================

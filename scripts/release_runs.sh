@@ -8,10 +8,14 @@
 # WORK/build as its build/ and an empty HOME (WORK/home), and runs there,
 # make THREADS=8 signoff, beside make release-1.3.1-check (release 1.3.1's
 # layouts rebuilt from its own commit, with its own release checks); then
-# the hashes of release 1.4's four final DEF and GDS files
-# (runs/release_1_4.sha256), and make -j4 handoff beside the five sign-off
-# runs with --release, one level at a time; last, the pin check of both
-# grades' abstracts against release 1.3.1's, with its fault target.
+# the hashes of the five levels' final DEF and GDS files, written to
+# WORK/release.sha256 and, when the commit holds HASHES (default
+# runs/release_1_6.sha256), checked against it; then make -j4 handoff
+# beside the five sign-off runs with --release, one level at a time; last,
+# the pin check of both grades' abstracts against release 1.3.1's, with its
+# fault target. make signoff's runs compare their figures with
+# runs/signoff.csv (the record check), so a clone whose layouts differ from
+# the runs of record fails there.
 # Each step's exit status and time go to WORK/steps.txt, its output to
 # WORK/NAME.log. The script exits 1 if any step failed.
 set -uo pipefail
@@ -48,10 +52,18 @@ if ! step signoff make THREADS=8 signoff; then
   echo "ended $(date -u +%FT%TZ), make signoff failed" >> "$work/steps.txt"
   exit 1
 fi
-step hashes14 bash -c "cd '$work/build' && sha256sum --strict -c '$work/src/runs/release_1_4.sha256'" || status=1
+hashes=${HASHES:-runs/release_1_6.sha256}
+levels="dpd_branch bayamo_dpd dpd_branch_1229 bayamo_dpd_1229 bayamo_dpd_b"
+files=$(for level in $levels; do printf '%s/final.def %s/final.gds ' $level $level; done)
+step hashes bash -c "cd '$work/build' && sha256sum $files > '$work/release.sha256'" || status=1
+if [ -e "$hashes" ]; then
+  step hashes_check bash -c "cd '$work/build' && sha256sum --strict -c '$work/src/$hashes'" || status=1
+else
+  echo "hashes_check           not run: $hashes is not in this commit" >> "$work/steps.txt"
+fi
 step handoff make -j4 handoff &
 handoff=$!
-for level in dpd_branch bayamo_dpd dpd_branch_1229 bayamo_dpd_1229 bayamo_dpd_b; do
+for level in $levels; do
   step release_$level signoff run signoff/$level.toml --release --out "$work/release_$level" || status=1
 done
 wait $handoff || status=1

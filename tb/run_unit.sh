@@ -158,6 +158,15 @@ run_mutant thermal_tb_live_depth thermal_tb \
   rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv \
   rtl/branch/thermal_tracker.sv tb/unit/thermal_tb.sv
 
+# A window's D taken in its first sample's cycle, which only a change of D
+# at a window's first sample shows
+run_mutant thermal_tb_first_sample_depth thermal_tb \
+  rtl/branch/thermal_tracker.sv tb/mutants/thermal_tracker_first_sample_depth.patch \
+  "D changed at windows' first and last samples, a new D from the next window" \
+  "a window's D loaded in its first cycle" \
+  rtl/common/clock_gate.sv rtl/branch/carry_save_adder.sv \
+  rtl/branch/thermal_tracker.sv tb/unit/thermal_tb.sv
+
 run_mutant flag_sync_tb_stage2 flag_sync_tb \
   rtl/common/reset_flag_sync.sv tb/mutants/reset_flag_sync_stage2.patch \
   "pulse of 50 ps between two edges, q holds until the next edge and reads 0" \

@@ -134,6 +134,7 @@ module thermal_tb;
     int     windows = 0;
     int     moved = 0;
     int     errors = 0;
+    int     prior = 0;
     string  detail = "";
     bit     ok;
 
@@ -156,13 +157,15 @@ module thermal_tb;
         errors++;
       end
 
-      // Samples before the start must not count
+      // Samples before the start must not count. A window keeps the D that
+      // the shadow holds at the edge before its first sample: the D of the
+      // cycle before it
+      prior = clamp_depth(int'(depth));
       drive(n, LEAD);
 
-      // A window keeps the D of its first sample
       if (active) begin
         if (position == 0) begin
-          shift  = window_log2();
+          shift  = prior;
           length = 1 << shift;
         end
         total = ((position == 0) ? 0 : total) + dissipation(e18);
@@ -197,7 +200,9 @@ module thermal_tb;
     end
   endtask
 
-  // Windows as depths gives them, each drawing e18 from the range of its parity
+  // Windows as depths gives them, each drawing e18 from the range of its
+  // parity; a window takes the D of the sample before its first one (of the
+  // first sample for the first window, since restart sets it ahead)
   task automatic fill_windows(input int unsigned low [2], input int unsigned high [2]);
     int position = 0;
     int length = 0;
@@ -206,7 +211,7 @@ module thermal_tb;
     samples.delete();
     foreach (depths[k]) begin
       if (position == 0) begin
-        length = 1 << clamp_depth(int'(depths[k]));
+        length = 1 << clamp_depth(int'(depths[(k > 0) ? k - 1 : 0]));
         window++;
       end
       samples.push_back(pick(low[window % 2], high[window % 2]));
@@ -366,6 +371,20 @@ module thermal_tb;
     set_depth(1024 + 7000, 7, 17408 + 6 * 128);
     fill_windows('{18'h20000, 0}, '{18'h3FFFF, 18'h1FFFF});
     play("D raised and lowered inside windows, a new D from the next window");
+
+    // D changed at windows' first and last samples. D 7 from sample 128, the
+    // first of a D 6 window, which keeps D 6; the window from 192 takes D 7.
+    // D 8 from sample 319, the last of that D 7 window, which ends there;
+    // the window from 320 takes D 8. D 6 from sample 575, the last of the
+    // D 8 window; D 9 from sample 640, the first of a D 6 window.
+    depths.delete();
+    set_depth(0, 6, 1408);
+    set_depth(128, 7, 1408);
+    set_depth(319, 8, 1408);
+    set_depth(575, 6, 1408);
+    set_depth(640, 9, 1408);
+    fill_windows('{18'h20000, 0}, '{18'h3FFFF, 18'h1FFFF});
+    play("D changed at windows' first and last samples, a new D from the next window");
     depths.delete();
 
     $display("thermal_tb: %0d passed, %0d failed", passed, failed);

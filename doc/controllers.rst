@@ -17,11 +17,13 @@ selects between the gated clock and scan_clk in an AND-OR mux (``AO22x2``
 with an ``INVx2_ASAP7_75t_R`` select inverter). The synthesis RTL
 (``rtl/asap7``) places the gate and both mux cells as fixed cells, and
 synthesis and layout keep them. The final netlists carry the mux as
-``AO22x2_ASAP7_75t_L`` in run TE8 and ``AO22x2_ASAP7_75t_SL`` in run QT6,
-in place of the RVT cell that the RTL names. The mux output ``u_mux.u_mux/Y`` is the root of the tree and the
-source pin of the tree's generated clocks in the constraints. In both runs
-one ``BUFx16f_ASAP7_75t_L`` port buffer drives scan_clk to the three muxes
-alone.
+``AO22x2_ASAP7_75t_L`` in runs TE9 and OB6 and ``AO22x2_ASAP7_75t_SL`` in
+run QT9, in place of the RVT cell that the RTL names. Timing repair made the
+select inverter an ``INVx1_ASAP7_75t_R`` at ``u_occ_tx`` in run QT9 and at
+all three controllers in run OB6. The mux output ``u_mux.u_mux/Y`` is the
+root of the tree and the source pin of the tree's generated clocks in the
+constraints. In each of the three runs one ``BUFx16f_ASAP7_75t_L`` port
+buffer drives scan_clk to the three muxes alone.
 
 In functional mode each tree carries its own clock. In shift all three
 carry scan_clk. In capture each fast tree carries exactly two full-rate
@@ -31,8 +33,9 @@ are low, provided the test controller keeps the order of section 4.
 
 Both speed grades are built from the same RTL. The 1228.8 MHz grade runs
 tx_clk at 813.80 ps and orx_clk at 1627.60 ps, with hclk and scan_clk as
-at the base grade (specification, section 4.1). Its layouts are runs QF5
-(branch) and QT6 (top), and those of the base grade runs F12 and TE8.
+at the base grade (specification, section 4.1). Its layouts are runs QF8
+(branch) and QT9 (top), and those of the base grade runs F13 and TE9.
+Outline B's top, run OB6, holds the base grade's branch of run F13.
 
 1 Structure
 ===========
@@ -90,17 +93,17 @@ hclk_root  stage3                      1      Third stage of test_mode, the mux 
 Each fast controller has 11 flops and the hclk root 3. They are clocked
 from the clock port ahead of the mux, not from the tree, and the tree
 builder brought them close to the tree's mean. Their clock arrivals at SS
-in func mode are given in the following table, in ps after the port, with
-the mean of the tree that the mux drives (clock reports of runs TE8 and
-QT6).
+in func mode, from the earliest early to the latest late arrival, are
+given in the following table in ps after the port, with the mean of the
+tree that the mux drives (clock reports of runs TE9, QT9 and OB6).
 
-=======  ================  =========  ================  =========
-Clock    Registers, TE8    Tree, TE8  Registers, QT6    Tree, QT6
-=======  ================  =========  ================  =========
-tx_clk   271.7 to 308.5    283.6      261.2 to 297.4    273.3
-orx_clk  270.7 to 308.8    284.7      260.6 to 296.1    280.0
-hclk     169.4 to 194.1    179.9      164.7 to 186.7    174.4
-=======  ================  =========  ================  =========
+=======  ==============  =====  ==============  =====  ==============  =====
+Clock    Registers, TE9  Tree   Registers, QT9  Tree   Registers, OB6  Tree
+=======  ==============  =====  ==============  =====  ==============  =====
+tx_clk   261.1 to 297.2  279.8  242.7 to 275.5  249.5  240.6 to 274.2  250.9
+orx_clk  258.0 to 293.6  273.6  246.2 to 280.7  261.3  260.3 to 296.3  279.4
+hclk     172.5 to 197.4  182.1  165.9 to 188.1  172.6  183.6 to 208.3  198.4
+=======  ==============  =====  ==============  =====  ==============  =====
 
 1.3 Gate and mux
 ----------------
@@ -120,8 +123,8 @@ gated clock never carries a partial pulse. The mux has no such protection.
 Its select must change only while both of its inputs are low, which the
 stages behind it and the order of section 4 ensure.
 
-The test pins of the three controllers' gates are tied low, and in both
-final netlists a ``TIELOx1_ASAP7_75t_L`` drives each of them. The clock
+The test pins of the three controllers' gates are tied low, and in each
+final top netlist a ``TIELOx1_ASAP7_75t_L`` drives each of them. The clock
 gates below the roots take scan_en on their test pins instead (Bayamo-DPD
 scan chains, section 5.2).
 
@@ -369,19 +372,23 @@ controller's mux on the final layouts at SS, TT and FF, from the figures
 of the scan_en synchronizers (Bayamo-DPD timing constraints, section 6):
 onto scan_clk before the first shift edge, off scan_clk after its last
 fall, and back onto scan_clk once the last capture pulse has left. Every
-item passed at both grades in the release clone of a424e4b, with the worst
-slacks given in the following table, in ps. At every corner the first
-check binds at ``u_occ_orx`` and the other two at ``u_occ_tx``.
+item passed at both grades, and in ``make scan-en-timing-b`` at outline B,
+in the release clone of 1dc1c69. The worst slacks are given in the
+following table, in ps. At every corner the first check binds at
+``u_occ_orx`` and the other two at ``u_occ_tx``.
 
 =======================================  ===  ========  ========  ========
 Check                                    Run  SS        TT        FF
 =======================================  ===  ========  ========  ========
-On scan_clk before the first shift edge  TE8  1433.1    1565.5    1636.4
-Off scan_clk after its last fall         TE8  1039.0    991.1     961.8
-Back on scan_clk after the last pulse    TE8  735.1     656.6     613.1
-On scan_clk before the first shift edge  QT6  1277.4    1401.1    1468.5
-Off scan_clk after its last fall         QT6  988.3     928.5     889.8
-Back on scan_clk after the last pulse    QT6  713.0     626.1     575.3
+On scan_clk before the first shift edge  TE9  1445.7    1575.0    1644.2
+Off scan_clk after its last fall         TE9  1032.3    987.3     959.2
+Back on scan_clk after the last pulse    TE9  700.6     632.0     588.7
+On scan_clk before the first shift edge  QT9  1286.3    1405.5    1470.4
+Off scan_clk after its last fall         QT9  980.3     920.9     883.8
+Back on scan_clk after the last pulse    QT9  685.4     605.4     557.5
+On scan_clk before the first shift edge  OB6  1327.1    1491.9    1582.6
+Off scan_clk after its last fall         OB6  1136.1    1053.1    1002.5
+Back on scan_clk after the last pulse    OB6  808.5     705.4     645.2
 =======================================  ===  ========  ========  ========
 
 The top timed with the branch's views and the flat netlist give the same
@@ -403,27 +410,29 @@ leaves test mode and checks func. Every edge at a mux output must follow a
 port edge by the path's delay, and every phase must be at least 45% of the
 period of the clock that it carries.
 
-Both targets ran at both grades in the release clone's ``make signoff``,
-as given in the following table. Each top took the final branch netlist of
-its grade in both branch instances. The testbench keeps every tx_clk edge
+Both targets ran at both grades, and as ``make occ-gate-b`` and ``make
+occ-sweep-b`` at outline B, in the ``make signoff`` of the release clone
+of 1dc1c69. The runs are given in the following table. Each top took the
+final branch netlist of its grade in both branch instances, outline B
+that of the base grade. The testbench keeps every tx_clk edge
 on a multiple of 4 ps, so at the 1228.8 MHz grade it runs tx_clk at
 808 ps and orx_clk at 1616 ps, the grade's period rounded down to 8 ps.
 The run record "Clock controllers at gate level" gives the method and the
 fitting of the SDF files on an earlier layout.
 
-=====================  ==========================  ==========================
-Item                   Base grade                  1228.8 MHz grade
-=====================  ==========================  ==========================
-Netlists               runs TE8 and F12            runs QT6 and QF5
-Testbench periods      904 and 1,808 ps            808 and 1,616 ps
-Sweep steps            181 tx_clk, 362 orx_clk,    162 tx_clk, 324 orx_clk,
-                       500 hclk                    500 hclk
-Controllers' fan-in    151 cells, 40 of them       139 cells, 40 of them
-                       their own                   their own
-Cells timed            30,817                      30,791
-Results                pulses 4 of 4, sweep 8 of   pulses 4 of 4, sweep 8 of
-                       8, in 16 s and 206 s        8, in 16 s and 199 s
-=====================  ==========================  ==========================
+=====================  ==========================  ==========================  ==========================
+Item                   Base grade                  1228.8 MHz grade            Outline B
+=====================  ==========================  ==========================  ==========================
+Netlists               runs TE9 and F13            runs QT9 and QF8            runs OB6 and F13
+Testbench periods      904 and 1,808 ps            808 and 1,616 ps            904 and 1,808 ps
+Sweep steps            181 tx_clk, 362 orx_clk,    162 tx_clk, 324 orx_clk,    181 tx_clk, 362 orx_clk,
+                       500 hclk                    500 hclk                    500 hclk
+Controllers' fan-in    144 cells, 40 of them       139 cells, 40 of them       165 cells, 40 of them
+                       their own                   their own                   their own
+Cells timed            31,178                      30,141                      32,771
+Results                pulses 4 of 4, sweep 8 of   pulses 4 of 4, sweep 8 of   pulses 4 of 4, sweep 8 of
+                       8, in 29 s and 327 s        8, in 21 s and 316 s        8, in 25 s and 326 s
+=====================  ==========================  ==========================  ==========================
 
 The timing checks of the five first synchronizer stages are dropped, so
 that each takes the old or the new value instead of an unknown.
@@ -433,59 +442,66 @@ that each takes the old or the new value instead of an unknown.
 
 The checks of ``make occ-gate`` are given in the following table.
 
-======================================================================  ======  ======
-Check                                                                   TE8     QT6
-======================================================================  ======  ======
-Path delays found in func and shift                                     pass    pass
-func mode carries the fast clocks                                       pass    pass
-Two pulses per enabled capture, none when disabled, scan_clk in shift   pass    pass
-No phase under 45% over 60 random mode sequences                        pass    pass
-Phases measured                                                         11,958  12,860
-Narrowest phase                                                         50.00%  50.00%
-======================================================================  ======  ======
+======================================================================  ======  ======  ======
+Check                                                                   TE9     QT9     OB6
+======================================================================  ======  ======  ======
+Path delays found in func and shift                                     pass    pass    pass
+func mode carries the fast clocks                                       pass    pass    pass
+Two pulses per enabled capture, none when disabled, scan_clk in shift   pass    pass    pass
+No phase under 45% over 60 random mode sequences                        pass    pass    pass
+Phases measured                                                         11,958  12,860  11,958
+Narrowest phase                                                         50.00%  50.00%  50.00%
+======================================================================  ======  ======  ======
 
 5.3 Sweep with routed delays
 ----------------------------
 
-Every step passed at both corners at both grades. The delays from each
-port to the mux output are given in the following table, in ps, rising and
-falling.
+Every step passed at both corners at both grades and at outline B. The
+delays from each port to the mux output are given in the following
+table, in ps, rising and falling.
 
 ===========  ===  =========  ========  =========  ========
 Output       Run  Own clock  scan_clk  Own clock  scan_clk
                   SS         SS        FF         FF
 ===========  ===  =========  ========  =========  ========
-u_occ_tx     TE8  104, 104   65, 67    54, 52     37, 37
-u_occ_orx    TE8  105, 104   73, 74    53, 51     40, 40
-u_hclk_root  TE8  93, 95     64, 66    47, 46     37, 36
-u_occ_tx     QT6  109, 108   61, 64    55, 56     36, 36
-u_occ_orx    QT6  94, 95     62, 65    50, 49     37, 36
-u_hclk_root  QT6  88, 89     57, 61    45, 46     33, 33
+u_occ_tx     TE9  120, 119   74, 75    60, 61     41, 41
+u_occ_orx    TE9  101, 101   68, 70    52, 50     39, 38
+u_hclk_root  TE9  96, 95     64, 67    48, 47     37, 37
+u_occ_tx     QT9  108, 108   63, 65    56, 56     37, 37
+u_occ_orx    QT9  91, 93     59, 63    48, 47     36, 36
+u_hclk_root  QT9  87, 89     59, 62    45, 44     35, 34
+u_occ_tx     OB6  105, 105   86, 88    53, 52     52, 53
+u_occ_orx    OB6  98, 98     81, 84    50, 49     50, 52
+u_hclk_root  OB6  104, 104   75, 78    53, 53     46, 47
 ===========  ===  =========  ========  =========  ========
 
-The scan_clk paths are shorter than each mux's own clock path. The
-narrowest phases, in percent of the period of the clock that each phase
-carries, are given in the following table with the phases measured at
-each output.
+The scan_clk paths are shorter than each mux's own clock path, except at
+FF in run OB6, where those of ``u_occ_tx`` and ``u_occ_orx`` differ from
+it by 3 ps at most, either way. The narrowest phases, in percent of the period
+of the clock that each phase carries, are given in the following table
+with the phases measured at each output.
 
 ===========  ===  =======  ======  =======  ======  =========  =========
 Output       Run  High SS  Low SS  High FF  Low FF  Phases SS  Phases FF
 ===========  ===  =======  ======  =======  ======  =========  =========
-u_occ_tx     TE8  50.00    49.98   49.78    50.00   55,895     55,930
-u_occ_orx    TE8  49.94    49.99   49.89    50.00   30,067     30,055
-u_hclk_root  TE8  50.02    49.92   49.96    50.01   18,609     18,601
-u_occ_tx     QT6  49.88    49.97   50.00    49.88   58,653     58,671
-u_occ_orx    QT6  50.03    49.94   49.94    50.01   31,268     31,266
-u_hclk_root  QT6  50.04    49.96   50.00    49.96   17,619     17,627
+u_occ_tx     TE9  49.89    49.99   50.00    49.89   55,891     55,934
+u_occ_orx    TE9  50.00    49.98   49.89    50.01   30,059     30,057
+u_hclk_root  TE9  49.96    49.97   49.96    50.00   18,605     18,601
+u_occ_tx     QT9  50.00    49.98   50.00    50.00   58,655     58,669
+u_occ_orx    QT9  50.04    49.88   49.94    50.00   31,268     31,266
+u_hclk_root  QT9  50.03    49.92   49.96    50.01   17,619     17,627
+u_occ_tx     OB6  50.00    49.98   49.89    49.99   55,891     55,934
+u_occ_orx    OB6  50.00    49.97   49.94    49.98   30,057     30,057
+u_hclk_root  OB6  50.00    49.97   50.00    49.99   18,599     18,605
 ===========  ===  =======  ======  =======  ======  =========  =========
 
-Every narrowest phase lies within 0.22 points of 50%, which the
+Every narrowest phase lies within 0.12 points of 50%, which the
 difference between a path's rising and falling delay accounts for. The
-least, the high phase of ``u_occ_tx`` in run TE8 at FF, is 2 ps short of
-half of 904 ps, the difference between the path's 54 ps rise and 52 ps
+least, the low phase of ``u_occ_orx`` in run QT9 at SS, is 2 ps short of
+half of 1,616 ps, the difference between the path's 91 ps rise and 93 ps
 fall. The edge crossed the sampling point of every synchronizer, and the
-counts were the same at both grades, at both corners and in all three
-sweeps. They are given in the following table.
+counts were the same at both grades and at outline B, at both corners and
+in all three sweeps. They are given in the following table.
 
 ===========  ==================================  ====================================
 Output       Pulses passed after the entry edge  Cycles held back after the exit edge
@@ -521,6 +537,7 @@ All of them were run on release 1.4's RTL and routed tops at both grades
 in the release clone of a424e4b during release 1.4.1, and each failed as
 it must (``occ-gate-fault`` 34 and 44 s, ``occ-sweep-fault`` 22 and
 16 s, ``occ-pulse-fault`` 13 and 1 s; Bayamo-DPD release 1.4.1 record).
+None was run on release 1.6's layouts.
 The results on older layouts are given in the Bayamo-DPD release notes,
 section 1.
 

@@ -1,14 +1,14 @@
 .. ---------------------------------------------------------------------------
-.. README.rst : scan chains of all four levels, for the test team
+.. README.rst : scan chains of the five levels, for the test team
 .. ---------------------------------------------------------------------------
 
 ===========================
 Bayamo-DPD scan chains
 ===========================
 
-``bayamo_dpd`` has sixteen scan chains of 504 and 505 scan flops, 8,072
+``bayamo_dpd`` has sixteen scan chains of 505 and 506 scan flops, 8,095
 flops in all, with four negative-level lockup latches. Each of the two
-``dpd_branch`` instances carries four chain segments of its own, 1,882
+``dpd_branch`` instances carries four chain segments of its own, 1,890
 flops with one lockup latch, which the top stitches into its chains 0 to
 7. The chains shift on scan_clk at 10 ns (100 MHz) through the clock
 controllers of the three trees. Both speed grades are built from the same
@@ -19,26 +19,27 @@ differ with the placement.
 This folder holds one chain file a level. The layout flow writes it when
 it stitches the chains after global placement, and ``make chain-files``
 copies it here with one comment line added at its head. The files of
-release 1.4 are given in the following table, with the run of record of
+release 1.6 are given in the following table, with the run of record of
 each layout and the commit that the run was made from. The release clone
-of a424e4b wrote the same chain files.
+of 1dc1c69 wrote the same chains.
 
 ==========================  ===============  ===  ========
 File                        Level            Run  Commit
 ==========================  ===============  ===  ========
-bayamo_dpd_chains.txt       bayamo_dpd       TE8  8121721
-dpd_branch_chains.txt       dpd_branch       F12  8583ff8
-bayamo_dpd_1229_chains.txt  bayamo_dpd_1229  QT6  8583ff8
-dpd_branch_1229_chains.txt  dpd_branch_1229  QF5  8583ff8
-bayamo_dpd_b_chains.txt     bayamo_dpd_b     OB2  c0f6acf
+bayamo_dpd_chains.txt       bayamo_dpd       TE9  5aedd3e
+dpd_branch_chains.txt       dpd_branch       F13  5aedd3e
+bayamo_dpd_1229_chains.txt  bayamo_dpd_1229  QT9  855212f
+dpd_branch_1229_chains.txt  dpd_branch_1229  QF8  855212f
+bayamo_dpd_b_chains.txt     bayamo_dpd_b     OB6  b2f0044
 ==========================  ===============  ===  ========
 
-``bayamo_dpd_b`` is release 1.5's top in outline B, on the base grade's
-netlist and branch (specification, section 9.4). Its 16 chains are
-stitched by its own placement: 504 or 505 flops each, clocks, lockup
-latches and parities as the chain check reads them in
+``bayamo_dpd_b`` is the base grade's top laid out in outline B, on the
+base grade's netlist and branch (specification, section 9.4). Its 16
+chains are stitched by its own placement, in an order of their own, with
+the lengths, clocks, lockup latches and parities of the other tops' chains
+(section 2). The chain check writes them to
 ``build/bayamo_dpd_b/chains.rpt``, and ``make flush-top-b`` shifts every
-chain of its final netlist (17 of 17 items on run OB2).
+chain of its final netlist (section 6.1).
 
 Each top is stitched with the branch file of its own grade. The first
 line of a file names the copy rule and the stitch step, and the second
@@ -129,53 +130,53 @@ P the chain's parity. The following then hold:
 * A bit driven on scan-in reaches scan-out as b XOR P, ``cells`` shifts
   later.
 
-No chain of the release 1.4 layouts has an inversion between its cells
+No chain of the release 1.6 layouts has an inversion between its cells
 other than the flops' own, so P equals the flop count modulo 2. At the top
-the chains of 505 flops have parity 1 and those of 504 flops parity 0. In
-the branch the segments of 471 flops have parity 1 and those of 470 flops
-parity 0.
+the chains of 506 flops have parity 0 and the chain of 505 flops parity 1.
+In the branch the segments of 473 flops have parity 1 and those of 472
+flops parity 0.
 
-For example, chain 8 of the top holds 445 tx_clk flops at positions 0 to
-444, the lockup latch at 445 and 59 orx_clk flops at 446 to 504. Position
-444 has inversion 0, the latch and position 446 both have inversion 1, and
+For example, chain 8 of the top holds 453 tx_clk flops at positions 0 to
+452, the lockup latch at 453 and 53 orx_clk flops at 454 to 506. Position
+452 has inversion 0, the latch and position 454 both have inversion 1, and
 the chain's parity is 0.
 
 2 Chains of bayamo_dpd
 ======================
 
-The chains of the top in runs TE8 and QT6 are given in the following
-table. Both runs have the same chains, counted by kind and clock. The
-lockup column counts a branch segment's own latch.
+The chains of the top in runs TE9, QT9 and OB6 are given in the
+following table. The three runs have the same chains, counted by kind and
+clock. The lockup column counts a branch segment's own latch.
 
 =====  ======  =======  ======  =============================================
 Chain  Flops   Lockups  Parity  Content in shift order
 =====  ======  =======  ======  =============================================
-0      505     0        1       34 top tx_clk, u_branch_main segment 0 (471)
-1      505     0        1       35 top tx_clk, u_branch_main segment 1 (470)
-2      505     0        1       34 top tx_clk, u_branch_main segment 2 (471)
-3      505     0        1       34 top tx_clk, u_branch_peak segment 0 (471)
-4      505     0        1       35 top tx_clk, u_branch_peak segment 1 (470)
-5      505     0        1       34 top tx_clk, u_branch_peak segment 2 (471)
-6      505     1        1       35 top tx_clk, u_branch_main segment 3 (333
+0      506     0        0       33 top tx_clk, u_branch_main segment 0 (473)
+1      506     0        0       34 top tx_clk, u_branch_main segment 1 (472)
+2      506     0        0       33 top tx_clk, u_branch_main segment 2 (473)
+3      506     0        0       33 top tx_clk, u_branch_peak segment 0 (473)
+4      506     0        0       34 top tx_clk, u_branch_peak segment 1 (472)
+5      506     0        0       33 top tx_clk, u_branch_peak segment 2 (473)
+6      506     1        0       34 top tx_clk, u_branch_main segment 3 (335
                                 tx_clk, lockup latch, 137 orx_clk)
-7      505     1        1       35 top tx_clk, u_branch_peak segment 3 (333
+7      506     1        0       34 top tx_clk, u_branch_peak segment 3 (335
                                 tx_clk, lockup latch, 137 orx_clk)
-8      504     1        0       445 top tx_clk, ``scan_lockup_8_0``, 59 top
+8      506     1        0       453 top tx_clk, ``scan_lockup_8_0``, 53 top
                                 orx_clk
-9      504     0        0       top orx_clk
-10     504     0        0       top orx_clk
-11     504     0        0       top orx_clk
-12     504     0        0       top orx_clk
-13     504     0        0       top orx_clk
-14     504     1        0       395 top orx_clk, ``scan_lockup_14_0``, 109
+9      506     0        0       top orx_clk
+10     506     0        0       top orx_clk
+11     506     0        0       top orx_clk
+12     505     0        1       top orx_clk
+13     506     0        0       top orx_clk
+14     506     1        0       393 top orx_clk, ``scan_lockup_14_0``, 113
                                 top hclk
-15     504     0        0       top hclk
+15     506     0        0       top hclk
 =====  ======  =======  ======  =============================================
 
-The top's own flops are 721 on tx_clk, 2,974 on orx_clk and 613 on hclk,
-4,308 in all. The longest chain holds 505 flops and the shortest 504, a
-spread of 0.2% against the 10% that the specification allows (chain check
-of runs TE8 and QT6). Chain i runs from scan_in[i] to scan_out[i] for
+The top's own flops are 721 on tx_clk, 2,975 on orx_clk and 619 on hclk,
+4,315 in all. The longest chain holds 506 flops and the shortest 505, a
+spread of 0.2% against the 10% that the specification allows (chain
+check of runs TE9, QT9 and OB6). Chain i runs from scan_in[i] to scan_out[i] for
 every i. No chain ends on the first stage of a synchronizer, nor on a
 register from which a listed clock-domain crossing starts, so every
 scan_out port is driven from a plain data register.
@@ -184,31 +185,31 @@ scan_out port is driven from a plain data register.
 ===============================
 
 Each branch has four segment ports, scan_in[3:0] and scan_out[3:0]. The
-segments of runs F12 and QF5 are given in the following table. Both runs
+segments of runs F13 and QF8 are given in the following table. Both runs
 have the same segments, counted by kind and clock.
 
 =======  ======  =======  ======  ==========================================
 Segment  Flops   Lockups  Parity  Content in shift order
 =======  ======  =======  ======  ==========================================
-0        471     0        1       tx_clk
-1        470     0        0       tx_clk
-2        471     0        1       tx_clk
-3        470     1        0       333 tx_clk, ``scan_lockup_3_0``, 137
+0        473     0        1       tx_clk
+1        472     0        0       tx_clk
+2        473     0        1       tx_clk
+3        472     1        0       335 tx_clk, ``scan_lockup_3_0``, 137
                                   orx_clk
 =======  ======  =======  ======  ==========================================
 
 The top's RTL ties the segment inputs low and leaves the segment outputs
 open. The layout flow then stitches each segment into one top chain, main
 segments 0 to 3 into chains 0, 1, 2 and 6 and peaking segments 0 to 3 into
-chains 3, 4, 5 and 7. Every such chain starts with 34 or 35 top tx_clk
+chains 3, 4, 5 and 7. Every such chain starts with 33 or 34 top tx_clk
 flops, so that no scan_in port drives a branch pin directly, and ends with
 the segment, so that its scan_out port is driven from the branch pin.
 
 In the top file a segment's cells keep their branch order, and each
 inversion equals the branch file's value XOR the inversion at the segment
-input. In chain 1, for example, the segment input follows 35 flops and
+input. In chain 0, for example, the segment input follows 33 flops and
 has inversion 1, so the branch's position 0 (inversion 0) appears at the
-top's position 35 with inversion 1. Both branch instances carry the same
+top's position 33 with inversion 1. Both branch instances carry the same
 segments, because they are the same hardened netlist, and the mirrored
 placement of the peaking copy does not change its chains.
 
@@ -220,10 +221,9 @@ placement of the peaking copy does not change its chains.
 
 The flush of section 6 confirms that every scan flop of the netlists is
 on exactly one chain, except the spare flops of section 4.2. The final top
-netlists of runs TE8 and
-QT6 also hold 35 flops that are not scan flops and never shift. They are
-given in the following table. The branch netlists of runs F12 and QF5 have
-none.
+netlists of runs TE9, QT9 and OB6 also hold 35 flops that are not scan
+flops and never shift. They are given in the following table. The branch
+netlists of runs F13 and QF8 have none.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +250,10 @@ none.
      - DFFASRHQNx1_ASAP7_75t_R
      - Flag synchronizers of the foreign resets, cleared asynchronously
 
-Repair changed a few of these masters in drive or threshold.
-``u_orx_alive_h.stage2`` is LVT in both runs, and in run QT6
-``u_occ_orx.counting`` is an x2 and ``u_sync_mode.stage2[0]`` of both fast
-controllers is LVT.
+Repair changed a few of these masters to LVT. In run QT9 that is
+``u_occ_tx.u_sync_mode.stage2[0]``, and in run OB6
+``u_occ_orx.u_sync_mode.stage2[0]`` and ``u_rst_tx.hold2_n``. Run TE9
+keeps the masters of the table.
 
 The reset synchronizers' last two stages (``retime1``, ``retime2``) are
 scan flops on the chains, so a capture can set or clear the synchronous
@@ -274,10 +274,11 @@ table.
 ===============  ===  ==========  ===========  =============
 Level            Run  Scan flops  Spare flops  On the chains
 ===============  ===  ==========  ===========  =============
-dpd_branch       F12  1,901       19           1,882
-bayamo_dpd       TE8  4,354       46           4,308
-dpd_branch_1229  QF5  1,901       19           1,882
-bayamo_dpd_1229  QT6  4,352       44           4,308
+dpd_branch       F13  1,909       19           1,890
+bayamo_dpd       TE9  4,361       46           4,315
+dpd_branch_1229  QF8  1,909       19           1,890
+bayamo_dpd_1229  QT9  4,359       44           4,315
+bayamo_dpd_b     OB6  4,384       69           4,315
 ===============  ===  ==========  ===========  =============
 
 The top's counts are of its own netlist, without the branches. A
@@ -329,8 +330,8 @@ a register bank in the cycles that do not use it (specification, section
 4.5). Each branch holds 6 of them and the top's own logic 7. The test
 enable of every such gate is scan_en. The RTL connects it, and the
 layout's scan step joins the test pin of every gate named ``*u_cg_*`` to
-scan_en again, 6 gates in each of runs F12 and QF5 and 7 in each of runs
-TE8 and QT6. The controllers' own gates are not among them. Their test pins
+scan_en again, 6 gates in each of runs F13 and QF8 and 7 in each of runs
+TE9, QT9 and OB6. The controllers' own gates are not among them. Their test pins
 are tied low, and their muxes select scan_clk in shift.
 
 In shift every gate passes scan_clk, so every scan flop and memory behind
@@ -359,34 +360,39 @@ clock report of each run.
 ===============  ===  =======  ==============  ========  ========
 Level            Run  Tree     Clock in shift  Mean SS   Mean FF
 ===============  ===  =======  ==============  ========  ========
-bayamo_dpd       TE8  tx_clk   scan_clk_tx     244.0     144.6
-bayamo_dpd       TE8  orx_clk  scan_clk_orx    251.3     145.7
-bayamo_dpd       TE8  hclk     scan_clk_hclk   150.6     89.5
-bayamo_dpd_1229  QT6  tx_clk   scan_clk_tx     227.0     133.9
-bayamo_dpd_1229  QT6  orx_clk  scan_clk_orx    248.1     143.5
-bayamo_dpd_1229  QT6  hclk     scan_clk_hclk   144.3     86.1
-dpd_branch       F12  both     scan_clk        130.5     74.2
-dpd_branch_1229  QF5  both     scan_clk        130.3     74.3
+bayamo_dpd       TE9  tx_clk   scan_clk_tx     232.2     136.2
+bayamo_dpd       TE9  orx_clk  scan_clk_orx    240.1     139.0
+bayamo_dpd       TE9  hclk     scan_clk_hclk   150.8     90.5
+bayamo_dpd_1229  QT9  tx_clk   scan_clk_tx     204.5     122.6
+bayamo_dpd_1229  QT9  orx_clk  scan_clk_orx    230.0     134.0
+bayamo_dpd_1229  QT9  hclk     scan_clk_hclk   144.9     87.5
+bayamo_dpd_b     OB6  tx_clk   scan_clk_tx     231.1     138.0
+bayamo_dpd_b     OB6  orx_clk  scan_clk_orx    261.9     157.2
+bayamo_dpd_b     OB6  hclk     scan_clk_hclk   169.3     103.7
+dpd_branch       F13  both     scan_clk        128.1     73.4
+dpd_branch_1229  QF8  both     scan_clk        123.7     72.1
 ===============  ===  =======  ==============  ========  ========
 
 The worst slacks in shift mode are given in the following table, in ps.
 The sign-off rows cover every register and port path of the level, with
 each branch of a top taken from its timing views. The flat rows come from
-``make flat-timing`` in the release clone of a424e4b, which times both
-levels' final netlists as one.
+``make flat-timing`` and ``make flat-timing-b`` in the release clone of
+1dc1c69, which time both levels' final netlists as one.
 
 =========================  ===========  ========  ========  ========
 Level                      Runs         Setup SS  Hold SS   Hold FF
 =========================  ===========  ========  ========  ========
-dpd_branch, sign-off       F12          +4409.5   +20.5     +8.5
-bayamo_dpd, sign-off       TE8          +361.9    +35.7     +10.0
-bayamo_dpd, flat           TE8 and F12  +361.9    +35.3     +10.0
-dpd_branch_1229, sign-off  QF5          +4442.4   +24.3     +10.4
-bayamo_dpd_1229, sign-off  QT6          +294.4    +28.3     +11.9
-bayamo_dpd_1229, flat      QT6 and QF5  +294.4    +27.4     +11.8
+dpd_branch, sign-off       F13          +4420.8   +18.6     +7.5
+bayamo_dpd, sign-off       TE9          +424.6    +35.5     +12.9
+bayamo_dpd, flat           TE9 and F13  +424.6    +34.0     +12.2
+dpd_branch_1229, sign-off  QF8          +4437.3   +24.5     +9.9
+bayamo_dpd_1229, sign-off  QT9          +321.8    +27.8     +12.0
+bayamo_dpd_1229, flat      QT9 and QF8  +321.8    +24.5     +9.9
+bayamo_dpd_b, sign-off     OB6          +269.0    +31.3     +13.1
+bayamo_dpd_b, flat         OB6 and F13  +269.0    +31.3     +12.2
 =========================  ===========  ========  ========  ========
 
-At both tops the worst setup path in shift runs from the tx_clk
+At every top the worst setup path in shift runs from the tx_clk
 controller's window register to its own gate
 (``u_occ_tx.window`` to ``u_occ_tx.u_gate.u_icg/ENA``), which is clocked by
 tx_clk in every mode.
@@ -398,9 +404,9 @@ The top's shift constraints cut the hold check on paths from another tree
 into the D pin of a scan flop, because scan_en holds every scan flop on
 its SI input (Bayamo-DPD timing constraints, section 5). The chain check
 of the layout proves that every SE pin hangs on the scan_en port through
-buffers alone and is not inverted. At the top it traced 4,310 of 4,310
-scan flops and branch pins (runs TE8 and QT6), and at the branch 1,882 of
-1,882 scan flops (runs F12 and QF5). The listed spare flops are the
+buffers alone and is not inverted. At the top it traced 4,317 of 4,317
+scan flops and branch pins (runs TE9, QT9 and OB6), and at the branch
+1,890 of 1,890 scan flops (runs F13 and QF8). The listed spare flops are the
 only scan flops outside that rule. The chain check reads them from the
 level's spare list and requires each to be tied low as listed, so a spare
 that a metal fix uses must leave the list, take scan_en and join a chain.
@@ -413,8 +419,9 @@ scan-en-timing`` times its changes as a signal on the final layouts at SS,
 TT and FF, at the SE pins of the scan flops and the test pins of the clock
 gates, against the shift edges and capture pulses on either side of each
 change (Bayamo-DPD timing constraints, section 6). In the release clone of
-a424e4b it passed 228 of 228 items at each grade, with scan_clk held low
-for 5,425.32 ps (base grade) and 4,882.80 ps (1228.8 MHz grade) after each
+1dc1c69 it passed 228 of 228 items at each grade, and as ``make
+scan-en-timing-b`` at outline B, with scan_clk held low for 5,425.32 ps
+(base grade and outline B) and 4,882.80 ps (1228.8 MHz grade) after each
 scan_en change. The rise is checked for setup against the first shift edge
 and for hold against the last capture pulse, and the fall for hold against
 the last shift edge and for setup against the first capture pulse or
@@ -424,23 +431,29 @@ in the following table, in ps, with the corner of each.
 ===============  =====  ===  ==========  =========  ==========  =========
 Level            Timed  Run  Rise setup  Rise hold  Fall setup  Fall hold
 ===============  =====  ===  ==========  =========  ==========  =========
-dpd_branch       alone  F12  1379.1 SS   128.1 SS   4006.4 SS   2403.3 SS
-bayamo_dpd       views  TE8  1810.3 SS   60.6 FF    4073.8 SS   2671.4 FF
-bayamo_dpd       flat   TE8  3456.1 SS   60.6 FF    4073.8 SS   4958.7 FF
-dpd_branch_1229  alone  QF5  1131.8 SS   141.4 SS   3569.1 SS   2422.4 SS
-bayamo_dpd_1229  views  QT6  1615.3 SS   57.8 FF    3642.0 SS   2688.7 FF
-bayamo_dpd_1229  flat   QT6  3037.3 SS   57.8 FF    3642.0 SS   4961.1 FF
+dpd_branch       alone  F13  1440.8 SS   176.0 FF   4045.0 SS   2447.3 SS
+bayamo_dpd       views  TE9  1283.8 SS   37.7 FF    3620.0 SS   2698.4 FF
+bayamo_dpd       flat   TE9  2994.1 SS   37.7 FF    3784.0 SS   4946.2 FF
+dpd_branch_1229  alone  QF8  874.3 SS    136.9 SS   3250.9 SS   2415.7 SS
+bayamo_dpd_1229  views  QT9  1571.2 SS   34.9 FF    3685.7 SS   2704.3 FF
+bayamo_dpd_1229  flat   QT9  2720.4 SS   34.9 FF    3743.8 SS   4952.8 FF
+bayamo_dpd_b     views  OB6  1791.3 SS   25.4 FF    3908.0 SS   2636.1 FF
+bayamo_dpd_b     flat   OB6  3518.1 SS   50.0 FF    3908.0 SS   4947.1 FF
 ===============  =====  ===  ==========  =========  ==========  =========
 
 A branch timed alone is held to its side of the boundary budget. A top
 timed with the branch's views includes its branch pins, and a flat top
-includes every SE pin of both branches. The gates' test pins have at
-least 216.6 ps (base grade) and 221.9 ps (1228.8 MHz grade), both at the
-branch's orx_clk table gates for the rise hold at FF. The check also
-passed 228 of 228 items at each grade on the clock-tree databases, with
-the placement's estimated parasitics. It takes the tester's own skew
-between scan_clk and scan_en at the ports as zero, since the specification
-gives none.
+includes every SE pin of both branches. The least rise hold is at the
+top's own tx_clk flops in run TE9 and orx_clk flops in run QT9, and in run
+OB6 at the main branch's scan_en pin against the last orx_clk pulse. The
+gates' test pins have at least 172.5 ps (base grade, the top's
+``u_mem_txcap_hi`` write clock gate), 215.5 ps (1228.8 MHz grade, the
+branch's ``u_mem_sens`` write clock gate) and 204.3 ps (outline B, the
+top's ``u_mem_master_main`` gate), each for the rise hold at FF. The check
+also passed 228 of 228 items at each grade and at outline B on the
+clock-tree databases, with the placement's estimated parasitics. It takes
+the tester's own skew between scan_clk and scan_en at the ports as zero,
+since the specification gives none.
 
 6 Flush on the routed netlists
 ==============================
@@ -449,9 +462,10 @@ gives none.
 --------------------
 
 A flush pattern was shifted through every chain of the final netlists by
-``make flush-branch`` and ``make flush-top`` at each grade in the release
-clone of a424e4b. Each top run took the final top netlist with the final
-branch netlist of the same grade in both branch instances. Each netlist
+``make flush-branch`` and ``make flush-top`` at each grade, and by ``make
+flush-top-b`` at outline B, in the release clone of 1dc1c69. Each top run
+took the final top netlist with the final branch netlist of its grade in
+both branch instances, outline B that of the base grade. Each netlist
 was written in the final stage with the DEF that sign-off read, and the
 chain files were the flow's files that this folder copies.
 
@@ -472,19 +486,21 @@ ports were held low. The results are given in the following table.
 ===============  ===========  ======  ===================  =================================
 Level            Runs         Shifts  Result               Coverage
 ===============  ===========  ======  ===================  =================================
-dpd_branch       F12          992     4 passed, 0 failed   1,882 scan flops, none on no
+dpd_branch       F13          996     4 passed, 0 failed   1,890 scan flops, none on no
                                                            chain, none listed twice
-bayamo_dpd       TE8 and F12  1,062   16 passed, 0 failed  8,072 scan flops, none on no
+bayamo_dpd       TE9 and F13  1,064   16 passed, 0 failed  8,095 scan flops, none on no
                                                            chain, none listed twice
-dpd_branch_1229  QF5          992     4 passed, 0 failed   1,882 scan flops, none on no
+dpd_branch_1229  QF8          996     4 passed, 0 failed   1,890 scan flops, none on no
                                                            chain, none listed twice
-bayamo_dpd_1229  QT6 and QF5  1,062   16 passed, 0 failed  8,072 scan flops, none on no
+bayamo_dpd_1229  QT9 and QF8  1,064   16 passed, 0 failed  8,095 scan flops, none on no
+                                                           chain, none listed twice
+bayamo_dpd_b     OB6 and F13  1,064   16 passed, 0 failed  8,095 scan flops, none on no
                                                            chain, none listed twice
 ===============  ===========  ======  ===================  =================================
 
 No chain showed a wrong or unknown bit at its port or in any cell. The
 make targets count the coverage as one more item, so they end with 5 and
-17 passed at each grade.
+17 passed at each grade and 17 at outline B.
 
 6.2 Fault targets
 -----------------
@@ -508,6 +524,10 @@ skip the gates, and the check then fails as it must at both grades
 (scan_en does not reach u_write_port.sens_fields[30] at F12 and
 u_trap.rate[9] at QF5). The chain check judges the scan flops' SE pins
 and the flush the gates' test pins.
+
+None of these fault targets was run on release 1.6's layouts (runs F13,
+TE9, QF8, QT9 and OB6), so the results above are those of release 1.4's
+layouts alone.
 
 6.3 Not checked
 ---------------

@@ -1393,9 +1393,9 @@ scan-en-timing-cts-b:
 	SCAN_EN_STAGE=cts SCAN_EN_DIR=$(B)/scan_en_cts_b PNR_RUN='$(PNR_RUN)' PLATFORM_DIR=$(PLATFORM_DIR) $(B_CHECK_ENV) \
 	  SCAN_EN_JOBS=$(SCAN_EN_JOBS) bash scripts/scan_en_timing.sh
 
-# The strip east of the branches, 1.8 um between their keep-out and the
-# die's edge, holds no cluster, as in outline A
-SPARE_ALLOW_bayamo_dpd_b = --allow "150.71,0,152.604,104.0:strip east of the branches" \
+# The strip east of the branches, 1.89 um between their east edge and the
+# die's, holds no cluster, as in outline A
+SPARE_ALLOW_bayamo_dpd_b = --allow "151.038,0,152.928,104.0:strip east of the branches" \
                            --chains $(B_TOP)/scan_chains.txt
 
 spare-distance-top-b: $(B_TOP)/final.odb $(B_TOP)/spares.txt

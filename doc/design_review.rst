@@ -510,7 +510,7 @@ layouts are runs F12, TE6, QF5 and QT6 (release 1.4 power record).
 Findings B1 to B4 came from the review of the plan for outline B, a top
 level for the SoC's 1.2:1 slot (Bayamo-DPD architecture, section 12;
 specification, section 9.4). Outline B's runs are in the release 1.5 run
-record; its run of record is OB2.
+record, and the results of B1 to B3 are those of its run OB2.
 
 .. list-table::
    :header-rows: 1

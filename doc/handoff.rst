@@ -25,12 +25,15 @@ layouts. The rules of ``handoff.mk`` read the levels' build folders and
 never start the layout flow, so a new layout is taken up by running them
 again.
 
-The views and figures below are those of release 1.4 (commit a424e4b).
-Its layouts are those of runs F12 (``dpd_branch``) and TE8
-(``bayamo_dpd``) at the base grade and QF5 (``dpd_branch_1229``) and QT6
-(``bayamo_dpd_1229``) at the 1228.8 MHz grade, and all four runs end on
-SIGNOFF PASS. In the release clone of a424e4b, ``make -j4 handoff`` wrote
-and checked both grades in 1,399 s and ended in exit 0. The power of each
+The views and figures below are those of release 1.6's layouts: runs F13
+(``dpd_branch``) and TE9 (``bayamo_dpd``) at the base grade, QF8
+(``dpd_branch_1229``) and QT9 (``bayamo_dpd_1229``) at the 1228.8 MHz
+grade, and OB6 (``bayamo_dpd_b``) for outline B. All five runs end on
+SIGNOFF PASS. The figures were read in a clean clone of commit 1dc1c69,
+where ``make -j4 handoff`` wrote and checked both grades and outline B in
+3,426 s, beside the clone's release sign-off runs, and ended in exit 0.
+They agree with the hand-off in the project's folder (Bayamo-DPD release
+1.6 record, section 5). The power of each
 level for the SoC's budget is given in the Bayamo-DPD integration notes,
 under power for the SoC's budget. The hand-offs of earlier releases are
 described in the Bayamo-DPD release notes.
@@ -113,8 +116,8 @@ files of a level hold one extraction. The layout tool's own extraction
 after routing is not used, because it gave the branch of run F6 10.5%
 more capacitance.
 
-In both grades' hand-offs of release 1.4 every SPEF equals sign-off's
-parasitics of the same level and corner apart from the ``*DATE`` line,
+In all three hand-offs every SPEF equals sign-off's parasitics of the
+same level and corner apart from the ``*DATE`` line,
 which ``make handoff-check`` verifies (section 3.3).
 
 For a flat analysis the top's SPEF is read once and the branch's SPEF
@@ -143,10 +146,10 @@ Every ``-reference_pin`` is then replaced by a number. An input delay
 grows, and an output delay shrinks, by the clock network latency from the
 clock's source to the reference register (late arrival for ``-max``,
 early for ``-min``). The timer adds the source latency of a generated
-clock to a port delay by itself, so that part is left out. In release 1.4
-each session resolved 574 port delays. The first line of each file names
-the script, and the second states that times are in ps and that port
-delays count from each clock's edge at its source.
+clock to a port delay by itself, so that part is left out. Every session
+of the three hand-offs resolved 574 port delays. The first line of each
+file names the script, and the second states that times are in ps and
+that port delays count from each clock's edge at its source.
 
 The resolved files hold numbers of one layout. A new layout gives new
 numbers, and ``make handoff-views`` writes them again. Because a
@@ -196,7 +199,7 @@ holds:
 
 The timer links a cell of a library that was not read as an empty black
 box without an error, so a session that lacked the SLVT libraries would
-time the grade's 2,484 SLVT cells at the top (run QT6) as nothing. The
+time the grade's 2,800 SLVT cells at the top (run QT9) as nothing. The
 counts by flavour guard against that. The comparison has 102 items: six on
 the inputs, six on the SPEF, and ten for each of the nine sessions. The
 script exits with 1 on a failure.
@@ -218,30 +221,30 @@ unconstrained endpoints only where every pin that they name belongs to a
 cell of the top's spare list, which it reads from the build beside the
 netlist (section 7).
 
-Both grades passed all 102 items in the release clone of a424e4b. The
-worst slack of sign-off (runs TE8 and QT6) is given in the following
-table, in ps. The resolved SDC in a fresh session gave the same figure to
+Both grades passed all 102 items in the clone of 1dc1c69. The worst
+slack of sign-off (runs TE9 and QT9) is given in the following table, in
+ps. The resolved SDC in a fresh session gave the same figure to
 0.001 ps in every mode and corner, as did the writing session with the
 reference registers.
 
 =======  ======  ===========  ==========  ===========  ==========
-Mode     Corner  Setup, TE8   Hold, TE8   Setup, QT6   Hold, QT6
+Mode     Corner  Setup, TE9   Hold, TE9   Setup, QT9   Hold, QT9
 =======  ======  ===========  ==========  ===========  ==========
-func     SS      99.254       35.714      49.532       28.310
-func     TT      219.671      20.109      187.460      18.558
-func     FF      269.207      10.023      235.696      11.929
-shift    SS      361.850      35.714      294.357      28.310
-shift    TT      519.013      20.109      444.824      18.558
-shift    FF      610.490      10.023      532.428      11.929
-capture  SS      99.254       35.714      49.532       28.310
-capture  TT      240.375      20.109      187.460      18.558
-capture  FF      286.243      10.023      235.696      11.929
+func     SS      84.303       35.520      114.102      27.826
+func     TT      243.993      22.368      247.325      18.940
+func     FF      293.406      12.876      276.291      12.019
+shift    SS      424.611      35.520      321.776      27.826
+shift    TT      559.728      22.368      464.774      18.940
+shift    FF      637.777      12.876      547.104      12.019
+capture  SS      84.303       35.520      114.102      27.826
+capture  TT      243.993      22.368      247.325      18.940
+capture  FF      299.340      12.876      276.291      12.019
 =======  ======  ===========  ==========  ===========  ==========
 
 No constraint matched nothing, every loaded net was annotated, and every
 session timed sign-off's periods. The flavours linked were those read:
-4,800 LVT and 26,251 RVT cells at the base grade's top, and 3,476 LVT,
-25,060 RVT and 2,484 SLVT cells at the grade's, with only fillers and tap
+3,357 LVT and 28,054 RVT cells at the base grade's top, and 3,267 LVT,
+24,303 RVT and 2,800 SLVT cells at the grade's, with only fillers and tap
 cells left as black boxes.
 
 4 Liberty views against flat timing
@@ -277,13 +280,13 @@ read without a derate of its own. The session does the following:
   nominal delay.
 * The guards of section 4.2 are added.
 
-In release 1.4 every output of both branches and every output of the top
-that the top drives itself reads factors of 1.05 late and 0.95 early.
+Every output of both branches and every output of the top that the top
+drives itself reads factors of 1.05 late and 0.95 early.
 Outputs that the branch drives through the top (``scan_out[0]`` to
 ``scan_out[7]`` and ``m_axis_*``) read less, because the branch's part of
-the arc carries its derate already: 1.018 to 1.024 late and 0.974 to
-0.981 early at the top of run TE8, and 1.016 to 1.022 late and 0.976 to
-0.983 early at the top of run QT6. Each session leaves its factors in
+the arc carries its derate already: 1.017 to 1.023 late and 0.976 to
+0.981 early at the top of run TE9, and 1.015 to 1.022 late and 0.976 to
+0.984 early at the top of run QT9. Each session leaves its factors in
 ``{level}_{corner}.derates`` beside the view, and the view's first line
 names the script and the guards.
 
@@ -327,9 +330,10 @@ gives the port's driving cell 19.4 ps into the extracted net and no wire
 delay to the first clock buffer. The view's reader gives the driver
 16.1 ps into the view's pin capacitance, and the view's arc carries about
 2.5 ps from the pin to that buffer. A Liberty pin cannot carry the net's
-effect on the driver, so the share stays. In release 1.4 the same three
-ports are still the top's least pessimistic late arcs at SS (+0.74 to
-+0.90 ps on run TE8, +0.77 to +1.07 ps on run QT6).
+effect on the driver, so the share stays. The same three ports are the
+top's least pessimistic late arcs at SS on run QT9 (+0.32 to +0.86 ps).
+On run TE9 ``scan_out[15]`` and ``scan_out[14]`` are the least (+0.65
+and +0.75 ps) and ``irq`` comes fourth (+0.91 ps).
 
 The top's early share and the check guards were first set at 0.7%,
 3 ps (top) and 1 ps (branch) on the layouts of runs TF5 and F6, where the
@@ -356,7 +360,8 @@ which the branch drives through the top) and its late ones by 0.35 ps
 clock-to-output arcs by 0.03 ps (SS). An early share of 1.5% at the top
 put one SS arc 10.33 ps above flat timing, past the check's 10 ps margin,
 so 1.25% was taken. The grade's guards were not derived again on release
-1.4's layouts of the grade, which pass with them (section 4.6).
+1.6's layouts of the grade (runs QF8 and QT9), which pass with them
+(section 4.6).
 
 4.3 Reconvergence credit in the derate factors
 ----------------------------------------------
@@ -422,7 +427,7 @@ against flat timing, and 7.1 to 11.2 ps at FF, while the inputs were
 unchanged. A sign-off run of the timing group on that layout with those
 branch views gave the same worst setup and hold slack as run TF5 in every
 mode and corner, because no path through the branch's boundary was the
-worst one. This was not measured again on release 1.4's layouts.
+worst one. This was not measured again on release 1.6's layouts.
 
 The top's own views session and the check of section 4.5 lift the top's
 derate from the branch's cell, so the top's views and the check read the
@@ -475,56 +480,58 @@ analysis, have no path in either copy.
 4.6 Results
 -----------
 
-Both grades passed all 36 items in the release clone of a424e4b. The
-differences are given in the following table, in ps, flat slack less the
+Both grades passed all 36 items in the clone of 1dc1c69. The differences
+are given in the following table, in ps, flat slack less the
 view's, each cell giving the least and the most over the row's pins. No
-pin of either grade is optimistic. The top's rows are those of runs TE8
-and QT6, and the branch's those of runs F12 and QF5 timed inside them.
+pin of either grade is optimistic. The top's rows are those of runs TE9
+and QT9, and the branch's those of runs F13 and QF8 timed inside them.
 
 ==========  ======  ======================  ====  ==============  ==============
 Level       Corner  Arc                     Pins  Base grade      1228.8 MHz
 ==========  ======  ======================  ====  ==============  ==============
-bayamo_dpd  SS      setup                   169   +0.63 to +2.14  +0.99 to +3.45
-bayamo_dpd  SS      hold                    169   +2.42 to +2.92  +2.35 to +3.96
-bayamo_dpd  SS      late clock to output    117   +0.74 to +4.03  +0.77 to +6.01
-bayamo_dpd  SS      early clock to output   117   +0.75 to +7.48  +2.30 to +8.74
-bayamo_dpd  SS      combinational, late     4     +0.87 to +1.15  +1.51 to +2.20
-bayamo_dpd  SS      combinational, early    4     +1.46 to +1.69  +1.56 to +1.73
-bayamo_dpd  TT      setup                   169   +1.06 to +2.39  +1.24 to +3.31
-bayamo_dpd  TT      hold                    169   +3.39 to +3.99  +3.61 to +5.10
-bayamo_dpd  TT      late clock to output    117   +0.79 to +3.98  +1.15 to +5.47
-bayamo_dpd  TT      early clock to output   117   +0.39 to +4.68  +1.40 to +6.01
-bayamo_dpd  TT      combinational, late     4     +0.67 to +0.75  +1.18 to +1.46
-bayamo_dpd  TT      combinational, early    4     +0.98 to +1.16  +1.07 to +1.18
-bayamo_dpd  FF      setup                   169   +1.19 to +2.52  +1.45 to +3.38
-bayamo_dpd  FF      hold                    169   +3.82 to +4.64  +4.10 to +5.50
-bayamo_dpd  FF      late clock to output    117   +1.02 to +3.88  +1.29 to +4.72
-bayamo_dpd  FF      early clock to output   117   +0.03 to +3.37  +0.93 to +4.28
-bayamo_dpd  FF      combinational, late     4     +0.48 to +0.59  +0.78 to +1.20
-bayamo_dpd  FF      combinational, early    4     +0.74 to +0.92  +0.81 to +0.90
-dpd_branch  SS      setup                   570   +0.26 to +1.58  +0.62 to +1.81
-dpd_branch  SS      hold                    570   +1.40 to +3.00  +1.17 to +2.56
-dpd_branch  SS      late clock to output    138   +1.04 to +3.72  +1.29 to +2.56
-dpd_branch  SS      early clock to output   138   +1.26 to +4.39  +2.54 to +4.25
-dpd_branch  TT      setup                   570   +0.32 to +1.63  +0.64 to +1.73
-dpd_branch  TT      hold                    570   +1.41 to +2.85  +1.30 to +2.58
-dpd_branch  TT      late clock to output    138   +0.53 to +2.74  +0.78 to +1.74
-dpd_branch  TT      early clock to output   138   +0.71 to +2.91  +1.56 to +3.01
-dpd_branch  FF      setup                   570   +0.47 to +1.55  +0.92 to +1.71
-dpd_branch  FF      hold                    570   +1.42 to +2.68  +1.34 to +2.27
-dpd_branch  FF      late clock to output    138   +0.38 to +1.99  +0.55 to +1.29
-dpd_branch  FF      early clock to output   138   +0.53 to +2.18  +1.29 to +2.44
+bayamo_dpd  SS      setup                   169   +0.36 to +2.57  +0.99 to +3.55
+bayamo_dpd  SS      hold                    169   +2.88 to +4.35  +2.14 to +4.31
+bayamo_dpd  SS      late clock to output    117   +0.65 to +5.71  +0.32 to +5.69
+bayamo_dpd  SS      early clock to output   117   +1.39 to +7.51  +2.18 to +8.63
+bayamo_dpd  SS      combinational, late     4     +0.98 to +1.20  +1.21 to +2.02
+bayamo_dpd  SS      combinational, early    4     +1.76 to +1.96  +1.63 to +1.74
+bayamo_dpd  TT      setup                   169   +0.38 to +2.88  +1.22 to +3.44
+bayamo_dpd  TT      hold                    169   +3.86 to +5.80  +3.44 to +5.30
+bayamo_dpd  TT      late clock to output    117   +0.87 to +5.65  +0.86 to +5.19
+bayamo_dpd  TT      early clock to output   117   +0.78 to +4.87  +1.31 to +6.07
+bayamo_dpd  TT      combinational, late     4     +0.67 to +0.86  +0.91 to +1.36
+bayamo_dpd  TT      combinational, early    4     +1.30 to +1.44  +1.13 to +1.22
+bayamo_dpd  FF      setup                   169   +0.97 to +2.87  +1.48 to +3.50
+bayamo_dpd  FF      hold                    169   +4.32 to +5.91  +3.89 to +5.50
+bayamo_dpd  FF      late clock to output    117   +1.15 to +4.96  +1.00 to +4.49
+bayamo_dpd  FF      early clock to output   117   +0.19 to +3.65  +1.01 to +4.38
+bayamo_dpd  FF      combinational, late     4     +0.49 to +0.68  +0.65 to +1.03
+bayamo_dpd  FF      combinational, early    4     +1.06 to +1.18  +0.90 to +0.94
+dpd_branch  SS      setup                   570   +0.58 to +1.58  +0.69 to +1.71
+dpd_branch  SS      hold                    570   +1.42 to +2.67  +1.34 to +2.52
+dpd_branch  SS      late clock to output    138   +0.81 to +4.55  +0.58 to +3.44
+dpd_branch  SS      early clock to output   138   +1.16 to +4.45  +2.11 to +4.43
+dpd_branch  TT      setup                   570   +0.53 to +1.51  +0.60 to +1.67
+dpd_branch  TT      hold                    570   +1.47 to +2.70  +1.33 to +2.56
+dpd_branch  TT      late clock to output    138   +0.41 to +3.12  +0.40 to +2.57
+dpd_branch  TT      early clock to output   138   +0.68 to +3.14  +1.48 to +3.21
+dpd_branch  FF      setup                   570   +0.57 to +1.61  +1.00 to +1.69
+dpd_branch  FF      hold                    570   +1.48 to +2.60  +1.30 to +2.19
+dpd_branch  FF      late clock to output    138   +0.24 to +2.34  +0.18 to +1.65
+dpd_branch  FF      early clock to output   138   +0.42 to +2.60  +1.37 to +2.56
 ==========  ======  ======================  ====  ==============  ==============
 
 The pins of each row are listed in ``check/arcs.rpt`` of each hand-off.
-The least margins of the base grade are those of ``scan_out[15]`` on the
-top's early clock-to-output arcs at FF (+0.03 ps) and of
-``u_branch_peak/in_x[25]`` on the branch's setup arcs at SS (+0.26 ps), so
-a layout that moves them can need the guards set again. The largest
-pessimism of both grades is on the outputs that the branch drives
-through the top (``scan_out[7]`` at SS, +7.48 ps at the base grade and
-+8.74 ps at the grade), where the branch's early guard and the top's both
-apply. The grade's top comes within 1.26 ps of the 10 ps margin there.
+The least margins of the base grade are those of the
+``m_axis_main_tdata`` outputs (``m_axis_main_tdata[25]`` among them) on
+the top's early clock-to-output arcs at FF (+0.19 ps) and of
+``u_branch_peak/therm_state[3]`` on the branch's late clock-to-output arcs
+at FF (+0.24 ps), so a layout that moves them can need the guards set
+again. The largest pessimism of both grades is on the outputs that the
+branch drives through the top (``scan_out[7]`` at SS, +7.51 ps at the
+base grade and +8.63 ps at the grade), where the branch's early guard and
+the top's both apply. The grade's top comes within 1.37 ps of the 10 ps
+margin there.
 
 5 LEF abstract and pins
 =======================
@@ -534,7 +541,7 @@ apply. The grade's top comes within 1.26 ps of the 10 ps margin there.
 
 ``scripts/handoff_lef.py`` checks the top's abstract against the GDS, the
 netlist and the sign-off configuration's feed points. Both grades passed
-all 27 items in the release clone of a424e4b. The findings, the same at
+all 27 items in the clone of 1dc1c69. The findings, the same at
 both grades but for the last row, are given in the following table.
 
 =====================  ==============================================================
@@ -552,7 +559,7 @@ Edge straps            One 0.032 um strap of each net, at x = 186.496 um (VDD) a
                        186.560 um (VSS), clipped by the die edge. They are pins but
                        carry no feed point
 M7 straps              7,714.9 um2, 39.7% of the die (19,450.1 um2)
-Other M7 metal         152.0 um2 (0.78%) at the base grade, 250.3 um2 (1.29%) at the
+Other M7 metal         267.9 um2 (1.38%) at the base grade, 149.0 um2 (0.77%) at the
                        1228.8 MHz grade
 =====================  ==============================================================
 
@@ -569,8 +576,8 @@ gives 340 VDD and 345 VSS feed points at both grades.
 ``scripts/feed_points.py`` derives them from the DEF. Each lies on the
 abstract's pin of its net, and together they equal the sources of the
 sign-off configuration (``[power]``). From them sign-off held the static
-drop at the top to 1.34% on VDD and 1.24% on VSS in run TE8 (limit 2%)
-and to 1.52% and 1.40% in run QT6 (limit 1.9%).
+drop at the top to 1.34% on VDD and 1.24% on VSS in run TE9 (limit 2%)
+and to 1.52% and 1.40% in run QT9 (limit 1.9%).
 
 5.3 Pins against the base grade
 -------------------------------
@@ -596,7 +603,7 @@ order of the pins, and the GDS behind the abstract are not compared.
 Obstruction layers that differ are listed as a note. The GDS is checked
 against each grade's own abstract by the check of section 5.1.
 
-All 18 items passed in the release clone of a424e4b. Both abstracts of
+All 18 items passed in the clone of 1dc1c69. Both abstracts of
 the grade have the base grade's size (187.11 by 103.95 um and 96.768 by
 47.25 um) and all 300 and 360 pins with the same direction, use, layers
 and shapes, 437 and 376 shapes in all. The top's pins lie 59 on M4, 197
@@ -611,8 +618,9 @@ Release 1.4 takes release 1.3.1's slot, so ``make release-1.3.1-pins``
 compares both grades' abstracts of both levels with release 1.3.1's,
 which ``make release-1.3.1`` builds from its commit (91240e2) in
 ``build/release_1_3_1``. The comparison is that of section 5.3, on four
-pairs. In the release clone of a424e4b it passed 36 of 36 items, every
-pin in place. The grade's abstracts are the same files as release
+pairs. In the clone of 1dc1c69 it passed 36 of 36 items on the
+abstracts of runs F13, TE9, QF8 and QT9, every pin in place. The grade's
+abstracts are the same files as release
 1.3.1's, by their digests, and the base grade's differ from release
 1.3.1's in their bytes but in no compared item. This target is not part
 of ``make handoff``, and ``scripts/release_runs.sh`` runs it as the last
@@ -621,22 +629,22 @@ release step.
 6 Scan netlists and chain files
 ===============================
 
-Both routed netlists are scan-stitched, and they hold release 1.4's clock
+Both routed netlists are scan-stitched, and they hold the clock
 gates (Bayamo-DPD trap and thermal compensator specification, section
 4.5), whose test pins the scan step joins to scan_en (Bayamo-DPD
 integration notes, on clock gates and test). The gates change no boundary
 arc's kind. The spare flip-flops are scan flops outside the chains
 (section 7).
 
-At both grades of release 1.4 the top has 16 chains and the branch 4.
-Each branch segment forms the end of one top chain. A top chain runs
-from ``scan_in[k]`` through 34 or 35 top flops on tx_clk into the
-branch's ``scan_in[j]``, and the branch's ``scan_out[j]`` drives the
-top's ``scan_out[k]``. The branch's chains hold 470 or 471 cells.
+At both grades (runs F13, TE9, QF8 and QT9) the top has 16 chains and
+the branch 4. Each branch segment forms the end of one top chain. A top
+chain runs from ``scan_in[k]`` through 33 or 34 top flops on tx_clk into
+the branch's ``scan_in[j]``, and the branch's ``scan_out[j]`` drives the
+top's ``scan_out[k]``. The branch's chains hold 472 or 473 cells.
 Branch segment 3 ends on orx_clk flops behind a lockup latch, so top
-chains 6 and 7 run on tx_clk and orx_clk. Chains 0 to 7 hold 505 cells
-each. Chains 8 to 15 hold top flops only, 504 cells each, ordered by
-domain, with one lockup latch in chain 8 (tx_clk to orx_clk) and one in
+chains 6 and 7 run on tx_clk and orx_clk. Chains 0 to 7 hold 506 cells
+each. Chains 8 to 15 hold top flops only, 505 or 506 cells each, ordered
+by domain, with one lockup latch in chain 8 (tx_clk to orx_clk) and one in
 chain 14 (orx_clk to hclk). The stitching is given in the following
 table.
 
@@ -662,8 +670,8 @@ place stage.
 The spare lists give each spare cell of a level with its kind, master,
 cluster, place (``x_um`` and ``y_um``) and tied pins. Each cluster holds
 20 cells of 17 kinds, among them one scan flip-flop (SDFHx1), and every
-input is tied low by the cluster's TIELO. The clusters of release 1.4's
-lists are given in the following table.
+input is tied low by the cluster's TIELO. The clusters of the lists of
+runs TE9, F13, QT9 and QF8 are given in the following table.
 
 ================  ==========  ================
 Level             Clusters    Cells
@@ -678,12 +686,9 @@ The lists are written by the finish stage's spare hook
 (``flow/common/hooks/spares_list.tcl``), whose line heads each list. The
 base grade's hand-off copies the committed lists of ``doc/spares``, which
 ``make spare-lists`` first writes again from the build, and each begins
-with a line of that copy rule. In release 1.4's hand-off that line still
-names the spare stage (``flow/common/spares.tcl``) of release 1.2, and
-commit 2ce2d21 corrected the rule to name the hook, the lists' contents
-unchanged. The grade's hand-off copies the lists from the grade's build folders, without
-that line. The comparison of section 3.3 reads the top's list from the
-build at both grades.
+with a line of that copy rule. The grade's hand-off copies the lists
+from the grade's build folders, without that line. The comparison of
+section 3.3 reads the top's list from the build at both grades.
 
 8 Bad inputs
 ============
@@ -728,7 +733,8 @@ The failing lines of the grade's run were these::
   FAIL bayamo_dpd shapes: 1 of 300 pins moved or reshaped (437 shapes compared) ['s_axis_tx_tvalid moved by (+0.000, +0.128) um']
 
 ``release-1.3.1-pins-fault`` ran as the last release step and failed on
-the moved pin alone::
+the moved pin alone, on release 1.4's abstract and again on run TE9's in
+the clone of 1dc1c69::
 
   FAIL bayamo_dpd shapes: 1 of 300 pins moved or reshaped (437 shapes compared) ['s_axis_tx_tvalid moved by (+0.000, +0.128) um']
   release-1.3.1-pins-fault: the moved pin fails, as it must
@@ -741,8 +747,7 @@ section 3).
 9 Open points
 =============
 
-The following is not covered by these checks or stays open at release
-1.4, and for outline B at release 1.5:
+The following is not covered by these checks or stays open:
 
 * Crosstalk is not analysed. The SPEF holds the coupling capacitance that
   the extraction gives, and the timer counts it to ground.
@@ -755,9 +760,9 @@ The following is not covered by these checks or stays open at release
   Their share of the differences in section 4.6 was not separated out.
 * The guards were set from the residuals of earlier layouts (section
   4.2), and a new layout may need others, which the check of section 4.5
-  then shows. On release 1.4's layouts the base grade's least margin is
-  +0.03 ps (top, early clock-to-output at FF) and the grade's top comes
-  within 1.26 ps of the 10 ps margin. The causes of the residuals that
+  then shows. On release 1.6's layouts the base grade's least margin is
+  +0.19 ps (top, early clock-to-output at FF) and the grade's top comes
+  within 1.37 ps of the 10 ps margin. The causes of the residuals that
   the top's early share and the check guards cover were not traced.
 * The top's floorplan stage takes the branch's views stamp, which hashes
   the branch's finished layout, the views scripts and the branch's
@@ -767,13 +772,13 @@ The following is not covered by these checks or stays open at release
 * The top's constraints apply their 5% cell derate to the branch's cell
   as well, so the top's sign-off counts the derate twice on the branch's
   delay arcs (section 4.4). The top's own views session and the check
-  lift it. Its effect on sign-off was not measured on release 1.4's
+  lift it. Its effect on sign-off was not measured on release 1.6's
   layouts.
 * The memories have a typical view only, timed at every corner with the
   SDC's 10% derate.
 * The 1228.8 MHz grade's views take guards of their own, set on the
   grade's layouts of commit 37a382f and not derived again for release
-  1.4's.
+  1.6's.
 * The grade's hand-off reads its spare lists from the grade's build
   folders, not from the committed copies ``doc/spares/LEVEL_1229_spares.txt``
   that ``make spare-lists`` writes, so the delivered lists carry no line
@@ -782,8 +787,8 @@ The following is not covered by these checks or stays open at release
 10 Outline B
 ============
 
-Release 1.5 adds ``bayamo_dpd_b``, the base grade's top laid out in the
-SoC's second slot, 1.2:1 (specification, section 9.4; integration notes,
+``bayamo_dpd_b`` is the base grade's top laid out in the SoC's second
+slot, 1.2:1 (specification, section 9.4; integration notes,
 section 10). ``make handoff`` includes ``make handoff-b``, which makes and
 checks outline B's views as outline A's are made and checked, then
 delivers them with the top's cell named ``bayamo_dpd_b``.
@@ -792,9 +797,9 @@ delivers them with the top's cell named ``bayamo_dpd_b``.
 ------------------------------------
 
 ``handoff-b`` runs ``handoff-views`` and ``handoff-check`` of
-``handoff.mk`` on outline B's layout (run OB2), its sign-off run
+``handoff.mk`` on outline B's layout (run OB6), its sign-off run
 (``build/signoff/bayamo_dpd_b``), its spare list and its sign-off
-configuration, with release 1.4's branch (run F12), into
+configuration, with the base grade's branch (run F13), into
 ``build/handoff_b_checked``. The files there carry the module's name,
 ``bayamo_dpd``, so every session and check of sections 2 to 8 reads them
 unchanged: the resolved SDC timed afresh against sign-off (section 3.3),
@@ -805,17 +810,17 @@ against the base grade (section 5.3) does not apply: outline B's pins are
 its own.
 
 Outline B's views take guards of their own (``flow(view_guard)`` in
-``flow/bayamo_dpd/outline_b.tcl``). With outline A's, the check found
-outline B's early clock-to-output arcs up to 1.48 ps optimistic at TT (the
-hclk outputs, with arrivals of 180 to 340 ps) while the tx_clk and orx_clk
-scan outputs, with arrivals of 450 to 660 ps, came up to 8.0 ps
-pessimistic at SS, and its setup arcs up to 0.24 ps optimistic at TT. A
-larger early share alone would have passed the 10 ps margin on the long
+``flow/bayamo_dpd/outline_b.tcl``). With outline A's guards on run OB2's
+layout, the check found outline B's early clock-to-output arcs up to
+1.48 ps optimistic at TT (the hclk outputs, with arrivals of 180 to
+340 ps) while the tx_clk and orx_clk scan outputs, with arrivals of 450
+to 660 ps, came up to 8.0 ps pessimistic at SS, and its setup arcs up to
+0.24 ps optimistic at TT. A larger early share alone would have passed the 10 ps margin on the long
 arcs, so outline B's views take 0.4% and 4.0 ps off every early delay arc
 (``view_derate.py --early-guard-ps``) and 4.0 ps on the check tables,
-against outline A's 0.9% and 3.5 ps. On run OB2's layout the check then
-found the top's early clock-to-output arcs +1.36 to +8.76 ps and its setup
-arcs +0.26 to +2.83 ps from flat timing (36 of 36 items), the resolved SDC
+against outline A's 0.9% and 3.5 ps. On run OB6's layout the check finds
+the top's early clock-to-output arcs +2.24 to +8.94 ps and its setup arcs
++0.95 to +2.78 ps from flat timing (36 of 36 items), the resolved SDC
 equal to sign-off (102 of 102) and the abstract consistent (27 of 27).
 
 10.2 Delivered under the name bayamo_dpd_b
@@ -837,7 +842,7 @@ must equal its source after the same substitution, byte for byte, with
 at least the expected number of renamed places, and the GDS must hold
 one top cell, ``bayamo_dpd_b``, the source's other cells by name, and the
 same layout as the source's top cell (KLayout's layout comparison). A
-delivered file with no checked source behind it fails too. On run OB2's
+delivered file with no checked source behind it fails too. On run OB6's
 views the check passed 29 files. ``make handoff-rename-fault`` changes one
 line of the delivered SS Liberty view and adds one shape to the
 delivered GDS's top cell; the check must fail on both.
@@ -845,8 +850,9 @@ delivered GDS's top cell; the check must fail on both.
 10.3 Open points of outline B
 -----------------------------
 
-* Outline B's guards were set from the residuals of one layout (OB2). The
-  least margins are +0.26 ps (setup arc, TT) and +1.36 ps (early
-  clock-to-output, TT), and 1.24 ps below the 10 ps margin at SS.
+* Outline B's guards were set from the residuals of one layout (OB2). On
+  run OB6 the least margins are +0.95 ps (setup arc, SS) and +2.24 ps
+  (early clock-to-output, FF), and the top's early clock-to-output arcs
+  come within 1.06 ps of the 10 ps margin at SS.
 * The rename check compares the delivered files with the checked ones; it
   does not time the renamed netlist and views again under the new name.

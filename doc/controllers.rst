@@ -537,7 +537,10 @@ All of them were run on release 1.4's RTL and routed tops at both grades
 in the release clone of a424e4b during release 1.4.1, and each failed as
 it must (``occ-gate-fault`` 34 and 44 s, ``occ-sweep-fault`` 22 and
 16 s, ``occ-pulse-fault`` 13 and 1 s; Bayamo-DPD release 1.4.1 record).
-None was run on release 1.6's layouts.
+On release 1.6's layouts (TE9 and QT9) each failed as it must again
+(``occ-gate-fault`` 81 and 55 s, ``occ-sweep-fault`` 38 and 28 s,
+``occ-pulse-fault`` 17 and 1 s; Bayamo-DPD release 1.6 record, section
+9).
 The results on older layouts are given in the Bayamo-DPD release notes,
 section 1.
 

@@ -454,8 +454,8 @@ Both grades keep release 1.3.1's die, branch outlines and pin places, so
 an SoC floorplan made for release 1.3.1 takes either grade unchanged. The
 project's pin check (``make release-1.3.1-pins``) found the LEF abstracts
 of both levels of both grades with release 1.3.1's outline and every pin
-in place (36 of 36 items) on release 1.4's layouts, in that release's
-clean clone. It was not run on release 1.6's layouts. The hand-off of the
+in place (36 of 36 items) on release 1.6's layouts in the clean clone,
+and its fault target fails on a moved pin. The hand-off of the
 1228.8 MHz grade compares its abstracts with the base grade's pin by pin
 and finds the same macro size and, for all 300 pins of the top and 360 of
 the branch, the same direction, use, layers and shapes to 1 nm (18 of 18

@@ -37,8 +37,8 @@ Release  Commit    Tag      Release runs          Runs of record
                             12:29 UTC
 1.4.1    see 7.2   see 7.2  see 7.2               those of release 1.4
 1.5      see 8.3   v1.5     see 8.3               those of release 1.4, and OB2 (c0f6acf)
-1.6      not yet   none     not made              F13, TE9 (5aedd3e), QF8, QT9 (855212f),
-                                                  OB6 (b2f0044)
+1.6      1dc1c69   v1.6     2026-12-25, 17:47 to  F13, TE9 (5aedd3e), QF8, QT9 (855212f),
+                            22:11 UTC             OB6 (b2f0044)
 =======  ========  =======  ====================  ==========================================
 
 1 Release 1.0
@@ -1538,9 +1538,9 @@ the CI run are given in the release record, ``runs/release_1_5.rst``.
 
 Release 1.6 repairs three defects of release 1.5's RTL and lays out every
 level again from the repaired RTL. It adds no feature, register, mode or
-port. It is not yet released: its layouts were signed off in the
-project's folder, and the release runs in a clean clone were not made, so
-it has no tag. The run record is ``runs/release_1_6.rst``.
+port. Release 1.6 is commit 1dc1c69, tag v1.6. Its layouts were signed
+off in the project's folder and again in the release runs in a clean
+clone (section 9.4). The run record is ``runs/release_1_6.rst``.
 
 9.1 Repairs
 -----------
@@ -1596,5 +1596,28 @@ hresetn is low is answered ERROR, where a rule that carried every
 transfer out after the reset would be met only by a reset that could be
 told from power-up; and in a system whose hready is the block's own
 hreadyout, the block can answer one ERROR with no transfer presented after
-the first reset from a random power-up state. No clean-clone release run
-was made. The project's README lists the open items as they stand.
+the first reset from a random power-up state. The project's README lists
+the open items as they stand.
+
+9.4 Release runs
+----------------
+
+``scripts/release_runs.sh`` ran in a clean clone of 1dc1c69 with an
+empty cache folder and HOME, on a machine whose cache held nothing of the
+project (2026-12-25, 17:47 to 22:11 UTC). ``make signoff`` ended in exit
+0 after 10,801 s, with every level signed off and every own check passed
+at both grades and outline B; ``make -j4 handoff``, ``make
+release-1.3.1-check`` and the pin check against release 1.3.1 ended in
+exit 0; ``signoff run --release`` gave SIGNOFF PASS at all five levels.
+Every sign-off figure came out as ``runs/signoff.csv`` records it for
+the runs of record. The final DEF and GDS files hash as
+``runs/release_1_6.sha256``, written by that run, which is the first hash
+record of these layouts. The fault targets then ran on those layouts
+(release 1.6 record, section 9).
+
+After the release, main brought the integration notes, the hand-off
+views notes, the scan README and the clock controllers' notes to release
+1.6's layouts, added a thermal bench run with D changed at a window's
+first and last samples (``tb/unit/thermal_tb.sv``), the fault targets'
+script, and the strip of outline B's spare distance check that follows
+its die; no design or flow file changed.

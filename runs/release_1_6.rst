@@ -9,9 +9,9 @@ Bayamo-DPD release 1.6 record
 Release 1.6 repairs three defects of release 1.5's RTL (release notes,
 section 9) and lays out all five levels again from the repaired RTL. This
 record gives the commits, the tests of the repairs, the layout runs with
-their sign-off and own checks, and what was not done. Release 1.6 is not
-yet released: the release runs in a clean clone were not made, and it
-has no tag.
+their sign-off and own checks, the release runs in a clean clone
+(section 8), the fault targets on the new layouts (section 9), and what
+was not done. Release 1.6 is commit 1dc1c69, tag v1.6.
 
 1 What changed
 ==============
@@ -215,14 +215,105 @@ this record and the sign-off excerpts' header only.
 7 What failed or went unchecked
 ===============================
 
-* No clean-clone release run was made: the layouts were signed off in the
-  project's folder only, and release 1.6 has no tag.
-* The fault targets of the own checks were not run again on the new
-  layouts; each was run on release 1.4's layouts during release 1.4.1.
+* ``metal-eco-fault`` was not run on release 1.6: it needs the metal-only
+  trial's patch, which only the trial on TE8's spares makes (section 9).
+* Release 1.6's layouts had no hash file before the release runs (section
+  8): the clone's layouts are taken as the runs of record on the strength
+  of their sign-off figures.
 * A transfer taken while hresetn is low is answered ERROR and not carried
   out (ahb_reset_tb's MISS lines); from a random power-up state, in a
   system whose hready is the block's own hreadyout, the block can answer
   one ERROR with no transfer presented after the first reset.
-* thermal_tb does not change D in the last cycle of a window.
 * Outline B's spares take 3.35% of its cell area (1,380 spares, 153.92
   um2), against about 2%.
+
+8 Release runs
+==============
+
+``scripts/release_runs.sh 1dc1c69 WORK`` ran in a clean clone of 1dc1c69
+with an empty cache folder and HOME, from 17:47 to 22:11 UTC on
+2026-12-25, on a machine whose cache held nothing of the project. Commit
+1dc1c69 differs from the commits of the runs of record in the base top's
+view guards (f35f718) and a comment of outline B's settings, which were
+laid out again with the same final DEF and GDS (section 1), and in the
+release script, documents and records. Its steps are given in the
+following table.
+
+=======================  ====  ======  =============================================
+Step                     Exit  Time s  Result
+=======================  ====  ======  =============================================
+make signoff             0     10,801  all five levels built to GDS and views, SIGNOFF
+                                       PASS at each, every own check of both grades
+                                       and of outline B passed
+make release-1.3.1-      0     2,307   release 1.3.1's layouts hash as runs F8, TE2,
+check                                  QF2 and QT3, its own release checks pass
+hashes                   0     2       the five levels' final DEF and GDS hashes,
+                                       committed as ``runs/release_1_6.sha256``
+make -j4 handoff         0     3,426   views of both grades and outline B written and
+                                       checked, outline B's rename check
+signoff --release        0     594 to  SIGNOFF PASS: dpd_branch 28, bayamo_dpd 29,
+                               1,321   dpd_branch_1229 28, bayamo_dpd_1229 29,
+                                       bayamo_dpd_b 29 items
+release-1.3.1-pins and   0     3       both grades' abstracts against release
+its fault                              1.3.1's pins, and the moved pin fails
+=======================  ====  ======  =============================================
+
+The hash check against a committed hash file did not run, since
+1dc1c69 holds none: the hashes that this run wrote are the first for
+release 1.6's layouts, and the project folder's files of the runs of
+record were lost with the earlier machine's cache. Every figure of the
+sign-off runs, both those of ``make signoff`` and those with
+``--release``, came out as ``runs/signoff.csv`` records them for F13,
+TE9, QF8, QT9 and OB6 (the record item, 18 of 18 at each level), among
+them the worst setup and hold slack, power and routed wire length (for
+example 62,984 um at dpd_branch and 153,713 um at bayamo_dpd), so the
+clone's layouts are taken as those runs. The release runs' item lines are
+in ``runs/release_1_6_signoff.txt``. The lock item reads N/A in the
+clone, which has no lock folder beside it; ``signoff lock`` passes in
+the project's folder.
+
+9 Fault targets
+===============
+
+``scripts/fault_targets.sh`` (commit 47047bf) ran every fault target of
+the own checks, the hand-off and the equivalence jobs on a copy of the
+release clone's build folder, in a checkout of 47047bf, whose design and
+flow files are those of 1dc1c69. A fault target passes only when its
+check fails on the bad input that the target makes. The results are
+given in the following table.
+
+==================  ======  ==========================================================
+Targets             Grades  Result
+==================  ======  ==========================================================
+Own checks          both    exit 0, each fails as it must: chains, chains-spare,
+                            chains-used-spare, flush-branch, scan-gates, occ-gate,
+                            occ-sweep, occ-pulse, flat-timing, scan-en-timing,
+                            scan-en-timing-cts, spare-distance, ir-drop-sum, clocks,
+                            vt, feed-points, xprop, check-top, equiv-branch and
+                            ci-checks-spare (each with -fault), 40 runs
+Hand-off            both    exit 0: handoff-faults (459 s), handoff-faults-1229
+                            (556 s)
+Grade only          grade   exit 0: spares-list-fault-1229,
+                            spare-distance-fault-1229, flat-timing-grade-fault
+Outline B           B       exit 0: check-top-b-fault; handoff-rename-fault exit 2 in
+                            the copy, whose build had no delivered views, then exit
+                            0 in the release clone (25 s)
+Bench and proofs    one     exit 0: scan-en-summary, scale, timeout-bound,
+                            added-checks, window-return, unit-mutant-gate,
+                            unit-mutant-proofs (660 s), mutant-proofs, equiv-units,
+                            unit-mutant-assumptions, constraints-base-check,
+                            release-1.3.1-check, release-1.3.1-pins and trial-bench
+                            (each with -fault)
+==================  ======  ==========================================================
+
+All 61 runs passed. The copy of the build was made while
+``make -j4 handoff`` was still writing, so outline B's delivered views
+were missing there, and ``handoff-rename-fault`` stopped on its own
+guard ("run make handoff-b first"); it was run again in the release
+clone once the hand-off had ended. The script was stopped during
+``equiv-units-fault``, so that the rest could run beside the proofs:
+that target and the five after it in the script's list were run one
+after another by the same make commands in the same tree (with
+``mutant-proofs-fault`` once more), with exit 0 each.
+``metal-eco-fault`` was not run: it needs the metal-only trial's patch,
+which only the trial on TE8's spares makes (commit 63cfd0d).

@@ -525,9 +525,11 @@ skip the gates, and the check then fails as it must at both grades
 u_trap.rate[9] at QF5). The chain check judges the scan flops' SE pins
 and the flush the gates' test pins.
 
-None of these fault targets was run on release 1.6's layouts (runs F13,
-TE9, QF8, QT9 and OB6), so the results above are those of release 1.4's
-layouts alone.
+On release 1.6's layouts (F13 and QF8, in a copy of the release clone's
+build, ``scripts/fault_targets.sh``) all three targets passed at both
+grades: the flush of the shortened chain 1 failed with 261 wrong bits at
+the port at F13, and the chain check failed on the changed port clock
+(Bayamo-DPD release 1.6 record, section 9).
 
 6.3 Not checked
 ---------------

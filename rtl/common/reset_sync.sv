@@ -5,8 +5,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   output logic srst,
-  output logic srst_next,
-  output logic rst_high
+  output logic srst_next
 );
 
   // Asynchronous assertion, synchronous release
@@ -35,8 +34,5 @@ module reset_sync (
 
   assign srst      = retime2;
   assign srst_next = retime1;
-
-  // High once rst_n has been sampled high at two edges, low from its fall
-  assign rst_high = hold2_n;
 
 endmodule

@@ -7,7 +7,6 @@ module ahb_regs
   input  logic        clk,
   input  logic        srst,
   input  logic        srst_next,
-  input  logic        rst_high,
 
   // AHB-Lite subordinate
   input  logic        hsel,
@@ -253,27 +252,42 @@ module ahb_regs
   logic       dp_window;
 
   // Blocked from the first edge after hresetn falls to the end of the
-  // synchronous reset: only an ERROR response under way ends. A transfer
-  // sampled or under way then is held (PHASE_HOLD), and carried out after
-  // the reset if hresetn was high at the edge that took it and has not
-  // fallen since, else answered ERROR: one taken while hresetn was low
-  // cannot be told from the state in which the registers power up.
-  // rst_high, two edges behind hresetn, shows a take's edge two edges on;
-  // for a take at the last two blocked edges, one edge on suffices, since
-  // rst_high was already high at the edge before.
+  // synchronous reset. A data phase that the reset cuts is answered ERROR
+  // at once. A transfer taken while blocked, or at the edge before, is held
+  // (PHASE_HOLD) until two edges after its take show, through srst_next,
+  // whether hresetn was high at that edge and has stayed high: if so it is
+  // carried out after the reset, else answered ERROR at once. hresetn's
+  // assertion reaches this block only through srst_next and srst, which
+  // are flops on hclk.
   logic blocked;
+  logic rst_seen_high;
   logic taken;
   logic taken2;
+  logic taken3;
   logic hold_valid;
   logic hold_ok;
+  logic hold_wait;
+  logic hold_bad;
+  logic cut;
 
-  assign blocked = srst | srst_next;
-  assign hold_ok = rst_high & (hold_valid | taken2 | taken);
+  assign blocked       = srst | srst_next;
+  assign rst_seen_high = ~srst_next;
+
+  // rst_seen_high after an edge: hresetn high from two edges before it
+  assign hold_ok   = rst_seen_high & (taken | taken2 | taken3 | hold_valid);
+  assign hold_wait = ~hold_ok & (taken | taken2);
+  assign hold_bad  = (phase == PHASE_HOLD) & ~hold_ok & ~hold_wait;
+
+  // A data phase under way, not the one of a take at the last edge
+  assign cut = blocked & ~taken
+             & ((phase == PHASE_REG) | (phase == PHASE_WIN_CHECK)
+              | (phase == PHASE_WIN_WAIT) | (phase == PHASE_WIN_DONE));
 
   always_ff @(posedge clk) begin
     taken      <= take;
     taken2     <= taken;
-    hold_valid <= rst_high & (taken2 | hold_valid);
+    taken3     <= taken2;
+    hold_valid <= hold_ok;
   end
 
   logic       reg_write;
@@ -327,10 +341,16 @@ module ahb_regs
       end
     endcase
 
-    // An ERROR response under way ends; every other data phase waits
+    // While blocked only an ERROR ends a data phase
     if (blocked) begin
       hreadyout = (phase == PHASE_ERROR2);
-      hresp     = (phase == PHASE_ERROR1) | (phase == PHASE_ERROR2);
+      hresp     = (phase == PHASE_ERROR1) | (phase == PHASE_ERROR2) | cut;
+    end
+
+    // First cycle of the ERROR for a held transfer that may not be carried out
+    if (hold_bad) begin
+      hreadyout = 1'b0;
+      hresp     = 1'b1;
     end
   end
 
@@ -340,7 +360,11 @@ module ahb_regs
     phase_next = phase;
     case (phase)
       PHASE_HOLD: begin
-        if (!hold_ok || dp_bad) begin
+        if (hold_bad) begin
+          phase_next = PHASE_ERROR2;
+        end else if (hold_wait) begin
+          phase_next = PHASE_HOLD;
+        end else if (dp_bad) begin
           phase_next = PHASE_ERROR1;
         end else if (dp_window) begin
           phase_next = PHASE_WIN_CHECK;
@@ -387,8 +411,15 @@ module ahb_regs
         PHASE_ERROR2: begin
           phase_next = take ? PHASE_HOLD : PHASE_IDLE;
         end
+        PHASE_HOLD: begin
+          phase_next = hold_bad ? PHASE_ERROR2 : PHASE_HOLD;
+        end
         default: begin
-          phase_next = (take || !hready) ? PHASE_HOLD : PHASE_IDLE;
+          if (take || taken) begin
+            phase_next = PHASE_HOLD;
+          end else begin
+            phase_next = hready ? PHASE_IDLE : PHASE_ERROR2;
+          end
         end
       endcase
     end

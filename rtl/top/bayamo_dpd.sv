@@ -88,30 +88,26 @@ module bayamo_dpd
   logic h_srst;
 
   logic h_srst_next;
-  logic h_rst_high;
 
   reset_sync u_rst_tx (
     .clk       (tx_clk_root),
     .rst_n     (tx_rst_n),
     .srst      (tx_srst),
-    .srst_next (),
-    .rst_high  ()
+    .srst_next ()
   );
 
   reset_sync u_rst_orx (
     .clk       (orx_clk_root),
     .rst_n     (orx_rst_n),
     .srst      (orx_srst),
-    .srst_next (),
-    .rst_high  ()
+    .srst_next ()
   );
 
   reset_sync u_rst_h (
     .clk       (hclk_root),
     .rst_n     (hresetn),
     .srst      (h_srst),
-    .srst_next (h_srst_next),
-    .rst_high  (h_rst_high)
+    .srst_next (h_srst_next)
   );
 
   // Foreign resets seen by the engine and the register block
@@ -496,7 +492,6 @@ module bayamo_dpd
     .clk                (hclk_root),
     .srst               (h_srst),
     .srst_next          (h_srst_next),
-    .rst_high           (h_rst_high),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),

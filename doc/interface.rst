@@ -96,15 +96,26 @@ hsize other than 2, unaligned, or an address outside the map    ERROR
 =============================================================  ===============================
 
 ERROR takes two cycles: hreadyout low with hresp high, then both high.
-hreadyout is low from the first rising hclk edge after hresetn falls
-until the hclk logic leaves reset, at the fourth hclk edge that samples
-hresetn high (specification, section 5.1), except in the second cycle of
-an ERROR response under way, so a transfer presented in that time waits
-until the block can take it. A transfer whose address phase is sampled in
-that time, with hready from another subordinate, or whose data phase has
-not ended when it begins, is held and then carried out, or answered ERROR
-if hresetn was not sampled high at the edge before its address phase or
-has fallen since (specification, section 7.1).
+From the first rising hclk edge after hresetn falls until the hclk logic
+leaves reset, at the fourth hclk edge that samples hresetn high
+(specification, sections 5.1 and 7.1), the block ends a data phase only
+with ERROR and holds hreadyout low otherwise:
+
+- a data phase under way when hresetn falls is answered ERROR at the
+  second and third edges after the fall;
+- a transfer whose address phase is sampled at the first edge after the
+  fall or later in that time is held; it is answered ERROR at the third
+  and fourth edges after its address phase if hresetn was not sampled
+  high at the edge that took its address phase or has fallen since, and
+  otherwise carried out after the reset, from the fifth edge that samples
+  hresetn high;
+- with no transfer held, hreadyout is high from the fourth edge that
+  samples hresetn high, and the first transfer after the release is taken
+  at the fifth.
+
+A manager that shares hresetn and drives IDLE during a reset of three
+hclk cycles or more (four from power-up) samples none of these ERROR
+responses.
 Writes to read-only fields are ignored. Reserved bits read as zero.
 
 3.2 Order of requests

@@ -512,15 +512,30 @@ interface document (section 4). Every configuration field that the transmit
 or observation logic uses has a shadow copy in that domain.
 
 From the first rising hclk edge after hresetn falls until its synchronous
-reset becomes inactive, the block ends no data phase but the second cycle
-of an ERROR response under way. A transfer whose address phase it samples
-in that time, or whose data phase has not ended when that time begins, is
-held with hreadyout low until the reset has ended. It is then carried out
-if hresetn was sampled high at the edge before the one that took its
-address phase and has not fallen since, and answered ERROR otherwise,
-since such a transfer cannot be told from the state in which the
-registers power up. No transfer is answered OKAY unless it was carried
-out.
+reset becomes inactive, the block ends a data phase only with an ERROR
+response and holds hreadyout low otherwise. The block sees hresetn's
+assertion only through the synchronizer's flops on hclk (section 5.1).
+
+- A data phase under way when hresetn falls is answered ERROR at once:
+  the response is sampled at the second and third edges after the fall.
+- A transfer whose address phase is sampled at the first edge after the
+  fall or later in that time is held. Two edges after the edge that took
+  it, the synchronizer shows whether hresetn was sampled high at that
+  edge and has not fallen since. If it was not, the transfer is answered
+  ERROR at once, sampled at the third and fourth edges after its address
+  phase. If it was, the transfer waits until the reset has ended and is
+  then carried out from the fifth edge that samples hresetn high.
+- With no transfer held, hreadyout is high from the fourth edge that
+  samples hresetn high, so the first transfer after the release is taken
+  at the fifth.
+
+The data-phase register is not reset, but every value it holds at the
+fall or at power-up ends within four edges, so no state from before the
+reset reaches a response after it, and no transfer is answered OKAY
+unless it was carried out. A manager that shares hresetn drives IDLE
+while it is low and, if the reset lasts three hclk cycles or more (four
+from power-up), samples none of these responses; the block then answers
+its first transfer as its map says.
 
 7.2 Shadow transfer
 -------------------

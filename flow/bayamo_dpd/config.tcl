@@ -104,10 +104,12 @@ set flow(cts_leaf_lead)        20
 # On the branch's views with the 1.5 ps check guard the tree trial put
 # them 25.7 ps ahead to 2.9 ps behind the top's mean with one LVT BUFx2
 # (final layout 20.9 ps), and two put the final layout 27.2 ps behind.
-# The RVT BUFx2 is 6 to 7 ps slower at the pin's few fF, about the 7 ps
-# that centres the branch's 28.6 ps of port registers on the mean.
+# The RVT BUFx2 is 6 to 7 ps slower at the pin's few fF. Laid out from
+# 705eac7 with it, the branch's port registers (26.4 ps apart, run F13)
+# came 0.9 ps ahead of the top's mean to 25.5 ps behind it, so the LVT
+# BUFx2 goes back in, for about 7 ps ahead to 19 ps behind.
 set flow(block_pin_delays)     {orx_clk 1}
-set flow(block_pin_buffer)     BUFx2_ASAP7_75t_R
+set flow(block_pin_buffer)     BUFx2_ASAP7_75t_L
 
 # Guards of the timing views over flat timing (flow/common/views.tcl). On
 # run TE9 the hand-off check found the top's setup arcs up to 0.14 ps and

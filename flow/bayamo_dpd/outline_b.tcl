@@ -56,8 +56,10 @@ set flow(engine_cells)        {}
 # rise after the last capture pulse came 18.1 ps early for the branch's
 # hold at FF (16.8 ps for orx_clk), where outline A keeps 75 ps and more.
 # Four buffers of about 10.7 ps at FF go ahead of each branch's scan_en
-# pin, besides outline A's one at its orx_clk pin.
+# pin, besides outline A's one at its orx_clk pin. These delays were
+# sized with the RVT BUFx2 (run OB6).
 set flow(block_pin_delays)    {orx_clk 1 scan_en 4}
+set flow(block_pin_buffer)    BUFx2_ASAP7_75t_R
 
 # ===========================================================================
 # Views

@@ -222,9 +222,19 @@ module ahb_powerup_tb;
   localparam int CHECK_B_READ     = 6;
   localparam int CHECK_HOLD_OWN   = 7;
   localparam int CHECK_HOLD_TWO   = 8;
-  localparam int CHECK_ERROR_FORM = 9;
-  localparam int CHECK_KNOWN      = 10;
-  localparam int CHECKS           = 11;
+  localparam int CHECK_CUT_OWN    = 9;
+  localparam int CHECK_CUT_TWO    = 10;
+  localparam int CHECK_EDGE_OWN   = 11;
+  localparam int CHECK_EDGE_TWO   = 12;
+  localparam int CHECK_LOW_OWN    = 13;
+  localparam int CHECK_LOW_TWO    = 14;
+  localparam int CHECK_AGAIN_OWN  = 15;
+  localparam int CHECK_AGAIN_TWO  = 16;
+  localparam int CHECK_LATE_OWN   = 17;
+  localparam int CHECK_LATE_TWO   = 18;
+  localparam int CHECK_ERROR_FORM = 19;
+  localparam int CHECK_KNOWN      = 20;
+  localparam int CHECKS           = 21;
   localparam int EXAMPLES         = 3;
 
   string check_names [CHECKS] = '{
@@ -237,13 +247,24 @@ module ahb_powerup_tb;
     "case B, ID read taken at edge 5 and answered at edge 6",
     "fall in the release cycle of a held transfer, own hreadyout",
     "fall in the release cycle of a held transfer, two subordinates",
+    "cut window access, ERROR at edges 2 and 3 after the fall, own hreadyout",
+    "cut window access, ERROR at edges 2 and 3 after the fall, two subordinates",
+    "register access taken at the edge before the fall, ERROR at edges 2 and 3, own hreadyout",
+    "register access taken at the edge before the fall, ERROR at edges 2 and 3, two subordinates",
+    "taken with hresetn low, ERROR at edges 3 and 4 after the take, own hreadyout",
+    "taken with hresetn low, ERROR at edges 3 and 4 after the take, two subordinates",
+    "hresetn falling again after the take, ERROR at edges 3 and 4 after it, own hreadyout",
+    "hresetn falling again after the take, ERROR at edges 3 and 4 after it, two subordinates",
+    "held transfer carried out at edge 5, OKAY at edge 6, own hreadyout",
+    "held transfer carried out at edge 5, OKAY at edge 6, two subordinates",
     "ERROR in two cycles",
     "hreadyout and hresp known after the first edge"
   };
 
   string check_units [CHECKS] = '{
     "resets", "resets", "resets", "resets", "resets", "resets", "resets",
-    "fall pairs", "fall pairs", "responses", "samples"
+    "fall pairs", "fall pairs", "cuts", "cuts", "cuts", "cuts", "transfers", "transfers",
+    "transfers", "transfers", "transfers", "transfers", "responses", "samples"
   };
 
   int    check_runs [CHECKS];
@@ -271,6 +292,7 @@ module ahb_powerup_tb;
     logic        readyout;
     logic        resp;
     logic [2:0]  phase;
+    logic [31:0] rdata;
   } sample_t;
 
   localparam int TRACE = 1024;
@@ -282,7 +304,8 @@ module ahb_powerup_tb;
     return trace[n % TRACE];
   endfunction
 
-  // Edges first to last as edge:hreadyout hresp/phase, numbered from base
+  // Edges first to last as edge:hresetn hreadyout hresp/phase, numbered
+  // from base
   function automatic string trail(int first, int last, int base);
     string text;
     sample_t s;
@@ -290,7 +313,7 @@ module ahb_powerup_tb;
     text = "";
     for (int n = first; n <= last; n++) begin
       s = sample_at(n);
-      text = {text, $sformatf(" %0d:%b%b/%0d", n - base + 1, s.readyout, s.resp, s.phase)};
+      text = {text, $sformatf(" %0d:%b %b%b/%0d", n - base + 1, s.reset_n, s.readyout, s.resp, s.phase)};
     end
     return text;
   endfunction
@@ -328,7 +351,8 @@ module ahb_powerup_tb;
                            ready:    hready[0],
                            readyout: hreadyout[0],
                            resp:     hresp[0],
-                           phase:    3'(dut.u_regs.phase)};
+                           phase:    3'(dut.u_regs.phase),
+                           rdata:    hrdata[0]};
       if (judged) begin
         judge_sample(0);
         judge_sample(1);
@@ -788,6 +812,256 @@ module ahb_powerup_tb;
   endtask
 
   // ==========================================================================
+  // Answers in and after a reset
+  // ==========================================================================
+
+  localparam logic [31:0] OBS_OFFSET_RESET = 32'h0000_0000;
+
+  function automatic string expected_name(byte code);
+    case (code)
+      "0":     return "hreadyout and hresp low";
+      "E":     return "first ERROR cycle";
+      "e":     return "second ERROR cycle";
+      "K":     return "OKAY";
+      default: return "hresp low";
+    endcase
+  endfunction
+
+  // One letter per edge from edge first: 0 for hreadyout and hresp low, E
+  // and e for the two ERROR cycles, K for OKAY, n for hresp low. Edges in
+  // the text are numbered from base.
+  function automatic string mismatch(int first, string expected, int base);
+    sample_t s;
+    bit      ok;
+
+    for (int k = 0; k < expected.len(); k++) begin
+      s = sample_at(first + k);
+      case (expected[k])
+        "0":     ok = s.readyout === 1'b0 && s.resp === 1'b0;
+        "E":     ok = s.readyout === 1'b0 && s.resp === 1'b1;
+        "e":     ok = s.readyout === 1'b1 && s.resp === 1'b1;
+        "K":     ok = s.readyout === 1'b1 && s.resp === 1'b0;
+        default: ok = s.resp === 1'b0;
+      endcase
+      if (!ok) begin
+        return $sformatf("edge %0d has hreadyout %b hresp %b, not %s", first + k - base + 1, s.readyout,
+                         s.resp, expected_name(expected[k]));
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic string waits(int count);
+    string text;
+
+    text = "";
+    repeat (count) begin
+      text = {text, "0"};
+    end
+    return text;
+  endfunction
+
+  task automatic present(bit write, logic [15:0] addr);
+    hsel   = 1'b1;
+    haddr  = addr;
+    htrans = NONSEQ;
+    hwrite = write;
+  endtask
+
+  // hresetn falls fall_ps after edge first_low - 1 and rises rise_ps after
+  // edge first_low + low_edges - 1. With low_edges 0 the pulse lies inside
+  // the period before edge first_low, so rise_ps must exceed fall_ps.
+  task automatic pulse_reset(int first_low, longint fall_ps, int low_edges, longint rise_ps);
+    wait_until_ps(edge_ps(first_low - 1) + fall_ps);
+    set_reset(1'b0);
+    wait_until_ps(edge_ps(first_low + low_edges - 1) + rise_ps);
+    set_reset(1'b1);
+  endtask
+
+  function automatic string pulse_label(longint fall_ps, int low_edges, longint rise_ps);
+    if (low_edges == 0) begin
+      return $sformatf("pulse +%0d to +%0d ps", fall_ps, rise_ps);
+    end
+    return $sformatf("fall +%0d ps, %0d edge%s low, rise +%0d ps", fall_ps, low_edges,
+                     low_edges == 1 ? "" : "s", rise_ps);
+  endfunction
+
+  // A window access, or a register access with edge_offset 0, is taken at
+  // edge take and hresetn falls fall_ps after edge take + edge_offset. The
+  // manager keeps the transfer through the reset. With next set, an ID read
+  // is presented in the second ERROR cycle and taken while hresetn is low.
+  // Edges are counted from the fall, edge 1 being the first after it.
+  task automatic run_cut(bit single, bit write, logic [15:0] addr, int edge_offset, longint fall_ps,
+                         int low_edges, longint rise_ps, bit next);
+    bit    ready;
+    bit    over;
+    int    check;
+    int    take;
+    int    first_low;
+    int    first_high;
+    string label;
+    string problem;
+
+    if (addr[15:12] == 4'h1) begin
+      check = single ? CHECK_CUT_OWN : CHECK_CUT_TWO;
+    end else begin
+      check = single ? CHECK_EDGE_OWN : CHECK_EDGE_TWO;
+    end
+    label = $sformatf("%s 0x%04h taken at edge %0d, %s", write ? "write" : "read", addr, -edge_offset,
+                      pulse_label(fall_ps, low_edges, rise_ps));
+
+    single_bus = single;
+    wait_ready(ready);
+    if (!ready) begin
+      record(check, 1'b0, {label, ": block not ready"});
+      return;
+    end
+
+    // Transfer, then the reset
+    bus.take_edge = -1;
+    over          = 1'b0;
+    fork
+      begin
+        transfer(write, addr, {addr, ~addr}, 40);
+        over = 1'b1;
+      end
+    join_none
+    wait (bus.take_edge >= 0 || over);
+    if (bus.take_edge < 0) begin
+      record(check, 1'b0, {label, ": transfer not taken"});
+      wait fork;
+      return;
+    end
+    take       = bus.take_edge;
+    first_low  = take + edge_offset + 1;
+    first_high = first_low + low_edges;
+
+    fork
+      pulse_reset(first_low, fall_ps, low_edges, rise_ps);
+      if (next) begin
+        wait_until_ps(edge_ps(first_low + 1) + HALF_PS);
+        present(1'b0, REG_ID);
+        wait_until_ps(edge_ps(first_low + 2) + HALF_PS);
+        idle_bus();
+      end
+    join
+    wait fork;
+    wait_until_ps(edge_ps(first_high + 6) + HALF_PS);
+
+    // Edges counted from the fall
+    problem = mismatch(take + 1, {waits(first_low - take), "Ee0"}, first_low);
+    record(check, problem == "", $sformatf("%s: %s;%s", label, problem,
+                                           trail(take, first_low + 3, first_low)));
+
+    // Edges counted from the take of the read
+    if (next) begin
+      problem = mismatch(first_low + 3, "00Een", first_low + 3);
+      if (sample_at(first_low + 2).ready !== 1'b1) begin
+        problem = "not taken";
+      end
+      record(CHECK_LOW_OWN, problem == "",
+             $sformatf("ID read in the second ERROR cycle of a cut, %s: %s;%s", label, problem,
+                       trail(first_low + 2, first_low + 7, first_low + 3)));
+    end
+    hclk_cycles(2);
+  endtask
+
+  // hresetn is low at edges first_low to first_low + low_edges - 1, or, for
+  // low_edges 0, for a pulse inside the period before first_low. An ID read
+  // or an OBS_OFFSET write is taken at edge first_low + take_offset. With
+  // again_edge 0 or 1, hresetn falls again again_ps after edge take +
+  // again_edge, for three edges. A transfer taken with hresetn low, or
+  // followed by the second fall, must be answered ERROR and not carried
+  // out. Any other is carried out from edge 5 after the release.
+  task automatic run_take(bit single, bit write, int low_edges, longint fall_ps, longint rise_ps,
+                          int take_offset, int again_edge, longint again_ps, logic [7:0] value);
+    bit          refused;
+    int          check;
+    int          first_low;
+    int          first_high;
+    int          take;
+    int          last;
+    logic [15:0] addr;
+    logic [31:0] kept;
+    string       label;
+    string       problem;
+    string       steps;
+    sample_t     s;
+
+    refused = take_offset < low_edges || again_edge >= 0;
+    if (again_edge >= 0) begin
+      check = single ? CHECK_AGAIN_OWN : CHECK_AGAIN_TWO;
+    end else if (refused) begin
+      check = single ? CHECK_LOW_OWN : CHECK_LOW_TWO;
+    end else begin
+      check = single ? CHECK_LATE_OWN : CHECK_LATE_TWO;
+    end
+    addr  = write ? REG_OBS_OFFSET : REG_ID;
+    label = $sformatf("%s, %s, taken at edge %0d after the fall", write ? "OBS_OFFSET write" : "ID read",
+                      pulse_label(fall_ps, low_edges, rise_ps), take_offset + 1);
+    if (again_edge >= 0) begin
+      label = $sformatf("%s, falling again +%0d ps after edge %0d from the take", label, again_ps,
+                        again_edge);
+    end
+
+    single_bus = single;
+    @(negedge hclk);
+    first_low  = edge_after(now_ps()) + 1;
+    first_high = first_low + low_edges;
+    take       = first_low + take_offset;
+    last       = take + 5 > first_high + 6 ? take + 5 : first_high + 6;
+    if (again_edge >= 0 && take + again_edge + 10 > last) begin
+      last = take + again_edge + 10;
+    end
+
+    // Reset pulses and the transfer
+    fork
+      begin
+        pulse_reset(first_low, fall_ps, low_edges, rise_ps);
+        if (again_edge >= 0) begin
+          pulse_reset(take + again_edge + 1, again_ps, 3, again_ps);
+        end
+      end
+      begin
+        wait_until_ps(edge_ps(take - 1) + HALF_PS);
+        present(write, addr);
+        wait_until_ps(edge_ps(take) + HALF_PS);
+        idle_bus();
+        hwdata = write ? {24'h0, value} : '0;
+        wait_until_ps(edge_ps(last) + HALF_PS);
+        hwdata = '0;
+      end
+    join
+
+    // ERROR counted from the take, OKAY from the release
+    if (refused) begin
+      problem = mismatch(take + 1, "00Een", take + 1);
+      steps   = trail(take, take + 5, take + 1);
+    end else begin
+      problem = mismatch(take + 1, {waits(first_high + 4 - take), "Kn"}, first_high);
+      steps   = trail(take, first_high + 6, first_high);
+      s       = sample_at(first_high + 5);
+      if (problem == "" && !write && s.rdata !== ID_VALUE) begin
+        problem = $sformatf("read data %08h at edge 6", s.rdata);
+      end
+    end
+    if (sample_at(take).ready !== 1'b1) begin
+      problem = "not taken";
+    end
+
+    // OBS_OFFSET holds the write only if it was carried out
+    if (problem == "" && write) begin
+      kept = refused ? OBS_OFFSET_RESET : {24'h0, value};
+      transfer(1'b0, REG_OBS_OFFSET, '0, 20);
+      if (!bus.ended || bus.error || bus.rdata !== kept) begin
+        problem = $sformatf("OBS_OFFSET reads %08h after the reset, not %08h", bus.rdata, kept);
+      end
+    end
+    record(check, problem == "", $sformatf("%s: %s;%s", label, problem, steps));
+    hclk_cycles(2);
+  endtask
+
+  // ==========================================================================
   // Sweeps
   // ==========================================================================
 
@@ -854,6 +1128,96 @@ module ahb_powerup_tb;
     manager_shares_reset = 1'b1;
   endtask
 
+  // Pulses inside one period, as offsets from the edge before
+  longint pulse_falls [5] = '{25, 600, 1240, 1300, 2000};
+  longint pulse_rises [5] = '{125, 1200, 1260, 2300, 2475};
+  int     low_lengths [5] = '{0, 1, 2, 3, 6};
+  int     low_takes [4] = '{0, 1, 2, 5};
+  longint again_offsets [2] = '{25, 2475};
+
+  task automatic sweep_answers();
+    int     count;
+    int     low;
+    longint rise;
+
+    manager_shares_reset = 1'b0;
+    count = 0;
+
+    // Cut data phases
+    for (int single = 1; single >= 0; single--) begin
+      for (int write = 0; write < 2; write++) begin
+        foreach (reset_offsets[f]) begin
+          foreach (low_lengths[l]) begin
+            low  = low_lengths[l];
+            rise = low == 0 ? (reset_offsets[f] + HCLK_PS) / 2 : reset_offsets[count % 4];
+            foreach (window_offsets[e]) begin
+              run_cut(single, write, window_addresses[count % 3], window_offsets[e], reset_offsets[f], low,
+                      rise, single && low >= 3);
+              count++;
+            end
+            run_cut(single, write, write ? REG_OBS_OFFSET : REG_ID, 0, reset_offsets[f], low, rise, 1'b0);
+          end
+        end
+      end
+    end
+
+    // Short pulse, then carried out or refused after a second fall
+    for (int single = 1; single >= 0; single--) begin
+      for (int write = 0; write < 2; write++) begin
+        foreach (pulse_falls[p]) begin
+          run_take(single, write, 0, pulse_falls[p], pulse_rises[p], 0, -1, 0, 8'(8'h80 | count));
+          count++;
+          for (int again = 0; again < 2; again++) begin
+            foreach (again_offsets[a]) begin
+              run_take(single, write, 0, pulse_falls[p], pulse_rises[p], 0, again, again_offsets[a],
+                       8'(8'h80 | count));
+              count++;
+            end
+          end
+        end
+      end
+    end
+
+    // Taken at edges that sample hresetn low, and with own hreadyout at
+    // the first edge after the fall
+    for (int single = 1; single >= 0; single--) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int l = 1; l < 5; l++) begin
+          foreach (reset_offsets[f]) begin
+            foreach (low_takes[t]) begin
+              if (low_takes[t] < low_lengths[l] && (!single || low_takes[t] == 0)) begin
+                run_take(single, write, low_lengths[l], reset_offsets[f], reset_offsets[count % 4],
+                         low_takes[t], -1, 0, 8'(8'h80 | count));
+                count++;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // Taken at edges 1 to 4 that sample hresetn high, two subordinates
+    for (int write = 0; write < 2; write++) begin
+      for (int high_edge = 1; high_edge <= 4; high_edge++) begin
+        foreach (pulse_falls[p]) begin
+          run_take(1'b0, write, 0, pulse_falls[p], pulse_rises[p], high_edge - 1, -1, 0,
+                   8'(8'h80 | count));
+          count++;
+        end
+        for (int l = 1; l < 5; l++) begin
+          foreach (reset_offsets[r]) begin
+            run_take(1'b0, write, low_lengths[l], reset_offsets[count % 4], reset_offsets[r],
+                     low_lengths[l] + high_edge - 1, -1, 0, 8'(8'h80 | count));
+            count++;
+          end
+        end
+      end
+    end
+
+    single_bus = 1'b1;
+    manager_shares_reset = 1'b1;
+  endtask
+
   // ==========================================================================
   // Run and verdict
   // ==========================================================================
@@ -879,6 +1243,7 @@ module ahb_powerup_tb;
     sweep_case_a();
     sweep_case_b();
     sweep_hold();
+    sweep_answers();
     hclk_cycles(4);
 
     passed = 0;

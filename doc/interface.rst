@@ -102,13 +102,16 @@ leaves reset, at the fourth hclk edge that samples hresetn high
 with ERROR and holds hreadyout low otherwise:
 
 - a data phase under way when hresetn falls is answered ERROR at the
-  second and third edges after the fall;
+  second and third edges after the fall, unless the first edge after the
+  fall ends it (a register access taken at the edge before), in which
+  case it ends as the map says and the reset then clears what it wrote;
 - a transfer whose address phase is sampled at the first edge after the
   fall or later in that time is held; it is answered ERROR at the third
   and fourth edges after its address phase if hresetn was not sampled
-  high at the edge that took its address phase or has fallen since, and
-  otherwise carried out after the reset, from the fifth edge that samples
-  hresetn high;
+  high at the edge that took its address phase or falls before the
+  second edge after it, and otherwise carried out after the reset, from
+  the fifth edge that samples hresetn high (a later fall cuts it as a
+  data phase under way);
 - with no transfer held, hreadyout is high from the fourth edge that
   samples hresetn high, and the first transfer after the release is taken
   at the fifth.

@@ -518,13 +518,18 @@ assertion only through the synchronizer's flops on hclk (section 5.1).
 
 - A data phase under way when hresetn falls is answered ERROR at once:
   the response is sampled at the second and third edges after the fall.
+  A data phase that the first edge after the fall ends, such as that of
+  a register access taken at the edge before, ends as its map says, and
+  a write so carried out is then cleared by the reset.
 - A transfer whose address phase is sampled at the first edge after the
   fall or later in that time is held. Two edges after the edge that took
   it, the synchronizer shows whether hresetn was sampled high at that
-  edge and has not fallen since. If it was not, the transfer is answered
-  ERROR at once, sampled at the third and fourth edges after its address
-  phase. If it was, the transfer waits until the reset has ended and is
-  then carried out from the fifth edge that samples hresetn high.
+  edge and has not fallen before the second edge after it. If it was
+  not, the transfer is answered ERROR at once, sampled at the third and
+  fourth edges after its address phase. If it was, the transfer waits
+  until the reset has ended and is then carried out from the fifth edge
+  that samples hresetn high; a later fall cuts it as a data phase under
+  way.
 - With no transfer held, hreadyout is high from the fourth edge that
   samples hresetn high, so the first transfer after the release is taken
   at the fifth.

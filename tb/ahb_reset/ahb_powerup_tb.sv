@@ -249,8 +249,8 @@ module ahb_powerup_tb;
     "fall in the release cycle of a held transfer, two subordinates",
     "cut window access, ERROR at edges 2 and 3 after the fall, own hreadyout",
     "cut window access, ERROR at edges 2 and 3 after the fall, two subordinates",
-    "register access taken at the edge before the fall, ERROR at edges 2 and 3, own hreadyout",
-    "register access taken at the edge before the fall, ERROR at edges 2 and 3, two subordinates",
+    "register access taken at the edge before the fall, OKAY at edge 1, own hreadyout",
+    "register access taken at the edge before the fall, OKAY at edge 1, two subordinates",
     "taken with hresetn low, ERROR at edges 3 and 4 after the take, own hreadyout",
     "taken with hresetn low, ERROR at edges 3 and 4 after the take, two subordinates",
     "hresetn falling again after the take, ERROR at edges 3 and 4 after it, own hreadyout",
@@ -948,8 +948,27 @@ module ahb_powerup_tb;
     wait fork;
     wait_until_ps(edge_ps(first_high + 6) + HALF_PS);
 
-    // Edges counted from the fall
-    problem = mismatch(take + 1, {waits(first_low - take), "Ee0"}, first_low);
+    // Edges counted from the fall. A register access ends at the first
+    // edge after it, before the block sees the fall, and the reset then
+    // clears what it wrote.
+    if (addr[15:12] == 4'h1) begin
+      problem = mismatch(take + 1, {waits(first_low - take), "Ee0"}, first_low);
+    end else begin
+      problem = mismatch(first_low, "K00", first_low);
+      if (problem == "" && (!bus.ended || bus.error || bus.end_edge != first_low)) begin
+        problem = "not ended OKAY at edge 1";
+      end
+      if (problem == "" && !write && bus.rdata !== ID_VALUE) begin
+        problem = $sformatf("read data %08h at edge 1", bus.rdata);
+      end
+      if (problem == "" && write) begin
+        transfer(1'b0, REG_OBS_OFFSET, '0, 20);
+        if (!bus.ended || bus.error || bus.rdata !== OBS_OFFSET_RESET) begin
+          problem = $sformatf("OBS_OFFSET reads %08h after the reset, not %08h", bus.rdata,
+                              OBS_OFFSET_RESET);
+        end
+      end
+    end
     record(check, problem == "", $sformatf("%s: %s;%s", label, problem,
                                            trail(take, first_low + 3, first_low)));
 

@@ -39,4 +39,7 @@ lappend flow(fill_cells) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # 3.0 to 4.0 ps, the late share from 0.3% to 0.5% and the early one from
 # 0.7% to 1.25%. An early share of 1.5% put one SS arc 10.33 ps above flat
 # timing, past the hand-off's 10 ps margin, while FF kept +1.13 ps.
-set flow(view_guard) {0.005 0.0 0.0125 4.0}
+# Laid out from 705eac7 (run QT10), the setup arcs came up to 0.26 ps (SS)
+# and 0.37 ps (TT) optimistic with 4.0 ps, so the check guard is 5.0 ps;
+# the hold arcs stood at most 6.94 ps above flat timing.
+set flow(view_guard) {0.005 0.0 0.0125 5.0}

@@ -2,51 +2,51 @@ name,figure,value
 bayamo_dpd,bench_adapt_cycles,3388
 bayamo_dpd,bench_latency_cycles,14
 bayamo_dpd,bench_latency_skew_cycles,0
-bayamo_dpd,cell_area_um2,4447.03
+bayamo_dpd,cell_area_um2,4468.41
 bayamo_dpd,core_area_um2,19293.2
 bayamo_dpd,die_area_um2,19450.1
 bayamo_dpd,excepted_endpoints,2051
 bayamo_dpd,exceptions,60
-bayamo_dpd,hold_slack_ns,0.012876
+bayamo_dpd,hold_slack_ns,0.012169
 bayamo_dpd,max_delays_ns,5.21266
 bayamo_dpd,period_ns,0.90422
-bayamo_dpd,power_mw,58.0895
-bayamo_dpd,setup_slack_ns,0.084303
-bayamo_dpd,synth_cells,23083
-bayamo_dpd,timed_endpoints,29210
-bayamo_dpd,wire_length_um,153713
+bayamo_dpd,power_mw,58.1665
+bayamo_dpd,setup_slack_ns,0.07814
+bayamo_dpd,synth_cells,23057
+bayamo_dpd,timed_endpoints,29216
+bayamo_dpd,wire_length_um,155505
 bayamo_dpd_1229,bench_adapt_cycles,3388
 bayamo_dpd_1229,bench_latency_cycles,14
 bayamo_dpd_1229,bench_latency_skew_cycles,0
-bayamo_dpd_1229,cell_area_um2,4353.18
+bayamo_dpd_1229,cell_area_um2,4395.2
 bayamo_dpd_1229,core_area_um2,19293.2
 bayamo_dpd_1229,die_area_um2,19450.1
-bayamo_dpd_1229,excepted_endpoints,2055
+bayamo_dpd_1229,excepted_endpoints,2053
 bayamo_dpd_1229,exceptions,60
-bayamo_dpd_1229,hold_slack_ns,0.012019
+bayamo_dpd_1229,hold_slack_ns,0.012395
 bayamo_dpd_1229,max_delays_ns,4.9414
 bayamo_dpd_1229,period_ns,0.8138
-bayamo_dpd_1229,power_mw,65.3268
-bayamo_dpd_1229,setup_slack_ns,0.114102
-bayamo_dpd_1229,synth_cells,22725
-bayamo_dpd_1229,timed_endpoints,29212
-bayamo_dpd_1229,wire_length_um,146525
+bayamo_dpd_1229,power_mw,65.2073
+bayamo_dpd_1229,setup_slack_ns,0.035824
+bayamo_dpd_1229,synth_cells,22797
+bayamo_dpd_1229,timed_endpoints,29217
+bayamo_dpd_1229,wire_length_um,150504
 bayamo_dpd_b,bench_adapt_cycles,3388
 bayamo_dpd_b,bench_latency_cycles,14
 bayamo_dpd_b,bench_latency_skew_cycles,0
-bayamo_dpd_b,cell_area_um2,4595.19
+bayamo_dpd_b,cell_area_um2,4518.17
 bayamo_dpd_b,core_area_um2,19338
 bayamo_dpd_b,die_area_um2,19489.1
 bayamo_dpd_b,excepted_endpoints,2051
 bayamo_dpd_b,exceptions,60
-bayamo_dpd_b,hold_slack_ns,0.013126
+bayamo_dpd_b,hold_slack_ns,0.012359
 bayamo_dpd_b,max_delays_ns,5.21266
 bayamo_dpd_b,period_ns,0.90422
-bayamo_dpd_b,power_mw,58.0181
-bayamo_dpd_b,setup_slack_ns,0.063049
-bayamo_dpd_b,synth_cells,23083
-bayamo_dpd_b,timed_endpoints,29210
-bayamo_dpd_b,wire_length_um,183726
+bayamo_dpd_b,power_mw,58.0052
+bayamo_dpd_b,setup_slack_ns,0.095576
+bayamo_dpd_b,synth_cells,23057
+bayamo_dpd_b,timed_endpoints,29216
+bayamo_dpd_b,wire_length_um,178026
 dpd_branch,bench_adapt_cycles,3388
 dpd_branch,bench_latency_cycles,14
 dpd_branch,bench_latency_skew_cycles,0

@@ -1621,3 +1621,21 @@ views notes, the scan README and the clock controllers' notes to release
 first and last samples (``tb/unit/thermal_tb.sv``), the fault targets'
 script, and the strip of outline B's spare distance check that follows
 its die; no design or flow file changed.
+
+10 After release 1.6
+====================
+
+Main repairs the register block's answers after an hclk reset
+(specification, section 7.1; interface, section 3.1). A data phase that
+the reset cuts is answered ERROR at once, in the cycles in which hresetn
+is low, and a transfer taken while the block is in reset is judged two
+edges after its take, so no state from before the reset or from power-up
+reaches an answer after it; hresetn's assertion reaches the register
+block only through flops on hclk. ahb_powerup_tb, in CI, fails on release
+1.6's RTL and passes on the repair (testbench notes, section 2.12).
+
+The three tops were laid out again from the repaired RTL on release
+1.6's branches (runs TE11, QT10 and OB7) and signed off in the project's
+folder; the base top's branch pins take the LVT delay buffer again and
+the 1228.8 MHz top's view check guard is 5.0 ps. The runs are recorded
+in the register block repair record. No release has been made of them.

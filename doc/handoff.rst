@@ -308,10 +308,12 @@ dpd_branch        none        1.5% less     1.5 ps more
 bayamo_dpd        0.3% more   0.9% and      4.0 ps more
                               0.5 ps less
 dpd_branch_1229   0.2% more   1.5% less     1.5 ps more
-bayamo_dpd_1229   0.5% more   1.25% less    4.0 ps more
+bayamo_dpd_1229   0.5% more   1.25% less    5.0 ps more
 ================  ==========  ============  ==============
 
-The guards sit in the views that the flow writes, so the branch's views
+The grade top's 5.0 ps holds from main's commit 00c170f; release 1.6's
+views of that level were written with 4.0 ps. The guards sit in the
+views that the flow writes, so the branch's views
 in the hand-off are the ones that the top's layout and sign-off read, and
 the comparison of section 3.3 checks that they are. A change of a guard
 therefore lays the top out again (section 9).
@@ -361,7 +363,10 @@ clock-to-output arcs by 0.03 ps (SS). An early share of 1.5% at the top
 put one SS arc 10.33 ps above flat timing, past the check's 10 ps margin,
 so 1.25% was taken. The grade's guards were not derived again on release
 1.6's layouts of the grade (runs QF8 and QT9), which pass with them
-(section 4.6).
+(section 4.6). On main's grade top (run QT10) the top's setup arcs came
+up to 0.26 ps (SS) and 0.37 ps (TT) short with the 4.0 ps check guard,
+so the grade top's check guard is 5.0 ps (Bayamo-DPD register block
+repair record, section 5).
 
 4.3 Reconvergence credit in the derate factors
 ----------------------------------------------

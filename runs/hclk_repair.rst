@@ -125,13 +125,14 @@ first count of edges over the adjusted capacity went from 6 to 31 at
 the base top, 29 to 7 at the grade and 45 to 28 at outline B, each with
 free tracks, and sign-off's routing and DRC items passed.
 
-``make signoff SIGNOFF_ARGS=--record``, started at 7f83d21 (2026-12-26, 01:20 to
-05:35 UTC, 15,277 s), signed off every level with SIGNOFF PASS (28, 29, 28, 29 and
-29 items) and passed every own check at both grades and outline B, and
-ended in exit 0 (``runs/signoff.csv``; excerpts in
-``runs/hclk_repair_signoff.txt``). The commits up to dbe1484
-(tests, documents, the variant patch) were made while it ran and change
-no input of its layouts; 00c170f came after the grade's checks. The pictures are
+``make signoff SIGNOFF_ARGS=--record``, started at 7f83d21 (2026-12-26,
+01:20 to 05:35 UTC, 15,277 s, beside the hand-off and CI runs), signed
+off every level with SIGNOFF PASS (28, 29, 28, 29 and 29 items), passed
+every own check at both grades and outline B, and ended in exit 0
+(``runs/signoff.csv``; excerpts in ``runs/hclk_repair_signoff.txt``).
+The commits up to dbe1484 (tests, documents, the variant patch) were
+made while it ran and change no input of its layouts; 00c170f came after
+the grade's checks. The pictures are
 ``runs/bayamo_dpd_final.png``, ``runs/bayamo_dpd_small.png``,
 ``runs/bayamo_dpd_1229_final.png``, ``runs/bayamo_dpd_b_final.png`` and
 the tops' placement and spare pictures.

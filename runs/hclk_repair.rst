@@ -207,9 +207,14 @@ only.
 ===============================
 
 * No clean-clone release run was made of these layouts, and they have no
-  hash file; the fault targets (``scripts/fault_targets.sh``) were not
-  run on them (release 1.6 record, section 9, gives their runs on release
-  1.6's layouts).
+  hash file. Of the fault targets (``scripts/fault_targets.sh``), eleven
+  were run on them (14 runs) one by one after the sign-off, each ending in exit 0
+  with its check failing as it must: clocks-fault, vt-fault and
+  check-top-fault at both grades, feed-points-fault, ir-drop-sum-fault,
+  occ-gate-fault, flat-timing-fault (239 s) and scan-en-timing-fault
+  (347 s) at the base grade, flat-timing-grade-fault, check-top-b-fault
+  and handoff-rename-fault. The others were not run on them (release 1.6
+  record, section 9, gives every one on release 1.6's layouts).
 * ahb_powerup_tb emulates power-up by deposits into the register block's
   flops and not into the reset synchronizer; its manager enters reset
   asynchronously; a fall in the last two cycles of a window access and a

@@ -200,7 +200,9 @@ and 00c170f in 3,019 s, the last two with ahb_reset's step at 33 of 33
 checks. A clean
 clone of 7f83d21 failed one step, reset_tx_variants, since the variant
 patch pass_in_reset no longer applied to the top; d00377c rebased it.
-The commits after 00c170f change documents, records and generated lists
+A clean clone of 2f28073 (the record's first commit) passed 21 of 21
+steps in 1,817 s, with some fault targets running beside it. The commits
+after 00c170f change documents, records, generated lists and pictures
 only.
 
 7 What failed or went unchecked

@@ -311,9 +311,10 @@ starts the clocks and releases the resets in any order. Each fast domain
 then loads its shadow registers from hclk by itself and reports ready in
 STATUS.TX_READY and STATUS.ORX_READY.
 
-Where the AHB manager shares hresetn, hresetn stays low for four hclk
-cycles or more at power-up and three or more at any later reset, with
-hclk running. The register block then gives every ERROR that the reset
+Where the AHB manager shares hresetn, hresetn stays low for seven hclk
+cycles or more at power-up, since the hclk gate can hold back the first
+three edges (specification, section 4.2), and three or more at any later
+reset, with hclk running. The register block then gives every ERROR that the reset
 calls for in cycles that the manager, being in reset, ignores, and
 answers the manager's first transfer after the release as its map says
 (interface, section 3.1).

@@ -108,16 +108,16 @@ with ERROR and holds hreadyout low otherwise:
 - a transfer whose address phase is sampled at the first edge after the
   fall or later in that time is held; it is answered ERROR at the third
   and fourth edges after its address phase if hresetn was not sampled
-  high at the edge that took its address phase or falls before the
-  second edge after it, and otherwise carried out after the reset, from
-  the fifth edge that samples hresetn high (a later fall cuts it as a
-  data phase under way);
+  high at the edge that took its address phase, or falls before both the
+  second edge after it and the fourth edge that samples hresetn high,
+  and otherwise carried out after the reset, from the fifth edge that
+  samples hresetn high (a later fall cuts it as a data phase under way);
 - with no transfer held, hreadyout is high from the fourth edge that
   samples hresetn high, and the first transfer after the release is taken
   at the fifth.
 
 A manager that shares hresetn and drives IDLE during a reset of three
-hclk cycles or more (four from power-up) samples none of these ERROR
+hclk cycles or more (seven from power-up) samples none of these ERROR
 responses.
 Writes to read-only fields are ignored. Reserved bits read as zero.
 

@@ -1629,9 +1629,12 @@ Main repairs the register block's answers after an hclk reset
 (specification, section 7.1; interface, section 3.1). A data phase that
 the reset cuts is answered ERROR at once, in the cycles in which hresetn
 is low, and a transfer taken while the block is in reset is judged two
-edges after its take, so no state from before the reset or from power-up
+edges after its take, or at the fourth edge that samples hresetn high if
+that comes first, so no state from before the reset or from power-up
 reaches an answer after it; hresetn's assertion reaches the register
-block only through flops on hclk. ahb_powerup_tb, in CI, fails on release
+block only through flops on hclk. Where the manager shares hresetn, the
+integration notes (section 3.2) give seven hclk cycles of reset at
+power-up, since the hclk gate can hold back the first three edges. ahb_powerup_tb, in CI, fails on release
 1.6's RTL and passes on the repair (testbench notes, section 2.12).
 
 The three tops were laid out again from the repaired RTL on release

@@ -523,24 +523,25 @@ assertion only through the synchronizer's flops on hclk (section 5.1).
   a write so carried out is then cleared by the reset.
 - A transfer whose address phase is sampled at the first edge after the
   fall or later in that time is held. Two edges after the edge that took
-  it, the synchronizer shows whether hresetn was sampled high at that
-  edge and has not fallen before the second edge after it. If it was
-  not, the transfer is answered ERROR at once, sampled at the third and
-  fourth edges after its address phase. If it was, the transfer waits
-  until the reset has ended and is then carried out from the fifth edge
-  that samples hresetn high; a later fall cuts it as a data phase under
-  way.
+  it, or at the fourth edge that samples hresetn high if that comes
+  first, the synchronizer shows whether hresetn was sampled high at that
+  edge and has not fallen since. If it was not, the transfer is answered
+  ERROR at once, sampled at the third and fourth edges after its address
+  phase. If it was, the transfer waits until the reset has ended and is
+  then carried out from the fifth edge that samples hresetn high; a later
+  fall cuts it as a data phase under way.
 - With no transfer held, hreadyout is high from the fourth edge that
   samples hresetn high, so the first transfer after the release is taken
   at the fifth.
 
 The data-phase register is not reset, but every value it holds at the
-fall or at power-up ends within four edges, so no state from before the
-reset reaches a response after it, and no transfer is answered OKAY
-unless it was carried out. A manager that shares hresetn drives IDLE
-while it is low and, if the reset lasts three hclk cycles or more (four
-from power-up), samples none of these responses; the block then answers
-its first transfer as its map says.
+fall or at power-up ends within four edges of the register block's
+clock, which at power-up can miss the first three hclk edges (section
+4.2), so no state from before the reset reaches a response after it, and
+no transfer is answered OKAY unless it was carried out. A manager that
+shares hresetn drives IDLE while it is low and, if the reset lasts three
+hclk cycles or more (seven from power-up), samples none of these
+responses; the block then answers its first transfer as its map says.
 
 7.2 Shadow transfer
 -------------------

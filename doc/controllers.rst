@@ -17,13 +17,14 @@ selects between the gated clock and scan_clk in an AND-OR mux (``AO22x2``
 with an ``INVx2_ASAP7_75t_R`` select inverter). The synthesis RTL
 (``rtl/asap7``) places the gate and both mux cells as fixed cells, and
 synthesis and layout keep them. The final netlists carry the mux as
-``AO22x2_ASAP7_75t_L`` in runs TE9 and OB6 and ``AO22x2_ASAP7_75t_SL`` in
-run QT9, in place of the RVT cell that the RTL names. Timing repair made the
-select inverter an ``INVx1_ASAP7_75t_R`` at ``u_occ_tx`` in run QT9 and at
-all three controllers in run OB6. The mux output ``u_mux.u_mux/Y`` is the
-root of the tree and the source pin of the tree's generated clocks in the
-constraints. In each of the three runs one ``BUFx16f_ASAP7_75t_L`` port
-buffer drives scan_clk to the three muxes alone.
+``AO22x2_ASAP7_75t_L`` in runs TE11 and OB7 and ``AO22x2_ASAP7_75t_SL`` in
+run QT10, in place of the RVT cell that the RTL names. Timing repair made
+the select inverter an ``INVx1_ASAP7_75t_R`` at ``u_occ_orx`` in run TE11,
+at ``u_occ_tx`` in run QT10 and at all three controllers in run OB7. The
+mux output ``u_mux.u_mux/Y`` is the root of the tree and the source pin of
+the tree's generated clocks in the constraints. In each of the three runs
+one ``BUFx16f_ASAP7_75t_L`` port buffer drives scan_clk to the three muxes
+alone.
 
 In functional mode each tree carries its own clock. In shift all three
 carry scan_clk. In capture each fast tree carries exactly two full-rate
@@ -34,8 +35,8 @@ are low, provided the test controller keeps the order of section 4.
 Both speed grades are built from the same RTL. The 1228.8 MHz grade runs
 tx_clk at 813.80 ps and orx_clk at 1627.60 ps, with hclk and scan_clk as
 at the base grade (specification, section 4.1). Its layouts are runs QF8
-(branch) and QT9 (top), and those of the base grade runs F13 and TE9.
-Outline B's top, run OB6, holds the base grade's branch of run F13.
+(branch) and QT10 (top), and those of the base grade runs F13 and TE11.
+Outline B's top, run OB7, holds the base grade's branch of run F13.
 
 1 Structure
 ===========
@@ -95,15 +96,15 @@ from the clock port ahead of the mux, not from the tree, and the tree
 builder brought them close to the tree's mean. Their clock arrivals at SS
 in func mode, from the earliest early to the latest late arrival, are
 given in the following table in ps after the port, with the mean of the
-tree that the mux drives (clock reports of runs TE9, QT9 and OB6).
+tree that the mux drives (clock reports of runs TE11, QT10 and OB7).
 
-=======  ==============  =====  ==============  =====  ==============  =====
-Clock    Registers, TE9  Tree   Registers, QT9  Tree   Registers, OB6  Tree
-=======  ==============  =====  ==============  =====  ==============  =====
-tx_clk   261.1 to 297.2  279.8  242.7 to 275.5  249.5  240.6 to 274.2  250.9
-orx_clk  258.0 to 293.6  273.6  246.2 to 280.7  261.3  260.3 to 296.3  279.4
-hclk     172.5 to 197.4  182.1  165.9 to 188.1  172.6  183.6 to 208.3  198.4
-=======  ==============  =====  ==============  =====  ==============  =====
+=======  ===============  =====  ===============  =====  ===============  =====
+Clock    Registers, TE11  Tree   Registers, QT10  Tree   Registers, OB7   Tree
+=======  ===============  =====  ===============  =====  ===============  =====
+tx_clk   263.3 to 300.1   277.7  252.5 to 287.2   274.3  245.6 to 279.8   266.6
+orx_clk  259.0 to 294.6   270.4  240.4 to 274.1   254.3  266.0 to 302.4   277.9
+hclk     169.0 to 193.2   179.5  163.1 to 185.1   171.1  195.6 to 222.7   220.8
+=======  ===============  =====  ===============  =====  ===============  =====
 
 1.3 Gate and mux
 ----------------
@@ -233,7 +234,7 @@ Step  At the ports                                scan_clk then stays low for at
 1     test_occ_en set, scan_clk and scan_en low,  Four hclk cycles
       test_mode rises
 2     scan_en rises                               Three orx_clk periods
-3     scan_clk runs at 10 ns for 505 shifts, the  No wait
+3     scan_clk runs at 10 ns for 506 shifts, the  No wait
       length of the longest chain
 4     scan_en falls                               13 periods of the slowest enabled fast clock
 5     scan_clk pulses for the hclk tree, if the   No wait
@@ -373,23 +374,23 @@ of the scan_en synchronizers (Bayamo-DPD timing constraints, section 6):
 onto scan_clk before the first shift edge, off scan_clk after its last
 fall, and back onto scan_clk once the last capture pulse has left. Every
 item passed at both grades, and in ``make scan-en-timing-b`` at outline B,
-in the release clone of 1dc1c69. The worst slacks are given in the
-following table, in ps. At every corner the first check binds at
+in the ``make signoff`` of commit 7f83d21. The worst slacks are given in
+the following table, in ps. At every corner the first check binds at
 ``u_occ_orx`` and the other two at ``u_occ_tx``.
 
-=======================================  ===  ========  ========  ========
-Check                                    Run  SS        TT        FF
-=======================================  ===  ========  ========  ========
-On scan_clk before the first shift edge  TE9  1445.7    1575.0    1644.2
-Off scan_clk after its last fall         TE9  1032.3    987.3     959.2
-Back on scan_clk after the last pulse    TE9  700.6     632.0     588.7
-On scan_clk before the first shift edge  QT9  1286.3    1405.5    1470.4
-Off scan_clk after its last fall         QT9  980.3     920.9     883.8
-Back on scan_clk after the last pulse    QT9  685.4     605.4     557.5
-On scan_clk before the first shift edge  OB6  1327.1    1491.9    1582.6
-Off scan_clk after its last fall         OB6  1136.1    1053.1    1002.5
-Back on scan_clk after the last pulse    OB6  808.5     705.4     645.2
-=======================================  ===  ========  ========  ========
+=======================================  ====  ========  ========  ========
+Check                                    Run   SS        TT        FF
+=======================================  ====  ========  ========  ========
+On scan_clk before the first shift edge  TE11  1354.8    1514.6    1605.4
+Off scan_clk after its last fall         TE11  1040.7    992.4     962.9
+Back on scan_clk after the last pulse    TE11  720.5     646.6     605.3
+On scan_clk before the first shift edge  QT10  1281.3    1402.4    1468.0
+Off scan_clk after its last fall         QT10  1007.0    940.0     897.1
+Back on scan_clk after the last pulse    QT10  717.0     626.7     573.9
+On scan_clk before the first shift edge  OB7   1292.4    1472.7    1575.4
+Off scan_clk after its last fall         OB7   1131.2    1050.2    1000.0
+Back on scan_clk after the last pulse    OB7   809.3     705.2     645.6
+=======================================  ====  ========  ========  ========
 
 The top timed with the branch's views and the flat netlist give the same
 figures. The hclk root reads no scan_en and is not part of this check.
@@ -411,8 +412,9 @@ port edge by the path's delay, and every phase must be at least 45% of the
 period of the clock that it carries.
 
 Both targets ran at both grades, and as ``make occ-gate-b`` and ``make
-occ-sweep-b`` at outline B, in the ``make signoff`` of the release clone
-of 1dc1c69. The runs are given in the following table. Each top took the
+occ-sweep-b`` at outline B, in the ``make signoff`` of commit 7f83d21.
+The runs are given in the following table, with the time of each
+simulation (the sweep's two corners run side by side). Each top took the
 final branch netlist of its grade in both branch instances, outline B
 that of the base grade. The testbench keeps every tx_clk edge
 on a multiple of 4 ps, so at the 1228.8 MHz grade it runs tx_clk at
@@ -420,19 +422,20 @@ on a multiple of 4 ps, so at the 1228.8 MHz grade it runs tx_clk at
 The run record "Clock controllers at gate level" gives the method and the
 fitting of the SDF files on an earlier layout.
 
-=====================  ==========================  ==========================  ==========================
-Item                   Base grade                  1228.8 MHz grade            Outline B
-=====================  ==========================  ==========================  ==========================
-Netlists               runs TE9 and F13            runs QT9 and QF8            runs OB6 and F13
-Testbench periods      904 and 1,808 ps            808 and 1,616 ps            904 and 1,808 ps
-Sweep steps            181 tx_clk, 362 orx_clk,    162 tx_clk, 324 orx_clk,    181 tx_clk, 362 orx_clk,
-                       500 hclk                    500 hclk                    500 hclk
-Controllers' fan-in    144 cells, 40 of them       139 cells, 40 of them       165 cells, 40 of them
-                       their own                   their own                   their own
-Cells timed            31,178                      30,141                      32,771
-Results                pulses 4 of 4, sweep 8 of   pulses 4 of 4, sweep 8 of   pulses 4 of 4, sweep 8 of
-                       8, in 29 s and 327 s        8, in 21 s and 316 s        8, in 25 s and 326 s
-=====================  ==========================  ==========================  ==========================
+=====================  ============================  ============================  ============================
+Item                   Base grade                    1228.8 MHz grade              Outline B
+=====================  ============================  ============================  ============================
+Netlists               runs TE11 and F13             runs QT10 and QF8             runs OB7 and F13
+Testbench periods      904 and 1,808 ps              808 and 1,616 ps              904 and 1,808 ps
+Sweep steps            181 tx_clk, 362 orx_clk,      162 tx_clk, 324 orx_clk,      181 tx_clk, 362 orx_clk,
+                       500 hclk                      500 hclk                      500 hclk
+Controllers' fan-in    145 cells, 40 of them         141 cells, 40 of them         161 cells, 40 of them
+                       their own                     their own                     their own
+Cells timed            31,157                        30,526                        32,145
+Results                pulses 4 of 4, sweep 8 of 8   pulses 4 of 4, sweep 8 of 8   pulses 4 of 4, sweep 8 of 8
+Simulation time        pulses 33 s, sweep 348 s at   pulses 41 s, sweep 387 s at   pulses 47 s, sweep 529 s at
+                       SS and 355 s at FF            SS and 663 s at FF            SS and 494 s at FF
+=====================  ============================  ============================  ============================
 
 The timing checks of the five first synchronizer stages are dropped, so
 that each takes the old or the new value instead of an unknown.
@@ -443,7 +446,7 @@ that each takes the old or the new value instead of an unknown.
 The checks of ``make occ-gate`` are given in the following table.
 
 ======================================================================  ======  ======  ======
-Check                                                                   TE9     QT9     OB6
+Check                                                                   TE11    QT10    OB7
 ======================================================================  ======  ======  ======
 Path delays found in func and shift                                     pass    pass    pass
 func mode carries the fast clocks                                       pass    pass    pass
@@ -460,45 +463,45 @@ Every step passed at both corners at both grades and at outline B. The
 delays from each port to the mux output are given in the following
 table, in ps, rising and falling.
 
-===========  ===  =========  ========  =========  ========
-Output       Run  Own clock  scan_clk  Own clock  scan_clk
-                  SS         SS        FF         FF
-===========  ===  =========  ========  =========  ========
-u_occ_tx     TE9  120, 119   74, 75    60, 61     41, 41
-u_occ_orx    TE9  101, 101   68, 70    52, 50     39, 38
-u_hclk_root  TE9  96, 95     64, 67    48, 47     37, 37
-u_occ_tx     QT9  108, 108   63, 65    56, 56     37, 37
-u_occ_orx    QT9  91, 93     59, 63    48, 47     36, 36
-u_hclk_root  QT9  87, 89     59, 62    45, 44     35, 34
-u_occ_tx     OB6  105, 105   86, 88    53, 52     52, 53
-u_occ_orx    OB6  98, 98     81, 84    50, 49     50, 52
-u_hclk_root  OB6  104, 104   75, 78    53, 53     46, 47
-===========  ===  =========  ========  =========  ========
+===========  ====  =========  ========  =========  ========
+Output       Run   Own clock  scan_clk  Own clock  scan_clk
+                   SS         SS        FF         FF
+===========  ====  =========  ========  =========  ========
+u_occ_tx     TE11  109, 109   65, 67    55, 55     37, 37
+u_occ_orx    TE11  102, 103   69, 70    52, 51     39, 39
+u_hclk_root  TE11  93, 93     64, 67    47, 46     37, 36
+u_occ_tx     QT10  113, 112   64, 67    59, 59     38, 37
+u_occ_orx    QT10  105, 105   68, 70    55, 54     39, 39
+u_hclk_root  QT10  90, 91     58, 61    46, 46     34, 34
+u_occ_tx     OB7   108, 107   83, 86    54, 53     50, 51
+u_occ_orx    OB7   103, 103   81, 85    53, 51     49, 51
+u_hclk_root  OB7   115, 114   75, 78    59, 59     44, 46
+===========  ====  =========  ========  =========  ========
 
 The scan_clk paths are shorter than each mux's own clock path, except at
-FF in run OB6, where those of ``u_occ_tx`` and ``u_occ_orx`` differ from
-it by 3 ps at most, either way. The narrowest phases, in percent of the period
-of the clock that each phase carries, are given in the following table
-with the phases measured at each output.
+FF in run OB7, where the falling delays of ``u_occ_orx`` are both 51 ps.
+The narrowest phases, in percent of the period of the clock that each
+phase carries, are given in the following table with the phases measured
+at each output.
 
-===========  ===  =======  ======  =======  ======  =========  =========
-Output       Run  High SS  Low SS  High FF  Low FF  Phases SS  Phases FF
-===========  ===  =======  ======  =======  ======  =========  =========
-u_occ_tx     TE9  49.89    49.99   50.00    49.89   55,891     55,934
-u_occ_orx    TE9  50.00    49.98   49.89    50.01   30,059     30,057
-u_hclk_root  TE9  49.96    49.97   49.96    50.00   18,605     18,601
-u_occ_tx     QT9  50.00    49.98   50.00    50.00   58,655     58,669
-u_occ_orx    QT9  50.04    49.88   49.94    50.00   31,268     31,266
-u_hclk_root  QT9  50.03    49.92   49.96    50.01   17,619     17,627
-u_occ_tx     OB6  50.00    49.98   49.89    49.99   55,891     55,934
-u_occ_orx    OB6  50.00    49.97   49.94    49.98   30,057     30,057
-u_hclk_root  OB6  50.00    49.97   50.00    49.99   18,599     18,605
-===========  ===  =======  ======  =======  ======  =========  =========
+===========  ====  =======  ======  =======  ======  =========  =========
+Output       Run   High SS  Low SS  High FF  Low FF  Phases SS  Phases FF
+===========  ====  =======  ======  =======  ======  =========  =========
+u_occ_tx     TE11  50.00    49.98   50.00    50.00   55,893     55,932
+u_occ_orx    TE11  50.01    49.94   49.94    50.00   30,059     30,057
+u_hclk_root  TE11  50.00    49.97   49.96    50.01   18,607     18,601
+u_occ_tx     QT10  49.88    49.97   49.99    50.00   58,651     58,677
+u_occ_orx    QT10  50.00    49.98   49.94    50.00   31,266     31,266
+u_hclk_root  QT10  50.03    49.96   50.00    50.00   17,617     17,627
+u_occ_tx     OB7   49.89    49.97   49.89    49.99   55,899     55,936
+u_occ_orx    OB7   50.00    49.96   49.89    49.98   30,067     30,057
+u_hclk_root  OB7   49.96    49.97   50.00    49.98   18,601     18,601
+===========  ====  =======  ======  =======  ======  =========  =========
 
 Every narrowest phase lies within 0.12 points of 50%, which the
 difference between a path's rising and falling delay accounts for. The
-least, the low phase of ``u_occ_orx`` in run QT9 at SS, is 2 ps short of
-half of 1,616 ps, the difference between the path's 91 ps rise and 93 ps
+least, the high phase of ``u_occ_tx`` in run QT10 at SS, is 1 ps short of
+half of 808 ps, the difference between the path's 113 ps rise and 112 ps
 fall. The edge crossed the sampling point of every synchronizer, and the
 counts were the same at both grades and at outline B, at both corners and
 in all three sweeps. They are given in the following table.
@@ -540,7 +543,11 @@ it must (``occ-gate-fault`` 34 and 44 s, ``occ-sweep-fault`` 22 and
 On release 1.6's layouts (TE9 and QT9) each failed as it must again
 (``occ-gate-fault`` 81 and 55 s, ``occ-sweep-fault`` 38 and 28 s,
 ``occ-pulse-fault`` 17 and 1 s; Bayamo-DPD release 1.6 record, section
-9).
+9). On main's tops only ``occ-gate-fault`` has been run so far, at the
+base grade on run TE11, and each of its two faults failed its check as it
+must (36 and 39 s). The other targets have not been run on runs TE11,
+QT10 and OB7 (Bayamo-DPD register block repair after hclk resets, section
+7).
 The results on older layouts are given in the Bayamo-DPD release notes,
 section 1.
 

@@ -25,15 +25,19 @@ layouts. The rules of ``handoff.mk`` read the levels' build folders and
 never start the layout flow, so a new layout is taken up by running them
 again.
 
-The views and figures below are those of release 1.6's layouts: runs F13
-(``dpd_branch``) and TE9 (``bayamo_dpd``) at the base grade, QF8
-(``dpd_branch_1229``) and QT9 (``bayamo_dpd_1229``) at the 1228.8 MHz
-grade, and OB6 (``bayamo_dpd_b``) for outline B. All five runs end on
-SIGNOFF PASS. The figures were read in a clean clone of commit 1dc1c69,
-where ``make -j4 handoff`` wrote and checked both grades and outline B in
-3,426 s, beside the clone's release sign-off runs, and ended in exit 0.
-They agree with the hand-off in the project's folder (Bayamo-DPD release
-1.6 record, section 5). The power of each
+The views and figures below are those of main's layouts: runs F13
+(``dpd_branch``) and TE11 (``bayamo_dpd``) at the base grade, QF8
+(``dpd_branch_1229``) and QT10 (``bayamo_dpd_1229``) at the 1228.8 MHz
+grade, and OB7 (``bayamo_dpd_b``) for outline B. The branches are
+release 1.6's, and the tops were laid out again after the repair of the
+register block. All five runs end on SIGNOFF PASS. The figures were read
+from the hand-off in the project's folder, which ``make handoff-base``,
+``make -j3 handoff-1229`` (at commit 00c170f) and ``make -j3 handoff-b``
+wrote and checked, each ending in exit 0 (Bayamo-DPD register block
+repair record, section 5). Release 1.6's views (runs TE9, QT9 and OB6)
+were written and checked in a clean clone of commit 1dc1c69, where
+``make -j4 handoff`` took 3,426 s (Bayamo-DPD release 1.6 record,
+section 5). The power of each
 level for the SoC's budget is given in the Bayamo-DPD integration notes,
 under power for the SoC's budget. The hand-offs of earlier releases are
 described in the Bayamo-DPD release notes.
@@ -199,7 +203,7 @@ holds:
 
 The timer links a cell of a library that was not read as an empty black
 box without an error, so a session that lacked the SLVT libraries would
-time the grade's 2,800 SLVT cells at the top (run QT9) as nothing. The
+time the grade's 1,746 SLVT cells at the top (run QT10) as nothing. The
 counts by flavour guard against that. The comparison has 102 items: six on
 the inputs, six on the SPEF, and ten for each of the nine sessions. The
 script exits with 1 on a failure.
@@ -215,36 +219,35 @@ is a clock port in another mode.
 
 The spare flip-flops have their clock pins tied (Bayamo-DPD integration
 notes, under spare cells), so ``check_setup`` reports their CLK pins as
-unclocked registers in every session, 46 at the base grade's top and 44
+unclocked registers in every session, 46 at the base grade's top and 45
 at the grade's. The comparison accepts unclocked registers and
 unconstrained endpoints only where every pin that they name belongs to a
 cell of the top's spare list, which it reads from the build beside the
 netlist (section 7).
 
-Both grades passed all 102 items in the clone of 1dc1c69. The worst
-slack of sign-off (runs TE9 and QT9) is given in the following table, in
-ps. The resolved SDC in a fresh session gave the same figure to
-0.001 ps in every mode and corner, as did the writing session with the
-reference registers.
+Both grades passed all 102 items. The worst slack of sign-off (runs TE11
+and QT10) is given in the following table, in ps. The resolved SDC in a
+fresh session gave the same figure to 0.001 ps in every mode and corner,
+as did the writing session with the reference registers.
 
 =======  ======  ===========  ==========  ===========  ==========
-Mode     Corner  Setup, TE9   Hold, TE9   Setup, QT9   Hold, QT9
+Mode     Corner  Setup, TE11  Hold, TE11  Setup, QT10  Hold, QT10
 =======  ======  ===========  ==========  ===========  ==========
-func     SS      84.303       35.520      114.102      27.826
-func     TT      243.993      22.368      247.325      18.940
-func     FF      293.406      12.876      276.291      12.019
-shift    SS      424.611      35.520      321.776      27.826
-shift    TT      559.728      22.368      464.774      18.940
-shift    FF      637.777      12.876      547.104      12.019
-capture  SS      84.303       35.520      114.102      27.826
-capture  TT      243.993      22.368      247.325      18.940
-capture  FF      299.340      12.876      276.291      12.019
+func     SS      78.140       34.588      35.824       27.312
+func     TT      233.824      19.507      197.261      18.983
+func     FF      282.478      12.169      242.566      12.395
+shift    SS      379.196      34.588      316.370      27.312
+shift    TT      530.436      19.507      461.442      18.983
+shift    FF      617.415      12.169      545.362      12.395
+capture  SS      78.140       34.588      35.824       27.312
+capture  TT      233.824      19.507      197.261      18.983
+capture  FF      294.232      12.169      242.566      12.395
 =======  ======  ===========  ==========  ===========  ==========
 
 No constraint matched nothing, every loaded net was annotated, and every
 session timed sign-off's periods. The flavours linked were those read:
-3,357 LVT and 28,054 RVT cells at the base grade's top, and 3,267 LVT,
-24,303 RVT and 2,800 SLVT cells at the grade's, with only fillers and tap
+5,340 LVT and 26,050 RVT cells at the base grade's top, and 3,294 LVT,
+25,718 RVT and 1,746 SLVT cells at the grade's, with only fillers and tap
 cells left as black boxes.
 
 4 Liberty views against flat timing
@@ -284,9 +287,9 @@ Every output of both branches and every output of the top that the top
 drives itself reads factors of 1.05 late and 0.95 early.
 Outputs that the branch drives through the top (``scan_out[0]`` to
 ``scan_out[7]`` and ``m_axis_*``) read less, because the branch's part of
-the arc carries its derate already: 1.017 to 1.023 late and 0.976 to
-0.981 early at the top of run TE9, and 1.015 to 1.022 late and 0.976 to
-0.984 early at the top of run QT9. Each session leaves its factors in
+the arc carries its derate already: 1.019 to 1.024 late and 0.974 to
+0.980 early at the top of run TE11, and 1.016 to 1.024 late and 0.975 to
+0.982 early at the top of run QT10. Each session leaves its factors in
 ``{level}_{corner}.derates`` beside the view, and the view's first line
 names the script and the guards.
 
@@ -333,9 +336,8 @@ delay to the first clock buffer. The view's reader gives the driver
 16.1 ps into the view's pin capacitance, and the view's arc carries about
 2.5 ps from the pin to that buffer. A Liberty pin cannot carry the net's
 effect on the driver, so the share stays. The same three ports are the
-top's least pessimistic late arcs at SS on run QT9 (+0.32 to +0.86 ps).
-On run TE9 ``scan_out[15]`` and ``scan_out[14]`` are the least (+0.65
-and +0.75 ps) and ``irq`` comes fourth (+0.91 ps).
+top's least pessimistic late arcs at SS on runs TE11 (+0.10 to +0.66 ps)
+and QT10 (+0.62 to +1.16 ps).
 
 The top's early share and the check guards were first set at 0.7%,
 3 ps (top) and 1 ps (branch) on the layouts of runs TF5 and F6, where the
@@ -362,11 +364,12 @@ which the branch drives through the top) and its late ones by 0.35 ps
 clock-to-output arcs by 0.03 ps (SS). An early share of 1.5% at the top
 put one SS arc 10.33 ps above flat timing, past the check's 10 ps margin,
 so 1.25% was taken. The grade's guards were not derived again on release
-1.6's layouts of the grade (runs QF8 and QT9), which pass with them
-(section 4.6). On main's grade top (run QT10) the top's setup arcs came
-up to 0.26 ps (SS) and 0.37 ps (TT) short with the 4.0 ps check guard,
-so the grade top's check guard is 5.0 ps (Bayamo-DPD register block
-repair record, section 5).
+1.6's layouts of the grade (runs QF8 and QT9), which passed with them
+(Bayamo-DPD release 1.6 record, section 5). On main's grade top (run
+QT10) the top's setup arcs came up to 0.26 ps (SS) and 0.37 ps (TT)
+short with the 4.0 ps check guard, so the grade top's check guard is
+5.0 ps (Bayamo-DPD register block repair record, section 5), with which
+run QT10's views pass (section 4.6).
 
 4.3 Reconvergence credit in the derate factors
 ----------------------------------------------
@@ -432,7 +435,8 @@ against flat timing, and 7.1 to 11.2 ps at FF, while the inputs were
 unchanged. A sign-off run of the timing group on that layout with those
 branch views gave the same worst setup and hold slack as run TF5 in every
 mode and corner, because no path through the branch's boundary was the
-worst one. This was not measured again on release 1.6's layouts.
+worst one. This was not measured again on release 1.6's or main's
+layouts.
 
 The top's own views session and the check of section 4.5 lift the top's
 derate from the branch's cell, so the top's views and the check read the
@@ -485,57 +489,58 @@ analysis, have no path in either copy.
 4.6 Results
 -----------
 
-Both grades passed all 36 items in the clone of 1dc1c69. The differences
-are given in the following table, in ps, flat slack less the
-view's, each cell giving the least and the most over the row's pins. No
-pin of either grade is optimistic. The top's rows are those of runs TE9
-and QT9, and the branch's those of runs F13 and QF8 timed inside them.
+Both grades passed all 36 items. The differences are given in the
+following table, in ps, flat slack less the view's, each cell giving the
+least and the most over the row's pins. No pin of either grade is
+optimistic. The top's rows are those of runs TE11 and QT10, and the
+branch's those of runs F13 and QF8 timed inside them.
 
 ==========  ======  ======================  ====  ==============  ==============
 Level       Corner  Arc                     Pins  Base grade      1228.8 MHz
 ==========  ======  ======================  ====  ==============  ==============
-bayamo_dpd  SS      setup                   169   +0.36 to +2.57  +0.99 to +3.55
-bayamo_dpd  SS      hold                    169   +2.88 to +4.35  +2.14 to +4.31
-bayamo_dpd  SS      late clock to output    117   +0.65 to +5.71  +0.32 to +5.69
-bayamo_dpd  SS      early clock to output   117   +1.39 to +7.51  +2.18 to +8.63
-bayamo_dpd  SS      combinational, late     4     +0.98 to +1.20  +1.21 to +2.02
-bayamo_dpd  SS      combinational, early    4     +1.76 to +1.96  +1.63 to +1.74
-bayamo_dpd  TT      setup                   169   +0.38 to +2.88  +1.22 to +3.44
-bayamo_dpd  TT      hold                    169   +3.86 to +5.80  +3.44 to +5.30
-bayamo_dpd  TT      late clock to output    117   +0.87 to +5.65  +0.86 to +5.19
-bayamo_dpd  TT      early clock to output   117   +0.78 to +4.87  +1.31 to +6.07
-bayamo_dpd  TT      combinational, late     4     +0.67 to +0.86  +0.91 to +1.36
-bayamo_dpd  TT      combinational, early    4     +1.30 to +1.44  +1.13 to +1.22
-bayamo_dpd  FF      setup                   169   +0.97 to +2.87  +1.48 to +3.50
-bayamo_dpd  FF      hold                    169   +4.32 to +5.91  +3.89 to +5.50
-bayamo_dpd  FF      late clock to output    117   +1.15 to +4.96  +1.00 to +4.49
-bayamo_dpd  FF      early clock to output   117   +0.19 to +3.65  +1.01 to +4.38
-bayamo_dpd  FF      combinational, late     4     +0.49 to +0.68  +0.65 to +1.03
-bayamo_dpd  FF      combinational, early    4     +1.06 to +1.18  +0.90 to +0.94
-dpd_branch  SS      setup                   570   +0.58 to +1.58  +0.69 to +1.71
-dpd_branch  SS      hold                    570   +1.42 to +2.67  +1.34 to +2.52
-dpd_branch  SS      late clock to output    138   +0.81 to +4.55  +0.58 to +3.44
-dpd_branch  SS      early clock to output   138   +1.16 to +4.45  +2.11 to +4.43
-dpd_branch  TT      setup                   570   +0.53 to +1.51  +0.60 to +1.67
-dpd_branch  TT      hold                    570   +1.47 to +2.70  +1.33 to +2.56
-dpd_branch  TT      late clock to output    138   +0.41 to +3.12  +0.40 to +2.57
-dpd_branch  TT      early clock to output   138   +0.68 to +3.14  +1.48 to +3.21
-dpd_branch  FF      setup                   570   +0.57 to +1.61  +1.00 to +1.69
-dpd_branch  FF      hold                    570   +1.48 to +2.60  +1.30 to +2.19
-dpd_branch  FF      late clock to output    138   +0.24 to +2.34  +0.18 to +1.65
-dpd_branch  FF      early clock to output   138   +0.42 to +2.60  +1.37 to +2.56
+bayamo_dpd  SS      setup                   169   +1.11 to +3.35  +0.74 to +3.47
+bayamo_dpd  SS      hold                    169   +2.81 to +4.19  +3.42 to +6.33
+bayamo_dpd  SS      late clock to output    117   +0.10 to +3.92  +0.62 to +7.30
+bayamo_dpd  SS      early clock to output   117   +1.95 to +7.96  +1.82 to +8.27
+bayamo_dpd  SS      combinational, late     4     +0.79 to +1.59  +1.33 to +1.59
+bayamo_dpd  SS      combinational, early    4     +1.55 to +1.91  +1.99 to +2.52
+bayamo_dpd  TT      setup                   169   +1.43 to +3.26  +0.63 to +3.75
+bayamo_dpd  TT      hold                    169   +3.80 to +4.69  +4.70 to +7.94
+bayamo_dpd  TT      late clock to output    117   +0.42 to +4.03  +1.07 to +7.17
+bayamo_dpd  TT      early clock to output   117   +1.30 to +5.32  +0.52 to +5.49
+bayamo_dpd  TT      combinational, late     4     +0.52 to +1.10  +0.89 to +1.00
+bayamo_dpd  TT      combinational, early    4     +1.30 to +1.48  +1.39 to +1.68
+bayamo_dpd  FF      setup                   169   +1.65 to +3.38  +1.35 to +3.84
+bayamo_dpd  FF      hold                    169   +4.08 to +5.05  +5.21 to +7.73
+bayamo_dpd  FF      late clock to output    117   +0.56 to +3.95  +1.28 to +5.98
+bayamo_dpd  FF      early clock to output   117   +1.02 to +3.85  +0.10 to +3.58
+bayamo_dpd  FF      combinational, late     4     +0.42 to +0.84  +0.69 to +0.78
+bayamo_dpd  FF      combinational, early    4     +1.05 to +1.21  +1.07 to +1.27
+dpd_branch  SS      setup                   570   +0.70 to +1.58  +0.54 to +1.75
+dpd_branch  SS      hold                    570   +1.42 to +2.58  +1.33 to +2.74
+dpd_branch  SS      late clock to output    138   +0.82 to +4.37  +0.60 to +3.95
+dpd_branch  SS      early clock to output   138   +1.09 to +4.52  +1.45 to +4.51
+dpd_branch  TT      setup                   570   +0.56 to +1.53  +0.59 to +1.67
+dpd_branch  TT      hold                    570   +1.46 to +2.60  +1.33 to +2.67
+dpd_branch  TT      late clock to output    138   +0.42 to +3.04  +0.38 to +2.84
+dpd_branch  TT      early clock to output   138   +0.61 to +2.90  +1.05 to +3.24
+dpd_branch  FF      setup                   570   +0.71 to +1.51  +0.72 to +1.75
+dpd_branch  FF      hold                    570   +1.48 to +2.50  +1.30 to +2.45
+dpd_branch  FF      late clock to output    138   +0.35 to +2.28  +0.21 to +1.97
+dpd_branch  FF      early clock to output   138   +0.45 to +2.19  +0.90 to +2.61
 ==========  ======  ======================  ====  ==============  ==============
 
-The pins of each row are listed in ``check/arcs.rpt`` of each hand-off.
-The least margins of the base grade are those of the
-``m_axis_main_tdata`` outputs (``m_axis_main_tdata[25]`` among them) on
-the top's early clock-to-output arcs at FF (+0.19 ps) and of
-``u_branch_peak/therm_state[3]`` on the branch's late clock-to-output arcs
-at FF (+0.24 ps), so a layout that moves them can need the guards set
-again. The largest pessimism of both grades is on the outputs that the
-branch drives through the top (``scan_out[7]`` at SS, +7.51 ps at the
-base grade and +8.63 ps at the grade), where the branch's early guard and
-the top's both apply. The grade's top comes within 1.37 ps of the 10 ps
+The four least and four most pessimistic pins of each row are listed in
+``check/arcs.rpt`` of each hand-off. The least margins of the base grade
+are those of ``scan_out[15]`` on the top's late clock-to-output arcs at
+SS (+0.10 ps) and of ``u_branch_main/scan_out[3]`` on the branch's late
+clock-to-output arcs at FF (+0.35 ps), and the grade's least is that of
+``m_axis_peak_tdata[20]`` on the top's early clock-to-output arcs at FF
+(+0.10 ps), so a layout that moves them can need the guards set again.
+The largest pessimism of both grades is on the outputs that the branch
+drives through the top (``scan_out[7]`` at SS, +7.96 ps at the base
+grade and +8.27 ps at the grade), where the branch's early guard and the
+top's both apply. The grade's top comes within 1.73 ps of the 10 ps
 margin there.
 
 5 LEF abstract and pins
@@ -546,7 +551,7 @@ margin there.
 
 ``scripts/handoff_lef.py`` checks the top's abstract against the GDS, the
 netlist and the sign-off configuration's feed points. Both grades passed
-all 27 items in the clone of 1dc1c69. The findings, the same at
+all 27 items on runs TE11 and QT10. The findings, the same at
 both grades but for the last row, are given in the following table.
 
 =====================  ==============================================================
@@ -564,7 +569,7 @@ Edge straps            One 0.032 um strap of each net, at x = 186.496 um (VDD) a
                        186.560 um (VSS), clipped by the die edge. They are pins but
                        carry no feed point
 M7 straps              7,714.9 um2, 39.7% of the die (19,450.1 um2)
-Other M7 metal         267.9 um2 (1.38%) at the base grade, 149.0 um2 (0.77%) at the
+Other M7 metal         169.2 um2 (0.87%) at the base grade, 253.7 um2 (1.30%) at the
                        1228.8 MHz grade
 =====================  ==============================================================
 
@@ -581,8 +586,8 @@ gives 340 VDD and 345 VSS feed points at both grades.
 ``scripts/feed_points.py`` derives them from the DEF. Each lies on the
 abstract's pin of its net, and together they equal the sources of the
 sign-off configuration (``[power]``). From them sign-off held the static
-drop at the top to 1.34% on VDD and 1.24% on VSS in run TE9 (limit 2%)
-and to 1.52% and 1.40% in run QT9 (limit 1.9%).
+drop at the top to 1.34% on VDD and 1.24% on VSS in run TE11 (limit 2%)
+and to 1.52% and 1.40% in run QT10 (limit 1.9%).
 
 5.3 Pins against the base grade
 -------------------------------
@@ -608,13 +613,13 @@ order of the pins, and the GDS behind the abstract are not compared.
 Obstruction layers that differ are listed as a note. The GDS is checked
 against each grade's own abstract by the check of section 5.1.
 
-All 18 items passed in the clone of 1dc1c69. Both abstracts of
-the grade have the base grade's size (187.11 by 103.95 um and 96.768 by
-47.25 um) and all 300 and 360 pins with the same direction, use, layers
-and shapes, 437 and 376 shapes in all. The top's pins lie 59 on M4, 197
-on M5, 42 on M6 and 2 on M7, and the branch's 358 on M4 and 2 on M6. The
-one difference is that the grade's obstructions also cover the SLVT
-implant layers (``SLVTN`` and ``SLVTP``).
+All 18 items passed on runs QT10 and QF8 against TE11 and F13. Both
+abstracts of the grade have the base grade's size (187.11 by 103.95 um
+and 96.768 by 47.25 um) and all 300 and 360 pins with the same direction,
+use, layers and shapes, 437 and 376 shapes in all. The top's pins lie 59
+on M4, 197 on M5, 42 on M6 and 2 on M7, and the branch's 358 on M4 and 2
+on M6. The one difference is that the grade's obstructions also cover the
+SLVT implant layers (``SLVTN`` and ``SLVTP``).
 
 5.4 Pins against release 1.3.1
 ------------------------------
@@ -623,13 +628,15 @@ Release 1.4 takes release 1.3.1's slot, so ``make release-1.3.1-pins``
 compares both grades' abstracts of both levels with release 1.3.1's,
 which ``make release-1.3.1`` builds from its commit (91240e2) in
 ``build/release_1_3_1``. The comparison is that of section 5.3, on four
-pairs. In the clone of 1dc1c69 it passed 36 of 36 items on the
-abstracts of runs F13, TE9, QF8 and QT9, every pin in place. The grade's
-abstracts are the same files as release
-1.3.1's, by their digests, and the base grade's differ from release
-1.3.1's in their bytes but in no compared item. This target is not part
-of ``make handoff``, and ``scripts/release_runs.sh`` runs it as the last
-release step.
+pairs. In the clone of 1dc1c69 it passed 36 of 36 items on the abstracts
+of runs F13, TE9, QF8 and QT9, every pin in place. On the abstracts of
+runs F13, TE11, QF8 and QT10 the same comparison
+(``scripts/handoff_pins.py`` on the four pairs) passed 36 of 36 items as
+well. The grade's abstracts are the same files as release 1.3.1's, by
+their digests, and the base grade's differ from release 1.3.1's in their
+bytes but in no compared item. This target is not part of ``make
+handoff``, and ``scripts/release_runs.sh`` runs it as the last release
+step.
 
 6 Scan netlists and chain files
 ===============================
@@ -641,17 +648,16 @@ integration notes, on clock gates and test). The gates change no boundary
 arc's kind. The spare flip-flops are scan flops outside the chains
 (section 7).
 
-At both grades (runs F13, TE9, QF8 and QT9) the top has 16 chains and
+At both grades (runs F13, TE11, QF8 and QT10) the top has 16 chains and
 the branch 4. Each branch segment forms the end of one top chain. A top
 chain runs from ``scan_in[k]`` through 33 or 34 top flops on tx_clk into
 the branch's ``scan_in[j]``, and the branch's ``scan_out[j]`` drives the
-top's ``scan_out[k]``. The branch's chains hold 472 or 473 cells.
-Branch segment 3 ends on orx_clk flops behind a lockup latch, so top
-chains 6 and 7 run on tx_clk and orx_clk. Chains 0 to 7 hold 506 cells
-each. Chains 8 to 15 hold top flops only, 505 or 506 cells each, ordered
-by domain, with one lockup latch in chain 8 (tx_clk to orx_clk) and one in
-chain 14 (orx_clk to hclk). The stitching is given in the following
-table.
+top's ``scan_out[k]``. The branch's chains hold 472 or 473 cells. Branch
+segment 3 ends on orx_clk flops behind a lockup latch, so top chains 6
+and 7 run on tx_clk and orx_clk. Chains 0 to 7 hold 506 cells each.
+Chains 8 to 15 hold top flops only, 506 cells each, ordered by domain,
+with one lockup latch in chain 8 (tx_clk to orx_clk) and one in chain 14
+(orx_clk to hclk). The stitching is given in the following table.
 
 ===========  ===============  ===============
 Top chains   Branch copy      Branch segments
@@ -676,14 +682,14 @@ The spare lists give each spare cell of a level with its kind, master,
 cluster, place (``x_um`` and ``y_um``) and tied pins. Each cluster holds
 20 cells of 17 kinds, among them one scan flip-flop (SDFHx1), and every
 input is tied low by the cluster's TIELO. The clusters of the lists of
-runs TE9, F13, QT9 and QF8 are given in the following table.
+runs TE11, F13, QT10 and QF8 are given in the following table.
 
 ================  ==========  ================
 Level             Clusters    Cells
 ================  ==========  ================
 bayamo_dpd        46          920
 dpd_branch        19          380
-bayamo_dpd_1229   44          880
+bayamo_dpd_1229   45          900
 dpd_branch_1229   19          380
 ================  ==========  ================
 
@@ -704,8 +710,11 @@ following table on the base grade's hand-off, and ``make
 handoff-faults-1229`` runs all six on the grade's. Both were run on
 release 1.4's hand-off in the release clone of a424e4b after its release
 steps, and every target failed as it must at both grades (exit 0 of
-both targets, 105 s and 127 s; Bayamo-DPD release 1.4.1 record). The
-bad inputs are given in the following table.
+both targets, 105 s and 127 s; Bayamo-DPD release 1.4.1 record). They
+passed again on release 1.6's layouts (Bayamo-DPD release 1.6 record,
+section 9) and have not been run on main's tops (Bayamo-DPD register
+block repair record, section 7). The bad inputs are given in the
+following table.
 
 =========================  =====================================  ===========  =============================
 Target                     Bad input                              Check        Seen to fail on release 1.4
@@ -765,9 +774,9 @@ The following is not covered by these checks or stays open:
   Their share of the differences in section 4.6 was not separated out.
 * The guards were set from the residuals of earlier layouts (section
   4.2), and a new layout may need others, which the check of section 4.5
-  then shows. On release 1.6's layouts the base grade's least margin is
-  +0.19 ps (top, early clock-to-output at FF) and the grade's top comes
-  within 1.37 ps of the 10 ps margin. The causes of the residuals that
+  then shows. On main's layouts the base grade's least margin is
+  +0.10 ps (top, late clock-to-output at SS) and the grade's top comes
+  within 1.73 ps of the 10 ps margin. The causes of the residuals that
   the top's early share and the check guards cover were not traced.
 * The top's floorplan stage takes the branch's views stamp, which hashes
   the branch's finished layout, the views scripts and the branch's
@@ -777,13 +786,14 @@ The following is not covered by these checks or stays open:
 * The top's constraints apply their 5% cell derate to the branch's cell
   as well, so the top's sign-off counts the derate twice on the branch's
   delay arcs (section 4.4). The top's own views session and the check
-  lift it. Its effect on sign-off was not measured on release 1.6's
-  layouts.
+  lift it. Its effect on sign-off was not measured on release 1.6's or
+  main's layouts.
 * The memories have a typical view only, timed at every corner with the
   SDC's 10% derate.
 * The 1228.8 MHz grade's views take guards of their own, set on the
-  grade's layouts of commit 37a382f and not derived again for release
-  1.6's.
+  grade's layouts of commit 37a382f. Only the top's check guard was set
+  again since, to 5.0 ps on run QT10 (section 4.2), and the others were
+  not derived again for release 1.6's or main's layouts.
 * The grade's hand-off reads its spare lists from the grade's build
   folders, not from the committed copies ``doc/spares/LEVEL_1229_spares.txt``
   that ``make spare-lists`` writes, so the delivered lists carry no line
@@ -802,7 +812,7 @@ delivers them with the top's cell named ``bayamo_dpd_b``.
 ------------------------------------
 
 ``handoff-b`` runs ``handoff-views`` and ``handoff-check`` of
-``handoff.mk`` on outline B's layout (run OB6), its sign-off run
+``handoff.mk`` on outline B's layout (run OB7), its sign-off run
 (``build/signoff/bayamo_dpd_b``), its spare list and its sign-off
 configuration, with the base grade's branch (run F13), into
 ``build/handoff_b_checked``. The files there carry the module's name,
@@ -823,10 +833,11 @@ to 660 ps, came up to 8.0 ps pessimistic at SS, and its setup arcs up to
 0.24 ps optimistic at TT. A larger early share alone would have passed the 10 ps margin on the long
 arcs, so outline B's views take 0.4% and 4.0 ps off every early delay arc
 (``view_derate.py --early-guard-ps``) and 4.0 ps on the check tables,
-against outline A's 0.9% and 3.5 ps. On run OB6's layout the check finds
-the top's early clock-to-output arcs +2.24 to +8.94 ps and its setup arcs
-+0.95 to +2.78 ps from flat timing (36 of 36 items), the resolved SDC
-equal to sign-off (102 of 102) and the abstract consistent (27 of 27).
+against the 0.9% and 3.5 ps that outline A then took (section 4.2). On
+run OB7's layout the check finds the top's early clock-to-output arcs
++1.29 to +8.45 ps and its setup arcs +0.06 to +2.36 ps from flat timing
+(36 of 36 items), the resolved SDC equal to sign-off (102 of 102) and the
+abstract consistent (27 of 27).
 
 10.2 Delivered under the name bayamo_dpd_b
 ------------------------------------------
@@ -847,17 +858,19 @@ must equal its source after the same substitution, byte for byte, with
 at least the expected number of renamed places, and the GDS must hold
 one top cell, ``bayamo_dpd_b``, the source's other cells by name, and the
 same layout as the source's top cell (KLayout's layout comparison). A
-delivered file with no checked source behind it fails too. On run OB6's
+delivered file with no checked source behind it fails too. On run OB7's
 views the check passed 29 files. ``make handoff-rename-fault`` changes one
 line of the delivered SS Liberty view and adds one shape to the
-delivered GDS's top cell; the check must fail on both.
+delivered GDS's top cell; the check must fail on both, and on run OB7's
+views it did.
 
 10.3 Open points of outline B
 -----------------------------
 
 * Outline B's guards were set from the residuals of one layout (OB2). On
-  run OB6 the least margins are +0.95 ps (setup arc, SS) and +2.24 ps
-  (early clock-to-output, FF), and the top's early clock-to-output arcs
-  come within 1.06 ps of the 10 ps margin at SS.
+  run OB7 the least margins are +0.06 ps (setup arc, SS, on
+  ``hwdata[12]``) and +1.29 ps (early clock-to-output, TT), and the top's
+  early clock-to-output arcs come within 1.55 ps of the 10 ps margin at
+  SS.
 * The rename check compares the delivered files with the checked ones; it
   does not time the renamed netlist and views again under the new name.

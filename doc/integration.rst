@@ -21,24 +21,29 @@ document, the function in the Bayamo-DPD trap and thermal compensator
 specification (cited below as the specification), and the delivered
 files in Bayamo-DPD hand-off views.
 
-The notes describe release 1.6 (commit 1dc1c69, tag v1.6). Its layouts
+The notes describe main after release 1.6 (commit 1dc1c69, tag v1.6),
+which repairs the register block's answers after an hclk reset and lays
+out the three tops again from it, on release 1.6's branches. Its layouts
 are those of the runs given in the following table, each of which ends on
 SIGNOFF PASS with its power goal. The figures below were read from the
-release runs in a clean clone of 1dc1c69, whose ``make signoff`` and
-``make -j4 handoff`` built and checked all five levels (the clean clone
-below; Bayamo-DPD release 1.6 record, section 8).
-Every figure that sign-off records came out there as recorded for the
-runs of record.
+runs of record in the project's folder. ``make signoff
+SIGNOFF_ARGS=--record`` at commit 7f83d21 signed off all five levels and
+ran every own check, and ``make handoff-base``, ``make -j3 handoff-1229``
+(at commit 00c170f) and ``make -j3 handoff-b`` wrote and checked the
+views (Bayamo-DPD register block repair record, sections 3 to 5). That
+sign-off gave the branches' figures as release 1.6's clean clone did
+(Bayamo-DPD release 1.6 record, section 8). No release has been made of
+main's tops, and no clean clone has built them.
 
-================  ==========  ===  ======================  ========  =======
-Level             Grade       Run  Sign-off                Setup ps  Hold ps
-================  ==========  ===  ======================  ========  =======
-dpd_branch        base        F13  SIGNOFF PASS, 28 items  +33.9     +7.5
-bayamo_dpd        base        TE9  SIGNOFF PASS, 29 items  +84.3     +12.9
-dpd_branch_1229   1228.8 MHz  QF8  SIGNOFF PASS, 28 items  +21.9     +9.9
-bayamo_dpd_1229   1228.8 MHz  QT9  SIGNOFF PASS, 29 items  +114.1    +12.0
-bayamo_dpd_b      base        OB6  SIGNOFF PASS, 29 items  +63.0     +13.1
-================  ==========  ===  ======================  ========  =======
+================  ==========  ====  ======================  ========  =======
+Level             Grade       Run   Sign-off                Setup ps  Hold ps
+================  ==========  ====  ======================  ========  =======
+dpd_branch        base        F13   SIGNOFF PASS, 28 items  +33.9     +7.5
+bayamo_dpd        base        TE11  SIGNOFF PASS, 29 items  +78.1     +12.2
+dpd_branch_1229   1228.8 MHz  QF8   SIGNOFF PASS, 28 items  +21.9     +9.9
+bayamo_dpd_1229   1228.8 MHz  QT10  SIGNOFF PASS, 29 items  +35.8     +12.4
+bayamo_dpd_b      base        OB7   SIGNOFF PASS, 29 items  +95.6     +12.4
+================  ==========  ====  ======================  ========  =======
 
 The slacks are sign-off's worst over func, shift and capture at SS, TT
 and FF.
@@ -95,7 +100,7 @@ controllers ignore test_occ_en in func, so it may be tied to 00 there.
 -----------------------------
 
 The latency from each clock port to the sinks of its tree is given in the
-following table for runs TE9 and QT9, from the project's clock
+following table for runs TE11 and QT10, from the project's clock
 measurement (``make measure-top`` and ``make GRADE=1229 measure-top``), in
 ps for the rising edge with the 5% derate of the constraints. The
 insertion is the latest sink with the late derate, branch flops and
@@ -109,33 +114,33 @@ orx_clk trees is taken as an estimate.
 
 =====  ======  =============  =========  ====  =====  ======  =========  ====  =====  ======
 Mode   Corner  Tree clock     Insertion  Skew  Mean   Spread  Insertion  Skew  Mean   Spread
-                              TE9                             QT9
+                              TE11                            QT10
 =====  ======  =============  =========  ====  =====  ======  =========  ====  =====  ======
-func   SS      tx_clk_occ     314.4      37.2  279.8  13.9    295.4      34.4  249.5  18.1
-func   SS      orx_clk_occ    320.9      32.6  273.6  22.2    289.3      30.0  261.3  19.6
-func   SS      hclk_root      199.8      3.1   182.1  1.5     190.0      5.0   172.6  2.4
-func   FF      tx_clk_occ     176.6      25.1  157.7  11.5    167.6      18.8  142.1  12.6
-func   FF      orx_clk_occ    168.7      18.9  152.7  14.1    162.6      21.3  146.9  11.0
-func   FF      hclk_root      112.7      3.2   102.8  1.6     108.5      4.7   98.5   2.6
-shift  SS      scan_clk_tx    263.4      37.2  232.2  13.9    247.9      34.5  204.5  18.1
-shift  SS      scan_clk_orx   284.8      32.6  240.1  22.1    256.2      30.0  230.0  19.6
-shift  SS      scan_clk_hclk  165.6      3.1   150.8  1.5     160.3      5.0   144.9  2.4
-shift  FF      scan_clk_tx    153.9      25.1  136.2  11.5    147.1      18.8  122.6  12.6
-shift  FF      scan_clk_orx   154.4      18.9  139.0  14.1    149.1      21.3  134.0  11.0
-shift  FF      scan_clk_hclk  99.4       3.2   90.5   1.6     96.6       4.7   87.5   2.6
+func   SS      tx_clk_occ     322.1      36.7  277.7  9.6     301.4      35.7  274.3  16.9
+func   SS      orx_clk_occ    315.3      35.4  270.4  20.0    282.4      31.5  254.3  17.2
+func   SS      hclk_root      197.2      3.9   179.5  1.9     189.4      6.2   171.1  3.3
+func   FF      tx_clk_occ     178.1      19.7  157.4  6.1     171.4      21.1  154.2  10.3
+func   FF      orx_clk_occ    166.6      17.5  150.0  12.9    155.8      21.4  140.7  9.9
+func   FF      hclk_root      110.7      3.7   100.7  2.0     107.9      6.4   97.0   3.7
+shift  SS      scan_clk_tx    273.2      36.7  232.0  9.6     250.0      35.8  225.6  16.9
+shift  SS      scan_clk_orx   278.9      35.4  236.6  20.0    243.4      31.5  217.3  17.2
+shift  SS      scan_clk_hclk  165.4      3.9   150.5  1.8     155.3      6.2   139.3  3.3
+shift  FF      scan_clk_tx    157.1      19.7  137.4  6.1     148.3      21.2  132.3  10.3
+shift  FF      scan_clk_orx   152.1      17.5  136.2  12.9    139.0      21.4  124.7  9.9
+shift  FF      scan_clk_hclk  98.2       3.7   89.2   2.0     93.9       6.4   84.1   3.7
 =====  ======  =============  =========  ====  =====  ======  =========  ====  =====  ======
 
 The project's clock measurement covers SS and FF only. Sign-off's mean
 arrivals at the port registers, TT included, are given in section 2.2.
 
 Each functional clock port also clocks its controller's own registers,
-ahead of the tree. At SS in run TE9 they see tx_clk at 261.1 to 297.2 ps,
-orx_clk at 258.0 to 293.6 ps and hclk at 172.5 to 197.4 ps after the
-port, early to late. In run QT9 the figures are 242.7 to 275.5 ps, 246.2
-to 280.7 ps and 165.9 to 188.1 ps.
+ahead of the tree. At SS in run TE11 they see tx_clk at 263.3 to
+300.1 ps, orx_clk at 259.0 to 294.6 ps and hclk at 169.0 to 193.2 ps
+after the port, early to late. In run QT10 the figures are 252.5 to
+287.2 ps, 240.4 to 274.1 ps and 163.1 to 185.1 ps.
 
 In shift the trees carry scan_clk, which enters on the north edge. In
-both runs TE9 and QT9 the scan_clk port buffer is one
+both runs TE11 and QT10 the scan_clk port buffer is one
 ``BUFx16f_ASAP7_75t_L`` that drives the three controllers' clock muxes
 alone.
 
@@ -145,33 +150,33 @@ alone.
 tx_clk is shared with the crest-factor reducer and the interpolators, and
 the SoC balances all three to an insertion delay of 350 ps. The block
 keeps its own insertion on the tx_clk and orx_clk trees under 350 ps to
-every flop and memory clock pin in every mode (func, shift and capture)
-at SS and FF. The project's clock measurement applies that cap to both
-trees whichever clock they carry, and it passes on runs TE9 and QT9. The
+every flop and memory clock pin in every mode (func, shift and capture) at
+SS and FF. The project's clock measurement applies that cap to both trees
+whichever clock they carry, and it passes on runs TE11 and QT10. The
 largest insertions at SS are given in the following table, in ps.
 
 ========  =============  =================  =========  =========
-Tree      Tree clock     Modes              TE9        QT9
+Tree      Tree clock     Modes              TE11       QT10
 ========  =============  =================  =========  =========
-tx_clk    tx_clk_occ     func, capture      314.4      295.4
-tx_clk    scan_clk_tx    shift              263.4      247.9
-orx_clk   orx_clk_occ    func, capture      320.9      289.3
-orx_clk   scan_clk_orx   shift              284.8      256.2
+tx_clk    tx_clk_occ     func, capture      322.1      301.4
+tx_clk    scan_clk_tx    shift              273.2      250.0
+orx_clk   orx_clk_occ    func, capture      315.3      282.4
+orx_clk   scan_clk_orx   shift              278.9      243.4
 ========  =============  =================  =========  =========
 
 The controllers' own registers, clocked from the port ahead of the tree,
-see tx_clk and orx_clk at up to 297.2 ps (TE9) and 280.7 ps (QT9) and lie
-under the cap as well.
+see tx_clk and orx_clk at up to 300.1 ps (TE11) and 287.2 ps (QT10) and
+lie under the cap as well.
 
 The SoC balances on the block's mean arrival at its port registers, from
 which the port budgets count (section 2.2). At SS in func that point lies
-282.6 ps after the tx_clk pin in run TE9 and 251.0 ps after it in run
-QT9, so the SoC adds 67.4 ps and 99.0 ps of its own tree ahead of the
+280.4 ps after the tx_clk pin in run TE11 and 276.2 ps after it in run
+QT10, so the SoC adds 69.6 ps and 73.8 ps of its own tree ahead of the
 tx_clk pin to reach 350 ps. The mean over all of the top's registers in
-section 1.2 (279.8 and 249.5 ps) would give 70.2 and 100.5 ps. The port
-registers lie within 22.2 ps (TE9) and 19.6 ps (QT9) of the registers'
-mean in every mode at SS and FF, and sign-off measured at most 5.0 ps
-(TE9) and 13.5 ps (QT9) of port skew.
+section 1.2 (277.7 and 274.3 ps) would give 72.3 and 75.7 ps. The port
+registers lie within 20.0 ps (TE11) and 17.2 ps (QT10) of the registers'
+mean in every mode at SS and FF, and sign-off measured at most 6.6 ps
+(TE11) and 5.7 ps (QT10) of port skew.
 
 2 Ports and port budgets
 ========================
@@ -230,24 +235,24 @@ Scan, orx_clk tree    scan_in, scan_out at orx_clk flops     488.28  1090.5
 2.2 Reference of the budgets
 ----------------------------
 
-The committed constraints take the reference register of each budget
-from sign-off's mean arrival at the port registers of the tree clock.
-That arrival is given in the following table for runs TE9 and QT9, in ps
-from the clock port, as sign-off measured it. The hand-off constraints
-hold these latencies as numbers, one file for each mode and corner
-(section 8). Capture takes the func figures on the tx_clk and orx_clk
-trees and the shift figures on the hclk tree.
+The committed constraints take the reference register of each budget from
+sign-off's mean arrival at the port registers of the tree clock. That
+arrival is given in the following table for runs TE11 and QT10, in ps from
+the clock port, as sign-off measured it. The hand-off constraints hold
+these latencies as numbers, one file for each mode and corner (section 8).
+Capture takes the func figures on the tx_clk and orx_clk trees and the
+shift figures on the hclk tree.
 
 =============  =================  ======  ======  ======  ======  ======  ======
 Tree clock     Modes              SS      TT      FF      SS      TT      FF
-                                  TE9                     QT9
+                                  TE11                    QT10
 =============  =================  ======  ======  ======  ======  ======  ======
-tx_clk_occ     func, capture      282.6   203.1   159.6   251.0   181.9   143.4
-orx_clk_occ    func, capture      274.9   197.3   153.4   261.2   187.6   146.9
-hclk_root      func               183.0   131.8   103.4   173.1   124.7   98.7
-scan_clk_tx    shift              232.2   170.5   136.6   205.5   152.9   123.3
-scan_clk_orx   shift              240.7   176.0   139.5   230.0   168.3   134.1
-scan_clk_hclk  shift, capture     151.3   112.4   90.9    145.6   108.2   87.8
+tx_clk_occ     func, capture      280.4   202.6   159.2   276.2   198.6   155.9
+orx_clk_occ    func, capture      273.1   195.4   151.5   253.5   180.8   140.4
+hclk_root      func               179.6   128.7   100.7   171.3   122.8   97.1
+scan_clk_tx    shift              233.2   172.2   138.3   225.4   166.0   132.8
+scan_clk_orx   shift              238.1   173.5   137.2   217.6   158.2   125.3
+scan_clk_hclk  shift, capture     151.1   111.4   89.6    140.2   104.0   84.8
 =============  =================  ======  ======  ======  ======  ======  ======
 
 2.3 Ports not timed against a clock
@@ -376,28 +381,28 @@ run. The clock gates on the memories' clock pins and on four register
 banks of each branch (specification, section 4.5) stop those clocks in the
 cycles that do not use them.
 
-================  ==========  ==========  ==========  ==========  ========
+================  ==========  ==========  ==========  ==========  =========
 Grade             One branch  Block       Memories    Leakage     Runs
                   mW          mW          fixed, mW   block, mW
-================  ==========  ==========  ==========  ==========  ========
-1105.92 MHz       18.918      58.090      4.0, 2.0    0.733       F13, TE9
-1228.8 MHz        21.385      65.327      4.45, 2.23  0.914       QF8, QT9
-================  ==========  ==========  ==========  ==========  ========
+================  ==========  ==========  ==========  ==========  =========
+1105.92 MHz       18.918      58.166      4.0, 2.0    0.757       F13, TE11
+1228.8 MHz        21.385      65.207      4.45, 2.23  0.855       QF8, QT10
+================  ==========  ==========  ==========  ==========  =========
 
 The fixed figures are those that sign-off adds to each fakeregfile and to
 each fakeram macro. At the grade they are taken to scale with the access
 rate, so the grade's power and drop figures rest on that estimate as well
-as on the memories' typical-only views. In run TE9 the two branches take
-37.836 mW and the top's five memories 15.049 mW of the 58.090 mW. Inside a
+as on the memories' typical-only views. In run TE11 the two branches take
+37.836 mW and the top's five memories 15.049 mW of the 58.166 mW. Inside a
 branch its two tables take 14.226 mW of the 18.918 mW (run F13). The
 testbench's workload runs its commands close together, and the gates of
 the master copies are open in 10.3% of the orx_clk cycles, the observation
-capture's in 2.1% and the others' in 0.2% to 1.6% (runs TE9 and F13,
+capture's in 2.1% and the others' in 0.2% to 1.6% (runs TE11 and F13,
 from the switching activity of their power runs). Where software adapts
 less often, the gated memories are open less often than in these
 figures. The grade's workload runs tx_clk at 808 ps and orx_clk at
 1616 ps, not at 813.80 and 1627.60 ps, so its power figures (runs QF8
-and QT9) are about 0.7% pessimistic.
+and QT10) are about 0.7% pessimistic.
 
 4.2 IR drop share
 -----------------
@@ -405,27 +410,27 @@ and QT9) are about 0.7% pessimistic.
 The static drop at SS (0.63 V) is held to 3% (18.9 mV) on each rail from
 the feed points of section 4.3 to every cell. The base grade splits it as
 2% at the top and 1% inside ``dpd_branch``. The 1228.8 MHz grade, whose
-power is 12% higher at the workload (runs TE9 and QT9), splits it as 1.9%
-and 1.1%. The SoC's own drop up to the feed points is outside that share.
-The analysis takes the feed points as ideal sources and draws each branch
-as one load at its centre, so the drop inside a branch comes from the
-branch's own run and adds to the top's. The results are given in the
+power is 12% higher at the workload (runs TE11 and QT10), splits it as
+1.9% and 1.1%. The SoC's own drop up to the feed points is outside that
+share. The analysis takes the feed points as ideal sources and draws each
+branch as one load at its centre, so the drop inside a branch comes from
+the branch's own run and adds to the top's. The results are given in the
 following table. They follow the power of the memories, which rests on
 their typical-only views, so every figure is an estimate.
 
-===============  =====  ================  ================  ===============================  =========
+===============  =====  ================  ================  ===============================  ==========
 Level            Limit  VDD               VSS               Worst point                      Run
-===============  =====  ================  ================  ===============================  =========
-bayamo_dpd       2%     1.34%, 8.45 mV    1.24%, 7.80 mV    at u_branch_main, (136.8, 78.4)  TE9
+===============  =====  ================  ================  ===============================  ==========
+bayamo_dpd       2%     1.34%, 8.45 mV    1.24%, 7.80 mV    at u_branch_main, (136.8, 78.4)  TE11
 dpd_branch       1%     0.76%, 4.77 mV    0.69%, 4.34 mV    at its gain table, (8.3, 28.3)   F13
-Together         3%     2.10%, 13.22 mV   1.93%, 12.14 mV   sum of the two worst points      TE9 + F13
-bayamo_dpd_1229  1.9%   1.52%, 9.55 mV    1.40%, 8.82 mV    at u_branch_main, (136.8, 78.4)  QT9
+Together         3%     2.10%, 13.22 mV   1.93%, 12.14 mV   sum of the two worst points      TE11 + F13
+bayamo_dpd_1229  1.9%   1.52%, 9.55 mV    1.40%, 8.82 mV    at u_branch_main, (136.8, 78.4)  QT10
 dpd_branch_1229  1.1%   0.84%, 5.31 mV    0.77%, 4.83 mV    at its gain table, (8.3, 28.3)   QF8
-Together         3%     2.36%, 14.86 mV   2.17%, 13.65 mV   sum of the two worst points      QT9 + QF8
-===============  =====  ================  ================  ===============================  =========
+Together         3%     2.36%, 14.86 mV   2.17%, 13.65 mV   sum of the two worst points      QT10 + QF8
+===============  =====  ================  ================  ===============================  ==========
 
 The sums are those of the project's own check (``make ir-drop-sum``),
-which passed at both grades in the clean clone.
+which passed at both grades in main's sign-off run.
 
 4.3 Feed points
 ---------------
@@ -437,7 +442,7 @@ from 10 um above the block's lower edge, with a V7 cut at every M7 strap
 of either net that a row crosses. The sign-off configuration of each
 grade lists those crossings as the sources of the drop analysis, and
 ``make signoff`` fails when they no longer match the final layout. The
-feed points, the same for runs TE9 and QT9, are given in the following
+feed points, the same for runs TE11 and QT10, are given in the following
 table.
 
 =======  =============  ============================  ============================
@@ -462,15 +467,17 @@ Both grades keep release 1.3.1's die, branch outlines and pin places, so
 an SoC floorplan made for release 1.3.1 takes either grade unchanged. The
 project's pin check (``make release-1.3.1-pins``) found the LEF abstracts
 of both levels of both grades with release 1.3.1's outline and every pin
-in place (36 of 36 items) on release 1.6's layouts in the clean clone,
-and its fault target fails on a moved pin. The hand-off of the
+in place (36 of 36 items) on release 1.6's layouts in the clean clone, and
+its fault target fails on a moved pin there. The same comparison
+(``scripts/handoff_pins.py`` on the four pairs) passes 36 of 36 items on
+the abstracts of runs F13, TE11, QF8 and QT10. The hand-off of the
 1228.8 MHz grade compares its abstracts with the base grade's pin by pin
 and finds the same macro size and, for all 300 pins of the top and 360 of
 the branch, the same direction, use, layers and shapes to 1 nm (18 of 18
-items, clean clone).
+items, runs QT10 and QF8 against TE11 and F13).
 
-Only the obstructions differ. The grade uses SLVT cells (9.2% of the
-30,370 logic cells at the top in run QT9 and 13.8% of the 14,398 in run
+Only the obstructions differ. The grade uses SLVT cells (5.7% of the
+30,758 logic cells at the top in run QT10 and 13.8% of the 14,398 in run
 QF8, by ``make GRADE=1229 measure-top`` and ``measure-branch``), so its
 abstracts also block the SLVT implant layers (``SLVTN`` and ``SLVTP``).
 The base grade uses none. The SoC places no cell inside the outline in
@@ -480,7 +487,7 @@ either grade.
 --------
 
 The signal pins lie on the edges as given in the following table, the
-same in runs TE9 and QT9. Spans are in um from the block's lower left
+same in runs TE11 and QT10. Spans are in um from the block's lower left
 corner.
 
 ======  =====  ==============================================  ===================
@@ -510,12 +517,12 @@ on M6.
 
 The top routes signals on M2 to M7 with its rails on M1 and M2 and straps
 on M5, M6 and M7. Each branch routes signals on M2 to M6 and has its
-supply pins on M6, where the top's M7 joins it. Signals take 8,327 um of
-M7 wire in run TE9 and 4,632 um in run QT9. The M7 straps cover 39.7% of
-the die, and other M7 metal 1.38% (TE9) and 0.77% (QT9), as the
-hand-off's LEF check found in the clean clone. The block's abstract
-blocks M1 to M7 over its whole outline, so the SoC places no cell and
-routes no wire on those layers inside it.
+supply pins on M6, where the top's M7 joins it. Signals take 5,260 um of
+M7 wire in run TE11 and 7,886 um in run QT10. The M7 straps cover 39.7% of
+the die, and other M7 metal 0.87% (TE11) and 1.30% (QT10), as the
+hand-off's LEF check found. The block's abstract blocks M1 to M7 over its
+whole outline, so the SoC places no cell and routes no wire on those
+layers inside it.
 
 M8 and M9 belong to the SoC. Over the block, M8 carries the SoC's supply
 rows of section 4.3, and the SoC may route its own signals on M8 between
@@ -532,23 +539,23 @@ placement on a lattice of 14 um and fixed once placement is done. The
 clusters and cells are given in the following table, from the spare
 lists of the final layouts.
 
-===============  ===  ========  =====
-Level            Run  Clusters  Cells
-===============  ===  ========  =====
-bayamo_dpd       TE9  46        920
-dpd_branch       F13  19        380
-bayamo_dpd_1229  QT9  44        880
-dpd_branch_1229  QF8  19        380
-===============  ===  ========  =====
+===============  ====  ========  =====
+Level            Run   Clusters  Cells
+===============  ====  ========  =====
+bayamo_dpd       TE11  46        920
+dpd_branch       F13   19        380
+bayamo_dpd_1229  QT10  45        900
+dpd_branch_1229  QF8   19        380
+===============  ====  ========  =====
 
 The spare lists (``bayamo_dpd_spares.txt`` and ``dpd_branch_spares.txt``
 in the hand-off) give each cell's kind, master, cluster, place and tied
 pins. Every spare input is tied low by its cluster's TIELO and every
 output is open. The spare flip-flops have their clock pins tied, so they
-are unclocked. The SoC's timing reports them as unclocked registers,
-which is expected for the cells on the lists and for no other (46 at the
-top in run TE9, 44 in run QT9). Their leakage is counted in the block's
-power figures.
+are unclocked. The SoC's timing reports them as unclocked registers, which
+is expected for the cells on the lists and for no other (46 at the top in
+run TE11, 45 in run QT10). Their leakage is counted in the block's power
+figures.
 
 6 Test
 ======
@@ -558,20 +565,20 @@ scan_clk and must keep the mode-change order and timing of Bayamo-DPD
 clock controllers, section 4. That section gives the times in periods and
 at the base grade's clocks in ns. The 1228.8 MHz grade's shorter periods
 need no longer times. The chains, their description files and the shift
-and capture values are given in Bayamo-DPD scan chains. In runs TE9 and
-QT9 the top has 16 chains of 505 and 506 flops, 8,095 in all, with four
-lockup latches, and every SE pin hangs on scan_en through buffers, not
+and capture values are given in Bayamo-DPD scan chains. In runs TE11 and
+QT10 the top has 16 chains of 506 flops, 8,096 in all, with four lockup
+latches, and every SE pin hangs on scan_en through buffers, not
 inverted (``make measure-top``).
 
-The block's clock gates (specification, section 4.5) take scan_en as
-their test enable. The test controller must therefore hold scan_en high
-for the whole of a shift, and every register and memory is then clocked
-at each shift edge. In at-speed capture the functional enables, computed
-from the shifted state, decide which memories and gated banks see the
-capture pulses, and a gated register whose enable is low keeps its
-shifted value. The project's scan_en check (``make scan-en-timing``)
-passed 228 of 228 items at both grades in the clean clone, the gates'
-test pins among them.
+The block's clock gates (specification, section 4.5) take scan_en as their
+test enable. The test controller must therefore hold scan_en high for the
+whole of a shift, and every register and memory is then clocked at each
+shift edge. In at-speed capture the functional enables, computed from the
+shifted state, decide which memories and gated banks see the capture
+pulses, and a gated register whose enable is low keeps its shifted value.
+The project's scan_en check (``make scan-en-timing``) passed 228 of 228
+items at both grades on runs TE11 and QT10, the gates' test pins among
+them.
 
 Shift and capture overwrite the block's registers, and the memories' clock
 pins sit on the trees, so a test can also write the memories. After a test
@@ -620,7 +627,7 @@ cycles during its capture. A time-out changes no master word, table word
 or bank, so software checks the observation link and repeats the command.
 The testbench's workload run measured at most 3,388 orx_clk cycles from
 the COMMAND write to the STATUS read that shows DONE, against the 4,096
-of the specification, in runs F13, TE9, QF8 and QT9. A configuration
+of the specification, in runs F13, TE11, QF8 and QT10. A configuration
 written during a command takes effect through APPLY only when the command
 ends.
 
@@ -654,8 +661,8 @@ the checks are given in Bayamo-DPD hand-off views. The timing of the
 memories in those views rests on the kit's typical-only macro views, so
 figures that include them are estimates. A session that reads the
 1228.8 MHz grade must load the SLVT libraries as well as the LVT and RVT
-ones, because the grade's netlists hold SLVT cells (2,800 at the top in
-run QT9).
+ones, because the grade's netlists hold SLVT cells (1,746 at the top in
+run QT10).
 
 8.2 Timing views
 ----------------
@@ -669,26 +676,30 @@ func only. A session that reads the hand-off netlist, SPEF, libraries and
 resolved constraints, with each branch timed by its Liberty view as in
 sign-off, gives sign-off's worst slack in every mode and corner.
 
-The hand-off's checks in the clean clone are given in the following
+The hand-off's checks on main's runs are given in the following
 table. The arcs are the views' boundary arcs against flat timing at SS,
 TT and FF, all pessimistic. A view fails the comparison with flat timing
 at any optimistic arc or at an arc more than 10 ps pessimistic.
 
 =============================  ======================  ======================
-Check                          Base grade (F13, TE9)   1228.8 MHz (QF8, QT9)
+Check                          Base grade (F13, TE11)  1228.8 MHz (QF8, QT10)
 =============================  ======================  ======================
 Resolved SDC against sign-off  102 of 102, equal       102 of 102, equal
 Views against flat timing      36 of 36                36 of 36
-Top's arcs over flat timing    0.19 to 7.51 ps         0.32 to 8.63 ps
-Branch's arcs over flat        0.24 to 4.55 ps         0.18 to 4.43 ps
+Top's arcs over flat timing    0.10 to 7.96 ps         0.10 to 8.27 ps
+Branch's arcs over flat        0.35 to 4.52 ps         0.21 to 4.51 ps
 LEF abstract against GDS       27 of 27                27 of 27
 Pins against the base grade    not applicable          18 of 18
 =============================  ======================  ======================
 
-The least margins are those of the top's early clock-to-output arcs. In
-the base grade they lie 0.19 ps on the safe side of flat timing at FF, and
-in the 1228.8 MHz grade 1.37 ps inside the 10 ps bound at SS. A new layout
-may need the views' guards set again.
+The least margins are those of the top's clock-to-output arcs. In the base
+grade the late ones lie 0.10 ps on the safe side of flat timing at SS. In
+the 1228.8 MHz grade the early ones lie 0.10 ps on the safe side at FF and
+1.73 ps inside the 10 ps bound at SS. A new layout may need the views'
+guards set again, as run QT10 did. With the grade top's check guard of
+4.0 ps its setup arcs came up to 0.37 ps optimistic (TT), so that guard is
+5.0 ps from commit 00c170f (Bayamo-DPD register block repair record,
+section 5).
 
 9 Metal-only changes
 ====================
@@ -725,9 +736,8 @@ Every standard cell of a branch lies within 20 um of a spare of each kind
 (at most 16.28 um in run F13 and 15.69 um in run QF8). At the tops the
 same holds everywhere but in the strip of 1.9 um between the branches and
 the east edge, which holds output buffers and no cluster. Its farthest
-cell lies 50.38 um (TE9) and 49.92 um (QT9) from a spare of some kind,
-beyond the reach of section 9.2 (``make spare-distance-top``, clean
-clone).
+cell lies 50.00 um (TE11) and 49.87 um (QT10) from a spare of some kind,
+beyond the reach of section 9.2 (``make spare-distance-top``).
 
 9.2 How a change is made
 ------------------------
@@ -758,8 +768,8 @@ laid onto run TE8's spares as run ET6, which ends on SIGNOFF PASS and is
 not released. It took 9 spares and routed 32 nets again, and its
 sign-off gave a worst setup slack of +99.4 ps and hold slack of +10.0 ps
 (runs table, run ET6; release notes, section 6.2). The trial was run on
-neither TE9's nor QT9's
-spares, so its spares, nets and masks on those layouts are not measured.
+neither TE11's nor QT10's spares, so its spares, nets and masks on those
+layouts are not measured.
 
 9.3 Identification register
 ---------------------------
@@ -804,7 +814,7 @@ columns of four, in slots of at most 153.0 by 128.0 um. Outline B,
 ``bayamo_dpd_b``, is the base grade's block (1105.92 MHz) for that slot:
 the same RTL, netlist, constraints, registers and hardened ``dpd_branch``
 as ``bayamo_dpd``, laid out again (specification, section 9.4). Its die
-is 152.928 by 127.440 um (19,489.1 um2, 1.2000:1, run OB6), with the
+is 152.928 by 127.440 um (19,489.1 um2, 1.2000:1, run OB7), with the
 metal layers M1 to M7 and supply from the SoC's M8 as in outline A. The
 branches stand at the south-east corner, main above peaking. Only the
 base grade is built in outline B.
@@ -816,8 +826,8 @@ Every port keeps outline A's side, name, direction and budget (section 2);
 only its place along the side differs. tx_clk enters the west edge at
 y = 52.96 um, the samples and tx_rst_n within 20 um of it; the outputs
 leave the east edge beside their branch; observation, orx_clk
-(x = 52.19 um) and orx_rst_n stand on the south edge at x = 45.2 to
-52.2 um; the register bus, hclk (x = 78.88 um), scan_clk and the test
+(x = 52.19 um) and orx_rst_n stand on the south edge at x = 44.5 to
+52.2 um; the register bus, hclk (x = 81.08 um), scan_clk and the test
 ports on the north edge. The places are those of outline B's LEF abstract
 (``build/handoff_b/bayamo_dpd_b.lef``); an SoC floorplan made for outline
 A's pin places does not fit outline B.
@@ -826,32 +836,32 @@ A's pin places does not fit outline B.
 --------------------------------
 
 The project's clock measurement (``make build/bayamo_dpd_b/clocks.rpt``)
-on run OB6 gives the following figures at SS, in ps, with the same
+on run OB7 gives the following figures at SS, in ps, with the same
 definitions as section 1.2; every tx_clk and orx_clk tree stays under the
 350 ps cap in every mode at SS and FF.
 
 =====  =============  =========  ====  =====  ======
 Mode   Tree clock     Insertion  Skew  Mean   Spread
 =====  =============  =========  ====  =====  ======
-func   tx_clk_occ     298.7      38.0  250.9  14.0
-func   orx_clk_occ    326.1      54.3  279.4  20.2
-shift  scan_clk_tx    277.1      38.0  231.1  14.0
-shift  scan_clk_orx   307.0      54.2  261.9  20.2
+func   tx_clk_occ     306.4      38.7  266.6  9.2
+func   orx_clk_occ    326.8      45.3  277.9  23.7
+shift  scan_clk_tx    278.4      38.7  240.8  9.3
+shift  scan_clk_orx   301.6      45.3  254.7  23.7
 =====  =============  =========  ====  =====  ======
 
-Sign-off puts the mean arrival at the tx_clk port registers 249.9 ps
-after the tx_clk pin at SS in func, with 3.9 ps of port skew, so the SoC
-adds 100.1 ps of its own tree ahead of the pin to reach the 350 ps
-balance point (outline A: 67.4 ps, section 1.3). At orx_clk the port
-registers' mean is 280.2 ps, with 19.9 ps of port skew (run OB6's
+Sign-off puts the mean arrival at the tx_clk port registers 265.7 ps
+after the tx_clk pin at SS in func, with 7.0 ps of port skew, so the SoC
+adds 84.3 ps of its own tree ahead of the pin to reach the 350 ps
+balance point (outline A: 69.6 ps, section 1.3). At orx_clk the port
+registers' mean is 279.7 ps, with 17.7 ps of port skew (run OB7's
 sign-off report).
 
 10.4 Power
 ----------
 
-At the testbench's workload at SS, sign-off gives 58.018 mW for outline B
-(run OB6, with both branches of run F13 and the memories' fixed
-figures), against 58.090 mW for outline A (run TE9); the goal of 67.4 mW
+At the testbench's workload at SS, sign-off gives 58.005 mW for outline B
+(run OB7, with both branches of run F13 and the memories' fixed
+figures), against 58.166 mW for outline A (run TE11); the goal of 67.4 mW
 holds for both. The SoC feeds outline B from M8 rows at y = 10, 30, 50,
 70, 90 and 110 um, at every M7 strap of either net that a row crosses:
 56 straps of each net a row, VDD at x = 3.358 to 151.858 um and VSS at
@@ -867,12 +877,12 @@ Outline B is delivered in a hand-off of its own (``make handoff-b``,
 folder ``build/handoff_b``) with outline A's files and checks, in which
 the top's cell and files are named ``bayamo_dpd_b``: the LEF macro, the
 Liberty cell and libraries, the netlist's top module, the GDS's top cell,
-the SPEF's design and the resolved constraints' current design. The
-branch keeps its name and its files are run F13's. One library can
-therefore hold both outlines. In the clean clone outline B's views passed
-outline A's checks (resolved constraints 102 of 102, views against flat
-timing 36 of 36, LEF abstract 27 of 27), with the top's arcs +0.38 to
-+8.94 ps and the branch's +0.30 to +4.50 ps over flat timing, and each of
-the 29 delivered files equals its checked source renamed. The views and
-their checks are described in Bayamo-DPD hand-off views, section 10.
+the SPEF's design and the resolved constraints' current design. The branch
+keeps its name and its files are run F13's. One library can therefore hold
+both outlines. In main's hand-off outline B's views passed outline A's
+checks (resolved constraints 102 of 102, views against flat timing 36 of
+36, LEF abstract 27 of 27), with the top's arcs +0.06 to +8.45 ps and the
+branch's +0.34 to +4.54 ps over flat timing, and each of the 29 delivered
+files equals its checked source renamed. The views and their checks are
+described in Bayamo-DPD hand-off views, section 10.
 

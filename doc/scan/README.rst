@@ -6,7 +6,7 @@
 Bayamo-DPD scan chains
 ===========================
 
-``bayamo_dpd`` has sixteen scan chains of 505 and 506 scan flops, 8,095
+``bayamo_dpd`` has sixteen scan chains of 506 scan flops each, 8,096
 flops in all, with four negative-level lockup latches. Each of the two
 ``dpd_branch`` instances carries four chain segments of its own, 1,890
 flops with one lockup latch, which the top stitches into its chains 0 to
@@ -18,20 +18,21 @@ differ with the placement.
 
 This folder holds one chain file a level. The layout flow writes it when
 it stitches the chains after global placement, and ``make chain-files``
-copies it here with one comment line added at its head. The files of
-release 1.6 are given in the following table, with the run of record of
-each layout and the commit that the run was made from. The release clone
-of 1dc1c69 wrote the same chains.
+copies it here with one comment line added at its head. The current
+files are given in the following table, with the run of record of each
+layout and the commit that the run was made from. The branch files are
+those of release 1.6, whose release clone of 1dc1c69 wrote the same
+chains. No release clone has been made of the tops' runs.
 
-==========================  ===============  ===  ========
-File                        Level            Run  Commit
-==========================  ===============  ===  ========
-bayamo_dpd_chains.txt       bayamo_dpd       TE9  5aedd3e
-dpd_branch_chains.txt       dpd_branch       F13  5aedd3e
-bayamo_dpd_1229_chains.txt  bayamo_dpd_1229  QT9  855212f
-dpd_branch_1229_chains.txt  dpd_branch_1229  QF8  855212f
-bayamo_dpd_b_chains.txt     bayamo_dpd_b     OB6  b2f0044
-==========================  ===============  ===  ========
+==========================  ===============  ====  ========
+File                        Level            Run   Commit
+==========================  ===============  ====  ========
+bayamo_dpd_chains.txt       bayamo_dpd       TE11  7f83d21
+dpd_branch_chains.txt       dpd_branch       F13   5aedd3e
+bayamo_dpd_1229_chains.txt  bayamo_dpd_1229  QT10  705eac7
+dpd_branch_1229_chains.txt  dpd_branch_1229  QF8   855212f
+bayamo_dpd_b_chains.txt     bayamo_dpd_b     OB7   705eac7
+==========================  ===============  ====  ========
 
 ``bayamo_dpd_b`` is the base grade's top laid out in outline B, on the
 base grade's netlist and branch (specification, section 9.4). Its 16
@@ -130,11 +131,10 @@ P the chain's parity. The following then hold:
 * A bit driven on scan-in reaches scan-out as b XOR P, ``cells`` shifts
   later.
 
-No chain of the release 1.6 layouts has an inversion between its cells
-other than the flops' own, so P equals the flop count modulo 2. At the top
-the chains of 506 flops have parity 0 and the chain of 505 flops parity 1.
-In the branch the segments of 473 flops have parity 1 and those of 472
-flops parity 0.
+No chain of runs F13, QF8, TE11, QT10 and OB7 has an inversion between
+its cells other than the flops' own, so P equals the flop count modulo 2.
+At the top every chain holds 506 flops and has parity 0. In the branch
+the segments of 473 flops have parity 1 and those of 472 flops parity 0.
 
 For example, chain 8 of the top holds 453 tx_clk flops at positions 0 to
 452, the lockup latch at 453 and 53 orx_clk flops at 454 to 506. Position
@@ -144,7 +144,7 @@ the chain's parity is 0.
 2 Chains of bayamo_dpd
 ======================
 
-The chains of the top in runs TE9, QT9 and OB6 are given in the
+The chains of the top in runs TE11, QT10 and OB7 are given in the
 following table. The three runs have the same chains, counted by kind and
 clock. The lockup column counts a branch segment's own latch.
 
@@ -166,20 +166,20 @@ Chain  Flops   Lockups  Parity  Content in shift order
 9      506     0        0       top orx_clk
 10     506     0        0       top orx_clk
 11     506     0        0       top orx_clk
-12     505     0        1       top orx_clk
+12     506     0        0       top orx_clk
 13     506     0        0       top orx_clk
-14     506     1        0       393 top orx_clk, ``scan_lockup_14_0``, 113
+14     506     1        0       392 top orx_clk, ``scan_lockup_14_0``, 114
                                 top hclk
 15     506     0        0       top hclk
 =====  ======  =======  ======  =============================================
 
-The top's own flops are 721 on tx_clk, 2,975 on orx_clk and 619 on hclk,
-4,315 in all. The longest chain holds 506 flops and the shortest 505, a
-spread of 0.2% against the 10% that the specification allows (chain
-check of runs TE9, QT9 and OB6). Chain i runs from scan_in[i] to scan_out[i] for
-every i. No chain ends on the first stage of a synchronizer, nor on a
-register from which a listed clock-domain crossing starts, so every
-scan_out port is driven from a plain data register.
+The top's own flops are 721 on tx_clk, 2,975 on orx_clk and 620 on hclk,
+4,316 in all. Every chain holds 506 flops, a spread of 0.0% against the
+10% that the specification allows (chain check of runs TE11, QT10 and
+OB7). Chain i runs from scan_in[i] to scan_out[i] for every i. No chain
+ends on the first stage of a synchronizer, nor on a register from which a
+listed clock-domain crossing starts, so every scan_out port is driven from
+a plain data register.
 
 3 Branch segments and stitching
 ===============================
@@ -221,7 +221,7 @@ placement of the peaking copy does not change its chains.
 
 The flush of section 6 confirms that every scan flop of the netlists is
 on exactly one chain, except the spare flops of section 4.2. The final top
-netlists of runs TE9, QT9 and OB6 also hold 35 flops that are not scan
+netlists of runs TE11, QT10 and OB7 also hold 35 flops that are not scan
 flops and never shift. They are given in the following table. The branch
 netlists of runs F13 and QF8 have none.
 
@@ -250,10 +250,8 @@ netlists of runs F13 and QF8 have none.
      - DFFASRHQNx1_ASAP7_75t_R
      - Flag synchronizers of the foreign resets, cleared asynchronously
 
-Repair changed a few of these masters to LVT. In run QT9 that is
-``u_occ_tx.u_sync_mode.stage2[0]``, and in run OB6
-``u_occ_orx.u_sync_mode.stage2[0]`` and ``u_rst_tx.hold2_n``. Run TE9
-keeps the masters of the table.
+Repair changed one of these masters to LVT, ``u_tx_alive_orx.stage2`` in
+run OB7. Runs TE11 and QT10 keep the masters of the table.
 
 The reset synchronizers' last two stages (``retime1``, ``retime2``) are
 scan flops on the chains, so a capture can set or clear the synchronous
@@ -271,15 +269,15 @@ The chain check and the flush take the spares from the level's spare list
 (``doc/spares``). The counts of the chain check are given in the following
 table.
 
-===============  ===  ==========  ===========  =============
-Level            Run  Scan flops  Spare flops  On the chains
-===============  ===  ==========  ===========  =============
-dpd_branch       F13  1,909       19           1,890
-bayamo_dpd       TE9  4,361       46           4,315
-dpd_branch_1229  QF8  1,909       19           1,890
-bayamo_dpd_1229  QT9  4,359       44           4,315
-bayamo_dpd_b     OB6  4,384       69           4,315
-===============  ===  ==========  ===========  =============
+===============  ====  ==========  ===========  =============
+Level            Run   Scan flops  Spare flops  On the chains
+===============  ====  ==========  ===========  =============
+dpd_branch       F13   1,909       19           1,890
+bayamo_dpd       TE11  4,362       46           4,316
+dpd_branch_1229  QF8   1,909       19           1,890
+bayamo_dpd_1229  QT10  4,361       45           4,316
+bayamo_dpd_b     OB7   4,380       64           4,316
+===============  ====  ==========  ===========  =============
 
 The top's counts are of its own netlist, without the branches. A
 metal-only change that uses a spare flop takes it off the list, joins its
@@ -331,8 +329,8 @@ a register bank in the cycles that do not use it (specification, section
 enable of every such gate is scan_en. The RTL connects it, and the
 layout's scan step joins the test pin of every gate named ``*u_cg_*`` to
 scan_en again, 6 gates in each of runs F13 and QF8 and 7 in each of runs
-TE9, QT9 and OB6. The controllers' own gates are not among them. Their test pins
-are tied low, and their muxes select scan_clk in shift.
+TE11, QT10 and OB7. The controllers' own gates are not among them. Their
+test pins are tied low, and their muxes select scan_clk in shift.
 
 In shift every gate passes scan_clk, so every scan flop and memory behind
 a gate is clocked at each shift edge, and the test controller must hold
@@ -357,40 +355,40 @@ arrivals in shift are given in the following table, in ps from the
 scan_clk port at the top and from the clock ports at the branch, from the
 clock report of each run.
 
-===============  ===  =======  ==============  ========  ========
-Level            Run  Tree     Clock in shift  Mean SS   Mean FF
-===============  ===  =======  ==============  ========  ========
-bayamo_dpd       TE9  tx_clk   scan_clk_tx     232.2     136.2
-bayamo_dpd       TE9  orx_clk  scan_clk_orx    240.1     139.0
-bayamo_dpd       TE9  hclk     scan_clk_hclk   150.8     90.5
-bayamo_dpd_1229  QT9  tx_clk   scan_clk_tx     204.5     122.6
-bayamo_dpd_1229  QT9  orx_clk  scan_clk_orx    230.0     134.0
-bayamo_dpd_1229  QT9  hclk     scan_clk_hclk   144.9     87.5
-bayamo_dpd_b     OB6  tx_clk   scan_clk_tx     231.1     138.0
-bayamo_dpd_b     OB6  orx_clk  scan_clk_orx    261.9     157.2
-bayamo_dpd_b     OB6  hclk     scan_clk_hclk   169.3     103.7
-dpd_branch       F13  both     scan_clk        128.1     73.4
-dpd_branch_1229  QF8  both     scan_clk        123.7     72.1
-===============  ===  =======  ==============  ========  ========
+===============  ====  =======  ==============  ========  ========
+Level            Run   Tree     Clock in shift  Mean SS   Mean FF
+===============  ====  =======  ==============  ========  ========
+bayamo_dpd       TE11  tx_clk   scan_clk_tx     232.0     137.4
+bayamo_dpd       TE11  orx_clk  scan_clk_orx    236.6     136.2
+bayamo_dpd       TE11  hclk     scan_clk_hclk   150.5     89.2
+bayamo_dpd_1229  QT10  tx_clk   scan_clk_tx     225.6     132.3
+bayamo_dpd_1229  QT10  orx_clk  scan_clk_orx    217.3     124.7
+bayamo_dpd_1229  QT10  hclk     scan_clk_hclk   139.3     84.1
+bayamo_dpd_b     OB7   tx_clk   scan_clk_tx     240.8     143.0
+bayamo_dpd_b     OB7   orx_clk  scan_clk_orx    254.7     151.2
+bayamo_dpd_b     OB7   hclk     scan_clk_hclk   179.8     112.9
+dpd_branch       F13   both     scan_clk        128.1     73.4
+dpd_branch_1229  QF8   both     scan_clk        123.7     72.1
+===============  ====  =======  ==============  ========  ========
 
 The worst slacks in shift mode are given in the following table, in ps.
 The sign-off rows cover every register and port path of the level, with
 each branch of a top taken from its timing views. The flat rows come from
-``make flat-timing`` and ``make flat-timing-b`` in the release clone of
-1dc1c69, which time both levels' final netlists as one.
+``make flat-timing`` and ``make flat-timing-b`` in the sign-off run of
+7f83d21, which time both levels' final netlists as one.
 
-=========================  ===========  ========  ========  ========
-Level                      Runs         Setup SS  Hold SS   Hold FF
-=========================  ===========  ========  ========  ========
-dpd_branch, sign-off       F13          +4420.8   +18.6     +7.5
-bayamo_dpd, sign-off       TE9          +424.6    +35.5     +12.9
-bayamo_dpd, flat           TE9 and F13  +424.6    +34.0     +12.2
-dpd_branch_1229, sign-off  QF8          +4437.3   +24.5     +9.9
-bayamo_dpd_1229, sign-off  QT9          +321.8    +27.8     +12.0
-bayamo_dpd_1229, flat      QT9 and QF8  +321.8    +24.5     +9.9
-bayamo_dpd_b, sign-off     OB6          +269.0    +31.3     +13.1
-bayamo_dpd_b, flat         OB6 and F13  +269.0    +31.3     +12.2
-=========================  ===========  ========  ========  ========
+=========================  ============  ========  ========  ========
+Level                      Runs          Setup SS  Hold SS   Hold FF
+=========================  ============  ========  ========  ========
+dpd_branch, sign-off       F13           +4420.8   +18.6     +7.5
+bayamo_dpd, sign-off       TE11          +379.2    +34.6     +12.2
+bayamo_dpd, flat           TE11 and F13  +379.2    +34.0     +12.2
+dpd_branch_1229, sign-off  QF8           +4437.3   +24.5     +9.9
+bayamo_dpd_1229, sign-off  QT10          +316.4    +27.3     +12.4
+bayamo_dpd_1229, flat      QT10 and QF8  +316.4    +24.5     +9.9
+bayamo_dpd_b, sign-off     OB7           +243.5    +32.4     +12.4
+bayamo_dpd_b, flat         OB7 and F13   +243.5    +32.4     +12.2
+=========================  ============  ========  ========  ========
 
 At every top the worst setup path in shift runs from the tx_clk
 controller's window register to its own gate
@@ -404,10 +402,10 @@ The top's shift constraints cut the hold check on paths from another tree
 into the D pin of a scan flop, because scan_en holds every scan flop on
 its SI input (Bayamo-DPD timing constraints, section 5). The chain check
 of the layout proves that every SE pin hangs on the scan_en port through
-buffers alone and is not inverted. At the top it traced 4,317 of 4,317
-scan flops and branch pins (runs TE9, QT9 and OB6), and at the branch
-1,890 of 1,890 scan flops (runs F13 and QF8). The listed spare flops are the
-only scan flops outside that rule. The chain check reads them from the
+buffers alone and is not inverted. At the top it traced 4,318 of 4,318
+scan flops and branch pins (runs TE11, QT10 and OB7), and at the branch
+1,890 of 1,890 scan flops (runs F13 and QF8). The listed spare flops are
+the only scan flops outside that rule. The chain check reads them from the
 level's spare list and requires each to be tied low as listed, so a spare
 that a metal fix uses must leave the list, take scan_en and join a chain.
 Every hop of a chain ends on an SI pin or a lockup latch and keeps its
@@ -418,8 +416,8 @@ Every sign-off mode holds scan_en by case analysis. The own check ``make
 scan-en-timing`` times its changes as a signal on the final layouts at SS,
 TT and FF, at the SE pins of the scan flops and the test pins of the clock
 gates, against the shift edges and capture pulses on either side of each
-change (Bayamo-DPD timing constraints, section 6). In the release clone of
-1dc1c69 it passed 228 of 228 items at each grade, and as ``make
+change (Bayamo-DPD timing constraints, section 6). In the sign-off run of
+7f83d21 it passed 228 of 228 items at each grade, and as ``make
 scan-en-timing-b`` at outline B, with scan_clk held low for 5,425.32 ps
 (base grade and outline B) and 4,882.80 ps (1228.8 MHz grade) after each
 scan_en change. The rise is checked for setup against the first shift edge
@@ -428,32 +426,32 @@ the last shift edge and for setup against the first capture pulse or
 scan_clk capture edge. The worst slacks over the three corners are given
 in the following table, in ps, with the corner of each.
 
-===============  =====  ===  ==========  =========  ==========  =========
-Level            Timed  Run  Rise setup  Rise hold  Fall setup  Fall hold
-===============  =====  ===  ==========  =========  ==========  =========
-dpd_branch       alone  F13  1440.8 SS   176.0 FF   4045.0 SS   2447.3 SS
-bayamo_dpd       views  TE9  1283.8 SS   37.7 FF    3620.0 SS   2698.4 FF
-bayamo_dpd       flat   TE9  2994.1 SS   37.7 FF    3784.0 SS   4946.2 FF
-dpd_branch_1229  alone  QF8  874.3 SS    136.9 SS   3250.9 SS   2415.7 SS
-bayamo_dpd_1229  views  QT9  1571.2 SS   34.9 FF    3685.7 SS   2704.3 FF
-bayamo_dpd_1229  flat   QT9  2720.4 SS   34.9 FF    3743.8 SS   4952.8 FF
-bayamo_dpd_b     views  OB6  1791.3 SS   25.4 FF    3908.0 SS   2636.1 FF
-bayamo_dpd_b     flat   OB6  3518.1 SS   50.0 FF    3908.0 SS   4947.1 FF
-===============  =====  ===  ==========  =========  ==========  =========
+===============  =====  ====  ==========  =========  ==========  =========
+Level            Timed  Run   Rise setup  Rise hold  Fall setup  Fall hold
+===============  =====  ====  ==========  =========  ==========  =========
+dpd_branch       alone  F13   1440.8 SS   176.0 FF   4045.0 SS   2447.3 SS
+bayamo_dpd       views  TE11  1652.5 SS   51.8 FF    3973.6 SS   2669.3 FF
+bayamo_dpd       flat   TE11  3368.4 SS   58.1 FF    4020.4 SS   4962.8 FF
+dpd_branch_1229  alone  QF8   874.3 SS    136.9 SS   3250.9 SS   2415.7 SS
+bayamo_dpd_1229  views  QT10  1677.5 SS   30.9 FF    3710.5 SS   2662.0 FF
+bayamo_dpd_1229  flat   QT10  2827.5 SS   51.7 FF    3710.5 SS   4974.3 FF
+bayamo_dpd_b     views  OB7   1672.2 SS   61.6 FF    3975.2 SS   2685.6 FF
+bayamo_dpd_b     flat   OB7   3400.9 SS   61.6 FF    4095.1 SS   4956.0 FF
+===============  =====  ====  ==========  =========  ==========  =========
 
 A branch timed alone is held to its side of the boundary budget. A top
 timed with the branch's views includes its branch pins, and a flat top
 includes every SE pin of both branches. The least rise hold is at the
-top's own tx_clk flops in run TE9 and orx_clk flops in run QT9, and in run
-OB6 at the main branch's scan_en pin against the last orx_clk pulse. The
-gates' test pins have at least 172.5 ps (base grade, the top's
-``u_mem_txcap_hi`` write clock gate), 215.5 ps (1228.8 MHz grade, the
-branch's ``u_mem_sens`` write clock gate) and 204.3 ps (outline B, the
-top's ``u_mem_master_main`` gate), each for the rise hold at FF. The check
-also passed 228 of 228 items at each grade and at outline B on the
-clock-tree databases, with the placement's estimated parasitics. It takes
-the tester's own skew between scan_clk and scan_en at the ports as zero,
-since the specification gives none.
+peaking branch's scan_en pin against the last tx_clk pulse in run TE11, at
+the main branch's scan_en pin against the last orx_clk pulse in run QT10,
+and at the top's own orx_clk flops in run OB7. The gates' test pins have
+at least 270.8 ps (base grade, the top's ``u_mem_obs`` gate), 154.4 ps
+(1228.8 MHz grade, the top's ``u_mem_master_peak`` gate) and 251.7 ps
+(outline B, the top's ``u_mem_master_main`` gate), each for the rise hold
+at FF. The check also passed 228 of 228 items at each grade and at outline
+B on the clock-tree databases, with the placement's estimated parasitics.
+It takes the tester's own skew between scan_clk and scan_en at the ports
+as zero, since the specification gives none.
 
 6 Flush on the routed netlists
 ==============================
@@ -463,7 +461,7 @@ since the specification gives none.
 
 A flush pattern was shifted through every chain of the final netlists by
 ``make flush-branch`` and ``make flush-top`` at each grade, and by ``make
-flush-top-b`` at outline B, in the release clone of 1dc1c69. Each top run
+flush-top-b`` at outline B, in the sign-off run of 7f83d21. Each top run
 took the final top netlist with the final branch netlist of its grade in
 both branch instances, outline B that of the base grade. Each netlist
 was written in the final stage with the DEF that sign-off read, and the
@@ -483,20 +481,20 @@ frequencies (1105.92 and 552.96 MHz, or 1228.8 and 614.4 MHz) and hclk at
 400 MHz, and at the branch both clock ports took scan_clk. The reset
 ports were held low. The results are given in the following table.
 
-===============  ===========  ======  ===================  =================================
-Level            Runs         Shifts  Result               Coverage
-===============  ===========  ======  ===================  =================================
-dpd_branch       F13          996     4 passed, 0 failed   1,890 scan flops, none on no
-                                                           chain, none listed twice
-bayamo_dpd       TE9 and F13  1,064   16 passed, 0 failed  8,095 scan flops, none on no
-                                                           chain, none listed twice
-dpd_branch_1229  QF8          996     4 passed, 0 failed   1,890 scan flops, none on no
-                                                           chain, none listed twice
-bayamo_dpd_1229  QT9 and QF8  1,064   16 passed, 0 failed  8,095 scan flops, none on no
-                                                           chain, none listed twice
-bayamo_dpd_b     OB6 and F13  1,064   16 passed, 0 failed  8,095 scan flops, none on no
-                                                           chain, none listed twice
-===============  ===========  ======  ===================  =================================
+===============  ============  ======  ===================  =================================
+Level            Runs          Shifts  Result               Coverage
+===============  ============  ======  ===================  =================================
+dpd_branch       F13           996     4 passed, 0 failed   1,890 scan flops, none on no
+                                                            chain, none listed twice
+bayamo_dpd       TE11 and F13  1,064   16 passed, 0 failed  8,096 scan flops, none on no
+                                                            chain, none listed twice
+dpd_branch_1229  QF8           996     4 passed, 0 failed   1,890 scan flops, none on no
+                                                            chain, none listed twice
+bayamo_dpd_1229  QT10 and QF8  1,064   16 passed, 0 failed  8,096 scan flops, none on no
+                                                            chain, none listed twice
+bayamo_dpd_b     OB7 and F13   1,064   16 passed, 0 failed  8,096 scan flops, none on no
+                                                            chain, none listed twice
+===============  ============  ======  ===================  =================================
 
 No chain showed a wrong or unknown bit at its port or in any cell. The
 make targets count the coverage as one more item, so they end with 5 and

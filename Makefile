@@ -224,10 +224,19 @@ $(REL131)/src/Makefile:
 	ln -sfn ../build $(REL131)/src/build
 
 .PHONY: release-1.3.1 release-1.3.1-check release-1.3.1-check-fault
+# The equivalence check of the top's patch sometimes lists only part of
+# the differences in its first round, more often on a loaded machine, and
+# 1.3.1's patch loop then stops. The build is run again, up to five times,
+# from where it stopped; the hashes of release-1.3.1-check judge the result.
 release-1.3.1: $(REL131)/src/Makefile
-	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL131)/src gds-top gds-top-1229 views-top views-top-1229 \
-	  > $(REL131)/make.log 2>&1 \
-	  || { tail -20 $(REL131)/make.log; exit 1; }
+	@for try in 1 2 3 4 5; do \
+	  GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL131)/src gds-top gds-top-1229 views-top views-top-1229 \
+	    > $(REL131)/make.log 2>&1 && exit 0; \
+	  grep -q 'only part of the differences' $(REL131)/make.log || break; \
+	  cp $(REL131)/make.log $(REL131)/make_partial_$$try.log; \
+	  echo "release-1.3.1: try $$try stopped on a partial list of differences"; \
+	done; \
+	tail -20 $(REL131)/make.log; exit 1
 
 release-1.3.1-check: release-1.3.1
 	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(REL131)/src $(RELEASE_CHECKS_1_3_1) > $(REL131)/checks.log 2>&1 \

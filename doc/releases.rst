@@ -39,6 +39,8 @@ Release  Commit    Tag      Release runs          Runs of record
 1.5      see 8.3   v1.5     see 8.3               those of release 1.4, and OB2 (c0f6acf)
 1.6      1dc1c69   v1.6     2026-12-25, 17:47 to  F13, TE9 (5aedd3e), QF8, QT9 (855212f),
                             22:11 UTC             OB6 (b2f0044)
+1.7      9461335   v1.7     2026-12-26, 07:29 to  F13, QF8 (release 1.6), TE11 (7f83d21),
+                            12:20 UTC             QT10, OB7 (705eac7)
 =======  ========  =======  ====================  ==========================================
 
 1 Release 1.0
@@ -1622,23 +1624,63 @@ first and last samples (``tb/unit/thermal_tb.sv``), the fault targets'
 script, and the strip of outline B's spare distance check that follows
 its die; no design or flow file changed.
 
-10 After release 1.6
-====================
+10 Release 1.7
+==============
 
-Main repairs the register block's answers after an hclk reset
-(specification, section 7.1; interface, section 3.1). A data phase that
-the reset cuts is answered ERROR at once, in the cycles in which hresetn
-is low, and a transfer taken while the block is in reset is judged two
-edges after its take, or at the fourth edge that samples hresetn high if
-that comes first, so no state from before the reset or from power-up
-reaches an answer after it; hresetn's assertion reaches the register
-block only through flops on hclk. Where the manager shares hresetn, the
-integration notes (section 3.2) give seven hclk cycles of reset at
-power-up, since the hclk gate can hold back the first three edges. ahb_powerup_tb, in CI, fails on release
-1.6's RTL and passes on the repair (testbench notes, section 2.12).
+Release 1.7 is commit 9461335, tag v1.7. The run record is
+``runs/release_1_7.rst``, with the layout runs in the register block
+repair record. It repairs the register block's answers
+after an hclk reset (specification, section 7.1; interface, section
+3.1). A data phase that the reset cuts is answered ERROR at once, in the
+cycles in which hresetn is low, and a transfer taken while the block is
+in reset is judged two edges after its take, or at the fourth edge that
+samples hresetn high if that comes first, so no state from before the
+reset or from power-up reaches an answer after it. hresetn's assertion
+reaches the register block only through flops on hclk. Where the
+manager shares hresetn, the integration notes (section 3.2) give seven
+hclk cycles of reset at power-up, since the hclk gate can hold back the
+first three edges. ahb_powerup_tb, in CI, fails on release 1.6's RTL and
+passes on the repair (testbench notes, section 2.12).
+
+10.1 Runs
+---------
 
 The three tops were laid out again from the repaired RTL on release
-1.6's branches (runs TE11, QT10 and OB7) and signed off in the project's
-folder; the base top's branch pins take the LVT delay buffer again and
-the 1228.8 MHz top's view check guard is 5.0 ps. The runs are recorded
-in the register block repair record. No release has been made of them.
+1.6's branches (runs TE11, QT10 and OB7). The base top's branch pins take
+the LVT delay buffer again, and the 1228.8 MHz top's view check guard is
+5.0 ps. Every level ends on SIGNOFF PASS with its power goal, and every
+own check passes: TE11 +78.1/+12.2 ps and 58.166 mW, QT10 +35.8/+12.4
+ps and 65.207 mW, OB7 +95.6/+12.4 ps and 58.005 mW. The runs are
+recorded in the register block repair record.
+
+10.2 Open items and known weaknesses
+------------------------------------
+
+The items of section 9.3 stand but for the transfers taken while hresetn
+is low and the ERROR after a reset from a random power-up state, which
+the repair removes. QT10's setup slack is +35.8 ps (QT9 +114.1 ps), and
+outline B's port-register spread 23.7 of 25 ps. ahb_powerup_tb deposits
+no power-up state into the hclk root's flops, so the seven cycles of
+reset at power-up are not run by a project test. The project's README
+lists the open items as they stand.
+
+10.3 Release runs
+-----------------
+
+``scripts/release_runs.sh`` ran in a clean clone of 9461335 with an
+empty cache folder and HOME (2026-12-26, 07:29 to 12:20 UTC). ``make
+signoff`` ended in exit 0 after 13,249 s, with every level signed off and
+every own check passed at both grades and outline B; ``make -j4
+handoff`` and the pin check against release 1.3.1 ended in exit 0, and
+``signoff run --release`` gave SIGNOFF PASS at all five levels. Release
+1.3.1's rebuild stopped at first on a partial list of differences in its
+patch proof and passed when run again by hand (release 1.7 record,
+section 2). Every sign-off figure came out as ``runs/signoff.csv``
+records it for the runs of record, and the final DEF and GDS files hash
+as ``runs/release_1_7.sha256``. The fault targets passed on those
+layouts, one after a second run (release 1.7 record, section 3).
+
+After the release, main brought the integration notes, the hand-off
+views notes, the scan README and the clock controllers' notes to release
+1.7's layouts, and release 1.3.1's rebuild runs again by itself when the
+patch proof's list of differences is partial.

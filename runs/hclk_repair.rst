@@ -10,8 +10,9 @@ This record covers the repair of the register block's answers after an
 hclk reset on main after release 1.6: the commits, the tests of the
 repair, the three tops laid out again from it with their sign-off, own
 checks and hand-off, and what was not done. The branches are release
-1.6's runs F13 and QF8, whose netlists the repair does not touch. No
-release has been made of these layouts.
+1.6's runs F13 and QF8, whose netlists the repair does not touch. These
+layouts are release 1.7 (commit 9461335), whose release runs and fault
+targets are given in the Bayamo-DPD release 1.7 record.
 
 1 What changed
 ==============

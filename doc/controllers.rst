@@ -543,11 +543,10 @@ it must (``occ-gate-fault`` 34 and 44 s, ``occ-sweep-fault`` 22 and
 On release 1.6's layouts (TE9 and QT9) each failed as it must again
 (``occ-gate-fault`` 81 and 55 s, ``occ-sweep-fault`` 38 and 28 s,
 ``occ-pulse-fault`` 17 and 1 s; Bayamo-DPD release 1.6 record, section
-9). On main's tops only ``occ-gate-fault`` has been run so far, at the
-base grade on run TE11, and each of its two faults failed its check as it
-must (36 and 39 s). The other targets have not been run on runs TE11,
-QT10 and OB7 (Bayamo-DPD register block repair after hclk resets, section
-7).
+9). On release 1.7's layouts (TE11 and QT10) each failed as it must
+again (``occ-gate-fault`` 75 and 105 s, ``occ-sweep-fault`` 45 and
+44 s, ``occ-pulse-fault`` 26 and 2 s; Bayamo-DPD release 1.7 record,
+section 3).
 The results on older layouts are given in the Bayamo-DPD release notes,
 section 1.
 

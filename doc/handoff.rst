@@ -712,8 +712,8 @@ release 1.4's hand-off in the release clone of a424e4b after its release
 steps, and every target failed as it must at both grades (exit 0 of
 both targets, 105 s and 127 s; Bayamo-DPD release 1.4.1 record). They
 passed again on release 1.6's layouts (Bayamo-DPD release 1.6 record,
-section 9) and have not been run on main's tops (Bayamo-DPD register
-block repair record, section 7). The bad inputs are given in the
+section 9) and on release 1.7's, in 516 s and 580 s (Bayamo-DPD release
+1.7 record, section 3). The bad inputs are given in the
 following table.
 
 =========================  =====================================  ===========  =============================

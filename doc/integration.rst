@@ -21,9 +21,9 @@ document, the function in the Bayamo-DPD trap and thermal compensator
 specification (cited below as the specification), and the delivered
 files in Bayamo-DPD hand-off views.
 
-The notes describe main after release 1.6 (commit 1dc1c69, tag v1.6),
-which repairs the register block's answers after an hclk reset and lays
-out the three tops again from it, on release 1.6's branches. Its layouts
+The notes describe release 1.7 (commit 9461335, tag v1.7), which
+repairs the register block's answers after an hclk reset and lays out
+the three tops again from it, on release 1.6's branches. Its layouts
 are those of the runs given in the following table, each of which ends on
 SIGNOFF PASS with its power goal. The figures below were read from the
 runs of record in the project's folder. ``make signoff
@@ -32,8 +32,10 @@ ran every own check, and ``make handoff-base``, ``make -j3 handoff-1229``
 (at commit 00c170f) and ``make -j3 handoff-b`` wrote and checked the
 views (Bayamo-DPD register block repair record, sections 3 to 5). That
 sign-off gave the branches' figures as release 1.6's clean clone did
-(Bayamo-DPD release 1.6 record, section 8). No release has been made of
-main's tops, and no clean clone has built them.
+(Bayamo-DPD release 1.6 record, section 8). The release runs of
+release 1.7 in a clean clone gave every sign-off figure of the five
+runs again, with the same final DEF and GDS files (Bayamo-DPD release
+1.7 record, section 2).
 
 ================  ==========  ====  ======================  ========  =======
 Level             Grade       Run   Sign-off                Setup ps  Hold ps

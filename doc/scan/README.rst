@@ -22,7 +22,8 @@ copies it here with one comment line added at its head. The current
 files are given in the following table, with the run of record of each
 layout and the commit that the run was made from. The branch files are
 those of release 1.6, whose release clone of 1dc1c69 wrote the same
-chains. No release clone has been made of the tops' runs.
+chains, and release 1.7's clone of 9461335 built all five layouts with
+the same final DEF files.
 
 ==========================  ===============  ====  ========
 File                        Level            Run   Commit
@@ -527,7 +528,9 @@ On release 1.6's layouts (F13 and QF8, in a copy of the release clone's
 build, ``scripts/fault_targets.sh``) all three targets passed at both
 grades: the flush of the shortened chain 1 failed with 261 wrong bits at
 the port at F13, and the chain check failed on the changed port clock
-(Bayamo-DPD release 1.6 record, section 9).
+(Bayamo-DPD release 1.6 record, section 9). They passed again at both
+grades on release 1.7's layouts (Bayamo-DPD release 1.7 record, section
+3).
 
 6.3 Not checked
 ---------------

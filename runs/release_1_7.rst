@@ -91,7 +91,7 @@ patch in its second round and ended in exit 0 after 2,839 s with release
 checks passing. The script's final status is 1 for the first try alone.
 Commit 90b76d8, after the release, makes ``release-1.3.1`` run 1.3.1's
 build again, up to five times, when the list is partial; the hashes
-judge the result as before.
+judge the result as before. That rule has not yet been run.
 
 Every figure of the sign-off runs, those of ``make signoff`` and those
 with ``--release``, came out as ``runs/signoff.csv`` records them for
